@@ -1,0 +1,191 @@
+Chiton-DMD microarchitecture
+============================
+
+This page gives the signals between the units of `dmd_engine`, as wired in
+`rtl/dmd_engine.v`, with their timing. The function is in the
+specification, and the ports in the interface specification. All signals
+are in the `clk` domain unless stated, every unit has a synchronous active
+high `reset`, and `soft_clear` is a one-cycle pulse at the end of BIST that
+returns the unit to its reset state. A valid/ready pair transfers on a
+rising edge where both are high.
+
+Speculation tag
+---------------
+
+Every walk request, walk item, prediction and queue entry made for the open
+peek carries `tag = 1`. Only one peek is open at a time. The commit unit
+pulses `spec_confirm` when the peek is popped: every unit then clears the
+tag of everything that it holds, in that cycle, including an item that
+enters in that cycle. It pulses `spec_squash` when the peek is dropped:
+every unit then discards everything tagged that it holds, in that cycle,
+including an item that enters in that cycle. The two pulses are never high
+together. The tables below (`core2_table` and so on) pack pair class k in
+bits `26k+25:26k` (26-bit fields) or `24k+23:24k` (depth).
+
+Commit unit to cell walker
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - `walk_valid`, `walk_ready`
+     - one walk request; the walker holds a FIFO of 8
+   * - `walk_id[8:0]`
+     - walked particle
+   * - `walk_cell[8:0]`
+     - its cell `{x[2:0], y[2:0], z[2:0]}`
+   * - `walk_halo`
+     - the walked particle is a halo copy: no self pair, and halo partners give no event
+   * - `walk_tag`
+     - speculation tag
+   * - `walk_empty`, `walk_empty_tag`
+     - pulse: a walk ended with no item at all (halo copy with no neighbour)
+   * - `idle`
+     - the FIFO is empty and no walk is being read or streamed
+
+Cell walker and particle store
+------------------------------
+
+The walker reads up to one cell word in each bank a cycle. It raises
+`cell_read0` and/or `cell_read1` with the word addresses. When
+`cell_grant` is high in that cycle the reads are taken, and the words
+arrive on `cell_rdata0` and `cell_rdata1` on the next cycle. Without the
+grant, the walker holds the request. A cell outside the frame is not read.
+
+The walker sends items to the store on `item_valid`, `item_ready`. A walk
+is one start item (`item_start = 1`, `item_i = item_j = ` walked particle),
+then the self pair for a local walk (`item_self = 1`, `item_j = item_i`),
+then one item for each valid slot of the 27 cells except the walked
+particle itself. `item_last` marks the walk's last item, and the start item
+is never the last. `item_tag` and `item_halo_walk` are the walk's.
+
+Particle store to prediction unit
+---------------------------------
+
+For each item the store reads the state and time word of `item_j` (the
+walked particle for a start item) and presents them on the next cycle, or
+later if the commit unit holds that bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - `pr_valid`
+     - one item, no back-pressure: the prediction unit takes every item
+   * - `pr_start`
+     - the state is the walked particle's; the prediction unit keeps it for the walk
+   * - `pr_i`, `pr_j`
+     - IDs
+   * - `pr_state[127:0]`, `pr_time[31:0]`
+     - particle j's state and time word, forwarded from the commit unit when `pr_tag` is 1 and j is a peeked particle
+   * - `pr_self`, `pr_last`, `pr_tag`, `pr_halo_walk`
+     - as the item's
+
+The self pair needs no read, and the store passes it without one. The store
+counts every item that is not a start item in `count_pairs` while `run` is
+1.
+
+Forwarding
+----------
+
+While `fwd_valid` is 1 the commit unit holds the open peek's new states:
+particle `fwd_id_a` with `fwd_state_a` and `fwd_time_a`, and `fwd_id_b`
+likewise (equal IDs for a cell crossing). A tagged read of one of them,
+start item or pair, takes these values in place of the bank's.
+
+Prediction unit to running minimum
+----------------------------------
+
+The prediction unit has a fixed latency. For each item other than a start
+it gives one result, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - `res_valid`
+     - one result
+   * - `res_event`
+     - the pair has an event (always 1 for a self pair)
+   * - `res_time[23:0]`
+     - event time
+   * - `res_owner`, `res_partner`
+     - walked particle and partner
+   * - `res_owner_counter`, `res_partner_counter`
+     - event counters (time word bits 3:0) as read
+   * - `res_last`, `res_tag`
+     - as the item's
+
+The running minimum emits the earliest event of each walk after its last
+result, as a queue entry on `ins_valid`, `ins_ready`, with its time raised
+to `now` when earlier. A tagged entry is held until `spec_confirm` or
+dropped at `spec_squash`. A walk with no event pulses `walk_empty` with the
+walk's tag after its last result.
+
+Event queue
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - `ins_valid`, `ins_ready`, `ins_entry[45:0]`
+     - an insert; `ins_ready` is 1 only when the queue is idle
+   * - `ins_done`
+     - pulse when an insert has landed and the head reflects it
+   * - `head_valid`, `head_entry`
+     - the earliest entry, valid when the queue holds an entry and is idle
+   * - `pop`
+     - one-cycle pulse, only while `head_valid`; removes the head
+   * - `idle`
+     - no insert or pop in progress
+   * - `evict_valid`, `evict_entry`
+     - pulse: an entry was pushed out of the last node
+   * - `count`, `peak`
+     - entries held, and the most held since `clear_peak` (counted while `run`)
+
+On equal times a new entry goes behind the entries already held.
+
+Commit particle and cell channels
+---------------------------------
+
+The commit unit has priority at the banks, and its channels never wait.
+`cp_valid` with `cp_id` reads, or with `cp_write` writes, the state word
+and time word of one particle in one cycle. Read data is on `cp_rstate` and
+`cp_rtime` on the next cycle. `cc_valid` with `cc_cell` (`{parity,
+word[7:0]}`) reads or writes one cell word, with the same timing. A write
+and a read of the same word in one cycle are not issued.
+
+`alloc_req` (a pulse) asks for the lowest free ID. Within 4 cycles
+`alloc_done` pulses with `alloc_ok` and `alloc_id`, and the ID is then
+taken. `free_req` with `free_id` frees an ID at once. `particle_count` is
+the number of taken IDs.
+
+Commit unit and mesh port
+-------------------------
+
+The mesh port decodes inbound messages into requests on `req_valid`,
+`req_ready` with `req_op` (the inbound operation code), `req_id`,
+`req_time`, `req_type`, `req_tag` and `req_state` (the payload flit, or
+zero). It executes HORIZON itself into `horizon`, also while a request is
+waiting, so a horizon passes a held update. The commit unit sends outbound
+messages on `msg_valid`, `msg_ready` with `msg_op` (the outbound operation
+code) and the header fields; `msg_state` is the payload for operations that
+have one. The mesh port keeps a FIFO of at least two outbound messages.
+While `block` is 1 the mesh port takes no inbound flit.
+
+BIST bus
+--------
+
+The BIST controller drives one bus to all 22 SRAM wrappers: `bist_select`
+(collars on), `bist_ce`, `bist_we`, `bist_addr[7:0]`, `bist_data` (the
+background bit, written to every data bit), and with a read `bist_compare`
+and `bist_expect`. A wrapper compares the read data of the next cycle with
+`bist_expect` in every bit and sets its sticky `bist_fail` on a mismatch.
+`bist_clear` clears it. A 32-entry wrapper takes only addresses below 32.
+The fail bits are numbered as in the interface specification.

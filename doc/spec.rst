@@ -1,0 +1,500 @@
+Chiton-DMD event engine specification
+=====================================
+
+Chiton-DMD is one event engine of a discrete molecular dynamics accelerator.
+It holds up to 512 particles of one sub-box, the local particles and halo
+copies of the neighbours' particles. It predicts each particle's next event,
+keeps the events in a sorted queue and commits them in time order. Particles
+fly ballistically between events on step potentials: a hard core and an
+optional square well for each pair of particle classes. The accelerator
+tiles 64 engines on a mesh, and each engine talks to its tile's mesh router
+over one 128-bit valid/ready port in each direction.
+
+The block is `dmd_engine`, built flat in ASAP7 at 900 MHz with scan and
+memory BIST. This document fixes the function, the arithmetic, the
+microarchitecture and the physical plan. The ports, messages and registers
+are in the interface specification (`interface.rst`), which is the reference
+for verification.
+
+Units of measure
+----------------
+
+All quantities are fixed point. The reference model (`model/dmd_model.py`)
+is bit-exact to every rule below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Unit
+   * - Time (update time, event time)
+     - 24 bits, modulo 2^24
+     - one tick
+   * - Queue event time
+     - 20 bits, modulo 2^20
+     - one tick
+   * - Position, per axis
+     - 22 bits unsigned (3-bit cell index, 19-bit fraction)
+     - 1 pu; one cell is 2^19 pu
+   * - Velocity, per axis
+     - 18 bits, two's complement
+     - 2^-10 pu per tick
+   * - Scaled separation `dr_s`
+     - 14 bits signed
+     - 2^7 pu
+   * - Scaled relative velocity `dv_s`
+     - 14 bits signed
+     - 2^-5 pu per tick
+   * - Squared distances `q`, `core2`, `well2`
+     - 28 bits unsigned (26 bits for the table)
+     - 2^14 pu^2
+   * - Well depth `depth`
+     - 24 bits unsigned
+     - 2^-10 pu^2 per tick^2 (per unit mass)
+
+Every division and every right shift of a signed value truncates toward
+zero, written `trunc0`. The square root `isqrt(x)` is the floor of the exact
+root. Because every rule uses differences of positions and truncates toward
+zero, the arithmetic of a pair is antisymmetric in its two particles and
+invariant under a shift of the frame by whole cells. So two engines that hold
+the same pair in frames six cells apart, with the roles of owner and partner
+swapped, compute the same event time and the same new states.
+
+All particles have unit mass.
+
+Sub-box and cells
+-----------------
+
+The engine's frame is 8 x 8 x 8 cells. Cells 1 to 6 on every axis are local,
+and a cell with index 0 or 7 on any axis is a halo cell. A particle in a
+local cell is local to this engine, and a particle in a halo cell is a halo
+copy of a neighbour's particle. A border cell is a local cell with index 1
+or 6 on some axis, and its particles are halo copies in some neighbour.
+
+A particle's cell is its position shifted right by 19 bits on each axis. A
+cell's bank is the parity of x + y + z, and its word in that bank is
+`{x[2:0], y[2:0], z[2:1]}`. Any 27-cell neighbourhood holds 13 or 14 cells of
+each parity, so the cell walker reads it in 14 cycles at two cell words a
+cycle.
+
+Data formats
+------------
+
+.. list-table:: Particle state word (256x128, bank = ID bit 0, word = ID[8:1])
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:106
+     - position x
+   * - 105:84
+     - position y
+   * - 83:62
+     - position z
+   * - 61:44
+     - velocity x
+   * - 43:26
+     - velocity y
+   * - 25:8
+     - velocity z
+   * - 7:4
+     - type (bit 0 selects the interaction class, bits 3:1 are carried)
+   * - 3
+     - halo copy
+   * - 2
+     - valid
+   * - 1:0
+     - zero
+
+.. list-table:: Particle time word (256x32, bank = ID bit 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:8
+     - update time
+   * - 7:4
+     - epoch count: write-backs of this particle in the current epoch
+   * - 3:0
+     - event counter
+
+.. list-table:: Cell word (256x34, bank = cell parity)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33:31
+     - zero
+   * - 30
+     - overflow (a fourth particle was refused)
+   * - 29:20
+     - slot 2: valid, ID[8:0]
+   * - 19:10
+     - slot 1: valid, ID[8:0]
+   * - 9:0
+     - slot 0: valid, ID[8:0]
+
+.. list-table:: Queue entry (32x46)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45:26
+     - event time, modulo 2^20
+   * - 25:17
+     - owner ID
+   * - 16:8
+     - partner ID (equal to the owner for a cell crossing)
+   * - 7:4
+     - owner's event counter at prediction
+   * - 3:0
+     - partner's event counter at prediction
+
+A new particle's slot goes to the lowest free slot of its cell. A removal
+clears the slot and leaves the others where they are.
+
+Time window and counters
+------------------------
+
+The window is `W = 2^WINDOW_LOG2` ticks (register `WINDOW_LOG2`, 8 to 16,
+14 after reset). Every entry in the queue lies within `W` ticks after the
+engine's current time, so two queue times are compared by the sign bit of
+their difference modulo 2^20. A prediction beyond the window becomes a
+placeholder at the window's end, which is handled like a cell crossing.
+
+Each particle's event counter is incremented at every write-back of its
+time word (a commit, a halo update, a removal). An entry is stale when
+either counter in it differs from the particle's current one. Because the
+queue keeps four bits, an entry would alias after 16 write-backs of one
+particle while it waits. An entry waits at most `W` ticks, which spans at
+most two epochs, where an epoch is `time >> WINDOW_LOG2`. The epoch count
+in the time word counts write-backs within one epoch. A write-back whose
+epoch count reaches 8 sets the sticky error `counter_alias` and stops
+commits. With at most 7 write-backs an epoch, an entry sees at most 14
+before it reaches the head, so no stale entry can look live.
+
+On each write-back at time `T` of a particle whose old time word is
+`(t_old, epoch_count, counter)`:
+
+* `counter = counter + 1` (modulo 16)
+* `epoch_count = epoch_count + 1` if `T >> WINDOW_LOG2 == t_old >> WINDOW_LOG2`, else 1
+* `counter_alias` is set when the new epoch count is 8 or more; the count saturates at 15
+
+A load writes counter `old + 1` and epoch count 1, so an ID that is reused
+never revives an entry of its former particle.
+
+Interaction table
+-----------------
+
+Each particle's type bit 0 is its class. The pair class is the sum of the
+two classes (0, 1 or 2). For each pair class the table holds `core2`, the
+squared core diameter, `well2`, the squared well diameter, and `depth`, the
+well's depth. A pair class has a well when `well2 > core2`. The well
+diameter must not exceed one cell (`well2 <= 2^24`), so every interaction
+lies within the 27 cells around a particle.
+
+Prediction
+----------
+
+The prediction unit times one pair (i, j) a cycle, where i is the walked
+particle. For the self pair (i, i) it times the cell crossing instead.
+
+Common time. With `delta = (t_j - t_i) mod 2^24` read as signed 24 bits:
+if `delta >= 0`, i is advanced by `dt_i = min(delta, 65535)` and
+`t0 = t_j`, else j is advanced by `dt_j = min(-delta, 65535)` and
+`t0 = t_i`.
+
+Advance. Each axis `P = p + trunc0(v * dt / 2^10)`, held as 25 bits signed.
+
+Separation. `dr = P_j - P_i` on each axis (26 bits signed). The pair is
+*far* when any `|dr| >= 2^20`. `dr_s = trunc0(dr / 2^7)` and
+`dv_s = trunc0((v_j - v_i) / 2^5)`.
+
+Products. `b = sum(dr_s * dv_s)`, `a = sum(dv_s^2)`, `q = sum(dr_s^2)`.
+
+Choice of boundary, with `core2`, `well2` and `depth` of the pair class:
+
+#. far, or `a = 0`: no event.
+#. `q < core2` and `b < 0`: core event now, `Q = 0`.
+#. the class has a well and `q < well2`: if `b < 0` and
+   `D = b^2 - a * (q - core2) >= 0`, a core event at
+   `Q = floor((-b - isqrt(D)) * 2^12 / a)`; otherwise the escape at
+   `Q = floor((-b + isqrt(D_w)) * 2^12 / a)` with
+   `D_w = b^2 - a * (q - well2)`.
+#. otherwise, with `d2 = well2` if the class has a well, else `core2`: if
+   `b < 0` and `D = b^2 - a * (q - d2) >= 0`, an event at
+   `Q = floor((-b - isqrt(D)) * 2^12 / a)`; otherwise no event.
+
+An event with `Q >= 2^16` is no event. The event time is
+`(t0 + Q) mod 2^24`. The factor `2^12` converts `b / a`, in units of
+2^12 ticks, to ticks.
+
+Cell crossing (the self pair, walked particle local). For each axis with
+velocity `v`, `speed = |v|`, and `f` the position's low 19 bits: the
+distance is `2^19 - f` when `v > 0` and `f + 1` when `v < 0`. An axis with
+`speed < 16` never crosses. Otherwise let `e` be the index of speed's
+leading one, `m = speed >> (e - 3)`, plus one when any lower bit of speed
+is set, and if `m = 16` then `m = 8` and `e = e + 1`. The axis time is
+`(dist * R[m]) >> (e + 3)` with `R[m] = floor(2^16 / m)`. This rounds the
+speed up, so the estimate is never later than the true crossing, and an
+early estimate only costs a walk. `Q` is the least axis time, limited to
+`W`, and the event time is `(t_i + Q) mod 2^24` with partner i.
+
+The running minimum keeps the earliest candidate of each walk, comparing
+24-bit times by the sign of their difference; on equal times the earlier
+candidate stays. The entry that it emits carries `max(T, now)` where
+`now` is the engine's current time, the owner's and partner's counters as
+read for the prediction, and the time modulo 2^20.
+
+Commit
+------
+
+The commit unit takes the live head with event time `T`, owner O and
+partner P. The 24-bit time is `now + ((T20 - now) mod 2^20)`.
+
+Cell crossing (O = P). O is advanced to `T` and its time word written. If
+its cell changed, it is moved between cell lists. A local particle that
+reaches a halo cell migrates: it is sent out as a migration and stays here
+as a halo copy. O is then walked.
+
+Pair event. Both are advanced to `T`. With `dr`, `dr_s`, `dv_s`, `b` and
+`q` computed as in prediction (both particles now at `T`):
+
+* The event is at the core when the class has no well, or when
+  `2 * q <= core2 + well2`. It is then a bounce with `U = -b`, taken only
+  when `b < 0`.
+* Otherwise it is at the well boundary. With `b < 0` it is a capture,
+  `U = -isqrt(b^2 + 4 * depth * q)`. With `b >= 0` it is an escape,
+  `U = isqrt(b^2 - 4 * depth * q)`, when `b^2 >= 4 * depth * q`, and a
+  bounce back, `U = -b`, when not.
+* An event whose condition fails (a core event with `b >= 0`) changes no
+  velocity. Both particles are still advanced and walked.
+
+The impulse on each axis is `delta = trunc0((b - U) * dr_s * 16 / q)`, and
+the new velocities are `v_O + delta` and `v_P - delta`, saturated to 18
+bits. `q = 0` gives no impulse.
+
+Well events then nudge the pair onto the side of the boundary where the
+event leaves it, so that a later prediction classifies it correctly
+whatever the rounding of `T`. A capture or bounce back must leave
+`q < well2`, and an escape `q >= well2`, with `q` computed from the new
+positions exactly as the prediction unit will. While the condition fails,
+at most four times, each particle moves 512 pu per axis along the sign of
+`dr` (toward the partner for a capture or bounce back, away for an escape),
+and `q` is computed again.
+
+Both particles' states and time words are written. A halo participant is
+written too, with no entry of its own, because its neighbour commits the
+same event with the same arithmetic. Both particles are walked, a halo copy
+against local particles only. A local particle that is in a border cell
+after the event is exported as a halo update, and one that has reached a
+halo cell migrates.
+
+Head rules
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Owner counter
+     - Partner counter
+     - Action
+   * - unchanged
+     - unchanged
+     - commit, if `T` is at or before the horizon
+   * - unchanged
+     - moved
+     - drop, and walk the owner again
+   * - moved
+     - either
+     - drop only
+
+A stale head is dropped whatever the horizon. When the live head is beyond
+the horizon the engine stops and reports that head's time once. A new
+horizon restarts it.
+
+Event cycle
+-----------
+
+The engine works ahead on the queue head. While the walks of event n are in
+flight, the commit unit reads the head (a peek), checks it and computes the
+new states of its two particles in its own registers. It then starts the
+walks of both particles with the peek's speculation tag. Those pairs take
+the two peeked particles' new states from the commit registers by ID
+compare; every pair without the tag reads the banks.
+
+The peek is confirmed when all of the following hold:
+
+* every walk that was started before the peek has inserted its entry
+  (event walks, walks of stale owners, halo walks and load walks)
+* no halo update or halo arrival has been written since the peek
+* the head entry equals the peeked entry
+* both counters, read again, still match
+
+The head is then popped and both particles are written back, and the tagged
+walks continue as ordinary walks. Otherwise the peek is squashed: the
+tagged pairs and any tagged entry are dropped, and the new head is peeked.
+Only a popped entry is written back. The commit latency, from the pop to
+the velocity write-back, is at most 28 cycles. The computation of a peek,
+from the head read to the new states, is at most 28 cycles too, including
+the square root of a well event.
+
+Halo updates from the mesh are held until every event at or before the
+update's time has been committed here: an update with time `u` is applied
+when no peek is open and the live head is later than `u` or the queue is
+empty. This keeps a neighbour's update of a shared partner from cancelling
+the shared event before this engine commits it. Horizon messages pass a
+held update.
+
+Loads and removals are executed between events, when no peek is open.
+
+Error flags
+-----------
+
+Each error is sticky, stops commits and is cleared only by reset or by
+`CONTROL.clear_errors`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - Set when
+   * - `queue_overflow`
+     - an entry is pushed out of the last node and its owner counter is still current
+   * - `cell_overflow`
+     - a particle enters a cell whose three slots are full; the cell's overflow bit is set and the particle is not listed
+   * - `store_full`
+     - a load or halo arrival finds no free ID
+   * - `counter_alias`
+     - an epoch count reaches 8
+
+Capacity
+--------
+
+The queue holds `32 x QUEUE_NODES` entries (512 at 16). Each stored particle
+has at most one live entry, so live entries never exceed 512, and the rest
+of the queue holds stale entries until they reach the head. The store holds
+512 IDs. The largest load that you may give is 432 particles, so that
+80 IDs stay free for halo arrivals and migrations. A load beyond the free
+IDs sets `store_full`.
+
+Microarchitecture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Prediction unit
+     - `predict_unit`
+     - one pair a cycle through a fixed-latency pipeline
+   * - Running minimum
+     - `event_min`
+     - earliest candidate of each walk; emits its queue entry
+   * - Cell walker
+     - `cell_walker`
+     - walk requests to pair streams
+   * - Event queue
+     - `event_queue`, `queue_node`
+     - sorted chain of `QUEUE_NODES` nodes of 32 entries
+   * - Commit unit
+     - `commit_unit`
+     - sequencer: peek, stale check, impulse, write-back, mesh operations
+   * - Particle store
+     - `particle_store`
+     - the six prediction macros, bank arbitration, forwarding, ID allocation
+   * - Mesh port
+     - `mesh_port`
+     - flits to requests and back, held halo updates, horizon
+   * - Configuration ring
+     - `config_ring`
+     - ring stage and core registers
+   * - Memory BIST
+     - `bist_controller`
+     - March C- on all macros
+
+Walks are requested by the commit unit into a walk FIFO of 8 entries. The
+cell walker takes one walk at a time. It first asks the particle store for
+the walked particle's state, which the prediction unit holds for the whole
+walk, then streams the self pair (local particles only) and one pair for
+each valid slot of the 27 cells, skipping the particle itself and, for a
+halo walk, other halo copies. The last pair of a walk is marked. A walk
+with no pair at all (a halo copy with no local neighbour) is reported done
+at once.
+
+For each pair, the particle store reads the partner's state and time word
+from its bank and the prediction unit starts the pair on the next cycle.
+Since every pair of a walk shares the walked particle, each pair needs one
+read of one bank, so the stream runs at one pair a cycle. The commit unit
+has priority at the banks, and a pair read that meets a commit access waits
+a cycle.
+
+The event queue is a chain of nodes, each a circular buffer in its own
+32x46 register file with its own head pointer, count, head entry and tail
+entry. All nodes before the last occupied one are full. An insert finds the
+first node whose tail entry is later than the new entry (or the last
+occupied node), ripples through that node one entry per cycle, writing the
+earlier of the carried and the stored entry and carrying the later one, and
+passes the node's last entry to the next node, which stores it at its front
+by moving its head pointer back. Full nodes behind it pass their tails on in
+the same way, in parallel. A pop advances node 0's head pointer and moves
+one entry from the front of each node to the back of the one before it,
+with all nodes in parallel. Each node's ripple step reads, compares, selects
+and writes back in one cycle, which is the design's tightest loop.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - `clk`
+     - 1.111 ns (900 MHz); 10 ns in shift
+     - everything but the ring stage
+   * - `ring_clk`
+     - 10 ns, asynchronous to `clk`
+     - ring register stage and the ring side of the register handshake
+
+`rst_n` and `ring_rst_n` are active low and asynchronous at the pins. Each
+passes through its domain's `reset_sync`, which asserts at once and releases
+after two edges of its clock. All other registers have synchronous resets.
+In `test_mode` the synchronizers are bypassed and the pin drives the reset.
+`clock_gate` ORs its domain's synchronized reset into the enable, so gated
+registers see the reset's clock edges.
+
+A reset of the core domain alone clears the queue, the walk FIFO, the
+pipelines, the particle occupancy and the error flags, keeps nothing of the
+particles, and then clears every cell word (about 260 cycles, shown by
+`STATUS.init_done`). The configuration registers keep their values only in
+the ring domain's copy; the core copies return to their reset values. A
+reset of the ring domain alone clears the ring stage and the ring side of
+the handshake. A request in flight across the crossing when either side
+resets is discarded by the other side.
+
+The minimum length of `rst_n` is 32 cycles of `clk` and 3 cycles of
+`ring_clk`, so that the ring side sees it. The minimum length of
+`ring_rst_n` is 3 cycles of `ring_clk`. While a domain is in reset,
+`mesh_in_ready`, `mesh_out_valid` and `ring_out_valid` are held low through
+the asynchronously asserting output of its `reset_sync`.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Held
+     - Clocks
+   * - `func`
+     - `test_mode` = 0, `scan_enable` = 0, BIST collars off
+     - `clk` 1.111 ns, `ring_clk` 10 ns
+   * - `bist`
+     - `test_mode` = 0, `scan_enable` = 0, BIST collars on
+     - as in `func`
+   * - `shift`
+     - `test_mode` = 1, `scan_enable` = 1
+     - both 10 ns from one tester source
