@@ -189,3 +189,35 @@ and `bist_expect`. A wrapper compares the read data of the next cycle with
 `bist_expect` in every bit and sets its sticky `bist_fail` on a mismatch.
 `bist_clear` clears it. A 32-entry wrapper takes only addresses below 32.
 The fail bits are numbered as in the interface specification.
+
+SRAM wrappers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Functional port
+   * - `sram_state`
+     - `fakeram_256x128`
+     - `ce`, `we`, `addr[7:0]`, `wdata[127:0]`, `rdata[127:0]`
+   * - `sram_time`
+     - `fakeram7_256x32`
+     - `ce`, `we`, `addr[7:0]`, `wdata[31:0]`, `rdata[31:0]`
+   * - `sram_cells`
+     - `fakeram7_256x34`
+     - `ce`, `we`, `addr[7:0]`, `wdata[33:0]`, `rdata[33:0]`
+   * - `sram_queue`
+     - `fakeregfile_32x46`
+     - `ren`, `raddr[4:0]`, `rdata[45:0]`, `wen`, `waddr[4:0]`, `wdata[45:0]`
+
+Every wrapper also has `clk`, `reset`, `test_enable` and the BIST bus
+(`bist_select`, `bist_ce`, `bist_we`, `bist_addr[7:0]`, `bist_data`,
+`bist_compare`, `bist_expect`, `bist_clear`, `bist_fail`). A read (`ce`
+with `we` low, or `ren`) gives its word on `rdata` on the next cycle, and
+`rdata` then holds until the next read, because the macro's clock is gated
+off between accesses. After a write of the single-port macros `rdata` is
+not defined. In `sram_queue` a read and a write in one cycle are allowed,
+and a read of the address being written gives the old word. With
+`bist_select` high the functional inputs are ignored.
