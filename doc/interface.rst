@@ -161,7 +161,7 @@ state word as in the specification's data formats.
    * - 3
      - HALO_UPDATE
      - yes
-     - held until every event at or before its time has committed; then write position and velocity of halo copy ID, time word as a write-back, move its cell, walk it; a position outside the frame removes it
+     - held until every event at or before its time has committed; then write position and velocity of halo copy ID, time word as a write-back, move its cell, walk it; a copy that leaves the frame is removed by REMOVE instead
    * - 4
      - REMOVE
      - no
