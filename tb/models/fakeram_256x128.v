@@ -1,0 +1,39 @@
+// Behavioural model of fakeram_256x128
+
+module fakeram_256x128 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [7:0]   addr_in,
+    input  wire [127:0]  wd_in,
+    output reg  [127:0]  rd_out
+);
+
+    reg [127:0] mem [0:255];
+    reg [8*32-1:0] fault_name;
+    reg fault;
+
+    // Plant a stuck-at-0 on bit 0 of word 5 when +sram_fault names this macro
+    initial begin
+        fault = 1'b0;
+        if ($value$plusargs("sram_fault=%s", fault_name))
+            fault = (fault_name == "fakeram_256x128");
+    end
+
+    // Write replaces the word, read returns it, the output is undefined after a write
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+                if (fault && addr_in == 8'd5)
+                    mem[addr_in][0] <= 1'b0;
+                rd_out <= {128{1'bx}};
+            end else begin
+                rd_out <= mem[addr_in];
+                if (fault && addr_in == 8'd5)
+                    rd_out[0] <= 1'b0;
+            end
+        end
+    end
+
+endmodule
