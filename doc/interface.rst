@@ -175,9 +175,14 @@ state word as in the specification's data formats.
      - no
      - send STATE for ID
 
+A HALO_UPDATE whose time is beyond the horizon waits in the engine until a
+later HORIZON releases it, and a HORIZON can pass only that one waiting
+update. The router must therefore send the next HORIZON before any other
+message that follows such an update.
+
 Fields that an operation does not use are ignored. A HALO_UPDATE or REMOVE
 of an ID that is not valid, or an update of a local particle, is ignored.
-Operation codes 0 and 7 to 15 are ignored.
+Operation codes 0 and 7 to 15 are dropped as one-flit messages.
 
 .. list-table:: Outbound operations
    :header-rows: 1
@@ -287,7 +292,8 @@ hop count less one. Responses and commands 0 pass unchanged.
      - w
      - starts a write of `data` to core register CORE_WADDR
 
-A core read or write crosses into the core clock and back. It is busy for
+Unused and write-only addresses read as 0, in both register maps. A core
+read or write crosses into the core clock and back. It is busy for
 at most 4 `ring_clk` cycles. A CORE_READ or CORE_WDATA that arrives while a
 request is busy is dropped and sets the overrun bit. Leave 4 ring cycles
 between requests to one engine.
@@ -309,7 +315,7 @@ between requests to one engine.
      - WINDOW_LOG2
      - rw
      - 14
-     - window length, 8 to 16
+     - window length, 8 to 16; a write outside that range is clamped
    * - 0x02
      - STATUS
      - r

@@ -469,13 +469,23 @@ In `test_mode` the synchronizers are bypassed and the pin drives the reset.
 registers see the reset's clock edges.
 
 A reset of the core domain alone clears the queue, the walk FIFO, the
-pipelines, the particle occupancy and the error flags, keeps nothing of the
-particles, and then clears every cell word (about 260 cycles, shown by
-`STATUS.init_done`). The configuration registers keep their values only in
-the ring domain's copy; the core copies return to their reset values. A
-reset of the ring domain alone clears the ring stage and the ring side of
-the handshake. A request in flight across the crossing when either side
-resets is discarded by the other side.
+pipelines, the particle occupancy, the error flags and every core register
+(the interaction table included), keeps nothing of the particles, and then
+clears every cell word (about 260 cycles, shown by `STATUS.init_done`). You
+must write the configuration again after a core reset. A reset of the ring
+domain alone clears the ring's two register stages and the ring side of the
+handshake, and the core keeps running.
+
+The register crossing is a toggle handshake. The ring side flips a request
+bit with the held write flag, address and data, and the core flips an
+acknowledge bit once it has executed the request, with the read data held.
+Both bits, and each side's view of the other side's reset, pass through
+`sync_bit`. The held data is not reset. The core skips a write whose ring
+side went into reset before the core executed it, and while the ring side
+sees the core in reset it drops its request and refuses new ones (setting
+the overrun bit). A read that completes as a core reset arrives has its
+data-valid bit withdrawn on the next cycle. A request is busy for 3 ring
+cycles, 4 at most.
 
 The minimum length of `rst_n` is 32 cycles of `clk` and 3 cycles of
 `ring_clk`, so that the ring side sees it. The minimum length of

@@ -234,7 +234,9 @@ module dmd_engine #(
     assign mesh_out_valid = mesh_out_valid_reg & ~core_reset;
     assign ring_out_valid = ring_out_valid_reg & ~ring_reset;
 
-    config_ring u_config_ring (
+    config_ring #(
+        .MACROS (MACROS)
+    ) u_config_ring (
         .ring_clk           (ring_clk),
         .ring_reset         (ring_reset),
         .clk                (clk),
