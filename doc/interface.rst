@@ -194,7 +194,7 @@ Operation codes 0 and 7 to 15 are dropped as one-flit messages.
    * - 1
      - ID_ASSIGNED
      - no
-     - tag and the ID given to a LOAD or HALO_ARRIVE; refused = 1 when the store was full
+     - tag and the ID given to a LOAD or HALO_ARRIVE; refused = 1 and ID 0 when the store was full
    * - 2
      - HALO_EXPORT
      - yes
@@ -202,7 +202,7 @@ Operation codes 0 and 7 to 15 are dropped as one-flit messages.
    * - 3
      - MIGRATE
      - yes
-     - a local particle that reached a halo cell; it stays here as a halo copy
+     - a local particle that reached a halo cell, with its state as stored (halo bit set); it stays here as a halo copy
    * - 4
      - STATE
      - yes

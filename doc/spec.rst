@@ -182,7 +182,12 @@ On each write-back at time `T` of a particle whose old time word is
 * `counter_alias` is set when the new epoch count is 8 or more; the count saturates at 15
 
 A load writes counter `old + 1` and epoch count 1, so an ID that is reused
-never revives an entry of its former particle.
+never revives an entry of its former particle. A reset clears every time
+word, so the first load of an ID writes counter 1. A removal increments the
+counter only and never sets `counter_alias`.
+
+A halo walk gives no entry when its earliest event is more than `W` after
+`now`, which keeps every queue entry within the window.
 
 Interaction table
 -----------------
@@ -190,9 +195,11 @@ Interaction table
 Each particle's type bit 0 is its class. The pair class is the sum of the
 two classes (0, 1 or 2). For each pair class the table holds `core2`, the
 squared core diameter, `well2`, the squared well diameter, and `depth`, the
-well's depth. A pair class has a well when `well2 > core2`. The well
-diameter must not exceed one cell (`well2 <= 2^24`), so every interaction
-lies within the 27 cells around a particle.
+well's depth. A pair class has a well when `well2 > core2`. Because a
+particle can be listed in its old cell for up to an eighth of a cell plus
+129 pu after it has left it, the well diameter must stay below 7/8 of a
+cell (`well2 <= 12,837,833`), so every interaction lies within the 27 cells
+around a particle's listed cell.
 
 Prediction
 ----------
@@ -235,11 +242,14 @@ velocity `v`, `speed = |v|`, and `f` the position's low 19 bits: the
 distance is `2^19 - f` when `v > 0` and `f + 1` when `v < 0`. An axis with
 `speed < 16` never crosses. Otherwise let `e` be the index of speed's
 leading one, `m = speed >> (e - 3)`, plus one when any lower bit of speed
-is set, and if `m = 16` then `m = 8` and `e = e + 1`. The axis time is
-`(dist * R[m]) >> (e + 3)` with `R[m] = floor(2^16 / m)`. This rounds the
-speed up, so the estimate is never later than the true crossing, and an
-early estimate only costs a walk. `Q` is the least axis time, limited to
-`W`, and the event time is `(t_i + Q) mod 2^24` with partner i.
+and `m = speed >> (e - 3)`, from 8 to 15. The axis time is
+`((dist * R[m]) >> (e + 3)) + 1` with `R[m] = ceil(2^16 / m)`. This rounds
+the speed down and the time up, so the committed advance always leaves the
+cell, at most an eighth of the distance plus one tick late. An estimate
+that is never late would not do: a particle next to the boundary would get
+a zero time, stay where it is and commit again at the same time. `Q` is the
+least axis time, limited to `W`, and the event time is `(t_i + Q) mod 2^24`
+with partner i.
 
 The running minimum keeps the earliest candidate of each walk, comparing
 24-bit times by the sign of their difference; on equal times the earlier
@@ -257,6 +267,9 @@ Cell crossing (O = P). O is advanced to `T` and its time word written. If
 its cell changed, it is moved between cell lists. A local particle that
 reaches a halo cell migrates: it is sent out as a migration and stays here
 as a halo copy. O is then walked.
+
+Both particles are advanced by `min((T - t) mod 2^24, 65535)` ticks, as in
+prediction.
 
 Pair event. Both are advanced to `T`. With `dr`, `dr_s`, `dv_s`, `b` and
 `q` computed as in prediction (both particles now at `T`):
@@ -281,8 +294,9 @@ whatever the rounding of `T`. A capture or bounce back must leave
 `q < well2`, and an escape `q >= well2`, with `q` computed from the new
 positions exactly as the prediction unit will. While the condition fails,
 at most four times, each particle moves 512 pu per axis along the sign of
-`dr` (toward the partner for a capture or bounce back, away for an escape),
-and `q` is computed again.
+the event's `dr` (toward the partner for a capture or bounce back, away for
+an escape), and `q` is computed again from the stored 22-bit positions. The
+signs are those of the event and are kept for all four steps.
 
 Both particles' states and time words are written. A halo participant is
 written too, with no entry of its own, because its neighbour commits the
@@ -312,7 +326,17 @@ Head rules
 
 A stale head is dropped whatever the horizon. When the live head is beyond
 the horizon the engine stops and reports that head's time once. A new
-horizon restarts it.
+horizon restarts it. After a reset the engine takes no head until the first
+HORIZON arrives. An engine stopped by an error also reports HEAD_TIME, with
+the head entry's time, or with the horizon when the queue is empty.
+HEAD_TIME is sent once for each HORIZON.
+
+A head is dropped or committed only at a decision point, when no walk is in
+flight and every entry that a walk owes has been inserted. A head whose
+owner moved may be dropped at any time, because dropping it changes
+nothing else. A head whose only stale particle is the partner waits for a
+decision point, because otherwise the owner's new walk could read states
+from before an earlier event.
 
 Event cycle
 -----------
@@ -342,8 +366,9 @@ the square root of a well event.
 
 Halo updates from the mesh are held until every event at or before the
 update's time has been committed here: an update with time `u` is applied
-when no peek is open and the live head is later than `u` or the queue is
-empty. This keeps a neighbour's update of a shared partner from cancelling
+at a decision point when no peek is open and the head entry, live or stale,
+is later than `u`, or the queue is empty. It comes before the head's own
+decision at that point. This keeps a neighbour's update of a shared partner from cancelling
 the shared event before this engine commits it. Horizon messages pass a
 held update.
 
@@ -363,7 +388,7 @@ Each error is sticky, stops commits and is cleared only by reset or by
    * - `queue_overflow`
      - an entry is pushed out of the last node and its owner counter is still current
    * - `cell_overflow`
-     - a particle enters a cell whose three slots are full; the cell's overflow bit is set and the particle is not listed
+     - a particle enters a cell whose three slots are full; the cell's overflow bit is set and the particle is not listed, though it is still stored and walked
    * - `store_full`
      - a load or halo arrival finds no free ID
    * - `counter_alias`
@@ -471,7 +496,8 @@ registers see the reset's clock edges.
 A reset of the core domain alone clears the queue, the walk FIFO, the
 pipelines, the particle occupancy, the error flags and every core register
 (the interaction table included), keeps nothing of the particles, and then
-clears every cell word (about 260 cycles, shown by `STATUS.init_done`). You
+clears every cell word and every time word (about 260 cycles, shown by
+`STATUS.init_done`). You
 must write the configuration again after a core reset. A reset of the ring
 domain alone clears the ring's two register stages and the ring side of the
 handshake, and the core keeps running.
