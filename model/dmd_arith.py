@@ -174,7 +174,7 @@ def predict_pair(state_i, time_i, state_j, time_j, table, window_log2, halo_walk
     return (True, (t0 + q_time) & TIME_MASK)
 
 
-RECIPROCAL = [0] + [(1 << 16) // m for m in range(1, 17)]
+RECIPROCAL = [0] * 8 + [-(-(1 << 16) // m) for m in range(8, 16)]
 
 
 def axis_crossing(f, v):
@@ -182,14 +182,11 @@ def axis_crossing(f, v):
     if speed < 16:
         return None
     dist = (1 << CELL_SHIFT) - f if v > 0 else f + 1
+
+    # Round the speed down and the time up, so the advance always leaves the cell
     e = speed.bit_length() - 1
     m = speed >> (e - 3)
-    if speed & ((1 << (e - 3)) - 1):
-        m += 1
-    if m == 16:
-        m = 8
-        e += 1
-    return (dist * RECIPROCAL[m]) >> (e + 3)
+    return ((dist * RECIPROCAL[m]) >> (e + 3)) + 1
 
 
 def cell_crossing(state_i, time_i, window_log2):

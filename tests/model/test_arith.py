@@ -92,6 +92,12 @@ def shift(word, cells):
     return da.pack_state(pos, fields["vel"], fields["type"], fields["halo"], fields["valid"])
 
 
+def inside(word, cells):
+    # Keep the shifted pair clear of the frame edges, where positions wrap
+    pos = da.unpack_state(word)["pos"]
+    return all(CELL // 2 <= p + c * CELL < 15 * CELL // 2 for p, c in zip(pos, cells))
+
+
 def test_antisymmetry():
     rng = random.Random(1)
     for _ in range(400):
@@ -108,6 +114,8 @@ def test_frame_shift():
     for _ in range(400):
         a, ta, b, tb = random_pair(rng)
         cells = [rng.choice((-2, -1, 1, 2)) for _ in range(3)]
+        if not inside(a, cells) or not inside(b, cells):
+            continue
         t_commit = max(da.time_of(ta), da.time_of(tb)) + rng.randint(0, 500)
         assert da.predict_pair(a, ta, b, tb, TABLE, 14) == \
             da.predict_pair(shift(a, cells), ta, shift(b, cells), tb, TABLE, 14)
@@ -117,15 +125,24 @@ def test_frame_shift():
         assert moved == (shift(new_a, cells), shift(new_b, cells), kind)
 
 
-def test_cell_crossing_never_late():
+def test_cell_crossing_leaves_cell():
     rng = random.Random(3)
-    for _ in range(400):
+    for _ in range(2000):
         pos = [CELL * 3 + rng.randrange(CELL) for _ in range(3)]
-        vel = [rng.randint(-60000, 60000) for _ in range(3)]
+        vel = [rng.choice((1, -1)) * rng.randint(16, 131071) for _ in range(3)]
         word = state(pos, vel)
         t_event = da.cell_crossing(word, da.pack_time(0, 1, 0), 16)
-        moved = da.commit_crossing(word, da.pack_time(0, 1, 0), t_event)
-        assert da.cell_of(da.unpack_state(moved)["pos"]) == [3, 3, 3]
+        if t_event == 1 << 16:
+            continue
+        moved = da.unpack_state(da.commit_crossing(word, da.pack_time(0, 1, 0), t_event))
+
+        # Check the crossing axis left the cell by at most an eighth of a cell
+        cells = da.cell_of(moved["pos"])
+        assert cells != [3, 3, 3]
+        for axis in range(3):
+            if cells[axis] != 3:
+                edge = CELL * 4 if vel[axis] > 0 else CELL * 3 - 1
+                assert abs(moved["pos"][axis] - edge) <= abs(pos[axis] - edge) // 8 + 256
 
 
 def test_writeback_time():
