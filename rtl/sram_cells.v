@@ -33,14 +33,13 @@ module sram_cells (
     assign macro_addr  = bist_select ? bist_addr : addr;
     assign macro_wdata = bist_select ? {34{bist_data}} : wdata;
 
-    // Clock the macro only on an access. The macro holds no state that a
-    // reset must clear, so the gate stays closed in reset.
+    // Clock the macro only on an access
     wire macro_clk;
 
     clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (macro_ce),
-        .reset       (1'b0),
+        .reset       (reset),
         .test_enable (test_enable),
         .gated_clk   (macro_clk)
     );

@@ -45,15 +45,14 @@ module sram_queue (
     assign macro_waddr = bist_select ? bist_addr[4:0] : waddr;
     assign macro_wdata = bist_select ? {46{bist_data}} : wdata;
 
-    // Clock each macro port only on its own access. The macro holds no state
-    // that a reset must clear, so the gates stay closed in reset.
+    // Clock each macro port only on its own access
     wire read_clk;
     wire write_clk;
 
     clock_gate u_read_clock_gate (
         .clk         (clk),
         .enable      (macro_ren),
-        .reset       (1'b0),
+        .reset       (reset),
         .test_enable (test_enable),
         .gated_clk   (read_clk)
     );
@@ -61,7 +60,7 @@ module sram_queue (
     clock_gate u_write_clock_gate (
         .clk         (clk),
         .enable      (macro_wen),
-        .reset       (1'b0),
+        .reset       (reset),
         .test_enable (test_enable),
         .gated_clk   (write_clk)
     );

@@ -15,11 +15,15 @@ module fakeregfile_32x46 (
     reg [45:0] mem [0:31];
     reg [8*32-1:0] fault_name;
     reg fault;
+    integer fault_address;
     integer i;
 
-    // Plant a stuck-at-0 on bit 0 of word 5 when +sram_fault names this macro
+    // Plant a stuck-at-0 on bit 0 of word 5 (or +sram_fault_address) when
+    // +sram_fault names this macro
     initial begin
         fault = 1'b0;
+        if (!$value$plusargs("sram_fault_address=%d", fault_address))
+            fault_address = 5;
         if ($value$plusargs("sram_fault=%s", fault_name))
             fault = (fault_name == "fakeregfile_32x46");
     end
@@ -31,7 +35,7 @@ module fakeregfile_32x46 (
                 if (wmask_in[i])
                     mem[waddr_in][i] <= wdata_in[i];
             end
-            if (fault && waddr_in == 5'd5)
+            if (fault && {27'd0, waddr_in} == fault_address)
                 mem[waddr_in][0] <= 1'b0;
         end
     end
@@ -40,7 +44,7 @@ module fakeregfile_32x46 (
     always @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= mem[raddr_in];
-            if (fault && raddr_in == 5'd5)
+            if (fault && {27'd0, raddr_in} == fault_address)
                 rdata_out[0] <= 1'b0;
         end
     end
