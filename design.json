@@ -22,7 +22,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=physics",
+      "+test=halo",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min +seed=1",
+      "+test=backpressure",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=fakeram7_256x34",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dmd_model.py",

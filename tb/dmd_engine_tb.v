@@ -1,0 +1,1780 @@
+// Chiton-DMD engine testbench
+
+`timescale 1ns/1ps
+
+module dmd_engine_tb;
+
+    // Ring registers
+    localparam [7:0] RING_STATUS = 8'h00;
+    localparam [7:0] CORE_READ   = 8'h01;
+    localparam [7:0] CORE_RDATA  = 8'h02;
+    localparam [7:0] CORE_WADDR  = 8'h03;
+    localparam [7:0] CORE_WDATA  = 8'h04;
+
+    // Core registers
+    localparam [7:0] CONTROL            = 8'h00;
+    localparam [7:0] WINDOW_LOG2        = 8'h01;
+    localparam [7:0] STATUS             = 8'h02;
+    localparam [7:0] ERRORS             = 8'h03;
+    localparam [7:0] BIST_FAIL          = 8'h04;
+    localparam [7:0] CORE2              = 8'h08;
+    localparam [7:0] EVENTS             = 8'h20;
+    localparam [7:0] PAIRS              = 8'h22;
+    localparam [7:0] CYCLES             = 8'h24;
+    localparam [7:0] MAX_COMMIT_LATENCY = 8'h2A;
+    localparam [7:0] PARTICLES          = 8'h2C;
+
+    // Ring commands
+    localparam [1:0] RING_NONE     = 2'd0;
+    localparam [1:0] RING_WRITE    = 2'd1;
+    localparam [1:0] RING_READ     = 2'd2;
+    localparam [1:0] RING_RESPONSE = 2'd3;
+
+    // Mesh operations
+    localparam [3:0] OP_WAIT        = 4'd0;
+    localparam [3:0] OP_LOAD        = 4'd1;
+    localparam [3:0] OP_HALO_ARRIVE = 4'd2;
+    localparam [3:0] OP_HALO_UPDATE = 4'd3;
+    localparam [3:0] OP_REMOVE      = 4'd4;
+    localparam [3:0] OP_HORIZON     = 4'd5;
+    localparam [3:0] OP_READ        = 4'd6;
+
+    localparam [3:0] OUT_ID_ASSIGNED = 4'd1;
+    localparam [3:0] OUT_HALO_EXPORT = 4'd2;
+    localparam [3:0] OUT_MIGRATE     = 4'd3;
+    localparam [3:0] OUT_STATE       = 4'd4;
+    localparam [3:0] OUT_HEAD_TIME   = 4'd5;
+
+    localparam integer FLITS = 4096;
+
+    // Ports
+    reg          clk = 1'b0;
+    reg          rst_n = 1'b1;
+    reg          ring_clk = 1'b0;
+    reg          ring_rst_n = 1'b1;
+    reg          ring_in_valid = 1'b0;
+    reg  [31:0]  ring_in_data = 32'd0;
+    wire         ring_out_valid;
+    wire [31:0]  ring_out_data;
+    reg          mesh_in_valid = 1'b0;
+    wire         mesh_in_ready;
+    reg  [127:0] mesh_in_data = 128'd0;
+    wire         mesh_out_valid;
+    reg          mesh_out_ready = 1'b1;
+    wire [127:0] mesh_out_data;
+    reg  [15:0]  scan_in = 16'd0;
+    wire [15:0]  scan_out;
+    reg          scan_enable = 1'b0;
+    reg          test_mode = 1'b0;
+
+    dmd_engine dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .mesh_in_valid  (mesh_in_valid),
+        .mesh_in_ready  (mesh_in_ready),
+        .mesh_in_data   (mesh_in_data),
+        .mesh_out_valid (mesh_out_valid),
+        .mesh_out_ready (mesh_out_ready),
+        .mesh_out_data  (mesh_out_data),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .scan_enable    (scan_enable),
+        .test_mode      (test_mode)
+    );
+
+    // Run settings
+    real    period_ns = 1.111;
+    string  test_name = "workload";
+    string  case_folder = "tests/cases";
+    integer seed = 1;
+    integer errors = 0;
+    reg     checks_on = 1'b0;
+    reg     [63:0] watchdog_cycles = 64'd3000000;
+    reg     [31:0] random_state = 32'h2545f491;
+
+    // Loop bounds add this variable so that Verilator keeps the loops rolled
+    integer rolled = 0;
+
+    // Random numbers
+    function automatic [31:0] random32();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic integer random_range(input integer low, input integer high);
+        return low + (random32() % (high - low + 1));
+    endfunction
+
+    // Failure reporting
+    task automatic fail(input string message);
+        errors = errors + 1;
+        if (errors <= 40)
+            $display("[%0t] ERROR: %s", $time, message);
+    endtask
+
+    task automatic finish_run();
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+    endtask
+
+    task automatic fatal(input string message);
+        fail(message);
+        $display("[%0t] stopping %s after a fatal error", $time, test_name);
+        finish_run();
+    endtask
+
+    // Clocks
+    // Round the half period to the 1 ps resolution so that every edge time can be predicted
+    real clk_half = 0.556;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        clk_half = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+        #0.3;
+        forever #(clk_half) clk = ~clk;
+    end
+
+    initial begin
+        #2.37;
+        forever #5 ring_clk = ~ring_clk;
+    end
+
+    // Move a reset edge off the clock edges, where zero-delay simulation has no defined order
+    task automatic keep_off_edges();
+        real phase;
+        repeat (2) begin
+            phase = ($realtime - 0.3) - clk_half * $floor(($realtime - 0.3) / clk_half);
+            if (phase < 0.003 || clk_half - phase < 0.003)
+                #0.007;
+            phase = ($realtime - 2.37) - 5.0 * $floor(($realtime - 2.37) / 5.0);
+            if (phase < 0.003 || 5.0 - phase < 0.003)
+                #0.007;
+        end
+    endtask
+
+    reg [63:0] cycle = 64'd0;
+    reg [63:0] ring_edges = 64'd0;
+    realtime   last_clk_edge = 0.0;
+    realtime   last_ring_edge = 0.0;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        last_clk_edge = $realtime;
+        if (cycle > watchdog_cycles)
+            fatal($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+    end
+
+    // Ring model and checker
+
+    reg        stage_valid [0:1];
+    reg [31:0] stage_word  [0:1];
+    reg        stage_known [0:1];
+    reg        stage_local [0:1];
+    integer    ring_released = 0;
+    reg        ring_response_seen = 1'b0;
+    reg [31:0] ring_response_word = 32'd0;
+    reg        ring_reset_hit = 1'b0;
+    reg        core_reset_hit = 1'b0;
+    integer    ring_words_checked = 0;
+
+    initial begin
+        stage_valid[0] = 1'b0;
+        stage_valid[1] = 1'b0;
+    end
+
+    // Compare ring_out with the word sent two edges earlier, then advance the model
+    always @(posedge ring_clk) begin
+        reg [31:0] word;
+        ring_edges = ring_edges + 1;
+        last_ring_edge = $realtime;
+
+        if (checks_on) begin
+            if (!ring_rst_n) begin
+                if (ring_out_valid !== 1'b0)
+                    fail("ring_out_valid high at a ring_clk edge while ring_rst_n is low");
+            end else if (ring_out_valid !== stage_valid[1]) begin
+                fail($sformatf("ring_out_valid is %b, expected %b (word %08h sent two cycles earlier)",
+                               ring_out_valid, stage_valid[1], stage_word[1]));
+            end else if (stage_valid[1]) begin
+                ring_words_checked = ring_words_checked + 1;
+                if (stage_known[1] && ring_out_data !== stage_word[1])
+                    fail($sformatf("ring_out_data %08h, expected %08h", ring_out_data, stage_word[1]));
+                if (!stage_known[1] && ring_out_data[31:16] !== stage_word[1][31:16])
+                    fail($sformatf("ring read response %08h, expected command, hop and address %04h",
+                                   ring_out_data, stage_word[1][31:16]));
+                if (^ring_out_data === 1'bx)
+                    fail($sformatf("ring_out_data has unknown bits: %08h", ring_out_data));
+                if (stage_local[1]) begin
+                    ring_response_seen = 1'b1;
+                    ring_response_word = ring_out_data;
+                end
+            end
+        end
+
+        if (!ring_rst_n || ring_released < 2) begin
+            stage_valid[0] = 1'b0;
+            stage_valid[1] = 1'b0;
+            ring_reset_hit = 1'b1;
+        end else begin
+            stage_valid[1] = stage_valid[0];
+            stage_word[1]  = stage_word[0];
+            stage_known[1] = stage_known[0];
+            stage_local[1] = stage_local[0];
+            word = ring_in_data;
+            stage_valid[0] = ring_in_valid;
+            stage_known[0] = 1'b1;
+            stage_local[0] = 1'b0;
+            if ((word[31:30] == RING_WRITE || word[31:30] == RING_READ) && word[29:24] == 6'd0) begin
+                stage_word[0]  = {RING_RESPONSE, 6'd0, word[23:16], word[31:30] == RING_WRITE ? word[15:0] : 16'd0};
+                stage_known[0] = (word[31:30] == RING_WRITE);
+                stage_local[0] = 1'b1;
+            end else if (word[31:30] == RING_WRITE || word[31:30] == RING_READ) begin
+                stage_word[0] = {word[31:30], word[29:24] - 6'd1, word[23:0]};
+            end else begin
+                stage_word[0] = word;
+            end
+        end
+
+        ring_released = ring_rst_n ? (ring_released < 3 ? ring_released + 1 : 3) : 0;
+    end
+
+    // Outputs change only at their clock edge or when their reset falls
+    always @(ring_out_valid)
+        if (checks_on && ring_rst_n && $realtime != last_ring_edge)
+            fail("ring_out_valid changed between ring_clk edges");
+
+    always @(mesh_in_ready)
+        if (checks_on && rst_n && $realtime != last_clk_edge)
+            fail("mesh_in_ready changed between clk edges");
+
+    always @(mesh_out_valid)
+        if (checks_on && rst_n && $realtime != last_clk_edge)
+            fail("mesh_out_valid changed between clk edges");
+
+    // Ring access
+
+    reg [63:0] last_request_edge = 64'd0;
+    integer    late_reads = 0;
+
+    function automatic [31:0] ring_word(input [1:0] command, input [5:0] hop, input [7:0] address, input [15:0] data);
+        return {command, hop, address, data};
+    endfunction
+
+    // Wait until a word sent at the next edge is taken by the ring stage
+    task automatic ring_wait_ready();
+        integer tries;
+        tries = 0;
+        @(negedge ring_clk);
+        while (!(ring_rst_n && ring_released >= 2)) begin
+            @(negedge ring_clk);
+            tries = tries + 1;
+            if (tries > 100000)
+                fatal("ring stage stays in reset");
+        end
+    endtask
+
+    task automatic ring_send_raw(input [31:0] word);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = word;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = random32();
+    endtask
+
+    // Send one word for this engine and return its response
+    task automatic ring_access(input [31:0] word, input request, output [15:0] data, output ok);
+        ring_wait_ready();
+        if (request)
+            while (ring_edges + 1 < last_request_edge + 5)
+                @(negedge ring_clk);
+        ring_response_seen = 1'b0;
+        ring_reset_hit = 1'b0;
+        ring_in_valid = 1'b1;
+        ring_in_data = word;
+        if (request)
+            last_request_edge = ring_edges + 1;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = random32();
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        ok = ring_response_seen;
+        data = ring_response_word[15:0];
+        if (!ok && !ring_reset_hit)
+            fail($sformatf("ring: no response to word %08h", word));
+    endtask
+
+    // Ring requests are served by one process
+    localparam [2:0] DO_RING_WRITE = 3'd1;
+    localparam [2:0] DO_RING_READ  = 3'd2;
+    localparam [2:0] DO_CORE_WRITE = 3'd3;
+    localparam [2:0] DO_CORE_READ  = 3'd4;
+
+    reg        ring_go = 1'b0;
+    reg [2:0]  ring_kind = 3'd0;
+    reg [7:0]  ring_address = 8'd0;
+    reg [15:0] ring_data = 16'd0;
+    reg [15:0] ring_result = 16'd0;
+
+    task automatic ring_call(input [2:0] kind, input [7:0] address, input [15:0] data, output [15:0] result);
+        wait (!ring_go);
+        ring_kind = kind;
+        ring_address = address;
+        ring_data = data;
+        ring_go = 1'b1;
+        wait (!ring_go);
+        result = ring_result;
+    endtask
+
+    task automatic ring_write(input [7:0] address, input [15:0] data);
+        reg [15:0] result;
+        ring_call(DO_RING_WRITE, address, data, result);
+    endtask
+
+    task automatic ring_read(input [7:0] address, output [15:0] data);
+        ring_call(DO_RING_READ, address, 16'd0, data);
+    endtask
+
+    task automatic core_write(input [7:0] address, input [15:0] data);
+        reg [15:0] result;
+        ring_call(DO_CORE_WRITE, address, data, result);
+    endtask
+
+    task automatic core_read(input [7:0] address, output [15:0] data);
+        ring_call(DO_CORE_READ, address, 16'd0, data);
+    endtask
+
+    // Serve one ring request at a time
+    initial forever begin
+        reg [15:0] status;
+        reg [15:0] answer;
+        reg ok;
+        integer tries;
+        wait (ring_go);
+        case (ring_kind)
+            DO_RING_WRITE:
+                ring_access(ring_word(RING_WRITE, 6'd0, ring_address, ring_data),
+                            ring_address == CORE_READ || ring_address == CORE_WDATA, ring_result, ok);
+            DO_RING_READ:
+                ring_access(ring_word(RING_READ, 6'd0, ring_address, 16'd0), 1'b0, ring_result, ok);
+            DO_CORE_WRITE: begin
+                ring_access(ring_word(RING_WRITE, 6'd0, CORE_WADDR, {8'd0, ring_address}), 1'b0, answer, ok);
+                ring_access(ring_word(RING_WRITE, 6'd0, CORE_WDATA, ring_data), 1'b1, answer, ok);
+            end
+            default: begin
+                core_reset_hit = 1'b0;
+                ring_access(ring_word(RING_WRITE, 6'd0, CORE_READ, {8'd0, ring_address}), 1'b1, answer, ok);
+                while (ring_edges + 1 < last_request_edge + 5)
+                    @(negedge ring_clk);
+                tries = 0;
+                ring_access(ring_word(RING_READ, 6'd0, RING_STATUS, 16'd0), 1'b0, status, ok);
+                while ((status[1] !== 1'b1 || status[0] !== 1'b0) && tries < 20 && !core_reset_hit && !ring_reset_hit) begin
+                    ring_access(ring_word(RING_READ, 6'd0, RING_STATUS, 16'd0), 1'b0, status, ok);
+                    tries = tries + 1;
+                end
+                ok = (status[1] === 1'b1 && status[0] === 1'b0);
+                if (ok && tries > 0 && late_reads == 0) begin
+                    late_reads = late_reads + 1;
+                    fail($sformatf("core read of %02h still busy 4 ring cycles after the request (RING_STATUS %04h)", ring_address, status));
+                end
+                if (!ok && !core_reset_hit && !ring_reset_hit)
+                    fail($sformatf("core read of %02h never completed (RING_STATUS %04h)", ring_address, status));
+                ring_access(ring_word(RING_READ, 6'd0, CORE_RDATA, 16'd0), 1'b0, ring_result, ok);
+            end
+        endcase
+        ring_go = 1'b0;
+    end
+
+    task automatic core_read32(input [7:0] address, output [31:0] data);
+        reg [15:0] low;
+        reg [15:0] high;
+        core_read(address, low);
+        core_read(address + 8'd1, high);
+        data = {high, low};
+    endtask
+
+    task automatic core_expect(input [7:0] address, input [15:0] expected, input [15:0] mask, input string what);
+        reg [15:0] value;
+        core_read(address, value);
+        if ((value & mask) !== (expected & mask))
+            fail($sformatf("%s: core register %02h reads %04h, expected %04h (mask %04h)", what, address, value, expected, mask));
+    endtask
+
+    // Mesh inbound
+
+    reg [63:0] in_accepted = 64'd0;
+    realtime   mesh_drive_time = -1.0;
+    reg        mesh_abort = 1'b0;
+    reg        send_now = 1'b0;
+    integer    in_gap_max = 0;
+
+    // Tracking of inbound requests
+    reg        in_payload_next = 1'b0;
+    reg        taken_id [0:511];
+    integer    assign_sent = 0;
+    integer    assign_answered = 0;
+    reg [15:0] assign_tag [0:FLITS-1];
+    reg [8:0]  assign_id [0:FLITS-1];
+    reg        assign_refused [0:FLITS-1];
+    integer    read_sent = 0;
+    integer    read_answered = 0;
+    reg [8:0]  read_id [0:FLITS-1];
+    reg [127:0] state_header [0:FLITS-1];
+    reg [127:0] state_payload [0:FLITS-1];
+    integer    horizons = 0;
+    reg [63:0] first_horizon_cycle = 64'd0;
+    reg [63:0] last_horizon_cycle = 64'd0;
+
+    // Count transfers at each edge
+    always @(posedge clk)
+        if (rst_n && mesh_in_valid && mesh_in_ready === 1'b1)
+            in_accepted = in_accepted + 1;
+
+    function automatic integer lowest_free_id();
+        integer id;
+        for (id = 0; id < 512 + rolled; id = id + 1)
+            if (!taken_id[id])
+                return id;
+        return -1;
+    endfunction
+
+    // Note what a flit will cause before it is offered
+    task automatic note_inbound(input [127:0] flit);
+        integer id;
+        if (in_payload_next) begin
+            in_payload_next = 1'b0;
+        end else begin
+            case (flit[127:124])
+                OP_LOAD, OP_HALO_ARRIVE: begin
+                    id = lowest_free_id();
+                    assign_tag[assign_sent % FLITS] = flit[86:71];
+                    assign_refused[assign_sent % FLITS] = (id < 0);
+                    assign_id[assign_sent % FLITS] = (id < 0) ? 9'd0 : id[8:0];
+                    assign_sent = assign_sent + 1;
+                    if (id >= 0)
+                        taken_id[id] = 1'b1;
+                    in_payload_next = 1'b1;
+                end
+                OP_HALO_UPDATE:
+                    in_payload_next = 1'b1;
+                OP_REMOVE:
+                    taken_id[flit[123:115]] = 1'b0;
+                OP_READ: begin
+                    read_id[read_sent % FLITS] = flit[123:115];
+                    read_sent = read_sent + 1;
+                end
+                default: ;
+            endcase
+        end
+    endtask
+
+    // Flits wait in a queue for the sending process
+    localparam integer QUEUE = 8192;
+    reg [127:0] send_queue [0:QUEUE-1];
+    integer     send_head = 0;
+    integer     send_tail = 0;
+    reg         mesh_sending = 1'b0;
+
+    task automatic mesh_send(input [127:0] flit);
+        send_queue[send_tail % QUEUE] = flit;
+        send_tail = send_tail + 1;
+    endtask
+
+    task automatic mesh_drain();
+        wait (send_head == send_tail && !mesh_sending);
+    endtask
+
+    // Drop every flit not yet taken
+    task automatic mesh_flush();
+        send_head = send_tail;
+        mesh_abort = 1'b1;
+        wait (!mesh_sending);
+        mesh_abort = 1'b0;
+    endtask
+
+    // Offer each flit and hold it until it is taken
+    initial forever begin
+        reg [127:0] flit;
+        reg [63:0] start;
+        reg [63:0] offered;
+        reg is_header;
+        integer gap;
+        wait (send_head != send_tail);
+        mesh_sending = 1'b1;
+        flit = send_queue[send_head % QUEUE];
+        if (send_now)
+            send_now = 1'b0;
+        else if ($realtime != mesh_drive_time)
+            @(negedge clk);
+        gap = in_gap_max > 0 ? random_range(0, in_gap_max) : 0;
+        if (gap > 0) begin
+            mesh_in_valid = 1'b0;
+            repeat (gap) @(negedge clk);
+        end
+        if (!mesh_abort && send_head != send_tail) begin
+            is_header = !in_payload_next;
+            note_inbound(flit);
+            mesh_in_valid = 1'b1;
+            mesh_in_data = flit;
+            start = in_accepted;
+            offered = cycle;
+            while (in_accepted == start && !mesh_abort) begin
+                @(negedge clk);
+                if (cycle - offered > 400000)
+                    fatal($sformatf("mesh_in: flit %032h not taken after 400000 cycles", flit));
+            end
+            if (in_accepted != start && is_header && flit[127:124] == OP_HORIZON) begin
+                horizons = horizons + 1;
+                last_horizon_cycle = cycle;
+                if (horizons == 1)
+                    first_horizon_cycle = cycle;
+            end
+            mesh_in_valid = 1'b0;
+            mesh_in_data = {random32(), random32(), random32(), random32()};
+            if (send_head != send_tail)
+                send_head = send_head + 1;
+        end
+        mesh_drive_time = $realtime;
+        mesh_sending = 1'b0;
+    end
+
+    // Mesh outbound
+
+    integer    out_ready_percent = 100;
+    reg        out_hold_low = 1'b0;
+    reg        out_hold = 1'b0;
+    reg [127:0] out_held = 128'd0;
+    reg        out_payload_next = 1'b0;
+    reg [127:0] out_header = 128'd0;
+    integer    head_times = 0;
+    reg [23:0] last_head_time = 24'd0;
+    reg [63:0] last_head_cycle = 64'd0;
+    integer    exports = 0;
+    integer    migrations = 0;
+
+    always @(negedge clk)
+        mesh_out_ready = !out_hold_low && (out_ready_percent >= 100 || random_range(0, 99) < out_ready_percent);
+
+    function automatic is_border_cell(input [2:0] x, input [2:0] y, input [2:0] z);
+        return (x == 3'd1 || x == 3'd6 || y == 3'd1 || y == 3'd6 || z == 3'd1 || z == 3'd6);
+    endfunction
+
+    function automatic is_halo_cell(input [2:0] x, input [2:0] y, input [2:0] z);
+        return (x == 3'd0 || x == 3'd7 || y == 3'd0 || y == 3'd7 || z == 3'd0 || z == 3'd7);
+    endfunction
+
+    // Decode one outbound flit
+    task automatic decode_outbound(input [127:0] flit);
+        reg [2:0] x;
+        reg [2:0] y;
+        reg [2:0] z;
+        integer slot;
+        if (out_payload_next) begin
+            out_payload_next = 1'b0;
+            x = flit[127:125];
+            y = flit[105:103];
+            z = flit[83:81];
+            case (out_header[127:124])
+                OUT_HALO_EXPORT: begin
+                    exports = exports + 1;
+                    if (flit[2] !== 1'b1 || flit[3] !== 1'b0)
+                        fail($sformatf("HALO_EXPORT of ID %0d is not a valid local particle (state %032h)", out_header[123:115], flit));
+                    if (is_halo_cell(x, y, z) || !is_border_cell(x, y, z))
+                        fail($sformatf("HALO_EXPORT of ID %0d from cell (%0d,%0d,%0d), which is not a border cell", out_header[123:115], x, y, z));
+                    if (out_header[90:87] !== flit[7:4])
+                        fail($sformatf("HALO_EXPORT of ID %0d: header type %0h, state type %0h", out_header[123:115], out_header[90:87], flit[7:4]));
+                end
+                OUT_MIGRATE: begin
+                    migrations = migrations + 1;
+                    if (flit[2] !== 1'b1)
+                        fail($sformatf("MIGRATE of ID %0d carries an invalid particle", out_header[123:115]));
+                    if (!is_halo_cell(x, y, z))
+                        fail($sformatf("MIGRATE of ID %0d in cell (%0d,%0d,%0d), which is not a halo cell", out_header[123:115], x, y, z));
+                    if (out_header[90:87] !== flit[7:4])
+                        fail($sformatf("MIGRATE of ID %0d: header type %0h, state type %0h", out_header[123:115], out_header[90:87], flit[7:4]));
+                end
+                OUT_STATE: begin
+                    slot = read_answered % FLITS;
+                    state_header[slot] = out_header;
+                    state_payload[slot] = flit;
+                    read_answered = read_answered + 1;
+                end
+                default: ;
+            endcase
+        end else begin
+            case (flit[127:124])
+                OUT_ID_ASSIGNED: begin
+                    slot = assign_answered % FLITS;
+                    if (assign_answered >= assign_sent)
+                        fail($sformatf("ID_ASSIGNED (tag %04h, ID %0d) without a LOAD or HALO_ARRIVE", flit[86:71], flit[123:115]));
+                    else if (flit[86:71] !== assign_tag[slot] || flit[70] !== assign_refused[slot]
+                             || (!assign_refused[slot] && flit[123:115] !== assign_id[slot]))
+                        fail($sformatf("ID_ASSIGNED tag %04h ID %0d refused %b, expected tag %04h ID %0d refused %b",
+                                       flit[86:71], flit[123:115], flit[70], assign_tag[slot], assign_id[slot], assign_refused[slot]));
+                    assign_answered = assign_answered + 1;
+                end
+                OUT_HALO_EXPORT, OUT_MIGRATE: begin
+                    out_header = flit;
+                    out_payload_next = 1'b1;
+                end
+                OUT_STATE: begin
+                    out_header = flit;
+                    out_payload_next = 1'b1;
+                    if (read_answered >= read_sent)
+                        fail($sformatf("STATE for ID %0d without a READ", flit[123:115]));
+                    else if (flit[123:115] !== read_id[read_answered % FLITS])
+                        fail($sformatf("STATE for ID %0d, expected ID %0d", flit[123:115], read_id[read_answered % FLITS]));
+                end
+                OUT_HEAD_TIME: begin
+                    head_times = head_times + 1;
+                    last_head_time = flit[114:91];
+                    last_head_cycle = cycle;
+                    if (head_times > horizons)
+                        fail($sformatf("HEAD_TIME %06h without a new HORIZON", flit[114:91]));
+                end
+                default:
+                    fail($sformatf("unknown outbound operation %0d in flit %032h", flit[127:124], flit));
+            endcase
+        end
+    endtask
+
+    // Watch the outbound handshake
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            if (checks_on && mesh_in_ready !== 1'b0)
+                fail($sformatf("mesh_in_ready is %b at a clk edge while rst_n is low", mesh_in_ready));
+            if (checks_on && mesh_out_valid !== 1'b0)
+                fail($sformatf("mesh_out_valid is %b at a clk edge while rst_n is low", mesh_out_valid));
+            if (mesh_in_valid && mesh_in_ready === 1'b1)
+                core_reset_hit = 1'b1;
+            out_hold = 1'b0;
+            out_payload_next = 1'b0;
+            core_reset_hit = 1'b1;
+        end else if (checks_on) begin
+            if (mesh_out_valid === 1'bx || mesh_in_ready === 1'bx)
+                fail("mesh_out_valid or mesh_in_ready unknown after reset");
+            if (out_hold && (mesh_out_valid !== 1'b1 || mesh_out_data !== out_held))
+                fail($sformatf("mesh_out: flit %032h withdrawn or changed before it was taken", out_held));
+            if (mesh_out_valid === 1'b1 && ^mesh_out_data === 1'bx)
+                fail($sformatf("mesh_out_data has unknown bits: %032h", mesh_out_data));
+            if (mesh_out_valid === 1'b1 && mesh_out_ready) begin
+                out_hold = 1'b0;
+                decode_outbound(mesh_out_data);
+            end else begin
+                out_hold = (mesh_out_valid === 1'b1);
+                out_held = mesh_out_data;
+            end
+        end else begin
+            out_hold = 1'b0;
+        end
+    end
+
+    // Engine control
+
+    task automatic clear_tracking();
+        integer id;
+        for (id = 0; id < 512 + rolled; id = id + 1)
+            taken_id[id] = 1'b0;
+        in_payload_next = 1'b0;
+        assign_sent = 0;
+        assign_answered = 0;
+        read_sent = 0;
+        read_answered = 0;
+        horizons = 0;
+        head_times = 0;
+        exports = 0;
+        migrations = 0;
+    endtask
+
+    // Hold both resets low, release them, and wait for the engine
+    task automatic reset_engine();
+        @(negedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #50;
+        ring_rst_n = 1'b1;
+        rst_n = 1'b1;
+        clear_tracking();
+        wait_init(4000);
+    endtask
+
+    // Wait until the core is out of reset and STATUS.init_done is set
+    task automatic wait_init(input integer limit);
+        reg [15:0] value;
+        reg [63:0] start;
+        start = cycle;
+        ring_read(RING_STATUS, value);
+        while (value[3] !== 1'b0) begin
+            if (cycle - start > limit)
+                fatal($sformatf("RING_STATUS still shows the core in reset after %0d cycles", limit));
+            ring_read(RING_STATUS, value);
+        end
+        core_read(STATUS, value);
+        while (value[0] !== 1'b1) begin
+            if (cycle - start > limit)
+                fatal($sformatf("STATUS.init_done not set %0d cycles after reset (STATUS %04h)", limit, value));
+            core_read(STATUS, value);
+        end
+    endtask
+
+    task automatic wait_cycles(input integer count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_answers(input integer limit, input string what);
+        reg [63:0] start;
+        mesh_drain();
+        start = cycle;
+        while ((assign_answered < assign_sent || read_answered < read_sent) && cycle - start < limit)
+            @(posedge clk);
+        if (assign_answered < assign_sent)
+            fail($sformatf("%s: %0d of %0d ID_ASSIGNED answers after %0d cycles", what, assign_answered, assign_sent, limit));
+        if (read_answered < read_sent)
+            fail($sformatf("%s: %0d of %0d STATE answers after %0d cycles", what, read_answered, read_sent, limit));
+    endtask
+
+    reg [15:0] max_latency = 16'd0;
+
+    task automatic note_latency();
+        reg [15:0] value;
+        core_read(MAX_COMMIT_LATENCY, value);
+        if (value > max_latency)
+            max_latency = value;
+        if (value > 16'd28)
+            fail($sformatf("MAX_COMMIT_LATENCY %0d is above 28 cycles", value));
+    endtask
+
+    // Particles made by the bench
+
+    function automatic [127:0] header(input [3:0] op, input [8:0] id, input [23:0] time_value, input [3:0] type_value, input [15:0] tag);
+        return {op, id, time_value, type_value, tag, 1'b0, 8'd0, 62'd0};
+    endfunction
+
+    function automatic [127:0] particle(input [21:0] x, input [21:0] y, input [21:0] z,
+                                        input [17:0] vx, input [17:0] vy, input [17:0] vz,
+                                        input [3:0] type_value, input halo);
+        return {x, y, z, vx, vy, vz, type_value, halo, 1'b1, 2'b00};
+    endfunction
+
+    // Give every pair class a core of a quarter cell
+    task automatic set_cores();
+        integer k;
+        for (k = 0; k < 3 + rolled; k = k + 1) begin
+            core_write(CORE2 + 8'(6 * k), 16'h0000);
+            core_write(CORE2 + 8'(6 * k + 1), 16'h0010);
+        end
+    endtask
+
+    // Load one moving particle in each cell of a 4 x 4 x 4 block
+    task automatic load_cluster(input integer count);
+        integer index;
+        reg [21:0] x;
+        reg [21:0] y;
+        reg [21:0] z;
+        for (index = 0; index < count; index = index + 1) begin
+            x = {3'(2 + index % 4), 19'(random_range(16'h4000, 19'h6c000))};
+            y = {3'(2 + (index / 4) % 4), 19'(random_range(16'h4000, 19'h6c000))};
+            z = {3'(2 + (index / 16) % 4), 19'(random_range(16'h4000, 19'h6c000))};
+            mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'(index % 2), 16'(16'h4000 + index)));
+            mesh_send(particle(x, y, z, 18'(random_range(-20000, 20000)), 18'(random_range(-20000, 20000)),
+                               18'(random_range(-20000, 20000)), 4'(index % 2), 1'b0));
+        end
+    endtask
+
+    // Case files
+
+    reg [31:0]  meta [0:7];
+    reg [23:0]  config_words [0:255];
+    reg [127:0] load_flits [0:FLITS-1];
+    reg [127:0] run_flits [0:FLITS-1];
+    reg [127:0] expect_flits [0:FLITS-1];
+    reg [3:0]   base_counter [0:511];
+
+    task automatic read_file(input string path, input integer lines, input integer kind, output ok);
+        integer handle;
+        ok = 1'b1;
+        if (lines == 0)
+            return;
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            fail($sformatf("case file %s is missing", path));
+            ok = 1'b0;
+            return;
+        end
+        $fclose(handle);
+        case (kind)
+            0: $readmemh(path, meta);
+            1: $readmemh(path, config_words, 0, lines - 1);
+            2: $readmemh(path, load_flits, 0, lines - 1);
+            3: $readmemh(path, run_flits, 0, lines - 1);
+            default: $readmemh(path, expect_flits, 0, lines - 1);
+        endcase
+    endtask
+
+    task automatic read_case(input string name, output ok);
+        reg part;
+        string stem;
+        stem = {case_folder, "/", name};
+        read_file({stem, ".meta.hex"}, 8, 0, ok);
+        if (!ok)
+            return;
+        if (meta[0] > 256 || meta[1] > FLITS || meta[2] > FLITS || meta[3] > FLITS || meta[3] % 2 != 0) begin
+            fail($sformatf("case %s: meta counts out of range", name));
+            ok = 1'b0;
+            return;
+        end
+        read_file({stem, ".cfg.hex"}, meta[0], 1, part);
+        ok = ok && part;
+        read_file({stem, ".load.hex"}, meta[1], 2, part);
+        ok = ok && part;
+        read_file({stem, ".run.hex"}, meta[2], 3, part);
+        ok = ok && part;
+        read_file({stem, ".expect.hex"}, meta[3], 4, part);
+        ok = ok && part;
+    endtask
+
+    // Read every ID that the case expects, to learn its counter before the loads
+    task automatic read_base_counters(input integer ids);
+        integer index;
+        integer first;
+        first = read_sent;
+        for (index = 0; index < ids; index = index + 1)
+            mesh_send(header(OP_READ, expect_flits[2 * index][123:115], 24'd0, 4'd0, 16'd0));
+        wait_answers(20000 + 50 * ids, "counter baseline");
+        for (index = 0; index < ids; index = index + 1)
+            base_counter[expect_flits[2 * index][123:115]] = state_header[(first + index) % FLITS][65:62];
+    endtask
+
+    task automatic wait_events(input [31:0] count, input integer limit);
+        reg [31:0] events;
+        reg [63:0] start;
+        start = cycle;
+        core_read32(EVENTS, events);
+        while (events < count) begin
+            if (cycle - start > limit)
+                fatal($sformatf("EVENTS is %0d, still below %0d after %0d cycles", events, count, limit));
+            wait_cycles(200);
+            core_read32(EVENTS, events);
+        end
+    endtask
+
+    // Wait for HEAD_TIME after the last HORIZON, or for commits to stop on an error
+    task automatic wait_stop(input integer limit, input errors_expected, output got_head_time);
+        reg [63:0] start;
+        reg [63:0] next_poll;
+        reg [15:0] error_flags;
+        reg [31:0] events_before;
+        reg [31:0] events_after;
+        start = cycle;
+        next_poll = cycle + 2000;
+        got_head_time = 1'b0;
+        while (1) begin
+            if (head_times > 0 && last_head_cycle > last_horizon_cycle) begin
+                got_head_time = 1'b1;
+                return;
+            end
+            if (cycle - start > limit) begin
+                fail($sformatf("no HEAD_TIME within %0d cycles of the last HORIZON", limit));
+                return;
+            end
+            if (errors_expected && cycle > next_poll) begin
+                core_read(ERRORS, error_flags);
+                if (error_flags[3:0] != 4'd0) begin
+                    core_read32(EVENTS, events_before);
+                    wait_cycles(3000);
+                    core_read32(EVENTS, events_after);
+                    $display("[%0t]   ERRORS %h set, EVENTS %0d then %0d", $time, error_flags, events_before, events_after);
+                    if (events_after != events_before)
+                        fail($sformatf("commits went on after an error: EVENTS %0d then %0d", events_before, events_after));
+                    got_head_time = (head_times > 0 && last_head_cycle > last_horizon_cycle);
+                    return;
+                end
+                next_poll = cycle + 2000;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    // Compare the STATE answers with the expected file
+    task automatic check_states(input string name, input integer ids);
+        integer index;
+        integer first;
+        integer mismatches;
+        reg [127:0] want;
+        reg [127:0] got;
+        reg [8:0] id;
+        first = read_sent;
+        for (index = 0; index < ids; index = index + 1)
+            mesh_send(header(OP_READ, expect_flits[2 * index][123:115], 24'd0, 4'd0, 16'd0));
+        wait_answers(20000 + 50 * ids, "final reads");
+        mismatches = 0;
+        for (index = 0; index < ids; index = index + 1) begin
+            id = expect_flits[2 * index][123:115];
+            want = expect_flits[2 * index];
+            want[65:62] = want[65:62] + base_counter[id];
+            got = state_header[(first + index) % FLITS];
+            if (got !== want || state_payload[(first + index) % FLITS] !== expect_flits[2 * index + 1]) begin
+                mismatches = mismatches + 1;
+                if (mismatches <= 4)
+                    fail($sformatf("%s: ID %0d STATE %032h %032h, expected %032h %032h", name, id, got,
+                                   state_payload[(first + index) % FLITS], want, expect_flits[2 * index + 1]));
+            end
+        end
+        if (mismatches > 4)
+            fail($sformatf("%s: %0d of %0d particles differ from the expected state", name, mismatches, ids));
+    endtask
+
+    reg [31:0] case_events;
+    reg [31:0] case_pairs;
+    reg [31:0] case_cycles;
+    reg [63:0] case_bench_cycles;
+
+    // Cases are replayed by one process
+    reg    case_go = 1'b0;
+    string case_name = "";
+    reg    case_reset = 1'b0;
+
+    task automatic run_case(input string name, input do_reset);
+        wait (!case_go);
+        case_name = name;
+        case_reset = do_reset;
+        case_go = 1'b1;
+        wait (!case_go);
+    endtask
+
+    initial forever begin
+        wait (case_go);
+        replay_case(case_name, case_reset);
+        case_go = 1'b0;
+    end
+
+    // Replay one case and check its results
+    task automatic replay_case(input string name, input do_reset);
+        reg ok;
+        reg payload;
+        reg got_head_time;
+        reg [15:0] value;
+        integer index;
+        integer ids;
+        integer limit;
+
+        $display("[%0t] case %s", $time, name);
+        read_case(name, ok);
+        if (!ok)
+            return;
+        ids = meta[3] / 2;
+        if (do_reset)
+            reset_engine();
+        else
+            clear_tracking();
+
+        read_base_counters(ids);
+
+        for (index = 0; index < meta[0]; index = index + 1)
+            core_write(config_words[index][23:16], config_words[index][15:0]);
+
+
+        $display("[%0t]   %0d load flits", $time, meta[1]);
+        for (index = 0; index < meta[1]; index = index + 1)
+            mesh_send(load_flits[index]);
+        wait_answers(20000 + 200 * meta[1], "loads");
+
+        core_write(CONTROL, 16'h0001);
+        $display("[%0t]   run: %0d flits, %0d events expected", $time, meta[2], meta[4]);
+        limit = 20000 + 200 * meta[4];
+        payload = 1'b0;
+        for (index = 0; index < meta[2]; index = index + 1) begin
+            if (!payload && run_flits[index][127:124] == OP_WAIT) begin
+                mesh_drain();
+                wait_events(run_flits[index][31:0], limit);
+            end else begin
+                mesh_send(run_flits[index]);
+                payload = !payload && (run_flits[index][127:124] == OP_LOAD || run_flits[index][127:124] == OP_HALO_ARRIVE
+                                       || run_flits[index][127:124] == OP_HALO_UPDATE);
+            end
+        end
+        mesh_drain();
+        wait_stop(limit, meta[7] != 0, got_head_time);
+        core_write(CONTROL, 16'h0000);
+
+        core_read32(EVENTS, case_events);
+        core_read32(PAIRS, case_pairs);
+        core_read32(CYCLES, case_cycles);
+        core_read(ERRORS, value);
+        note_latency();
+        case_bench_cycles = last_head_cycle - first_horizon_cycle;
+        $display("[%0t]   EVENTS %0d PAIRS %0d CYCLES %0d ERRORS %h HEAD_TIME %06h exports %0d migrations %0d",
+                 $time, case_events, case_pairs, case_cycles, value, last_head_time, exports, migrations);
+
+        if (case_events != meta[4])
+            fail($sformatf("%s: EVENTS %0d, expected %0d", name, case_events, meta[4]));
+        if (value[3:0] != meta[7][3:0])
+            fail($sformatf("%s: ERRORS %h, expected %h", name, value[3:0], meta[7][3:0]));
+        if (meta[7] == 0 && !got_head_time)
+            fail($sformatf("%s: no HEAD_TIME", name));
+        if (got_head_time && last_head_time != meta[5][23:0])
+            fail($sformatf("%s: HEAD_TIME %06h, expected %06h", name, last_head_time, meta[5][23:0]));
+
+        check_states(name, ids);
+        if (assign_answered != meta[6])
+            fail($sformatf("%s: %0d ID_ASSIGNED answers, expected %0d", name, assign_answered, meta[6]));
+    endtask
+
+    // Runs
+
+    task automatic test_workload();
+        real cycles_per_event;
+        real pairs_per_event;
+        real difference;
+        watchdog_cycles = 3000000;
+        run_case("workload", 1'b1);
+        if (case_events == 0) begin
+            fail("workload committed no events");
+            return;
+        end
+        cycles_per_event = real'(case_bench_cycles) / real'(case_events);
+        pairs_per_event = real'(case_pairs) / real'(case_events);
+        difference = real'(case_cycles) - real'(case_bench_cycles);
+        if (difference < 0)
+            difference = -difference;
+        $display("[%0t]   bench cycles %0d from HORIZON to HEAD_TIME, CYCLES register %0d", $time, case_bench_cycles, case_cycles);
+        $display("FIGURE cycles_per_event %0.2f", cycles_per_event);
+        $display("FIGURE pairs_per_event %0.2f", pairs_per_event);
+        if (difference > 0.03 * real'(case_bench_cycles) + 100.0)
+            fail($sformatf("CYCLES %0d differs from the bench count %0d by more than 3%%", case_cycles, case_bench_cycles));
+        if (cycles_per_event > 128.0)
+            fail($sformatf("cycles_per_event %0.2f is above 128", cycles_per_event));
+        if (pairs_per_event < 76.0)
+            fail($sformatf("pairs_per_event %0.2f is below 76", pairs_per_event));
+    endtask
+
+    task automatic test_physics();
+        watchdog_cycles = 2000000;
+        run_case("core_pair", 1'b1);
+        run_case("well_pair", 1'b1);
+        run_case("mirror", 1'b1);
+        run_case("halo_meet", 1'b1);
+        run_case("horizon", 1'b1);
+    endtask
+
+    task automatic test_halo();
+        watchdog_cycles = 2000000;
+        run_case("halo_update", 1'b1);
+        run_case("halo_early", 1'b1);
+    endtask
+
+    // Fill the queue past its 512 entries with run = 0, where no entry can leave it
+    task automatic queue_overflow();
+        integer x;
+        integer y;
+        integer z;
+        integer count;
+        reg [15:0] value;
+        reg [31:0] events;
+        $display("[%0t] queue overflow", $time);
+        reset_engine();
+        set_cores();
+
+        // Place 432 resting local particles, two a cell
+        count = 0;
+        for (x = 1; x <= 6 + rolled; x = x + 1)
+            for (y = 1; y <= 6 + rolled; y = y + 1)
+                for (z = 1; z <= 6 + rolled; z = z + 1) begin
+                    mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'(count)));
+                    mesh_send(particle({3'(x), 19'h10000}, {3'(y), 19'h20000}, {3'(z), 19'h40000}, 18'd0, 18'd0, 18'd0, 4'd0, 1'b0));
+                    mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'(count + 1)));
+                    mesh_send(particle({3'(x), 19'h50000}, {3'(y), 19'h60000}, {3'(z), 19'h40000}, 18'd0, 18'd0, 18'd0, 4'd0, 1'b0));
+                    count = count + 2;
+                end
+
+        // Add 80 halo copies, each heading for a local particle within the window
+        for (y = 1; y <= 6 + rolled; y = y + 1)
+            for (z = 1; z <= 6 + rolled; z = z + 1) begin
+                mesh_send(header(OP_HALO_ARRIVE, 9'd0, 24'd0, 4'd0, 16'(count)));
+                mesh_send(particle({3'd0, 19'h40000}, {3'(y), 19'h20000}, {3'(z), 19'h40000}, 18'd32768, 18'd0, 18'd0, 4'd0, 1'b1));
+                mesh_send(header(OP_HALO_ARRIVE, 9'd0, 24'd0, 4'd0, 16'(count + 1)));
+                mesh_send(particle({3'd0, 19'h40000}, {3'(y), 19'h60000}, {3'(z), 19'h40000}, 18'd32768, 18'd0, 18'd0, 4'd0, 1'b1));
+                count = count + 2;
+            end
+        for (y = 1; y <= 6 && count < 512; y = y + 1)
+            for (z = 1; z <= 6 && count < 512; z = z + 1) begin
+                mesh_send(header(OP_HALO_ARRIVE, 9'd0, 24'd0, 4'd0, 16'(count)));
+                mesh_send(particle({3'd7, 19'h40000}, {3'(y), 19'h60000}, {3'(z), 19'h40000}, -18'sd32768, 18'd0, 18'd0, 4'd0, 1'b1));
+                count = count + 1;
+            end
+        wait_answers(200000, "queue overflow loads");
+        core_expect(ERRORS, 16'h0000, 16'h000f, "queue holds one entry for each of 512 particles");
+
+        // Update one copy four times, leaving a stale entry each time
+        for (x = 0; x < 4 + rolled; x = x + 1) begin
+            mesh_send(header(OP_HALO_UPDATE, 9'd432, 24'(100 + x), 4'd0, 16'd0));
+            mesh_send(particle({3'd0, 19'h40000}, {3'd1, 19'h20000}, {3'd1, 19'h40000}, 18'd32768, 18'd0, 18'd0, 4'd0, 1'b1));
+        end
+        wait_cycles(3000);
+        core_read(ERRORS, value);
+        $display("[%0t]   ERRORS %h after 512 particles and 4 halo updates", $time, value);
+        if (value[3:0] != 4'b0001)
+            fail($sformatf("queue overflow: ERRORS %h, expected 1 (queue_overflow)", value));
+
+        // Commits must not start with the error set
+        core_write(CONTROL, 16'h0001);
+        mesh_send(header(OP_HORIZON, 9'd0, 24'd20000, 4'd0, 16'd0));
+        wait_cycles(4000);
+        core_write(CONTROL, 16'h0000);
+        core_read32(EVENTS, events);
+        if (events != 0)
+            fail($sformatf("queue overflow: %0d events committed with the error set", events));
+        core_write(CONTROL, 16'h0002);
+        core_expect(ERRORS, 16'h0000, 16'h000f, "CONTROL.clear_errors");
+    endtask
+
+    task automatic test_errors();
+        watchdog_cycles = 2500000;
+        run_case("store_full", 1'b1);
+        run_case("cell_overflow", 1'b1);
+        run_case("alias", 1'b1);
+        queue_overflow();
+    endtask
+
+    // Assert rst_n at a given fraction of the clock period
+    task automatic core_reset_at(input real phase, input integer length, input check_ring_status);
+        reg [15:0] value;
+        @(posedge clk);
+        #(period_ns * phase);
+        rst_n = 1'b0;
+        if (check_ring_status) begin
+            ring_read(RING_STATUS, value);
+            ring_read(RING_STATUS, value);
+            if (value[3] !== 1'b1)
+                fail($sformatf("RING_STATUS %04h does not show the core in reset", value));
+        end
+        repeat (length) @(posedge clk);
+        mesh_flush();
+        #(period_ns * 0.61);
+        clear_tracking();
+    endtask
+
+    task automatic test_reset_core();
+        integer step;
+        integer index;
+        reg [15:0] value;
+        watchdog_cycles = 1500000;
+        reset_engine();
+
+        // Sweep the phase of the fall with traffic both ways
+        for (step = 0; step < 9 + rolled; step = step + 1) begin
+            $display("[%0t] core reset at %0d/8 of a period", $time, step);
+            out_hold_low = 1'b1;
+            for (index = 0; index < 24 + rolled; index = index + 1)
+                mesh_send(header(OP_READ, 9'(step + index), 24'd0, 4'd0, 16'd0));
+            wait_cycles(60);
+            if (mesh_out_valid !== 1'b1)
+                fail("no STATE answer waiting before the reset");
+            core_reset_at(step == 8 ? 0.999 : step / 8.0 + 0.01, step == 4 ? 300 : 40, step == 4);
+            rst_n = 1'b1;
+            out_hold_low = 1'b0;
+            wait_init(4000);
+        end
+
+        // Reset during loads, then offer a LOAD in the first cycle after it
+        $display("[%0t] core reset during loads", $time);
+        core_write(WINDOW_LOG2, 16'd12);
+        set_cores();
+        load_cluster(64);
+        wait_cycles(random_range(30, 120));
+        if (send_head == send_tail)
+            fail("loads finished before the reset");
+        core_reset_at(0.3, 40, 1'b0);
+        rst_n = 1'b1;
+        send_now = 1'b1;
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'hbeef));
+        mesh_send(particle({3'd3, 19'h40000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, 18'd0, 18'd0, 18'd0, 4'd0, 1'b0));
+        wait_init(4000);
+        wait_answers(4000, "LOAD offered in the first cycle after reset");
+        core_expect(PARTICLES, 16'd1, 16'hffff, "one particle after the first-cycle LOAD");
+        core_expect(WINDOW_LOG2, 16'd14, 16'hffff, "WINDOW_LOG2 back at its reset value after a core reset");
+        core_expect(CORE2 + 8'd1, 16'd0, 16'hffff, "CORE2 back at its reset value after a core reset");
+
+        // Reset during a run with outbound back-pressure, then READ in the first cycle
+        $display("[%0t] core reset during a run", $time);
+        reset_engine();
+        set_cores();
+        load_cluster(64);
+        wait_answers(40000, "cluster loads");
+        core_write(CONTROL, 16'h0001);
+        mesh_send(header(OP_HORIZON, 9'd0, 24'd400000, 4'd0, 16'd0));
+        out_ready_percent = 30;
+        wait_cycles(random_range(2000, 5000));
+        core_read(EVENTS, value);
+        $display("[%0t]   %0d events before the reset", $time, value);
+        if (value == 0)
+            fail("no events committed before the reset in the run");
+        core_reset_at(0.77, 40, 1'b0);
+        rst_n = 1'b1;
+        send_now = 1'b1;
+        mesh_send(header(OP_READ, 9'd5, 24'd0, 4'd0, 16'd0));
+        out_ready_percent = 100;
+        wait_init(4000);
+        wait_answers(4000, "READ offered in the first cycle after reset");
+        core_expect(CONTROL, 16'd0, 16'h0001, "CONTROL.run cleared by the core reset");
+        core_expect(PARTICLES, 16'd0, 16'hffff, "no particles after a core reset");
+        core_expect(EVENTS, 16'd0, 16'hffff, "EVENTS cleared by a core reset");
+        core_expect(ERRORS, 16'd0, 16'h000f, "ERRORS cleared by a core reset");
+
+        // The engine works again
+        run_case("core_pair", 1'b1);
+    endtask
+
+    task automatic test_reset_ring();
+        reg [15:0] value;
+        reg [31:0] events_before;
+        reg [31:0] events_after;
+        watchdog_cycles = 1500000;
+        reset_engine();
+        core_write(WINDOW_LOG2, 16'd13);
+        set_cores();
+        load_cluster(64);
+        wait_answers(40000, "cluster loads");
+        core_write(CONTROL, 16'h0001);
+        mesh_send(header(OP_HORIZON, 9'd0, 24'd120000, 4'd0, 16'd0));
+        wait_cycles(1500);
+        core_read32(EVENTS, events_before);
+
+        // Reset the ring while a request and a read are on it
+        $display("[%0t] ring reset in mid-traffic, EVENTS %0d", $time, events_before);
+        ring_wait_ready();
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_READ, {8'd0, EVENTS});
+        @(negedge ring_clk);
+        ring_in_data = ring_word(RING_READ, 6'd0, RING_STATUS, 16'd0);
+        #(3.3);
+        ring_rst_n = 1'b0;
+        repeat (5) @(posedge ring_clk);
+        ring_in_valid = 1'b0;
+        #(2.9);
+        ring_rst_n = 1'b1;
+
+        // Send a word in the first cycle that the ring stage takes
+        ring_write(CORE_WADDR, 16'h0021);
+        ring_read(CORE_WADDR, value);
+        if (value !== 16'h0021)
+            fail($sformatf("CORE_WADDR reads %04h after the ring reset, expected 0021", value));
+        core_expect(CONTROL, 16'h0001, 16'h0001, "CONTROL.run kept through a ring reset");
+        core_expect(WINDOW_LOG2, 16'd13, 16'hffff, "WINDOW_LOG2 kept through a ring reset");
+        wait_cycles(1500);
+        core_read32(EVENTS, events_after);
+        $display("[%0t]   EVENTS %0d after the ring reset", $time, events_after);
+        if (events_after <= events_before)
+            fail($sformatf("core stopped during the ring reset: EVENTS %0d then %0d", events_before, events_after));
+        core_write(CORE2 + 8'd12, 16'h5a3c);
+        core_expect(CORE2 + 8'd12, 16'h5a3c, 16'hffff, "core write after a ring reset");
+        core_write(CONTROL, 16'h0000);
+
+        // Run a case after the ring reset
+        run_case("mirror", 1'b1);
+    endtask
+
+    // Check a register written across a reset reads one of two values
+    task automatic crossing_reset(input integer kind, input real offset_ns, input [15:0] old_value, input [15:0] new_value);
+        reg [15:0] value;
+        reg [15:0] allowed;
+        allowed = (kind == 1) ? old_value : 16'h0000;
+
+        core_write(CORE2, old_value);
+        core_expect(CORE2, old_value, 16'hffff, "core write and read-back after a reset");
+
+        ring_write(CORE_WADDR, {8'd0, CORE2});
+        ring_wait_ready();
+        while (ring_edges + 1 < last_request_edge + 5)
+            @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_WDATA, new_value);
+        last_request_edge = ring_edges + 1;
+        @(posedge ring_clk);
+        fork
+            begin
+                @(negedge ring_clk);
+                ring_in_valid = 1'b0;
+            end
+            begin
+                #(offset_ns);
+                keep_off_edges();
+                if (kind != 1)
+                    rst_n = 1'b0;
+                if (kind != 0)
+                    ring_rst_n = 1'b0;
+                if (kind == 0) begin
+                    #(32.0 * period_ns + 0.01);
+                    keep_off_edges();
+                    rst_n = 1'b1;
+                end else if (kind == 1) begin
+                    #30.01;
+                    keep_off_edges();
+                    ring_rst_n = 1'b1;
+                end else begin
+                    #30.01;
+                    keep_off_edges();
+                    ring_rst_n = 1'b1;
+                    #(32.0 * period_ns - 30.0);
+                    keep_off_edges();
+                    rst_n = 1'b1;
+                end
+            end
+        join
+        clear_tracking();
+        wait_init(2000);
+        core_read(CORE2, value);
+        if (value !== allowed && value !== new_value)
+            fail($sformatf("reset kind %0d at %0.2f ns into a write: CORE2 reads %04h, expected %04h or %04h",
+                           kind, offset_ns, value, allowed, new_value));
+    endtask
+
+    task automatic test_reset_min();
+        integer step;
+        reg [15:0] value;
+        reg [15:0] old_value;
+        watchdog_cycles = 1500000;
+
+        // Start without a reset, with random inputs
+        checks_on = 1'b0;
+        step = random_range(200, 1500);
+        $display("[%0t] %0d cycles of random inputs without a reset", $time, step);
+        repeat (step) begin
+            @(negedge clk);
+            mesh_in_valid = random32() % 2;
+            mesh_in_data = {random32(), random32(), random32(), random32()};
+            out_ready_percent = 50;
+            ring_in_valid = random32() % 2;
+            ring_in_data = random32();
+        end
+        mesh_in_valid = 1'b0;
+        ring_in_valid = 1'b0;
+        out_ready_percent = 100;
+
+        // Both resets at their minimum lengths
+        $display("[%0t] both resets at minimum length", $time);
+        #(random_range(0, 999) / 100.0);
+        keep_off_edges();
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #30.01;
+        keep_off_edges();
+        ring_rst_n = 1'b1;
+        #(32.0 * period_ns - 30.0);
+        keep_off_edges();
+        rst_n = 1'b1;
+        checks_on = 1'b1;
+        clear_tracking();
+        wait_init(2000);
+        core_write(WINDOW_LOG2, 16'd9);
+        core_expect(WINDOW_LOG2, 16'd9, 16'hffff, "write after both resets");
+        ring_write(CORE_WADDR, 16'h0017);
+        ring_read(CORE_WADDR, value);
+        if (value !== 16'h0017)
+            fail($sformatf("CORE_WADDR reads %04h, expected 0017", value));
+
+        // Core reset alone at minimum length
+        $display("[%0t] core reset at minimum length", $time);
+        #(random_range(0, 999) / 100.0);
+        keep_off_edges();
+        rst_n = 1'b0;
+        #(32.0 * period_ns + 0.01);
+        keep_off_edges();
+        rst_n = 1'b1;
+        clear_tracking();
+        wait_init(2000);
+        core_expect(WINDOW_LOG2, 16'd14, 16'hffff, "WINDOW_LOG2 at its reset value after a core reset");
+        core_write(WINDOW_LOG2, 16'd11);
+        core_expect(WINDOW_LOG2, 16'd11, 16'hffff, "write after a core reset");
+
+        // Ring reset alone at minimum length
+        $display("[%0t] ring reset at minimum length", $time);
+        #(random_range(0, 999) / 100.0);
+        keep_off_edges();
+        ring_rst_n = 1'b0;
+        #30.01;
+        keep_off_edges();
+        ring_rst_n = 1'b1;
+        core_expect(WINDOW_LOG2, 16'd11, 16'hffff, "core register kept through a ring reset");
+        core_write(WINDOW_LOG2, 16'd15);
+        core_expect(WINDOW_LOG2, 16'd15, 16'hffff, "write after a ring reset");
+
+        // Resets at every cycle of a write crossing into the core
+        $display("[%0t] resets swept across a register write", $time);
+        for (step = 0; step < 76 + rolled; step = step + 1) begin
+            old_value = random32();
+            if (step < 48)
+                crossing_reset(0, step * period_ns + 0.05, old_value, ~old_value);
+            else if (step < 60)
+                crossing_reset(1, (step - 48) * 4.0 + 0.3, old_value, ~old_value);
+            else
+                crossing_reset(2, (step - 60) * 3.0 * period_ns + 0.2, old_value, ~old_value);
+        end
+        core_write(CORE2, 16'h1234);
+        core_expect(CORE2, 16'h1234, 16'hffff, "write after the sweep");
+    endtask
+
+    task automatic test_backpressure();
+        watchdog_cycles = 2000000;
+        out_ready_percent = 40;
+        in_gap_max = 3;
+        run_case("halo_meet", 1'b1);
+        run_case("mirror", 1'b1);
+        out_ready_percent = 100;
+        in_gap_max = 0;
+    endtask
+
+    // Start BIST and wait for it; mesh_in_ready must stay low while it runs
+    task automatic run_bist(output [15:0] status);
+        reg [63:0] start;
+        reg [63:0] ready_high;
+        reg [63:0] poll_cycle;
+        reg seen_running;
+        core_write(CONTROL, 16'h0004);
+        start = cycle;
+        seen_running = 1'b0;
+        ready_high = 64'hffffffffffffffff;
+        fork
+            begin
+                while (seen_running !== 1'b1 || status[4] !== 1'b1) begin
+                    @(posedge clk);
+                    if (mesh_in_ready === 1'b1 && ready_high == 64'hffffffffffffffff)
+                        ready_high = cycle;
+                end
+            end
+            begin
+                status = 16'd0;
+                while (status[4] !== 1'b1) begin
+                    if (cycle - start > 200000)
+                        fatal("BIST not done after 200000 cycles");
+                    poll_cycle = cycle;
+                    core_read(STATUS, status);
+                    if (status[3] === 1'b1) begin
+                        seen_running = 1'b1;
+                        if (ready_high < poll_cycle)
+                            fail("mesh_in_ready high while BIST runs");
+                    end
+                end
+                seen_running = 1'b1;
+            end
+        join
+        $display("[%0t]   BIST done after %0d cycles, STATUS %04h", $time, cycle - start, status);
+    endtask
+
+    task automatic test_bist();
+        reg [15:0] status;
+        reg [15:0] value;
+        watchdog_cycles = 1500000;
+        reset_engine();
+        core_write(WINDOW_LOG2, 16'd12);
+        set_cores();
+        load_cluster(16);
+        wait_answers(20000, "loads before BIST");
+        core_expect(PARTICLES, 16'd16, 16'hffff, "particles loaded before BIST");
+
+        $display("[%0t] BIST", $time);
+        run_bist(status);
+        if (status[5] !== 1'b1)
+            fail($sformatf("BIST failed without a fault: STATUS %04h", status));
+        core_read(BIST_FAIL, value);
+        if (value !== 16'd0)
+            fail($sformatf("BIST_FAIL low word %04h without a fault", value));
+        core_read(BIST_FAIL + 8'd1, value);
+        if (value[5:0] !== 6'd0)
+            fail($sformatf("BIST_FAIL high word %04h without a fault", value));
+
+        // The core starts over with its configuration kept
+        wait_init(4000);
+        core_expect(STATUS, 16'h0031, 16'h0039, "BIST result kept, init done");
+        core_expect(PARTICLES, 16'd0, 16'hffff, "no particles after BIST");
+        core_expect(WINDOW_LOG2, 16'd12, 16'hffff, "WINDOW_LOG2 kept through BIST");
+        core_expect(CORE2 + 8'd1, 16'h0010, 16'h03ff, "CORE2 kept through BIST");
+        run_case("core_pair", 1'b0);
+    endtask
+
+    task automatic test_bist_fault();
+        reg [15:0] status;
+        reg [15:0] value;
+        watchdog_cycles = 1500000;
+        reset_engine();
+        $display("[%0t] BIST with a stuck bit in both cell-list macros", $time);
+        run_bist(status);
+        if (status[5] !== 1'b0)
+            fail($sformatf("BIST passed with a stuck bit: STATUS %04h", status));
+        core_read(BIST_FAIL, value);
+        if (value !== 16'h0030)
+            fail($sformatf("BIST_FAIL low word %04h, expected 0030 (both cell-list macros)", value));
+        core_read(BIST_FAIL + 8'd1, value);
+        if (value[5:0] !== 6'd0)
+            fail($sformatf("BIST_FAIL high word %04h, expected 0", value));
+    endtask
+
+    task automatic test_ring();
+        reg [15:0] value;
+        reg [15:0] first;
+        reg [15:0] expected;
+        reg [15:0] mask;
+        reg [31:0] word;
+        integer address;
+        integer hop;
+        integer index;
+        integer k;
+        watchdog_cycles = 1000000;
+        reset_engine();
+
+        // Reset values of every core register
+        $display("[%0t] reset values", $time);
+        core_expect(CONTROL, 16'd0, 16'h000f, "CONTROL reset value");
+        core_expect(WINDOW_LOG2, 16'd14, 16'hffff, "WINDOW_LOG2 reset value");
+        core_expect(STATUS, 16'h0041, 16'h007b, "STATUS after reset");
+        core_expect(ERRORS, 16'd0, 16'hffff, "ERRORS reset value");
+        core_expect(BIST_FAIL, 16'd0, 16'hffff, "BIST_FAIL reset value");
+        core_expect(BIST_FAIL + 8'd1, 16'd0, 16'h003f, "BIST_FAIL reset value");
+        for (address = 8'h08; address < 8'h1a + rolled; address = address + 1)
+            core_expect(8'(address), 16'd0, 16'hffff, "interaction table reset value");
+        for (address = 8'h20; address < 8'h30 + rolled; address = address + 1)
+            core_expect(8'(address), 16'd0, 16'hffff, "counter reset value");
+        ring_read(RING_STATUS, value);
+        if (value[0] !== 1'b0 || value[3:2] !== 2'b00)
+            fail($sformatf("RING_STATUS %04h after reads, expected busy, overrun and core reset clear", value));
+
+        // Write and read back the interaction table and the window
+        $display("[%0t] register write and read-back", $time);
+        for (k = 0; k < 3 + rolled; k = k + 1)
+            for (index = 0; index < 6 + rolled; index = index + 1) begin
+                mask = (index == 5) ? 16'h00ff : (index % 2 == 1) ? 16'h03ff : 16'hffff;
+                expected = random32();
+                core_write(CORE2 + 8'(6 * k + index), expected);
+                core_expect(CORE2 + 8'(6 * k + index), expected, mask, "interaction table read-back");
+            end
+        for (index = 8; index <= 16 + rolled; index = index + 4) begin
+            core_write(WINDOW_LOG2, 16'(index));
+            core_expect(WINDOW_LOG2, 16'(index), 16'hffff, "WINDOW_LOG2 read-back");
+        end
+
+        // Words for engines further on lose one hop and do nothing here
+        $display("[%0t] hop forwarding", $time);
+        ring_write(CORE_WADDR, 16'h002a);
+        for (hop = 1; hop < 64 + rolled; hop = hop * 2 + 1) begin
+            ring_wait_ready();
+            ring_send_raw(ring_word(RING_WRITE, 6'(hop), CORE_WADDR, 16'h0011));
+            ring_send_raw(ring_word(RING_READ, 6'(hop), CORE_RDATA, 16'h7e7e));
+            ring_send_raw(ring_word(RING_WRITE, 6'(hop), CORE_WDATA, 16'h0bad));
+        end
+        ring_read(CORE_WADDR, value);
+        if (value !== 16'h002a)
+            fail($sformatf("CORE_WADDR %04h after writes for other engines, expected 002a", value));
+        core_write(CORE2 + 8'd4, 16'h1357);
+        ring_wait_ready();
+        ring_send_raw(ring_word(RING_WRITE, 6'd1, CORE_WDATA, 16'h0bad));
+        core_expect(CORE2 + 8'd4, 16'h1357, 16'hffff, "core register written by a word for another engine");
+
+        // Back-to-back stream of responses, empty words and words for other engines
+        $display("[%0t] back-to-back pass-through", $time);
+        ring_wait_ready();
+        for (index = 0; index < 64 + rolled; index = index + 1) begin
+            word = random32();
+            if (word[31:30] == RING_WRITE || word[31:30] == RING_READ)
+                word[29:24] = 6'(random_range(1, 63));
+            @(negedge ring_clk);
+            ring_in_valid = (index % 7 != 3);
+            ring_in_data = word;
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        repeat (4) @(negedge ring_clk);
+
+        // Two requests back to back: the second is dropped and flagged
+        $display("[%0t] overrun", $time);
+        core_write(CORE2 + 8'd6, 16'h0a0a);
+        core_write(CORE2 + 8'd7, 16'h0155);
+        ring_wait_ready();
+        while (ring_edges + 1 < last_request_edge + 5)
+            @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_READ, {8'd0, CORE2 + 8'd6});
+        last_request_edge = ring_edges + 1;
+        @(negedge ring_clk);
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_READ, {8'd0, CORE2 + 8'd7});
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        repeat (6) @(negedge ring_clk);
+        ring_read(RING_STATUS, value);
+        if (value[2] !== 1'b1)
+            fail($sformatf("RING_STATUS %04h: overrun not set by back-to-back requests", value));
+        ring_read(CORE_RDATA, first);
+        if (first !== 16'h0a0a)
+            fail($sformatf("CORE_RDATA %04h after an overrun, expected the first request's 0a0a", first));
+        ring_read(RING_STATUS, value);
+        if (value[2] !== 1'b0)
+            fail($sformatf("RING_STATUS %04h: overrun not cleared by reading", value));
+
+        ring_write(CORE_WADDR, {8'd0, CORE2 + 8'd6});
+        ring_wait_ready();
+        while (ring_edges + 1 < last_request_edge + 5)
+            @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_WDATA, 16'h1111);
+        last_request_edge = ring_edges + 1;
+        @(negedge ring_clk);
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_WDATA, 16'h2222);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        repeat (6) @(negedge ring_clk);
+        ring_read(RING_STATUS, value);
+        if (value[2] !== 1'b1)
+            fail($sformatf("RING_STATUS %04h: overrun not set by back-to-back writes", value));
+        core_expect(CORE2 + 8'd6, 16'h1111, 16'hffff, "first of two back-to-back writes");
+        $display("[%0t]   %0d ring words checked", $time, ring_words_checked);
+    endtask
+
+    // Main
+
+    // Each run has a process of its own
+    reg test_go = 1'b0;
+    reg test_done = 1'b0;
+
+    initial begin
+        wait (test_go);
+        if (test_name == "workload") begin
+            test_workload();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "physics") begin
+            test_physics();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "halo") begin
+            test_halo();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "errors") begin
+            test_errors();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "reset_core") begin
+            test_reset_core();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "reset_ring") begin
+            test_reset_ring();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "reset_min") begin
+            test_reset_min();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "backpressure") begin
+            test_backpressure();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "bist") begin
+            test_bist();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "bist_fault") begin
+            test_bist_fault();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "ring") begin
+            test_ring();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name != "workload" && test_name != "physics" && test_name != "halo" && test_name != "errors"
+            && test_name != "reset_core" && test_name != "reset_ring" && test_name != "reset_min"
+            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring") begin
+            fail($sformatf("unknown test %s", test_name));
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        reg [15:0] value;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("cases=%s", case_folder));
+        random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
+        if (random_state == 0)
+            random_state = 1;
+        clear_tracking();
+        $display("[%0t] test %s, seed %0d, clk period %0.3f ns", $time, test_name, seed, period_ns);
+
+        // Start in reset unless the run asks for a random start
+        if (test_name != "reset_min") begin
+            rst_n = 1'b0;
+            ring_rst_n = 1'b0;
+            #60;
+            rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+            checks_on = 1'b1;
+        end
+
+        test_go = 1'b1;
+        wait (test_done);
+
+        wait_init(4000);
+        note_latency();
+        if (assign_answered != assign_sent)
+            fail($sformatf("%0d LOAD and HALO_ARRIVE messages, %0d ID_ASSIGNED answers", assign_sent, assign_answered));
+        $display("FIGURE commit_latency %0d", max_latency);
+        finish_run();
+    end
+
+endmodule
