@@ -1,0 +1,964 @@
+// Commit unit
+
+module commit_unit (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         soft_clear,
+    input  wire         run,
+    input  wire         bist_running,
+    input  wire [4:0]   window_log2,
+    input  wire [77:0]  core2_table,
+    input  wire [77:0]  well2_table,
+    input  wire [71:0]  depth_table,
+    input  wire         clear_errors,
+    input  wire         clear_counters,
+    input  wire [23:0]  horizon,
+    output reg  [23:0]  now,
+    output reg  [3:0]   error_flags,
+    output wire         stopped,
+    output wire         idle,
+    output reg  [31:0]  count_events,
+    output reg  [31:0]  count_cycles,
+    output reg  [31:0]  count_walks,
+    output reg  [15:0]  count_squashes,
+    output reg  [15:0]  count_stale_drops,
+    output reg  [7:0]   max_commit_latency,
+    output reg  [3:0]   max_epoch_count,
+    output wire         spec_squash,
+    output wire         spec_confirm,
+    input  wire         head_valid,
+    input  wire [45:0]  head_entry,
+    output wire         pop,
+    input  wire         queue_idle,
+    input  wire         ins_done,
+    input  wire         evict_valid,
+    input  wire [45:0]  evict_entry,
+    output wire         walk_valid,
+    input  wire         walk_ready,
+    output wire [8:0]   walk_id,
+    output wire [8:0]   walk_cell,
+    output wire         walk_halo,
+    output wire         walk_tag,
+    input  wire         walker_idle,
+    input  wire         walker_empty,
+    input  wire         walker_empty_tag,
+    input  wire         min_empty,
+    input  wire         min_empty_tag,
+    output wire         cp_valid,
+    output wire         cp_write,
+    output wire [8:0]   cp_id,
+    output wire [127:0] cp_wstate,
+    output wire [31:0]  cp_wtime,
+    input  wire [127:0] cp_rstate,
+    input  wire [31:0]  cp_rtime,
+    output wire         cc_valid,
+    output wire         cc_write,
+    output wire [8:0]   cc_cell,
+    output wire [33:0]  cc_wdata,
+    input  wire [33:0]  cc_rdata,
+    output wire         alloc_req,
+    input  wire         alloc_done,
+    input  wire         alloc_ok,
+    input  wire [8:0]   alloc_id,
+    output wire         free_req,
+    output wire [8:0]   free_id,
+    output reg          fwd_valid,
+    output wire [8:0]   fwd_id_a,
+    output wire [127:0] fwd_state_a,
+    output wire [31:0]  fwd_time_a,
+    output wire [8:0]   fwd_id_b,
+    output wire [127:0] fwd_state_b,
+    output wire [31:0]  fwd_time_b,
+    input  wire         req_valid,
+    output wire         req_ready,
+    input  wire [3:0]   req_op,
+    input  wire [8:0]   req_id,
+    input  wire [23:0]  req_time,
+    input  wire [3:0]   req_type,
+    input  wire [15:0]  req_tag,
+    input  wire [127:0] req_state,
+    output wire         msg_valid,
+    input  wire         msg_ready,
+    output reg  [3:0]   msg_op,
+    output reg  [8:0]   msg_id,
+    output reg  [23:0]  msg_time,
+    output reg  [3:0]   msg_type,
+    output reg  [15:0]  msg_tag,
+    output reg          msg_refused,
+    output reg  [7:0]   msg_counters,
+    output reg  [127:0] msg_state
+);
+
+    // Mesh operation codes
+    localparam OP_LOAD        = 4'd1;
+    localparam OP_HALO_ARRIVE = 4'd2;
+    localparam OP_HALO_UPDATE = 4'd3;
+    localparam OP_REMOVE      = 4'd4;
+    localparam OP_READ        = 4'd6;
+
+    localparam MSG_ID_ASSIGNED = 4'd1;
+    localparam MSG_HALO_EXPORT = 4'd2;
+    localparam MSG_MIGRATE     = 4'd3;
+    localparam MSG_STATE       = 4'd4;
+    localparam MSG_HEAD_TIME   = 4'd5;
+
+    localparam ERROR_QUEUE_OVERFLOW = 0;
+    localparam ERROR_CELL_OVERFLOW  = 1;
+    localparam ERROR_STORE_FULL     = 2;
+    localparam ERROR_COUNTER_ALIAS  = 3;
+
+    // Sequencer states
+    localparam S_IDLE           = 6'd0;
+    localparam S_PEEK_OWNER     = 6'd1;
+    localparam S_PEEK_PARTNER   = 6'd2;
+    localparam S_PEEK_WAIT      = 6'd3;
+    localparam S_PEEK_CHECK     = 6'd4;
+    localparam S_DROP           = 6'd5;
+    localparam S_STALE_WALK     = 6'd6;
+    localparam S_HEAD_TIME      = 6'd7;
+    localparam S_HOLD           = 6'd8;
+    localparam S_COMPUTE        = 6'd9;
+    localparam S_WALK_OWNER     = 6'd10;
+    localparam S_WALK_PARTNER   = 6'd11;
+    localparam S_CONFIRM_WAIT   = 6'd12;
+    localparam S_REREAD_OWNER   = 6'd13;
+    localparam S_REREAD_PARTNER = 6'd14;
+    localparam S_REREAD_CHECK   = 6'd15;
+    localparam S_WRITE_OWNER    = 6'd16;
+    localparam S_WRITE_PARTNER  = 6'd17;
+    localparam S_CELLS_OWNER    = 6'd18;
+    localparam S_CELLS_PARTNER  = 6'd19;
+    localparam S_MSG_OWNER      = 6'd20;
+    localparam S_MSG_PARTNER    = 6'd21;
+    localparam S_CELL_START     = 6'd22;
+    localparam S_CELL_READ_OLD  = 6'd23;
+    localparam S_CELL_HOLD_OLD  = 6'd24;
+    localparam S_CELL_WRITE_OLD = 6'd25;
+    localparam S_CELL_READ_NEW  = 6'd26;
+    localparam S_CELL_HOLD_NEW  = 6'd27;
+    localparam S_CELL_WRITE_NEW = 6'd28;
+    localparam S_LOAD_ALLOC     = 6'd29;
+    localparam S_LOAD_WAIT      = 6'd30;
+    localparam S_PART_READ      = 6'd31;
+    localparam S_PART_CAPTURE   = 6'd32;
+    localparam S_PART_APPLY     = 6'd33;
+    localparam S_LOAD_REPLY     = 6'd34;
+    localparam S_LOAD_WALK      = 6'd35;
+    localparam S_UPDATE_WALK    = 6'd36;
+    localparam S_READ_REPLY     = 6'd37;
+    localparam S_REQ_DONE       = 6'd38;
+
+    wire clear;
+
+    assign clear = reset | soft_clear;
+
+    reg  [5:0]  state;
+    reg  [5:0]  cell_return;
+    reg  [45:0] peek_entry;
+    reg  [23:0] event_time;
+    reg         stale_partner;
+    reg         reread_mismatch;
+    reg         head_time_armed;
+    reg  [23:0] report_time;
+    reg  [23:0] horizon_seen;
+    reg  [8:0]  target_id;
+    reg         refused;
+    reg  [5:0]  untagged_walks;
+    reg  [5:0]  tagged_walks;
+
+    wire [8:0]  owner_id;
+    wire [8:0]  partner_id;
+    wire        crossing;
+
+    assign owner_id   = peek_entry[25:17];
+    assign partner_id = peek_entry[16:8];
+    assign crossing   = (owner_id == partner_id);
+
+    // Full event time of a queue entry
+    wire [19:0] head_offset;
+    wire [23:0] head_time;
+
+    assign head_offset = head_entry[45:26] - now[19:0];
+    assign head_time   = now + {4'd0, head_offset};
+
+    // Datapath
+    wire         datapath_start;
+    wire         load_owner;
+    wire         load_partner;
+    wire [127:0] owner_state;
+    wire [31:0]  owner_time;
+    wire [127:0] partner_state;
+    wire [31:0]  partner_time;
+    wire         datapath_done;
+    wire [2:0]   event_kind;
+    wire [127:0] new_owner_state;
+    wire [31:0]  new_owner_time;
+    wire [127:0] new_partner_state;
+    wire [31:0]  new_partner_time;
+    wire [3:0]   owner_epoch;
+    wire [3:0]   partner_epoch;
+    wire         owner_alias;
+    wire         partner_alias;
+
+    assign datapath_start = (state == S_PEEK_OWNER);
+    assign load_owner     = (state == S_PEEK_PARTNER) || (state == S_PART_CAPTURE);
+    assign load_partner   = (state == S_PEEK_WAIT);
+
+    commit_datapath u_datapath (
+        .clk               (clk),
+        .reset             (clear),
+        .start             (datapath_start),
+        .crossing          (crossing),
+        .event_time        (event_time),
+        .load_owner        (load_owner),
+        .load_partner      (load_partner),
+        .read_state        (cp_rstate),
+        .read_time         (cp_rtime),
+        .window_log2       (window_log2),
+        .core2_table       (core2_table),
+        .well2_table       (well2_table),
+        .depth_table       (depth_table),
+        .owner_state       (owner_state),
+        .owner_time        (owner_time),
+        .partner_state     (partner_state),
+        .partner_time      (partner_time),
+        .done              (datapath_done),
+        .kind              (event_kind),
+        .new_owner_state   (new_owner_state),
+        .new_owner_time    (new_owner_time),
+        .new_partner_state (new_partner_state),
+        .new_partner_time  (new_partner_time),
+        .owner_epoch       (owner_epoch),
+        .partner_epoch     (partner_epoch),
+        .owner_alias       (owner_alias),
+        .partner_alias     (partner_alias)
+    );
+
+    // Cells of the particles before and after
+    wire [8:0] owner_cell;
+    wire [8:0] partner_cell;
+    wire [8:0] new_owner_cell;
+    wire [8:0] new_partner_cell;
+    wire [8:0] request_cell;
+
+    assign owner_cell       = {owner_state[127:125], owner_state[105:103], owner_state[83:81]};
+    assign partner_cell     = {partner_state[127:125], partner_state[105:103], partner_state[83:81]};
+    assign new_owner_cell   = {new_owner_state[127:125], new_owner_state[105:103], new_owner_state[83:81]};
+    assign new_partner_cell = {new_partner_state[127:125], new_partner_state[105:103], new_partner_state[83:81]};
+    assign request_cell     = {req_state[127:125], req_state[105:103], req_state[83:81]};
+
+    wire owner_border;
+    wire owner_halo_cell;
+    wire partner_border;
+    wire partner_halo_cell;
+
+    commit_cell_class u_owner_class (
+        .position  (new_owner_state[127:62]),
+        .halo_cell (owner_halo_cell),
+        .border    (owner_border)
+    );
+
+    commit_cell_class u_partner_class (
+        .position  (new_partner_state[127:62]),
+        .halo_cell (partner_halo_cell),
+        .border    (partner_border)
+    );
+
+    // Messages made by the event, for particles that were local before it
+    wire       owner_sends;
+    wire       partner_sends;
+    wire [3:0] owner_message;
+    wire [3:0] partner_message;
+
+    assign owner_sends     = !owner_state[3] && (owner_halo_cell || owner_border);
+    assign partner_sends   = !partner_state[3] && (partner_halo_cell || partner_border);
+    assign owner_message   = owner_halo_cell ? MSG_MIGRATE : MSG_HALO_EXPORT;
+    assign partner_message = partner_halo_cell ? MSG_MIGRATE : MSG_HALO_EXPORT;
+
+    // Time comparisons, modulo 2^24
+    wire [23:0] horizon_gap;
+    wire [23:0] update_gap;
+    wire [23:0] head_update_gap;
+    wire        beyond_horizon;
+    wire        update_first;
+    wire        update_before_head;
+
+    assign horizon_gap        = horizon - event_time;
+    assign update_gap         = req_time - event_time;
+    assign head_update_gap    = req_time - head_time;
+    assign beyond_horizon     = horizon_gap[23];
+    assign update_first       = update_gap[23];
+    assign update_before_head = head_update_gap[23];
+
+    // Commit permission and the horizon stop
+    wire any_error;
+    wire may_commit;
+    wire horizon_stop;
+
+    assign any_error    = (error_flags != 4'd0);
+    assign may_commit   = run && !any_error && !bist_running;
+    assign horizon_stop = run && !any_error && beyond_horizon;
+
+    // Mesh requests run only with no peek open. A halo update also waits
+    // until no walk is in flight and every entry left is later than it.
+    wire update_waiting;
+    wire update_clear;
+    wire request_go;
+
+    assign update_waiting = req_valid && (req_op == OP_HALO_UPDATE);
+    assign update_clear   = (untagged_walks == 6'd0) && (tagged_walks == 6'd0) && queue_idle && (!head_valid || update_before_head);
+    assign request_go     = req_valid && !bist_running && (!update_waiting || update_clear);
+
+    // Do not peek a head that a waiting update must precede
+    wire peek_go;
+
+    assign peek_go = head_valid && queue_idle && !bist_running && !(update_waiting && update_before_head);
+
+    // Conditions of the open peek
+    wire head_same;
+    wire head_moved;
+    wire squash_now;
+    wire peek_open;
+    wire confirm_ready;
+
+    assign peek_open = (state == S_COMPUTE) || (state == S_WALK_OWNER) || (state == S_WALK_PARTNER) ||
+                       (state == S_CONFIRM_WAIT) || (state == S_REREAD_OWNER) || (state == S_REREAD_PARTNER) ||
+                       (state == S_REREAD_CHECK);
+    assign head_moved = queue_idle && (!head_valid || (head_entry != peek_entry));
+    assign squash_now = peek_open && (head_moved || !may_commit || (update_waiting && update_first) ||
+                        ((state == S_REREAD_CHECK) && (reread_mismatch || (cp_rtime[3:0] != peek_entry[3:0]))));
+    assign head_same     = queue_idle && head_valid && (head_entry == peek_entry);
+    assign confirm_ready = (untagged_walks == 6'd0) && head_same;
+
+    // Hold at the head while commits are not allowed
+    wire hold_release;
+
+    assign hold_release = !head_same || !may_commit || !beyond_horizon;
+
+    // Report only once every walk has landed, so that the head is final
+    wire settled;
+
+    assign settled = (untagged_walks == 6'd0) && (tagged_walks == 6'd0) && queue_idle;
+
+    // Staleness of the peeked entry
+    wire owner_stale;
+    wire partner_stale;
+
+    assign owner_stale   = !owner_state[2] || (owner_time[3:0] != peek_entry[7:4]);
+    assign partner_stale = !partner_state[2] || (partner_time[3:0] != peek_entry[3:0]);
+
+    // Request write-back of a halo update or a removal
+    wire [31:0] request_time_word;
+    wire [3:0]  request_epoch;
+    wire        request_alias;
+
+    commit_writeback u_request_writeback (
+        .old_time    (owner_time),
+        .event_time  (req_time),
+        .window_log2 (window_log2),
+        .new_time    (request_time_word),
+        .epoch_count (request_epoch),
+        .alias_error (request_alias)
+    );
+
+    // An update whose payload is not valid removes the copy
+    wire request_target_live;
+    wire request_removal;
+
+    assign request_target_live = owner_state[2] && ((req_op != OP_HALO_UPDATE) || owner_state[3]);
+    assign request_removal     = (req_op == OP_REMOVE) || ((req_op == OP_HALO_UPDATE) && !req_state[2]);
+
+    // Cell list job: unlist from the old cell, list in the new one
+    reg  [8:0]  cell_id;
+    reg  [8:0]  cell_old;
+    reg  [8:0]  cell_new;
+    reg         cell_remove;
+    reg         cell_insert;
+    reg  [33:0] cell_word;
+
+    wire [8:0]  cell_address;
+    wire [33:0] cell_cleared;
+    wire [33:0] cell_listed;
+    wire        cell_full;
+
+    assign cell_address = ((state == S_CELL_READ_OLD) || (state == S_CELL_WRITE_OLD)) ? cell_old : cell_new;
+
+    assign cell_cleared[9:0]   = (cell_word[9] && (cell_word[8:0] == cell_id)) ? 10'd0 : cell_word[9:0];
+    assign cell_cleared[19:10] = (cell_word[19] && (cell_word[18:10] == cell_id)) ? 10'd0 : cell_word[19:10];
+    assign cell_cleared[29:20] = (cell_word[29] && (cell_word[28:20] == cell_id)) ? 10'd0 : cell_word[29:20];
+    assign cell_cleared[33:30] = cell_word[33:30];
+
+    assign cell_full = cell_word[9] && cell_word[19] && cell_word[29];
+
+    assign cell_listed = !cell_word[9]  ? {cell_word[33:10], 1'b1, cell_id} :
+                         !cell_word[19] ? {cell_word[33:20], 1'b1, cell_id, cell_word[9:0]} :
+                         !cell_word[29] ? {cell_word[33:30], 1'b1, cell_id, cell_word[19:0]} :
+                                          {cell_word[33:31], 1'b1, cell_word[29:0]};
+
+    // Sequencer
+    always @(posedge clk) begin
+        if (clear || bist_running) begin
+            state           <= S_IDLE;
+            cell_return     <= S_IDLE;
+            peek_entry      <= 46'd0;
+            event_time      <= 24'd0;
+            report_time     <= 24'd0;
+            stale_partner   <= 1'b0;
+            reread_mismatch <= 1'b0;
+            target_id       <= 9'd0;
+            refused         <= 1'b0;
+            cell_id         <= 9'd0;
+            cell_old        <= 9'd0;
+            cell_new        <= 9'd0;
+            cell_remove     <= 1'b0;
+            cell_insert     <= 1'b0;
+            cell_word       <= 34'd0;
+        end else begin
+            case (state)
+                S_IDLE: begin
+                    if (request_go) begin
+                        target_id <= req_id;
+                        refused   <= 1'b0;
+                        if ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE))
+                            state <= S_LOAD_ALLOC;
+                        else if ((req_op == OP_HALO_UPDATE) || (req_op == OP_REMOVE) || (req_op == OP_READ))
+                            state <= S_PART_READ;
+                        else
+                            state <= S_REQ_DONE;
+                    end else if (run && any_error) begin
+                        if (head_time_armed && settled) begin
+                            report_time <= head_valid ? head_time : horizon;
+                            state       <= S_HEAD_TIME;
+                        end
+                    end else if (run && peek_go) begin
+                        peek_entry <= head_entry;
+                        event_time <= head_time;
+                        state      <= S_PEEK_OWNER;
+                    end else if (run && head_time_armed && settled && !head_valid) begin
+                        report_time <= horizon;
+                        state       <= S_HEAD_TIME;
+                    end
+                end
+
+                // Peek: read both particles and apply the head rules
+                S_PEEK_OWNER: begin
+                    state <= S_PEEK_PARTNER;
+                end
+                S_PEEK_PARTNER: begin
+                    state <= S_PEEK_WAIT;
+                end
+                S_PEEK_WAIT: begin
+                    state <= S_PEEK_CHECK;
+                end
+                S_PEEK_CHECK: begin
+                    stale_partner <= !owner_stale && partner_stale;
+                    if (owner_stale || partner_stale)
+                        state <= S_DROP;
+                    else if (may_commit && !beyond_horizon)
+                        state <= S_COMPUTE;
+                    else
+                        state <= S_HOLD;
+                end
+                S_DROP: begin
+                    if (head_same && stale_partner)
+                        state <= S_STALE_WALK;
+                    else
+                        state <= S_IDLE;
+                end
+                S_STALE_WALK: begin
+                    if (walk_ready)
+                        state <= S_IDLE;
+                end
+                S_HEAD_TIME: begin
+                    if (msg_ready)
+                        state <= S_HOLD;
+                end
+                S_HOLD: begin
+                    if (hold_release)
+                        state <= S_IDLE;
+                    else if (request_go) begin
+                        target_id <= req_id;
+                        refused   <= 1'b0;
+                        if ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE))
+                            state <= S_LOAD_ALLOC;
+                        else if ((req_op == OP_HALO_UPDATE) || (req_op == OP_REMOVE) || (req_op == OP_READ))
+                            state <= S_PART_READ;
+                        else
+                            state <= S_REQ_DONE;
+                    end else if (head_time_armed && settled) begin
+                        report_time <= event_time;
+                        state       <= S_HEAD_TIME;
+                    end
+                end
+
+                // Compute, start the tagged walks and wait for the confirmation
+                S_COMPUTE: begin
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else if (datapath_done)
+                        state <= S_WALK_OWNER;
+                end
+                S_WALK_OWNER: begin
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else if (walk_ready)
+                        state <= crossing ? S_CONFIRM_WAIT : S_WALK_PARTNER;
+                end
+                S_WALK_PARTNER: begin
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else if (walk_ready)
+                        state <= S_CONFIRM_WAIT;
+                end
+                S_CONFIRM_WAIT: begin
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else if (confirm_ready)
+                        state <= S_REREAD_OWNER;
+                end
+                S_REREAD_OWNER: begin
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else
+                        state <= S_REREAD_PARTNER;
+                end
+                S_REREAD_PARTNER: begin
+                    reread_mismatch <= (cp_rtime[3:0] != peek_entry[7:4]);
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else
+                        state <= S_REREAD_CHECK;
+                end
+                S_REREAD_CHECK: begin
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else
+                        state <= S_WRITE_OWNER;
+                end
+
+                // Write back, then update the cell lists and send the messages
+                S_WRITE_OWNER: begin
+                    state <= crossing ? S_CELLS_OWNER : S_WRITE_PARTNER;
+                end
+                S_WRITE_PARTNER: begin
+                    state <= S_CELLS_OWNER;
+                end
+                S_CELLS_OWNER: begin
+                    cell_id     <= owner_id;
+                    cell_old    <= owner_cell;
+                    cell_new    <= new_owner_cell;
+                    cell_remove <= (owner_cell != new_owner_cell);
+                    cell_insert <= (owner_cell != new_owner_cell);
+                    cell_return <= crossing ? S_MSG_OWNER : S_CELLS_PARTNER;
+                    state       <= S_CELL_START;
+                end
+                S_CELLS_PARTNER: begin
+                    cell_id     <= partner_id;
+                    cell_old    <= partner_cell;
+                    cell_new    <= new_partner_cell;
+                    cell_remove <= (partner_cell != new_partner_cell);
+                    cell_insert <= (partner_cell != new_partner_cell);
+                    cell_return <= S_MSG_OWNER;
+                    state       <= S_CELL_START;
+                end
+                S_MSG_OWNER: begin
+                    if (!owner_sends || msg_ready)
+                        state <= crossing ? S_IDLE : S_MSG_PARTNER;
+                end
+                S_MSG_PARTNER: begin
+                    if (!partner_sends || msg_ready)
+                        state <= S_IDLE;
+                end
+
+                // Cell list read-modify-write
+                S_CELL_START: begin
+                    if (cell_remove)
+                        state <= S_CELL_READ_OLD;
+                    else if (cell_insert)
+                        state <= S_CELL_READ_NEW;
+                    else
+                        state <= cell_return;
+                end
+                S_CELL_READ_OLD: begin
+                    state <= S_CELL_HOLD_OLD;
+                end
+                S_CELL_HOLD_OLD: begin
+                    cell_word <= cc_rdata;
+                    state     <= S_CELL_WRITE_OLD;
+                end
+                S_CELL_WRITE_OLD: begin
+                    state <= cell_insert ? S_CELL_READ_NEW : cell_return;
+                end
+                S_CELL_READ_NEW: begin
+                    state <= S_CELL_HOLD_NEW;
+                end
+                S_CELL_HOLD_NEW: begin
+                    cell_word <= cc_rdata;
+                    state     <= S_CELL_WRITE_NEW;
+                end
+                S_CELL_WRITE_NEW: begin
+                    state <= cell_return;
+                end
+
+                // Mesh requests
+                S_LOAD_ALLOC: begin
+                    state <= S_LOAD_WAIT;
+                end
+                S_LOAD_WAIT: begin
+                    if (alloc_done) begin
+                        target_id <= alloc_ok ? alloc_id : 9'd0;
+                        refused   <= !alloc_ok;
+                        state     <= alloc_ok ? S_PART_READ : S_LOAD_REPLY;
+                    end
+                end
+                S_PART_READ: begin
+                    state <= S_PART_CAPTURE;
+                end
+                S_PART_CAPTURE: begin
+                    state <= S_PART_APPLY;
+                end
+                S_PART_APPLY: begin
+                    cell_id <= target_id;
+                    if ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) begin
+                        cell_new    <= request_cell;
+                        cell_remove <= 1'b0;
+                        cell_insert <= 1'b1;
+                        cell_return <= S_LOAD_REPLY;
+                        state       <= S_CELL_START;
+                    end else if (req_op == OP_READ) begin
+                        state <= S_READ_REPLY;
+                    end else if (!request_target_live) begin
+                        state <= S_REQ_DONE;
+                    end else if (!request_removal) begin
+                        cell_old    <= owner_cell;
+                        cell_new    <= request_cell;
+                        cell_remove <= (owner_cell != request_cell);
+                        cell_insert <= (owner_cell != request_cell);
+                        cell_return <= S_UPDATE_WALK;
+                        state       <= S_CELL_START;
+                    end else begin
+                        cell_old    <= owner_cell;
+                        cell_remove <= 1'b1;
+                        cell_insert <= 1'b0;
+                        cell_return <= S_REQ_DONE;
+                        state       <= S_CELL_START;
+                    end
+                end
+                S_LOAD_REPLY: begin
+                    if (msg_ready)
+                        state <= refused ? S_REQ_DONE : S_LOAD_WALK;
+                end
+                S_LOAD_WALK: begin
+                    if (walk_ready)
+                        state <= S_REQ_DONE;
+                end
+                S_UPDATE_WALK: begin
+                    if (walk_ready)
+                        state <= S_REQ_DONE;
+                end
+                S_READ_REPLY: begin
+                    if (msg_ready)
+                        state <= S_REQ_DONE;
+                end
+                S_REQ_DONE: begin
+                    state <= S_IDLE;
+                end
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Queue and speculation pulses
+    wire drop_pop;
+    wire commit_pop;
+
+    assign drop_pop     = (state == S_DROP) && head_same;
+    assign commit_pop   = crossing ? (state == S_WRITE_OWNER) : (state == S_WRITE_PARTNER);
+    assign pop          = drop_pop || commit_pop;
+    assign spec_confirm = commit_pop;
+    assign spec_squash  = squash_now;
+
+    // Forward the new states from the result until the confirmation
+    always @(posedge clk) begin
+        if (clear || bist_running)
+            fwd_valid <= 1'b0;
+        else if (squash_now || commit_pop)
+            fwd_valid <= 1'b0;
+        else if ((state == S_COMPUTE) && datapath_done)
+            fwd_valid <= 1'b1;
+    end
+
+    assign fwd_id_a    = owner_id;
+    assign fwd_state_a = new_owner_state;
+    assign fwd_time_a  = new_owner_time;
+    assign fwd_id_b    = partner_id;
+    assign fwd_state_b = new_partner_state;
+    assign fwd_time_b  = new_partner_time;
+
+    // Walk requests
+    wire walk_event;
+
+    assign walk_event = ((state == S_WALK_OWNER) || (state == S_WALK_PARTNER)) && !squash_now;
+    assign walk_valid = walk_event || (state == S_STALE_WALK) || (state == S_LOAD_WALK) || (state == S_UPDATE_WALK);
+    assign walk_tag   = walk_event;
+    assign walk_id    = (state == S_WALK_PARTNER) ? partner_id :
+                        ((state == S_WALK_OWNER) || (state == S_STALE_WALK)) ? owner_id : target_id;
+    assign walk_cell  = (state == S_WALK_OWNER)   ? new_owner_cell :
+                        (state == S_WALK_PARTNER) ? new_partner_cell :
+                        (state == S_STALE_WALK)   ? owner_cell : request_cell;
+    assign walk_halo  = (state == S_WALK_OWNER)   ? new_owner_state[3] :
+                        (state == S_WALK_PARTNER) ? new_partner_state[3] :
+                        (state == S_STALE_WALK)   ? owner_state[3] :
+                        (state == S_UPDATE_WALK)  ? 1'b1 : (req_op == OP_HALO_ARRIVE);
+
+    // Outstanding walks by tag. A walk ends with its insert or an empty pulse.
+    wire       walk_push;
+    wire [1:0] untagged_done;
+    wire [1:0] tagged_done;
+    wire [5:0] untagged_next;
+
+    assign walk_push     = walk_valid && walk_ready;
+    assign untagged_done = {1'b0, ins_done} + {1'b0, walker_empty && !walker_empty_tag} + {1'b0, min_empty && !min_empty_tag};
+    assign tagged_done   = {1'b0, walker_empty && walker_empty_tag} + {1'b0, min_empty && min_empty_tag};
+    assign untagged_next = untagged_walks + {5'd0, walk_push && !walk_tag} - {4'd0, untagged_done};
+
+    always @(posedge clk) begin
+        if (clear || bist_running) begin
+            untagged_walks <= 6'd0;
+            tagged_walks   <= 6'd0;
+        end else if (spec_confirm) begin
+            untagged_walks <= untagged_next + tagged_walks + {5'd0, walk_push && walk_tag} - {4'd0, tagged_done};
+            tagged_walks   <= 6'd0;
+        end else if (spec_squash) begin
+            untagged_walks <= untagged_next;
+            tagged_walks   <= 6'd0;
+        end else begin
+            untagged_walks <= untagged_next;
+            tagged_walks   <= tagged_walks + {5'd0, walk_push && walk_tag} - {4'd0, tagged_done};
+        end
+    end
+
+    // Queue eviction check, in a cycle when the particle channel is free
+    reg         evict_pending;
+    reg         evict_reading;
+    reg  [45:0] evict_held;
+
+    wire sequencer_access;
+    wire evict_read;
+
+    assign evict_read = evict_pending && !evict_reading && !sequencer_access;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            evict_pending <= 1'b0;
+            evict_reading <= 1'b0;
+            evict_held    <= 46'd0;
+        end else begin
+            evict_reading <= evict_read;
+            if (evict_valid) begin
+                evict_pending <= 1'b1;
+                evict_held    <= evict_entry;
+            end else if (evict_reading) begin
+                evict_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Particle channel
+    wire request_write;
+    wire commit_write;
+
+    assign request_write = (state == S_PART_APPLY) && ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE) ||
+                           (((req_op == OP_HALO_UPDATE) || (req_op == OP_REMOVE)) && request_target_live));
+    assign commit_write  = (state == S_WRITE_OWNER) || (state == S_WRITE_PARTNER);
+
+    assign sequencer_access = (state == S_PEEK_OWNER) || (state == S_PEEK_PARTNER) || (state == S_REREAD_OWNER) ||
+                              (state == S_REREAD_PARTNER) || (state == S_PART_READ) || request_write || commit_write;
+
+    assign cp_valid = sequencer_access || evict_read;
+    assign cp_write = request_write || commit_write;
+    assign cp_id    = ((state == S_PEEK_OWNER) || (state == S_REREAD_OWNER) || (state == S_WRITE_OWNER))       ? owner_id :
+                      ((state == S_PEEK_PARTNER) || (state == S_REREAD_PARTNER) || (state == S_WRITE_PARTNER)) ? partner_id :
+                      ((state == S_PART_READ) || request_write)                  ? target_id :
+                                                                                   evict_held[25:17];
+
+    // Words written by a load, an update or a removal
+    wire [127:0] request_state;
+    wire [31:0]  request_time;
+
+    // A removal only moves the counter on
+    assign request_state = ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) ? {req_state[127:8], req_type, req_op == OP_HALO_ARRIVE, 1'b1, 2'b00} :
+                           request_removal                                      ? {owner_state[127:3], 1'b0, owner_state[1:0]} :
+                                                                                  {req_state[127:8], owner_state[7:0]};
+    assign request_time  = ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) ? {req_time, 4'd1, owner_time[3:0] + 4'd1} :
+                           request_removal                                      ? {owner_time[31:4], owner_time[3:0] + 4'd1} :
+                                                                                  request_time_word;
+
+    assign cp_wstate = (state == S_WRITE_OWNER) ? new_owner_state : ((state == S_WRITE_PARTNER) ? new_partner_state : request_state);
+    assign cp_wtime  = (state == S_WRITE_OWNER) ? new_owner_time : ((state == S_WRITE_PARTNER) ? new_partner_time : request_time);
+
+    // Cell channel
+    assign cc_valid = (state == S_CELL_READ_OLD) || (state == S_CELL_WRITE_OLD) || (state == S_CELL_READ_NEW) || (state == S_CELL_WRITE_NEW);
+    assign cc_write = (state == S_CELL_WRITE_OLD) || (state == S_CELL_WRITE_NEW);
+    assign cc_cell  = {cell_address[6] ^ cell_address[3] ^ cell_address[0], cell_address[8:1]};
+    assign cc_wdata = (state == S_CELL_WRITE_OLD) ? cell_cleared : cell_listed;
+
+    // ID allocation
+    assign alloc_req = (state == S_LOAD_ALLOC);
+    assign free_req  = request_write && request_removal;
+    assign free_id   = target_id;
+
+    assign req_ready = (state == S_REQ_DONE);
+
+    // Outbound messages
+    assign msg_valid = (state == S_HEAD_TIME) || (state == S_LOAD_REPLY) || (state == S_READ_REPLY) ||
+                       ((state == S_MSG_OWNER) && owner_sends) || ((state == S_MSG_PARTNER) && partner_sends);
+
+    always @(*) begin
+        msg_op       = MSG_HEAD_TIME;
+        msg_id       = 9'd0;
+        msg_time     = report_time;
+        msg_type     = 4'd0;
+        msg_tag      = 16'd0;
+        msg_refused  = 1'b0;
+        msg_counters = 8'd0;
+        msg_state    = 128'd0;
+        case (state)
+            S_LOAD_REPLY: begin
+                msg_op      = MSG_ID_ASSIGNED;
+                msg_id      = target_id;
+                msg_time    = 24'd0;
+                msg_tag     = req_tag;
+                msg_refused = refused;
+            end
+            S_READ_REPLY: begin
+                msg_op       = MSG_STATE;
+                msg_id       = target_id;
+                msg_time     = owner_time[31:8];
+                msg_type     = owner_state[7:4];
+                msg_counters = owner_time[7:0];
+                msg_state    = owner_state;
+            end
+            S_MSG_OWNER: begin
+                msg_op       = owner_message;
+                msg_id       = owner_id;
+                msg_time     = event_time;
+                msg_type     = new_owner_state[7:4];
+                msg_counters = new_owner_time[7:0];
+                msg_state    = new_owner_state;
+            end
+            S_MSG_PARTNER: begin
+                msg_op       = partner_message;
+                msg_id       = partner_id;
+                msg_time     = event_time;
+                msg_type     = new_partner_state[7:4];
+                msg_counters = new_partner_time[7:0];
+                msg_state    = new_partner_state;
+            end
+            default: begin
+                msg_op = MSG_HEAD_TIME;
+            end
+        endcase
+    end
+
+    // HEAD_TIME once per stop, armed again by a change of the horizon
+    always @(posedge clk) begin
+        if (clear) begin
+            head_time_armed <= 1'b0;
+            horizon_seen    <= 24'd0;
+        end else begin
+            horizon_seen <= horizon;
+            if (horizon != horizon_seen)
+                head_time_armed <= 1'b1;
+            else if ((state == S_HEAD_TIME) && msg_ready)
+                head_time_armed <= 1'b0;
+        end
+    end
+
+    assign stopped = ((state == S_HOLD) || (state == S_HEAD_TIME)) && horizon_stop;
+
+    assign idle = (((state == S_IDLE) && !head_valid && !req_valid) || (state == S_HOLD)) &&
+                  (untagged_walks == 6'd0) && (tagged_walks == 6'd0) && walker_idle && queue_idle && !evict_pending;
+
+    // Current time
+    always @(posedge clk) begin
+        if (clear)
+            now <= 24'd0;
+        else if (commit_pop)
+            now <= event_time;
+    end
+
+    // Sticky errors
+    wire cell_overflow_set;
+    wire store_full_set;
+    wire alias_set;
+    wire overflow_set;
+
+    assign cell_overflow_set = (state == S_CELL_WRITE_NEW) && cell_full;
+    assign store_full_set    = (state == S_LOAD_WAIT) && alloc_done && !alloc_ok;
+    assign alias_set         = ((state == S_WRITE_OWNER) && owner_alias) || ((state == S_WRITE_PARTNER) && partner_alias) ||
+                               (request_write && (req_op == OP_HALO_UPDATE) && !request_removal && request_alias);
+    assign overflow_set      = (evict_reading && (cp_rtime[3:0] == evict_held[7:4])) || (evict_valid && evict_pending && !evict_reading);
+
+    always @(posedge clk) begin
+        if (clear || clear_errors) begin
+            error_flags <= 4'd0;
+        end else begin
+            if (overflow_set)
+                error_flags[ERROR_QUEUE_OVERFLOW] <= 1'b1;
+            if (cell_overflow_set)
+                error_flags[ERROR_CELL_OVERFLOW] <= 1'b1;
+            if (store_full_set)
+                error_flags[ERROR_STORE_FULL] <= 1'b1;
+            if (alias_set)
+                error_flags[ERROR_COUNTER_ALIAS] <= 1'b1;
+        end
+    end
+
+    // Epoch count written
+    wire [3:0] epoch_written;
+
+    assign epoch_written = (state == S_WRITE_OWNER) ? owner_epoch :
+                           (state == S_WRITE_PARTNER) ? partner_epoch :
+                           ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) ? 4'd1 :
+                           request_removal ? owner_time[7:4] : request_epoch;
+
+    // Counters, saturating, while run is 1
+    wire drop_count;
+    wire cycle_count;
+
+    assign drop_count  = drop_pop;
+    assign cycle_count = run && !stopped && !any_error;
+
+    always @(posedge clk) begin
+        if (clear || clear_counters) begin
+            count_events       <= 32'd0;
+            count_cycles       <= 32'd0;
+            count_walks        <= 32'd0;
+            count_squashes     <= 16'd0;
+            count_stale_drops  <= 16'd0;
+            max_commit_latency <= 8'd0;
+            max_epoch_count    <= 4'd0;
+        end else if (run) begin
+            if (commit_pop && (count_events != 32'hFFFFFFFF))
+                count_events <= count_events + 32'd1;
+            if (cycle_count && (count_cycles != 32'hFFFFFFFF))
+                count_cycles <= count_cycles + 32'd1;
+            if (walk_push && (count_walks != 32'hFFFFFFFF))
+                count_walks <= count_walks + 32'd1;
+            if (spec_squash && (count_squashes != 16'hFFFF))
+                count_squashes <= count_squashes + 16'd1;
+            if (drop_count && (count_stale_drops != 16'hFFFF))
+                count_stale_drops <= count_stale_drops + 16'd1;
+
+            // The pop shares its cycle with the last state write, one cycle of latency
+            if (commit_pop && (max_commit_latency == 8'd0))
+                max_commit_latency <= 8'd1;
+            if ((commit_write || request_write) && (epoch_written > max_epoch_count))
+                max_epoch_count <= epoch_written;
+        end
+    end
+
+endmodule
