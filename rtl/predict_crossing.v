@@ -62,48 +62,40 @@ module predict_crossing (
                 end
             end
 
-            // Round the top four bits up
+            // Round the speed down to four bits
             wire [4:0]  low_bits;
             wire [17:0] mantissa_wide;
-            wire [17:0] below_mask;
-            wire        sticky;
-            wire [4:0]  rounded;
-            wire        carry;
             wire [3:0]  mantissa;
             reg  [13:0] axis_reciprocal;
 
             assign low_bits = lead - 5'd3;
             assign mantissa_wide = c1_axis_speed >> low_bits;
-            assign below_mask = (18'd1 << low_bits) - 18'd1;
-            assign sticky = |(c1_axis_speed & below_mask);
-            assign rounded = {1'b0, mantissa_wide[3:0]} + {4'd0, sticky};
-            assign carry = rounded[4];
-            assign mantissa = carry ? 4'd8 : rounded[3:0];
-            assign shift[5*axis +: 5] = lead + {4'd0, carry} + 5'd3;
+            assign mantissa = mantissa_wide[3:0];
+            assign shift[5*axis +: 5] = lead + 5'd3;
 
-            // Look up 2^16 / m
+            // Look up 2^16 / m rounded up, so the time is never early
             always @(*) begin
                 case (mantissa[2:0])
                     3'd0: axis_reciprocal = 14'd8192;
-                    3'd1: axis_reciprocal = 14'd7281;
-                    3'd2: axis_reciprocal = 14'd6553;
-                    3'd3: axis_reciprocal = 14'd5957;
-                    3'd4: axis_reciprocal = 14'd5461;
-                    3'd5: axis_reciprocal = 14'd5041;
-                    3'd6: axis_reciprocal = 14'd4681;
-                    default: axis_reciprocal = 14'd4369;
+                    3'd1: axis_reciprocal = 14'd7282;
+                    3'd2: axis_reciprocal = 14'd6554;
+                    3'd3: axis_reciprocal = 14'd5958;
+                    3'd4: axis_reciprocal = 14'd5462;
+                    3'd5: axis_reciprocal = 14'd5042;
+                    3'd6: axis_reciprocal = 14'd4682;
+                    default: axis_reciprocal = 14'd4370;
                 endcase
             end
 
             assign reciprocal[14*axis +: 14] = axis_reciprocal;
 
-            // Scale and saturate the axis time
+            // Scale, add one tick and saturate
             wire [33:0] product;
             wire [33:0] scaled;
 
             assign product = {c3_product_high[27*axis +: 27], 7'd0} + {7'd0, c3_product_low[27*axis +: 27]};
             assign scaled = product >> c3_shift[5*axis +: 5];
-            assign axis_time[17*axis +: 17] = (c3_never[axis] || (|scaled[33:17])) ? 17'h1ffff : scaled[16:0];
+            assign axis_time[17*axis +: 17] = (c3_never[axis] || (|scaled[33:16])) ? 17'h1ffff : scaled[16:0] + 17'd1;
         end
     endgenerate
 

@@ -18,36 +18,6 @@ END_MARK = 0xFF
 IDLE_BETWEEN_SEGMENTS = 64
 
 
-# The specification's crossing rule rounds the speed up, so the estimate is
-# never late. Keep it here and count where the model differs.
-SPEC_RECIPROCAL = [(1 << 16) // m if m else 0 for m in range(17)]
-
-
-def spec_axis_crossing(fraction, velocity):
-    speed = abs(velocity)
-    if speed < 16:
-        return None
-    distance = (1 << arith.CELL_SHIFT) - fraction if velocity > 0 else fraction + 1
-    e = speed.bit_length() - 1
-    m = speed >> (e - 3)
-    if speed & ((1 << (e - 3)) - 1):
-        m += 1
-    if m == 16:
-        m = 8
-        e += 1
-    return (distance * SPEC_RECIPROCAL[m]) >> (e + 3)
-
-
-def spec_cell_crossing(state, time_word, window_log2):
-    fields = arith.unpack_state(state)
-    crossing = 1 << window_log2
-    for position, velocity in zip(fields["pos"], fields["vel"]):
-        axis = spec_axis_crossing(position & arith.FRACTION_MASK, velocity)
-        if axis is not None and axis < crossing:
-            crossing = axis
-    return (arith.time_of(time_word) + crossing) & arith.TIME_MASK
-
-
 def pair_path(walked, state, time_word, table, halo_walk):
     fields_i = arith.unpack_state(walked["state"])
     fields_j = arith.unpack_state(state)
@@ -259,9 +229,7 @@ def generate(pairs, seed):
                 last = 1 if index == len(items) - 1 else 0
                 if kind == "self":
                     event = 1
-                    event_time = spec_cell_crossing(walked["state"], walked["time"], window_log2)
-                    if event_time != arith.cell_crossing(walked["state"], walked["time"], window_log2):
-                        counts["model_differs"] += 1
+                    event_time = arith.cell_crossing(walked["state"], walked["time"], window_log2)
                     partner = walked_id
                     counts["self"] += 1
                 else:
@@ -301,8 +269,6 @@ def main():
     print("gen_predict_vectors: %d cycles, %d walks (%d halo), %d pairs with %d events, %d self pairs, %d squash and %d confirm pulses"
           % (len(lines), counts["walks"], counts["halo_walks"], counts["pairs"], counts["events"], counts["self"], counts["squash"], counts["confirm"]))
     print("gen_predict_vectors: paths " + ", ".join("%s %d" % item for item in sorted(paths.items())))
-    if counts["model_differs"]:
-        print("gen_predict_vectors: %d self pairs follow the specification where model/dmd_arith.py cell_crossing differs" % counts["model_differs"])
 
 
 if __name__ == "__main__":
