@@ -128,7 +128,7 @@ module event_min (
     end
 
     always @(posedge clk) begin
-        if (walk_ends) begin
+        if (res_valid && res_last) begin
             final_time <= merged_time;
             final_owner <= merged_owner;
             final_partner <= merged_partner;
