@@ -164,6 +164,10 @@ module commit_unit (
     reg  [8:0]  target_id;
     reg         refused;
     reg  [5:0]  untagged_walks;
+    wire [6:0] walks_in_flight;
+    wire       walk_room;
+    wire       walk_request;
+    wire       walk_accept;
     reg  [5:0]  tagged_walks;
 
     wire [8:0]  owner_id;
@@ -466,7 +470,7 @@ module commit_unit (
                         state <= S_IDLE;
                 end
                 S_STALE_WALK: begin
-                    if (walk_ready)
+                    if (walk_accept)
                         state <= S_IDLE;
                 end
                 S_HEAD_TIME: begin
@@ -501,13 +505,13 @@ module commit_unit (
                 S_WALK_OWNER: begin
                     if (squash_now)
                         state <= S_IDLE;
-                    else if (walk_ready)
+                    else if (walk_accept)
                         state <= crossing ? S_CONFIRM_WAIT : S_WALK_PARTNER;
                 end
                 S_WALK_PARTNER: begin
                     if (squash_now)
                         state <= S_IDLE;
-                    else if (walk_ready)
+                    else if (walk_accept)
                         state <= S_CONFIRM_WAIT;
                 end
                 S_CONFIRM_WAIT: begin
@@ -649,11 +653,11 @@ module commit_unit (
                         state <= refused ? S_REQ_DONE : S_LOAD_WALK;
                 end
                 S_LOAD_WALK: begin
-                    if (walk_ready)
+                    if (walk_accept)
                         state <= S_REQ_DONE;
                 end
                 S_UPDATE_WALK: begin
-                    if (walk_ready)
+                    if (walk_accept)
                         state <= S_REQ_DONE;
                 end
                 S_READ_REPLY: begin
@@ -701,7 +705,13 @@ module commit_unit (
     wire walk_event;
 
     assign walk_event = ((state == S_WALK_OWNER) || (state == S_WALK_PARTNER)) && !squash_now;
-    assign walk_valid = walk_event || (state == S_STALE_WALK) || (state == S_LOAD_WALK) || (state == S_UPDATE_WALK);
+    // Keep at most four walks in flight, because the running minimum holds four entries and the prediction unit never stalls
+
+    assign walks_in_flight = {1'b0, untagged_walks} + {1'b0, tagged_walks};
+    assign walk_room       = walks_in_flight < 7'd4;
+    assign walk_request    = walk_event || (state == S_STALE_WALK) || (state == S_LOAD_WALK) || (state == S_UPDATE_WALK);
+    assign walk_valid      = walk_request && walk_room;
+    assign walk_accept     = walk_ready && walk_room;
     assign walk_tag   = walk_event;
     assign walk_id    = (state == S_WALK_PARTNER) ? partner_id :
                         ((state == S_WALK_OWNER) || (state == S_STALE_WALK)) ? owner_id : target_id;
