@@ -1,7 +1,7 @@
 // Chiton-DMD event engine
 
 module dmd_engine #(
-    parameter QUEUE_NODES = 12
+    parameter QUEUE_NODES = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,

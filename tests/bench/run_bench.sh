@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-folder=build/bench
+folder=${BENCH_FOLDER:-build/bench}
 mkdir -p "$folder"
 
 # Build the RTL, the macro models and the bench with four make jobs
