@@ -221,3 +221,28 @@ off between accesses. After a write of the single-port macros `rdata` is
 not defined. In `sram_queue` a read and a write in one cycle are allowed,
 and a read of the address being written gives the old word. With
 `bist_select` high the functional inputs are ignored.
+
+Unit figures and rules
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Figure or rule
+   * - Prediction unit
+     - Fixed latency of 35 cycles from `pr_valid` to `res_valid`, no stall. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
+   * - Running minimum
+     - A walk's entry reaches the insert FIFO two cycles after its last result, and `walk_empty` comes one cycle after it. The FIFO holds four entries and drops a push when full, so the commit unit keeps at most four walks in flight.
+   * - Cell walker
+     - A walk reads its 27 cells in 14 steps, two words in different banks a step. A halo walk reads only local cells and issues its start item only once a partner is found. About 0.95 items a busy cycle with dense cells.
+   * - Particle store
+     - `alloc_done` comes 4 cycles after `alloc_req`. Init clears the cell and time words in 256 cycles after a reset or `soft_clear`. The wrappers take the core reset, not `soft_clear`, so BIST fail bits survive the end of BIST.
+   * - Event queue
+     - An insert takes 34 cycles from acceptance to `ins_done`, 36 with a pop in the same cycle, and the pop is done first. `head_valid` returns 3 cycles after a pop. Once the new entry has taken a slot, every later ripple step writes, so a displaced entry never moves behind an older entry with the same time. If every node is full and no entry is later than the new one, the new entry itself is evicted.
+   * - Commit unit
+     - The datapath takes at most 28 cycles from the owner's read to the new states. Confirming reads both time words again, then writes the owner, then writes the partner with `pop` and `spec_confirm` in one cycle, so the pop to the velocity write-back is one cycle. Each cell-list update is a three-cycle read-modify-write. A queue eviction is checked against the owner's counter in the next cycle that the particle channel is free.
+   * - Mesh port
+     - Inbound ops 0 and 7 to 15 are dropped as one-flit messages. A two-flit header is taken even while a request waits, and only its payload waits. `block` stops acceptance only. `soft_clear` empties the outbound FIFO.
+   * - BIST controller
+     - A start while running is ignored. The march takes about 2,565 cycles, the fail flags are latched when it ends, and `soft_clear` pulses once.
