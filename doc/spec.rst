@@ -281,8 +281,9 @@ Pair event. Both are advanced to `T`. With `dr`, `dr_s`, `dv_s`, `b` and
   `U = -isqrt(b^2 + 4 * depth * q)`. With `b >= 0` it is an escape,
   `U = isqrt(b^2 - 4 * depth * q)`, when `b^2 >= 4 * depth * q`, and a
   bounce back, `U = -b`, when not.
-* An event whose condition fails (a core event with `b >= 0`) changes no
-  velocity. Both particles are still advanced and walked.
+* An event whose condition fails (a core event with `b >= 0`, or a pair
+  that is far at `T`) changes no velocity. Both particles are still
+  advanced and walked.
 
 The impulse on each axis is `delta = trunc0((b - U) * dr_s * 16 / q)`, and
 the new velocities are `v_O + delta` and `v_P - delta`, saturated to 18

@@ -219,8 +219,11 @@ def commit_pair(state_o, time_o, state_p, time_p, T, table):
     core2, well2, depth = table[pair_class(state_o, state_p)]
     has_well = well2 > core2
 
-    # pick the boundary and the new normal speed
-    if not has_well or 2 * q <= core2 + well2:
+    # pick the boundary and the new normal speed; a far pair keeps its velocities
+    if terms["far"]:
+        kind = "none"
+        u = b
+    elif not has_well or 2 * q <= core2 + well2:
         if b < 0:
             kind = "core"
             u = -b
