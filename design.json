@@ -8,6 +8,7 @@
     "rtl/commit_datapath.v",
     "rtl/commit_divide.v",
     "rtl/commit_divide_step.v",
+    "rtl/commit_dp_multiply.v",
     "rtl/commit_isqrt.v",
     "rtl/commit_isqrt_step.v",
     "rtl/commit_unit.v",

@@ -36,21 +36,30 @@ module commit_datapath (
     localparam KIND_ESCAPE      = 3'd3;
     localparam KIND_BOUNCE_BACK = 3'd4;
 
-    // Cycle count from the owner's read (step 0) to the result (step 26)
-    localparam STEP_ADVANCE_OWNER   = 5'd2;
-    localparam STEP_SUM_OWNER       = 5'd4;
+    // Cycle count from the owner's read (step 0) to the result (step 27);
+    // three multiplier lanes take turns through the steps
+    localparam STEP_TICKS_OWNER     = 5'd2;
+    localparam STEP_ADVANCE_OWNER   = 5'd3;
+    localparam STEP_ADVANCE_PARTNER = 5'd4;
     localparam STEP_SUM_PARTNER     = 5'd5;
     localparam STEP_SEPARATION      = 5'd6;
-    localparam STEP_PRODUCTS        = 5'd7;
+    localparam STEP_SQUARES         = 5'd7;
     localparam STEP_DOTS            = 5'd8;
-    localparam STEP_SQUARES         = 5'd9;
-    localparam STEP_KIND            = 5'd10;
-    localparam STEP_TRY_FIRST       = 5'd13;
-    localparam STEP_TRY_LAST        = 5'd16;
-    localparam STEP_SPEED           = 5'd18;
-    localparam STEP_NUMERATOR       = 5'd19;
-    localparam STEP_DIVIDE          = 5'd20;
-    localparam STEP_RESULT          = 5'd26;
+    localparam STEP_DEPTH           = 5'd9;
+    localparam STEP_B_HIGH          = 5'd10;
+    localparam STEP_B_LOW           = 5'd11;
+    localparam STEP_KIND            = 5'd12;
+    localparam STEP_SPEED_LOW       = 5'd13;
+    localparam STEP_SPEED_HIGH      = 5'd14;
+    localparam STEP_SPEED_SUM       = 5'd15;
+    localparam STEP_TRY_ONE         = 5'd15;
+    localparam STEP_TRY_TWO         = 5'd16;
+    localparam STEP_TRY_THREE       = 5'd17;
+    localparam STEP_ROOT_HIGH       = 5'd18;
+    localparam STEP_ROOT_SUM        = 5'd19;
+    localparam STEP_ROOT_LOW        = 5'd20;
+    localparam STEP_DIVIDE          = 5'd21;
+    localparam STEP_RESULT          = 5'd27;
 
     reg  [4:0]  step;
     reg         busy;
@@ -110,96 +119,195 @@ module commit_datapath (
     assign well2 = (pair_class == 2'd0) ? well2_table[25:0] : ((pair_class == 2'd1) ? well2_table[51:26] : well2_table[77:52]);
     assign depth = (pair_class == 2'd0) ? depth_table[23:0] : ((pair_class == 2'd1) ? depth_table[47:24] : depth_table[71:48]);
 
-    // Advance, stage 1: elapsed ticks, limited to 16 bits
-    wire [127:0] advance_state;
-    wire [31:0]  advance_time;
-    wire [23:0]  elapsed;
-    wire [15:0]  advance_ticks;
+    // Elapsed ticks, limited to 16 bits
+    wire [31:0] advance_time;
+    wire [23:0] elapsed;
+    reg  [15:0] ticks;
 
-    assign advance_state = (step == STEP_ADVANCE_OWNER) ? owner_state : partner_state;
-    assign advance_time  = (step == STEP_ADVANCE_OWNER) ? owner_time : partner_time;
-    assign elapsed       = time_reg - advance_time[31:8];
-    assign advance_ticks = (elapsed[23:16] != 8'd0) ? 16'hFFFF : elapsed[15:0];
-
-    reg  [15:0] ticks_1;
-    reg  [65:0] position_1;
-    reg  [53:0] velocity_1;
+    assign advance_time = (step == STEP_TICKS_OWNER) ? owner_time : partner_time;
+    assign elapsed      = time_reg - advance_time[31:8];
 
     always @(posedge clk) begin
-        if (reset) begin
-            ticks_1    <= 16'd0;
-            position_1 <= 66'd0;
-            velocity_1 <= 54'd0;
-        end else begin
-            ticks_1    <= advance_ticks;
-            position_1 <= advance_state[127:62];
-            velocity_1 <= advance_state[61:8];
-        end
+        if (reset)
+            ticks <= 16'd0;
+        else
+            ticks <= (elapsed[23:16] != 8'd0) ? 16'hFFFF : elapsed[15:0];
     end
 
-    // Advance, stage 2: velocity times ticks as two partial products
-    reg  [80:0] product_low_2;
-    reg  [80:0] product_high_2;
-    reg  [65:0] position_2;
-    reg  [2:0]  moving_back_2;
+    // Registers that feed the lanes
+    reg  [41:0] scaled_dr;
+    reg  [41:0] scaled_dv;
+    reg  [38:0] dr_magnitude;
+    reg  [2:0]  dr_sign;
+    reg  [27:0] q;
+    reg  [27:0] b_magnitude;
+    reg         b_negative;
+    reg  [41:0] try_dr;
+    wire [27:0] root;
 
-    // Advance, stage 3: P = p + trunc0(v * dt / 2^10) in 26 bits
-    wire [77:0] advanced;
+    // Shared multiplier lanes: operands by step
+    wire [104:0] lane_product;
 
-    reg  [77:0] owner_advanced;
-    reg  [77:0] partner_advanced;
+    // High depth half, negated unless the radicand is b^2 + 4 * depth * q
+    wire [17:0] depth_high_term;
+
+    assign depth_high_term = b_negative ? {6'd0, depth[23:12]} : (18'd0 - {6'd0, depth[23:12]});
+
+    // Impulse terms: capture root - |b|, escape |b| - root, else 2|b|
+    wire        kind_capture;
+    wire        kind_escape;
+
+    assign kind_capture = (kind == KIND_CAPTURE);
+    assign kind_escape  = (kind == KIND_ESCAPE);
 
     genvar axis;
     generate
-        for (axis = 0; axis < 3; axis = axis + 1) begin : advance_axis
-            wire signed [17:0] velocity;
-            wire signed [8:0]  ticks_low;
-            wire signed [8:0]  ticks_high;
-            wire signed [26:0] product_low;
-            wire signed [26:0] product_high;
+        for (axis = 0; axis < 3; axis = axis + 1) begin : lane
+            wire [17:0] owner_velocity;
+            wire [17:0] partner_velocity;
+            wire [17:0] dr_term;
+            wire [16:0] dr_right;
+            wire [16:0] dv_right;
+            wire [17:0] try_term;
+            wire [16:0] try_right;
+            wire [17:0] magnitude;
+            wire [17:0] speed_left;
+            wire [17:0] root_left;
 
-            assign velocity     = velocity_1[53 - 18 * axis -: 18];
-            assign ticks_low    = {1'b0, ticks_1[7:0]};
-            assign ticks_high   = {1'b0, ticks_1[15:8]};
-            assign product_low  = velocity * ticks_low;
-            assign product_high = velocity * ticks_high;
+            assign owner_velocity   = owner_state[61 - 18 * axis -: 18];
+            assign partner_velocity = partner_state[61 - 18 * axis -: 18];
+            assign dr_term    = {{4{scaled_dr[14 * axis + 13]}}, scaled_dr[14 * axis +: 14]};
+            assign dr_right   = {{3{scaled_dr[14 * axis + 13]}}, scaled_dr[14 * axis +: 14]};
+            assign dv_right   = {{3{scaled_dv[14 * axis + 13]}}, scaled_dv[14 * axis +: 14]};
+            assign try_term   = {{4{try_dr[14 * axis + 13]}}, try_dr[14 * axis +: 14]};
+            assign try_right  = {{3{try_dr[14 * axis + 13]}}, try_dr[14 * axis +: 14]};
+            assign magnitude  = {5'd0, dr_magnitude[13 * axis +: 13]};
+            assign speed_left = kind_capture ? (18'd0 - magnitude) : (kind_escape ? magnitude : {magnitude[16:0], 1'b0});
+            assign root_left  = kind_capture ? magnitude : (kind_escape ? (18'd0 - magnitude) : 18'd0);
 
-            always @(posedge clk) begin
-                if (reset) begin
-                    product_low_2[27 * axis +: 27]  <= 27'd0;
-                    product_high_2[27 * axis +: 27] <= 27'd0;
-                    position_2[65 - 22 * axis -: 22] <= 22'd0;
-                    moving_back_2[axis]             <= 1'b0;
-                end else begin
-                    product_low_2[27 * axis +: 27]  <= product_low;
-                    product_high_2[27 * axis +: 27] <= product_high;
-                    position_2[65 - 22 * axis -: 22] <= position_1[65 - 22 * axis -: 22];
-                    moving_back_2[axis]             <= velocity_1[53 - 18 * axis];
-                end
+            // Radicand products by lane
+            wire [17:0] depth_left;
+            wire [16:0] depth_right;
+            wire [17:0] square_left;
+            wire [16:0] square_right;
+            wire [17:0] last_left;
+            wire [16:0] last_right;
+
+            assign depth_left   = (axis == 2) ? {6'd0, depth[23:12]} : {6'd0, depth[11:0]};
+            assign depth_right  = (axis == 1) ? {3'd0, q[27:14]} : {3'd0, q[13:0]};
+            assign square_left  = (axis == 0) ? depth_high_term : {4'd0, b_magnitude[27:14]};
+            assign square_right = (axis == 0) ? {3'd0, q[27:14]} : ((axis == 1) ? {3'd0, b_magnitude[27:14]} : {3'd0, b_magnitude[13:0]});
+            assign last_left    = (axis == 0) ? {4'd0, b_magnitude[13:0]} : 18'd0;
+            assign last_right   = (axis == 0) ? {3'd0, b_magnitude[13:0]} : 17'd0;
+
+            reg [17:0] left;
+            reg [16:0] right;
+
+            always @(*) begin
+                case (step)
+                    STEP_ADVANCE_OWNER: begin
+                        left  = owner_velocity;
+                        right = {1'b0, ticks};
+                    end
+                    STEP_ADVANCE_PARTNER: begin
+                        left  = partner_velocity;
+                        right = {1'b0, ticks};
+                    end
+                    STEP_SQUARES: begin
+                        left  = dr_term;
+                        right = dr_right;
+                    end
+                    STEP_DOTS: begin
+                        left  = dr_term;
+                        right = dv_right;
+                    end
+                    STEP_DEPTH: begin
+                        left  = depth_left;
+                        right = depth_right;
+                    end
+                    STEP_B_HIGH: begin
+                        left  = square_left;
+                        right = square_right;
+                    end
+                    STEP_B_LOW: begin
+                        left  = last_left;
+                        right = last_right;
+                    end
+                    STEP_KIND, STEP_TRY_ONE, STEP_TRY_TWO, STEP_TRY_THREE: begin
+                        left  = try_term;
+                        right = try_right;
+                    end
+                    STEP_SPEED_LOW: begin
+                        left  = speed_left;
+                        right = {3'd0, b_magnitude[13:0]};
+                    end
+                    STEP_SPEED_HIGH: begin
+                        left  = speed_left;
+                        right = {3'd0, b_magnitude[27:14]};
+                    end
+                    STEP_ROOT_HIGH: begin
+                        left  = root_left;
+                        right = {1'b0, root[19:4]};
+                    end
+                    STEP_ROOT_LOW: begin
+                        left  = root_left;
+                        right = {5'd0, root[11:0]};
+                    end
+                    default: begin
+                        left  = 18'd0;
+                        right = 17'd0;
+                    end
+                endcase
             end
 
-            // A negative product is rounded toward zero by a bias of 1023
-            wire [26:0] low;
-            wire [26:0] high;
+            commit_dp_multiply u_multiply (
+                .clk          (clk),
+                .reset        (reset),
+                .multiplicand (left),
+                .multiplier   (right),
+                .product      (lane_product[35 * axis +: 35])
+            );
+        end
+    endgenerate
+
+    wire [34:0] product_0;
+    wire [34:0] product_1;
+    wire [34:0] product_2;
+
+    assign product_0 = lane_product[34:0];
+    assign product_1 = lane_product[69:35];
+    assign product_2 = lane_product[104:70];
+
+    // Advance: P = p + trunc0(v * dt / 2^10) in 26 bits, owner then partner
+    wire [127:0] advance_state;
+    wire [77:0]  advanced;
+
+    assign advance_state = (step == STEP_ADVANCE_PARTNER) ? owner_state : partner_state;
+
+    generate
+        for (axis = 0; axis < 3; axis = axis + 1) begin : advance_axis
+            wire [34:0] product;
             wire [35:0] sum;
 
-            assign low  = product_low_2[27 * axis +: 27];
-            assign high = product_high_2[27 * axis +: 27];
-            assign sum  = {4'b0, position_2[65 - 22 * axis -: 22], 10'b0}
-                        + {{9{low[26]}}, low}
-                        + {{1{high[26]}}, high, 8'b0}
-                        + {26'b0, {10{moving_back_2[axis]}}};
+            // A negative product is rounded toward zero by a bias of 1023
+            assign product = lane_product[35 * axis +: 35];
+            assign sum = {4'b0, advance_state[127 - 22 * axis -: 22], 10'b0}
+                       + {product[34], product}
+                       + {26'b0, {10{product[34]}}};
 
             assign advanced[26 * axis +: 26] = sum[35:10];
         end
     endgenerate
+
+    reg  [77:0] owner_advanced;
+    reg  [77:0] partner_advanced;
 
     always @(posedge clk) begin
         if (reset) begin
             owner_advanced   <= 78'd0;
             partner_advanced <= 78'd0;
         end else begin
-            if (step == STEP_SUM_OWNER)
+            if (step == STEP_ADVANCE_PARTNER)
                 owner_advanced <= advanced;
             if (step == STEP_SUM_PARTNER)
                 partner_advanced <= advanced;
@@ -207,8 +315,6 @@ module commit_datapath (
     end
 
     // Separation: dr, dr_s, dv_s and the far test
-    reg  [41:0] scaled_dr;
-    reg  [41:0] scaled_dv;
     reg  [2:0]  dr_positive;
     reg  [2:0]  dr_negative;
     reg  [2:0]  far_axis;
@@ -224,6 +330,8 @@ module commit_datapath (
             wire signed [18:0] dv;
             wire [18:0]        dv_rounded;
             wire               far;
+            wire [13:0]        dr_term;
+            wire [13:0]        magnitude;
 
             assign owner_position   = owner_advanced[26 * axis +: 26];
             assign partner_position = partner_advanced[26 * axis +: 26];
@@ -236,32 +344,151 @@ module commit_datapath (
             assign dv = {partner_velocity[17], partner_velocity} - {owner_velocity[17], owner_velocity};
             assign dv_rounded = dv + (dv[18] ? 19'd31 : 19'd0);
 
+            assign dr_term   = scaled_dr[14 * axis +: 14];
+            assign magnitude = dr_term[13] ? (14'd0 - dr_term) : dr_term;
+
             always @(posedge clk) begin
                 if (reset) begin
-                    scaled_dr[14 * axis +: 14] <= 14'd0;
-                    scaled_dv[14 * axis +: 14] <= 14'd0;
-                    dr_positive[axis]          <= 1'b0;
-                    dr_negative[axis]          <= 1'b0;
-                    far_axis[axis]             <= 1'b0;
-                end else if (step == STEP_SEPARATION) begin
-                    scaled_dr[14 * axis +: 14] <= dr_rounded[20:7];
-                    scaled_dv[14 * axis +: 14] <= dv_rounded[18:5];
-                    dr_positive[axis]          <= ~dr[26] & (dr != 27'sd0);
-                    dr_negative[axis]          <= dr[26];
-                    far_axis[axis]             <= far;
+                    scaled_dr[14 * axis +: 14]    <= 14'd0;
+                    scaled_dv[14 * axis +: 14]    <= 14'd0;
+                    dr_positive[axis]             <= 1'b0;
+                    dr_negative[axis]             <= 1'b0;
+                    far_axis[axis]                <= 1'b0;
+                    dr_magnitude[13 * axis +: 13] <= 13'd0;
+                    dr_sign[axis]                 <= 1'b0;
+                end else begin
+                    if (step == STEP_SEPARATION) begin
+                        scaled_dr[14 * axis +: 14] <= dr_rounded[20:7];
+                        scaled_dv[14 * axis +: 14] <= dv_rounded[18:5];
+                        dr_positive[axis]          <= ~dr[26] & (dr != 27'sd0);
+                        dr_negative[axis]          <= dr[26];
+                        far_axis[axis]             <= far;
+                    end
+                    if (step == STEP_SQUARES) begin
+                        dr_magnitude[13 * axis +: 13] <= magnitude[12:0];
+                        dr_sign[axis]                 <= dr_term[13];
+                    end
                 end
             end
         end
     endgenerate
 
+    // Sums of the lane products: q, then b
+    wire [27:0] square_sum;
+    wire [29:0] dot_sum;
+
+    assign square_sum = product_0[27:0] + product_1[27:0] + product_2[27:0];
+    assign dot_sum    = product_0[29:0] + product_1[29:0] + product_2[29:0];
+
+    reg  [29:0] q_triple;
+    reg         core_region;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            q           <= 28'd0;
+            b_magnitude <= 28'd0;
+            b_negative  <= 1'b0;
+            q_triple    <= 30'd0;
+            core_region <= 1'b0;
+        end else begin
+            if (step == STEP_DOTS)
+                q <= square_sum;
+            if (step == STEP_DEPTH) begin
+                b_magnitude <= dot_sum[29] ? (28'd0 - dot_sum[27:0]) : dot_sum[27:0];
+                b_negative  <= dot_sum[29];
+                q_triple    <= {2'b0, q} + {1'b0, q, 1'b0};
+                core_region <= (well2 <= core2) || ({q, 1'b0} <= ({3'b0, core2} + {3'b0, well2}));
+            end
+        end
+    end
+
+    // Radicand b^2 + 4 * depth * q for b < 0, else b^2 - 4 * depth * q
+    wire [57:0] extended_0;
+    wire [57:0] extended_1;
+    wire [57:0] extended_2;
+    wire [57:0] radicand;
+    reg  [57:0] radicand_sum;
+
+    assign extended_0 = {{23{product_0[34]}}, product_0};
+    assign extended_1 = {{23{product_1[34]}}, product_1};
+    assign extended_2 = {{23{product_2[34]}}, product_2};
+    assign radicand   = radicand_sum + extended_0;
+
+    // The first depth products come before the sign of b, so negate them here
+    wire        flip;
+    wire [57:0] depth_term_0;
+    wire [57:0] depth_term_1;
+    wire [57:0] depth_term_2;
+
+    assign flip         = ~b_negative;
+    assign depth_term_0 = {extended_0[55:0], 2'b0} ^ {58{flip}};
+    assign depth_term_1 = {extended_1[41:0], 16'b0} ^ {58{flip}};
+    assign depth_term_2 = {extended_2[43:0], 14'b0} ^ {58{flip}};
+
+    always @(posedge clk) begin
+        if (reset)
+            radicand_sum <= 58'd0;
+        else if (step == STEP_B_HIGH)
+            radicand_sum <= depth_term_0 + depth_term_1 + depth_term_2 + {56'd0, flip, flip};
+        else if (step == STEP_B_LOW)
+            radicand_sum <= radicand_sum + {extended_0[29:0], 28'b0} + {extended_1[29:0], 28'b0} + {extended_2[42:0], 15'b0};
+    end
+
+    // Event kind
+    wire       pair_far;
+    reg  [2:0] kind_next;
+
+    assign pair_far = far_axis != 3'b000;
+
+    always @(*) begin
+        if (crossing_reg || pair_far)
+            kind_next = KIND_NONE;
+        else if (core_region)
+            kind_next = b_negative ? KIND_CORE : KIND_NONE;
+        else if (b_negative)
+            kind_next = KIND_CAPTURE;
+        else if (!radicand[57])
+            kind_next = KIND_ESCAPE;
+        else
+            kind_next = KIND_BOUNCE_BACK;
+    end
+
+    wire kind_toward;
+
+    assign kind_toward = (kind_next == KIND_CAPTURE) || (kind_next == KIND_BOUNCE_BACK);
+
+    reg  [2:0] move_up;
+    reg  [2:0] move_down;
+    reg        toward;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            kind  <= KIND_NONE;
+            toward    <= 1'b0;
+            move_up   <= 3'd0;
+            move_down <= 3'd0;
+        end else if (step == STEP_KIND) begin
+            kind  <= kind_next;
+            toward    <= kind_toward;
+            move_up   <= kind_toward ? dr_positive : dr_negative;
+            move_down <= kind_toward ? dr_negative : dr_positive;
+        end
+    end
+
+    // Square root of the well event's radicand
+    commit_isqrt u_isqrt (
+        .clk      (clk),
+        .reset    (reset),
+        .start    (step == STEP_KIND),
+        .radicand (radicand[55:0]),
+        .root     (root)
+    );
+
     // Nudge tries: stored positions moved 0 to 3 steps of 512
     reg  [65:0] try_owner;
     reg  [65:0] try_partner;
-    reg  [2:0]  move_up;
-    reg  [2:0]  move_down;
-    reg         toward;
-    reg  [41:0] try_dr;
     reg         try_far;
+    reg         square_far;
 
     wire [41:0] try_dr_next;
     wire [2:0]  try_far_axis;
@@ -293,50 +520,12 @@ module commit_datapath (
         end
     endgenerate
 
-    // Squarers shared by the first q and the nudge tries
-    wire [41:0] square_input;
+    wire       try_inside;
+    wire       try_compare;
+    reg  [3:0] try_pass;
 
-    assign square_input = (step == STEP_PRODUCTS) ? scaled_dr : try_dr;
-
-    reg  [83:0] dot_terms;
-    reg  [83:0] square_terms;
-    reg  [38:0] dr_magnitude;
-    reg  [2:0]  dr_sign;
-    reg         square_far;
-
-    generate
-        for (axis = 0; axis < 3; axis = axis + 1) begin : product_axis
-            wire signed [13:0] dr_term;
-            wire signed [13:0] dv_term;
-            wire signed [13:0] square_term;
-            wire signed [27:0] dot;
-            wire signed [27:0] square;
-            wire [13:0]        magnitude;
-
-            assign dr_term     = scaled_dr[14 * axis +: 14];
-            assign dv_term     = scaled_dv[14 * axis +: 14];
-            assign square_term = square_input[14 * axis +: 14];
-            assign dot         = dr_term * dv_term;
-            assign square      = square_term * square_term;
-            assign magnitude   = dr_term[13] ? (14'd0 - dr_term) : dr_term;
-
-            always @(posedge clk) begin
-                if (reset) begin
-                    dot_terms[28 * axis +: 28]    <= 28'd0;
-                    square_terms[28 * axis +: 28] <= 28'd0;
-                    dr_magnitude[13 * axis +: 13] <= 13'd0;
-                    dr_sign[axis]                 <= 1'b0;
-                end else begin
-                    dot_terms[28 * axis +: 28]    <= dot;
-                    square_terms[28 * axis +: 28] <= square;
-                    if (step == STEP_PRODUCTS) begin
-                        dr_magnitude[13 * axis +: 13] <= magnitude[12:0];
-                        dr_sign[axis]                 <= dr_term[13];
-                    end
-                end
-            end
-        end
-    endgenerate
+    assign try_inside  = (square_sum < {2'b0, well2}) && !square_far;
+    assign try_compare = (step == STEP_SPEED_LOW) || (step == STEP_TRY_TWO) || (step == STEP_TRY_THREE) || (step == STEP_ROOT_HIGH);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -345,202 +534,53 @@ module commit_datapath (
             try_dr      <= 42'd0;
             try_far     <= 1'b0;
             square_far  <= 1'b0;
+            try_pass    <= 4'd0;
         end else begin
-            if (step == STEP_KIND) begin
+            if (step == STEP_B_HIGH) begin
                 try_owner   <= {owner_advanced[21:0], owner_advanced[47:26], owner_advanced[73:52]};
                 try_partner <= {partner_advanced[21:0], partner_advanced[47:26], partner_advanced[73:52]};
-            end else if (busy) begin
+            end else if ((step == STEP_SPEED_LOW) || (step == STEP_SPEED_HIGH) || (step == STEP_SPEED_SUM)) begin
                 try_owner   <= try_owner_next;
                 try_partner <= try_partner_next;
             end
             try_dr     <= try_dr_next;
             try_far    <= try_far_axis != 3'b000;
             square_far <= try_far;
-        end
-    end
-
-    // Sums: b, q and |b|
-    wire [29:0] dot_sum;
-    wire [27:0] square_sum;
-
-    assign dot_sum = {{2{dot_terms[27]}}, dot_terms[27:0]}
-                   + {{2{dot_terms[55]}}, dot_terms[55:28]}
-                   + {{2{dot_terms[83]}}, dot_terms[83:56]};
-    assign square_sum = square_terms[27:0] + square_terms[55:28] + square_terms[83:56];
-
-    reg  [27:0] b_magnitude;
-    reg         b_negative;
-    reg  [27:0] q;
-    reg  [3:0]  try_pass;
-
-    wire try_inside;
-
-    assign try_inside = (square_sum < {2'b0, well2}) && !square_far;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            b_magnitude <= 28'd0;
-            b_negative  <= 1'b0;
-            q           <= 28'd0;
-            try_pass    <= 4'd0;
-        end else begin
-            if (step == STEP_DOTS) begin
-                b_magnitude <= dot_sum[29] ? (28'd0 - dot_sum[27:0]) : dot_sum[27:0];
-                b_negative  <= dot_sum[29];
-                q           <= square_sum;
-            end
-            if (step >= STEP_TRY_FIRST && step <= STEP_TRY_LAST)
+            if (try_compare)
                 try_pass <= {try_inside == toward, try_pass[3:1]};
         end
     end
 
-    // Squares of b and 4 * depth * q as partial products
-    wire [13:0] b_high;
-    wire [13:0] b_low;
-
-    assign b_high = b_magnitude[27:14];
-    assign b_low  = b_magnitude[13:0];
-
-    reg  [27:0] b_high_high;
-    reg  [27:0] b_high_low;
-    reg  [27:0] b_low_low;
-    reg  [37:0] depth_q_high;
-    reg  [37:0] depth_q_low;
-    reg         core_region;
-    reg  [29:0] q_triple;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            b_high_high  <= 28'd0;
-            b_high_low   <= 28'd0;
-            b_low_low    <= 28'd0;
-            depth_q_high <= 38'd0;
-            depth_q_low  <= 38'd0;
-            core_region  <= 1'b0;
-            q_triple     <= 30'd0;
-        end else if (step == STEP_SQUARES) begin
-            b_high_high  <= b_high * b_high;
-            b_high_low   <= b_high * b_low;
-            b_low_low    <= b_low * b_low;
-            depth_q_high <= depth * q[27:14];
-            depth_q_low  <= depth * q[13:0];
-            core_region  <= (well2 <= core2) || ({q, 1'b0} <= ({3'b0, core2} + {3'b0, well2}));
-            q_triple     <= {2'b0, q} + {1'b0, q, 1'b0};
-        end
-    end
-
-    // Event kind and the radicand b^2 +- 4 * depth * q
-    wire [56:0] b_square;
-    wire [56:0] depth_q4;
-    wire [56:0] radicand_plus;
-    wire [56:0] radicand_minus;
-    wire        pair_far;
-
-    assign b_square = {1'b0, b_high_high, 28'b0} + {14'b0, b_high_low, 15'b0} + {29'b0, b_low_low};
-    assign depth_q4 = {3'b0, depth_q_high, 16'b0} + {17'b0, depth_q_low, 2'b0};
-    assign radicand_plus  = b_square + depth_q4;
-    assign radicand_minus = b_square - depth_q4;
-    assign pair_far = far_axis != 3'b000;
-
-    reg [2:0] kind_next;
-
-    always @(*) begin
-        if (crossing_reg || pair_far)
-            kind_next = KIND_NONE;
-        else if (core_region)
-            kind_next = b_negative ? KIND_CORE : KIND_NONE;
-        else if (b_negative)
-            kind_next = KIND_CAPTURE;
-        else if (!radicand_minus[56])
-            kind_next = KIND_ESCAPE;
-        else
-            kind_next = KIND_BOUNCE_BACK;
-    end
-
-    wire kind_toward;
-
-    assign kind_toward = (kind_next == KIND_CAPTURE) || (kind_next == KIND_BOUNCE_BACK);
-
-    always @(posedge clk) begin
-        if (reset) begin
-            kind      <= KIND_NONE;
-            toward    <= 1'b0;
-            move_up   <= 3'd0;
-            move_down <= 3'd0;
-        end else if (step == STEP_KIND) begin
-            kind      <= kind_next;
-            toward    <= kind_toward;
-            move_up   <= kind_toward ? dr_positive : dr_negative;
-            move_down <= kind_toward ? dr_negative : dr_positive;
-        end
-    end
-
-    // Square root of the well event's radicand
-    wire [27:0] root;
-
-    commit_isqrt u_isqrt (
-        .clk      (clk),
-        .reset    (reset),
-        .start    (step == STEP_KIND),
-        .radicand ((kind_next == KIND_CAPTURE) ? radicand_plus[55:0] : radicand_minus[55:0]),
-        .root     (root)
-    );
-
-    // Speed change |b - U|, negative only for a core bounce
-    reg  [28:0] speed_change;
-    reg         speed_negative;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            speed_change   <= 29'd0;
-            speed_negative <= 1'b0;
-        end else if (step == STEP_SPEED) begin
-            if (kind == KIND_CAPTURE)
-                speed_change <= {1'b0, root - b_magnitude};
-            else if (kind == KIND_ESCAPE)
-                speed_change <= {1'b0, b_magnitude - root};
-            else
-                speed_change <= {b_magnitude, 1'b0};
-            speed_negative <= (kind == KIND_CORE);
-        end
-    end
-
-    // Impulse numerator |b - U| * |dr_s| * 16, and three divisions by q
+    // Impulse numerators |b - U| * |dr_s| * 16, and three divisions by q
     wire [59:0] quotients;
-    reg  [2:0]  impulse_negative;
 
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : impulse_axis
-            wire [12:0] magnitude;
-            wire [27:0] part_high;
-            wire [26:0] part_low;
-            reg  [27:0] part_high_reg;
-            reg  [26:0] part_low_reg;
-            wire [45:0] numerator;
+            wire [34:0] product;
+            wire [43:0] extended;
+            wire [43:0] numerator;
+            reg  [43:0] speed_sum;
 
-            assign magnitude = dr_magnitude[13 * axis +: 13];
-            assign part_high = speed_change[28:14] * magnitude;
-            assign part_low  = speed_change[13:0] * magnitude;
+            assign product   = lane_product[35 * axis +: 35];
+            assign extended  = {{9{product[34]}}, product};
+            assign numerator = speed_sum + extended;
 
             always @(posedge clk) begin
-                if (reset) begin
-                    part_high_reg          <= 28'd0;
-                    part_low_reg           <= 27'd0;
-                    impulse_negative[axis] <= 1'b0;
-                end else if (step == STEP_NUMERATOR) begin
-                    part_high_reg          <= part_high;
-                    part_low_reg           <= part_low;
-                    impulse_negative[axis] <= speed_negative ^ dr_sign[axis];
-                end
+                if (reset)
+                    speed_sum <= 44'd0;
+                else if (step == STEP_SPEED_HIGH)
+                    speed_sum <= extended;
+                else if (step == STEP_SPEED_SUM)
+                    speed_sum <= speed_sum + {extended[29:0], 14'b0};
+                else if (step == STEP_ROOT_SUM)
+                    speed_sum <= speed_sum + {extended[31:0], 12'b0};
             end
-
-            assign numerator = {part_high_reg, 18'b0} + {15'b0, part_low_reg, 4'b0};
 
             commit_divide u_divide (
                 .clk            (clk),
                 .reset          (reset),
                 .start          (step == STEP_DIVIDE),
-                .dividend       (numerator),
+                .dividend       ({numerator[41:0], 4'b0}),
                 .divisor        (q),
                 .divisor_triple (q_triple),
                 .quotient       (quotients[20 * axis +: 20])
@@ -550,14 +590,17 @@ module commit_datapath (
 
     // New velocities, saturated to 18 bits
     wire        no_impulse;
+    wire        speed_negative;
     wire [53:0] owner_velocity_next;
     wire [53:0] partner_velocity_next;
 
-    assign no_impulse = (kind == KIND_NONE) || (q == 28'd0);
+    assign no_impulse     = (kind == KIND_NONE) || (q == 28'd0);
+    assign speed_negative = (kind == KIND_CORE);
 
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : velocity_axis
             wire [19:0]        quotient;
+            wire               negative;
             wire signed [21:0] delta;
             wire [17:0]        owner_velocity;
             wire [17:0]        partner_velocity;
@@ -565,7 +608,8 @@ module commit_datapath (
             wire signed [21:0] partner_sum;
 
             assign quotient = quotients[20 * axis +: 20];
-            assign delta = no_impulse ? 22'sd0 : (impulse_negative[axis] ? (22'sd0 - {2'b0, quotient}) : {2'b0, quotient});
+            assign negative = speed_negative ^ dr_sign[axis];
+            assign delta = no_impulse ? 22'sd0 : (negative ? (22'sd0 - {2'b0, quotient}) : {2'b0, quotient});
 
             assign owner_velocity   = owner_state[61 - 18 * axis -: 18];
             assign partner_velocity = partner_state[61 - 18 * axis -: 18];
