@@ -329,7 +329,17 @@ module commit_unit (
                        (state == S_CONFIRM_WAIT) || (state == S_REREAD_OWNER) || (state == S_REREAD_PARTNER) ||
                        (state == S_REREAD_CHECK);
     assign head_moved = queue_idle && (!head_valid || (head_entry != peek_entry));
-    assign squash_now = peek_open && (head_moved || !may_commit || (update_waiting && update_first) ||
+    // Register the squash causes, because the broadcast reaches every unit; a squash one cycle late is safe since confirm needs head_same
+    reg squash_cause;
+
+    always @(posedge clk) begin
+        if (reset || soft_clear)
+            squash_cause <= 1'b0;
+        else
+            squash_cause <= head_moved || !may_commit || (update_waiting && update_first);
+    end
+
+    assign squash_now = peek_open && (squash_cause ||
                         ((state == S_REREAD_CHECK) && (reread_mismatch || (cp_rtime[3:0] != peek_entry[3:0]))));
     assign head_same     = queue_idle && head_valid && (head_entry == peek_entry);
     assign confirm_ready = (untagged_walks == 6'd0) && head_same;
