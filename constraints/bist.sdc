@@ -1,0 +1,4 @@
+# Chiton-DMD memory BIST mode
+
+set mode bist
+source constraints/engine.sdc

@@ -1,0 +1,4 @@
+# Chiton-DMD functional mode
+
+set mode func
+source constraints/engine.sdc

@@ -1,0 +1,61 @@
+# Chiton-DMD flow settings
+
+export DESIGN_NAME     = dmd_engine
+export DESIGN_NICKNAME = dmd_engine
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export SDC_FILE      = constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Mode SDCs read again after the clock tree is built
+export FLOW_SDC_FILE = constraints/flow.sdc
+
+# Macros
+MACRO_NAMES = fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Timing corners, macros in both
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: bounding box of the L, notch at the northeast corner
+export BOX_WIDTH     = 236.52
+export BOX_HEIGHT    = 236.52
+export CORE_MARGIN_L = 2.16
+export PRE_FLOORPLAN_TCL  = flow/outline.tcl
+export FOOTPRINT_TCL      = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = flow/pdn.tcl
+# Repair only the worst tenth of endpoints before there are wires to time
+export TNS_END_PERCENT    = 10
+export POST_PDN_TCL       = flow/check_supply.tcl
+
+# Placement
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SKIP_REPORT_METRICS  = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export PRE_FINAL_REPORT_TCL   = flow/pre_final.tcl

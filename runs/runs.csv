@@ -1,0 +1,5 @@
+run,label,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+synth-1,first synthesis without delay target,synthesis,,,,,,24640
+synth-2,synthesis with ABC_CLOCK_PERIOD_IN_PS 1111,synthesis,,,,,,24704
+floorplan-1,test_mode clocked in the flow SDC,floorplan,-3488,,,,,
+place-1,L 236.52 um with scan and 16 chains,detailed placement,-193.5,-243600,-4.2,0,,27549
