@@ -86,6 +86,7 @@
       "+test=backpressure",
       "+test=bist",
       "+test=bist_fault +sram_fault=fakeram7_256x34",
+      "+test=bist_fault +sram_fault=fakeram7_256x32",
       "+test=ring"
     ]
   },

@@ -19,7 +19,7 @@ Run every entry of the `plusargs` list in `design.json`:
    tests/bench/run_bench.sh
 
 The script builds the RTL, the macro models and the bench with Verilator in
-`build/bench/`, runs four runs at a time, and prints the last line of each run.
+`build/bench/` (or `$BENCH_FOLDER`), runs four runs at a time, and prints the last line of each run.
 Each log is kept as `build/bench/<run>.log`. To repeat one run, call the program
 with its plusargs, for example
 `build/bench/obj/bench +test=physics +period_ns=1.111`. The option
@@ -45,13 +45,25 @@ Runs
        differs from the bench count by more than 3% plus 100 cycles.
        `mesh_out_ready` stays high, so this run is the activity for power.
    * - `+test=physics`
-     - Cases `core_pair`, `well_pair`, `mirror`, `halo_meet` and `horizon`, with
-       a reset before each.
+     - Cases `core_pair`, `well_pair`, `mirror`, `halo_meet`, `horizon` and
+       `dense`, with a reset before each. `dense` has 50 local particles and 6
+       halo copies at all angles in 80 cells by the low faces, wells in pair
+       classes 1 and 2 (class 2 at the largest depth, so that captures saturate
+       velocities) and `WINDOW_LOG2` 11: about 500 events of every kind, with
+       migrations and halo exports.
    * - `+test=halo`
-     - Cases `halo_update` and `halo_early`.
+     - Cases `halo_update`, `halo_early` and `epoch_capture`. `epoch_capture`
+       has `WINDOW_LOG2` 11 and three updates of one halo copy within one
+       epoch (times 4200, 4300 and 4500, each sent after a HORIZON), a capture
+       in the deepest well, and a glancing bounce at full speed on every axis
+       whose impulse on x is above 2^18.
    * - `+test=errors`
      - Cases `store_full`, `cell_overflow` and `alias` (ERRORS against meta
-       line 7, and EVENTS must not grow once an error is set). Then a queue
+       line 7, and EVENTS must not grow once an error is set), and `queue_fill`:
+       432 local particles and 72 approaching halo copies put 503 entries in the
+       queue before the run; after the events up to time 8000, 380 particles are
+       removed while the engine is stopped, their entries drain as stale heads,
+       and PARTICLES falls from 504 to 124. Then a queue
        overflow: 432 resting local particles and 80 approaching halo copies fill
        the 512 entries with `run` = 0, four HALO_UPDATE messages push live
        entries out, and ERRORS must read 1. Commits must not start with the
@@ -67,7 +79,10 @@ Runs
      - `ring_rst_n` alone while the core runs and two ring words are in flight.
        The ring must accept a word in the first cycle after its reset
        synchronizer releases, the core registers and EVENTS must carry on, and
-       the case `mirror` must pass afterwards.
+       Then a CONTROL write of run and clear counters, a ring reset with no word
+       in flight 1200 cycles later, and CYCLES must show at least 1200 cycles:
+       the reset must not execute the last request again. The case `mirror`
+       must pass afterwards.
    * - `+test=reset_min +seed=1`
      - Starts without a reset, with random inputs for a random time. Then
        both resets, `rst_n` alone (32 `clk` cycles) and `ring_rst_n` alone (3
@@ -85,11 +100,18 @@ Runs
        STATUS shows BIST running. Afterwards the core must hold no particles,
        keep its configuration and pass the case `core_pair` without a reset.
    * - `+test=bist_fault +sram_fault=fakeram7_256x34`
-     - BIST with bit 0 of word 5 stuck at 0 in both cell-list macros: BIST_FAIL
-       must read exactly bits 4 and 5, and STATUS pass must be 0.
+     - BIST with bit 0 of word 5 stuck at 0 in both cell-list macros, twice:
+       each time BIST_FAIL must read exactly bits 4 and 5, STATUS done 1 and
+       pass 0. A core reset must then clear BIST_FAIL and the result.
+   * - `+test=bist_fault +sram_fault=fakeram7_256x32`
+     - The same with the fault in both time macros, bits 2 and 3.
    * - `+test=ring`
-     - Reset value of every core register, write and read-back of the
-       interaction table and WINDOW_LOG2, hop forwarding of writes and reads for
+     - Reset value of every core register; after a ring reset, a core write
+       must leave RING_STATUS bit 1 (read data valid) clear; write and
+       read-back of the interaction table and WINDOW_LOG2, a second write of
+       the whole table from the last class to the first and a read of it all,
+       RING_STATUS read in the cycle after a CORE_READ (bit 1 must be clear
+       while bit 0 shows it busy), hop forwarding of writes and reads for
        engines 1 to 63 hops on (which must change nothing here), a back-to-back
        stream of responses and empty words, and the overrun flag for two
        requests in consecutive cycles, including that the first request takes
@@ -124,10 +146,57 @@ Case files
 ----------
 
 A case is replayed as the verification plan describes. Before the loads, the
-bench also reads every ID that the expected file names. A LOAD writes counter
+bench also reads every ID that the expected file names and every ID that the
+case assigns. After the loads it waits 2000 cycles, so that the load walks end
+before `run` is set and the counters see the run alone. A LOAD writes counter
 old + 1, and the macros are not cleared by reset or BIST, so the counter
 expected in each final STATE is the file's value plus the counter read before
 the load. All other bits are compared exactly.
+
+The generator adds these meta lines to the eight of the verification plan,
+each the model's figure for the run with `run` = 1 (load walks excluded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Figure
+     - Check
+   * - 8
+     - pairs
+     - PAIRS equal when SQUASHES is 0 and no error is expected, else at least
+   * - 9
+     - walks
+     - WALKS, as PAIRS
+   * - 10
+     - stale heads dropped
+     - STALE_DROPS at least this, and with no error at most this plus line 16,
+       4 for each squash and 8
+   * - 11
+     - queue entries when `run` is set
+     - QUEUE_PEAK from this to 512
+   * - 12
+     - valid IDs
+     - PARTICLES equal
+   * - 13
+     - largest epoch count written
+     - MAX_EPOCH_COUNT equal (0 or 1 when the model writes none)
+   * - 14
+     - time of the last committed event
+     - NOW equal
+   * - 15
+     - lines of `NAME.out.hex`
+     - number of HALO_EXPORT and MIGRATE messages
+   * - 16
+     - stale entries left in the queue at the end
+     - bound of STALE_DROPS
+
+`NAME.out.hex` holds every HALO_EXPORT and MIGRATE message of the run (header
+and payload) in the model's order. The bench compares them with the messages
+that it received, header bits 86:70 (tag and refused) aside and the counter
+adjusted by the baseline. Messages with the same header time are compared in
+order of ID, because the two particles of a pair hold entries at the same time
+and either may be committed as the owner.
 
 When meta line 7 is not zero, the bench polls ERRORS during the run. Once an
 error shows, EVENTS must stay the same for 3000 cycles, and HEAD_TIME is then
@@ -153,13 +222,21 @@ follows:
 * The upper bits of the 10-bit and 8-bit high halves of the interaction table
   are not compared.
 * HEAD_TIME is not required for a case that stops on an error.
+* The queue's occupancy over time is the design's own: a head whose owner moved
+  may be dropped before the walks in flight insert, and a tagged entry of a
+  squashed peek may stay as a stale entry. So QUEUE_PEAK and STALE_DROPS are
+  held to bounds, not to the model's figures.
+* With `run` = 0 the engine may hold a head, so STATUS.idle is not awaited
+  before the run; a fixed wait is used instead.
 
 Not covered
 -----------
 
 * Scan shift and `test_mode`. The scan ports are held at 0.
 * Ordering of the HALO_EXPORT and MIGRATE messages of one event (owner before
-  partner), because the bench cannot tell which event a message belongs to.
+  partner), because either particle of a pair may be the owner.
+* The BIST fail bits clearing at the next start, because the macro models'
+  faults stay for the whole run, so no BIST after a failing one can pass.
 * The internal rules (one live queue entry per particle, no stale entry looks
   live) are visible only through the final states and counters.
 * The queue overflow run rests on the bench's own count of queue entries. If

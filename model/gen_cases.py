@@ -49,6 +49,13 @@ class Case:
     def horizon(self, time):
         self.run.append(dm.header(dm.OP_HORIZON, time=time))
 
+    def remove(self, id):
+        self.run.append(dm.header(dm.OP_REMOVE, id=id))
+
+    def wait(self):
+        """Wait until every event before this point has committed."""
+        self.run.append(WAIT)
+
     def config(self):
         return dm.table_writes(self.table) + [(dm.REG_WINDOW_LOG2, self.window_log2)]
 
@@ -57,9 +64,25 @@ class Case:
         for address, data in self.config():
             engine.write_register(address, data)
         engine.deliver(self.loads)
+        engine.loaded = dict(engine.stats, queue_entries=len(engine.queue))
         engine.write_register(dm.REG_CONTROL, 1)
-        engine.deliver(self.run)
+
+        # Deliver the run in segments, each wait counting the events before it
+        self.run_flits = []
+        segment = []
+        for flit in self.run + [WAIT]:
+            if flit is WAIT:
+                engine.deliver(segment)
+                self.run_flits += segment
+                segment = []
+                self.run_flits.append(dm.header(0) | engine.stats["events"])
+            else:
+                segment.append(flit)
+        self.run_flits.pop()
         return engine
+
+
+WAIT = "wait"
 
 
 def head_time(engine):
@@ -70,6 +93,11 @@ def head_time(engine):
 
 def outbound_messages(engine):
     return dm.split_outbound(engine.outbox)
+
+
+def stale_entries(engine):
+    return sum(1 for entry in engine.queue if engine.counter(entry.owner) != entry.owner_counter
+               or engine.counter(entry.partner) != entry.partner_counter)
 
 
 def id_assigned(engine):
@@ -224,9 +252,98 @@ def case_cell_overflow():
     return case
 
 
+def case_queue_fill():
+    """Over 500 queue entries at the start of the run, then most particles removed and drained."""
+    case = Case("queue_fill")
+    rng = random.Random(3)
+
+    # Place two slow local particles in every local cell
+    for x in range(1, 7):
+        for y in range(1, 7):
+            for z in range(1, 7):
+                for k in range(2):
+                    pos = [int((c + 0.25 + 0.5 * k + rng.uniform(-0.1, 0.1)) * CELL) for c in (x, y, z)]
+                    case.local(pos, [rng.randint(-3000, 3000) for _ in range(3)])
+
+    # Send a halo copy at the first local particle of each face cell on x
+    for side in (0, 1):
+        for y in range(1, 7):
+            for z in range(1, 7):
+                pos = at(0.88 if side == 0 else 7.12, y + 0.25, z + 0.25)
+                case.halo(pos, [(1 if side == 0 else -1) * rng.randint(20000, 40000), 0, 0])
+
+    # Remove most particles while stopped, then drain their stale entries
+    case.horizon(8000)
+    case.wait()
+    ids = list(range(504))
+    rng.shuffle(ids)
+    for id in sorted(ids[:380]):
+        case.remove(id)
+    case.horizon(40000)
+    return case
+
+
+def squared(diameter):
+    """Squared diameter in cells, in table units."""
+    return int((diameter * CELL) ** 2) >> 14
+
+
+def case_dense():
+    """Many pairs at all angles, wells in pair classes 1 and 2, a short window."""
+    table = [(squared(0.3), squared(0.3), 0), (squared(0.25), squared(0.45), 1500000),
+             (squared(0.3), squared(0.6), (1 << 24) - 1)]
+    case = Case("dense", table=table, window_log2=11)
+    rng = random.Random(5)
+    cells = [(x, y, z) for x in range(1, 5) for y in range(1, 6) for z in range(1, 5)]
+    placed = []
+    while len(placed) < 50:
+        cell = rng.choice(cells)
+        pos = [c + rng.uniform(0.05, 0.95) for c in cell]
+        if any(sum((a - b) ** 2 for a, b in zip(pos, other)) < 0.35 ** 2 for other in placed):
+            continue
+        if sum(1 for other in placed if tuple(int(c) for c in other) == cell) >= 2:
+            continue
+        placed.append(pos)
+        case.local([int(c * CELL) for c in pos], [rng.randint(-40000, 40000) for _ in range(3)],
+                   type=rng.choice((0, 1, 1, 3)))
+
+    # Add halo copies that fly in from the low x face
+    for k in range(6):
+        pos = [0.8, 2.3 + k * 0.8, 1.5 + (k % 2)]
+        case.halo([int(c * CELL) for c in pos], [rng.randint(5000, 30000), rng.randint(-9000, 9000), 0],
+                  type=rng.choice((0, 1)))
+    case.horizon(20000)
+    return case
+
+
+def case_epoch_capture():
+    """Halo updates within one epoch of a short window, and a fast capture in the deepest well."""
+    table = [(squared(0.3), squared(0.3), 0), (squared(0.3), squared(0.3), 0),
+             (squared(0.3), squared(0.6), (1 << 24) - 1)]
+    case = Case("epoch_capture", table=table, window_log2=11)
+    case.local(at(3.5, 3.5, 3.5), [0, 0, 0])
+    case.halo(at(0.5, 5.5, 5.5), [0, 0, 0])
+
+    # The capture's impulse exceeds 2^18 on x, and both velocities saturate
+    case.local(at(5.1, 2.5, 2.5), [75000, 0, 0], type=1)
+    case.local(at(5.9, 2.52, 2.5), [-75000, 0, 0], type=1)
+
+    # Glancing bounces of pairs at full speed on every axis: impulses above 2^18 on x, y and z
+    for start, offset in (((2.0, 5.3, 2.3), (0.438, 0.329, 0.329)), ((4.3, 4.3, 1.3), (0.329, 0.438, 0.329)),
+                          ((2.0, 2.0, 4.6), (0.329, 0.329, 0.438))):
+        case.local(at(*start), [131071] * 3)
+        case.local(at(*[c + d for c, d in zip(start, offset)]), [-131072] * 3)
+
+    # Each update waits for the one before, so each follows a HORIZON
+    for time in (4200, 4300, 4500):
+        case.update(1, time, at(0.5, 5.5, 5.5), [0, 0, 0])
+        case.horizon(12000)
+    return case
+
+
 CASES = [case_workload, case_core_pair, case_well_pair, case_mirror, case_halo_update,
          case_halo_early, case_halo_meet, case_horizon, case_alias, case_store_full,
-         case_cell_overflow]
+         case_cell_overflow, case_queue_fill, case_dense, case_epoch_capture]
 
 
 # Files
@@ -242,14 +359,24 @@ def write_case(directory, case):
     engine = case.simulate()
     expect = engine.expected_states()
     cfg = [(address << 16) | data for address, data in case.config()]
-    meta = [len(cfg), len(case.loads), len(case.run), len(expect), engine.stats["events"],
-            head_time(engine), id_assigned(engine), engine.error_word()]
+    stats = engine.stats
+    outbound = [flit for head, payload in outbound_messages(engine)
+                if head["op"] in (dm.OUT_HALO_EXPORT, dm.OUT_MIGRATE)
+                for flit in (dm.header(head["op"], id=head["id"], time=head["time"], type=head["type"],
+                                       time_bits=head["time_bits"]), payload)]
+    meta = [len(cfg), len(case.loads), len(case.run_flits), len(expect), stats["events"],
+            head_time(engine), id_assigned(engine), engine.error_word(),
+            stats["pairs"] - engine.loaded["pairs"], stats["walks"] - engine.loaded["walks"],
+            stats["stale_owner"] + stats["stale_partner"], engine.loaded["queue_entries"],
+            sum(engine.taken), stats["max_epoch_count"], engine.now, len(outbound),
+            stale_entries(engine)]
     base = os.path.join(directory, case.name)
     write_hex(base + ".meta.hex", meta, 8, "case %s summary" % case.name)
     write_hex(base + ".cfg.hex", cfg, 6, "case %s configuration writes" % case.name)
     write_hex(base + ".load.hex", case.loads, 32, "case %s load flits" % case.name)
-    write_hex(base + ".run.hex", case.run, 32, "case %s run flits" % case.name)
+    write_hex(base + ".run.hex", case.run_flits, 32, "case %s run flits" % case.name)
     write_hex(base + ".expect.hex", expect, 32, "case %s STATE answers" % case.name)
+    write_hex(base + ".out.hex", outbound, 32, "case %s HALO_EXPORT and MIGRATE messages" % case.name)
     return engine, meta
 
 

@@ -899,7 +899,7 @@ module commit_unit (
 
     assign stopped = ((state == S_HOLD) || (state == S_HEAD_TIME)) && horizon_stop;
 
-    assign idle = (((state == S_IDLE) && !head_valid && !req_valid) || (state == S_HOLD)) &&
+    assign idle = (((state == S_IDLE) && !req_valid) || (state == S_HOLD)) &&
                   (untagged_walks == 6'd0) && (tagged_walks == 6'd0) && walker_idle && queue_idle && !evict_pending;
 
     // Current time

@@ -21,8 +21,14 @@ module dmd_engine_tb;
     localparam [7:0] EVENTS             = 8'h20;
     localparam [7:0] PAIRS              = 8'h22;
     localparam [7:0] CYCLES             = 8'h24;
+    localparam [7:0] WALKS              = 8'h26;
+    localparam [7:0] SQUASHES           = 8'h28;
+    localparam [7:0] STALE_DROPS        = 8'h29;
     localparam [7:0] MAX_COMMIT_LATENCY = 8'h2A;
+    localparam [7:0] QUEUE_PEAK         = 8'h2B;
     localparam [7:0] PARTICLES          = 8'h2C;
+    localparam [7:0] MAX_EPOCH_COUNT    = 8'h2D;
+    localparam [7:0] NOW                = 8'h2E;
 
     // Ring commands
     localparam [1:0] RING_NONE     = 2'd0;
@@ -563,6 +569,7 @@ module dmd_engine_tb;
     reg [63:0] last_head_cycle = 64'd0;
     integer    exports = 0;
     integer    migrations = 0;
+    reg [127:0] moved_flits [0:FLITS-1];
 
     always @(negedge clk)
         mesh_out_ready = !out_hold_low && (out_ready_percent >= 100 || random_range(0, 99) < out_ready_percent);
@@ -586,6 +593,10 @@ module dmd_engine_tb;
             x = flit[127:125];
             y = flit[105:103];
             z = flit[83:81];
+            if (out_header[127:124] == OUT_HALO_EXPORT || out_header[127:124] == OUT_MIGRATE) begin
+                moved_flits[(2 * (exports + migrations)) % FLITS] = out_header;
+                moved_flits[(2 * (exports + migrations) + 1) % FLITS] = flit;
+            end
             case (out_header[127:124])
                 OUT_HALO_EXPORT: begin
                     exports = exports + 1;
@@ -796,11 +807,12 @@ module dmd_engine_tb;
 
     // Case files
 
-    reg [31:0]  meta [0:7];
+    reg [31:0]  meta [0:16];
     reg [23:0]  config_words [0:255];
     reg [127:0] load_flits [0:FLITS-1];
     reg [127:0] run_flits [0:FLITS-1];
     reg [127:0] expect_flits [0:FLITS-1];
+    reg [127:0] out_flits [0:FLITS-1];
     reg [3:0]   base_counter [0:511];
 
     task automatic read_file(input string path, input integer lines, input integer kind, output ok);
@@ -820,6 +832,7 @@ module dmd_engine_tb;
             1: $readmemh(path, config_words, 0, lines - 1);
             2: $readmemh(path, load_flits, 0, lines - 1);
             3: $readmemh(path, run_flits, 0, lines - 1);
+            5: $readmemh(path, out_flits, 0, lines - 1);
             default: $readmemh(path, expect_flits, 0, lines - 1);
         endcase
     endtask
@@ -828,10 +841,11 @@ module dmd_engine_tb;
         reg part;
         string stem;
         stem = {case_folder, "/", name};
-        read_file({stem, ".meta.hex"}, 8, 0, ok);
+        read_file({stem, ".meta.hex"}, 17, 0, ok);
         if (!ok)
             return;
-        if (meta[0] > 256 || meta[1] > FLITS || meta[2] > FLITS || meta[3] > FLITS || meta[3] % 2 != 0) begin
+        if (meta[0] > 256 || meta[1] > FLITS || meta[2] > FLITS || meta[3] > FLITS || meta[3] % 2 != 0
+            || meta[15] > FLITS || meta[15] % 2 != 0) begin
             fail($sformatf("case %s: meta counts out of range", name));
             ok = 1'b0;
             return;
@@ -844,18 +858,123 @@ module dmd_engine_tb;
         ok = ok && part;
         read_file({stem, ".expect.hex"}, meta[3], 4, part);
         ok = ok && part;
+        read_file({stem, ".out.hex"}, meta[15], 5, part);
+        ok = ok && part;
     endtask
 
-    // Read every ID that the case expects, to learn its counter before the loads
-    task automatic read_base_counters(input integer ids);
+    // Read every ID that the case expects or assigns, to learn its counter before the loads
+    task automatic read_base_counters(input integer ids, input integer assigned);
         integer index;
         integer first;
+        integer total;
         first = read_sent;
-        for (index = 0; index < ids; index = index + 1)
-            mesh_send(header(OP_READ, expect_flits[2 * index][123:115], 24'd0, 4'd0, 16'd0));
-        wait_answers(20000 + 50 * ids, "counter baseline");
-        for (index = 0; index < ids; index = index + 1)
-            base_counter[expect_flits[2 * index][123:115]] = state_header[(first + index) % FLITS][65:62];
+        total = ids + (assigned < 512 ? assigned : 512);
+        for (index = 0; index < total; index = index + 1)
+            mesh_send(header(OP_READ, index < ids ? expect_flits[2 * index][123:115] : 9'(index - ids),
+                             24'd0, 4'd0, 16'd0));
+        wait_answers(20000 + 50 * total, "counter baseline");
+        for (index = 0; index < total; index = index + 1)
+            base_counter[state_header[(first + index) % FLITS][123:115]] = state_header[(first + index) % FLITS][65:62];
+    endtask
+
+    // Order messages of equal time by ID, since either particle of a pair may own its event
+    task automatic sort_equal_times(inout reg [127:0] flits [0:FLITS-1], input integer count);
+        integer index;
+        integer other;
+        reg [127:0] header_flit;
+        reg [127:0] payload_flit;
+        for (index = 2; index < count; index = index + 2) begin
+            other = index;
+            while (other >= 2 && flits[other - 2][114:91] == flits[other][114:91]
+                   && flits[other - 2][123:115] > flits[other][123:115]) begin
+                header_flit = flits[other - 2];
+                payload_flit = flits[other - 1];
+                flits[other - 2] = flits[other];
+                flits[other - 1] = flits[other + 1];
+                flits[other] = header_flit;
+                flits[other + 1] = payload_flit;
+                other = other - 2;
+            end
+        end
+    endtask
+
+    // Compare the HALO_EXPORT and MIGRATE messages with the expected file, in order of time
+    task automatic check_moved(input string name);
+        integer index;
+        integer mismatches;
+        reg [127:0] want;
+        reg [127:0] got;
+        if (2 * (exports + migrations) != meta[15])
+            fail($sformatf("%s: %0d HALO_EXPORT and %0d MIGRATE messages, expected %0d in all",
+                           name, exports, migrations, meta[15] / 2));
+        if (2 * (exports + migrations) > FLITS || meta[15] > FLITS)
+            return;
+        sort_equal_times(out_flits, meta[15]);
+        sort_equal_times(moved_flits, 2 * (exports + migrations));
+        mismatches = 0;
+        for (index = 0; index < meta[15] && index < 2 * (exports + migrations); index = index + 2) begin
+            want = out_flits[index];
+            want[65:62] = want[65:62] + base_counter[want[123:115]];
+            got = moved_flits[index % FLITS];
+            // The tag and refused fields of these messages are not defined
+            got[86:70] = 17'd0;
+            if (got !== want || moved_flits[(index + 1) % FLITS] !== out_flits[index + 1]) begin
+                mismatches = mismatches + 1;
+                if (mismatches <= 3)
+                    fail($sformatf("%s: outbound message %0d is %032h %032h, expected %032h %032h", name, index / 2,
+                                   got, moved_flits[(index + 1) % FLITS], want, out_flits[index + 1]));
+            end
+        end
+        if (mismatches > 3)
+            fail($sformatf("%s: %0d of %0d HALO_EXPORT and MIGRATE messages differ", name, mismatches, meta[15] / 2));
+    endtask
+
+    // Compare the counter registers with the model's figures
+    task automatic check_counters(input string name);
+        reg [31:0] walks;
+        reg [15:0] squashes;
+        reg [15:0] stale;
+        reg [15:0] peak;
+        reg [15:0] particles;
+        reg [15:0] epoch;
+        reg [31:0] now;
+        core_read32(WALKS, walks);
+        core_read(SQUASHES, squashes);
+        core_read(STALE_DROPS, stale);
+        core_read(QUEUE_PEAK, peak);
+        core_read(PARTICLES, particles);
+        core_read(MAX_EPOCH_COUNT, epoch);
+        core_read32(NOW, now);
+        $display("[%0t]   WALKS %0d SQUASHES %0d STALE_DROPS %0d QUEUE_PEAK %0d PARTICLES %0d MAX_EPOCH_COUNT %0d NOW %06h",
+                 $time, walks, squashes, stale, peak, particles, epoch, now);
+
+        // Squashed walks and their pairs may count too
+        if (squashes == 0 && meta[7] == 0) begin
+            if (case_pairs != meta[8])
+                fail($sformatf("%s: PAIRS %0d, expected %0d", name, case_pairs, meta[8]));
+            if (walks != meta[9])
+                fail($sformatf("%s: WALKS %0d, expected %0d", name, walks, meta[9]));
+        end else begin
+            if (case_pairs < meta[8])
+                fail($sformatf("%s: PAIRS %0d, expected at least %0d", name, case_pairs, meta[8]));
+            if (walks < meta[9])
+                fail($sformatf("%s: WALKS %0d, expected at least %0d", name, walks, meta[9]));
+        end
+
+        // Stale entries left behind the last head, and tagged entries of squashed peeks, may be dropped too
+        if (stale < meta[10] || (meta[7] == 0 && stale > meta[10] + meta[16] + 4 * squashes + 8))
+            fail($sformatf("%s: STALE_DROPS %0d, expected %0d to %0d", name, stale, meta[10],
+                           meta[10] + meta[16] + 4 * squashes + 8));
+
+        // The run starts with every load's entry in the queue
+        if (peak < meta[11] || peak > 512)
+            fail($sformatf("%s: QUEUE_PEAK %0d, expected %0d to 512", name, peak, meta[11]));
+        if (particles != meta[12])
+            fail($sformatf("%s: PARTICLES %0d, expected %0d", name, particles, meta[12]));
+        if (meta[13] != 0 ? epoch != meta[13] : epoch > 1)
+            fail($sformatf("%s: MAX_EPOCH_COUNT %0d, expected %0d", name, epoch, meta[13]));
+        if (now[23:0] != meta[14][23:0] || now[31:24] != 8'd0)
+            fail($sformatf("%s: NOW %06h, expected %06h", name, now, meta[14][23:0]));
     endtask
 
     task automatic wait_events(input [31:0] count, input integer limit);
@@ -981,7 +1100,7 @@ module dmd_engine_tb;
         else
             clear_tracking();
 
-        read_base_counters(ids);
+        read_base_counters(ids, meta[6]);
 
         for (index = 0; index < meta[0]; index = index + 1)
             core_write(config_words[index][23:16], config_words[index][15:0]);
@@ -991,6 +1110,8 @@ module dmd_engine_tb;
         for (index = 0; index < meta[1]; index = index + 1)
             mesh_send(load_flits[index]);
         wait_answers(20000 + 200 * meta[1], "loads");
+        // Let the last load walks finish, so that the counters see the run alone
+        wait_cycles(2000);
 
         core_write(CONTROL, 16'h0001);
         $display("[%0t]   run: %0d flits, %0d events expected", $time, meta[2], meta[4]);
@@ -1028,6 +1149,8 @@ module dmd_engine_tb;
         if (got_head_time && last_head_time != meta[5][23:0])
             fail($sformatf("%s: HEAD_TIME %06h, expected %06h", name, last_head_time, meta[5][23:0]));
 
+        check_counters(name);
+        check_moved(name);
         check_states(name, ids);
         if (assign_answered != meta[6])
             fail($sformatf("%s: %0d ID_ASSIGNED answers, expected %0d", name, assign_answered, meta[6]));
@@ -1068,12 +1191,14 @@ module dmd_engine_tb;
         run_case("mirror", 1'b1);
         run_case("halo_meet", 1'b1);
         run_case("horizon", 1'b1);
+        run_case("dense", 1'b1);
     endtask
 
     task automatic test_halo();
         watchdog_cycles = 2000000;
         run_case("halo_update", 1'b1);
         run_case("halo_early", 1'b1);
+        run_case("epoch_capture", 1'b1);
     endtask
 
     // Fill the queue past its 512 entries with run = 0, where no entry can leave it
@@ -1146,6 +1271,7 @@ module dmd_engine_tb;
         run_case("store_full", 1'b1);
         run_case("cell_overflow", 1'b1);
         run_case("alias", 1'b1);
+        run_case("queue_fill", 1'b1);
         queue_overflow();
     endtask
 
@@ -1238,6 +1364,18 @@ module dmd_engine_tb;
         run_case("core_pair", 1'b1);
     endtask
 
+    // Reset the ring with no word in flight
+    task automatic ring_reset_plain();
+        ring_wait_ready();
+        repeat (8) @(negedge ring_clk);
+        #(1.3);
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        #(2.9);
+        ring_rst_n = 1'b1;
+        ring_wait_ready();
+    endtask
+
     task automatic test_reset_ring();
         reg [15:0] value;
         reg [31:0] events_before;
@@ -1282,6 +1420,24 @@ module dmd_engine_tb;
         core_write(CORE2 + 8'd12, 16'h5a3c);
         core_expect(CORE2 + 8'd12, 16'h5a3c, 16'hffff, "core write after a ring reset");
         core_write(CONTROL, 16'h0000);
+
+        // A ring reset executes no request again: clear the counters, reset the ring, and CYCLES goes on
+        $display("[%0t] ring reset after a counter clear", $time);
+        set_cores();
+        load_cluster(64);
+        wait_answers(40000, "cluster loads");
+        mesh_send(header(OP_HORIZON, 9'd0, 24'd400000, 4'd0, 16'd0));
+        ring_reset_plain();
+        core_write(CONTROL, 16'h0009);
+        events_before = cycle;
+        wait_cycles(1200);
+        ring_reset_plain();
+        core_write(CONTROL, 16'h0000);
+        core_read32(CYCLES, events_after);
+        $display("[%0t]   CYCLES %0d, %0d bench cycles from the clear to the ring reset", $time, events_after,
+                 cycle - events_before);
+        if (events_after < 1200)
+            fail($sformatf("CYCLES %0d after a counter clear and a ring reset 1200 cycles later", events_after));
 
         // Run a case after the ring reset
         run_case("mirror", 1'b1);
@@ -1505,24 +1661,46 @@ module dmd_engine_tb;
         run_case("core_pair", 1'b0);
     endtask
 
+    task automatic check_bist_fail(input [21:0] expected, input string what);
+        reg [15:0] value;
+        core_read(BIST_FAIL, value);
+        if (value !== expected[15:0])
+            fail($sformatf("%s: BIST_FAIL low word %04h, expected %04h", what, value, expected[15:0]));
+        core_read(BIST_FAIL + 8'd1, value);
+        if (value[5:0] !== expected[21:16])
+            fail($sformatf("%s: BIST_FAIL high word %04h, expected %04h", what, value, expected[21:16]));
+    endtask
+
     task automatic test_bist_fault();
         reg [15:0] status;
-        reg [15:0] value;
+        reg [21:0] expected;
+        string macro;
+        integer round;
         watchdog_cycles = 1500000;
+        macro = "fakeram7_256x34";
+        void'($value$plusargs("sram_fault=%s", macro));
+        // Fail bits: state banks, time banks, cell banks, then queue nodes 0 to 15
+        expected = (macro == "fakeram_256x128") ? 22'h000003 : (macro == "fakeram7_256x32") ? 22'h00000c :
+                   (macro == "fakeram7_256x34") ? 22'h000030 : 22'h3fffc0;
         reset_engine();
-        $display("[%0t] BIST with a stuck bit in both cell-list macros", $time);
-        run_bist(status);
-        if (status[5] !== 1'b0)
-            fail($sformatf("BIST passed with a stuck bit: STATUS %04h", status));
-        core_read(BIST_FAIL, value);
-        if (value !== 16'h0030)
-            fail($sformatf("BIST_FAIL low word %04h, expected 0030 (both cell-list macros)", value));
-        core_read(BIST_FAIL + 8'd1, value);
-        if (value[5:0] !== 6'd0)
-            fail($sformatf("BIST_FAIL high word %04h, expected 0", value));
+        for (round = 0; round < 2 + rolled; round = round + 1) begin
+            $display("[%0t] BIST %0d with a stuck bit in every %s", $time, round, macro);
+            run_bist(status);
+            if (status[5] !== 1'b0)
+                fail($sformatf("BIST passed with a stuck bit: STATUS %04h", status));
+            check_bist_fail(expected, "BIST with a stuck bit");
+            wait_init(4000);
+            core_expect(STATUS, 16'h0011, 16'h0039, "failed BIST result kept, init done");
+        end
+
+        // A core reset clears the result
+        reset_engine();
+        check_bist_fail(22'd0, "core reset after a failed BIST");
+        core_expect(STATUS, 16'h0001, 16'h0031, "no BIST result after a core reset");
     endtask
 
     task automatic test_ring();
+        reg [15:0] table_values [0:17];
         reg [15:0] value;
         reg [15:0] first;
         reg [15:0] expected;
@@ -1551,14 +1729,54 @@ module dmd_engine_tb;
         if (value[0] !== 1'b0 || value[3:2] !== 2'b00)
             fail($sformatf("RING_STATUS %04h after reads, expected busy, overrun and core reset clear", value));
 
+        // A core write after a ring reset completes no read
+        ring_reset_plain();
+        core_write(CORE2, 16'h0001);
+        ring_read(RING_STATUS, value);
+        if (value[1] !== 1'b0)
+            fail($sformatf("RING_STATUS %04h: read data valid after a core write with no read since reset", value));
+
+        // While a core read is busy its data is not valid
+        core_read(CORE2, value);
+        ring_wait_ready();
+        while (ring_edges + 1 < last_request_edge + 5)
+            @(negedge ring_clk);
+        ring_response_seen = 1'b0;
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_READ, {8'd0, WINDOW_LOG2});
+        last_request_edge = ring_edges + 1;
+        @(negedge ring_clk);
+        ring_in_data = ring_word(RING_READ, 6'd0, RING_STATUS, 16'd0);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        if (ring_response_word[0] === 1'b1 && ring_response_word[1] !== 1'b0)
+            fail($sformatf("RING_STATUS %04h: read data valid while a core read is busy", ring_response_word[15:0]));
+        if (ring_response_word[0] !== 1'b1)
+            $display("[%0t]   RING_STATUS %04h one cycle after a core read request", $time, ring_response_word[15:0]);
+        repeat (4) @(negedge ring_clk);
+
         // Write and read back the interaction table and the window
         $display("[%0t] register write and read-back", $time);
         for (k = 0; k < 3 + rolled; k = k + 1)
             for (index = 0; index < 6 + rolled; index = index + 1) begin
                 mask = (index == 5) ? 16'h00ff : (index % 2 == 1) ? 16'h03ff : 16'hffff;
-                expected = random32();
-                core_write(CORE2 + 8'(6 * k + index), expected);
-                core_expect(CORE2 + 8'(6 * k + index), expected, mask, "interaction table read-back");
+                table_values[6 * k + index] = random32();
+                core_write(CORE2 + 8'(6 * k + index), table_values[6 * k + index]);
+                core_expect(CORE2 + 8'(6 * k + index), table_values[6 * k + index], mask, "interaction table read-back");
+            end
+
+        // Write the table again from the last class to the first, then check that each write reached its own register alone
+        for (k = 2; k >= 0 - rolled; k = k - 1)
+            for (index = 0; index < 6 + rolled; index = index + 1) begin
+                table_values[6 * k + index] = random32();
+                core_write(CORE2 + 8'(6 * k + index), table_values[6 * k + index]);
+            end
+        for (k = 0; k < 3 + rolled; k = k + 1)
+            for (index = 0; index < 6 + rolled; index = index + 1) begin
+                mask = (index == 5) ? 16'h00ff : (index % 2 == 1) ? 16'h03ff : 16'hffff;
+                core_expect(CORE2 + 8'(6 * k + index), table_values[6 * k + index], mask, "interaction table after every write");
             end
         for (index = 8; index <= 16 + rolled; index = index + 4) begin
             core_write(WINDOW_LOG2, 16'(index));
