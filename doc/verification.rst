@@ -39,6 +39,10 @@ sets `run`, sends the run flits, waits for HEAD_TIME, clears `run`, reads
 the counters, and then sends a READ for every ID named in the expected
 file and compares each answer with it.
 
+The generator also writes meta lines 8 to 16 (the model's counters and
+peaks) and `NAME.out.hex` (every HALO_EXPORT and MIGRATE message in the
+model's order), which the testbench document describes with their checks.
+
 A run flit with operation 0 and bits 123:0 holding a count `n` is not sent:
 it tells the testbench to wait until `n` events have committed (EVENTS
 read through the ring) before it sends the next flit. This places halo
