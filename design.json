@@ -21,10 +21,13 @@
     "rtl/min_fifo.v",
     "rtl/particle_store.v",
     "rtl/predict_crossing.v",
+    "rtl/predict_csa_tree.v",
     "rtl/predict_delay.v",
+    "rtl/predict_discriminant.v",
     "rtl/predict_divide.v",
     "rtl/predict_isqrt.v",
     "rtl/predict_offset_product.v",
+    "rtl/predict_square_rows.v",
     "rtl/predict_unit.v",
     "rtl/queue_node.v",
     "rtl/reset_sync.v",

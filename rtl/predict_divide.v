@@ -1,93 +1,74 @@
 // Pipelined divide of numerator * 2^12 by the divisor
 
-module predict_divide #(
-    parameter NUMERATOR_BITS = 29,
-    parameter DIVISOR_BITS = 28,
-    parameter SHIFT = 12,
-    parameter QUOTIENT_BITS = 17,
-    parameter STEPS_PER_STAGE = 2
-) (
-    input  wire                      clk,
-    input  wire [NUMERATOR_BITS-1:0] numerator,
-    input  wire [DIVISOR_BITS-1:0]   divisor,
-    output wire [QUOTIENT_BITS-1:0]  quotient
+module predict_divide (
+    input  wire        clk,
+    input  wire [28:0] numerator,
+    input  wire [27:0] divisor,
+    output wire [15:0] quotient
 );
 
-    localparam DIVIDEND_BITS = NUMERATOR_BITS + SHIFT;
+    // Two quotient bits a stage; the numerator must be below 16 * divisor.
+    // The second step is tried on both outcomes of the first, so each stage
+    // has one carry-propagate adder in depth
+    localparam STAGES = 8;
 
-    wire [DIVIDEND_BITS-1:0] dividend;
+    wire [28*(STAGES+1)-1:0] remainder_bus;
+    wire [28*(STAGES+1)-1:0] divisor_bus;
+    wire [16*(STAGES+1)-1:0] bits_bus;
 
-    assign dividend = {numerator, {SHIFT{1'b0}}};
+    // Dividend bits above the quotient, then its low bits and zeros
+    assign remainder_bus[27:0] = {3'd0, numerator[28:4]};
+    assign divisor_bus[27:0] = divisor;
+    assign bits_bus[15:0] = {numerator[3:0], 12'd0};
 
-    // Step outputs as seen by the next step
-    wire [DIVISOR_BITS*QUOTIENT_BITS-1:0]  remainder_bus;
-    wire [QUOTIENT_BITS*QUOTIENT_BITS-1:0] quotient_bus;
-    wire [DIVISOR_BITS*QUOTIENT_BITS-1:0]  divisor_bus;
-    wire [QUOTIENT_BITS*QUOTIENT_BITS-1:0] dividend_bus;
-
-    genvar step;
+    genvar stage;
     generate
-        for (step = 0; step < QUOTIENT_BITS; step = step + 1) begin : gen_step
-            localparam BIT = QUOTIENT_BITS - 1 - step;
+        for (stage = 0; stage < STAGES; stage = stage + 1) begin : gen_stage
+            wire [27:0] remainder;
+            wire [27:0] stage_divisor;
+            wire [15:0] bits;
 
-            wire [DIVISOR_BITS-1:0]  remainder_prev;
-            wire [QUOTIENT_BITS-1:0] quotient_prev;
-            wire [DIVISOR_BITS-1:0]  divisor_prev;
-            wire [QUOTIENT_BITS-1:0] dividend_prev;
+            assign remainder = remainder_bus[28*stage +: 28];
+            assign stage_divisor = divisor_bus[28*stage +: 28];
+            assign bits = bits_bus[16*stage +: 16];
 
-            // Start from the dividend bits above the quotient
-            if (step == 0) begin : gen_first
-                assign remainder_prev = {{(DIVISOR_BITS+QUOTIENT_BITS-DIVIDEND_BITS){1'b0}}, dividend[DIVIDEND_BITS-1:QUOTIENT_BITS]};
-                assign quotient_prev = {QUOTIENT_BITS{1'b0}};
-                assign divisor_prev = divisor;
-                assign dividend_prev = dividend[QUOTIENT_BITS-1:0];
-            end else begin : gen_next
-                assign remainder_prev = remainder_bus[DIVISOR_BITS*(step-1) +: DIVISOR_BITS];
-                assign quotient_prev = quotient_bus[QUOTIENT_BITS*(step-1) +: QUOTIENT_BITS];
-                assign divisor_prev = divisor_bus[DIVISOR_BITS*(step-1) +: DIVISOR_BITS];
-                assign dividend_prev = dividend_bus[QUOTIENT_BITS*(step-1) +: QUOTIENT_BITS];
+            // First step and both cases of the second
+            wire [28:0] shifted;
+            wire [29:0] shifted_twice;
+            wire [30:0] first;
+            wire [30:0] second_after_zero;
+            wire [30:0] second_after_one;
+            wire        first_bit;
+            wire        second_bit;
+            wire [27:0] remainder_next;
+
+            assign shifted = {remainder, bits[15]};
+            assign shifted_twice = {shifted, bits[14]};
+            assign first = {2'd0, shifted} - {3'd0, stage_divisor};
+            assign second_after_zero = {1'b0, shifted_twice} - {3'd0, stage_divisor};
+            assign second_after_one = {1'b0, shifted_twice} - {2'd0, stage_divisor, 1'b0} - {3'd0, stage_divisor};
+            assign first_bit = ~first[30];
+            assign second_bit = first_bit ? ~second_after_one[30] : ~second_after_zero[30];
+
+            // Remainder of the chosen case
+            assign remainder_next = first_bit ? (second_bit ? second_after_one[27:0] : {first[26:0], bits[14]}) : (second_bit ? second_after_zero[27:0] : shifted_twice[27:0]);
+
+            reg [27:0] remainder_q;
+            reg [27:0] divisor_q;
+            reg [15:0] bits_q;
+
+            always @(posedge clk) begin
+                remainder_q <= remainder_next;
+                divisor_q <= stage_divisor;
+                bits_q <= {bits[13:0], first_bit, second_bit};
             end
 
-            // Subtract the divisor when it fits
-            wire [DIVISOR_BITS:0]    shifted;
-            wire [DIVISOR_BITS+1:0]  difference;
-            wire                     borrow;
-            wire [DIVISOR_BITS-1:0]  remainder_next;
-            wire [QUOTIENT_BITS-1:0] quotient_next;
-
-            assign shifted = {remainder_prev, dividend_prev[BIT]};
-            assign difference = {1'b0, shifted} - {2'b00, divisor_prev};
-            assign borrow = difference[DIVISOR_BITS+1];
-            assign remainder_next = borrow ? shifted[DIVISOR_BITS-1:0] : difference[DIVISOR_BITS-1:0];
-            assign quotient_next = {quotient_prev[QUOTIENT_BITS-2:0], ~borrow};
-
-            // Register after every group of steps
-            if ((BIT % STEPS_PER_STAGE) == 0) begin : gen_register
-                reg [DIVISOR_BITS-1:0]  remainder_q;
-                reg [QUOTIENT_BITS-1:0] quotient_q;
-                reg [DIVISOR_BITS-1:0]  divisor_q;
-                reg [QUOTIENT_BITS-1:0] dividend_q;
-
-                always @(posedge clk) begin
-                    remainder_q <= remainder_next;
-                    quotient_q <= quotient_next;
-                    divisor_q <= divisor_prev;
-                    dividend_q <= dividend_prev;
-                end
-
-                assign remainder_bus[DIVISOR_BITS*step +: DIVISOR_BITS] = remainder_q;
-                assign quotient_bus[QUOTIENT_BITS*step +: QUOTIENT_BITS] = quotient_q;
-                assign divisor_bus[DIVISOR_BITS*step +: DIVISOR_BITS] = divisor_q;
-                assign dividend_bus[QUOTIENT_BITS*step +: QUOTIENT_BITS] = dividend_q;
-            end else begin : gen_pass
-                assign remainder_bus[DIVISOR_BITS*step +: DIVISOR_BITS] = remainder_next;
-                assign quotient_bus[QUOTIENT_BITS*step +: QUOTIENT_BITS] = quotient_next;
-                assign divisor_bus[DIVISOR_BITS*step +: DIVISOR_BITS] = divisor_prev;
-                assign dividend_bus[QUOTIENT_BITS*step +: QUOTIENT_BITS] = dividend_prev;
-            end
+            assign remainder_bus[28*(stage+1) +: 28] = remainder_q;
+            assign divisor_bus[28*(stage+1) +: 28] = divisor_q;
+            assign bits_bus[16*(stage+1) +: 16] = bits_q;
         end
     endgenerate
 
-    assign quotient = quotient_bus[QUOTIENT_BITS*(QUOTIENT_BITS-1) +: QUOTIENT_BITS];
+    assign quotient = bits_bus[16*STAGES +: 16];
 
 endmodule

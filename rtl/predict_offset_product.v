@@ -1,25 +1,45 @@
-// Partial products of a times a signed offset
+// Booth rows of minus a times a signed offset
 
 module predict_offset_product (
-    input  wire [13:0]  a_high,
-    input  wire [13:0]  a_low,
-    input  wire [28:0]  offset,
-    output wire [115:0] partial
+    input  wire [27:0]      a,
+    input  wire [28:0]      offset,
+    output wire [16*33-1:0] rows
 );
 
-    wire        [14:0] offset_low;
-    wire signed [13:0] offset_high;
-    wire signed [28:0] low_by_high;
-    wire signed [28:0] high_by_high;
+    // Radix-4 digits of a, each row negated so that the rows sum to -a * offset.
+    // Row 0 starts at column 0, row k at column 2k - 2 with the previous
+    // row's negate bit and a zero below its 31 bits, row 15 is the last
+    // negate bit at column 28. Each row's sign bit is inverted; the constant
+    // that this needs is added by the tree
+    wire [30:0] a_wide;
+    wire [30:0] offset_wide;
+    wire [14:0] negate;
 
-    assign offset_low = offset[14:0];
-    assign offset_high = offset[28:15];
-    assign low_by_high = $signed({1'b0, a_low}) * offset_high;
-    assign high_by_high = $signed({1'b0, a_high}) * offset_high;
+    assign a_wide = {2'b00, a, 1'b0};
+    assign offset_wide = {{2{offset[28]}}, offset};
 
-    assign partial[28:0] = a_low * offset_low;
-    assign partial[57:29] = a_high * offset_low;
-    assign partial[86:58] = low_by_high;
-    assign partial[115:87] = high_by_high;
+    genvar digit;
+    generate
+        for (digit = 0; digit < 15; digit = digit + 1) begin : gen_digit
+            wire        one;
+            wire        two;
+            wire [30:0] magnitude;
+            wire [30:0] product;
+
+            assign one = a_wide[2*digit+1] ^ a_wide[2*digit];
+            assign two = (a_wide[2*digit+2] & ~a_wide[2*digit+1] & ~a_wide[2*digit]) | (~a_wide[2*digit+2] & a_wide[2*digit+1] & a_wide[2*digit]);
+            assign negate[digit] = ~a_wide[2*digit+2];
+            assign magnitude = one ? offset_wide : (two ? {offset_wide[29:0], 1'b0} : 31'd0);
+            assign product = magnitude ^ {31{negate[digit]}};
+
+            if (digit == 0) begin : gen_first
+                assign rows[32:0] = {2'b00, ~product[30], product[29:0]};
+            end else begin : gen_next
+                assign rows[33*digit +: 33] = {~product[30], product[29:0], 1'b0, negate[digit-1]};
+            end
+        end
+    endgenerate
+
+    assign rows[33*15 +: 33] = {32'd0, negate[14]};
 
 endmodule

@@ -30,10 +30,70 @@ module predict_unit (
     output wire         res_tag
 );
 
-    localparam FRONT_STAGES = 11;
+    localparam FRONT_STAGES = 9;
     localparam SQRT_STAGES = 14;
     localparam DIVIDE_STAGES = 9;
     localparam LATENCY = FRONT_STAGES + SQRT_STAGES + DIVIDE_STAGES + 1;
+
+    // Row placement of the carry-save trees
+    function [8*17-1:0] product_shifts;
+        input integer unused;
+        integer row;
+        integer column;
+        begin
+            for (row = 0; row < 17; row = row + 1) begin
+                column = row < 16 ? row : 0;
+                product_shifts[8*row +: 8] = column[7:0];
+            end
+        end
+    endfunction
+
+    function [8*42-1:0] cross_shifts;
+        input integer unused;
+        integer row;
+        integer column;
+        begin
+            for (row = 0; row < 42; row = row + 1) begin
+                column = row % 14 < 13 ? row % 14 : 0;
+                cross_shifts[8*row +: 8] = column[7:0];
+            end
+        end
+    endfunction
+
+    function [8*39-1:0] square_shifts;
+        input integer unused;
+        integer row;
+        integer column;
+        begin
+            for (row = 0; row < 39; row = row + 1) begin
+                column = 2 * (row % 13);
+                square_shifts[8*row +: 8] = column[7:0];
+            end
+        end
+    endfunction
+
+    function [8*39-1:0] square_lengths;
+        input integer unused;
+        integer row;
+        integer length;
+        begin
+            for (row = 0; row < 39; row = row + 1) begin
+                length = 14 - row % 13;
+                square_lengths[8*row +: 8] = length[7:0];
+            end
+        end
+    endfunction
+
+    localparam [8*17-1:0] PRODUCT_SHIFTS = product_shifts(0);
+    localparam [8*17-1:0] PRODUCT_LENGTHS = {8'd16, {16{8'd20}}};
+    localparam [8*42-1:0] CROSS_SHIFTS = cross_shifts(0);
+    localparam [8*42-1:0] CROSS_LENGTHS = {3{8'd26, {13{8'd13}}}};
+    localparam [8*39-1:0] SQUARE_SHIFTS = square_shifts(0);
+    localparam [8*39-1:0] SQUARE_LENGTHS = square_lengths(0);
+    localparam [8*39-1:0] SQUARE_GAPS = {39{8'd1}};
+
+    // Three times 2^13 * (2^16 - 2^13 + 1), modulo 2^29, for the signs of b
+    localparam [63:0] CROSS_CONSTANT = 64'h0000000014006000;
 
     // Walked particle, loaded by the start item
     reg [65:0] walk_position;
@@ -52,9 +112,10 @@ module predict_unit (
         end
     end
 
-    // Valid and speculation tag of every stage
+    // Valid, speculation tag and start token of every stage
     reg  [LATENCY:1] stage_valid;
     reg  [LATENCY:1] stage_tag;
+    reg  [LATENCY:1] stage_start;
     wire [LATENCY:0] valid_chain;
     wire [LATENCY:0] tag_chain;
 
@@ -65,23 +126,25 @@ module predict_unit (
         if (reset || soft_clear) begin
             stage_valid <= {LATENCY{1'b0}};
             stage_tag <= {LATENCY{1'b0}};
+            stage_start <= {LATENCY{1'b0}};
         end else begin
             stage_valid <= valid_chain[LATENCY-1:0] & ~(tag_chain[LATENCY-1:0] & {LATENCY{spec_squash}});
             stage_tag <= tag_chain[LATENCY-1:0] & ~{LATENCY{spec_confirm}};
+            stage_start <= {stage_start[LATENCY-1:1], pr_valid & pr_start};
         end
     end
 
     assign res_valid = stage_valid[LATENCY];
     assign res_tag = stage_tag[LATENCY];
 
-    // Carry IDs and counters to the output
-    wire [26:0] meta_in;
-    wire [26:0] meta_out;
+    // Partner and its counter of each item; a start item carries the owner's
+    wire [13:0] meta_in;
+    wire [13:0] meta_out;
 
-    assign meta_in = {pr_i, pr_self ? pr_i : pr_j, walk_counter, pr_self ? walk_counter : pr_time[3:0], pr_last};
+    assign meta_in = {(pr_self | pr_start) ? pr_i : pr_j, pr_self ? walk_counter : pr_time[3:0], pr_last};
 
     predict_delay #(
-        .WIDTH (27),
+        .WIDTH (14),
         .DEPTH (LATENCY)
     ) u_meta (
         .clk  (clk),
@@ -89,29 +152,50 @@ module predict_unit (
         .dout (meta_out)
     );
 
-    assign res_owner = meta_out[26:18];
-    assign res_partner = meta_out[17:9];
-    assign res_owner_counter = meta_out[8:5];
+    // Owner of the results, taken from the start item as it leaves
+    reg [8:0] owner;
+    reg [3:0] owner_counter;
+
+    always @(posedge clk) begin
+        if (stage_start[LATENCY]) begin
+            owner <= meta_out[13:5];
+            owner_counter <= meta_out[4:1];
+        end
+    end
+
+    assign res_owner = owner;
+    assign res_owner_counter = owner_counter;
+    assign res_partner = meta_out[13:5];
     assign res_partner_counter = meta_out[4:1];
     assign res_last = meta_out[0];
 
-    // S1: capture both particles
-    reg [65:0] s1_position_i;
+    // Cell crossing terms of the walked particle
+    wire [59:0] crossing_distance;
+    wire [41:0] crossing_reciprocal;
+    wire [11:0] crossing_scale;
+    wire [2:0]  crossing_never;
+
+    predict_crossing u_crossing (
+        .clk        (clk),
+        .fraction   ({walk_position[62:44], walk_position[40:22], walk_position[18:0]}),
+        .velocity   (walk_velocity),
+        .distance   (crossing_distance),
+        .reciprocal (crossing_reciprocal),
+        .scale      (crossing_scale),
+        .never      (crossing_never)
+    );
+
+    // S1: capture particle j
     reg [65:0] s1_position_j;
-    reg [53:0] s1_velocity_i;
     reg [53:0] s1_velocity_j;
-    reg [23:0] s1_time_i;
     reg [23:0] s1_time_j;
     reg [1:0]  s1_class;
     reg        s1_self;
     reg        s1_skip;
 
     always @(posedge clk) begin
-        s1_position_i <= walk_position;
         s1_position_j <= pr_state[127:62];
-        s1_velocity_i <= walk_velocity;
         s1_velocity_j <= pr_state[61:8];
-        s1_time_i <= walk_time;
         s1_time_j <= pr_time[31:8];
         s1_class <= {1'b0, walk_class} + {1'b0, pr_state[4]};
         s1_self <= pr_self;
@@ -124,422 +208,516 @@ module predict_unit (
     wire        advance_j;
     wire [23:0] delta_magnitude;
     wire [15:0] advance_ticks;
+    wire [50:0] moving_bits;
+    wire [2:0]  moving_negative;
+    wire [2:0]  displacement_add;
     wire [68:0] base;
-    wire [56:0] velocity_difference;
-    wire [53:0] selected_velocity;
+    wire [38:0] speed_difference;
+    wire [2:0]  difference_negative;
 
-    assign delta = s1_time_j - s1_time_i;
-    assign delta_negated = s1_time_i - s1_time_j;
+    assign delta = s1_time_j - walk_time;
+    assign delta_negated = walk_time - s1_time_j;
     assign advance_j = delta[23] & ~s1_self;
     assign delta_magnitude = advance_j ? delta_negated : delta;
     assign advance_ticks = (|delta_magnitude[23:16]) ? 16'hffff : delta_magnitude[15:0];
 
     reg [15:0] s2_ticks;
-    reg [53:0] s2_velocity;
-    reg        s2_advance_j;
+    reg [50:0] s2_moving_bits;
+    reg [2:0]  s2_moving_negative;
+    reg [2:0]  s2_add;
     reg [68:0] s2_base;
-    reg [56:0] s2_velocity_difference;
+    reg [38:0] s2_speed_difference;
+    reg [2:0]  s2_difference_negative;
     reg [23:0] s2_start_time;
     reg [1:0]  s2_class;
     reg        s2_self;
     reg        s2_skip;
 
-    // S3: advance products
-    wire [77:0] product_low;
-    wire [77:0] product_high;
-    wire [41:0] velocity_scaled;
+    // S3: advance product, or crossing product of a self pair, in carry-save form
+    wire [101:0] product_sum;
+    wire [101:0] product_carry;
 
-    reg [77:0] s3_product_low;
-    reg [77:0] s3_product_high;
-    reg        s3_advance_j;
-    reg [68:0] s3_base;
-    reg [41:0] s3_velocity_scaled;
-    reg [23:0] s3_start_time;
-    reg [1:0]  s3_class;
-    reg        s3_self;
-    reg        s3_skip;
+    reg [101:0] s3_product_sum;
+    reg [101:0] s3_product_carry;
+    reg [2:0]   s3_add;
+    reg [68:0]  s3_base;
+    reg [38:0]  s3_speed_difference;
+    reg [2:0]   s3_difference_negative;
+    reg [11:0]  s3_scale;
+    reg [2:0]   s3_never;
+    reg [23:0]  s3_start_time;
+    reg [1:0]   s3_class;
+    reg         s3_self;
+    reg         s3_skip;
 
-    // S4: displacement
-    wire [71:0] displacement;
+    // S4: product, scaled by 2^-7, its displacement bits inverted when subtracted
+    wire [80:0] product_scaled;
 
-    reg [71:0] s4_displacement;
-    reg        s4_advance_j;
+    reg [80:0] s4_product;
+    reg [2:0]  s4_add;
     reg [68:0] s4_base;
-    reg [41:0] s4_velocity_scaled;
+    reg [38:0] s4_speed_difference;
+    reg [2:0]  s4_difference_negative;
+    reg [11:0] s4_scale;
+    reg [2:0]  s4_never;
     reg [23:0] s4_start_time;
     reg [1:0]  s4_class;
     reg        s4_self;
     reg        s4_skip;
 
-    // S5: separation
-    wire [53:0] separation_scaled;
+    // S5: scaled separation magnitudes and signs, crossing time of each axis
+    wire [38:0] separation_magnitude;
+    wire [2:0]  separation_negative;
+    wire [17:0] far_bits;
+    wire [47:0] axis_time;
 
-    reg [53:0] s5_separation_scaled;
-    reg [41:0] s5_velocity_scaled;
+    reg [38:0] s5_separation;
+    reg [38:0] s5_speed_difference;
+    reg [2:0]  s5_product_negative;
+    reg [17:0] s5_far_bits;
+    reg [47:0] s5_axis_time;
     reg [23:0] s5_start_time;
     reg [1:0]  s5_class;
     reg        s5_self;
     reg        s5_skip;
 
-    // S6: products of the quadratic
-    wire [2:0]  far_axis;
-    wire [80:0] cross_product;
-    wire [77:0] velocity_square;
-    wire [77:0] separation_square;
-
-    reg [80:0] s6_cross_product;
-    reg [77:0] s6_velocity_square;
-    reg [77:0] s6_separation_square;
-    reg        s6_far;
-    reg [23:0] s6_start_time;
-    reg [1:0]  s6_class;
-    reg        s6_self;
-    reg        s6_skip;
-
     genvar axis;
+    genvar row;
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : gen_axis
-            // Position difference and velocity difference
+            // Position difference, velocity difference and moving velocity
             wire        [21:0] position_i;
             wire        [21:0] position_j;
             wire signed [17:0] velocity_i;
             wire signed [17:0] velocity_j;
+            wire        [17:0] moving_velocity;
+            wire        [18:0] difference;
+            wire        [18:0] difference_negated;
+            wire        [18:0] difference_magnitude;
 
-            assign position_i = s1_position_i[22*axis +: 22];
+            assign position_i = walk_position[22*axis +: 22];
             assign position_j = s1_position_j[22*axis +: 22];
-            assign velocity_i = s1_velocity_i[18*axis +: 18];
+            assign velocity_i = walk_velocity[18*axis +: 18];
             assign velocity_j = s1_velocity_j[18*axis +: 18];
             assign base[23*axis +: 23] = {1'b0, position_j} - {1'b0, position_i};
-            assign velocity_difference[19*axis +: 19] = {velocity_j[17], velocity_j} - {velocity_i[17], velocity_i};
-            assign selected_velocity[18*axis +: 18] = advance_j ? velocity_j : velocity_i;
+            assign difference = {velocity_j[17], velocity_j} - {velocity_i[17], velocity_i};
+            assign difference_negated = {velocity_i[17], velocity_i} - {velocity_j[17], velocity_j};
+            assign difference_magnitude = difference[18] ? difference_negated : difference;
+            assign speed_difference[13*axis +: 13] = difference_magnitude[17:5];
+            assign difference_negative[axis] = difference[18];
 
-            // Velocity times ticks in two halves
-            wire signed [17:0] moving_velocity;
-            wire signed [25:0] partial_low;
-            wire signed [25:0] partial_high;
+            // The moving particle's speed is (v ^ sign) + sign; the sign's part is an extra row
+            assign moving_velocity = advance_j ? velocity_j : velocity_i;
+            assign moving_negative[axis] = moving_velocity[17];
+            assign moving_bits[17*axis +: 17] = moving_velocity[16:0] ^ {17{moving_velocity[17]}};
+            assign displacement_add[axis] = advance_j ^ moving_velocity[17] | s1_self;
 
-            assign moving_velocity = s2_velocity[18*axis +: 18];
-            assign partial_low = moving_velocity * $signed({1'b0, s2_ticks[7:0]});
-            assign partial_high = moving_velocity * $signed({1'b0, s2_ticks[15:8]});
-            assign product_low[26*axis +: 26] = partial_low;
-            assign product_high[26*axis +: 26] = partial_high;
+            // Rows of speed times ticks, or of distance times reciprocal
+            wire [19:0]      multiplicand;
+            wire [15:0]      multiplier;
+            wire [17*20-1:0] product_rows;
 
-            // Scale the velocity difference toward zero
-            wire [18:0] difference;
+            assign multiplicand = s2_self ? crossing_distance[20*axis +: 20] : {3'd0, s2_moving_bits[17*axis +: 17]};
+            assign multiplier = s2_self ? {2'd0, crossing_reciprocal[14*axis +: 14]} : s2_ticks;
 
-            assign difference = s2_velocity_difference[19*axis +: 19];
-            assign velocity_scaled[14*axis +: 14] = difference[18:5] + {13'd0, difference[18] & (|difference[4:0])};
+            for (row = 0; row < 16; row = row + 1) begin : gen_row
+                assign product_rows[20*row +: 20] = multiplicand & {20{multiplier[row]}};
+            end
 
-            // Sum the halves and scale toward zero
-            wire [25:0] low;
-            wire [25:0] high;
+            assign product_rows[20*16 +: 20] = {4'd0, s2_ticks & {16{s2_moving_negative[axis] & ~s2_self}}};
+
+            predict_csa_tree #(
+                .ROWS     (17),
+                .WIDTH    (34),
+                .ROW_BITS (20),
+                .SHIFTS   (PRODUCT_SHIFTS),
+                .LENGTHS  (PRODUCT_LENGTHS)
+            ) u_product (
+                .rows  (product_rows),
+                .sum   (product_sum[34*axis +: 34]),
+                .carry (product_carry[34*axis +: 34])
+            );
+
+            // Finish the product
             wire [33:0] product;
 
-            assign low = s3_product_low[26*axis +: 26];
-            assign high = s3_product_high[26*axis +: 26];
-            assign product = {{8{low[25]}}, low} + {high, 8'd0};
-            assign displacement[24*axis +: 24] = product[33:10] + {23'd0, product[33] & (|product[9:0])};
+            assign product = s3_product_sum[34*axis +: 34] + s3_product_carry[34*axis +: 34];
+            assign product_scaled[27*axis +: 27] = {product[33:10] ^ {24{~s3_add[axis]}}, product[9:7]};
 
-            // Apply the displacement and scale toward zero
-            wire [24:0] base_wide;
-            wire [24:0] shift_wide;
-            wire [24:0] separation;
+            // Separation and its negation, both from the stored base; a self
+            // pair adds, so its product is stored as it is
+            wire [25:0] base_wide;
+            wire [25:0] shift_wide;
+            wire        add;
+            wire [25:0] separation;
+            wire [25:0] separation_negated;
+            wire [25:0] magnitude;
 
-            assign base_wide = {{2{s4_base[23*axis+22]}}, s4_base[23*axis +: 23]};
-            assign shift_wide = {s4_displacement[24*axis+23], s4_displacement[24*axis +: 24]};
-            assign separation = s4_advance_j ? base_wide + shift_wide : base_wide - shift_wide;
-            assign separation_scaled[18*axis +: 18] = separation[24:7] + {17'd0, separation[24] & (|separation[6:0])};
+            assign base_wide = {{3{s4_base[23*axis+22]}}, s4_base[23*axis +: 23]};
+            assign add = s4_add[axis];
+            assign shift_wide = {{2{~add}}, s4_product[27*axis+3 +: 24]};
+            assign separation = base_wide + shift_wide + {25'd0, ~add};
+            assign separation_negated = ~base_wide + ~shift_wide + {24'd0, add, ~add};
+            assign magnitude = separation[25] ? separation_negated : separation;
+            assign separation_magnitude[13*axis +: 13] = magnitude[19:7];
+            assign separation_negative[axis] = separation[25];
+            assign far_bits[6*axis +: 6] = magnitude[25:20];
 
-            // Far test and the nine products
-            wire signed [17:0] scaled_separation;
-            wire signed [13:0] separation_short;
-            wire signed [13:0] velocity_short;
-            wire signed [27:0] separation_velocity;
-            wire signed [27:0] velocity_sq;
-            wire signed [27:0] separation_sq;
+            // Crossing time of the axis less one, 16'hffff when beyond the window
+            wire [26:0] scaled;
 
-            assign scaled_separation = s5_separation_scaled[18*axis +: 18];
-            assign separation_short = scaled_separation[13:0];
-            assign velocity_short = s5_velocity_scaled[14*axis +: 14];
-            assign far_axis[axis] = (scaled_separation > 18'sd8191) || (scaled_separation < -18'sd8191);
-            assign separation_velocity = separation_short * velocity_short;
-            assign velocity_sq = velocity_short * velocity_short;
-            assign separation_sq = separation_short * separation_short;
-            assign cross_product[27*axis +: 27] = separation_velocity[26:0];
-            assign velocity_square[26*axis +: 26] = velocity_sq[25:0];
-            assign separation_square[26*axis +: 26] = separation_sq[25:0];
+            assign scaled = s4_product[27*axis +: 27] >> s4_scale[4*axis +: 4];
+            assign axis_time[16*axis +: 16] = (s4_never[axis] || (|scaled[26:16])) ? 16'hffff : scaled[15:0];
         end
     endgenerate
 
     always @(posedge clk) begin
         s2_ticks <= advance_ticks;
-        s2_velocity <= selected_velocity;
-        s2_advance_j <= advance_j;
+        s2_moving_bits <= moving_bits;
+        s2_moving_negative <= moving_negative;
+        s2_add <= displacement_add;
         s2_base <= base;
-        s2_velocity_difference <= velocity_difference;
-        s2_start_time <= (advance_j || s1_self) ? s1_time_i : s1_time_j;
+        s2_speed_difference <= speed_difference;
+        s2_difference_negative <= difference_negative;
+        s2_start_time <= (advance_j || s1_self) ? walk_time : s1_time_j;
         s2_class <= s1_class;
         s2_self <= s1_self;
         s2_skip <= s1_skip;
 
-        s3_product_low <= product_low;
-        s3_product_high <= product_high;
-        s3_advance_j <= s2_advance_j;
+        s3_product_sum <= product_sum;
+        s3_product_carry <= product_carry;
+        s3_add <= s2_add;
         s3_base <= s2_base;
-        s3_velocity_scaled <= velocity_scaled;
+        s3_speed_difference <= s2_speed_difference;
+        s3_difference_negative <= s2_difference_negative;
+        s3_scale <= crossing_scale;
+        s3_never <= crossing_never;
         s3_start_time <= s2_start_time;
         s3_class <= s2_class;
         s3_self <= s2_self;
         s3_skip <= s2_skip;
 
-        s4_displacement <= displacement;
-        s4_advance_j <= s3_advance_j;
+        s4_product <= product_scaled;
+        s4_add <= s3_add;
         s4_base <= s3_base;
-        s4_velocity_scaled <= s3_velocity_scaled;
+        s4_speed_difference <= s3_speed_difference;
+        s4_difference_negative <= s3_difference_negative;
+        s4_scale <= s3_scale;
+        s4_never <= s3_never;
         s4_start_time <= s3_start_time;
         s4_class <= s3_class;
         s4_self <= s3_self;
         s4_skip <= s3_skip;
 
-        s5_separation_scaled <= separation_scaled;
-        s5_velocity_scaled <= s4_velocity_scaled;
+        s5_separation <= separation_magnitude;
+        s5_speed_difference <= s4_speed_difference;
+        s5_product_negative <= separation_negative ^ s4_difference_negative;
+        s5_far_bits <= far_bits;
+        s5_axis_time <= axis_time;
         s5_start_time <= s4_start_time;
         s5_class <= s4_class;
         s5_self <= s4_self;
         s5_skip <= s4_skip;
+    end
 
-        s6_cross_product <= cross_product;
-        s6_velocity_square <= velocity_square;
-        s6_separation_square <= separation_square;
-        s6_far <= |far_axis;
+    // S6: b, a and q in carry-save form
+    wire [42*26-1:0] cross_rows;
+    wire [39*14-1:0] velocity_rows;
+    wire [39*14-1:0] separation_rows;
+
+    generate
+        for (axis = 0; axis < 3; axis = axis + 1) begin : gen_square
+            wire [12:0] separation;
+            wire [12:0] speed;
+            wire        negative;
+
+            assign separation = s5_separation[13*axis +: 13];
+            assign speed = s5_speed_difference[13*axis +: 13];
+            assign negative = s5_product_negative[axis];
+
+            // Signed product: rows of separation times (speed ^ sign), then the
+            // sign's correction terms; their constant is added by the tree
+            for (row = 0; row < 13; row = row + 1) begin : gen_cross
+                assign cross_rows[26*(14*axis+row) +: 26] = {13'd0, separation & {13{speed[row] ^ negative}}};
+            end
+
+            assign cross_rows[26*(14*axis+13) +: 26] = {~(separation & {13{negative}}), separation & {13{negative}}};
+
+            // Squares
+            predict_square_rows #(
+                .BITS (13)
+            ) u_velocity_square (
+                .value (speed),
+                .rows  (velocity_rows[14*13*axis +: 14*13])
+            );
+
+            predict_square_rows #(
+                .BITS (13)
+            ) u_separation_square (
+                .value (separation),
+                .rows  (separation_rows[14*13*axis +: 14*13])
+            );
+        end
+    endgenerate
+
+    wire [28:0] cross_sum;
+    wire [28:0] cross_carry;
+    wire [27:0] velocity_sum;
+    wire [27:0] velocity_carry;
+    wire [28:0] separation_sum;
+    wire [28:0] separation_carry;
+
+    predict_csa_tree #(
+        .ROWS     (42),
+        .WIDTH    (29),
+        .ROW_BITS (26),
+        .SHIFTS   (CROSS_SHIFTS),
+        .LENGTHS  (CROSS_LENGTHS),
+        .CONSTANT (CROSS_CONSTANT)
+    ) u_cross (
+        .rows  (cross_rows),
+        .sum   (cross_sum),
+        .carry (cross_carry)
+    );
+
+    predict_csa_tree #(
+        .ROWS     (39),
+        .WIDTH    (28),
+        .ROW_BITS (14),
+        .SHIFTS   (SQUARE_SHIFTS),
+        .LENGTHS  (SQUARE_LENGTHS),
+        .GAPS     (SQUARE_GAPS)
+    ) u_velocity (
+        .rows  (velocity_rows),
+        .sum   (velocity_sum),
+        .carry (velocity_carry)
+    );
+
+    predict_csa_tree #(
+        .ROWS     (39),
+        .WIDTH    (29),
+        .ROW_BITS (14),
+        .SHIFTS   (SQUARE_SHIFTS),
+        .LENGTHS  (SQUARE_LENGTHS),
+        .GAPS     (SQUARE_GAPS)
+    ) u_separation (
+        .rows  (separation_rows),
+        .sum   (separation_sum),
+        .carry (separation_carry)
+    );
+
+    // Earlier of the x and y crossings
+    wire [15:0] time_x;
+    wire [15:0] time_y;
+    wire [15:0] time_z;
+
+    assign time_x = s5_axis_time[15:0];
+    assign time_y = s5_axis_time[31:16];
+    assign time_z = s5_axis_time[47:32];
+
+    reg [28:0] s6_cross_sum;
+    reg [28:0] s6_cross_carry;
+    reg [27:0] s6_velocity_sum;
+    reg [27:0] s6_velocity_carry;
+    reg [28:0] s6_separation_sum;
+    reg [28:0] s6_separation_carry;
+    reg        s6_far;
+    reg [15:0] s6_time_xy;
+    reg [15:0] s6_time_z;
+    reg [23:0] s6_start_time;
+    reg [1:0]  s6_class;
+    reg        s6_self;
+    reg        s6_skip;
+
+    always @(posedge clk) begin
+        s6_cross_sum <= cross_sum;
+        s6_cross_carry <= cross_carry;
+        s6_velocity_sum <= velocity_sum;
+        s6_velocity_carry <= velocity_carry;
+        s6_separation_sum <= separation_sum;
+        s6_separation_carry <= separation_carry;
+        s6_far <= |s5_far_bits;
+        s6_time_xy <= (time_y < time_x) ? time_y : time_x;
+        s6_time_z <= time_z;
         s6_start_time <= s5_start_time;
         s6_class <= s5_class;
         s6_self <= s5_self;
         s6_skip <= s5_skip;
     end
 
-    // Cell crossing of the walked particle, ready in S6
-    wire [16:0] crossing;
-
-    predict_crossing u_crossing (
-        .clk         (clk),
-        .window_log2 (window_log2),
-        .fraction    ({s1_position_i[62:44], s1_position_i[40:22], s1_position_i[18:0]}),
-        .velocity    (s1_velocity_i),
-        .crossing    (crossing)
-    );
-
-    // S7: sums and the pair class's table entries
+    // S7: sums, and offsets from core and well
+    wire [25:0] core2;
+    wire [25:0] well2;
     wire [28:0] sum_b;
+    wire [28:0] b_negated;
     wire [27:0] sum_a;
-    wire [27:0] sum_q;
-
-    assign sum_b = {{2{s6_cross_product[26]}}, s6_cross_product[26:0]} + {{2{s6_cross_product[53]}}, s6_cross_product[53:27]} + {{2{s6_cross_product[80]}}, s6_cross_product[80:54]};
-    assign sum_a = {2'd0, s6_velocity_square[25:0]} + {2'd0, s6_velocity_square[51:26]} + {2'd0, s6_velocity_square[77:52]};
-    assign sum_q = {2'd0, s6_separation_square[25:0]} + {2'd0, s6_separation_square[51:26]} + {2'd0, s6_separation_square[77:52]};
-
-    reg [28:0] s7_b;
-    reg [27:0] s7_a;
-    reg [27:0] s7_q;
-    reg [25:0] s7_core2;
-    reg [25:0] s7_well2;
-    reg        s7_far;
-    reg [23:0] s7_start_time;
-    reg        s7_self;
-    reg        s7_skip;
-
-    always @(posedge clk) begin
-        s7_b <= sum_b;
-        s7_a <= sum_a;
-        s7_q <= sum_q;
-        s7_core2 <= core2_table[26*s6_class +: 26];
-        s7_well2 <= well2_table[26*s6_class +: 26];
-        s7_far <= s6_far;
-        s7_start_time <= s6_self ? s6_start_time + {7'd0, crossing} : s6_start_time;
-        s7_self <= s6_self;
-        s7_skip <= s6_skip;
-    end
-
-    // S8: classify against core and well
     wire [28:0] core_offset;
     wire [28:0] well_offset;
-    wire [28:0] b_negated;
+    wire [26:0] well_gap;
     wire        b_negative;
-    wire        has_well;
-    wire        no_pair;
-    wire        core_now;
-    wire        inside_well;
 
-    assign core_offset = {1'b0, s7_q} - {3'd0, s7_core2};
-    assign well_offset = {1'b0, s7_q} - {3'd0, s7_well2};
-    assign b_negated = 29'd0 - s7_b;
-    assign b_negative = s7_b[28];
-    assign has_well = s7_well2 > s7_core2;
-    assign no_pair = ~s7_self & (s7_far | s7_skip | (s7_a == 28'd0));
-    assign core_now = ~s7_self & ~no_pair & core_offset[28] & b_negative;
-    assign inside_well = ~s7_self & ~no_pair & ~core_now & has_well & well_offset[28];
+    assign core2 = core2_table[26*s6_class +: 26];
+    assign well2 = well2_table[26*s6_class +: 26];
+    assign sum_b = s6_cross_sum + s6_cross_carry;
+    assign b_negated = ~s6_cross_sum + ~s6_cross_carry + 29'd2;
+    assign sum_a = s6_velocity_sum + s6_velocity_carry;
+    assign core_offset = s6_separation_sum + s6_separation_carry - {3'd0, core2};
+    assign well_offset = s6_separation_sum + s6_separation_carry - {3'd0, well2};
+    assign well_gap = {1'b0, core2} - {1'b0, well2};
+    assign b_negative = sum_b[28];
 
-    reg [27:0] s8_a;
-    reg [27:0] s8_b_magnitude;
+    reg [27:0] s7_b_magnitude;
+    reg [28:0] s7_b_negated;
+    reg        s7_b_negative;
+    reg [27:0] s7_a;
+    reg        s7_a_zero;
+    reg [28:0] s7_core_offset;
+    reg        s7_outside_well;
+    reg [26:0] s7_well_gap;
+    reg        s7_far;
+    reg        s7_skip;
+    reg        s7_self;
+    reg [15:0] s7_crossing;
+    reg [23:0] s7_start_time;
+
+    always @(posedge clk) begin
+        s7_b_magnitude <= b_negative ? b_negated[27:0] : sum_b[27:0];
+        s7_b_negated <= b_negated;
+        s7_b_negative <= b_negative;
+        s7_a <= sum_a;
+        s7_a_zero <= sum_a == 28'd0;
+        s7_core_offset <= core_offset;
+        s7_outside_well <= ~well_offset[28];
+        s7_well_gap <= well_gap;
+        s7_far <= s6_far;
+        s7_skip <= s6_skip;
+        s7_self <= s6_self;
+        s7_crossing <= (s6_time_z < s6_time_xy) ? s6_time_z : s6_time_xy;
+        s7_start_time <= s6_start_time;
+    end
+
+    // Choice of boundary
+    wire has_well;
+    wire no_pair;
+    wire core_now;
+    wire inside_well;
+
+    assign has_well = s7_well_gap[26];
+    assign no_pair = ~s7_self & (s7_far | s7_skip | s7_a_zero);
+    assign core_now = ~s7_self & ~no_pair & s7_core_offset[28] & s7_b_negative;
+    assign inside_well = ~s7_self & ~no_pair & ~core_now & has_well & ~s7_outside_well;
+
+    // S8: core discriminant and a * (well2 - core2) in carry-save form
+    wire [56:0] core_sum;
+    wire [56:0] core_carry;
+    wire [56:0] gap_sum;
+    wire [56:0] gap_carry;
+
+    predict_discriminant u_discriminant (
+        .b_magnitude (s7_b_magnitude),
+        .a           (s7_a),
+        .core_offset (s7_core_offset),
+        .well_gap    (s7_well_gap),
+        .core_sum    (core_sum),
+        .core_carry  (core_carry),
+        .gap_sum    (gap_sum),
+        .gap_carry  (gap_carry)
+    );
+
+    // Crossing of a self pair, limited to the window
+    wire [16:0] window_end;
+    wire [16:0] crossing_time;
+
+    assign window_end = (window_log2 >= 5'd16) ? 17'h10000 : (17'd1 << window_log2);
+    assign crossing_time = {1'b0, s7_crossing} + 17'd1;
+
+    reg [56:0] s8_core_sum;
+    reg [56:0] s8_core_carry;
+    reg [56:0] s8_gap_sum;
+    reg [56:0] s8_gap_carry;
     reg [28:0] s8_b_negated;
     reg        s8_b_negative;
-    reg [28:0] s8_core_offset;
-    reg [28:0] s8_well_offset;
+    reg [27:0] s8_a;
     reg        s8_has_well;
     reg        s8_no_pair;
     reg        s8_inside_well;
     reg        s8_bypass;
+    reg        s8_self;
+    reg [16:0] s8_crossing;
     reg [23:0] s8_start_time;
 
     always @(posedge clk) begin
+        s8_core_sum <= core_sum;
+        s8_core_carry <= core_carry;
+        s8_gap_sum <= gap_sum;
+        s8_gap_carry <= gap_carry;
+        s8_b_negated <= s7_b_negated;
+        s8_b_negative <= s7_b_negative;
         s8_a <= s7_a;
-        s8_b_magnitude <= b_negative ? b_negated[27:0] : s7_b[27:0];
-        s8_b_negated <= b_negated;
-        s8_b_negative <= b_negative;
-        s8_core_offset <= core_offset;
-        s8_well_offset <= well_offset;
         s8_has_well <= has_well;
         s8_no_pair <= no_pair;
         s8_inside_well <= inside_well;
         s8_bypass <= s7_self | core_now;
+        s8_self <= s7_self;
+        s8_crossing <= (window_end < crossing_time) ? window_end : crossing_time;
         s8_start_time <= s7_start_time;
     end
 
-    // S9: partial products of b^2 and a * offset
-    wire [13:0] b_high;
-    wire [13:0] b_low;
-    wire [13:0] a_high;
-    wire [13:0] a_low;
+    // S9: both discriminants; the well's is the core's plus a * (well2 - core2)
+    wire [56:0] core_discriminant;
+    wire [56:0] well_discriminant;
 
-    assign b_high = s8_b_magnitude[27:14];
-    assign b_low = s8_b_magnitude[13:0];
-    assign a_high = s8_a[27:14];
-    assign a_low = s8_a[13:0];
+    assign core_discriminant = s8_core_sum + s8_core_carry;
+    assign well_discriminant = s8_core_sum + s8_core_carry + s8_gap_sum + s8_gap_carry;
 
-    reg [27:0] s9_bb_high;
-    reg [27:0] s9_bb_middle;
-    reg [27:0] s9_bb_low;
-    reg [115:0] s9_core_partial;
-    reg [115:0] s9_well_partial;
+    reg [54:0] s9_core_discriminant;
+    reg [54:0] s9_well_discriminant;
     reg [28:0] s9_b_negated;
-    reg [27:0] s9_a;
     reg        s9_b_negative;
+    reg [27:0] s9_a;
     reg        s9_has_well;
     reg        s9_no_pair;
     reg        s9_inside_well;
     reg        s9_bypass;
     reg [23:0] s9_start_time;
 
-    wire [115:0] core_partial;
-    wire [115:0] well_partial;
-
-    predict_offset_product u_core_partial (
-        .a_high   (a_high),
-        .a_low    (a_low),
-        .offset   (s8_core_offset),
-        .partial  (core_partial)
-    );
-
-    predict_offset_product u_well_partial (
-        .a_high   (a_high),
-        .a_low    (a_low),
-        .offset   (s8_well_offset),
-        .partial  (well_partial)
-    );
-
     always @(posedge clk) begin
-        s9_bb_high <= b_high * b_high;
-        s9_bb_middle <= b_high * b_low;
-        s9_bb_low <= b_low * b_low;
-        s9_core_partial <= core_partial;
-        s9_well_partial <= well_partial;
+        s9_core_discriminant <= {core_discriminant[56], core_discriminant[53:0]};
+        s9_well_discriminant <= {well_discriminant[56], well_discriminant[53:0]};
         s9_b_negated <= s8_b_negated;
-        s9_a <= s8_a;
         s9_b_negative <= s8_b_negative;
+        s9_a <= s8_a;
         s9_has_well <= s8_has_well;
         s9_no_pair <= s8_no_pair;
         s9_inside_well <= s8_inside_well;
         s9_bypass <= s8_bypass;
-        s9_start_time <= s8_start_time;
+        s9_start_time <= s8_self ? s8_start_time + {7'd0, s8_crossing} : s8_start_time;
     end
 
-    // S10: b^2 and both products
-    wire [57:0] b_square;
-    wire [57:0] core_product;
-    wire [57:0] well_product;
+    // Chosen discriminant, beside the first root step
+    wire core_real;
+    wire use_core;
+    wire chosen_real;
+    wire approach;
+    wire minus;
+    wire no_event;
 
-    assign b_square = {2'd0, s9_bb_high, 28'd0} + {15'd0, s9_bb_middle, 15'd0} + {30'd0, s9_bb_low};
-    assign core_product = {29'd0, s9_core_partial[28:0]} + {15'd0, s9_core_partial[57:29], 14'd0} + {{14{s9_core_partial[86]}}, s9_core_partial[86:58], 15'd0} + {s9_core_partial[115:87], 29'd0};
-    assign well_product = {29'd0, s9_well_partial[28:0]} + {15'd0, s9_well_partial[57:29], 14'd0} + {{14{s9_well_partial[86]}}, s9_well_partial[86:58], 15'd0} + {s9_well_partial[115:87], 29'd0};
+    assign core_real = s9_b_negative & ~s9_core_discriminant[54];
+    assign use_core = s9_inside_well ? core_real : ~s9_has_well;
+    assign chosen_real = use_core ? ~s9_core_discriminant[54] : ~s9_well_discriminant[54];
+    assign approach = s9_b_negative & chosen_real;
+    assign minus = use_core | ~s9_inside_well;
+    assign no_event = s9_no_pair | (~s9_bypass & ~s9_inside_well & ~approach);
 
-    reg [57:0] s10_b_square;
-    reg [57:0] s10_core_product;
-    reg [57:0] s10_well_product;
-    reg [28:0] s10_b_negated;
-    reg [27:0] s10_a;
-    reg        s10_b_negative;
-    reg        s10_has_well;
-    reg        s10_no_pair;
-    reg        s10_inside_well;
-    reg        s10_bypass;
-    reg [23:0] s10_start_time;
-
-    always @(posedge clk) begin
-        s10_b_square <= b_square;
-        s10_core_product <= core_product;
-        s10_well_product <= well_product;
-        s10_b_negated <= s9_b_negated;
-        s10_a <= s9_a;
-        s10_b_negative <= s9_b_negative;
-        s10_has_well <= s9_has_well;
-        s10_no_pair <= s9_no_pair;
-        s10_inside_well <= s9_inside_well;
-        s10_bypass <= s9_bypass;
-        s10_start_time <= s9_start_time;
-    end
-
-    // S11: both discriminants and the choice of boundary
-    wire [57:0] core_discriminant;
-    wire [57:0] well_discriminant;
-    wire        core_real;
-    wire        use_core;
-    wire        chosen_real;
-    wire        approach;
-
-    assign core_discriminant = s10_b_square - s10_core_product;
-    assign well_discriminant = s10_b_square - s10_well_product;
-    assign core_real = s10_b_negative & ~core_discriminant[57];
-    assign use_core = s10_inside_well ? core_real : ~s10_has_well;
-    assign chosen_real = use_core ? ~core_discriminant[57] : ~well_discriminant[57];
-    assign approach = s10_b_negative & chosen_real;
-
-    reg [55:0] s11_discriminant;
-    reg [28:0] s11_b_negated;
-    reg [27:0] s11_a;
-    reg        s11_minus;
-    reg        s11_no_event;
-    reg        s11_bypass;
-    reg [23:0] s11_start_time;
-
-    always @(posedge clk) begin
-        s11_discriminant <= use_core ? core_discriminant[55:0] : well_discriminant[55:0];
-        s11_b_negated <= s10_b_negated;
-        s11_a <= s10_a;
-        s11_minus <= use_core | ~s10_inside_well;
-        s11_no_event <= s10_no_pair | (~s10_bypass & ~s10_inside_well & ~approach);
-        s11_bypass <= s10_bypass;
-        s11_start_time <= s10_start_time;
-    end
-
-    // S12 to S25: square root
-    wire [27:0] root;
+    // S10 to S23: square root
+    wire [26:0] root;
 
     predict_isqrt #(
-        .ROOT_BITS       (28),
+        .ROOT_BITS       (27),
         .STEPS_PER_STAGE (2)
     ) u_isqrt (
         .clk      (clk),
-        .radicand (s11_discriminant),
+        .radicand (use_core ? s9_core_discriminant[53:0] : s9_well_discriminant[53:0]),
         .root     (root)
     );
 
@@ -547,69 +725,90 @@ module predict_unit (
     wire [28:0] root_b_negated;
     wire [27:0] root_a;
     wire        root_minus;
-    wire [25:0] root_carry;
+    wire        root_no_event;
+    wire        root_bypass;
+    wire [23:0] root_start_time;
 
     predict_delay #(
         .WIDTH (84),
         .DEPTH (SQRT_STAGES)
     ) u_root_context (
         .clk  (clk),
-        .din  ({s11_b_negated, s11_a, s11_minus, s11_no_event, s11_bypass, s11_start_time}),
+        .din  ({s9_b_negated, s9_a, minus, no_event, s9_bypass, s9_start_time}),
         .dout (root_context)
     );
 
     assign root_b_negated = root_context[83:55];
     assign root_a = root_context[54:27];
     assign root_minus = root_context[26];
-    assign root_carry = root_context[25:0];
+    assign root_no_event = root_context[25];
+    assign root_bypass = root_context[24];
+    assign root_start_time = root_context[23:0];
 
-    // S26 to S34: numerator and divide
+    // S24: numerator
+    wire [29:0] numerator_plus;
+    wire [29:0] numerator_minus;
     wire [29:0] numerator;
-    wire [16:0] quotient;
 
-    assign numerator = root_minus ? {root_b_negated[28], root_b_negated} - {2'd0, root} : {root_b_negated[28], root_b_negated} + {2'd0, root};
+    assign numerator_plus = {root_b_negated[28], root_b_negated} + {3'd0, root};
+    assign numerator_minus = {root_b_negated[28], root_b_negated} - {3'd0, root};
+    assign numerator = root_minus ? numerator_minus : numerator_plus;
 
-    predict_divide #(
-        .NUMERATOR_BITS  (29),
-        .DIVISOR_BITS    (28),
-        .SHIFT           (12),
-        .QUOTIENT_BITS   (17),
-        .STEPS_PER_STAGE (2)
-    ) u_divide (
+    reg [28:0] s24_numerator;
+    reg [27:0] s24_a;
+    reg        s24_no_event;
+    reg        s24_bypass;
+    reg [23:0] s24_start_time;
+
+    always @(posedge clk) begin
+        s24_numerator <= numerator[28:0];
+        s24_a <= root_a;
+        s24_no_event <= root_no_event;
+        s24_bypass <= root_bypass;
+        s24_start_time <= root_start_time;
+    end
+
+    // No event when the time reaches 2^16, found beside the first divide stage
+    wire [32:0] excess;
+
+    assign excess = {4'd0, s24_numerator} - {1'b0, s24_a, 4'd0};
+
+    // S25 to S32: divide
+    wire [15:0] quotient;
+
+    predict_divide u_divide (
         .clk       (clk),
-        .numerator (numerator[28:0]),
-        .divisor   (root_a),
+        .numerator (s24_numerator),
+        .divisor   (s24_a),
         .quotient  (quotient)
     );
 
-    wire [25:0] divide_carry;
+    wire [25:0] divide_context;
     wire        final_no_event;
     wire        final_bypass;
     wire [23:0] final_start_time;
 
     predict_delay #(
         .WIDTH (26),
-        .DEPTH (DIVIDE_STAGES)
+        .DEPTH (DIVIDE_STAGES - 1)
     ) u_divide_context (
         .clk  (clk),
-        .din  (root_carry),
-        .dout (divide_carry)
+        .din  ({s24_no_event | (~s24_bypass & ~excess[32]), s24_bypass, s24_start_time}),
+        .dout (divide_context)
     );
 
-    assign final_no_event = divide_carry[25];
-    assign final_bypass = divide_carry[24];
-    assign final_start_time = divide_carry[23:0];
+    assign final_no_event = divide_context[25];
+    assign final_bypass = divide_context[24];
+    assign final_start_time = divide_context[23:0];
 
-    // S35: event time
-    wire event_found;
+    // S33: event time
     wire [23:0] event_time;
 
-    assign event_found = ~final_no_event & (final_bypass | ~quotient[16]);
-    assign event_time = final_bypass ? final_start_time : final_start_time + {8'd0, quotient[15:0]};
+    assign event_time = final_bypass ? final_start_time : final_start_time + {8'd0, quotient};
 
     always @(posedge clk) begin
-        res_event <= event_found;
-        res_time <= event_found ? event_time : 24'd0;
+        res_event <= ~final_no_event;
+        res_time <= final_no_event ? 24'd0 : event_time;
     end
 
 endmodule

@@ -3,12 +3,12 @@
 set -u
 
 cd "$(dirname "$0")/../.."
-BUILD=build/predict
+BUILD=${BUILD:-build/predict}
 PAIRS=${PAIRS:-20000}
 SEED=${SEED:-2}
 SIMULATOR=${SIMULATOR:-verilator}
 mkdir -p "$BUILD"
-SOURCES="rtl/predict_unit.v rtl/predict_crossing.v rtl/predict_offset_product.v rtl/predict_isqrt.v rtl/predict_divide.v rtl/predict_delay.v"
+SOURCES="rtl/predict_unit.v rtl/predict_crossing.v rtl/predict_discriminant.v rtl/predict_offset_product.v rtl/predict_square_rows.v rtl/predict_csa_tree.v rtl/predict_isqrt.v rtl/predict_divide.v rtl/predict_delay.v"
 
 fail() {
     echo "run_predict: FAIL: $1"
