@@ -231,7 +231,7 @@ Unit figures and rules
    * - Unit
      - Figure or rule
    * - Prediction unit
-     - Fixed latency of 35 cycles from `pr_valid` to `res_valid`, no stall. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
+     - Fixed latency of 33 cycles from `pr_valid` to `res_valid`, no stall. Products are carry-save trees registered before their final add, and each divider stage takes two steps, the second computed for both outcomes of the first. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
    * - Running minimum
      - A walk's entry reaches the insert FIFO two cycles after its last result, and `walk_empty` comes one cycle after it. The FIFO holds four entries and drops a push when full, so the commit unit keeps at most four walks in flight.
    * - Cell walker

@@ -34,14 +34,14 @@ module predict_crossing (
             assign axis_never[axis] = speed[17:4] == 14'd0;
 
             // Leading one of the speed
-            reg     [4:0] lead;
+            reg     [4:0] leading_one;
             integer       bit_index;
 
             always @(*) begin
-                lead = 5'd4;
+                leading_one = 5'd4;
                 for (bit_index = 5; bit_index < 18; bit_index = bit_index + 1) begin
                     if (speed[bit_index]) begin
-                        lead = bit_index[4:0];
+                        leading_one = bit_index[4:0];
                     end
                 end
             end
@@ -51,7 +51,7 @@ module predict_crossing (
             wire [17:0] mantissa_wide;
             reg  [13:0] axis_value;
 
-            assign low_bits = lead - 5'd3;
+            assign low_bits = leading_one - 5'd3;
             assign mantissa_wide = speed >> low_bits;
 
             // Look up 2^16 / m rounded up, so the time is never early
@@ -71,7 +71,7 @@ module predict_crossing (
             // Shift of the product beyond its first 7 bits
             wire [4:0] axis_shift;
 
-            assign axis_shift = lead - 5'd4;
+            assign axis_shift = leading_one - 5'd4;
             assign axis_reciprocal[14*axis +: 14] = axis_value;
             assign axis_scale[4*axis +: 4] = axis_shift[3:0];
         end
