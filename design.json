@@ -89,7 +89,7 @@
       "+test=backpressure",
       "+test=bist",
       "+test=bist_fault +sram_fault=fakeram7_256x34",
-      "+test=bist_fault +sram_fault=fakeram7_256x32",
+      "+test=bist_fault +sram_fault=fakeram7_256x32 +sram_fault_until_ns=40000",
       "+test=ring"
     ]
   },

@@ -1676,21 +1676,35 @@ module dmd_engine_tb;
         reg [21:0] expected;
         string macro;
         integer round;
+        longint fault_until;
         watchdog_cycles = 1500000;
         macro = "fakeram7_256x34";
         void'($value$plusargs("sram_fault=%s", macro));
         // Fail bits: state banks, time banks, cell banks, then queue nodes 0 to 15
         expected = (macro == "fakeram_256x128") ? 22'h000003 : (macro == "fakeram7_256x32") ? 22'h00000c :
                    (macro == "fakeram7_256x34") ? 22'h000030 : 22'h3fffc0;
+        fault_until = 0;
+        void'($value$plusargs("sram_fault_until_ns=%d", fault_until));
         reset_engine();
         for (round = 0; round < 2 + rolled; round = round + 1) begin
-            $display("[%0t] BIST %0d with a stuck bit in every %s", $time, round, macro);
-            run_bist(status);
-            if (status[5] !== 1'b0)
-                fail($sformatf("BIST passed with a stuck bit: STATUS %04h", status));
-            check_bist_fail(expected, "BIST with a stuck bit");
-            wait_init(4000);
-            core_expect(STATUS, 16'h0011, 16'h0039, "failed BIST result kept, init done");
+            if (fault_until != 0 && round == 1) begin
+                // A fault that has ended must read clean at the next start, with no reset between
+                wait ($time >= fault_until);
+                $display("[%0t] BIST %0d after the stuck bit has ended", $time, round);
+                run_bist(status);
+                if (status[5] !== 1'b1)
+                    fail($sformatf("BIST after the fault ended did not pass: STATUS %04h", status));
+                check_bist_fail(22'd0, "BIST after the fault ended");
+                wait_init(4000);
+            end else begin
+                $display("[%0t] BIST %0d with a stuck bit in every %s", $time, round, macro);
+                run_bist(status);
+                if (status[5] !== 1'b0)
+                    fail($sformatf("BIST passed with a stuck bit: STATUS %04h", status));
+                check_bist_fail(expected, "BIST with a stuck bit");
+                wait_init(4000);
+                core_expect(STATUS, 16'h0011, 16'h0039, "failed BIST result kept, init done");
+            end
         end
 
         // A core reset clears the result

@@ -12,12 +12,15 @@ module fakeram_256x128 (
     reg [127:0] mem [0:255];
     reg [8*32-1:0] fault_name;
     reg fault;
+    reg [63:0] fault_until;
     integer fault_address;
 
     // Plant a stuck-at-0 on bit 0 of word 5 (or +sram_fault_address) when
-    // +sram_fault names this macro
+    // +sram_fault names this macro, until +sram_fault_until_ns if given
     initial begin
         fault = 1'b0;
+        if (!$value$plusargs("sram_fault_until_ns=%d", fault_until))
+            fault_until = 64'hffffffffffffffff;
         if (!$value$plusargs("sram_fault_address=%d", fault_address))
             fault_address = 5;
         if ($value$plusargs("sram_fault=%s", fault_name))
@@ -29,12 +32,12 @@ module fakeram_256x128 (
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;
-                if (fault && {24'd0, addr_in} == fault_address)
+                if (fault && ($time < fault_until) && {24'd0, addr_in} == fault_address)
                     mem[addr_in][0] <= 1'b0;
                 rd_out <= {128{1'bx}};
             end else begin
                 rd_out <= mem[addr_in];
-                if (fault && {24'd0, addr_in} == fault_address)
+                if (fault && ($time < fault_until) && {24'd0, addr_in} == fault_address)
                     rd_out[0] <= 1'b0;
             end
         end

@@ -15,13 +15,16 @@ module fakeregfile_32x46 (
     reg [45:0] mem [0:31];
     reg [8*32-1:0] fault_name;
     reg fault;
+    reg [63:0] fault_until;
     integer fault_address;
     integer i;
 
     // Plant a stuck-at-0 on bit 0 of word 5 (or +sram_fault_address) when
-    // +sram_fault names this macro
+    // +sram_fault names this macro, until +sram_fault_until_ns if given
     initial begin
         fault = 1'b0;
+        if (!$value$plusargs("sram_fault_until_ns=%d", fault_until))
+            fault_until = 64'hffffffffffffffff;
         if (!$value$plusargs("sram_fault_address=%d", fault_address))
             fault_address = 5;
         if ($value$plusargs("sram_fault=%s", fault_name))
@@ -35,7 +38,7 @@ module fakeregfile_32x46 (
                 if (wmask_in[i])
                     mem[waddr_in][i] <= wdata_in[i];
             end
-            if (fault && {27'd0, waddr_in} == fault_address)
+            if (fault && ($time < fault_until) && {27'd0, waddr_in} == fault_address)
                 mem[waddr_in][0] <= 1'b0;
         end
     end
@@ -44,7 +47,7 @@ module fakeregfile_32x46 (
     always @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= mem[raddr_in];
-            if (fault && {27'd0, raddr_in} == fault_address)
+            if (fault && ($time < fault_until) && {27'd0, raddr_in} == fault_address)
                 rdata_out[0] <= 1'b0;
         end
     end
