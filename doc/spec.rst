@@ -471,6 +471,61 @@ one entry from the front of each node to the back of the one before it,
 with all nodes in parallel. Each node's ripple step reads, compares, selects
 and writes back in one cycle, which is the design's tightest loop.
 
+Size
+----
+
+The cells below are counted by unit with the hierarchy kept
+(`make cell-count`, LVT cells at the slow corner, submodules included),
+from the RTL of commit 794974b. The flat synthesis of the flow gives
+123,915 cells for the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Counted
+   * - `predict_unit`
+     - 22,000
+     - 41,433
+   * - `commit_unit`
+     - 10,000
+     - 28,988
+   * - `event_queue` (16 nodes)
+     - 7,000
+     - 25,426
+   * - `particle_store`
+     - 1,000
+     - 7,865
+   * - `mesh_port`
+     - 3,000
+     - 4,577
+   * - `cell_walker`
+     - 1,500
+     - 2,649
+   * - `config_ring`
+     - 1,500
+     - 2,095
+   * - `event_min`
+     - 800
+     - 1,638
+   * - `bist_controller` and collars
+     - 3,500
+     - 345 and in the wrappers
+   * - Total
+     - 50,000
+     - 115,039
+
+The block is about 2.3 times the planned size. The prediction unit's
+products, square root and divider carry a 54-bit discriminant at one pair a
+cycle, and the commit unit needs three dividers to finish an event in 28
+cycles. Each queue node keeps three 46-bit entry registers with their
+selects. The store's ID map is 512 flops with a two-level search.
+`QUEUE_NODES` stays at 16 although 12 would be nearer the plan: the 384
+entries of 12 nodes cannot hold one live entry for each particle at the
+largest load, and the 6,400 cells saved would still leave the block over
+twice its planned size.
+
 Clocks, resets and modes
 ------------------------
 
