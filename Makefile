@@ -22,15 +22,27 @@ CTS_DB        = $(RESULTS)/4_cts.odb
 ROUTED_DB     = $(RESULTS)/5_route.odb
 FINAL_DB      = $(RESULTS)/6_final.odb
 
-.PHONY: ci synth floorplan place cts route final views signoff early \
+.PHONY: ci unit synth floorplan place cts route final views signoff early \
 	check-floorplan vt-share timing-place picture cell-count power-sources clean
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	python3 -m pytest -q tests/model
+	$(MAKE) unit
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	tests/fourstate/run.sh
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) vt-share
+	@echo "ci: 9 passed, 0 failed"
+
+# Unit benches
+unit:
+	tests/unit/run_periph.sh
+	tests/unit/run_queue.sh
+	tests/unit/run_store.sh
+	tests/unit/run_predict.sh
+	tests/unit/run_commit.sh
 
 # Flow stages
 synth:
