@@ -91,7 +91,7 @@ timing-place:
 
 picture:
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-	convert -density 72 build/flow/reports/images/placement.svg build/flow/reports/images/placement.png
+	rsvg-convert -w 560 build/flow/reports/images/placement.svg -o build/flow/reports/images/placement.png
 
 cell-count:
 	yosys -c scripts/count_cells.tcl
