@@ -16,8 +16,9 @@ Size
 ----
 
 The core of the L is sized for 54% utilization, counted as the standard
-cells at synthesis plus the macros over the L's core area. The first
-synthesis gave these figures.
+cells at synthesis plus the macros over the L's core area. The synthesis of
+run synth-3 (commit 794974b) gave these figures. The first synthesis
+(155,789 cells, 19,151 um2) had given a box of 236.52 um.
 
 .. list-table::
    :header-rows: 1
@@ -25,17 +26,17 @@ synthesis gave these figures.
    * - Quantity
      - Value
    * - Standard cells at synthesis
-     - 155,789 cells, 19,151 um2
+     - 123,915 cells, 15,264 um2
    * - Macros (22, LEF outlines)
      - 5,896 um2
    * - Core area needed at 54%
-     - 46,381 um2
+     - 39,183 um2
    * - Core margin on every edge
      - 2.16 um (8 rows)
 
 With a box of side W, the core is the box less the margin on each side, less
 the notch (W/3 by 2W/5), so its area is (W - 4.32)^2 - 2W^2/15. Setting that
-to 46,381 um2 gives W = 236.3 um. The box is rounded up to 236.52 um, a whole
+to 39,183 um2 gives W = 217.6 um. The box is rounded to 217.62 um, a whole
 number of rows (0.27 um) and of placement sites (0.054 um).
 
 .. list-table::
@@ -46,19 +47,19 @@ number of rows (0.27 um) and of placement sites (0.054 um).
      - Upper right (um)
    * - Bounding box
      - 0, 0
-     - 236.52, 236.52
+     - 217.62, 217.62
    * - Notch
-     - 157.68, 142.02
-     - 236.52, 236.52
+     - 145.098, 130.68
+     - 217.62, 217.62
    * - Core bounding box
      - 2.16, 2.16
-     - 234.36, 234.36
+     - 215.46, 215.46
    * - Core notch corner
-     - 155.52, 139.86
+     - 142.938, 128.52
      -
 
-The core's area is then 46,466 um2 and the utilization at synthesis 53.9%.
-Note that the cell count is about three times the plan's estimate of
+The core's area is then 39,192 um2 and the utilization at synthesis 54.0%.
+Note that the cell count is about 2.5 times the plan's estimate of
 50,000, mostly in the prediction and commit units, so the box is larger than
 the planned 165 um. The box follows from `BOX_WIDTH` and `BOX_HEIGHT` in
 `flow/config.mk`, which you must recompute when the synthesized area moves
