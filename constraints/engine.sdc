@@ -132,3 +132,13 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
+
+# Scan ports into and out of the ring domain, flow only
+if {$mode eq "flow"} {
+  # The flow leaves scan_enable free so that shift paths get repaired, which
+  # makes the scan ports' paths to and from ring_clk registers crossings at
+  # one core period. They only toggle in shift, where both clocks run at the
+  # tester's 10 ns, so bound them by the ring period instead.
+  set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_enable scan_in[*]}] -to [get_clocks ring_clk]
+  set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
+}

@@ -23,6 +23,7 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export SYNTH_HIERARCHICAL = 0
+export DFF_MAP_FILE   = flow/dff_map.v
 
 # Timing corners, macros in both
 export CORNERS        = slow fast
@@ -54,8 +55,13 @@ export SKIP_REPORT_METRICS  = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Clock tree and repair
+# Wire estimates, with clock wires on the tree's layer
+export SET_RC_TCL = flow/set_rc.tcl
+
+# Clock tree and repair: strong buffers on M5 trunks
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export PRE_FINAL_REPORT_TCL   = flow/pre_final.tcl

@@ -1,11 +1,106 @@
 # Repair after the clock tree
 
+# Hang each detached clock gate on the nearest leaf buffer of its clock's
+# register tree
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach gate $::detached_gates {
+  lassign $gate gate_name clock_net
+  set inst [$block findInst $gate_name]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set output [$leaf findITerm Y]
+    set net [$output getNet]
+    if {![string match "*_${clock_net}_regs" [$net getName]] && ![string match "*_${clock_net}" [$net getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf buffer of $clock_net for $gate_name"
+  }
+  [$inst findITerm CLK] connect $best
+}
+puts "post_cts: hung [llength $::detached_gates] clock gates on register tree leaves"
+
 # Read the constraints again now that the tree is built, so that port
 # delays count from the mean clock arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Move each SRAM access gate up the tree until its SRAM clock pin is no
+# later than the registers' mean arrival at the slow corner. A gate on a leaf
+# puts the SRAM clock a gate delay after the registers, which costs hold
+# buffers on every SRAM input and setup on every SRAM output.
+proc clock_arrival_ps {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    error "post_cts: no pin $pin_name"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+set mean [mean_clock_arrival clk slow]
+set moved 0
+foreach gate $::detached_gates {
+  set inst [$block findInst [lindex $gate 0]]
+  set clock_pin [$inst findITerm CLK]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set macro_pin ""
+  foreach sink [$gated_net getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set macro_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    }
+  }
+  if {$macro_pin eq ""} {
+    continue
+  }
+  set gate_delay [expr {[clock_arrival_ps $macro_pin] - [clock_arrival_ps "[$inst getName]/CLK"]}]
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    if {[clock_arrival_ps $driver_name] + $gate_delay <= $mean + 10.0} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$net ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+  }
+}
+puts "post_cts: moved $moved clock gates up the tree"
+estimate_parasitics -placement
+
+# Repair setup, then hold with its margin. TRIAL_SKIP_SETUP_REPAIR leaves
+# setup alone in a trial run whose RTL is known to miss, where the repair
+# runs for hours and changes nothing that lasts.
+if {![info exists ::env(TRIAL_SKIP_SETUP_REPAIR)] || !$::env(TRIAL_SKIP_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
