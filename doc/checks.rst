@@ -16,10 +16,10 @@ failure.
      - Command
      - Limit
    * - Four-state reset
-     - `tests/fourstate/run.sh [NETLIST]`
+     - `tests/fourstate/run.sh [NETLIST or DB]`
      - no control output unknown after reset
    * - Scan shift
-     - `tests/scan/run_scan_shift.sh [NETLIST]`
+     - `tests/scan/run_scan_shift.sh [NETLIST or DB]`
      - 16 chains, lengths within 10% of the longest, each shifts its traced length
    * - SLVT share
      - `ODB=DB openroad -exit -no_init scripts/vt_share.tcl`
@@ -45,16 +45,27 @@ reset, and the core reset after the ring has left reset.
 
 Eight `clk` cycles and four `ring_clk` cycles after both resets have ended,
 the outputs are sampled at every falling edge for 2,000 `clk` cycles.
-`mesh_in_ready`, `mesh_out_valid`, `ring_out_valid` and `scan_out` must never
-be X or Z, and neither may `mesh_out_data` or `ring_out_data` while its valid
-is 1.
+`mesh_in_ready`, `mesh_out_valid` and `ring_out_valid` must never be X or Z,
+and neither may `mesh_out_data` or `ring_out_data` while its valid is 1.
+`scan_out` is judged only while `test_mode` is 1, which this check never
+sets. Once the chains are stitched, each `scan_out` shows the last flop of its
+chain, and 15 of the 16 end on datapath registers that have no reset, so
+`scan_out` is unknown in operation by design. The scan shift check shows it
+known once a chain has been shifted.
 
 Without an argument the RTL in `rtl/` is simulated. With a netlist, that
-netlist is simulated instead. In both cases the macros use the models in
+netlist is simulated instead, and with a database (`.odb`) its netlist is
+written first by `tests/scan/write_netlist.tcl`, without supply pins and
+without cells that have only supply pins (taps, fill and decap). In both cases the macros use the models in
 `tb/models/` and the kit cells use the kit's own Verilog models. When an
 output is unknown, the design's state at that moment is written to a VCD
 file, and `tests/fourstate/x_report.py` lists the unknown registers and nets
-by instance, which leads you to where the X comes from.
+by instance, which leads you to where the X comes from. For a netlist,
+`tests/fourstate/x_cone.py` then walks back from the unknown output through
+the Liberty functions of the cells. For each register still unknown when
+reset ends, it evaluates the next-state logic over every value of its unknown
+inputs (up to 18) and says whether the X is simulation pessimism (the logic
+gives a constant), truly unknown (no reset), or undecided.
 
 The check only holds the inputs idle. It does not send traffic or reset in
 mid-transfer, which the top-level testbench does.
@@ -66,7 +77,13 @@ Scan shift
 chain backwards from `scan_out[k]` to `scan_in[k]`. It passes through
 buffers and inverters, through scan flops (SDFH or SDFL, from QN to SI) and
 through lockup latches (DLL or DHL, from Q to D). Any other cell on the way,
-a loop, or a chain that starts at another port fails the trace. The length
+a loop, or a chain that starts at another port fails the trace. With
+`--rtl`, the tracer also finds every `sync_bit` instance in the RTL and
+fails when a chain ends on a synchronizer's first stage, or when such a
+stage is missing from the netlist. The self-check's small netlists have no
+synchronizers, so it runs them with `SCAN_SYNC_RULE=off`. The rule was seen
+to fail on a copy of the place-2 netlist in which the core reset
+synchronizer's first stage was moved to the end of chain 0. The length
 of a chain is its number of flops. Because the ASAP7 scan flops have only an
 inverted output, the tracer also counts the inversions along each chain.
 
@@ -80,8 +97,8 @@ a failure.
 The testbench `tests/scan/tb_scan_shift.v` then holds `test_mode` and
 `scan_enable` at 1 and both resets high, and drives `clk` and `ring_clk`
 from one 10 ns source. It shifts a pseudo-random bit into every chain on
-every cycle, for twice the longest chain (at least the longest plus 64
-cycles). After rising edge m, `scan_out[k]` must show the bit that entered at
+every cycle, for the longest chain plus 64 cycles, so every chain unloads
+at least 64 bits after its first bit arrives. After rising edge m, `scan_out[k]` must show the bit that entered at
 edge m - L + 1, inverted when the chain inverts, where L is the traced
 length. This proves each length and each inversion exactly.
 
@@ -91,7 +108,11 @@ In that copy the `ifnone` timing paths are removed, because Icarus does not
 support them on edges. Flop and latch outputs get a delay of 20 ps. The clock
 tree cells have no delay, and without it a flop behind a deeper branch of
 the tree would capture its neighbour's new value. The four-state check uses
-the same copy.
+the same copy. `tests/scan/check_cell_models.py` drives every 0, 1 and X
+combination into each cell model in Icarus and compares the output with the
+value that the Liberty function gives, so that neither check is misled by a
+pessimistic model. `kit_cells.py --liberty` writes two-state models from the
+Liberty functions for Verilator.
 
 The default netlist is `build/flow/results/asap7/dmd_engine/base/6_final.v`.
 The simulation is zero-delay and covers shift only. It does not check a

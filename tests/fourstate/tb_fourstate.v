@@ -58,6 +58,7 @@ module tb_fourstate;
     reg [8*16-1:0] order;
     reg [8*256-1:0] dump_file;
     integer dump_depth;
+    reg dump_history;
     integer cycles;
     integer settle;
 
@@ -72,6 +73,13 @@ module tb_fourstate;
             dump_file = "";
         if (!$value$plusargs("dump_depth=%d", dump_depth))
             dump_depth = 0;
+        dump_history = $test$plusargs("dump_history");
+
+        // Dump from the start when the history is needed to find the first unknown
+        if (dump_history && dump_file != "") begin
+            $dumpfile(dump_file);
+            $dumpvars(dump_depth, dut);
+        end
     end
 
     // Count clock edges inside each reset
@@ -130,8 +138,10 @@ module tb_fourstate;
             if (failures <= 20)
                 $display("fourstate: FAIL %0s is %0b at %0.3f ns", name, value, $realtime);
             if (failures == 1 && dump_file != "") begin
-                $dumpfile(dump_file);
-                $dumpvars(dump_depth, dut);
+                if (!dump_history) begin
+                    $dumpfile(dump_file);
+                    $dumpvars(dump_depth, dut);
+                end
                 dumped = 1'b1;
             end
         end
@@ -146,7 +156,9 @@ module tb_fourstate;
                 report("mesh_out_valid", mesh_out_valid);
             if (mesh_out_valid === 1'b1 && ^mesh_out_data === 1'bx)
                 report("mesh_out_data", mesh_out_data);
-            if (^scan_out === 1'bx)
+            // Judge scan_out in test mode only. In operation it shows the last
+            // flop of each chain, which may be a datapath register without reset.
+            if (test_mode === 1'b1 && ^scan_out === 1'bx)
                 report("scan_out", scan_out);
         end
     end

@@ -66,7 +66,10 @@ module tb_scan_shift;
             if (lengths[chain] > longest)
                 longest = lengths[chain];
         end
-        cycles = longest + (longest > 64 ? longest : 64);
+        // Fill the longest chain, then unload 64 more bits of every chain.
+        // A second full pass would double the run time, because every
+        // shift cycle moves all the combinational logic.
+        cycles = longest + 64;
     end
 
     // Pseudo-random bit for each chain and shift cycle
@@ -98,6 +101,11 @@ module tb_scan_shift;
         $display("scan: shifting %0d cycles, longest chain %0d", cycles, longest);
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+            if (cycle % 200 == 0 && cycle > 0) begin
+                $display("scan: %0d of %0d cycles shifted", cycle, cycles);
+                $fflush;
+            end
+
             // Drive the bit for the coming edge
             for (chain = 0; chain < 16; chain = chain + 1)
                 scan_in[chain] = pattern(chain, cycle);

@@ -235,6 +235,55 @@ class Netlist:
         self.instances[name] = (master, pins)
 
 
+def first_stages(rtl_files, top, module):
+    # Hierarchical names of the first flop of every instance of the synchronizer module
+    bodies = {}
+    for path in rtl_files:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise NetlistError(f"cannot read RTL {path}: {error}")
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            bodies[match.group(1)] = match.group(2)
+    if module not in bodies or top not in bodies:
+        raise NetlistError(f"module {module} or {top} not found in the RTL")
+
+    # The first stage is the register loaded from the data input
+    inputs = set(re.findall(r"\binput\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?(\w+)", bodies[module]))
+    loaded = [target for target, source in re.findall(r"(\w+)\s*<=\s*(\w+)\s*;", bodies[module])
+              if source in inputs]
+    if len(set(loaded)) != 1:
+        raise NetlistError(f"cannot tell the first stage of {module} (registers loaded from inputs: {loaded})")
+    stage = loaded[0]
+
+    instances = {}
+    for name, body in bodies.items():
+        found = []
+        for match in re.finditer(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", body, re.M):
+            if match.group(1) in bodies:
+                found.append((match.group(1), match.group(2)))
+        instances[name] = found
+
+    paths = []
+
+    def descend(name, prefix):
+        if name == module:
+            paths.append(f"{prefix}.{stage}" if prefix else stage)
+            return
+        for child, instance in instances[name]:
+            descend(child, f"{prefix}.{instance}" if prefix else instance)
+    descend(top, "")
+    if not paths:
+        raise NetlistError(f"no instance of {module} under {top}")
+    return paths
+
+
+def register_name(instance):
+    # RTL register of a netlist flop, without the synthesis suffix
+    return instance.lstrip("\\").split("$")[0]
+
+
 def classify(master):
     base = re.sub(r"_ASAP7_75t_(R|L|SL|SRAM)$", "", master)
     if re.match(r"(BUF|HB|CKBUF)", base):
@@ -343,9 +392,23 @@ def trace(netlist, outputs):
     return chains
 
 
-def check(chains):
+def check(chains, stages=None, netlist=None):
     problems = []
     lengths = []
+
+    # Find every synchronizer first stage among the netlist's flops
+    ends = set()
+    if stages is not None:
+        registers = {}
+        for name, (master, _) in netlist.instances.items():
+            if classify(master) in ("flop", "plain flop"):
+                registers.setdefault(register_name(name), []).append(name)
+        for stage in stages:
+            if stage not in registers:
+                problems.append(f"synchronizer first stage {stage} is not a flop of the netlist")
+            ends.update(registers.get(stage, []))
+        print(f"trace_chains: {len(stages)} synchronizer first stages, {len(ends)} found in the netlist")
+
     for chain, (elements, inversion) in enumerate(chains):
         flops = [element for element in elements if element[0] == "flop"]
         lengths.append(len(flops))
@@ -367,17 +430,23 @@ def check(chains):
                     problems.append(f"chain {chain}: {previous} to {clock} at {name} without a lockup latch")
             previous = clock
             latch = False
-        latches = len(elements) - len(flops)
-        print(f"trace_chains: chain {chain:2d}  {len(flops):5d} flops  {latches} latches  "
-              f"{'inverting' if inversion else 'non-inverting'}"
-              + (f"  crossing {', '.join(domains)}" if domains else ""))
+        latches = [name for kind, name, _ in elements if kind == "latch"]
+        last = flops[-1][1] if flops else "none"
+        print(f"trace_chains: chain {chain:2d}  {len(flops):5d} flops  {len(latches)} latches  "
+              f"{'inverting' if inversion else 'non-inverting'}  ends on {register_name(last)}"
+              + (f"  crossing {', '.join(domains)}" if domains else "")
+              + (f"  lockup {', '.join(latches)}" if latches else ""))
         if not flops:
             problems.append(f"chain {chain} has no flops")
+        elif stages is not None and last in ends:
+            problems.append(f"chain {chain} ends on synchronizer first stage {register_name(last)}")
 
     shortest, longest = min(lengths), max(lengths)
     spread = (longest - shortest) / longest if longest else 1.0
+    lockups = sum(1 for elements, _ in chains for element in elements if element[0] == "latch")
     print(f"trace_chains: {sum(lengths)} flops in {len(lengths)} chains, "
-          f"lengths {shortest} to {longest}, spread {100 * spread:.1f}% of the longest")
+          f"lengths {shortest} to {longest}, spread {100 * spread:.1f}% of the longest, "
+          f"{lockups} lockup latches")
     if spread > BALANCE:
         problems.append(f"chain lengths differ by {100 * spread:.1f}%, more than {100 * BALANCE:.0f}%")
     return problems
@@ -390,6 +459,8 @@ def main():
     parser.add_argument("--top", default="dmd_engine")
     parser.add_argument("--chains", help="hex file of lengths and inversions for the testbench")
     parser.add_argument("--all-flops", action="store_true", help="also require every scan flop to be on a chain")
+    parser.add_argument("--rtl", nargs="+", help="RTL files, to keep chains off synchronizer first stages")
+    parser.add_argument("--sync-module", default="sync_bit")
     arguments = parser.parse_args()
 
     try:
@@ -398,10 +469,11 @@ def main():
         netlist = Netlist(arguments.netlist, arguments.top)
         print(f"trace_chains: {len(netlist.instances)} instances, {len(netlist.aliases)} assigned bits")
         chains = trace(netlist, outputs)
+        stages = first_stages(arguments.rtl, arguments.top, arguments.sync_module) if arguments.rtl else None
     except NetlistError as error:
         print(f"trace_chains: FAIL {error}")
         return 1
-    problems = check(chains)
+    problems = check(chains, stages, netlist)
 
     # Flops left off every chain
     on_chain = {name for elements, _ in chains for _, name, _ in elements}

@@ -62,7 +62,7 @@ done
 # Scan chain trace and shift
 echo "selfcheck: scan shift"
 scan() {
-    SCAN_FOLDER=$folder/scan_$1 tests/scan/run_scan_shift.sh "$folder/fixture_$1.v"
+    SCAN_SYNC_RULE=off SCAN_FOLDER=$folder/scan_$1 tests/scan/run_scan_shift.sh "$folder/fixture_$1.v"
 }
 expect_pass scan_good scan none
 expect_pass scan_skewed_clock scan skewed
