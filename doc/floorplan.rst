@@ -217,9 +217,22 @@ Clocks
 `clk` enters at the middle of the south edge and `ring_clk` on the west
 edge beside the ring input stage. Each SRAM wrapper gates its macro's clock
 with an ICG cell whose test enable is `test_mode` or `scan_enable`. The
-clock tree is built by the flow after placement. The port delays count
-from the mean clock arrival at the registers, so the constraints are read
-again once the tree is built, before timing repair.
+clock tree is built by the flow after placement, from BUFx12 buffers, with
+clock wires estimated on M5 (19 mOhm/um) rather than at the platform's
+blended 51 mOhm/um.
+
+The tree builder puts every clock gate on a macro tree of its own and
+balances it against the register tree only coarsely. So the 38 SRAM access
+gates are taken off the clock net before the tree is built, upsized from
+ICGx1 to ICGx4 for the 25 fF SRAM clock pin, and hung afterwards on the
+nearest leaf of the register tree. Each gate is then moved up the tree,
+one buffer at a time, until its SRAM's clock arrives no later than the
+registers' mean at the slow corner (within 10 ps). On the place-2 database
+this put the latest SRAM clock at 239 ps against a register mean of 215 ps,
+where the gates on leaves gave 408 ps.
+
+The port delays count from the mean clock arrival at the registers, so the
+constraints are read again once the tree is built, before timing repair.
 
 Scan
 ----
