@@ -75,19 +75,42 @@ module event_queue #(
 
     assign probe_time = idle ? ins_entry[45:26] : entry[45:26];
 
-    // Find the target node and the full nodes behind it
-    reg [QUEUE_NODES-1:0] candidate;
+    // Find the target node and the full nodes behind it. The OR over the
+    // nodes ahead is built from groups of four whose results are kept, so
+    // that flat synthesis cannot turn it into a chain across all nodes.
+    localparam GROUPS = (QUEUE_NODES + 3) / 4;
+
+    wire [QUEUE_NODES-1:0] candidate;
+    wire [4*GROUPS-1:0]    candidate_padded;
+
+    (* keep *) wire [GROUPS-1:0] group_candidate;
+
+    assign candidate        = tail_later | ~full;
+    assign candidate_padded = {{(4*GROUPS-QUEUE_NODES){1'b0}}, candidate};
+
+    genvar g;
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : candidate_group
+            assign group_candidate[g] = |candidate_padded[4*g+3:4*g];
+        end
+    endgenerate
+
     reg [QUEUE_NODES-1:0] ahead;
     reg [QUEUE_NODES-1:0] target;
     reg [QUEUE_NODES-1:0] receive;
 
+    integer i;
     integer j;
 
     always @* begin
-        candidate = tail_later | ~full;
-        ahead[0] = 1'b0;
-        for (j = 1; j < QUEUE_NODES; j = j + 1)
-            ahead[j] = |(candidate & ({QUEUE_NODES{1'b1}} >> (QUEUE_NODES - j)));
+        for (j = 0; j < QUEUE_NODES; j = j + 1) begin
+            ahead[j] = 1'b0;
+            for (i = 0; i < j / 4; i = i + 1)
+                ahead[j] = ahead[j] | group_candidate[i];
+            for (i = 4 * (j / 4); i < j; i = i + 1)
+                ahead[j] = ahead[j] | candidate[i];
+        end
         target = candidate & ~ahead;
         receive[0] = 1'b0;
         for (j = 1; j < QUEUE_NODES; j = j + 1)
@@ -97,12 +120,10 @@ module event_queue #(
     wire queue_full;
     wire no_target;
     wire decide;
-    wire pop_start;
 
     assign queue_full = full[QUEUE_NODES-1];
-    assign no_target  = ~|candidate;
+    assign no_target  = ~|group_candidate;
     assign decide     = (state == STATE_DECIDE);
-    assign pop_start  = (state == STATE_POP);
 
     // Sequence
     always @(posedge clk) begin
@@ -155,6 +176,28 @@ module event_queue #(
     always @(posedge clk) begin
         if (accept)
             entry <= ins_entry;
+    end
+
+    // Registered copies of the decide and pop steps, one for each group of
+    // four nodes, so that the steps reach the far nodes from a local flop.
+    // They are kept, because synthesis would merge them with the state.
+    wire decide_next;
+    wire pop_next;
+
+    assign decide_next = (idle & accept & ~pop_accept) | ((state == STATE_POP_LOAD) & pending);
+    assign pop_next    = pop_accept;
+
+    (* keep *) reg [GROUPS-1:0] decide_copy;
+    (* keep *) reg [GROUPS-1:0] pop_copy;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            decide_copy <= {GROUPS{1'b0}};
+            pop_copy <= {GROUPS{1'b0}};
+        end else begin
+            decide_copy <= {GROUPS{decide_next}};
+            pop_copy <= {GROUPS{pop_next}};
+        end
     end
 
     // Entry count and its peak
@@ -216,12 +259,12 @@ module event_queue #(
                 .soft_clear    (soft_clear),
                 .test_enable   (test_enable),
                 .probe_time    (probe_time),
-                .decide        (decide),
+                .decide        (decide_copy[k/4]),
                 .target        (target[k]),
                 .receive       (receive[k]),
                 .new_entry     (entry),
                 .front_entry   (front_entry),
-                .pop_start     (pop_start),
+                .pop_start     (pop_copy[k/4]),
                 .next_occupied (next_occupied),
                 .next_head     (next_head),
                 .tail_later    (tail_later[k]),

@@ -46,13 +46,57 @@ module queue_node (
     assign full     = count[5];
     assign occupied = (count != 6'd0);
 
-    // Compare the tail with the entry being placed
-    wire [19:0] probe_difference;
+    // Time compares. The sign of a 20-bit time difference is the two top
+    // bits XOR the borrow of the low 19 bits. The borrow is found in 4-bit
+    // groups, each giving its own borrow and whether a borrow from below
+    // passes it (no bit of the first operand is 1 where the second has 0).
+    // The group results are kept, because flat synthesis otherwise maps each
+    // compare onto a 19-stage ripple chain, which these cross-chip and
+    // register-file paths cannot afford.
+    wire [19:0] probe_low;
+    wire [19:0] tail_low;
+    wire [19:0] carry_low;
+    wire [19:0] read_low;
 
-    assign probe_difference = probe_time - tail_entry[45:26];
+    (* keep *) wire [4:0] probe_group_less;
+    (* keep *) wire [4:0] probe_group_pass;
+    (* keep *) wire [4:0] step_group_less;
+    (* keep *) wire [4:0] step_group_pass;
+
+    wire [45:0] rdata;
+    reg  [45:0] carry;
+
+    assign probe_low = {1'b0, probe_time[18:0]};
+    assign tail_low  = {1'b0, tail_entry[44:26]};
+    assign carry_low = {1'b0, carry[44:26]};
+    assign read_low  = {1'b0, rdata[44:26]};
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : time_group
+            assign probe_group_less[g]  = (probe_low[4*g+3:4*g] < tail_low[4*g+3:4*g]);
+            assign probe_group_pass[g]  = &(~probe_low[4*g+3:4*g] | tail_low[4*g+3:4*g]);
+            assign step_group_less[g]   = (carry_low[4*g+3:4*g] < read_low[4*g+3:4*g]);
+            assign step_group_pass[g]   = &(~carry_low[4*g+3:4*g] | read_low[4*g+3:4*g]);
+        end
+    endgenerate
+
+    wire probe_borrow;
+    wire step_borrow;
+
+    assign probe_borrow = probe_group_less[4] | (probe_group_pass[4] & (probe_group_less[3] | (probe_group_pass[3] &
+                          (probe_group_less[2] | (probe_group_pass[2] & (probe_group_less[1] | (probe_group_pass[1] & probe_group_less[0])))))));
+    assign step_borrow  = step_group_less[4] | (step_group_pass[4] & (step_group_less[3] | (step_group_pass[3] &
+                          (step_group_less[2] | (step_group_pass[2] & (step_group_less[1] | (step_group_pass[1] & step_group_less[0])))))));
+
+    // Compare the tail with the entry being placed
+    wire probe_earlier;
+
+    assign probe_earlier = probe_time[19] ^ tail_entry[45] ^ probe_borrow;
 
     always @(posedge clk) begin
-        tail_later <= probe_difference[19] & occupied;
+        tail_later <= probe_earlier & occupied;
     end
 
     // Ripple state
@@ -63,7 +107,6 @@ module queue_node (
     reg        front_written;
     reg [4:0]  cursor;
     reg [4:0]  remaining;
-    reg [45:0] carry;
     reg        pushing;
     reg        tail_load;
     reg        head_load;
@@ -77,14 +120,11 @@ module queue_node (
     // goes through the time compare to the write enable and the carry select
     // and nowhere else. The slot is written only when the carried entry goes
     // in, and the write data comes straight from the carry register.
-    wire [45:0] rdata;
-    wire [19:0] step_difference;
-    wire        carry_earlier;
-    wire        swap;
+    wire carry_earlier;
+    wire swap;
 
-    assign step_difference = carry[45:26] - rdata[45:26];
-    assign carry_earlier   = step_difference[19];
-    assign swap            = rippling & (shifting | carry_earlier);
+    assign carry_earlier = carry[45] ^ rdata[45] ^ step_borrow;
+    assign swap          = rippling & (shifting | carry_earlier);
 
     wire [45:0] carry_hold;
     wire [45:0] carry_next;

@@ -5,3 +5,4 @@ floorplan-1,test_mode clocked in the flow SDC,floorplan,-3488,,,,,
 place-1,L 236.52 um with scan and 16 chains,detailed placement,-193.5,-243600,-4.2,0,,27549
 synth-3,restaged prediction unit and shared commit multipliers,synthesis,,,,,,21159
 place-2,L 217.62 um resized for synth-3,detailed placement,-309.4,-275137,-1.1,,,22991
+place-3,commit datapath and queue rework with the reset flop map,detailed placement,-147.0,-44592,-0.9,,,23071
