@@ -1,10 +1,15 @@
 include = "signoff/dmd_engine.limits.toml"
 design = "design.json"
+# Gate-level runs of the 12 bench runs take about 13 minutes a netlist here
+patience = 4
+
+[vars]
+results = "build/flow/results/asap7/dmd_engine/base"
 
 [files]
-synth = "build/flow/results/asap7/dmd_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dmd_engine/base/6_final.odb"
-gds = "build/flow/results/asap7/dmd_engine/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
