@@ -97,7 +97,8 @@ close $file
 set kept {}
 set skipping 0
 foreach line [split [string trimright $text "\n"] "\n"] {
-  if {[regexp {^\s*\[} $line]} {
+  # Table headers start in the first column, array rows are indented
+  if {[regexp {^\[} $line]} {
     set skipping [expr {[string trim $line] eq "\[power\]"}]
   }
   if {!$skipping} {

@@ -114,10 +114,6 @@ sources.VDD = [
   ["M9", 166.160, 12.660],
   ["M9", 166.160, 16.660],
   ["M9", 166.160, 20.660],
-  ["M9", 214.160, 8.660],
-  ["M9", 214.160, 12.660],
-  ["M9", 214.160, 16.660],
-  ["M9", 214.160, 20.660],
   ["M9", 46.160, 33.660],
   ["M9", 46.160, 37.660],
   ["M9", 46.160, 41.660],
@@ -170,10 +166,6 @@ sources.VDD = [
   ["M9", 166.160, 62.660],
   ["M9", 166.160, 66.660],
   ["M9", 166.160, 70.660],
-  ["M9", 214.160, 58.660],
-  ["M9", 214.160, 62.660],
-  ["M9", 214.160, 66.660],
-  ["M9", 214.160, 70.660],
   ["M9", 46.160, 83.660],
   ["M9", 46.160, 87.660],
   ["M9", 46.160, 91.660],
@@ -226,10 +218,6 @@ sources.VDD = [
   ["M9", 166.160, 112.660],
   ["M9", 166.160, 116.660],
   ["M9", 166.160, 120.660],
-  ["M9", 214.160, 108.660],
-  ["M9", 214.160, 112.660],
-  ["M9", 214.160, 116.660],
-  ["M9", 214.160, 120.660],
   ["M9", 46.160, 133.660],
   ["M9", 46.160, 137.660],
   ["M9", 46.160, 141.660],
@@ -246,10 +234,6 @@ sources.VDD = [
   ["M9", 82.160, 137.660],
   ["M9", 82.160, 141.660],
   ["M9", 82.160, 145.660],
-  ["M9", 142.160, 133.660],
-  ["M9", 142.160, 137.660],
-  ["M9", 142.160, 141.660],
-  ["M9", 142.160, 145.660],
   ["M9", 22.160, 158.660],
   ["M9", 22.160, 162.660],
   ["M9", 22.160, 166.660],
@@ -290,34 +274,6 @@ sources.VDD = [
   ["M9", 82.160, 187.660],
   ["M9", 82.160, 191.660],
   ["M9", 82.160, 195.660],
-  ["M9", 142.160, 183.660],
-  ["M9", 142.160, 187.660],
-  ["M9", 142.160, 191.660],
-  ["M9", 142.160, 195.660],
-  ["M9", 22.160, 208.660],
-  ["M9", 22.160, 212.660],
-  ["M9", 22.160, 216.660],
-  ["M9", 22.160, 220.660],
-  ["M9", 10.160, 208.660],
-  ["M9", 10.160, 212.660],
-  ["M9", 10.160, 216.660],
-  ["M9", 10.160, 220.660],
-  ["M9", 70.160, 208.660],
-  ["M9", 70.160, 212.660],
-  ["M9", 70.160, 216.660],
-  ["M9", 70.160, 220.660],
-  ["M9", 58.160, 208.660],
-  ["M9", 58.160, 212.660],
-  ["M9", 58.160, 216.660],
-  ["M9", 58.160, 220.660],
-  ["M9", 118.160, 208.660],
-  ["M9", 118.160, 212.660],
-  ["M9", 118.160, 216.660],
-  ["M9", 118.160, 220.660],
-  ["M9", 106.160, 208.660],
-  ["M9", 106.160, 212.660],
-  ["M9", 106.160, 216.660],
-  ["M9", 106.160, 220.660],
 ]
 sources.VSS = [
   ["M9", 40.160, 8.660],
@@ -364,14 +320,6 @@ sources.VSS = [
   ["M9", 160.160, 37.660],
   ["M9", 160.160, 41.660],
   ["M9", 160.160, 45.660],
-  ["M9", 220.160, 33.660],
-  ["M9", 220.160, 37.660],
-  ["M9", 220.160, 41.660],
-  ["M9", 220.160, 45.660],
-  ["M9", 208.160, 33.660],
-  ["M9", 208.160, 37.660],
-  ["M9", 208.160, 41.660],
-  ["M9", 208.160, 45.660],
   ["M9", 40.160, 58.660],
   ["M9", 40.160, 62.660],
   ["M9", 40.160, 66.660],
@@ -416,14 +364,6 @@ sources.VSS = [
   ["M9", 160.160, 87.660],
   ["M9", 160.160, 91.660],
   ["M9", 160.160, 95.660],
-  ["M9", 220.160, 83.660],
-  ["M9", 220.160, 87.660],
-  ["M9", 220.160, 91.660],
-  ["M9", 220.160, 95.660],
-  ["M9", 208.160, 83.660],
-  ["M9", 208.160, 87.660],
-  ["M9", 208.160, 91.660],
-  ["M9", 208.160, 95.660],
   ["M9", 40.160, 108.660],
   ["M9", 40.160, 112.660],
   ["M9", 40.160, 116.660],
@@ -468,14 +408,6 @@ sources.VSS = [
   ["M9", 88.160, 162.660],
   ["M9", 88.160, 166.660],
   ["M9", 88.160, 170.660],
-  ["M9", 148.160, 158.660],
-  ["M9", 148.160, 162.660],
-  ["M9", 148.160, 166.660],
-  ["M9", 148.160, 170.660],
-  ["M9", 136.160, 158.660],
-  ["M9", 136.160, 162.660],
-  ["M9", 136.160, 166.660],
-  ["M9", 136.160, 170.660],
   ["M9", 16.160, 183.660],
   ["M9", 16.160, 187.660],
   ["M9", 16.160, 191.660],
@@ -488,20 +420,4 @@ sources.VSS = [
   ["M9", 112.160, 187.660],
   ["M9", 112.160, 191.660],
   ["M9", 112.160, 195.660],
-  ["M9", 40.160, 208.660],
-  ["M9", 40.160, 212.660],
-  ["M9", 40.160, 216.660],
-  ["M9", 40.160, 220.660],
-  ["M9", 88.160, 208.660],
-  ["M9", 88.160, 212.660],
-  ["M9", 88.160, 216.660],
-  ["M9", 88.160, 220.660],
-  ["M9", 148.160, 208.660],
-  ["M9", 148.160, 212.660],
-  ["M9", 148.160, 216.660],
-  ["M9", 148.160, 220.660],
-  ["M9", 136.160, 208.660],
-  ["M9", 136.160, 212.660],
-  ["M9", 136.160, 216.660],
-  ["M9", 136.160, 220.660],
 ]
