@@ -69,11 +69,91 @@ final: route
 	$(ORFS) finish
 	@echo "final: $(FINAL_DB)"
 
-views: final
-	$(ORFS) gds
+# Hand-off views from the final database. FROM names the results folder
+# that the views and the final checks read, so that they can be pointed at
+# another run without starting the flow.
+FROM       ?= $(RESULTS)
+VIEWS      ?= build/views
+CHECKS     ?= build/checks
+VIEWS_SDC  ?= constraints/func.sdc
+UTIL_START ?= $(FROM)/1_synth.odb
+OPENROAD    = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+VIEWS_ENV   = VIEWS_DB=$(FROM)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC)
 
-signoff: final
+# Read one of the flow's settings, such as a corner's Liberty list
+flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
+	utilization chains clock-tree
+
+views: $(if $(filter $(RESULTS),$(FROM)),final)
+	@for file in 6_final.odb 6_final.gds 6_final.v; do \
+	  test -s $(FROM)/$$file || { echo "views: FAIL missing $(FROM)/$$file"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS)/logs
+	cp $(FROM)/6_final.gds $(VIEWS)/dmd_engine.gds
+	cp $(FROM)/6_final.v $(VIEWS)/dmd_engine.v
+	@echo "views: copied the GDS and the netlist from $(FROM)"
+	VIEW=abstract $(VIEWS_ENV) $(OPENROAD) -log $(VIEWS)/logs/abstract.log scripts/write_views.tcl
+	VIEW=slow $(VIEWS_ENV) VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+	  RCX_RULES="$(call flow_setting,RCX_RULES)" \
+	  $(OPENROAD) -log $(VIEWS)/logs/slow.log scripts/write_views.tcl
+	VIEW=fast $(VIEWS_ENV) VIEWS_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
+	  RCX_RULES="$(call flow_setting,RCX_RULES)" \
+	  $(OPENROAD) -log $(VIEWS)/logs/fast.log scripts/write_views.tcl
+	VIEW=sdc $(VIEWS_ENV) VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+	  $(OPENROAD) -log $(VIEWS)/logs/sdc.log scripts/write_views.tcl
+	$(VIEWS_ENV) TECH_LEF="$(call flow_setting,TECH_LEF)" \
+	  $(OPENROAD) -log $(VIEWS)/logs/check.log scripts/check_views.tcl
+	@echo "views: $(VIEWS)"
+
+# Full sign-off from scratch: the flow to GDS, the views, the sign-off
+# command and the project's own checks. The views and checks run even if
+# one of them fails, and the target fails at the end.
+signoff:
+	$(MAKE) clean
+	rm -rf $(VIEWS)
+	$(MAKE) final
+	@status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+SIGNOFF_CHECKS = signoff-run scan-final fourstate-final vt-share-final utilization chains clock-tree
+
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, all $(words $(SIGNOFF_CHECKS)) checks"
+
+signoff-run:
 	signoff run $(CONFIG)
+
+scan-final:
+	tests/scan/run_scan_shift.sh $(FROM)/6_final.v
+
+fourstate-final:
+	tests/fourstate/run.sh $(FROM)/6_final.v
+
+vt-share-final:
+	ODB=$(FROM)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+
+utilization:
+	mkdir -p $(CHECKS)
+	UTIL_START=$(UTIL_START) UTIL_FINAL=$(FROM)/6_final.odb \
+	  $(OPENROAD) -log $(CHECKS)/utilization.log scripts/utilization.tcl
+
+chains:
+	mkdir -p $(CHECKS)
+	ODB=$(FROM)/6_final.odb $(OPENROAD) -log $(CHECKS)/chains.log scripts/chain_lengths.tcl
+
+clock-tree:
+	ODB=$(FROM)/5_route.odb SDC=constraints/func.sdc SPEF=$(VIEWS)/dmd_engine_slow.spef \
+	  $(OPENROAD) scripts/clock_tree_report.tcl
 
 # Checks
 early:
