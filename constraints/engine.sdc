@@ -19,7 +19,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode in {func bist}} {
   # The BIST collar select is a register of u_bist. Synthesis keeps only its
   # inverted output (QN), so the value held there is flipped to match.
-  set select_pin [get_pins -of_objects [get_cells u_bist.bist_select*] -filter "direction == output"]
+  # Take the flop alone, since the reset gate and inverter that the flop map
+  # adds around it share its name
+  set select_flop {}
+  foreach cell [get_cells u_bist.bist_select*] {
+    if {[string match *DF* [get_property $cell ref_name]]} {
+      lappend select_flop $cell
+    }
+  }
+  if {[llength $select_flop] != 1} {
+    error "expected one u_bist.bist_select flop, found [llength $select_flop]"
+  }
+  set select_pin [get_pins -of_objects $select_flop -filter "direction == output"]
   set select_inverted [expr {[get_property $select_pin lib_pin_name] eq "QN"}]
 }
 switch $mode {

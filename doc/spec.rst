@@ -526,6 +526,12 @@ entries of 12 nodes cannot hold one live entry for each particle at the
 largest load, and the 6,400 cells saved would still leave the block over
 twice its planned size.
 
+The timing rework that followed (runs place-3 and place-4) added carry-save
+stages, private divisor copies and duplicated operand registers to the
+commit datapath and the prediction unit, so the flat count grew to 129,809
+cells in place-3. The table above has not been counted again since commit
+794974b.
+
 Clocks, resets and modes
 ------------------------
 

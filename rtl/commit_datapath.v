@@ -49,7 +49,7 @@ module commit_datapath (
     localparam [57:0] RADICAND_FLIP_BIAS = RADICAND_BIAS + (58'd7 << 36);
     localparam [41:0] NUMERATOR_LOW_BIAS  = 42'd0 - OFFSET[41:0];
     localparam [41:0] NUMERATOR_HIGH_BIAS = 42'd0 - (OFFSET[41:0] << 14);
-    localparam [41:0] NUMERATOR_ROOT_BIAS = 42'd0 - (OFFSET[41:0] << 14) - (OFFSET[41:0] << 3);
+    localparam [41:0] NUMERATOR_ROOT_BIAS = 42'd0 - (OFFSET[41:0] << 14) - OFFSET[41:0];
     // A negated low root row is its inverse in 16 bits plus 1 - 2^16
     localparam [41:0] NUMERATOR_ROOT_BIAS_NEGATIVE = NUMERATOR_ROOT_BIAS + 42'd3 - 42'h30000;
 
@@ -89,77 +89,77 @@ module commit_datapath (
         end
     end
 
-    // Lane operand selects, registered one step ahead, and the flags that
-    // steer the numerator adders. They are cleared by reset
-    // only, not by start, so that synthesis does not merge them with the
-    // step register and each keeps a fanout of its own. A stray operand
-    // after a restart gives a product that is never used.
-    reg select_owner;
-    reg select_partner;
-    reg select_advance;
-    reg select_separation;
-    reg select_dots;
-    reg select_squares;
-    reg select_b_square;
-    reg select_depth;
-    reg select_try;
-    reg select_speed;
-    reg select_speed_low;
-    reg select_speed_high;
-    reg select_root;
-    reg select_root_high;
-    reg select_root_middle;
-    reg lane_negate;
-    reg sum_shifted;
-    reg sum_root;
-    reg sum_numerator;
+    // Lane operand selects and the numerator adders' flags, registered one
+    // step ahead. Each lane and each axis has its own copy to keep the
+    // fanout down. The copies differ in form (reset, no reset, held
+    // inverted) because synthesis merges flops with the same input, and
+    // none is cleared by start, so none merges with the step register; a
+    // stray operand after a restart gives a product that is never used.
+    localparam SELECT_OWNER       = 0;
+    localparam SELECT_PARTNER     = 1;
+    localparam SELECT_ADVANCE     = 2;
+    localparam SELECT_SEPARATION  = 3;
+    localparam SELECT_DOTS        = 4;
+    localparam SELECT_SQUARES     = 5;
+    localparam SELECT_B_SQUARE    = 6;
+    localparam SELECT_DEPTH       = 7;
+    localparam SELECT_TRY         = 8;
+    localparam SELECT_SPEED       = 9;
+    localparam SELECT_SPEED_LOW   = 10;
+    localparam SELECT_SPEED_HIGH  = 11;
+    localparam SELECT_ROOT_HIGH   = 12;
+    localparam SELECT_ROOT_MIDDLE = 13;
+    localparam SELECT_NEGATE      = 14;
+    localparam SUM_SHIFTED        = 15;
+    localparam SUM_ROOT           = 16;
+    localparam SUM_ROOT_NEGATIVE  = 17;
+    localparam SUM_NUMERATOR      = 18;
+    localparam SUM_LOW_ENABLE     = 19;
+    localparam SUM_LOW_NEGATIVE   = 20;
+    localparam SUM_LOW_INVERT     = 21;
 
-    wire core_event;
-    wire root_negative;
-    wire b_negative;
+    wire        core_event;
+    wire        root_used;
+    wire        root_negative;
+    wire        b_negative;
+    wire [21:0] select_next;
+    reg  [21:0] select_first;
+    reg  [21:0] select_second;
+    reg  [21:0] select_third_inverted;
+
+    assign select_next[SELECT_OWNER]       = stage[2];
+    assign select_next[SELECT_PARTNER]     = stage[3];
+    assign select_next[SELECT_ADVANCE]     = stage[2] | stage[3];
+    assign select_next[SELECT_SEPARATION]  = stage[5] | stage[6];
+    assign select_next[SELECT_DOTS]        = stage[5];
+    assign select_next[SELECT_SQUARES]     = stage[6];
+    assign select_next[SELECT_B_SQUARE]    = stage[7];
+    assign select_next[SELECT_DEPTH]       = stage[8];
+    assign select_next[SELECT_TRY]         = stage[9] | stage[12] | stage[13] | stage[14];
+    assign select_next[SELECT_SPEED]       = stage[10] | stage[11];
+    assign select_next[SELECT_SPEED_LOW]   = stage[10];
+    assign select_next[SELECT_SPEED_HIGH]  = stage[11];
+    assign select_next[SELECT_ROOT_HIGH]   = stage[15];
+    assign select_next[SELECT_ROOT_MIDDLE] = stage[18];
+    assign select_next[SELECT_NEGATE]      = (stage[8] & ~b_negative) | ((stage[10] | stage[11]) & core_event) | ((stage[15] | stage[18]) & root_negative);
+    assign select_next[SUM_SHIFTED]        = stage[12] | stage[16];
+    assign select_next[SUM_ROOT]           = stage[16];
+    assign select_next[SUM_ROOT_NEGATIVE]  = stage[16] & root_negative;
+    assign select_next[SUM_NUMERATOR]      = stage[19];
+    assign select_next[SUM_LOW_ENABLE]     = stage[19] & root_used;
+    assign select_next[SUM_LOW_NEGATIVE]   = stage[19] & root_negative;
+    assign select_next[SUM_LOW_INVERT]     = root_negative;
 
     always @(posedge clk) begin
-        if (reset) begin
-            select_owner       <= 1'b0;
-            select_partner     <= 1'b0;
-            select_advance     <= 1'b0;
-            select_separation  <= 1'b0;
-            select_dots        <= 1'b0;
-            select_squares     <= 1'b0;
-            select_b_square    <= 1'b0;
-            select_depth       <= 1'b0;
-            select_try         <= 1'b0;
-            select_speed       <= 1'b0;
-            select_speed_low   <= 1'b0;
-            select_speed_high  <= 1'b0;
-            select_root        <= 1'b0;
-            select_root_high   <= 1'b0;
-            select_root_middle <= 1'b0;
-            lane_negate        <= 1'b0;
-            sum_shifted        <= 1'b0;
-            sum_root           <= 1'b0;
-            sum_numerator      <= 1'b0;
-        end else begin
-            select_owner       <= stage[2];
-            select_partner     <= stage[3];
-            select_advance     <= stage[2] | stage[3];
-            select_separation  <= stage[5] | stage[6];
-            select_dots        <= stage[5];
-            select_squares     <= stage[6];
-            select_b_square    <= stage[7];
-            select_depth       <= stage[8];
-            select_try         <= stage[9] | stage[12] | stage[13] | stage[14];
-            select_speed       <= stage[10] | stage[11];
-            select_speed_low   <= stage[10];
-            select_speed_high  <= stage[11];
-            select_root        <= stage[15] | stage[18];
-            select_root_high   <= stage[15];
-            select_root_middle <= stage[18];
-            lane_negate        <= (stage[8] & ~b_negative) | ((stage[10] | stage[11]) & core_event) | ((stage[15] | stage[18]) & root_negative);
-            sum_shifted        <= stage[12] | stage[16];
-            sum_root           <= stage[16];
-            sum_numerator      <= stage[19];
-        end
+        if (reset)
+            select_first <= 22'd0;
+        else
+            select_first <= select_next;
+    end
+
+    always @(posedge clk) begin
+        select_second         <= select_next;
+        select_third_inverted <= ~select_next;
     end
 
     // Capture the read words
@@ -235,12 +235,15 @@ module commit_datapath (
     reg  [41:0] scaled_dv;
     reg  [29:0] b;
     reg  [27:0] q;
+    reg  [27:0] lane_q;
     reg  [41:0] try_high;
     reg  [2:0]  try_round;
     reg  [38:0] dr_magnitude;
     reg  [2:0]  dr_sign;
-    wire        speed_double;
-    wire        root_used;
+    reg         radicand_negative;
+    reg         capture;
+    reg         radicand_decides;
+    wire [2:0]  lane_radicand_negative;
     wire [27:0] root;
 
     assign b_negative = b[29];
@@ -248,6 +251,7 @@ module commit_datapath (
     genvar axis;
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : lane
+            wire [21:0] select;
             wire [17:0] owner_velocity;
             wire [17:0] partner_velocity;
             wire [13:0] dr_term;
@@ -260,6 +264,8 @@ module commit_datapath (
             wire [16:0] depth_right;
             wire [17:0] speed_left;
             wire [17:0] root_left;
+
+            assign select = (axis == 0) ? select_first : ((axis == 1) ? select_second : ~select_third_inverted);
 
             assign owner_velocity   = owner_state[61 - 18 * axis -: 18];
             assign partner_velocity = partner_state[61 - 18 * axis -: 18];
@@ -288,17 +294,17 @@ module commit_datapath (
             assign owner_place   = {4'd0, owner_state[127 - 22 * axis -: 22], {10{owner_velocity[17]}}};
             assign partner_place = {4'd0, partner_state[127 - 22 * axis -: 22], {10{partner_velocity[17]}}};
 
-            assign first_addend = ({36{select_owner}}                & owner_place)
-                                | ({36{select_partner}}              & partner_place)
-                                | ({36{select_dots & dr_round}}      & {{22{dv_term[13]}}, dv_term})
-                                | ({36{select_squares & dr_round}}   & {{21{dr_term[13]}}, dr_term, 1'b1})
-                                | ({36{select_try & try_round_axis}} & {{21{try_term[13]}}, try_term, 1'b1});
+            assign first_addend = ({36{select[SELECT_OWNER]}}                & owner_place)
+                                | ({36{select[SELECT_PARTNER]}}              & partner_place)
+                                | ({36{select[SELECT_DOTS] & dr_round}}      & {{22{dv_term[13]}}, dv_term})
+                                | ({36{select[SELECT_SQUARES] & dr_round}}   & {{21{dr_term[13]}}, dr_term, 1'b1})
+                                | ({36{select[SELECT_TRY] & try_round_axis}} & {{21{try_term[13]}}, try_term, 1'b1});
 
             // Lane 0 also carries the offsets of the three-lane sum, and
             // well2 for a try
             if (axis == 0) begin : total_bias
-                assign second_addend = ({36{select_dots | select_squares}} & {6'd0, TOTAL_BIAS})
-                                     | ({36{select_try}}                   & {6'd0, well_bias});
+                assign second_addend = ({36{select[SELECT_DOTS] | select[SELECT_SQUARES]}} & {6'd0, TOTAL_BIAS})
+                                     | ({36{select[SELECT_TRY]}}                   & {6'd0, well_bias});
             end else begin : no_bias
                 assign second_addend = 36'd0;
             end
@@ -310,41 +316,49 @@ module commit_datapath (
 
             // Depth times q in three tiles; the fourth, depth[23:17] *
             // q[27:17], goes into the b squared sum as rows of its own
-            assign depth_left  = (axis == 2) ? {1'b0, q[16:0]} : {1'b0, depth[16:0]};
-            assign depth_right = (axis == 0) ? {1'b0, q[15:0]} : ((axis == 1) ? {5'd0, q[27:16]} : {10'd0, depth[23:17]});
+            assign depth_left  = (axis == 2) ? {1'b0, lane_q[16:0]} : {1'b0, depth[16:0]};
+            assign depth_right = (axis == 0) ? {1'b0, lane_q[15:0]} : ((axis == 1) ? {5'd0, lane_q[27:16]} : {10'd0, depth[23:17]});
 
-            assign speed_left = speed_double ? {4'd0, magnitude, 1'b0} : {5'd0, magnitude};
+            // |dr_s| doubled for a core bounce, a bounce-back or no event,
+            // from this lane's own copy of the radicand's sign
+            wire lane_double;
+
+            assign lane_double = !capture && !(radicand_decides && !lane_radicand_negative[axis]);
+            assign speed_left  = lane_double ? {4'd0, magnitude, 1'b0} : {5'd0, magnitude};
+            // The middle root part is taken at 2^3, so that its product
+            // needs no shift in the numerator adder
             assign root_left  = {5'd0, magnitude & {13{root_used}}};
 
             wire [17:0] left;
             wire [16:0] right;
 
-            assign left = ({18{select_owner}}      & owner_velocity)
-                        | ({18{select_partner}}    & partner_velocity)
-                        | ({18{select_separation}} & {{4{dr_term[13]}}, dr_term})
-                        | ({18{select_b_square}}   & b_left)
-                        | ({18{select_depth}}      & depth_left)
-                        | ({18{select_try}}        & {{4{try_term[13]}}, try_term})
-                        | ({18{select_speed}}      & speed_left)
-                        | ({18{select_root}}       & root_left);
+            assign left = ({18{select[SELECT_OWNER]}}      & owner_velocity)
+                        | ({18{select[SELECT_PARTNER]}}    & partner_velocity)
+                        | ({18{select[SELECT_SEPARATION]}} & {{4{dr_term[13]}}, dr_term})
+                        | ({18{select[SELECT_B_SQUARE]}}   & b_left)
+                        | ({18{select[SELECT_DEPTH]}}      & depth_left)
+                        | ({18{select[SELECT_TRY]}}        & {{4{try_term[13]}}, try_term})
+                        | ({18{select[SELECT_SPEED]}}      & speed_left)
+                        | ({18{select[SELECT_ROOT_HIGH]}}  & root_left)
+                        | ({18{select[SELECT_ROOT_MIDDLE]}} & {root_left[14:0], 3'd0});
 
-            assign right = ({17{select_advance}}     & {1'b0, ticks})
-                         | ({17{select_dots}}        & {{3{dv_term[13]}}, dv_term})
-                         | ({17{select_squares}}     & {{3{dr_term[13]}}, dr_term})
-                         | ({17{select_b_square}}    & b_right)
-                         | ({17{select_depth}}       & depth_right)
-                         | ({17{select_try}}         & {{3{try_term[13]}}, try_term})
-                         | ({17{select_speed_low}}   & {3'd0, b[13:0]})
-                         | ({17{select_speed_high}}  & {b[29], b[29:14]})
-                         | ({17{select_root_high}}   & {3'd0, root[15:2]})
-                         | ({17{select_root_middle}} & {6'd0, root[10:0]});
+            assign right = ({17{select[SELECT_ADVANCE]}}     & {1'b0, ticks})
+                         | ({17{select[SELECT_DOTS]}}        & {{3{dv_term[13]}}, dv_term})
+                         | ({17{select[SELECT_SQUARES]}}     & {{3{dr_term[13]}}, dr_term})
+                         | ({17{select[SELECT_B_SQUARE]}}    & b_right)
+                         | ({17{select[SELECT_DEPTH]}}       & depth_right)
+                         | ({17{select[SELECT_TRY]}}         & {{3{try_term[13]}}, try_term})
+                         | ({17{select[SELECT_SPEED_LOW]}}   & {3'd0, b[13:0]})
+                         | ({17{select[SELECT_SPEED_HIGH]}}  & {b[29], b[29:14]})
+                         | ({17{select[SELECT_ROOT_HIGH]}}   & {3'd0, root[15:2]})
+                         | ({17{select[SELECT_ROOT_MIDDLE]}} & {6'd0, root[10:0]});
 
             commit_dp_multiply u_multiply (
                 .clk           (clk),
                 .reset         (reset),
                 .multiplicand  (left),
                 .multiplier    (right),
-                .negate        (lane_negate),
+                .negate        (select[SELECT_NEGATE]),
                 .first_addend  (first_addend),
                 .second_addend (second_addend),
                 .product_sum   (lane_sum[36 * axis +: 36]),
@@ -504,10 +518,8 @@ module commit_datapath (
         end else begin
             if (stage[7])
                 b <= lane_total;
-            if (stage[8]) begin
-                q        <= lane_total[27:0];
-                multiple <= {3'd0, lane_total[27:0]};
-            end
+            if (stage[8])
+                q <= lane_total[27:0];
             if (stage[9]) begin
                 core_region  <= well_inside_core || !core_difference[29];
                 divisor_zero <= (q == 28'd0);
@@ -517,13 +529,15 @@ module commit_datapath (
                 divisor[55:28] <= q;
             if (stage[11])
                 divisor[83:56] <= q;
-            if (stage[9] || stage[10] || stage[11])
-                multiple <= multiple_next;
             if (stage[9])
-                divisor_three <= multiple_next[29:0];
+                multiple <= {3'd0, q};
+            else if (stage[10] || stage[11] || stage[12])
+                multiple <= multiple_next;
             if (stage[10])
-                divisor_five <= multiple_next;
+                divisor_three <= multiple_next[29:0];
             if (stage[11])
+                divisor_five <= multiple_next;
+            if (stage[12])
                 divisor_seven <= multiple_next;
         end
     end
@@ -542,10 +556,22 @@ module commit_datapath (
         end
     endfunction
 
+    // The tile reads its own copy of q's top bits, held inverted so that
+    // synthesis keeps it apart from q
     wire        flip;
     wire [57:0] square_rows [0:13];
+    reg  [10:0] tile_q_inverted;
 
     assign flip = ~b_negative;
+
+    // The lanes read a copy of q of their own, without reset so that
+    // synthesis keeps it apart
+    always @(posedge clk) begin
+        if (stage[8]) begin
+            tile_q_inverted <= ~lane_total[27:17];
+            lane_q          <= lane_total[27:0];
+        end
+    end
 
     assign square_rows[0] = {lane_sum[29:0], 28'd0};
     assign square_rows[1] = {lane_carry[29:0], 28'd0};
@@ -560,7 +586,7 @@ module commit_datapath (
         for (tile = 0; tile < 7; tile = tile + 1) begin : small_tile
             wire [21:0] term;
 
-            assign term = ({11'd0, q[27:17] & {11{depth[17 + tile]}}} << tile) ^ {22{flip}};
+            assign term = ({11'd0, ~tile_q_inverted & {11{depth[17 + tile]}}} << tile) ^ {22{flip}};
             assign square_rows[7 + tile] = {term, 36'd0};
         end
     endgenerate
@@ -616,10 +642,10 @@ module commit_datapath (
     // Event kind. Everything but the radicand's sign is settled and
     // registered in step 10, with the sign; the flags that step 11 needs are
     // a gate or two from these, and the rest are registered in step 11.
-    reg        radicand_negative;
+    reg        radicand_negative_second;
+    reg        radicand_negative_third_inverted;
+    reg        radicand_negative_fourth_inverted;
     reg        well_region;
-    reg        capture;
-    reg        radicand_decides;
     reg  [2:0] dr_positive_reg;
     reg  [2:0] dr_negative_reg;
     reg        root_used_reg;
@@ -652,6 +678,24 @@ module commit_datapath (
         end
     end
 
+    // Copies of the sign for the three lanes, in forms that synthesis
+    // does not merge
+    always @(posedge clk) begin
+        if (reset)
+            radicand_negative_fourth_inverted <= 1'b1;
+        else if (stage[10])
+            radicand_negative_fourth_inverted <= ~radicand[57];
+    end
+
+    always @(posedge clk) begin
+        if (stage[10]) begin
+            radicand_negative_second         <= radicand[57];
+            radicand_negative_third_inverted <= ~radicand[57];
+        end
+    end
+
+    assign lane_radicand_negative = {~radicand_negative_fourth_inverted, ~radicand_negative_third_inverted, radicand_negative_second};
+
     assign escape      = radicand_decides && !radicand_negative;
     assign bounce_back = radicand_decides && radicand_negative;
     assign toward      = capture || bounce_back;
@@ -660,7 +704,6 @@ module commit_datapath (
 
     // A core bounce needs no radicand, so its lanes can be negated early
     assign core_event    = !crossing_reg && !pair_far && core_region && b_negative;
-    assign speed_double  = !capture && !escape;
     assign root_used     = root_used_reg;
     assign root_negative = root_negative_reg;
 
@@ -798,23 +841,12 @@ module commit_datapath (
     // 19, so they are added as rows of their own in step 20.
     reg         impulse;
     reg  [2:0]  impulse_negative;
-    reg         low_enable;
-    reg         low_negative;
     wire [53:0] quotients;
     wire [2:0]  overflow;
 
-    always @(posedge clk) begin
-        if (reset || start) begin
-            low_enable   <= 1'b0;
-            low_negative <= 1'b0;
-        end else begin
-            low_enable   <= stage[19] & root_used;
-            low_negative <= stage[19] & root_negative;
-        end
-    end
-
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : numerator_axis
+            wire [21:0] select;
             wire [35:0] product_sum;
             wire [35:0] product_carry;
             wire [41:0] sum_term;
@@ -823,6 +855,7 @@ module commit_datapath (
             wire [41:0] total;
             reg  [41:0] speed_sum;
 
+            assign select        = (axis == 0) ? select_first : ((axis == 1) ? select_second : ~select_third_inverted);
             assign product_sum   = lane_sum[36 * axis +: 36];
             assign product_carry = lane_carry[36 * axis +: 36];
 
@@ -834,8 +867,13 @@ module commit_datapath (
             wire [15:0] low_two;
             wire [15:0] low_four;
 
-            assign low_pattern = dr_magnitude[13 * axis +: 13] ^ {13{root_negative}};
-            assign low_fill    = {13{low_negative}};
+            wire        low_enable;
+            wire        low_negative;
+
+            assign low_enable   = select[SUM_LOW_ENABLE];
+            assign low_negative = select[SUM_LOW_NEGATIVE];
+            assign low_pattern  = dr_magnitude[13 * axis +: 13] ^ {13{select[SUM_LOW_INVERT]}};
+            assign low_fill     = {13{low_negative}};
             assign low_one  = {{3{low_negative}}, (root[0] & low_enable) ? low_pattern : low_fill};
             assign low_two  = {{2{low_negative}}, (root[1] & low_enable) ? low_pattern : low_fill, low_negative};
             assign low_four = {low_negative, (root[2] & low_enable) ? low_pattern : low_fill, {2{low_negative}}};
@@ -844,12 +882,12 @@ module commit_datapath (
             // b_high and |dr_s| * root[27:14], both at 2^14, in steps 13 and
             // 17, and the numerator in step 20. The sum is cleared in step 11,
             // and step 17 also adds the constants of step 20.
-            assign sum_term   = sum_numerator ? {3'd0, product_sum, 3'd0} : (sum_shifted ? {product_sum[27:0], 14'd0} : {6'd0, product_sum});
-            assign carry_term = sum_numerator ? {3'd0, product_carry, 3'd0} : (sum_shifted ? {product_carry[27:0], 14'd0} : {6'd0, product_carry});
-            assign bias = sum_numerator ? {26'd0, low_four} :
-                          (!sum_shifted ? NUMERATOR_LOW_BIAS :
-                          (!sum_root ? NUMERATOR_HIGH_BIAS :
-                          (root_negative ? NUMERATOR_ROOT_BIAS_NEGATIVE : NUMERATOR_ROOT_BIAS)));
+            assign sum_term   = select[SUM_SHIFTED] ? {product_sum[27:0], 14'd0} : {6'd0, product_sum};
+            assign carry_term = select[SUM_SHIFTED] ? {product_carry[27:0], 14'd0} : {6'd0, product_carry};
+            assign bias = select[SUM_NUMERATOR] ? {26'd0, low_four} :
+                          (!select[SUM_SHIFTED] ? NUMERATOR_LOW_BIAS :
+                          (!select[SUM_ROOT] ? NUMERATOR_HIGH_BIAS :
+                          (select[SUM_ROOT_NEGATIVE] ? NUMERATOR_ROOT_BIAS_NEGATIVE : NUMERATOR_ROOT_BIAS)));
 
             assign total = speed_sum + sum_term + carry_term + bias
                          + {26'd0, low_one} + {26'd0, low_two};

@@ -18,10 +18,12 @@ module commit_divide (
     // saturates the velocity. The top 28 bits start the remainder, and
     // overflow marks a quotient of 2^18 or more, for which the digits
     // below are meaningless. With negate set, the quotient is stored
-    // inverted.
+    // inverted. Each digit is held next to the step logic for a cycle
+    // before it joins the quotient, which sits by its users.
     reg  [27:0] remainder;
     reg  [17:0] pending_bits;
-    reg  [17:0] quotient_reg;
+    reg  [14:0] quotient_reg;
+    reg  [2:0]  last_digit;
     reg  [2:0]  cycles_left;
 
     // Copy of the remainder for the upper trials, to halve the fanout in
@@ -49,17 +51,18 @@ module commit_divide (
         if (reset) begin
             remainder      <= 28'd0;
             pending_bits   <= 18'd0;
-            quotient_reg   <= 18'd0;
+            quotient_reg   <= 15'd0;
+            last_digit     <= 3'd0;
             cycles_left    <= 3'd0;
         end else if (start) begin
             remainder      <= dividend[45:18];
             pending_bits   <= dividend[17:0];
-            quotient_reg   <= 18'd0;
             cycles_left    <= 3'd6;
         end else if (cycles_left != 3'd0) begin
             remainder      <= remainder_next;
             pending_bits   <= {pending_bits[14:0], 3'd0};
-            quotient_reg   <= {quotient_reg[14:0], digit ^ {3{negate}}};
+            quotient_reg   <= {quotient_reg[11:0], last_digit};
+            last_digit     <= digit ^ {3{negate}};
             cycles_left    <= cycles_left - 3'd1;
         end
     end
@@ -79,6 +82,6 @@ module commit_divide (
             overflow <= (remainder >= divisor);
     end
 
-    assign quotient = quotient_reg;
+    assign quotient = {quotient_reg, last_digit};
 
 endmodule

@@ -13,14 +13,15 @@ module commit_isqrt (
     reg  [53:0] pending_bits;
     reg  [3:0]  cycles_left;
 
-    // Copies of the root and the remainder split the fanout in the loop:
-    // the root register feeds only the output, one copy the lower four
-    // trials and another the upper three. The copies have no reset, and
+    // Copies of the root, the remainder and the next radicand bits split
+    // the fanout in the loop: the root register feeds only the output, one
+    // copy the lower four trials and another the upper three. The copies have no reset, and
     // the second root copy is held inverted, so that synthesis does not
     // merge any of them.
     reg  [26:0] remainder_copy;
     reg  [24:0] trial_root;
     reg  [24:0] trial_root_inverted;
+    reg  [5:0]  radicand_bits_copy;
 
     wire [26:0] remainder_next;
     wire [2:0]  digit;
@@ -33,6 +34,7 @@ module commit_isqrt (
         .root_in        (trial_root),
         .root_copy      (~trial_root_inverted),
         .radicand_bits  (pending_bits[53:48]),
+        .radicand_copy  (radicand_bits_copy),
         .remainder_out  (remainder_next),
         .digit          (digit)
     );
@@ -69,10 +71,12 @@ module commit_isqrt (
     always @(posedge clk) begin
         if (start) begin
             remainder_copy      <= top_remainder;
+            radicand_bits_copy  <= radicand[53:48];
             trial_root          <= {24'd0, top_root};
             trial_root_inverted <= ~{24'd0, top_root};
         end else if (cycles_left != 4'd0) begin
             remainder_copy      <= remainder_next;
+            radicand_bits_copy  <= pending_bits[47:42];
             trial_root          <= {trial_root[21:0], digit};
             trial_root_inverted <= ~{trial_root[21:0], digit};
         end

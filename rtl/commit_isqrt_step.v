@@ -6,6 +6,7 @@ module commit_isqrt_step (
     input  wire [24:0] root_in,
     input  wire [24:0] root_copy,
     input  wire [5:0]  radicand_bits,
+    input  wire [5:0]  radicand_copy,
     output reg  [26:0] remainder_out,
     output reg  [2:0]  digit
 );
@@ -33,7 +34,7 @@ module commit_isqrt_step (
 
     assign trial_base = {remainder_in, radicand_bits};
     assign base       = {1'b0, trial_base};
-    assign base_copy  = {1'b0, remainder_copy, radicand_bits};
+    assign base_copy  = {1'b0, remainder_copy, radicand_copy};
     assign root_16    = {5'd0, root_in, 4'd0};
     assign root_32    = {4'd0, root_in, 5'd0};
     assign root_64    = {3'd0, root_in, 6'd0};

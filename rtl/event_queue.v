@@ -70,11 +70,6 @@ module event_queue #(
     assign accept     = ins_valid & ins_ready;
     assign pop_accept = pop & head_valid;
 
-    // Compare the new entry with every tail, from the port when idle
-    wire [19:0] probe_time;
-
-    assign probe_time = idle ? ins_entry[45:26] : entry[45:26];
-
     // Find the target node and the full nodes behind it. The OR over the
     // nodes ahead is built from groups of four whose results are kept, so
     // that flat synthesis cannot turn it into a chain across all nodes.
@@ -178,36 +173,64 @@ module event_queue #(
             entry <= ins_entry;
     end
 
-    // Registered copies of the decide and pop steps, one for each group of
-    // four nodes, so that the steps reach the far nodes from a local flop.
-    // They are kept, because synthesis would merge them with the state.
+    // Registered copies of the decide, pop and pop load steps, one for each
+    // group of four nodes, so that the steps reach the far nodes from a
+    // local flop. Each copy's register is kept, because synthesis would
+    // merge the copies.
     wire decide_next;
     wire pop_next;
 
     assign decide_next = (idle & accept & ~pop_accept) | ((state == STATE_POP_LOAD) & pending);
     assign pop_next    = pop_accept;
 
-    (* keep *) reg [GROUPS-1:0] decide_copy;
-    (* keep *) reg [GROUPS-1:0] pop_copy;
+    reg [GROUPS-1:0] decide_copy;
+    reg [GROUPS-1:0] pop_copy;
+    reg [GROUPS-1:0] pop_load_copy;
 
-    always @(posedge clk) begin
-        if (clear) begin
-            decide_copy <= {GROUPS{1'b0}};
-            pop_copy <= {GROUPS{1'b0}};
-        end else begin
-            decide_copy <= {GROUPS{decide_next}};
-            pop_copy <= {GROUPS{pop_next}};
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : step_copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (clear) begin
+                    decide_copy[g] <= 1'b0;
+                    pop_copy[g] <= 1'b0;
+                    pop_load_copy[g] <= 1'b0;
+                end else begin
+                    decide_copy[g] <= decide_next;
+                    pop_copy[g] <= pop_next;
+                    pop_load_copy[g] <= pop_copy[g];
+                end
+            end
         end
-    end
+    endgenerate
 
-    // Entry count and its peak
+    // Compare the new entry with every tail in the cycle before the decide
+    // step, which is either the accepting idle cycle or the pop load of a
+    // pending insert. The compare is not used in any other cycle, so the
+    // port is taken unless the group's own copy marks the pop load.
+    wire [19:0] probe_time [0:GROUPS-1];
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : probe_group
+            assign probe_time[g] = pop_load_copy[g] ? entry[45:26] : ins_entry[45:26];
+        end
+    endgenerate
+
+    // Entry count and its peak. The steps are kept apart from the pop and
+    // decide selects, which arrive late.
+    (* keep *) wire [9:0] count_up;
+    (* keep *) wire [9:0] count_down;
+
+    assign count_up   = count + 10'd1;
+    assign count_down = count - 10'd1;
+
     always @(posedge clk) begin
         if (clear)
             count <= 10'd0;
         else if (pop_accept)
-            count <= count - 10'd1;
+            count <= count_down;
         else if (decide & ~queue_full)
-            count <= count + 10'd1;
+            count <= count_up;
     end
 
     always @(posedge clk) begin
@@ -258,7 +281,7 @@ module event_queue #(
                 .reset         (reset),
                 .soft_clear    (soft_clear),
                 .test_enable   (test_enable),
-                .probe_time    (probe_time),
+                .probe_time    (probe_time[k/4]),
                 .decide        (decide_copy[k/4]),
                 .target        (target[k]),
                 .receive       (receive[k]),

@@ -46,13 +46,11 @@ module queue_node (
     assign full     = count[5];
     assign occupied = (count != 6'd0);
 
-    // Time compares. The sign of a 20-bit time difference is the two top
+    // Time compares. The sign of a 20-bit time difference is its two top
     // bits XOR the borrow of the low 19 bits. The borrow is found in 4-bit
     // groups, each giving its own borrow and whether a borrow from below
-    // passes it (no bit of the first operand is 1 where the second has 0).
-    // The group results are kept, because flat synthesis otherwise maps each
-    // compare onto a 19-stage ripple chain, which these cross-chip and
-    // register-file paths cannot afford.
+    // passes it. The group results are kept, because flat synthesis
+    // otherwise maps each compare onto a 19-stage ripple chain.
     wire [19:0] probe_low;
     wire [19:0] tail_low;
     wire [19:0] carry_low;
@@ -82,13 +80,20 @@ module queue_node (
         end
     endgenerate
 
-    wire probe_borrow;
-    wire step_borrow;
+    // Combine the groups, lowest first
+    reg probe_borrow;
+    reg step_borrow;
 
-    assign probe_borrow = probe_group_less[4] | (probe_group_pass[4] & (probe_group_less[3] | (probe_group_pass[3] &
-                          (probe_group_less[2] | (probe_group_pass[2] & (probe_group_less[1] | (probe_group_pass[1] & probe_group_less[0])))))));
-    assign step_borrow  = step_group_less[4] | (step_group_pass[4] & (step_group_less[3] | (step_group_pass[3] &
-                          (step_group_less[2] | (step_group_pass[2] & (step_group_less[1] | (step_group_pass[1] & step_group_less[0])))))));
+    integer group;
+
+    always @* begin
+        probe_borrow = 1'b0;
+        step_borrow = 1'b0;
+        for (group = 0; group < 5; group = group + 1) begin
+            probe_borrow = probe_group_less[group] | (probe_group_pass[group] & probe_borrow);
+            step_borrow = step_group_less[group] | (step_group_pass[group] & step_borrow);
+        end
+    end
 
     // Compare the tail with the entry being placed
     wire probe_earlier;

@@ -6,3 +6,5 @@ place-1,L 236.52 um with scan and 16 chains,detailed placement,-193.5,-243600,-4
 synth-3,restaged prediction unit and shared commit multipliers,synthesis,,,,,,21159
 place-2,L 217.62 um resized for synth-3,detailed placement,-309.4,-275137,-1.1,,,22991
 place-3,commit datapath and queue rework with the reset flop map,detailed placement,-147.0,-44592,-0.9,,,23071
+place-4,prediction unit rework on place-3,detailed placement,-119.2,-33886,-6.3,,,23313
+route-1,first pass to GDS on place-2 without setup repair,detailed route,-605.3,-753300,-20.0,0,1,
