@@ -79,7 +79,7 @@ reason = "asynchronous reset pins, each into its domain's reset_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n", "u_core_reset.stage2*", "u_ring_reset.stage2*"]
+from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly and are held by the tester while the chains shift"
 
