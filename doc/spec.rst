@@ -526,11 +526,11 @@ entries of 12 nodes cannot hold one live entry for each particle at the
 largest load, and the 6,400 cells saved would still leave the block over
 twice its planned size.
 
-The timing rework that followed (runs place-3 and place-4) added carry-save
-stages, private divisor copies and duplicated operand registers to the
-commit datapath and the prediction unit, so the flat count grew to 129,809
-cells in place-3. The table above has not been counted again since commit
-794974b.
+A timing rework of the commit datapath, the queue control and the
+prediction unit (runs place-3 and place-4, commits 0b026c1 and 70c563f)
+grew the flat count to 128,862 cells. It is held back from the current RTL
+because the testbench catches 25 of its 30 drawn mutants, one short of the
+bar, so the table above still describes the current RTL.
 
 Clocks, resets and modes
 ------------------------

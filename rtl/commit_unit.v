@@ -158,7 +158,6 @@ module commit_unit (
     reg  [23:0] event_time;
     reg         stale_partner;
     reg         reread_mismatch;
-    reg         partner_mismatch;
     reg         head_time_armed;
     reg  [23:0] report_time;
     reg  [23:0] horizon_seen;
@@ -179,85 +178,12 @@ module commit_unit (
     assign partner_id = peek_entry[16:8];
     assign crossing   = (owner_id == partner_id);
 
-    // Compares on the queue head and the event time. Each borrow is found in
-    // 4-bit groups, from the group's own borrow and whether a borrow from
-    // below passes it. The group results are kept, because flat synthesis
-    // otherwise maps a compare onto a ripple chain as long as its width.
-    wire [23:0] horizon_low;
-    wire [23:0] event_low;
-    wire [23:0] request_low;
-    wire [47:0] head_padded;
-    wire [47:0] peek_padded;
-
-    (* keep *) wire [4:0]  wrap_group_less;
-    (* keep *) wire [4:0]  wrap_group_pass;
-    (* keep *) wire [4:0]  borrow_group_less;
-    (* keep *) wire [4:0]  borrow_group_pass;
-    (* keep *) wire [5:0]  horizon_group_less;
-    (* keep *) wire [5:0]  horizon_group_pass;
-    (* keep *) wire [5:0]  update_group_less;
-    (* keep *) wire [5:0]  update_group_pass;
-    (* keep *) wire [11:0] head_group_equal;
-
-    assign horizon_low = {1'b0, horizon[22:0]};
-    assign event_low   = {1'b0, event_time[22:0]};
-    assign request_low = {1'b0, req_time[22:0]};
-    assign head_padded = {2'b00, head_entry};
-    assign peek_padded = {2'b00, peek_entry};
-
-    genvar g;
-
-    generate
-        for (g = 0; g < 5; g = g + 1) begin : head_group
-            assign wrap_group_less[g]    = (head_entry[4*g+29:4*g+26] < now[4*g+3:4*g]);
-            assign wrap_group_pass[g]    = &(~head_entry[4*g+29:4*g+26] | now[4*g+3:4*g]);
-            assign borrow_group_less[g]  = (req_time[4*g+3:4*g] < head_entry[4*g+29:4*g+26]);
-            assign borrow_group_pass[g]  = &(~req_time[4*g+3:4*g] | head_entry[4*g+29:4*g+26]);
-        end
-        for (g = 0; g < 6; g = g + 1) begin : event_group
-            assign horizon_group_less[g]  = (horizon_low[4*g+3:4*g] < event_low[4*g+3:4*g]);
-            assign horizon_group_pass[g]  = &(~horizon_low[4*g+3:4*g] | event_low[4*g+3:4*g]);
-            assign update_group_less[g]   = (request_low[4*g+3:4*g] < event_low[4*g+3:4*g]);
-            assign update_group_pass[g]   = &(~request_low[4*g+3:4*g] | event_low[4*g+3:4*g]);
-        end
-        for (g = 0; g < 12; g = g + 1) begin : entry_group
-            assign head_group_equal[g] = (head_padded[4*g+3:4*g] == peek_padded[4*g+3:4*g]);
-        end
-    endgenerate
-
-    // Combine the groups, lowest first
-    reg head_wrap;
-    reg request_borrow;
-    reg horizon_borrow;
-    reg update_borrow;
-
-    integer group;
-
-    always @* begin
-        head_wrap = 1'b0;
-        request_borrow = 1'b0;
-        for (group = 0; group < 5; group = group + 1) begin
-            head_wrap = wrap_group_less[group] | (wrap_group_pass[group] & head_wrap);
-            request_borrow = borrow_group_less[group] | (borrow_group_pass[group] & request_borrow);
-        end
-        horizon_borrow = 1'b0;
-        update_borrow = 1'b0;
-        for (group = 0; group < 6; group = group + 1) begin
-            horizon_borrow = horizon_group_less[group] | (horizon_group_pass[group] & horizon_borrow);
-            update_borrow = update_group_less[group] | (update_group_pass[group] & update_borrow);
-        end
-    end
-
-    wire head_equal;
-
-    assign head_equal = &head_group_equal;
-
-    // Full event time of a queue entry. The entry lies within the window
-    // after now, so its time is now's epoch above bit 20, plus one when the
-    // 20-bit time has wrapped below now. A compare replaces the two adds.
+    // Full event time of a queue entry
+    wire [19:0] head_offset;
     wire [23:0] head_time;
 
-    assign head_time = {now[23:20] + {3'd0, head_wrap}, head_entry[45:26]};
+    assign head_offset = head_entry[45:26] - now[19:0];
+    assign head_time   = now + {4'd0, head_offset};
 
     // Datapath
     wire         datapath_start;
@@ -353,20 +279,20 @@ module commit_unit (
     assign owner_message   = owner_halo_cell ? MSG_MIGRATE : MSG_HALO_EXPORT;
     assign partner_message = partner_halo_cell ? MSG_MIGRATE : MSG_HALO_EXPORT;
 
-    // Time comparisons, modulo 2^24, by the sign of the difference
-    wire beyond_horizon;
-    wire update_first;
+    // Time comparisons, modulo 2^24
+    wire [23:0] horizon_gap;
+    wire [23:0] update_gap;
+    wire [23:0] head_update_gap;
+    wire        beyond_horizon;
+    wire        update_first;
+    wire        update_before_head;
 
-    assign beyond_horizon = horizon[23] ^ event_time[23] ^ horizon_borrow;
-    assign update_first   = req_time[23] ^ event_time[23] ^ update_borrow;
-
-    // Take the sign of req_time - head_time from the two 20-bit borrows and
-    // the epochs, so that no add waits for head_time
-    wire [3:0] request_epoch_gap;
-    wire       update_before_head;
-
-    assign request_epoch_gap  = req_time[23:20] - now[23:20] - {3'd0, head_wrap} - {3'd0, request_borrow};
-    assign update_before_head = request_epoch_gap[3];
+    assign horizon_gap        = horizon - event_time;
+    assign update_gap         = req_time - event_time;
+    assign head_update_gap    = req_time - head_time;
+    assign beyond_horizon     = horizon_gap[23];
+    assign update_first       = update_gap[23];
+    assign update_before_head = head_update_gap[23];
 
     // Commit permission and the horizon stop
     wire any_error;
@@ -402,7 +328,7 @@ module commit_unit (
     assign peek_open = (state == S_COMPUTE) || (state == S_WALK_OWNER) || (state == S_WALK_PARTNER) ||
                        (state == S_CONFIRM_WAIT) || (state == S_REREAD_OWNER) || (state == S_REREAD_PARTNER) ||
                        (state == S_REREAD_CHECK);
-    assign head_moved = queue_idle && (!head_valid || !head_equal);
+    assign head_moved = queue_idle && (!head_valid || (head_entry != peek_entry));
     // Register the squash causes, because the broadcast reaches every unit; a squash one cycle late is safe since confirm needs head_same
     reg squash_cause;
 
@@ -413,13 +339,9 @@ module commit_unit (
             squash_cause <= head_moved || !may_commit || (update_waiting && update_first);
     end
 
-    // The partner's counter, read again, arrives late from its bank, so it is
-    // registered and a mismatch squashes in the owner's write cycle instead
-    wire write_refused;
-
-    assign write_refused = (state == S_WRITE_OWNER) && partner_mismatch;
-    assign squash_now    = (peek_open && (squash_cause || ((state == S_REREAD_CHECK) && reread_mismatch))) || write_refused;
-    assign head_same     = queue_idle && head_valid && head_equal;
+    assign squash_now = peek_open && (squash_cause ||
+                        ((state == S_REREAD_CHECK) && (reread_mismatch || (cp_rtime[3:0] != peek_entry[3:0]))));
+    assign head_same     = queue_idle && head_valid && (head_entry == peek_entry);
     assign confirm_ready = (untagged_walks == 6'd0) && head_same;
 
     // Hold at the head while commits are not allowed
@@ -497,7 +419,6 @@ module commit_unit (
             report_time     <= 24'd0;
             stale_partner   <= 1'b0;
             reread_mismatch <= 1'b0;
-            partner_mismatch <= 1'b0;
             target_id       <= 9'd0;
             refused         <= 1'b0;
             cell_id         <= 9'd0;
@@ -623,7 +544,6 @@ module commit_unit (
                         state <= S_REREAD_CHECK;
                 end
                 S_REREAD_CHECK: begin
-                    partner_mismatch <= (cp_rtime[3:0] != peek_entry[3:0]);
                     if (squash_now)
                         state <= S_IDLE;
                     else
@@ -632,10 +552,7 @@ module commit_unit (
 
                 // Write back, then update the cell lists and send the messages
                 S_WRITE_OWNER: begin
-                    if (write_refused)
-                        state <= S_IDLE;
-                    else
-                        state <= crossing ? S_CELLS_OWNER : S_WRITE_PARTNER;
+                    state <= crossing ? S_CELLS_OWNER : S_WRITE_PARTNER;
                 end
                 S_WRITE_PARTNER: begin
                     state <= S_CELLS_OWNER;
@@ -772,7 +689,7 @@ module commit_unit (
     wire commit_pop;
 
     assign drop_pop     = (state == S_DROP) && head_same;
-    assign commit_pop   = crossing ? ((state == S_WRITE_OWNER) && !write_refused) : (state == S_WRITE_PARTNER);
+    assign commit_pop   = crossing ? (state == S_WRITE_OWNER) : (state == S_WRITE_PARTNER);
     assign pop          = drop_pop || commit_pop;
     assign spec_confirm = commit_pop;
     assign spec_squash  = squash_now;
@@ -820,47 +737,26 @@ module commit_unit (
     wire       walk_push;
     wire [1:0] untagged_done;
     wire [1:0] tagged_done;
+    wire [5:0] untagged_next;
 
     assign walk_push     = walk_valid && walk_ready;
     assign untagged_done = {1'b0, ins_done} + {1'b0, walker_empty && !walker_empty_tag} + {1'b0, min_empty && !min_empty_tag};
     assign tagged_done   = {1'b0, walker_empty && walker_empty_tag} + {1'b0, min_empty && min_empty_tag};
-
-    // Count the ended walks first, with and without a new push, and let the
-    // push, confirm and squash only select. They come late from the
-    // sequencer, so the sums are kept apart from them.
-    (* keep *) wire [5:0] untagged_base;
-    (* keep *) wire [5:0] untagged_step;
-    (* keep *) wire [5:0] tagged_base;
-    (* keep *) wire [5:0] tagged_step;
-    (* keep *) wire [5:0] merged_base;
-    (* keep *) wire [5:0] merged_step;
-
-    assign untagged_base = untagged_walks - {4'd0, untagged_done};
-    assign untagged_step = untagged_base + 6'd1;
-    assign tagged_base   = tagged_walks - {4'd0, tagged_done};
-    assign tagged_step   = tagged_base + 6'd1;
-    assign merged_base   = untagged_base + tagged_base;
-    assign merged_step   = merged_base + 6'd1;
-
-    wire push_untagged;
-    wire push_tagged;
-
-    assign push_untagged = walk_push && !walk_tag;
-    assign push_tagged   = walk_push && walk_tag;
+    assign untagged_next = untagged_walks + {5'd0, walk_push && !walk_tag} - {4'd0, untagged_done};
 
     always @(posedge clk) begin
         if (clear || bist_running) begin
             untagged_walks <= 6'd0;
             tagged_walks   <= 6'd0;
         end else if (spec_confirm) begin
-            untagged_walks <= walk_push ? merged_step : merged_base;
+            untagged_walks <= untagged_next + tagged_walks + {5'd0, walk_push && walk_tag} - {4'd0, tagged_done};
             tagged_walks   <= 6'd0;
         end else if (spec_squash) begin
-            untagged_walks <= push_untagged ? untagged_step : untagged_base;
+            untagged_walks <= untagged_next;
             tagged_walks   <= 6'd0;
         end else begin
-            untagged_walks <= push_untagged ? untagged_step : untagged_base;
-            tagged_walks   <= push_tagged ? tagged_step : tagged_base;
+            untagged_walks <= untagged_next;
+            tagged_walks   <= tagged_walks + {5'd0, walk_push && walk_tag} - {4'd0, tagged_done};
         end
     end
 
@@ -896,7 +792,7 @@ module commit_unit (
 
     assign request_write = (state == S_PART_APPLY) && ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE) ||
                            (((req_op == OP_HALO_UPDATE) || (req_op == OP_REMOVE)) && request_target_live));
-    assign commit_write  = ((state == S_WRITE_OWNER) && !write_refused) || (state == S_WRITE_PARTNER);
+    assign commit_write  = (state == S_WRITE_OWNER) || (state == S_WRITE_PARTNER);
 
     assign sequencer_access = (state == S_PEEK_OWNER) || (state == S_PEEK_PARTNER) || (state == S_REREAD_OWNER) ||
                               (state == S_REREAD_PARTNER) || (state == S_PART_READ) || request_write || commit_write;
@@ -1022,7 +918,7 @@ module commit_unit (
 
     assign cell_overflow_set = (state == S_CELL_WRITE_NEW) && cell_full;
     assign store_full_set    = (state == S_LOAD_WAIT) && alloc_done && !alloc_ok;
-    assign alias_set         = ((state == S_WRITE_OWNER) && !write_refused && owner_alias) || ((state == S_WRITE_PARTNER) && partner_alias) ||
+    assign alias_set         = ((state == S_WRITE_OWNER) && owner_alias) || ((state == S_WRITE_PARTNER) && partner_alias) ||
                                (request_write && (req_op == OP_HALO_UPDATE) && !request_removal && request_alias);
     assign overflow_set      = (evict_reading && (cp_rtime[3:0] == evict_held[7:4])) || (evict_valid && evict_pending && !evict_reading);
 
@@ -1049,27 +945,12 @@ module commit_unit (
                            ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) ? 4'd1 :
                            request_removal ? owner_time[7:4] : request_epoch;
 
-    // Counters, saturating, while run is 1. Each increment is kept apart
-    // from its enable, and its carry out marks the saturated count, so that
-    // synthesis cannot feed the late enable in as the carry of a ripple
-    // increment.
+    // Counters, saturating, while run is 1
     wire drop_count;
     wire cycle_count;
 
     assign drop_count  = drop_pop;
     assign cycle_count = run && !stopped && !any_error;
-
-    (* keep *) wire [32:0] events_plus;
-    (* keep *) wire [32:0] cycles_plus;
-    (* keep *) wire [32:0] walks_plus;
-    (* keep *) wire [16:0] squashes_plus;
-    (* keep *) wire [16:0] stale_drops_plus;
-
-    assign events_plus      = {1'b0, count_events} + 33'd1;
-    assign cycles_plus      = {1'b0, count_cycles} + 33'd1;
-    assign walks_plus       = {1'b0, count_walks} + 33'd1;
-    assign squashes_plus    = {1'b0, count_squashes} + 17'd1;
-    assign stale_drops_plus = {1'b0, count_stale_drops} + 17'd1;
 
     always @(posedge clk) begin
         if (clear || clear_counters) begin
@@ -1081,16 +962,16 @@ module commit_unit (
             max_commit_latency <= 8'd0;
             max_epoch_count    <= 4'd0;
         end else if (run) begin
-            if (commit_pop && !events_plus[32])
-                count_events <= events_plus[31:0];
-            if (cycle_count && !cycles_plus[32])
-                count_cycles <= cycles_plus[31:0];
-            if (walk_push && !walks_plus[32])
-                count_walks <= walks_plus[31:0];
-            if (spec_squash && !squashes_plus[16])
-                count_squashes <= squashes_plus[15:0];
-            if (drop_count && !stale_drops_plus[16])
-                count_stale_drops <= stale_drops_plus[15:0];
+            if (commit_pop && (count_events != 32'hFFFFFFFF))
+                count_events <= count_events + 32'd1;
+            if (cycle_count && (count_cycles != 32'hFFFFFFFF))
+                count_cycles <= count_cycles + 32'd1;
+            if (walk_push && (count_walks != 32'hFFFFFFFF))
+                count_walks <= count_walks + 32'd1;
+            if (spec_squash && (count_squashes != 16'hFFFF))
+                count_squashes <= count_squashes + 16'd1;
+            if (drop_count && (count_stale_drops != 16'hFFFF))
+                count_stale_drops <= count_stale_drops + 16'd1;
 
             // The pop shares its cycle with the last state write, one cycle of latency
             if (commit_pop && (max_commit_latency == 8'd0))

@@ -70,42 +70,24 @@ module event_queue #(
     assign accept     = ins_valid & ins_ready;
     assign pop_accept = pop & head_valid;
 
-    // Find the target node and the full nodes behind it. The OR over the
-    // nodes ahead is built from groups of four whose results are kept, so
-    // that flat synthesis cannot turn it into a chain across all nodes.
-    localparam GROUPS = (QUEUE_NODES + 3) / 4;
+    // Compare the new entry with every tail, from the port when idle
+    wire [19:0] probe_time;
 
-    wire [QUEUE_NODES-1:0] candidate;
-    wire [4*GROUPS-1:0]    candidate_padded;
+    assign probe_time = idle ? ins_entry[45:26] : entry[45:26];
 
-    (* keep *) wire [GROUPS-1:0] group_candidate;
-
-    assign candidate        = tail_later | ~full;
-    assign candidate_padded = {{(4*GROUPS-QUEUE_NODES){1'b0}}, candidate};
-
-    genvar g;
-
-    generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : candidate_group
-            assign group_candidate[g] = |candidate_padded[4*g+3:4*g];
-        end
-    endgenerate
-
+    // Find the target node and the full nodes behind it
+    reg [QUEUE_NODES-1:0] candidate;
     reg [QUEUE_NODES-1:0] ahead;
     reg [QUEUE_NODES-1:0] target;
     reg [QUEUE_NODES-1:0] receive;
 
-    integer i;
     integer j;
 
     always @* begin
-        for (j = 0; j < QUEUE_NODES; j = j + 1) begin
-            ahead[j] = 1'b0;
-            for (i = 0; i < j / 4; i = i + 1)
-                ahead[j] = ahead[j] | group_candidate[i];
-            for (i = 4 * (j / 4); i < j; i = i + 1)
-                ahead[j] = ahead[j] | candidate[i];
-        end
+        candidate = tail_later | ~full;
+        ahead[0] = 1'b0;
+        for (j = 1; j < QUEUE_NODES; j = j + 1)
+            ahead[j] = |(candidate & ({QUEUE_NODES{1'b1}} >> (QUEUE_NODES - j)));
         target = candidate & ~ahead;
         receive[0] = 1'b0;
         for (j = 1; j < QUEUE_NODES; j = j + 1)
@@ -115,10 +97,12 @@ module event_queue #(
     wire queue_full;
     wire no_target;
     wire decide;
+    wire pop_start;
 
     assign queue_full = full[QUEUE_NODES-1];
-    assign no_target  = ~|group_candidate;
+    assign no_target  = ~|candidate;
     assign decide     = (state == STATE_DECIDE);
+    assign pop_start  = (state == STATE_POP);
 
     // Sequence
     always @(posedge clk) begin
@@ -173,64 +157,14 @@ module event_queue #(
             entry <= ins_entry;
     end
 
-    // Registered copies of the decide, pop and pop load steps, one for each
-    // group of four nodes, so that the steps reach the far nodes from a
-    // local flop. Each copy's register is kept, because synthesis would
-    // merge the copies.
-    wire decide_next;
-    wire pop_next;
-
-    assign decide_next = (idle & accept & ~pop_accept) | ((state == STATE_POP_LOAD) & pending);
-    assign pop_next    = pop_accept;
-
-    reg [GROUPS-1:0] decide_copy;
-    reg [GROUPS-1:0] pop_copy;
-    reg [GROUPS-1:0] pop_load_copy;
-
-    generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : step_copy
-            (* keep *)
-            always @(posedge clk) begin
-                if (clear) begin
-                    decide_copy[g] <= 1'b0;
-                    pop_copy[g] <= 1'b0;
-                    pop_load_copy[g] <= 1'b0;
-                end else begin
-                    decide_copy[g] <= decide_next;
-                    pop_copy[g] <= pop_next;
-                    pop_load_copy[g] <= pop_copy[g];
-                end
-            end
-        end
-    endgenerate
-
-    // Compare the new entry with every tail in the cycle before the decide
-    // step, which is either the accepting idle cycle or the pop load of a
-    // pending insert. The compare is not used in any other cycle, so the
-    // port is taken unless the group's own copy marks the pop load.
-    wire [19:0] probe_time [0:GROUPS-1];
-
-    generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : probe_group
-            assign probe_time[g] = pop_load_copy[g] ? entry[45:26] : ins_entry[45:26];
-        end
-    endgenerate
-
-    // Entry count and its peak. The steps are kept apart from the pop and
-    // decide selects, which arrive late.
-    (* keep *) wire [9:0] count_up;
-    (* keep *) wire [9:0] count_down;
-
-    assign count_up   = count + 10'd1;
-    assign count_down = count - 10'd1;
-
+    // Entry count and its peak
     always @(posedge clk) begin
         if (clear)
             count <= 10'd0;
         else if (pop_accept)
-            count <= count_down;
+            count <= count - 10'd1;
         else if (decide & ~queue_full)
-            count <= count_up;
+            count <= count + 10'd1;
     end
 
     always @(posedge clk) begin
@@ -281,13 +215,13 @@ module event_queue #(
                 .reset         (reset),
                 .soft_clear    (soft_clear),
                 .test_enable   (test_enable),
-                .probe_time    (probe_time[k/4]),
-                .decide        (decide_copy[k/4]),
+                .probe_time    (probe_time),
+                .decide        (decide),
                 .target        (target[k]),
                 .receive       (receive[k]),
                 .new_entry     (entry),
                 .front_entry   (front_entry),
-                .pop_start     (pop_copy[k/4]),
+                .pop_start     (pop_start),
                 .next_occupied (next_occupied),
                 .next_head     (next_head),
                 .tail_later    (tail_later[k]),

@@ -400,17 +400,12 @@ module particle_store (
     assign pr_state     = stage_forward ? forward_state : (stage_bank ? state1_rdata : state0_rdata);
     assign pr_time      = stage_forward ? forward_time : (stage_bank ? time1_rdata : time0_rdata);
 
-    // Count pairs, saturating. The increment is kept apart from its enable,
-    // which waits for the squash, and its carry out marks the saturated count.
-    (* keep *) wire [32:0] pairs_plus;
-
-    assign pairs_plus = {1'b0, count_pairs} + 33'd1;
-
+    // Count pairs, saturating
     always @(posedge clk) begin
         if (clear || clear_counters)
             count_pairs <= 32'd0;
-        else if (run && pr_valid && !stage_start && !pairs_plus[32])
-            count_pairs <= pairs_plus[31:0];
+        else if (run && pr_valid && !stage_start && count_pairs != 32'hffffffff)
+            count_pairs <= count_pairs + 32'd1;
     end
 
     // ID allocation

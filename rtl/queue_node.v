@@ -46,62 +46,13 @@ module queue_node (
     assign full     = count[5];
     assign occupied = (count != 6'd0);
 
-    // Time compares. The sign of a 20-bit time difference is its two top
-    // bits XOR the borrow of the low 19 bits. The borrow is found in 4-bit
-    // groups, each giving its own borrow and whether a borrow from below
-    // passes it. The group results are kept, because flat synthesis
-    // otherwise maps each compare onto a 19-stage ripple chain.
-    wire [19:0] probe_low;
-    wire [19:0] tail_low;
-    wire [19:0] carry_low;
-    wire [19:0] read_low;
-
-    (* keep *) wire [4:0] probe_group_less;
-    (* keep *) wire [4:0] probe_group_pass;
-    (* keep *) wire [4:0] step_group_less;
-    (* keep *) wire [4:0] step_group_pass;
-
-    wire [45:0] rdata;
-    reg  [45:0] carry;
-
-    assign probe_low = {1'b0, probe_time[18:0]};
-    assign tail_low  = {1'b0, tail_entry[44:26]};
-    assign carry_low = {1'b0, carry[44:26]};
-    assign read_low  = {1'b0, rdata[44:26]};
-
-    genvar g;
-
-    generate
-        for (g = 0; g < 5; g = g + 1) begin : time_group
-            assign probe_group_less[g]  = (probe_low[4*g+3:4*g] < tail_low[4*g+3:4*g]);
-            assign probe_group_pass[g]  = &(~probe_low[4*g+3:4*g] | tail_low[4*g+3:4*g]);
-            assign step_group_less[g]   = (carry_low[4*g+3:4*g] < read_low[4*g+3:4*g]);
-            assign step_group_pass[g]   = &(~carry_low[4*g+3:4*g] | read_low[4*g+3:4*g]);
-        end
-    endgenerate
-
-    // Combine the groups, lowest first
-    reg probe_borrow;
-    reg step_borrow;
-
-    integer group;
-
-    always @* begin
-        probe_borrow = 1'b0;
-        step_borrow = 1'b0;
-        for (group = 0; group < 5; group = group + 1) begin
-            probe_borrow = probe_group_less[group] | (probe_group_pass[group] & probe_borrow);
-            step_borrow = step_group_less[group] | (step_group_pass[group] & step_borrow);
-        end
-    end
-
     // Compare the tail with the entry being placed
-    wire probe_earlier;
+    wire [19:0] probe_difference;
 
-    assign probe_earlier = probe_time[19] ^ tail_entry[45] ^ probe_borrow;
+    assign probe_difference = probe_time - tail_entry[45:26];
 
     always @(posedge clk) begin
-        tail_later <= probe_earlier & occupied;
+        tail_later <= probe_difference[19] & occupied;
     end
 
     // Ripple state
@@ -112,6 +63,7 @@ module queue_node (
     reg        front_written;
     reg [4:0]  cursor;
     reg [4:0]  remaining;
+    reg [45:0] carry;
     reg        pushing;
     reg        tail_load;
     reg        head_load;
@@ -125,11 +77,14 @@ module queue_node (
     // goes through the time compare to the write enable and the carry select
     // and nowhere else. The slot is written only when the carried entry goes
     // in, and the write data comes straight from the carry register.
-    wire carry_earlier;
-    wire swap;
+    wire [45:0] rdata;
+    wire [19:0] step_difference;
+    wire        carry_earlier;
+    wire        swap;
 
-    assign carry_earlier = carry[45] ^ rdata[45] ^ step_borrow;
-    assign swap          = rippling & (shifting | carry_earlier);
+    assign step_difference = carry[45:26] - rdata[45:26];
+    assign carry_earlier   = step_difference[19];
+    assign swap            = rippling & (shifting | carry_earlier);
 
     wire [45:0] carry_hold;
     wire [45:0] carry_next;

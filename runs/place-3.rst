@@ -61,3 +61,13 @@ change, went from -242.6 to -69.5 ps. The technology mapping recovers area
 on every path up to the design's deepest one, so shortening the commit
 datapath's paths shortened the others too. `make check-floorplan` and
 `make vt-share` passed. `signoff run --early` was not run on this database.
+
+Held back. The testbench catches 25 of the 30 mutants drawn from this RTL,
+one short of the bar of 26 (`signoff run --only mutants`), so the RTL was
+taken back out of main at the end of the session until its survivors get
+better tests. The survivors are listed in the closing paragraph below.
+
+Survivors on this RTL: a predict divider bit, a commit divider's count
+constant, a BIST enable stuck at 1 on a state bank, a Booth product bit, a
+queue write clock gate enable, a queue node's last-step compare and the
+commit datapath's stage-7 enable of `dr_sign`.

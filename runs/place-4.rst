@@ -64,3 +64,13 @@ measured +124 ps) and the store's allocator search (-68.2 ps). The aim of
 netlist because the flop map names the reset gate and inverter after their
 flop, so the SDC's pattern for the BIST select flop matched three cells. The
 SDC now takes the flop alone.
+
+Held back. The testbench catches 25 of the 30 mutants drawn from this RTL,
+one short of the bar of 26 (`signoff run --only mutants`), so the RTL was
+taken back out of main at the end of the session until its survivors get
+better tests. The survivors are listed in the closing paragraph below.
+
+Survivors on this RTL: a square-row bit of the shared discriminant tree,
+two queue node compares, a commit divider's count constant, a BIST enable
+stuck at 1 on a state bank, a queue write clock gate enable and the commit
+datapath's stage-7 enable of `dr_sign`.

@@ -10,41 +10,51 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Placement of dmd_engine](doc/images/placement.png)
+![Routed dmd_engine, run route-1](doc/images/route-1-routing.png)
 
-The picture is the placed design of run place-2 (RTL of commit 794974b): the prediction unit in blue, the commit unit in red, the queue in green, the store in purple, the walker in orange and the mesh port in cyan.
+The picture is the routed design of run route-1, the first pass to GDS, on
+the placed database of run place-2 (RTL of commit 794974b), drawn by the
+flow's final report. The router's notch is the empty northeast corner, the
+SRAM macros stand along the west and south edges, and M2 to M7 are drawn in
+their layer colours.
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size, every
-run of its testbench passes, and the flow runs through placement. Open:
+run of its testbench passes, and the flow runs to GDS. Open:
 
-- Timing at the slow corner misses the pre-route aim by about 250 ps. The
-  worst paths are the commit unit's divider, the prediction unit's well
-  discriminant, the queue's control fan-out and the running minimum's
-  compare (runs/place-2.rst gives the fixes planned).
+- Timing at the slow corner misses the pre-route aim of -56 ps. The RTL in
+  main gives -278.7 ps (place-3's first measurement). A rework of the commit
+  datapath, the queue control and the prediction unit reached -119.2 ps
+  (run place-4, commit 70c563f) but is held back from main, because the
+  testbench catches 25 of its 30 drawn mutants, one short of the bar.
+- The only pass to GDS (route-1) used the older RTL of place-2 and no setup
+  repair after the clock tree. Its tree put the SRAM clocks up to 195 ps
+  late; the flow now moves each SRAM access gate up the tree, which gave
+  60.5 ps of skew before routing, but that tree has not been routed.
 - The block is 2.5 times its planned size (doc/spec.rst, "Size").
-- The clock tree, routing, GDS, IR analysis and the full sign-off run have
-  not been done, and the RTL is not frozen.
+- The RTL is not frozen.
 
 `signoff/pending` lists every open sign-off item with its figure.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | at most 128 cycles per event | 126.3 cycles | bench run `workload`, commit f43f047 |
+| Throughput | at most 128 cycles per event | 126.3 cycles (126.52 with the held-back rework) | bench run `workload`, commits f43f047 and 70c563f |
 | Pairs per event (workload) | at least 76 | 83.5 | bench run `workload`, commit f43f047 |
 | Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes 28 cycles before the pop) | bench, every run, commit f43f047 |
-| Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | **-309.4 ps** (TNS -275 ns), not met | run place-2 |
-| Hold at FF | 8 ps uncertainty | -1.1 ps before the clock tree | run place-2 |
+| Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | **-278.7 ps** (TNS -227 ns) for the RTL in main; -119.2 ps (TNS -33.9 ns) for the held-back rework; not met | runs place-3 (first measurement) and place-4 |
+| Core clock after routing | 1.111 ns | **-605 ps** at SS, no setup repair after the tree, place-2 RTL | run route-1 |
+| Hold at FF | 8 ps uncertainty | -20 ps at 46 queue SRAM inputs after routing | run route-1 |
 | Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
-| SLVT share | at most 35% of cells | 9.5% | run place-2 |
-| Scan | 16 chains within 10% | 16 chains of 861 to 862 flops | run place-2 |
-| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.7% placed, box 217.62 um | run place-2 |
-| Size | about 50,000 cells | 123,915 cells at synthesis, **2.5 times the plan** | run synth-3 |
-| Static IR drop | 3% per rail | not analysed | |
-| Memory BIST | March C- on all 22 macros | passes in RTL simulation, with a planted fault caught | bench runs `bist`, `bist_fault` |
-| Coverage | 90% of lines and branches | 98.0% lines, 97.2% branches | `signoff run --only coverage`, commit f43f047 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants`, commit f43f047 |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 315.5 ps routed (route-1); 60.5 ps before routing with the SRAM gates moved up the tree; insertion 215 ps | runs route-1 and the rebuilt tree in route-1's record |
+| SLVT share | at most 35% of cells | 9.5% placed, 8.8% routed | runs place-2, route-1 |
+| Scan | 16 chains within 10% | 16 chains of 861 to 862 flops, and they shift on the placed netlist | runs place-2, route-1 |
+| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.7% placed; 61.8% final | runs place-2, route-1 |
+| Size | about 50,000 cells | 124,665 cells at synthesis, **2.5 times the plan** | run place-3 (first measurement) |
+| Static IR drop | 3% per rail | 2.09% (14.6 mV) | `signoff run --only ir` on route-1 |
+| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on route-1's netlist | bench runs `bist`, `bist_fault`; gatesim on route-1 |
+| Coverage | 90% of lines and branches | passes (98.0% lines, 97.2% branches at f43f047) | `signoff run` of route-1 |
+| Mutants | 26 of 30, 14 of 20 in control | passes for the RTL in main; 25 of 30 for the held-back rework | sign-off run of route-1; `signoff run --only mutants` on commit 70c563f |
 
 ## Running it
 
@@ -67,7 +77,8 @@ takes about 45 minutes at 8 threads.
 | `make synth`, `floorplan`, `place` | the flow stages, results in `build/flow/` |
 | `make timing-place` | slow-corner timing of the placed design by unit |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | the full sign-off run (needs a final database) |
+| `make signoff` | rebuilds from a clean tree to GDS, writes the views and runs the sign-off command and the project's checks (hours) |
+| `make views` | the hand-off views from the final database (doc/handoff.rst) |
 | `python3 model/dmd_model.py` | the reference model's workload figures |
 
 ## Documents
@@ -76,7 +87,8 @@ takes about 45 minutes at 8 threads.
   clocks, resets and modes.
 - `doc/interface.rst`: ports, mesh messages, ring and registers.
 - `doc/microarchitecture.rst`: the signals between units and their figures.
-- `doc/floorplan.rst`: outline, macros, pins, power grid and scan.
+- `doc/floorplan.rst`: outline, macros, pins, power grid, clock tree and scan.
+- `doc/handoff.rst`: the hand-off views and the sign-off run.
 - `doc/integration.rst`: notes for the chip team.
 - `doc/design_review.rst`: the review findings and their fixes.
 - `doc/model.rst`, `doc/verification.rst`, `doc/testbench.rst`,
