@@ -231,7 +231,7 @@ Unit figures and rules
    * - Unit
      - Figure or rule
    * - Prediction unit
-     - Fixed latency of 33 cycles from `pr_valid` to `res_valid`, no stall. Products are carry-save trees registered before their final add, and each divider stage takes two steps, the second computed for both outcomes of the first. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
+     - Fixed latency of 34 cycles from `pr_valid` to `res_valid`, no stall. The last stage only registers the result again, so that it can be placed beside the running minimum. Products are carry-save trees registered before their final add, the cross term b and the discriminant's products use radix-4 Booth digits of |dv_s| and of a, and each divider stage compares the shifted remainder with one, two and three times the divisor at once. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
    * - Running minimum
      - A walk's entry reaches the insert FIFO two cycles after its last result, and `walk_empty` comes one cycle after it. The FIFO holds four entries and drops a push when full, so the commit unit keeps at most four walks in flight.
    * - Cell walker
@@ -241,7 +241,7 @@ Unit figures and rules
    * - Event queue
      - An insert takes 34 cycles from acceptance to `ins_done`, 36 with a pop in the same cycle, and the pop is done first. `head_valid` returns 3 cycles after a pop. Once the new entry has taken a slot, every later ripple step writes, so a displaced entry never moves behind an older entry with the same time. If every node is full and no entry is later than the new one, the new entry itself is evicted.
    * - Commit unit
-     - The datapath takes at most 28 cycles from the owner's read to the new states. Confirming reads both time words again, then writes the owner, then writes the partner with `pop` and `spec_confirm` in one cycle, so the pop to the velocity write-back is one cycle. Each cell-list update is a three-cycle read-modify-write. A queue eviction is checked against the owner's counter in the next cycle that the particle channel is free.
+     - The datapath takes at most 28 cycles from the owner's read to the new states. Its three multiplier lanes leave each product in carry-save form for the next step's adder, and the square root and the three dividers find three bits a cycle. A quotient of 2^18 or more is not computed, because it saturates the velocity whatever the old value. Confirming reads both time words again, then writes the owner, then writes the partner with `pop` and `spec_confirm` in one cycle, so the pop to the velocity write-back is one cycle. The partner's counter, read again, is compared in the cycle after it arrives, so a mismatch there squashes the peek in the owner's write cycle, and that cycle then writes nothing. Each cell-list update is a three-cycle read-modify-write. A queue eviction is checked against the owner's counter in the next cycle that the particle channel is free.
    * - Mesh port
      - Inbound ops 0 and 7 to 15 are dropped as one-flit messages. A two-flit header is taken even while a request waits, and only its payload waits. `block` stops acceptance only. `soft_clear` empties the outbound FIFO.
    * - BIST controller

@@ -5,66 +5,85 @@ module commit_isqrt (
     input  wire        reset,
     input  wire        start,
     input  wire [55:0] radicand,
-    output wire [27:0] root
+    output wire [27:0] root,
+    output wire [5:0]  root_copies
 );
 
-    reg  [29:0] remainder;
+    reg  [26:0] remainder;
     reg  [27:0] root_reg;
-    reg  [29:0] triple;
-    reg  [55:0] pending_bits;
-    reg  [2:0]  cycles_left;
+    reg  [53:0] pending_bits;
+    reg  [3:0]  cycles_left;
 
-    wire [29:0] remainder_mid;
-    wire [27:0] root_mid;
-    wire [29:0] triple_mid;
-    wire [29:0] remainder_next;
-    wire [27:0] root_next;
-    wire [29:0] triple_next;
+    // Copies of the root, the remainder and the next radicand bits split
+    // the fanout in the loop: the root register feeds only the output, one
+    // copy the lower four trials and another the upper three. The copies have no reset, and
+    // the second root copy is held inverted, so that synthesis does not
+    // merge any of them.
+    reg  [26:0] remainder_copy;
+    reg  [24:0] trial_root;
+    reg  [24:0] trial_root_inverted;
+    reg  [5:0]  radicand_bits_copy;
 
-    // Two radix-4 digits a cycle, so 56 radicand bits take seven cycles
-    commit_isqrt_step u_high (
-        .remainder_in  (remainder),
-        .root_in       (root_reg),
-        .triple_in     (triple),
-        .radicand_bits (pending_bits[55:52]),
-        .remainder_out (remainder_mid),
-        .root_out      (root_mid),
-        .triple_out    (triple_mid)
+    wire [26:0] remainder_next;
+    wire [2:0]  digit;
+
+    // Three root bits a cycle; the root register shows the finished high
+    // bits while the low ones are still being found
+    commit_isqrt_step u_step (
+        .remainder_in   (remainder),
+        .remainder_copy (remainder_copy),
+        .root_in        (trial_root),
+        .root_copy      (~trial_root_inverted),
+        .radicand_bits  (pending_bits[53:48]),
+        .radicand_copy  (radicand_bits_copy),
+        .remainder_out  (remainder_next),
+        .digit          (digit)
     );
 
-    commit_isqrt_step u_low (
-        .remainder_in  (remainder_mid),
-        .root_in       (root_mid),
-        .triple_in     (triple_mid),
-        .radicand_bits (pending_bits[51:48]),
-        .remainder_out (remainder_next),
-        .root_out      (root_next),
-        .triple_out    (triple_next)
-    );
+    // The top root bit follows from the top two radicand bits alone
+    wire [1:0]  top_bits;
+    wire        top_root;
+    wire [26:0] top_remainder;
 
-    // Load the radicand, then iterate seven times
+    assign top_bits      = radicand[55:54];
+    assign top_root      = top_bits != 2'd0;
+    assign top_remainder = {25'd0, top_bits[1] & top_bits[0], top_bits[1] & ~top_bits[0]};
+
+    // Load the radicand, then iterate nine times
     always @(posedge clk) begin
         if (reset) begin
-            remainder    <= 30'd0;
+            remainder    <= 27'd0;
             root_reg     <= 28'd0;
-            triple       <= 30'd1;
-            pending_bits <= 56'd0;
-            cycles_left  <= 3'd0;
+            pending_bits <= 54'd0;
+            cycles_left  <= 4'd0;
         end else if (start) begin
-            remainder    <= 30'd0;
-            root_reg     <= 28'd0;
-            triple       <= 30'd1;
-            pending_bits <= radicand;
-            cycles_left  <= 3'd7;
-        end else if (cycles_left != 3'd0) begin
+            remainder    <= top_remainder;
+            root_reg     <= {27'd0, top_root};
+            pending_bits <= radicand[53:0];
+            cycles_left  <= 4'd9;
+        end else if (cycles_left != 4'd0) begin
             remainder    <= remainder_next;
-            root_reg     <= root_next;
-            triple       <= triple_next;
-            pending_bits <= {pending_bits[47:0], 8'd0};
-            cycles_left  <= cycles_left - 3'd1;
+            root_reg     <= {root_reg[24:0], digit};
+            pending_bits <= {pending_bits[47:0], 6'd0};
+            cycles_left  <= cycles_left - 4'd1;
         end
     end
 
-    assign root = root_reg;
+    always @(posedge clk) begin
+        if (start) begin
+            remainder_copy      <= top_remainder;
+            radicand_bits_copy  <= radicand[53:48];
+            trial_root          <= {24'd0, top_root};
+            trial_root_inverted <= ~{24'd0, top_root};
+        end else if (cycles_left != 4'd0) begin
+            remainder_copy      <= remainder_next;
+            radicand_bits_copy  <= pending_bits[47:42];
+            trial_root          <= {trial_root[21:0], digit};
+            trial_root_inverted <= ~{trial_root[21:0], digit};
+        end
+    end
+
+    assign root        = root_reg;
+    assign root_copies = {~trial_root_inverted[2:0], trial_root[2:0]};
 
 endmodule

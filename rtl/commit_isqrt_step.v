@@ -1,53 +1,84 @@
-// Square root step, one radix-4 digit
+// Square root step, one radix-8 digit
 
 module commit_isqrt_step (
-    input  wire [29:0] remainder_in,
-    input  wire [27:0] root_in,
-    input  wire [29:0] triple_in,
-    input  wire [3:0]  radicand_bits,
-    output wire [29:0] remainder_out,
-    output wire [27:0] root_out,
-    output wire [29:0] triple_out
+    input  wire [26:0] remainder_in,
+    input  wire [26:0] remainder_copy,
+    input  wire [24:0] root_in,
+    input  wire [24:0] root_copy,
+    input  wire [5:0]  radicand_bits,
+    input  wire [5:0]  radicand_copy,
+    output reg  [26:0] remainder_out,
+    output reg  [2:0]  digit
 );
 
-    // Trial values (8y + d) * d for d = 1, 2, 3. The triple register holds
-    // 3y + 1, so 24y + 9 needs no adder on the compare path.
-    wire [33:0] trial_base;
-    wire [34:0] trial_one;
-    wire [34:0] trial_two;
-    wire [34:0] trial_three;
+    // Trial values (16y + d) * d for d = 1 to 7, each formed from at most
+    // three shifted copies of the root y so far. The copies of the root,
+    // the remainder and the radicand bits feed the upper three trials, to
+    // halve the fanout.
+    wire [32:0] trial_base;
+    wire [33:0] base;
+    wire [33:0] base_copy;
+    wire [33:0] root_16;
+    wire [33:0] root_32;
+    wire [33:0] root_64;
+    wire [33:0] copy_16;
+    wire [33:0] copy_32;
+    wire [33:0] copy_64;
+    wire [33:0] copy_128;
+    wire [33:0] trial_one;
+    wire [33:0] trial_two;
+    wire [33:0] trial_three;
+    wire [33:0] trial_four;
+    wire [33:0] trial_five;
+    wire [33:0] trial_six;
+    wire [33:0] trial_seven;
 
-    assign trial_base  = {remainder_in, radicand_bits};
-    assign trial_one   = {1'b0, trial_base} - {4'b0, root_in, 3'b001};
-    assign trial_two   = {1'b0, trial_base} - {3'b0, root_in, 4'b0100};
-    assign trial_three = {1'b0, trial_base} - {2'b0, triple_in, 3'b001};
+    assign trial_base = {remainder_in, radicand_bits};
+    assign base       = {1'b0, trial_base};
+    assign base_copy  = {1'b0, remainder_copy, radicand_copy};
+    assign root_16    = {5'd0, root_in, 4'd0};
+    assign root_32    = {4'd0, root_in, 5'd0};
+    assign root_64    = {3'd0, root_in, 6'd0};
+    assign copy_16    = {5'd0, root_copy, 4'd0};
+    assign copy_32    = {4'd0, root_copy, 5'd0};
+    assign copy_64    = {3'd0, root_copy, 6'd0};
+    assign copy_128   = {2'd0, root_copy, 7'd0};
+
+    assign trial_one   = base - root_16 - 34'd1;
+    assign trial_two   = base - root_32 - 34'd4;
+    assign trial_three = base - root_16 - root_32 - 34'd9;
+    assign trial_four  = base - root_64 - 34'd16;
+    assign trial_five  = base_copy - copy_16 - copy_64 - 34'd25;
+    assign trial_six   = base_copy - copy_32 - copy_64 - 34'd36;
+    assign trial_seven = base_copy - copy_128 + copy_16 - 34'd49;
 
     // Pick the largest digit that leaves a remainder of zero or more
-    wire fits_one;
-    wire fits_two;
-    wire fits_three;
-
-    assign fits_one   = ~trial_one[34];
-    assign fits_two   = ~trial_two[34];
-    assign fits_three = ~trial_three[34];
-
-    wire [1:0] digit;
-
-    assign digit = fits_three ? 2'd3 : (fits_two ? 2'd2 : (fits_one ? 2'd1 : 2'd0));
-
-    assign remainder_out = fits_three ? trial_three[29:0] : (fits_two ? trial_two[29:0] : (fits_one ? trial_one[29:0] : trial_base[29:0]));
-    assign root_out      = {root_in[25:0], digit};
-
-    // Update 3y + 1 for y' = 4y + d, which is 4 * (3y + 1) + 3d - 3
-    wire [27:0] triple_less;
-    wire [27:0] triple_more;
-
-    assign triple_less = triple_in[27:0] - 28'd1;
-    assign triple_more = triple_in[27:0] + 28'd1;
-
-    assign triple_out = (digit == 2'd0) ? {triple_less, 2'b01} :
-                        (digit == 2'd1) ? {triple_in[27:0], 2'b00} :
-                        (digit == 2'd2) ? {triple_in[27:0], 2'b11} :
-                                          {triple_more, 2'b10};
+    always @(*) begin
+        if (!trial_seven[33]) begin
+            digit         = 3'd7;
+            remainder_out = trial_seven[26:0];
+        end else if (!trial_six[33]) begin
+            digit         = 3'd6;
+            remainder_out = trial_six[26:0];
+        end else if (!trial_five[33]) begin
+            digit         = 3'd5;
+            remainder_out = trial_five[26:0];
+        end else if (!trial_four[33]) begin
+            digit         = 3'd4;
+            remainder_out = trial_four[26:0];
+        end else if (!trial_three[33]) begin
+            digit         = 3'd3;
+            remainder_out = trial_three[26:0];
+        end else if (!trial_two[33]) begin
+            digit         = 3'd2;
+            remainder_out = trial_two[26:0];
+        end else if (!trial_one[33]) begin
+            digit         = 3'd1;
+            remainder_out = trial_one[26:0];
+        end else begin
+            digit         = 3'd0;
+            remainder_out = trial_base[26:0];
+        end
+    end
 
 endmodule

@@ -158,6 +158,7 @@ module commit_unit (
     reg  [23:0] event_time;
     reg         stale_partner;
     reg         reread_mismatch;
+    reg         partner_mismatch;
     reg         head_time_armed;
     reg  [23:0] report_time;
     reg  [23:0] horizon_seen;
@@ -178,12 +179,85 @@ module commit_unit (
     assign partner_id = peek_entry[16:8];
     assign crossing   = (owner_id == partner_id);
 
-    // Full event time of a queue entry
-    wire [19:0] head_offset;
+    // Compares on the queue head and the event time. Each borrow is found in
+    // 4-bit groups, from the group's own borrow and whether a borrow from
+    // below passes it. The group results are kept, because flat synthesis
+    // otherwise maps a compare onto a ripple chain as long as its width.
+    wire [23:0] horizon_low;
+    wire [23:0] event_low;
+    wire [23:0] request_low;
+    wire [47:0] head_padded;
+    wire [47:0] peek_padded;
+
+    (* keep *) wire [4:0]  wrap_group_less;
+    (* keep *) wire [4:0]  wrap_group_pass;
+    (* keep *) wire [4:0]  borrow_group_less;
+    (* keep *) wire [4:0]  borrow_group_pass;
+    (* keep *) wire [5:0]  horizon_group_less;
+    (* keep *) wire [5:0]  horizon_group_pass;
+    (* keep *) wire [5:0]  update_group_less;
+    (* keep *) wire [5:0]  update_group_pass;
+    (* keep *) wire [11:0] head_group_equal;
+
+    assign horizon_low = {1'b0, horizon[22:0]};
+    assign event_low   = {1'b0, event_time[22:0]};
+    assign request_low = {1'b0, req_time[22:0]};
+    assign head_padded = {2'b00, head_entry};
+    assign peek_padded = {2'b00, peek_entry};
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : head_group
+            assign wrap_group_less[g]    = (head_entry[4*g+29:4*g+26] < now[4*g+3:4*g]);
+            assign wrap_group_pass[g]    = &(~head_entry[4*g+29:4*g+26] | now[4*g+3:4*g]);
+            assign borrow_group_less[g]  = (req_time[4*g+3:4*g] < head_entry[4*g+29:4*g+26]);
+            assign borrow_group_pass[g]  = &(~req_time[4*g+3:4*g] | head_entry[4*g+29:4*g+26]);
+        end
+        for (g = 0; g < 6; g = g + 1) begin : event_group
+            assign horizon_group_less[g]  = (horizon_low[4*g+3:4*g] < event_low[4*g+3:4*g]);
+            assign horizon_group_pass[g]  = &(~horizon_low[4*g+3:4*g] | event_low[4*g+3:4*g]);
+            assign update_group_less[g]   = (request_low[4*g+3:4*g] < event_low[4*g+3:4*g]);
+            assign update_group_pass[g]   = &(~request_low[4*g+3:4*g] | event_low[4*g+3:4*g]);
+        end
+        for (g = 0; g < 12; g = g + 1) begin : entry_group
+            assign head_group_equal[g] = (head_padded[4*g+3:4*g] == peek_padded[4*g+3:4*g]);
+        end
+    endgenerate
+
+    // Combine the groups, lowest first
+    reg head_wrap;
+    reg request_borrow;
+    reg horizon_borrow;
+    reg update_borrow;
+
+    integer group;
+
+    always @* begin
+        head_wrap = 1'b0;
+        request_borrow = 1'b0;
+        for (group = 0; group < 5; group = group + 1) begin
+            head_wrap = wrap_group_less[group] | (wrap_group_pass[group] & head_wrap);
+            request_borrow = borrow_group_less[group] | (borrow_group_pass[group] & request_borrow);
+        end
+        horizon_borrow = 1'b0;
+        update_borrow = 1'b0;
+        for (group = 0; group < 6; group = group + 1) begin
+            horizon_borrow = horizon_group_less[group] | (horizon_group_pass[group] & horizon_borrow);
+            update_borrow = update_group_less[group] | (update_group_pass[group] & update_borrow);
+        end
+    end
+
+    wire head_equal;
+
+    assign head_equal = &head_group_equal;
+
+    // Full event time of a queue entry. The entry lies within the window
+    // after now, so its time is now's epoch above bit 20, plus one when the
+    // 20-bit time has wrapped below now. A compare replaces the two adds.
     wire [23:0] head_time;
 
-    assign head_offset = head_entry[45:26] - now[19:0];
-    assign head_time   = now + {4'd0, head_offset};
+    assign head_time = {now[23:20] + {3'd0, head_wrap}, head_entry[45:26]};
 
     // Datapath
     wire         datapath_start;
@@ -279,20 +353,20 @@ module commit_unit (
     assign owner_message   = owner_halo_cell ? MSG_MIGRATE : MSG_HALO_EXPORT;
     assign partner_message = partner_halo_cell ? MSG_MIGRATE : MSG_HALO_EXPORT;
 
-    // Time comparisons, modulo 2^24
-    wire [23:0] horizon_gap;
-    wire [23:0] update_gap;
-    wire [23:0] head_update_gap;
-    wire        beyond_horizon;
-    wire        update_first;
-    wire        update_before_head;
+    // Time comparisons, modulo 2^24, by the sign of the difference
+    wire beyond_horizon;
+    wire update_first;
 
-    assign horizon_gap        = horizon - event_time;
-    assign update_gap         = req_time - event_time;
-    assign head_update_gap    = req_time - head_time;
-    assign beyond_horizon     = horizon_gap[23];
-    assign update_first       = update_gap[23];
-    assign update_before_head = head_update_gap[23];
+    assign beyond_horizon = horizon[23] ^ event_time[23] ^ horizon_borrow;
+    assign update_first   = req_time[23] ^ event_time[23] ^ update_borrow;
+
+    // Take the sign of req_time - head_time from the two 20-bit borrows and
+    // the epochs, so that no add waits for head_time
+    wire [3:0] request_epoch_gap;
+    wire       update_before_head;
+
+    assign request_epoch_gap  = req_time[23:20] - now[23:20] - {3'd0, head_wrap} - {3'd0, request_borrow};
+    assign update_before_head = request_epoch_gap[3];
 
     // Commit permission and the horizon stop
     wire any_error;
@@ -310,13 +384,38 @@ module commit_unit (
     wire request_go;
 
     assign update_waiting = req_valid && (req_op == OP_HALO_UPDATE);
-    assign update_clear   = (untagged_walks == 6'd0) && (tagged_walks == 6'd0) && queue_idle && (!head_valid || update_before_head);
-    assign request_go     = req_valid && !bist_running && (!update_waiting || update_clear);
+
+    // Register the order of a waiting update and the head. The registered
+    // compare is current when the queue was idle and the same update was
+    // already waiting in the cycle before, so a new update or a new head
+    // waits one cycle for it. This keeps the head arithmetic off the
+    // sequencer's decision.
+    reg update_before_head_reg;
+    reg update_compare_current;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            update_before_head_reg <= 1'b0;
+            update_compare_current <= 1'b0;
+        end else begin
+            update_before_head_reg <= update_before_head;
+            update_compare_current <= queue_idle && update_waiting && !req_ready;
+        end
+    end
+
+    wire update_precedes;
+    wire update_may_precede;
+
+    assign update_precedes    = update_compare_current && update_before_head_reg;
+    assign update_may_precede = !update_compare_current || update_before_head_reg;
+
+    assign update_clear = (untagged_walks == 6'd0) && (tagged_walks == 6'd0) && queue_idle && (!head_valid || update_precedes);
+    assign request_go   = req_valid && !bist_running && (!update_waiting || update_clear);
 
     // Do not peek a head that a waiting update must precede
     wire peek_go;
 
-    assign peek_go = head_valid && queue_idle && !bist_running && !(update_waiting && update_before_head);
+    assign peek_go = head_valid && queue_idle && !bist_running && !(update_waiting && update_may_precede);
 
     // Conditions of the open peek
     wire head_same;
@@ -328,7 +427,7 @@ module commit_unit (
     assign peek_open = (state == S_COMPUTE) || (state == S_WALK_OWNER) || (state == S_WALK_PARTNER) ||
                        (state == S_CONFIRM_WAIT) || (state == S_REREAD_OWNER) || (state == S_REREAD_PARTNER) ||
                        (state == S_REREAD_CHECK);
-    assign head_moved = queue_idle && (!head_valid || (head_entry != peek_entry));
+    assign head_moved = queue_idle && (!head_valid || !head_equal);
     // Register the squash causes, because the broadcast reaches every unit; a squash one cycle late is safe since confirm needs head_same
     reg squash_cause;
 
@@ -339,9 +438,13 @@ module commit_unit (
             squash_cause <= head_moved || !may_commit || (update_waiting && update_first);
     end
 
-    assign squash_now = peek_open && (squash_cause ||
-                        ((state == S_REREAD_CHECK) && (reread_mismatch || (cp_rtime[3:0] != peek_entry[3:0]))));
-    assign head_same     = queue_idle && head_valid && (head_entry == peek_entry);
+    // The partner's counter, read again, arrives late from its bank, so it is
+    // registered and a mismatch squashes in the owner's write cycle instead
+    wire write_refused;
+
+    assign write_refused = (state == S_WRITE_OWNER) && partner_mismatch;
+    assign squash_now    = (peek_open && (squash_cause || ((state == S_REREAD_CHECK) && reread_mismatch))) || write_refused;
+    assign head_same     = queue_idle && head_valid && head_equal;
     assign confirm_ready = (untagged_walks == 6'd0) && head_same;
 
     // Hold at the head while commits are not allowed
@@ -419,6 +522,7 @@ module commit_unit (
             report_time     <= 24'd0;
             stale_partner   <= 1'b0;
             reread_mismatch <= 1'b0;
+            partner_mismatch <= 1'b0;
             target_id       <= 9'd0;
             refused         <= 1'b0;
             cell_id         <= 9'd0;
@@ -544,6 +648,7 @@ module commit_unit (
                         state <= S_REREAD_CHECK;
                 end
                 S_REREAD_CHECK: begin
+                    partner_mismatch <= (cp_rtime[3:0] != peek_entry[3:0]);
                     if (squash_now)
                         state <= S_IDLE;
                     else
@@ -552,7 +657,10 @@ module commit_unit (
 
                 // Write back, then update the cell lists and send the messages
                 S_WRITE_OWNER: begin
-                    state <= crossing ? S_CELLS_OWNER : S_WRITE_PARTNER;
+                    if (write_refused)
+                        state <= S_IDLE;
+                    else
+                        state <= crossing ? S_CELLS_OWNER : S_WRITE_PARTNER;
                 end
                 S_WRITE_PARTNER: begin
                     state <= S_CELLS_OWNER;
@@ -689,7 +797,7 @@ module commit_unit (
     wire commit_pop;
 
     assign drop_pop     = (state == S_DROP) && head_same;
-    assign commit_pop   = crossing ? (state == S_WRITE_OWNER) : (state == S_WRITE_PARTNER);
+    assign commit_pop   = crossing ? ((state == S_WRITE_OWNER) && !write_refused) : (state == S_WRITE_PARTNER);
     assign pop          = drop_pop || commit_pop;
     assign spec_confirm = commit_pop;
     assign spec_squash  = squash_now;
@@ -737,26 +845,47 @@ module commit_unit (
     wire       walk_push;
     wire [1:0] untagged_done;
     wire [1:0] tagged_done;
-    wire [5:0] untagged_next;
 
     assign walk_push     = walk_valid && walk_ready;
     assign untagged_done = {1'b0, ins_done} + {1'b0, walker_empty && !walker_empty_tag} + {1'b0, min_empty && !min_empty_tag};
     assign tagged_done   = {1'b0, walker_empty && walker_empty_tag} + {1'b0, min_empty && min_empty_tag};
-    assign untagged_next = untagged_walks + {5'd0, walk_push && !walk_tag} - {4'd0, untagged_done};
+
+    // Count the ended walks first, with and without a new push, and let the
+    // push, confirm and squash only select. They come late from the
+    // sequencer, so the sums are kept apart from them.
+    (* keep *) wire [5:0] untagged_base;
+    (* keep *) wire [5:0] untagged_step;
+    (* keep *) wire [5:0] tagged_base;
+    (* keep *) wire [5:0] tagged_step;
+    (* keep *) wire [5:0] merged_base;
+    (* keep *) wire [5:0] merged_step;
+
+    assign untagged_base = untagged_walks - {4'd0, untagged_done};
+    assign untagged_step = untagged_base + 6'd1;
+    assign tagged_base   = tagged_walks - {4'd0, tagged_done};
+    assign tagged_step   = tagged_base + 6'd1;
+    assign merged_base   = untagged_base + tagged_base;
+    assign merged_step   = merged_base + 6'd1;
+
+    wire push_untagged;
+    wire push_tagged;
+
+    assign push_untagged = walk_push && !walk_tag;
+    assign push_tagged   = walk_push && walk_tag;
 
     always @(posedge clk) begin
         if (clear || bist_running) begin
             untagged_walks <= 6'd0;
             tagged_walks   <= 6'd0;
         end else if (spec_confirm) begin
-            untagged_walks <= untagged_next + tagged_walks + {5'd0, walk_push && walk_tag} - {4'd0, tagged_done};
+            untagged_walks <= walk_push ? merged_step : merged_base;
             tagged_walks   <= 6'd0;
         end else if (spec_squash) begin
-            untagged_walks <= untagged_next;
+            untagged_walks <= push_untagged ? untagged_step : untagged_base;
             tagged_walks   <= 6'd0;
         end else begin
-            untagged_walks <= untagged_next;
-            tagged_walks   <= tagged_walks + {5'd0, walk_push && walk_tag} - {4'd0, tagged_done};
+            untagged_walks <= push_untagged ? untagged_step : untagged_base;
+            tagged_walks   <= push_tagged ? tagged_step : tagged_base;
         end
     end
 
@@ -792,7 +921,7 @@ module commit_unit (
 
     assign request_write = (state == S_PART_APPLY) && ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE) ||
                            (((req_op == OP_HALO_UPDATE) || (req_op == OP_REMOVE)) && request_target_live));
-    assign commit_write  = (state == S_WRITE_OWNER) || (state == S_WRITE_PARTNER);
+    assign commit_write  = ((state == S_WRITE_OWNER) && !write_refused) || (state == S_WRITE_PARTNER);
 
     assign sequencer_access = (state == S_PEEK_OWNER) || (state == S_PEEK_PARTNER) || (state == S_REREAD_OWNER) ||
                               (state == S_REREAD_PARTNER) || (state == S_PART_READ) || request_write || commit_write;
@@ -918,7 +1047,7 @@ module commit_unit (
 
     assign cell_overflow_set = (state == S_CELL_WRITE_NEW) && cell_full;
     assign store_full_set    = (state == S_LOAD_WAIT) && alloc_done && !alloc_ok;
-    assign alias_set         = ((state == S_WRITE_OWNER) && owner_alias) || ((state == S_WRITE_PARTNER) && partner_alias) ||
+    assign alias_set         = ((state == S_WRITE_OWNER) && !write_refused && owner_alias) || ((state == S_WRITE_PARTNER) && partner_alias) ||
                                (request_write && (req_op == OP_HALO_UPDATE) && !request_removal && request_alias);
     assign overflow_set      = (evict_reading && (cp_rtime[3:0] == evict_held[7:4])) || (evict_valid && evict_pending && !evict_reading);
 
@@ -952,6 +1081,91 @@ module commit_unit (
     assign drop_count  = drop_pop;
     assign cycle_count = run && !stopped && !any_error;
 
+    // Register the counted events, which come late from the sequencer, so
+    // that each counter shows an event one cycle after it
+    reg event_counted;
+    reg cycle_counted;
+    reg walk_counted;
+    reg squash_counted;
+    reg drop_counted;
+
+    always @(posedge clk) begin
+        if (clear || clear_counters) begin
+            event_counted  <= 1'b0;
+            cycle_counted  <= 1'b0;
+            walk_counted   <= 1'b0;
+            squash_counted <= 1'b0;
+            drop_counted   <= 1'b0;
+        end else begin
+            event_counted  <= run && commit_pop;
+            cycle_counted  <= cycle_count;
+            walk_counted   <= run && walk_push;
+            squash_counted <= run && spec_squash;
+            drop_counted   <= run && drop_count;
+        end
+    end
+
+    // Increment the counters in 4-bit groups. The all-ones flag of each group
+    // is kept, so that the carry into a group is a short AND of flags and not
+    // a 32-stage ripple chain. The carry out of the top group marks a
+    // saturated count.
+    (* keep *) wire [7:0] events_group_full;
+    (* keep *) wire [7:0] cycles_group_full;
+    (* keep *) wire [7:0] walks_group_full;
+    (* keep *) wire [3:0] squashes_group_full;
+    (* keep *) wire [3:0] stale_drops_group_full;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : counter_group
+            assign events_group_full[g] = &count_events[4*g+3:4*g];
+            assign cycles_group_full[g] = &count_cycles[4*g+3:4*g];
+            assign walks_group_full[g]  = &count_walks[4*g+3:4*g];
+        end
+        for (g = 0; g < 4; g = g + 1) begin : short_counter_group
+            assign squashes_group_full[g]    = &count_squashes[4*g+3:4*g];
+            assign stale_drops_group_full[g] = &count_stale_drops[4*g+3:4*g];
+        end
+    endgenerate
+
+    reg [32:0] events_plus;
+    reg [32:0] cycles_plus;
+    reg [32:0] walks_plus;
+    reg [16:0] squashes_plus;
+    reg [16:0] stale_drops_plus;
+    reg        events_carry;
+    reg        cycles_carry;
+    reg        walks_carry;
+    reg        squashes_carry;
+    reg        stale_drops_carry;
+
+    always @* begin
+        events_carry = 1'b1;
+        cycles_carry = 1'b1;
+        walks_carry = 1'b1;
+        for (group = 0; group < 8; group = group + 1) begin
+            events_plus[4*group +: 4] = count_events[4*group +: 4] + {3'd0, events_carry};
+            cycles_plus[4*group +: 4] = count_cycles[4*group +: 4] + {3'd0, cycles_carry};
+            walks_plus[4*group +: 4]  = count_walks[4*group +: 4] + {3'd0, walks_carry};
+            events_carry = events_carry & events_group_full[group];
+            cycles_carry = cycles_carry & cycles_group_full[group];
+            walks_carry  = walks_carry & walks_group_full[group];
+        end
+        events_plus[32] = events_carry;
+        cycles_plus[32] = cycles_carry;
+        walks_plus[32]  = walks_carry;
+
+        squashes_carry = 1'b1;
+        stale_drops_carry = 1'b1;
+        for (group = 0; group < 4; group = group + 1) begin
+            squashes_plus[4*group +: 4]    = count_squashes[4*group +: 4] + {3'd0, squashes_carry};
+            stale_drops_plus[4*group +: 4] = count_stale_drops[4*group +: 4] + {3'd0, stale_drops_carry};
+            squashes_carry    = squashes_carry & squashes_group_full[group];
+            stale_drops_carry = stale_drops_carry & stale_drops_group_full[group];
+        end
+        squashes_plus[16]    = squashes_carry;
+        stale_drops_plus[16] = stale_drops_carry;
+    end
+
     always @(posedge clk) begin
         if (clear || clear_counters) begin
             count_events       <= 32'd0;
@@ -961,22 +1175,22 @@ module commit_unit (
             count_stale_drops  <= 16'd0;
             max_commit_latency <= 8'd0;
             max_epoch_count    <= 4'd0;
-        end else if (run) begin
-            if (commit_pop && (count_events != 32'hFFFFFFFF))
-                count_events <= count_events + 32'd1;
-            if (cycle_count && (count_cycles != 32'hFFFFFFFF))
-                count_cycles <= count_cycles + 32'd1;
-            if (walk_push && (count_walks != 32'hFFFFFFFF))
-                count_walks <= count_walks + 32'd1;
-            if (spec_squash && (count_squashes != 16'hFFFF))
-                count_squashes <= count_squashes + 16'd1;
-            if (drop_count && (count_stale_drops != 16'hFFFF))
-                count_stale_drops <= count_stale_drops + 16'd1;
+        end else begin
+            if (event_counted && !events_plus[32])
+                count_events <= events_plus[31:0];
+            if (cycle_counted && !cycles_plus[32])
+                count_cycles <= cycles_plus[31:0];
+            if (walk_counted && !walks_plus[32])
+                count_walks <= walks_plus[31:0];
+            if (squash_counted && !squashes_plus[16])
+                count_squashes <= squashes_plus[15:0];
+            if (drop_counted && !stale_drops_plus[16])
+                count_stale_drops <= stale_drops_plus[15:0];
 
             // The pop shares its cycle with the last state write, one cycle of latency
-            if (commit_pop && (max_commit_latency == 8'd0))
+            if (run && commit_pop && (max_commit_latency == 8'd0))
                 max_commit_latency <= 8'd1;
-            if ((commit_write || request_write) && (epoch_written > max_epoch_count))
+            if (run && (commit_write || request_write) && (epoch_written > max_epoch_count))
                 max_epoch_count <= epoch_written;
         end
     end

@@ -52,7 +52,8 @@ module event_queue #(
     reg [45:0] entry;
 
     // Node outputs
-    wire [QUEUE_NODES-1:0] tail_later;
+    wire [QUEUE_NODES-1:0] candidate_next;
+    wire [QUEUE_NODES-1:0] candidate;
     wire [QUEUE_NODES-1:0] full;
     wire [QUEUE_NODES-1:0] occupied;
     wire [QUEUE_NODES-1:0] ripple_end;
@@ -65,29 +66,47 @@ module event_queue #(
 
     assign idle       = (state == STATE_IDLE);
     assign ins_ready  = idle & ~clear;
-    assign head_valid = idle & (count != 10'd0) & ~clear;
+    assign head_valid = idle & occupied[0] & ~clear;
     assign head_entry = node_head[0];
     assign accept     = ins_valid & ins_ready;
     assign pop_accept = pop & head_valid;
 
-    // Compare the new entry with every tail, from the port when idle
-    wire [19:0] probe_time;
+    // Find the target node and the full nodes behind it. Each group of four
+    // nodes also registers whether any of its nodes is a candidate, so that
+    // the OR over the nodes ahead takes at most three group flags and three
+    // node flags in the decide step.
+    localparam GROUPS = (QUEUE_NODES + 3) / 4;
 
-    assign probe_time = idle ? ins_entry[45:26] : entry[45:26];
+    wire [4*GROUPS-1:0] candidate_padded;
+    reg  [GROUPS-1:0]   group_candidate;
 
-    // Find the target node and the full nodes behind it
-    reg [QUEUE_NODES-1:0] candidate;
+    assign candidate_padded = {{(4*GROUPS-QUEUE_NODES){1'b0}}, candidate_next};
+
+    genvar g;
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : candidate_group
+            always @(posedge clk) begin
+                group_candidate[g] <= |candidate_padded[4*g+3:4*g];
+            end
+        end
+    endgenerate
+
     reg [QUEUE_NODES-1:0] ahead;
     reg [QUEUE_NODES-1:0] target;
     reg [QUEUE_NODES-1:0] receive;
 
+    integer i;
     integer j;
 
     always @* begin
-        candidate = tail_later | ~full;
-        ahead[0] = 1'b0;
-        for (j = 1; j < QUEUE_NODES; j = j + 1)
-            ahead[j] = |(candidate & ({QUEUE_NODES{1'b1}} >> (QUEUE_NODES - j)));
+        for (j = 0; j < QUEUE_NODES; j = j + 1) begin
+            ahead[j] = 1'b0;
+            for (i = 0; i < j / 4; i = i + 1)
+                ahead[j] = ahead[j] | group_candidate[i];
+            for (i = 4 * (j / 4); i < j; i = i + 1)
+                ahead[j] = ahead[j] | candidate[i];
+        end
         target = candidate & ~ahead;
         receive[0] = 1'b0;
         for (j = 1; j < QUEUE_NODES; j = j + 1)
@@ -97,12 +116,10 @@ module event_queue #(
     wire queue_full;
     wire no_target;
     wire decide;
-    wire pop_start;
 
     assign queue_full = full[QUEUE_NODES-1];
-    assign no_target  = ~|candidate;
+    assign no_target  = ~|group_candidate;
     assign decide     = (state == STATE_DECIDE);
-    assign pop_start  = (state == STATE_POP);
 
     // Sequence
     always @(posedge clk) begin
@@ -157,13 +174,72 @@ module event_queue #(
             entry <= ins_entry;
     end
 
-    // Entry count and its peak
+    // Registered copies of the decide, pop and pop load steps, one for each
+    // group of four nodes, so that the steps reach the far nodes from a
+    // local flop. Each copy's register is kept, because synthesis would
+    // merge the copies.
+    wire decide_next;
+    wire pop_next;
+
+    assign decide_next = (idle & accept & ~pop_accept) | ((state == STATE_POP_LOAD) & pending);
+    assign pop_next    = pop_accept;
+
+    reg [GROUPS-1:0] decide_copy;
+    reg [GROUPS-1:0] pop_copy;
+    reg [GROUPS-1:0] pop_load_copy;
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : step_copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (clear) begin
+                    decide_copy[g] <= 1'b0;
+                    pop_copy[g] <= 1'b0;
+                    pop_load_copy[g] <= 1'b0;
+                end else begin
+                    decide_copy[g] <= decide_next;
+                    pop_copy[g] <= pop_next;
+                    pop_load_copy[g] <= pop_copy[g];
+                end
+            end
+        end
+    endgenerate
+
+    // Compare the new entry with every tail in the cycle before the decide
+    // step, which is either the accepting idle cycle or the pop load of a
+    // pending insert. The compare is not used in any other cycle, so the
+    // port is taken unless the group's own copy marks the pop load.
+    wire [19:0] probe_time [0:GROUPS-1];
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : probe_group
+            assign probe_time[g] = pop_load_copy[g] ? entry[45:26] : ins_entry[45:26];
+        end
+    endgenerate
+
+    // Entry count and its peak. The pop and the insert are registered before
+    // they step the count, because the pop arrives late from the commit unit,
+    // so the count follows one cycle behind. The queue is not empty exactly
+    // when node 0 holds an entry, so head_valid does not wait for the count.
+    reg count_pop;
+    reg count_insert;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            count_pop <= 1'b0;
+            count_insert <= 1'b0;
+        end else begin
+            count_pop <= pop_accept;
+            count_insert <= decide & ~queue_full;
+        end
+    end
+
     always @(posedge clk) begin
         if (clear)
             count <= 10'd0;
-        else if (pop_accept)
+        else if (count_pop)
             count <= count - 10'd1;
-        else if (decide & ~queue_full)
+        else if (count_insert)
             count <= count + 10'd1;
     end
 
@@ -211,34 +287,35 @@ module event_queue #(
             end
 
             queue_node u_node (
-                .clk           (clk),
-                .reset         (reset),
-                .soft_clear    (soft_clear),
-                .test_enable   (test_enable),
-                .probe_time    (probe_time),
-                .decide        (decide),
-                .target        (target[k]),
-                .receive       (receive[k]),
-                .new_entry     (entry),
-                .front_entry   (front_entry),
-                .pop_start     (pop_start),
-                .next_occupied (next_occupied),
-                .next_head     (next_head),
-                .tail_later    (tail_later[k]),
-                .full          (full[k]),
-                .occupied      (occupied[k]),
-                .ripple_end    (ripple_end[k]),
-                .head_entry    (node_head[k]),
-                .tail_entry    (node_tail[k]),
-                .bist_select   (bist_select),
-                .bist_ce       (bist_ce),
-                .bist_we       (bist_we),
-                .bist_addr     (bist_addr),
-                .bist_data     (bist_data),
-                .bist_compare  (bist_compare),
-                .bist_expect   (bist_expect),
-                .bist_clear    (bist_clear),
-                .bist_fail     (bist_fail[k])
+                .clk            (clk),
+                .reset          (reset),
+                .soft_clear     (soft_clear),
+                .test_enable    (test_enable),
+                .probe_time     (probe_time[k/4]),
+                .decide         (decide_copy[k/4]),
+                .target         (target[k]),
+                .receive        (receive[k]),
+                .new_entry      (entry),
+                .front_entry    (front_entry),
+                .pop_start      (pop_copy[k/4]),
+                .next_occupied  (next_occupied),
+                .next_head      (next_head),
+                .candidate_next (candidate_next[k]),
+                .candidate      (candidate[k]),
+                .full           (full[k]),
+                .occupied       (occupied[k]),
+                .ripple_end     (ripple_end[k]),
+                .head_entry     (node_head[k]),
+                .tail_entry     (node_tail[k]),
+                .bist_select    (bist_select),
+                .bist_ce        (bist_ce),
+                .bist_we        (bist_we),
+                .bist_addr      (bist_addr),
+                .bist_data      (bist_data),
+                .bist_compare   (bist_compare),
+                .bist_expect    (bist_expect),
+                .bist_clear     (bist_clear),
+                .bist_fail      (bist_fail[k])
             );
         end
     endgenerate

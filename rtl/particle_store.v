@@ -400,12 +400,50 @@ module particle_store (
     assign pr_state     = stage_forward ? forward_state : (stage_bank ? state1_rdata : state0_rdata);
     assign pr_time      = stage_forward ? forward_time : (stage_bank ? time1_rdata : time0_rdata);
 
-    // Count pairs, saturating
+    // Count pairs, saturating. The count is incremented in 4-bit groups
+    // whose all-ones flags are kept, so that the carry into a group is a
+    // short AND and not a ripple chain. The carry out of the top group marks
+    // a saturated count.
+    (* keep *) wire [7:0] pairs_group_full;
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : pairs_group
+            assign pairs_group_full[g] = &count_pairs[4*g+3:4*g];
+        end
+    endgenerate
+
+    reg [32:0] pairs_plus;
+    reg        pairs_carry;
+
+    integer group;
+
+    always @* begin
+        pairs_carry = 1'b1;
+        for (group = 0; group < 8; group = group + 1) begin
+            pairs_plus[4*group +: 4] = count_pairs[4*group +: 4] + {3'd0, pairs_carry};
+            pairs_carry = pairs_carry & pairs_group_full[group];
+        end
+        pairs_plus[32] = pairs_carry;
+    end
+
+    // Register the counted pair, which waits for the squash, so that the
+    // count shows a pair one cycle after it
+    reg pair_counted;
+
+    always @(posedge clk) begin
+        if (clear || clear_counters)
+            pair_counted <= 1'b0;
+        else
+            pair_counted <= run && pr_valid && !stage_start;
+    end
+
     always @(posedge clk) begin
         if (clear || clear_counters)
             count_pairs <= 32'd0;
-        else if (run && pr_valid && !stage_start && count_pairs != 32'hffffffff)
-            count_pairs <= count_pairs + 32'd1;
+        else if (pair_counted && !pairs_plus[32])
+            count_pairs <= pairs_plus[31:0];
     end
 
     // ID allocation

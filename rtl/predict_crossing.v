@@ -10,14 +10,16 @@ module predict_crossing (
     output reg  [2:0]  never
 );
 
-    // Registered once a cycle from the walk registers; a self pair reads
-    // them two cycles after its start item
+    // Registered every cycle from the walk registers. A self pair that
+    // directly follows its start item reads them in its S1 cycle, the first
+    // cycle in which they hold the new walk's values
     wire [59:0] axis_distance;
     wire [41:0] axis_reciprocal;
     wire [11:0] axis_scale;
     wire [2:0]  axis_never;
 
     genvar axis;
+    genvar bit_index;
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : gen_axis
             wire        [18:0] axis_fraction;
@@ -33,30 +35,41 @@ module predict_crossing (
             assign axis_distance[20*axis +: 20] = axis_velocity[17] ? {1'b0, axis_fraction} + 20'd1 : 20'h80000 - {1'b0, axis_fraction};
             assign axis_never[axis] = speed[17:4] == 14'd0;
 
-            // Leading one of the speed
-            reg     [4:0] leading_one;
-            integer       bit_index;
+            // Leading one of the speed as a one-hot vector over bits 4 to 17,
+            // bit 4 standing for every speed below 32
+            wire [17:4] leading;
+            wire [17:4] above;
+
+            assign above[17] = 1'b0;
+            assign leading[4] = ~above[4];
+
+            for (bit_index = 5; bit_index < 18; bit_index = bit_index + 1) begin : gen_leading
+                assign above[bit_index-1] = above[bit_index] | speed[bit_index];
+                assign leading[bit_index] = speed[bit_index] & ~above[bit_index];
+            end
+
+            // The three bits below the leading one, and its place less four
+            reg     [2:0]  mantissa;
+            reg     [3:0]  axis_shift;
+            reg     [13:0] axis_value;
+            integer        place;
+            integer        shift;
 
             always @(*) begin
-                leading_one = 5'd4;
-                for (bit_index = 5; bit_index < 18; bit_index = bit_index + 1) begin
-                    if (speed[bit_index]) begin
-                        leading_one = bit_index[4:0];
+                mantissa = 3'd0;
+                axis_shift = 4'd0;
+                for (place = 4; place < 18; place = place + 1) begin
+                    shift = place - 4;
+                    if (leading[place]) begin
+                        mantissa = mantissa | speed[place-1 -: 3];
+                        axis_shift = axis_shift | shift[3:0];
                     end
                 end
             end
 
-            // Speed rounded down to four bits
-            wire [4:0]  low_bits;
-            wire [17:0] mantissa_wide;
-            reg  [13:0] axis_value;
-
-            assign low_bits = leading_one - 5'd3;
-            assign mantissa_wide = speed >> low_bits;
-
             // Look up 2^16 / m rounded up, so the time is never early
             always @(*) begin
-                case (mantissa_wide[2:0])
+                case (mantissa)
                     3'd0: axis_value = 14'd8192;
                     3'd1: axis_value = 14'd7282;
                     3'd2: axis_value = 14'd6554;
@@ -69,11 +82,8 @@ module predict_crossing (
             end
 
             // Shift of the product beyond its first 7 bits
-            wire [4:0] axis_shift;
-
-            assign axis_shift = leading_one - 5'd4;
             assign axis_reciprocal[14*axis +: 14] = axis_value;
-            assign axis_scale[4*axis +: 4] = axis_shift[3:0];
+            assign axis_scale[4*axis +: 4] = axis_shift;
         end
     endgenerate
 

@@ -1,4 +1,4 @@
-// Carry-save reduction of many rows to two
+// Carry-save reduction of many rows to a few
 
 module predict_csa_tree #(
     parameter ROWS = 3,
@@ -7,11 +7,11 @@ module predict_csa_tree #(
     parameter [8*ROWS-1:0] SHIFTS = {8*ROWS{1'b0}},
     parameter [8*ROWS-1:0] LENGTHS = {ROWS{8'd8}},
     parameter [8*ROWS-1:0] GAPS = {8*ROWS{1'b1}},
-    parameter [63:0] CONSTANT = 64'd0
+    parameter [63:0] CONSTANT = 64'd0,
+    parameter OUTPUTS = 2
 ) (
     input  wire [ROWS*ROW_BITS-1:0] rows,
-    output wire [WIDTH-1:0]         sum,
-    output wire [WIDTH-1:0]         carry
+    output wire [OUTPUTS*WIDTH-1:0] reduced
 );
 
     // Row r holds LENGTHS[r] bits from column SHIFTS[r], of which bit GAPS[r]
@@ -26,21 +26,21 @@ module predict_csa_tree #(
         begin
             rows_after = count;
             for (level = 0; level < levels; level = level + 1) begin
-                if (rows_after > 2) begin
+                if (rows_after > OUTPUTS) begin
                     rows_after = rows_after - rows_after / 3;
                 end
             end
         end
     endfunction
 
-    // Levels until two rows are left
+    // Levels until OUTPUTS rows are left
     function integer level_count;
         input integer count;
         integer left;
         begin
             level_count = 0;
             left = count;
-            while (left > 2) begin
+            while (left > OUTPUTS) begin
                 left = left - left / 3;
                 level_count = level_count + 1;
             end
@@ -49,7 +49,7 @@ module predict_csa_tree #(
 
     localparam TOTAL = ROWS + (CONSTANT != 64'd0 ? 1 : 0);
     localparam LEVELS = level_count(TOTAL);
-    localparam SLOT = (TOTAL > 2 ? TOTAL : 2) * WIDTH;
+    localparam SLOT = (TOTAL > OUTPUTS ? TOTAL : OUTPUTS) * WIDTH;
 
     // Rows of every level, each level in its own slot
     wire [(LEVELS+1)*SLOT-1:0] level_rows;
@@ -79,7 +79,7 @@ module predict_csa_tree #(
             assign level_rows[ROWS*WIDTH +: WIDTH] = CONSTANT[WIDTH-1:0];
         end
 
-        if (TOTAL < 2) begin : gen_pad
+        if (TOTAL < OUTPUTS) begin : gen_pad
             assign level_rows[SLOT-1:TOTAL*WIDTH] = {(SLOT-TOTAL*WIDTH){1'b0}};
         end
 
@@ -122,7 +122,6 @@ module predict_csa_tree #(
         end
     endgenerate
 
-    assign sum = level_rows[LEVELS*SLOT +: WIDTH];
-    assign carry = level_rows[LEVELS*SLOT+WIDTH +: WIDTH];
+    assign reduced = level_rows[LEVELS*SLOT +: OUTPUTS*WIDTH];
 
 endmodule

@@ -1,14 +1,20 @@
-// Core discriminant and the well's difference in carry-save form
+// Core and well discriminants in carry-save form
 
 module predict_discriminant (
     input  wire [27:0] b_magnitude,
-    input  wire [27:0] a,
+    input  wire [27:0] b_partner,
+    input  wire [14:0] core_one,
+    input  wire [14:0] core_two,
+    input  wire [14:0] core_negate,
     input  wire [28:0] core_offset,
-    input  wire [26:0] well_gap,
+    input  wire [56:0] gap_sum,
+    input  wire [56:0] gap_carry,
     output wire [56:0] core_sum,
     output wire [56:0] core_carry,
-    output wire [56:0] gap_sum,
-    output wire [56:0] gap_carry
+    output wire [56:0] core_extra,
+    output wire [56:0] well_sum,
+    output wire [56:0] well_carry,
+    output wire [56:0] well_extra
 );
 
     // Row placement: 28 rows of b^2, then 16 Booth rows of -a * offset
@@ -60,8 +66,9 @@ module predict_discriminant (
     predict_square_rows #(
         .BITS (28)
     ) u_square (
-        .value (b_magnitude),
-        .rows  (square_rows)
+        .value   (b_magnitude),
+        .partner (b_partner),
+        .rows    (square_rows)
     );
 
     genvar row;
@@ -71,21 +78,21 @@ module predict_discriminant (
         end
     endgenerate
 
-    // b^2 - a * (q - core2), and a * (well2 - core2) from the negative gap
+    // b^2 - a * (q - core2) from the Booth digits of a
     wire [16*33-1:0] core_rows;
-    wire [16*33-1:0] gap_rows;
 
     predict_offset_product u_core_product (
-        .a      (a),
+        .one    (core_one),
+        .two    (core_two),
+        .negate (core_negate),
         .offset (core_offset),
         .rows   (core_rows)
     );
 
-    predict_offset_product u_gap_product (
-        .a      (a),
-        .offset ({{2{well_gap[26]}}, well_gap}),
-        .rows   (gap_rows)
-    );
+    // Reduce to seven rows, then finish the core alone and the well with
+    // the two rows of a * (well2 - core2) added; both tails take three
+    // levels, so the well costs no more depth than the core
+    wire [7*57-1:0] shared_rows;
 
     predict_csa_tree #(
         .ROWS     (44),
@@ -94,25 +101,37 @@ module predict_discriminant (
         .SHIFTS   (SHIFTS),
         .LENGTHS  (LENGTHS),
         .GAPS     (GAPS),
-        .CONSTANT (SIGN_CONSTANT)
-    ) u_core_tree (
-        .rows  ({core_rows, square_slots}),
-        .sum   (core_sum),
-        .carry (core_carry)
+        .CONSTANT (SIGN_CONSTANT),
+        .OUTPUTS  (7)
+    ) u_shared_tree (
+        .rows    ({core_rows, square_slots}),
+        .reduced (shared_rows)
     );
 
     predict_csa_tree #(
-        .ROWS     (16),
+        .ROWS     (7),
         .WIDTH    (57),
-        .ROW_BITS (33),
-        .SHIFTS   (SHIFTS[8*44-1:8*28]),
-        .LENGTHS  (LENGTHS[8*44-1:8*28]),
-        .GAPS     (GAPS[8*44-1:8*28]),
-        .CONSTANT (SIGN_CONSTANT)
-    ) u_gap_tree (
-        .rows  (gap_rows),
-        .sum   (gap_sum),
-        .carry (gap_carry)
+        .ROW_BITS (57),
+        .SHIFTS   ({7{8'd0}}),
+        .LENGTHS  ({7{8'd57}}),
+        .GAPS     ({7{8'd255}}),
+        .OUTPUTS  (3)
+    ) u_core_tail (
+        .rows    (shared_rows),
+        .reduced ({core_extra, core_carry, core_sum})
+    );
+
+    predict_csa_tree #(
+        .ROWS     (9),
+        .WIDTH    (57),
+        .ROW_BITS (57),
+        .SHIFTS   ({9{8'd0}}),
+        .LENGTHS  ({9{8'd57}}),
+        .GAPS     ({9{8'd255}}),
+        .OUTPUTS  (3)
+    ) u_well_tail (
+        .rows    ({gap_carry, gap_sum, shared_rows}),
+        .reduced ({well_extra, well_carry, well_sum})
     );
 
 endmodule

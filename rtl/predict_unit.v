@@ -33,7 +33,8 @@ module predict_unit (
     localparam FRONT_STAGES = 9;
     localparam SQRT_STAGES = 14;
     localparam DIVIDE_STAGES = 9;
-    localparam LATENCY = FRONT_STAGES + SQRT_STAGES + DIVIDE_STAGES + 1;
+    localparam RESULT_STAGES = 2;
+    localparam LATENCY = FRONT_STAGES + SQRT_STAGES + DIVIDE_STAGES + RESULT_STAGES;
 
     // Row placement of the carry-save trees
     function [8*17-1:0] product_shifts;
@@ -44,18 +45,6 @@ module predict_unit (
             for (row = 0; row < 17; row = row + 1) begin
                 column = row < 16 ? row : 0;
                 product_shifts[8*row +: 8] = column[7:0];
-            end
-        end
-    endfunction
-
-    function [8*42-1:0] cross_shifts;
-        input integer unused;
-        integer row;
-        integer column;
-        begin
-            for (row = 0; row < 42; row = row + 1) begin
-                column = row % 14 < 13 ? row % 14 : 0;
-                cross_shifts[8*row +: 8] = column[7:0];
             end
         end
     endfunction
@@ -86,14 +75,84 @@ module predict_unit (
 
     localparam [8*17-1:0] PRODUCT_SHIFTS = product_shifts(0);
     localparam [8*17-1:0] PRODUCT_LENGTHS = {8'd16, {16{8'd20}}};
-    localparam [8*42-1:0] CROSS_SHIFTS = cross_shifts(0);
-    localparam [8*42-1:0] CROSS_LENGTHS = {3{8'd26, {13{8'd13}}}};
     localparam [8*39-1:0] SQUARE_SHIFTS = square_shifts(0);
     localparam [8*39-1:0] SQUARE_LENGTHS = square_lengths(0);
     localparam [8*39-1:0] SQUARE_GAPS = {39{8'd1}};
 
-    // Three times 2^13 * (2^16 - 2^13 + 1), modulo 2^29, for the signs of b
-    localparam [63:0] CROSS_CONSTANT = 64'h0000000014006000;
+    // Booth rows as predict_offset_product makes them, for each group of
+    // DIGITS + 1 rows: row 0 at column 0, row k at 2k - 2, and the last
+    // negate bit alone at column 2 * DIGITS - 2
+    function [8*24-1:0] booth_shifts;
+        input integer digits;
+        integer row;
+        integer digit;
+        integer column;
+        begin
+            for (row = 0; row < 24; row = row + 1) begin
+                digit = row % (digits + 1);
+                column = digit == 0 ? 0 : 2 * digit - 2;
+                booth_shifts[8*row +: 8] = column[7:0];
+            end
+        end
+    endfunction
+
+    function [8*24-1:0] booth_lengths;
+        input integer digits;
+        input integer bits;
+        integer row;
+        integer digit;
+        integer length;
+        begin
+            for (row = 0; row < 24; row = row + 1) begin
+                digit = row % (digits + 1);
+                length = digit == 0 ? bits + 2 : (digit == digits ? 1 : bits + 4);
+                booth_lengths[8*row +: 8] = length[7:0];
+            end
+        end
+    endfunction
+
+    function [8*24-1:0] booth_gaps;
+        input integer digits;
+        integer row;
+        integer digit;
+        begin
+            for (row = 0; row < 24; row = row + 1) begin
+                digit = row % (digits + 1);
+                booth_gaps[8*row +: 8] = (digit == 0 || digit == digits) ? 8'd255 : 8'd1;
+            end
+        end
+    endfunction
+
+    // Radix-4 Booth digits {negate, two, one} of a 28-bit multiplier; the
+    // negate flag marks a digit of positive sign
+    function [44:0] booth_digits;
+        input [27:0] value;
+        reg   [30:0] value_wide;
+        integer      digit;
+        begin
+            value_wide = {2'b00, value, 1'b0};
+            for (digit = 0; digit < 15; digit = digit + 1) begin
+                booth_digits[digit] = value_wide[2*digit+1] ^ value_wide[2*digit];
+                booth_digits[15+digit] = (value_wide[2*digit+2] & ~value_wide[2*digit+1] & ~value_wide[2*digit]) | (~value_wide[2*digit+2] & value_wide[2*digit+1] & value_wide[2*digit]);
+                booth_digits[30+digit] = ~value_wide[2*digit+2];
+            end
+        end
+    endfunction
+
+    localparam [8*24-1:0] CROSS_SHIFTS = booth_shifts(7);
+    localparam [8*24-1:0] CROSS_LENGTHS = booth_lengths(7, 14);
+    localparam [8*24-1:0] CROSS_GAPS = booth_gaps(7);
+    localparam [8*24-1:0] GAP_SHIFTS = booth_shifts(15);
+    localparam [8*24-1:0] GAP_LENGTHS = booth_lengths(15, 29);
+    localparam [8*24-1:0] GAP_GAPS = booth_gaps(15);
+
+    // Minus three times the sum of 2^(15 + 2k) over seven Booth rows, modulo
+    // 2^29, for the inverted sign bits of the rows of b
+    localparam [63:0] CROSS_CONSTANT = 64'h0000000000008000;
+
+    // Minus the sum of 2^(30 + 2k) over 15 Booth rows, modulo 2^57, for the
+    // inverted sign bits of the rows of a * (well2 - core2)
+    localparam [63:0] GAP_CONSTANT = 64'h00AAAAAAC0000000;
 
     // Walked particle, loaded by the start item
     reg [65:0] walk_position;
@@ -210,6 +269,9 @@ module predict_unit (
     wire [15:0] advance_ticks;
     wire [50:0] moving_bits;
     wire [2:0]  moving_negative;
+    wire [59:0] multiplicand;
+    wire [47:0] multiplier;
+    wire [2:0]  correction;
     wire [2:0]  displacement_add;
     wire [68:0] base;
     wire [38:0] speed_difference;
@@ -221,9 +283,10 @@ module predict_unit (
     assign delta_magnitude = advance_j ? delta_negated : delta;
     assign advance_ticks = (|delta_magnitude[23:16]) ? 16'hffff : delta_magnitude[15:0];
 
-    reg [15:0] s2_ticks;
-    reg [50:0] s2_moving_bits;
-    reg [2:0]  s2_moving_negative;
+    reg [59:0] s2_multiplicand;
+    reg [47:0] s2_multiplier;
+    reg [47:0] s2_multiplier_inverted;
+    reg [2:0]  s2_correction;
     reg [2:0]  s2_add;
     reg [68:0] s2_base;
     reg [38:0] s2_speed_difference;
@@ -239,6 +302,7 @@ module predict_unit (
 
     reg [101:0] s3_product_sum;
     reg [101:0] s3_product_carry;
+    reg [111:0] s3_velocity_rows;
     reg [2:0]   s3_add;
     reg [68:0]  s3_base;
     reg [38:0]  s3_speed_difference;
@@ -254,6 +318,8 @@ module predict_unit (
     wire [80:0] product_scaled;
 
     reg [80:0] s4_product;
+    reg [27:0] s4_velocity_sum;
+    reg [27:0] s4_velocity_carry;
     reg [2:0]  s4_add;
     reg [68:0] s4_base;
     reg [38:0] s4_speed_difference;
@@ -265,19 +331,23 @@ module predict_unit (
     reg        s4_self;
     reg        s4_skip;
 
-    // S5: scaled separation magnitudes and signs, crossing time of each axis
+    // S5: scaled separation magnitudes and signs, crossing time of each
+    // axis, and a
     wire [38:0] separation_magnitude;
-    wire [2:0]  separation_negative;
+    wire [2:0]  product_negative;
+    wire [62:0] cross_digits;
     wire [17:0] far_bits;
     wire [47:0] axis_time;
 
     reg [38:0] s5_separation;
-    reg [38:0] s5_speed_difference;
-    reg [2:0]  s5_product_negative;
+    reg [38:0] s5_square_inverted;
+    reg [25:0] s5_core2;
+    reg [25:0] s5_well2;
+    reg [62:0] s5_cross_digits;
+    reg [27:0] s5_a;
     reg [17:0] s5_far_bits;
     reg [47:0] s5_axis_time;
     reg [23:0] s5_start_time;
-    reg [1:0]  s5_class;
     reg        s5_self;
     reg        s5_skip;
 
@@ -312,19 +382,22 @@ module predict_unit (
             assign moving_bits[17*axis +: 17] = moving_velocity[16:0] ^ {17{moving_velocity[17]}};
             assign displacement_add[axis] = advance_j ^ moving_velocity[17] | s1_self;
 
-            // Rows of speed times ticks, or of distance times reciprocal
-            wire [19:0]      multiplicand;
-            wire [15:0]      multiplier;
+            // Operands of speed times ticks, or of distance times reciprocal
+            assign multiplicand[20*axis +: 20] = s1_self ? crossing_distance[20*axis +: 20] : {3'd0, moving_bits[17*axis +: 17]};
+            assign multiplier[16*axis +: 16] = s1_self ? {2'd0, crossing_reciprocal[14*axis +: 14]} : advance_ticks;
+            assign correction[axis] = moving_negative[axis] & ~s1_self;
+
+            // Rows of the product. Each multiplier bit drives its row's low
+            // half from one register and its high half from a second one,
+            // stored inverted so that synthesis does not merge the two
             wire [17*20-1:0] product_rows;
 
-            assign multiplicand = s2_self ? crossing_distance[20*axis +: 20] : {3'd0, s2_moving_bits[17*axis +: 17]};
-            assign multiplier = s2_self ? {2'd0, crossing_reciprocal[14*axis +: 14]} : s2_ticks;
-
             for (row = 0; row < 16; row = row + 1) begin : gen_row
-                assign product_rows[20*row +: 20] = multiplicand & {20{multiplier[row]}};
+                assign product_rows[20*row +: 10] = s2_multiplicand[20*axis +: 10] & {10{s2_multiplier[16*axis+row]}};
+                assign product_rows[20*row+10 +: 10] = s2_multiplicand[20*axis+10 +: 10] & {10{~s2_multiplier_inverted[16*axis+row]}};
             end
 
-            assign product_rows[20*16 +: 20] = {4'd0, s2_ticks & {16{s2_moving_negative[axis] & ~s2_self}}};
+            assign product_rows[20*16 +: 20] = {4'd0, s2_multiplier[16*axis +: 16] & {16{s2_correction[axis]}}};
 
             predict_csa_tree #(
                 .ROWS     (17),
@@ -333,9 +406,8 @@ module predict_unit (
                 .SHIFTS   (PRODUCT_SHIFTS),
                 .LENGTHS  (PRODUCT_LENGTHS)
             ) u_product (
-                .rows  (product_rows),
-                .sum   (product_sum[34*axis +: 34]),
-                .carry (product_carry[34*axis +: 34])
+                .rows    (product_rows),
+                .reduced ({product_carry[34*axis +: 34], product_sum[34*axis +: 34]})
             );
 
             // Finish the product
@@ -360,7 +432,14 @@ module predict_unit (
             assign separation_negated = ~base_wide + ~shift_wide + {24'd0, add, ~add};
             assign magnitude = separation[25] ? separation_negated : separation;
             assign separation_magnitude[13*axis +: 13] = magnitude[19:7];
-            assign separation_negative[axis] = separation[25];
+            assign product_negative[axis] = separation[25] ^ s4_difference_negative[axis];
+
+            // Booth digits of |dv_s|; the rows negate a digit of positive sign,
+            // so the flags are inverted again unless the product is negative
+            wire [44:0] speed_digits;
+
+            assign speed_digits = booth_digits({15'd0, s4_speed_difference[13*axis +: 13]});
+            assign cross_digits[21*axis +: 21] = {speed_digits[36:30] ^ {7{~product_negative[axis]}}, speed_digits[21:15], speed_digits[6:0]};
             assign far_bits[6*axis +: 6] = magnitude[25:20];
 
             // Crossing time of the axis less one, 16'hffff when beyond the window
@@ -371,10 +450,51 @@ module predict_unit (
         end
     endgenerate
 
+    // S3: a = sum(dv_s^2) in four rows, from the speed differences
+    wire [39*14-1:0] velocity_rows;
+    wire [4*28-1:0]  velocity_reduced;
+
+    generate
+        for (axis = 0; axis < 3; axis = axis + 1) begin : gen_velocity
+            predict_square_rows #(
+                .BITS (13)
+            ) u_velocity_square (
+                .value   (s2_speed_difference[13*axis +: 13]),
+                .partner (s2_speed_difference[13*axis +: 13]),
+                .rows    (velocity_rows[14*13*axis +: 14*13])
+            );
+        end
+    endgenerate
+
+    predict_csa_tree #(
+        .ROWS     (39),
+        .WIDTH    (28),
+        .ROW_BITS (14),
+        .SHIFTS   (SQUARE_SHIFTS),
+        .LENGTHS  (SQUARE_LENGTHS),
+        .GAPS     (SQUARE_GAPS),
+        .OUTPUTS  (4)
+    ) u_velocity (
+        .rows    (velocity_rows),
+        .reduced (velocity_reduced)
+    );
+
+    // S4: a in two rows, from the four in two carry-save steps
+    wire [27:0] velocity_first;
+    wire [27:0] velocity_first_shifted;
+    wire [27:0] velocity_second;
+    wire [27:0] velocity_second_shifted;
+
+    assign velocity_first = s3_velocity_rows[27:0] ^ s3_velocity_rows[55:28] ^ s3_velocity_rows[83:56];
+    assign velocity_first_shifted = {(s3_velocity_rows[26:0] & s3_velocity_rows[54:28]) | (s3_velocity_rows[26:0] & s3_velocity_rows[82:56]) | (s3_velocity_rows[54:28] & s3_velocity_rows[82:56]), 1'b0};
+    assign velocity_second = velocity_first ^ velocity_first_shifted ^ s3_velocity_rows[111:84];
+    assign velocity_second_shifted = {(velocity_first[26:0] & velocity_first_shifted[26:0]) | (velocity_first[26:0] & s3_velocity_rows[110:84]) | (velocity_first_shifted[26:0] & s3_velocity_rows[110:84]), 1'b0};
+
     always @(posedge clk) begin
-        s2_ticks <= advance_ticks;
-        s2_moving_bits <= moving_bits;
-        s2_moving_negative <= moving_negative;
+        s2_multiplicand <= multiplicand;
+        s2_multiplier <= multiplier;
+        s2_multiplier_inverted <= ~multiplier;
+        s2_correction <= correction;
         s2_add <= displacement_add;
         s2_base <= base;
         s2_speed_difference <= speed_difference;
@@ -386,6 +506,7 @@ module predict_unit (
 
         s3_product_sum <= product_sum;
         s3_product_carry <= product_carry;
+        s3_velocity_rows <= velocity_reduced;
         s3_add <= s2_add;
         s3_base <= s2_base;
         s3_speed_difference <= s2_speed_difference;
@@ -398,6 +519,8 @@ module predict_unit (
         s3_skip <= s2_skip;
 
         s4_product <= product_scaled;
+        s4_velocity_sum <= velocity_second;
+        s4_velocity_carry <= velocity_second_shifted;
         s4_add <= s3_add;
         s4_base <= s3_base;
         s4_speed_difference <= s3_speed_difference;
@@ -410,87 +533,69 @@ module predict_unit (
         s4_skip <= s3_skip;
 
         s5_separation <= separation_magnitude;
-        s5_speed_difference <= s4_speed_difference;
-        s5_product_negative <= separation_negative ^ s4_difference_negative;
+        s5_square_inverted <= ~separation_magnitude;
+        s5_core2 <= core2_table[26*s4_class +: 26];
+        s5_well2 <= well2_table[26*s4_class +: 26];
+        s5_cross_digits <= cross_digits;
+        s5_a <= s4_velocity_sum + s4_velocity_carry;
         s5_far_bits <= far_bits;
         s5_axis_time <= axis_time;
         s5_start_time <= s4_start_time;
-        s5_class <= s4_class;
         s5_self <= s4_self;
         s5_skip <= s4_skip;
     end
 
-    // S6: b, a and q in carry-save form
-    wire [42*26-1:0] cross_rows;
-    wire [39*14-1:0] velocity_rows;
+    // S6: b in carry-save form, q in three rows, and the Booth digits of a
+    wire [24*18-1:0] cross_rows;
     wire [39*14-1:0] separation_rows;
 
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : gen_square
             wire [12:0] separation;
-            wire [12:0] speed;
-            wire        negative;
 
             assign separation = s5_separation[13*axis +: 13];
-            assign speed = s5_speed_difference[13*axis +: 13];
-            assign negative = s5_product_negative[axis];
 
-            // Signed product: rows of separation times (speed ^ sign), then the
-            // sign's correction terms; their constant is added by the tree
-            for (row = 0; row < 13; row = row + 1) begin : gen_cross
-                assign cross_rows[26*(14*axis+row) +: 26] = {13'd0, separation & {13{speed[row] ^ negative}}};
-            end
-
-            assign cross_rows[26*(14*axis+13) +: 26] = {~(separation & {13{negative}}), separation & {13{negative}}};
-
-            // Squares
-            predict_square_rows #(
-                .BITS (13)
-            ) u_velocity_square (
-                .value (speed),
-                .rows  (velocity_rows[14*13*axis +: 14*13])
+            // Signed product from the Booth digits of |dv_s|
+            predict_offset_product #(
+                .BITS   (14),
+                .DIGITS (7)
+            ) u_cross_product (
+                .one    (s5_cross_digits[21*axis +: 7]),
+                .two    (s5_cross_digits[21*axis+7 +: 7]),
+                .negate (s5_cross_digits[21*axis+14 +: 7]),
+                .offset ({1'b0, separation}),
+                .rows   (cross_rows[8*18*axis +: 8*18])
             );
 
+            // Square of the separation, from a second copy of it that is
+            // stored inverted so that synthesis keeps it apart from the first
             predict_square_rows #(
                 .BITS (13)
             ) u_separation_square (
-                .value (separation),
-                .rows  (separation_rows[14*13*axis +: 14*13])
+                .value   (~s5_square_inverted[13*axis +: 13]),
+                .partner (~s5_square_inverted[13*axis +: 13]),
+                .rows    (separation_rows[14*13*axis +: 14*13])
             );
         end
     endgenerate
 
     wire [28:0] cross_sum;
     wire [28:0] cross_carry;
-    wire [27:0] velocity_sum;
-    wire [27:0] velocity_carry;
     wire [28:0] separation_sum;
     wire [28:0] separation_carry;
+    wire [28:0] separation_extra;
 
     predict_csa_tree #(
-        .ROWS     (42),
+        .ROWS     (24),
         .WIDTH    (29),
-        .ROW_BITS (26),
+        .ROW_BITS (18),
         .SHIFTS   (CROSS_SHIFTS),
         .LENGTHS  (CROSS_LENGTHS),
+        .GAPS     (CROSS_GAPS),
         .CONSTANT (CROSS_CONSTANT)
     ) u_cross (
-        .rows  (cross_rows),
-        .sum   (cross_sum),
-        .carry (cross_carry)
-    );
-
-    predict_csa_tree #(
-        .ROWS     (39),
-        .WIDTH    (28),
-        .ROW_BITS (14),
-        .SHIFTS   (SQUARE_SHIFTS),
-        .LENGTHS  (SQUARE_LENGTHS),
-        .GAPS     (SQUARE_GAPS)
-    ) u_velocity (
-        .rows  (velocity_rows),
-        .sum   (velocity_sum),
-        .carry (velocity_carry)
+        .rows    (cross_rows),
+        .reduced ({cross_carry, cross_sum})
     );
 
     predict_csa_tree #(
@@ -499,11 +604,11 @@ module predict_unit (
         .ROW_BITS (14),
         .SHIFTS   (SQUARE_SHIFTS),
         .LENGTHS  (SQUARE_LENGTHS),
-        .GAPS     (SQUARE_GAPS)
+        .GAPS     (SQUARE_GAPS),
+        .OUTPUTS  (3)
     ) u_separation (
-        .rows  (separation_rows),
-        .sum   (separation_sum),
-        .carry (separation_carry)
+        .rows    (separation_rows),
+        .reduced ({separation_extra, separation_carry, separation_sum})
     );
 
     // Earlier of the x and y crossings
@@ -517,63 +622,123 @@ module predict_unit (
 
     reg [28:0] s6_cross_sum;
     reg [28:0] s6_cross_carry;
-    reg [27:0] s6_velocity_sum;
-    reg [27:0] s6_velocity_carry;
     reg [28:0] s6_separation_sum;
     reg [28:0] s6_separation_carry;
+    reg [28:0] s6_separation_extra;
+    reg [25:0] s6_core2;
+    reg [25:0] s6_well2;
+    reg [26:0] s6_well_gap;
+    reg [27:0] s6_a;
+    reg        s6_a_zero;
+    reg [44:0] s6_digits;
     reg        s6_far;
     reg [15:0] s6_time_xy;
     reg [15:0] s6_time_z;
     reg [23:0] s6_start_time;
-    reg [1:0]  s6_class;
     reg        s6_self;
     reg        s6_skip;
 
     always @(posedge clk) begin
         s6_cross_sum <= cross_sum;
         s6_cross_carry <= cross_carry;
-        s6_velocity_sum <= velocity_sum;
-        s6_velocity_carry <= velocity_carry;
         s6_separation_sum <= separation_sum;
         s6_separation_carry <= separation_carry;
+        s6_separation_extra <= separation_extra;
+        s6_core2 <= s5_core2;
+        s6_well2 <= s5_well2;
+        s6_well_gap <= {1'b0, s5_core2} - {1'b0, s5_well2};
+        s6_a <= s5_a;
+        s6_a_zero <= s5_a == 28'd0;
+        s6_digits <= booth_digits(s5_a);
         s6_far <= |s5_far_bits;
         s6_time_xy <= (time_y < time_x) ? time_y : time_x;
         s6_time_z <= time_z;
         s6_start_time <= s5_start_time;
-        s6_class <= s5_class;
         s6_self <= s5_self;
         s6_skip <= s5_skip;
     end
 
-    // S7: sums, and offsets from core and well
-    wire [25:0] core2;
-    wire [25:0] well2;
+    // S7: b, and offsets from core and well
     wire [28:0] sum_b;
     wire [28:0] b_negated;
-    wire [27:0] sum_a;
     wire [28:0] core_offset;
     wire [28:0] well_offset;
-    wire [26:0] well_gap;
     wire        b_negative;
 
-    assign core2 = core2_table[26*s6_class +: 26];
-    assign well2 = well2_table[26*s6_class +: 26];
+    // Negate b as the complement of b - 1, whose carry-save form is bitwise
+    wire [28:0] less_one_partial;
+    wire [28:0] less_one_majority;
+
     assign sum_b = s6_cross_sum + s6_cross_carry;
-    assign b_negated = ~s6_cross_sum + ~s6_cross_carry + 29'd2;
-    assign sum_a = s6_velocity_sum + s6_velocity_carry;
-    assign core_offset = s6_separation_sum + s6_separation_carry - {3'd0, core2};
-    assign well_offset = s6_separation_sum + s6_separation_carry - {3'd0, well2};
-    assign well_gap = {1'b0, core2} - {1'b0, well2};
+    assign less_one_partial = ~(s6_cross_sum ^ s6_cross_carry);
+    assign less_one_majority = s6_cross_sum | s6_cross_carry;
+    assign b_negated = ~(less_one_partial + {less_one_majority[27:0], 1'b0});
+
+    // Reduce q to two rows, then subtract each diameter in one more
+    // carry-save step, so that synthesis cannot share q and chain adders
+    wire [28:0] q_partial;
+    wire [28:0] q_majority;
+    wire [28:0] q_shifted;
+    wire [28:0] core_negated;
+    wire [28:0] well_negated;
+    wire [28:0] core_partial;
+    wire [28:0] core_majority;
+    wire [28:0] well_partial;
+    wire [28:0] well_majority;
+
+    assign q_partial = s6_separation_sum ^ s6_separation_carry ^ s6_separation_extra;
+    assign q_majority = (s6_separation_sum & s6_separation_carry) | (s6_separation_sum & s6_separation_extra) | (s6_separation_carry & s6_separation_extra);
+    assign q_shifted = {q_majority[27:0], 1'b0};
+    assign core_negated = ~{3'd0, s6_core2};
+    assign well_negated = ~{3'd0, s6_well2};
+    assign core_partial = q_partial ^ q_shifted ^ core_negated;
+    assign core_majority = (q_partial & q_shifted) | (q_partial & core_negated) | (q_shifted & core_negated);
+    assign well_partial = q_partial ^ q_shifted ^ well_negated;
+    assign well_majority = (q_partial & q_shifted) | (q_partial & well_negated) | (q_shifted & well_negated);
+    assign core_offset = core_partial + {core_majority[27:0], 1'b1};
+    assign well_offset = well_partial + {well_majority[27:0], 1'b1};
     assign b_negative = sum_b[28];
 
+    // a * (well2 - core2) from the negative gap, in carry-save form
+    wire [16*33-1:0] gap_rows;
+    wire [56:0]      gap_sum;
+    wire [56:0]      gap_carry;
+
+    predict_offset_product u_gap_product (
+        .one    (s6_digits[14:0]),
+        .two    (s6_digits[29:15]),
+        .negate (s6_digits[44:30]),
+        .offset ({{2{s6_well_gap[26]}}, s6_well_gap}),
+        .rows   (gap_rows)
+    );
+
+    predict_csa_tree #(
+        .ROWS     (16),
+        .WIDTH    (57),
+        .ROW_BITS (33),
+        .SHIFTS   (GAP_SHIFTS[8*16-1:0]),
+        .LENGTHS  (GAP_LENGTHS[8*16-1:0]),
+        .GAPS     (GAP_GAPS[8*16-1:0]),
+        .CONSTANT (GAP_CONSTANT)
+    ) u_gap_tree (
+        .rows    (gap_rows),
+        .reduced ({gap_carry, gap_sum})
+    );
+
+    // The square of b takes half its load from a second copy of |b|, which
+    // is stored inverted so that synthesis does not merge the two registers
     reg [27:0] s7_b_magnitude;
+    reg [27:0] s7_b_inverted;
     reg [28:0] s7_b_negated;
     reg        s7_b_negative;
     reg [27:0] s7_a;
     reg        s7_a_zero;
+    reg [44:0] s7_digits;
     reg [28:0] s7_core_offset;
     reg        s7_outside_well;
-    reg [26:0] s7_well_gap;
+    reg        s7_has_well;
+    reg [56:0] s7_gap_sum;
+    reg [56:0] s7_gap_carry;
     reg        s7_far;
     reg        s7_skip;
     reg        s7_self;
@@ -582,13 +747,17 @@ module predict_unit (
 
     always @(posedge clk) begin
         s7_b_magnitude <= b_negative ? b_negated[27:0] : sum_b[27:0];
+        s7_b_inverted <= ~(b_negative ? b_negated[27:0] : sum_b[27:0]);
         s7_b_negated <= b_negated;
         s7_b_negative <= b_negative;
-        s7_a <= sum_a;
-        s7_a_zero <= sum_a == 28'd0;
+        s7_a <= s6_a;
+        s7_a_zero <= s6_a_zero;
+        s7_digits <= s6_digits;
         s7_core_offset <= core_offset;
         s7_outside_well <= ~well_offset[28];
-        s7_well_gap <= well_gap;
+        s7_has_well <= s6_well_gap[26];
+        s7_gap_sum <= gap_sum;
+        s7_gap_carry <= gap_carry;
         s7_far <= s6_far;
         s7_skip <= s6_skip;
         s7_self <= s6_self;
@@ -602,39 +771,54 @@ module predict_unit (
     wire core_now;
     wire inside_well;
 
-    assign has_well = s7_well_gap[26];
+    assign has_well = s7_has_well;
     assign no_pair = ~s7_self & (s7_far | s7_skip | s7_a_zero);
     assign core_now = ~s7_self & ~no_pair & s7_core_offset[28] & s7_b_negative;
     assign inside_well = ~s7_self & ~no_pair & ~core_now & has_well & ~s7_outside_well;
 
-    // S8: core discriminant and a * (well2 - core2) in carry-save form
+    // S8: core and well discriminants, three rows each
     wire [56:0] core_sum;
     wire [56:0] core_carry;
-    wire [56:0] gap_sum;
-    wire [56:0] gap_carry;
+    wire [56:0] core_extra;
+    wire [56:0] well_sum;
+    wire [56:0] well_carry;
+    wire [56:0] well_extra;
 
     predict_discriminant u_discriminant (
         .b_magnitude (s7_b_magnitude),
-        .a           (s7_a),
+        .b_partner   (~s7_b_inverted),
+        .core_one    (s7_digits[14:0]),
+        .core_two    (s7_digits[29:15]),
+        .core_negate (s7_digits[44:30]),
         .core_offset (s7_core_offset),
-        .well_gap    (s7_well_gap),
+        .gap_sum     (s7_gap_sum),
+        .gap_carry   (s7_gap_carry),
         .core_sum    (core_sum),
         .core_carry  (core_carry),
-        .gap_sum    (gap_sum),
-        .gap_carry  (gap_carry)
+        .core_extra  (core_extra),
+        .well_sum    (well_sum),
+        .well_carry  (well_carry),
+        .well_extra  (well_extra)
     );
 
-    // Crossing of a self pair, limited to the window
-    wire [16:0] window_end;
+    // Crossing of a self pair, limited to the window. The window's end is
+    // registered from the configuration input, so a new window applies one
+    // cycle later
+    reg  [16:0] window_end;
     wire [16:0] crossing_time;
 
-    assign window_end = (window_log2 >= 5'd16) ? 17'h10000 : (17'd1 << window_log2);
+    always @(posedge clk) begin
+        window_end <= (window_log2 >= 5'd16) ? 17'h10000 : (17'd1 << window_log2);
+    end
+
     assign crossing_time = {1'b0, s7_crossing} + 17'd1;
 
     reg [56:0] s8_core_sum;
     reg [56:0] s8_core_carry;
-    reg [56:0] s8_gap_sum;
-    reg [56:0] s8_gap_carry;
+    reg [56:0] s8_core_extra;
+    reg [56:0] s8_well_sum;
+    reg [56:0] s8_well_carry;
+    reg [56:0] s8_well_extra;
     reg [28:0] s8_b_negated;
     reg        s8_b_negative;
     reg [27:0] s8_a;
@@ -649,8 +833,10 @@ module predict_unit (
     always @(posedge clk) begin
         s8_core_sum <= core_sum;
         s8_core_carry <= core_carry;
-        s8_gap_sum <= gap_sum;
-        s8_gap_carry <= gap_carry;
+        s8_core_extra <= core_extra;
+        s8_well_sum <= well_sum;
+        s8_well_carry <= well_carry;
+        s8_well_extra <= well_extra;
         s8_b_negated <= s7_b_negated;
         s8_b_negative <= s7_b_negative;
         s8_a <= s7_a;
@@ -664,14 +850,40 @@ module predict_unit (
     end
 
     // S9: both discriminants; the well's is the core's plus a * (well2 - core2)
-    wire [56:0] core_discriminant;
-    wire [56:0] well_discriminant;
+    // Compress each discriminant's three rows to two
+    wire [56:0] core_partial_sum;
+    wire [56:0] core_shifted_carry;
+    wire [56:0] well_partial_sum;
+    wire [56:0] well_shifted_carry;
 
-    assign core_discriminant = s8_core_sum + s8_core_carry;
-    assign well_discriminant = s8_core_sum + s8_core_carry + s8_gap_sum + s8_gap_carry;
+    assign core_partial_sum = s8_core_sum ^ s8_core_carry ^ s8_core_extra;
+    assign core_shifted_carry = {(s8_core_sum[55:0] & s8_core_carry[55:0]) | (s8_core_sum[55:0] & s8_core_extra[55:0]) | (s8_core_carry[55:0] & s8_core_extra[55:0]), 1'b0};
+    assign well_partial_sum = s8_well_sum ^ s8_well_carry ^ s8_well_extra;
+    assign well_shifted_carry = {(s8_well_sum[55:0] & s8_well_carry[55:0]) | (s8_well_sum[55:0] & s8_well_extra[55:0]) | (s8_well_carry[55:0] & s8_well_extra[55:0]), 1'b0};
 
-    reg [54:0] s9_core_discriminant;
-    reg [54:0] s9_well_discriminant;
+    // Add the low 28 bits here, and the high bits for both carries into
+    // them; the next stage picks the high bits. The carry of one comes from
+    // {p, 1} + {q, 1} = 2 * (p + q + 1)
+    wire [28:0] core_low;
+    wire [28:0] core_high;
+    wire [29:0] core_high_carried;
+    wire [28:0] well_low;
+    wire [28:0] well_high;
+    wire [29:0] well_high_carried;
+
+    assign core_low = {1'b0, core_partial_sum[27:0]} + {1'b0, core_shifted_carry[27:0]};
+    assign core_high = core_partial_sum[56:28] + core_shifted_carry[56:28];
+    assign core_high_carried = {core_partial_sum[56:28], 1'b1} + {core_shifted_carry[56:28], 1'b1};
+    assign well_low = {1'b0, well_partial_sum[27:0]} + {1'b0, well_shifted_carry[27:0]};
+    assign well_high = well_partial_sum[56:28] + well_shifted_carry[56:28];
+    assign well_high_carried = {well_partial_sum[56:28], 1'b1} + {well_shifted_carry[56:28], 1'b1};
+
+    reg [28:0] s9_core_low;
+    reg [28:0] s9_core_high;
+    reg [28:0] s9_core_high_carried;
+    reg [28:0] s9_well_low;
+    reg [28:0] s9_well_high;
+    reg [28:0] s9_well_high_carried;
     reg [28:0] s9_b_negated;
     reg        s9_b_negative;
     reg [27:0] s9_a;
@@ -682,8 +894,12 @@ module predict_unit (
     reg [23:0] s9_start_time;
 
     always @(posedge clk) begin
-        s9_core_discriminant <= {core_discriminant[56], core_discriminant[53:0]};
-        s9_well_discriminant <= {well_discriminant[56], well_discriminant[53:0]};
+        s9_core_low <= core_low;
+        s9_core_high <= core_high;
+        s9_core_high_carried <= core_high_carried[29:1];
+        s9_well_low <= well_low;
+        s9_well_high <= well_high;
+        s9_well_high_carried <= well_high_carried[29:1];
         s9_b_negated <= s8_b_negated;
         s9_b_negative <= s8_b_negative;
         s9_a <= s8_a;
@@ -695,6 +911,8 @@ module predict_unit (
     end
 
     // Chosen discriminant, beside the first root step
+    wire [56:0] core_discriminant;
+    wire [56:0] well_discriminant;
     wire core_real;
     wire use_core;
     wire chosen_real;
@@ -702,9 +920,11 @@ module predict_unit (
     wire minus;
     wire no_event;
 
-    assign core_real = s9_b_negative & ~s9_core_discriminant[54];
+    assign core_discriminant = {s9_core_low[28] ? s9_core_high_carried : s9_core_high, s9_core_low[27:0]};
+    assign well_discriminant = {s9_well_low[28] ? s9_well_high_carried : s9_well_high, s9_well_low[27:0]};
+    assign core_real = s9_b_negative & ~core_discriminant[56];
     assign use_core = s9_inside_well ? core_real : ~s9_has_well;
-    assign chosen_real = use_core ? ~s9_core_discriminant[54] : ~s9_well_discriminant[54];
+    assign chosen_real = use_core ? ~core_discriminant[56] : ~well_discriminant[56];
     assign approach = s9_b_negative & chosen_real;
     assign minus = use_core | ~s9_inside_well;
     assign no_event = s9_no_pair | (~s9_bypass & ~s9_inside_well & ~approach);
@@ -713,11 +933,10 @@ module predict_unit (
     wire [26:0] root;
 
     predict_isqrt #(
-        .ROOT_BITS       (27),
-        .STEPS_PER_STAGE (2)
+        .ROOT_BITS (27)
     ) u_isqrt (
         .clk      (clk),
-        .radicand (use_core ? s9_core_discriminant[53:0] : s9_well_discriminant[53:0]),
+        .radicand (use_core ? core_discriminant[53:0] : well_discriminant[53:0]),
         .root     (root)
     );
 
@@ -756,6 +975,7 @@ module predict_unit (
 
     reg [28:0] s24_numerator;
     reg [27:0] s24_a;
+    reg [29:0] s24_a_triple;
     reg        s24_no_event;
     reg        s24_bypass;
     reg [23:0] s24_start_time;
@@ -763,6 +983,7 @@ module predict_unit (
     always @(posedge clk) begin
         s24_numerator <= numerator[28:0];
         s24_a <= root_a;
+        s24_a_triple <= {2'd0, root_a} + {1'b0, root_a, 1'b0};
         s24_no_event <= root_no_event;
         s24_bypass <= root_bypass;
         s24_start_time <= root_start_time;
@@ -777,10 +998,11 @@ module predict_unit (
     wire [15:0] quotient;
 
     predict_divide u_divide (
-        .clk       (clk),
-        .numerator (s24_numerator),
-        .divisor   (s24_a),
-        .quotient  (quotient)
+        .clk            (clk),
+        .numerator      (s24_numerator),
+        .divisor        (s24_a),
+        .divisor_triple (s24_a_triple),
+        .quotient       (quotient)
     );
 
     wire [25:0] divide_context;
@@ -806,9 +1028,20 @@ module predict_unit (
 
     assign event_time = final_bypass ? final_start_time : final_start_time + {8'd0, quotient};
 
+    reg        s33_event;
+    reg [23:0] s33_time;
+
     always @(posedge clk) begin
-        res_event <= ~final_no_event;
-        res_time <= final_no_event ? 24'd0 : event_time;
+        s33_event <= ~final_no_event;
+        s33_time <= final_no_event ? 24'd0 : event_time;
+    end
+
+    // S34: result register with no logic before it, so that placement can
+    // put it beside the running minimum, whose compare and select take the
+    // whole next cycle
+    always @(posedge clk) begin
+        res_event <= s33_event;
+        res_time <= s33_time;
     end
 
 endmodule

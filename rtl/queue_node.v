@@ -17,7 +17,8 @@ module queue_node (
     input  wire         next_occupied,
     input  wire [45:0]  next_head,
 
-    output reg          tail_later,
+    output wire         candidate_next,
+    output reg          candidate,
     output wire         full,
     output wire         occupied,
     output wire         ripple_end,
@@ -46,13 +47,65 @@ module queue_node (
     assign full     = count[5];
     assign occupied = (count != 6'd0);
 
-    // Compare the tail with the entry being placed
-    wire [19:0] probe_difference;
+    // Time compares. The sign of a 20-bit time difference is its two top
+    // bits XOR the borrow of the low 19 bits. The borrow is found in 4-bit
+    // groups, each giving its own borrow and whether a borrow from below
+    // passes it. The group results are kept, because flat synthesis
+    // otherwise maps each compare onto a 19-stage ripple chain.
+    wire [19:0] probe_low;
+    wire [19:0] tail_low;
+    wire [19:0] carry_low;
+    wire [19:0] read_low;
 
-    assign probe_difference = probe_time - tail_entry[45:26];
+    (* keep *) wire [4:0] probe_group_less;
+    (* keep *) wire [4:0] probe_group_pass;
+    (* keep *) wire [4:0] step_group_less;
+    (* keep *) wire [4:0] step_group_pass;
+
+    wire [45:0] rdata;
+    reg  [45:0] carry;
+
+    assign probe_low = {1'b0, probe_time[18:0]};
+    assign tail_low  = {1'b0, tail_entry[44:26]};
+    assign carry_low = {1'b0, carry[44:26]};
+    assign read_low  = {1'b0, rdata[44:26]};
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : time_group
+            assign probe_group_less[g]  = (probe_low[4*g+3:4*g] < tail_low[4*g+3:4*g]);
+            assign probe_group_pass[g]  = &(~probe_low[4*g+3:4*g] | tail_low[4*g+3:4*g]);
+            assign step_group_less[g]   = (carry_low[4*g+3:4*g] < read_low[4*g+3:4*g]);
+            assign step_group_pass[g]   = &(~carry_low[4*g+3:4*g] | read_low[4*g+3:4*g]);
+        end
+    endgenerate
+
+    // Combine the groups, lowest first
+    reg probe_borrow;
+    reg step_borrow;
+
+    integer group;
+
+    always @* begin
+        probe_borrow = 1'b0;
+        step_borrow = 1'b0;
+        for (group = 0; group < 5; group = group + 1) begin
+            probe_borrow = probe_group_less[group] | (probe_group_pass[group] & probe_borrow);
+            step_borrow = step_group_less[group] | (step_group_pass[group] & step_borrow);
+        end
+    end
+
+    // Offer the node for the entry being placed, when its tail is later or
+    // it has room. The count does not change between this compare and the
+    // decide step, so the room is taken here and not in the decide step.
+    wire probe_earlier;
+
+    assign probe_earlier  = probe_time[19] ^ tail_entry[45] ^ probe_borrow;
+    assign candidate_next = (probe_earlier & occupied) | ~full;
 
     always @(posedge clk) begin
-        tail_later <= probe_difference[19] & occupied;
+        candidate <= candidate_next;
     end
 
     // Ripple state
@@ -63,7 +116,6 @@ module queue_node (
     reg        front_written;
     reg [4:0]  cursor;
     reg [4:0]  remaining;
-    reg [45:0] carry;
     reg        pushing;
     reg        tail_load;
     reg        head_load;
@@ -77,26 +129,26 @@ module queue_node (
     // goes through the time compare to the write enable and the carry select
     // and nowhere else. The slot is written only when the carried entry goes
     // in, and the write data comes straight from the carry register.
-    wire [45:0] rdata;
-    wire [19:0] step_difference;
-    wire        carry_earlier;
-    wire        swap;
+    wire carry_earlier;
+    wire swap;
 
-    assign step_difference = carry[45:26] - rdata[45:26];
-    assign carry_earlier   = step_difference[19];
-    assign swap            = rippling & (shifting | carry_earlier);
+    assign carry_earlier = carry[45] ^ rdata[45] ^ step_borrow;
+    assign swap          = rippling & (shifting | carry_earlier);
 
     wire [45:0] carry_hold;
     wire [45:0] carry_next;
 
-    assign carry_hold = (decide & target) ? new_entry : carry;
+    assign carry_hold = decide ? new_entry : carry;
     assign carry_next = swap ? rdata : carry_hold;
 
     always @(posedge clk) begin
         carry <= carry_next;
     end
 
-    // Step control
+    // Step control. Every node loads its step registers at the decide step
+    // and only the target starts to ripple, so that the target select, which
+    // comes from across the chain, reaches one flop and not the entry
+    // registers. A node that does not ripple never uses what it loaded.
     always @(posedge clk) begin
         if (clear) begin
             rippling <= 1'b0;
@@ -104,8 +156,8 @@ module queue_node (
             shifting <= 1'b0;
             front_step <= 1'b0;
             front_written <= 1'b0;
-        end else if (decide & target) begin
-            rippling <= 1'b1;
+        end else if (decide) begin
+            rippling <= target;
             last_step <= (first_remaining == 5'd0);
             shifting <= ~occupied;
             front_step <= 1'b1;
@@ -122,7 +174,7 @@ module queue_node (
     end
 
     always @(posedge clk) begin
-        if (decide & target) begin
+        if (decide) begin
             cursor <= head;
             remaining <= first_remaining;
         end else if (rippling) begin
@@ -160,9 +212,11 @@ module queue_node (
         end
     end
 
-    // Head entry
+    // Head entry. An empty node takes the new entry at every decide step,
+    // because its head is not used until it is written again or it is the
+    // target.
     always @(posedge clk) begin
-        if (decide & target & ~occupied) begin
+        if (decide & ~occupied) begin
             head_entry <= new_entry;
         end else if (front_written) begin
             head_entry <= new_entry;

@@ -4,7 +4,7 @@
 
 module predict_unit_tb;
 
-    parameter LATENCY = 33;
+    parameter LATENCY = 34;
     parameter MAX_LINES = 400000;
 
     reg clk;
