@@ -403,6 +403,8 @@ between requests to one engine.
      - current time, low 16 and high 8 bits
 
 Counters count only while CONTROL.run is 1 and stop at their largest value.
+EVENTS, CYCLES, WALKS, SQUASHES, STALE_DROPS and PAIRS show an event one
+cycle after it.
 Read them with run = 0 for a consistent set. The BIST fail bits are ordered
 state bank 0, state bank 1, time bank 0, time bank 1, cell bank 0, cell
 bank 1, then queue nodes 0 to 15.

@@ -147,7 +147,8 @@ Event queue
    * - `evict_valid`, `evict_entry`
      - pulse: an entry was pushed out of the last node
    * - `count`, `peak`
-     - entries held, and the most held since `clear_peak` (counted while `run`)
+     - entries held, and the most held since `clear_peak` (counted while
+       `run`). `count` follows a pop or an insert one cycle later.
 
 On equal times a new entry goes behind the entries already held.
 
