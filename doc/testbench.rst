@@ -233,24 +233,26 @@ Macro clocking bench
 --------------------
 
 The second bench, `dmd_engine_clocking_tb` (`tb/dmd_engine_clocking_tb.v`),
-runs `dmd_engine_tb` unchanged with `+test=bist` and `+test=workload` and
-watches the clock pin of each port of the 22 macros through hierarchical
-references, with one `macro_port_monitor` (`tb/macro_port_monitor.v`) a
-port. It checks two rules:
+runs `dmd_engine_tb` unchanged with `+test=bist` and `+test=workload`, and
+binds one `macro_port_monitor` (`tb/macro_port_monitor.v`) to each port of
+every macro by macro type, so that it finds the macros in the RTL and in a
+flat netlist alike. It checks two rules:
 
 * A port's clock rises only when the port's enable is high at the macro,
-  while the core reset holds the access gate open, or in test mode.
-* One BIST run, from the rise of the collar's `bist_select` to its fall,
-  gives March C-'s ten accesses a word: 2,560 on each 256-word bank, and 160
-  reads and 160 writes on each queue register file, whose collar drops the
-  addresses above its 32 words. A `+test=bist` run in which no BIST window
-  was judged on a port fails.
+  while `rst_n` is low or within four `clk` edges of its release (the access
+  gates are open in reset), or in test mode.
+* One BIST run, from the ring write that starts it until STATUS shows it
+  done, gives March C-'s ten accesses a word: 2,560 on each state bank, and
+  160 reads and 160 writes on each queue register file, whose collar drops
+  the addresses above its 32 words. The time and cell banks are left out of
+  this count, because the core starts to initialise them as soon as the march
+  ends. A `+test=bist` run in which no BIST run was judged fails.
 
-Because it names RTL instances, this bench runs on the RTL only. The sign-off
-tool builds it as an extra bench for coverage and mutants, not for the
-gate-level runs. It was seen to fail with the access gate's enable held at 1
-(a clock edge on node 0's read port without an access) and with the state
-bank collar's BIST enable held at 1 (2,564 accesses in one run).
+The sign-off tool builds it as an extra bench for coverage and mutants. It
+was seen to fail with the access gate's enable held at 1 (a clock edge on
+node 0's read port without an access), with the state bank collar's BIST
+enable held at 1 (2,564 accesses in one run), and with the BIST window never
+opened (no BIST run judged).
 
 Not covered
 -----------

@@ -1,12 +1,4 @@
-// Chiton-DMD macro clocking bench
-//
-// Runs the engine bench (dmd_engine_tb, the same plusargs) and watches the
-// clock pin of every port of the 22 macros with macro_port_monitor. A
-// single-port macro of 256 words takes 10 accesses a word in one March C-
-// run; a register file of 32 words takes 5 reads and 5 writes a word on its
-// own ports, since the collar drops the march's addresses above its 32
-// words. A run that ends with no BIST window judged on a macro fails, so a
-// BIST run that is not seen is never a pass.
+// Macro clocking bench
 
 `timescale 1ns/1ps
 
@@ -14,105 +6,55 @@ module dmd_engine_clocking_tb;
 
     dmd_engine_tb u_bench ();
 
+    // Bind a monitor to every macro port, by macro type, so that the bench
+    // finds the macros in the flat netlist as well as in the RTL
+    bind fakeram_256x128 macro_port_monitor #(.ACCESSES(2560)) u_clock_monitor (
+        .port_clk (clk),
+        .enable   (ce_in)
+    );
+
+    bind fakeram7_256x32 macro_port_monitor #(.ACCESSES(0)) u_clock_monitor (
+        .port_clk (clk),
+        .enable   (ce_in)
+    );
+
+    bind fakeram7_256x34 macro_port_monitor #(.ACCESSES(0)) u_clock_monitor (
+        .port_clk (clk),
+        .enable   (ce_in)
+    );
+
+    bind fakeregfile_32x46 macro_port_monitor #(.ACCESSES(160)) u_read_clock_monitor (
+        .port_clk (rclk),
+        .enable   (ren_in)
+    );
+
+    bind fakeregfile_32x46 macro_port_monitor #(.ACCESSES(160)) u_write_clock_monitor (
+        .port_clk (wclk),
+        .enable   (wen_in)
+    );
+
+    // Hold the gates open in reset and for the synchronizer's release
+    integer released_edges = 0;
+
+    always @(posedge u_bench.clk or negedge u_bench.rst_n) begin
+        if (!u_bench.rst_n)
+            released_edges <= 0;
+        else if (released_edges < 4)
+            released_edges <= released_edges + 1;
+    end
+
+    always @* begin
+        macro_clocking::gate_open = !u_bench.rst_n || released_edges < 4 || u_bench.test_mode;
+        macro_clocking::checking = u_bench.checks_on;
+        macro_clocking::bist_window = u_bench.bist_window;
+    end
+
+    // Expect a judged BIST run in the BIST test
     string test_name = "";
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
+        macro_clocking::bist_expected = (test_name == "bist");
     end
-
-    wire checking = u_bench.checks_on;
-    reg  expect_bist = 1'b0;
-
-    initial begin
-        #1;
-        expect_bist = (test_name == "bist");
-    end
-
-    // Particle store: state, time and cell banks
-    macro_port_monitor #(.NAME("u_store.u_state0"), .ACCESSES(2560)) u_state0 (
-        .port_clk    (u_bench.dut.u_store.u_state0.u_macro.clk),
-        .enable      (u_bench.dut.u_store.u_state0.u_macro.ce_in),
-        .reset       (u_bench.dut.u_store.u_state0.reset),
-        .test_enable (u_bench.dut.u_store.u_state0.test_enable),
-        .bist_select (u_bench.dut.u_store.u_state0.bist_select),
-        .checking    (checking),
-        .expect_bist (expect_bist)
-    );
-
-    macro_port_monitor #(.NAME("u_store.u_state1"), .ACCESSES(2560)) u_state1 (
-        .port_clk    (u_bench.dut.u_store.u_state1.u_macro.clk),
-        .enable      (u_bench.dut.u_store.u_state1.u_macro.ce_in),
-        .reset       (u_bench.dut.u_store.u_state1.reset),
-        .test_enable (u_bench.dut.u_store.u_state1.test_enable),
-        .bist_select (u_bench.dut.u_store.u_state1.bist_select),
-        .checking    (checking),
-        .expect_bist (expect_bist)
-    );
-
-    macro_port_monitor #(.NAME("u_store.u_time0"), .ACCESSES(2560)) u_time0 (
-        .port_clk    (u_bench.dut.u_store.u_time0.u_macro.clk),
-        .enable      (u_bench.dut.u_store.u_time0.u_macro.ce_in),
-        .reset       (u_bench.dut.u_store.u_time0.reset),
-        .test_enable (u_bench.dut.u_store.u_time0.test_enable),
-        .bist_select (u_bench.dut.u_store.u_time0.bist_select),
-        .checking    (checking),
-        .expect_bist (expect_bist)
-    );
-
-    macro_port_monitor #(.NAME("u_store.u_time1"), .ACCESSES(2560)) u_time1 (
-        .port_clk    (u_bench.dut.u_store.u_time1.u_macro.clk),
-        .enable      (u_bench.dut.u_store.u_time1.u_macro.ce_in),
-        .reset       (u_bench.dut.u_store.u_time1.reset),
-        .test_enable (u_bench.dut.u_store.u_time1.test_enable),
-        .bist_select (u_bench.dut.u_store.u_time1.bist_select),
-        .checking    (checking),
-        .expect_bist (expect_bist)
-    );
-
-    macro_port_monitor #(.NAME("u_store.u_cells0"), .ACCESSES(2560)) u_cells0 (
-        .port_clk    (u_bench.dut.u_store.u_cells0.u_macro.clk),
-        .enable      (u_bench.dut.u_store.u_cells0.u_macro.ce_in),
-        .reset       (u_bench.dut.u_store.u_cells0.reset),
-        .test_enable (u_bench.dut.u_store.u_cells0.test_enable),
-        .bist_select (u_bench.dut.u_store.u_cells0.bist_select),
-        .checking    (checking),
-        .expect_bist (expect_bist)
-    );
-
-    macro_port_monitor #(.NAME("u_store.u_cells1"), .ACCESSES(2560)) u_cells1 (
-        .port_clk    (u_bench.dut.u_store.u_cells1.u_macro.clk),
-        .enable      (u_bench.dut.u_store.u_cells1.u_macro.ce_in),
-        .reset       (u_bench.dut.u_store.u_cells1.reset),
-        .test_enable (u_bench.dut.u_store.u_cells1.test_enable),
-        .bist_select (u_bench.dut.u_store.u_cells1.bist_select),
-        .checking    (checking),
-        .expect_bist (expect_bist)
-    );
-
-    // Event queue: the read and write port of each node's register file
-    genvar k;
-    generate
-        for (k = 0; k < 16; k = k + 1) begin : node
-            macro_port_monitor #(.NAME($sformatf("u_queue.node[%0d] read", k)), .ACCESSES(160)) u_read (
-                .port_clk    (u_bench.dut.u_queue.node[k].u_node.u_sram.u_macro.rclk),
-                .enable      (u_bench.dut.u_queue.node[k].u_node.u_sram.u_macro.ren_in),
-                .reset       (u_bench.dut.u_queue.node[k].u_node.u_sram.reset),
-                .test_enable (u_bench.dut.u_queue.node[k].u_node.u_sram.test_enable),
-                .bist_select (u_bench.dut.u_queue.node[k].u_node.u_sram.bist_select),
-                .checking    (checking),
-        .expect_bist (expect_bist)
-            );
-
-            macro_port_monitor #(.NAME($sformatf("u_queue.node[%0d] write", k)), .ACCESSES(160)) u_write (
-                .port_clk    (u_bench.dut.u_queue.node[k].u_node.u_sram.u_macro.wclk),
-                .enable      (u_bench.dut.u_queue.node[k].u_node.u_sram.u_macro.wen_in),
-                .reset       (u_bench.dut.u_queue.node[k].u_node.u_sram.reset),
-                .test_enable (u_bench.dut.u_queue.node[k].u_node.u_sram.test_enable),
-                .bist_select (u_bench.dut.u_queue.node[k].u_node.u_sram.bist_select),
-                .checking    (checking),
-        .expect_bist (expect_bist)
-            );
-        end
-    endgenerate
 
 endmodule

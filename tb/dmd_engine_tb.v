@@ -101,6 +101,7 @@ module dmd_engine_tb;
     integer seed = 1;
     integer errors = 0;
     reg     checks_on = 1'b0;
+    reg     bist_window = 1'b0;
     reg     [63:0] watchdog_cycles = 64'd3000000;
     reg     [31:0] random_state = 32'h2545f491;
 
@@ -1599,6 +1600,7 @@ module dmd_engine_tb;
         reg [63:0] ready_high;
         reg [63:0] poll_cycle;
         reg seen_running;
+        bist_window = 1'b1;
         core_write(CONTROL, 16'h0004);
         start = cycle;
         seen_running = 1'b0;
@@ -1627,6 +1629,7 @@ module dmd_engine_tb;
                 seen_running = 1'b1;
             end
         join
+        bist_window = 1'b0;
         $display("[%0t]   BIST done after %0d cycles, STATUS %04h", $time, cycle - start, status);
     endtask
 
