@@ -31,8 +31,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: bounding box of the L, notch at the northeast corner
-export BOX_WIDTH     = 217.62
-export BOX_HEIGHT    = 217.62
+export BOX_WIDTH     = 223.83
+export BOX_HEIGHT    = 223.83
 export CORE_MARGIN_L = 2.16
 export PRE_FLOORPLAN_TCL  = flow/outline.tcl
 export FOOTPRINT_TCL      = flow/pins.tcl
