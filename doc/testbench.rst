@@ -45,12 +45,14 @@ Runs
        differs from the bench count by more than 3% plus 100 cycles.
        `mesh_out_ready` stays high, so this run is the activity for power.
    * - `+test=physics`
-     - Cases `core_pair`, `well_pair`, `mirror`, `halo_meet`, `horizon` and
-       `dense`, with a reset before each. `dense` has 50 local particles and 6
+     - Cases `core_pair`, `well_pair`, `mirror`, `halo_meet`, `horizon`,
+       `dense` and `full_speed`, with a reset before each. `dense` has 50 local particles and 6
        halo copies at all angles in 80 cells by the low faces, wells in pair
        classes 1 and 2 (class 2 at the largest depth, so that captures saturate
        velocities) and `WINDOW_LOG2` 11: about 500 events of every kind, with
-       migrations and halo exports.
+       migrations and halo exports. `full_speed` has four pairs that close at full
+       speed on every axis, two predicted with a magnitude of b above 2^26 and
+       two with an impulse on x that saturates both velocities.
    * - `+test=halo`
      - Cases `halo_update`, `halo_early` and `epoch_capture`. `epoch_capture`
        has `WINDOW_LOG2` 11 and three updates of one halo copy within one

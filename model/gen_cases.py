@@ -341,9 +341,31 @@ def case_epoch_capture():
     return case
 
 
+def case_full_speed():
+    """Four pairs that close at full speed on every axis."""
+    table = [(squared(0.6), squared(0.6), 0), TABLE[1], TABLE[2]]
+    case = Case("full_speed", table=table)
+
+    # The offsets come from a search with the model. The first two pairs are
+    # predicted at |b| above 2^26 with bit 16 set. The last two bounce with an
+    # impulse on x from 2^18 to 2^19, which saturates both x velocities, and a
+    # divider that went on past its overflow would see its 28-bit remainder
+    # wrap below q within six digits. The wide core of class 0 makes q large.
+    pairs = (((2.03, 2.1011, 2.1236), (0.6899, 0.781, 0.6692)),
+             ((4.03, 2.0893, 4.0694), (0.5767, 0.5516, 0.8875)),
+             ((2.03, 4.0473, 4.0849), (0.8164, 0.6721, 0.4623)),
+             ((4.03, 4.1071, 2.084), (0.8871, 0.3625, 0.5596)))
+    for start, offset in pairs:
+        case.local(at(*start), [131071] * 3)
+        case.local(at(*[c + d for c, d in zip(start, offset)]), [-131072] * 3)
+    case.horizon(3000)
+    return case
+
+
 CASES = [case_workload, case_core_pair, case_well_pair, case_mirror, case_halo_update,
          case_halo_early, case_halo_meet, case_horizon, case_alias, case_store_full,
-         case_cell_overflow, case_queue_fill, case_dense, case_epoch_capture]
+         case_cell_overflow, case_queue_fill, case_dense, case_epoch_capture,
+         case_full_speed]
 
 
 # Files

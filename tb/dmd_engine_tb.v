@@ -1193,6 +1193,7 @@ module dmd_engine_tb;
         run_case("halo_meet", 1'b1);
         run_case("horizon", 1'b1);
         run_case("dense", 1'b1);
+        run_case("full_speed", 1'b1);
     endtask
 
     task automatic test_halo();
