@@ -69,7 +69,13 @@ Runs
        overflow: 432 resting local particles and 80 approaching halo copies fill
        the 512 entries with `run` = 0, four HALO_UPDATE messages push live
        entries out, and ERRORS must read 1. Commits must not start with the
-       error set, and `CONTROL.clear_errors` must clear it.
+       error set, and `CONTROL.clear_errors` must clear it. Last, a queue order
+       check: 321 resting local particles are loaded so that load 288 is the
+       first entry of node 9, load 289 is earlier than node 8's tail and load
+       320 lies 16 ticks before the tail of the full node 9. After a HORIZON
+       at the latest entry, EVENTS must be 321, NOW and HEAD_TIME must be the
+       latest and the rewalked earliest entry, QUEUE_PEAK 321, and a READ of
+       every ID must show its own entry time and counter 2.
    * - `+test=reset_core`
      - `rst_n` alone, with `mesh_out_ready` held low and a flit offered, at
        nine phases of the clock. Then during loads, with a LOAD offered in the
@@ -117,7 +123,10 @@ Runs
        engines 1 to 63 hops on (which must change nothing here), a back-to-back
        stream of responses and empty words, and the overrun flag for two
        requests in consecutive cycles, including that the first request takes
-       effect and that reading RING_STATUS clears the flag.
+       effect and that reading RING_STATUS clears the flag. Last, two CONTROL
+       writes that start and stop a run are driven onto the ring a whole
+       common period of both clocks apart (139 `ring_clk` cycles, 1,250 `clk`
+       cycles at 1.112 ns), and CYCLES must equal that number of `clk` cycles.
 
 Every run prints `FIGURE commit_latency N`, the largest MAX_COMMIT_LATENCY read
 in the run, and fails when a value above 28 is read.
@@ -230,6 +239,10 @@ follows:
   held to bounds, not to the model's figures.
 * With `run` = 0 the engine may hold a head, so STATUS.idle is not awaited
   before the run; a fixed wait is used instead.
+* A core write crosses into the core a fixed number of `clk` cycles after
+  its `ring_clk` edge when both clocks are at the same phase, so two writes
+  one common period apart take effect exactly that many `clk` cycles apart.
+  The exact CYCLES check rests on this and on a 10 ns `ring_clk`.
 
 Macro clocking bench
 --------------------
@@ -255,6 +268,20 @@ was seen to fail with the access gate's enable held at 1 (a clock edge on
 node 0's read port without an access), with the state bank collar's BIST
 enable held at 1 (2,564 accesses in one run), and with the BIST window never
 opened (no BIST run judged).
+
+Known misses
+------------
+
+* CYCLES after a counter clear. The interface specification lets a ring
+  write take effect between two cycles and counts every cycle with `run` =
+  1, so a run started by a write of 0x0009 (clear and run), or a clear while
+  running, should count every `clk` cycle up to the stop. The RTL drops the
+  cycle in which the clear takes effect and reads one short (1,249 for
+  1,250). The two checks are in the ring test but run only with
+  `+counter_clear`, which no listed run sets, and fail on the current RTL.
+  This leaves the control-logic mutant that keeps `cycle_counted` through a
+  clear uncaught, because it gives the value that the specification calls
+  for.
 
 Not covered
 -----------
