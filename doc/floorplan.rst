@@ -17,8 +17,9 @@ Size
 
 The core of the L is sized for 54% utilization, counted as the standard
 cells at synthesis plus the macros over the L's core area. The synthesis of
-run synth-3 (commit 794974b) gave these figures. The first synthesis
-(155,789 cells, 19,151 um2) had given a box of 236.52 um.
+the frozen RTL (run place-5) gave these figures. Earlier syntheses gave
+boxes of 236.52 um (155,789 cells, 19,151 um2) and 217.62 um (123,915
+cells, 15,264 um2).
 
 .. list-table::
    :header-rows: 1
@@ -26,18 +27,18 @@ run synth-3 (commit 794974b) gave these figures. The first synthesis
    * - Quantity
      - Value
    * - Standard cells at synthesis
-     - 123,915 cells, 15,264 um2
+     - 131,605 cells, 16,500 um2
    * - Macros (22, LEF outlines)
      - 5,896 um2
    * - Core area needed at 54%
-     - 39,183 um2
+     - 41,474 um2
    * - Core margin on every edge
      - 2.16 um (8 rows)
 
 With a box of side W, the core is the box less the margin on each side, less
 the notch (W/3 by 2W/5), so its area is (W - 4.32)^2 - 2W^2/15. Setting that
-to 39,183 um2 gives W = 217.6 um. The box is rounded to 217.62 um, a whole
-number of rows (0.27 um) and of placement sites (0.054 um).
+to 41,474 um2 gives W = 223.75 um. The box is rounded up to 223.83 um, a
+whole number of rows (0.27 um) and of placement sites (0.054 um).
 
 .. list-table::
    :header-rows: 1
@@ -47,19 +48,19 @@ number of rows (0.27 um) and of placement sites (0.054 um).
      - Upper right (um)
    * - Bounding box
      - 0, 0
-     - 217.62, 217.62
+     - 223.83, 223.83
    * - Notch
-     - 145.098, 130.68
-     - 217.62, 217.62
+     - 149.202, 134.19
+     - 223.83, 223.83
    * - Core bounding box
      - 2.16, 2.16
-     - 215.46, 215.46
+     - 221.67, 221.67
    * - Core notch corner
-     - 142.938, 128.52
+     - 147.042, 132.03
      -
 
-The core's area is then 39,192 um2 and the utilization at synthesis 54.0%.
-Note that the cell count is about 2.5 times the plan's estimate of
+The core's area is then 41,495 um2 and the utilization at synthesis 54.0%.
+Note that the cell count is about 2.6 times the plan's estimate of
 50,000, mostly in the prediction and commit units, so the box is larger than
 the planned 165 um. The box follows from `BOX_WIDTH` and `BOX_HEIGHT` in
 `flow/config.mk`, which you must recompute when the synthesized area moves
