@@ -476,8 +476,8 @@ Size
 
 The cells below are counted by unit with the hierarchy kept
 (`make cell-count`, LVT cells at the slow corner, submodules included),
-from the RTL of commit 794974b. The flat synthesis of the flow gives
-123,915 cells for the same RTL.
+from the frozen RTL. The flat synthesis of the flow gives 131,605 cells for
+the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -487,25 +487,25 @@ from the RTL of commit 794974b. The flat synthesis of the flow gives
      - Counted
    * - `predict_unit`
      - 22,000
-     - 41,433
+     - 44,761
    * - `commit_unit`
      - 10,000
-     - 28,988
+     - 35,143
    * - `event_queue` (16 nodes)
      - 7,000
-     - 25,426
+     - 24,831
    * - `particle_store`
      - 1,000
-     - 7,865
+     - 8,026
    * - `mesh_port`
      - 3,000
      - 4,577
    * - `cell_walker`
      - 1,500
-     - 2,649
+     - 2,650
    * - `config_ring`
      - 1,500
-     - 2,095
+     - 2,093
    * - `event_min`
      - 800
      - 1,638
@@ -514,23 +514,50 @@ from the RTL of commit 794974b. The flat synthesis of the flow gives
      - 345 and in the wrappers
    * - Total
      - 50,000
-     - 115,039
+     - 124,087
 
-The block is about 2.3 times the planned size. The prediction unit's
+The block is about 2.5 times the planned size. The prediction unit's
 products, square root and divider carry a 54-bit discriminant at one pair a
 cycle, and the commit unit needs three dividers to finish an event in 28
 cycles. Each queue node keeps three 46-bit entry registers with their
-selects. The store's ID map is 512 flops with a two-level search.
-`QUEUE_NODES` stays at 16 although 12 would be nearer the plan: the 384
-entries of 12 nodes cannot hold one live entry for each particle at the
-largest load, and the 6,400 cells saved would still leave the block over
-twice its planned size.
+selects. The store's ID map is 512 flops with a two-level search. The
+timing rework of the commit datapath and the prediction unit (runs place-3
+to place-5) added about 9,000 cells, mostly in duplicated operand registers
+and in dividers that find three bits a cycle. `QUEUE_NODES` stays at 16
+although 12 would be nearer the plan: the 384 entries of 12 nodes cannot
+hold one live entry for each particle at the largest load, and the 6,400
+cells saved would still leave the block over twice its planned size.
 
-A timing rework of the commit datapath, the queue control and the
-prediction unit (runs place-3 and place-4, commits 0b026c1 and 70c563f)
-grew the flat count to 128,862 cells. It is held back from the current RTL
-because the testbench catches 25 of its 30 drawn mutants, one short of the
-bar, so the table above still describes the current RTL.
+RTL freeze
+----------
+
+The RTL is frozen as of commit cf2cbce. Its last changes made the commit
+datapath's dividers and square root radix 8, grouped the queue's compares,
+and registered the late counter enables, each for a failing path of runs
+place-3 and place-4. A later change to `rtl/` needs a reason from a report,
+a review finding or a failing test, named in its commit message.
+
+The die outline follows from the frozen netlist's cells at 54% starting
+utilization. The flow's synthesis gives 131,605 cells of 16,500 um2, and
+the 22 macros take 5,896 um2, so the core needs (16,500 + 5,896) / 0.54 =
+41,474 um2. With a square box of side W, a core margin of 2.16 um and a
+notch of W/3 by 2W/5, the core's area is (W - 4.32)^2 - 2W^2/15, which
+reaches 41,474 um2 at W = 223.75 um. Rounded up to whole rows and sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 223.83 um by 223.83 um
+   * - L
+     - (0, 0), (0, 223.83), (149.202, 223.83), (149.202, 134.19),
+       (223.83, 134.19), (223.83, 0)
+   * - Notch (router)
+     - 74.628 um by 89.64 um at the northeast corner
+   * - Core area
+     - 41,495 um2, 54.0% used at synthesis
 
 Clocks, resets and modes
 ------------------------

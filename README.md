@@ -20,41 +20,40 @@ their layer colours.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size, every
-run of its testbench passes, and the flow runs to GDS. Open:
+The design is **not signed off**. The RTL is frozen at commit cf2cbce (doc/spec.rst,
+"RTL freeze"), every run of its testbench passes, and the flow runs to GDS. Open:
 
-- Timing at the slow corner misses the pre-route aim of -56 ps. The RTL in
-  main gives -278.7 ps (place-3's first measurement). A rework of the commit
-  datapath, the queue control and the prediction unit reached -119.2 ps
-  (run place-4, commit 70c563f) but is held back from main, because the
-  testbench catches 25 of its 30 drawn mutants, one short of the bar.
-- The only pass to GDS (route-1) used the older RTL of place-2 and no setup
-  repair after the clock tree. Its tree put the SRAM clocks up to 195 ps
-  late; the flow now moves each SRAM access gate up the tree, which gave
-  60.5 ps of skew before routing, but that tree has not been routed.
-- The block is 2.5 times its planned size (doc/spec.rst, "Size").
-- The RTL is not frozen.
+- Timing at the slow corner misses the pre-route aim of -56 ps by 7.2 ps:
+  -63.2 ps placed (run place-5), in the 223.83 um L recomputed for the
+  frozen RTL's cells.
+- The only pass to GDS with a full sign-off run (route-1) used the older RTL
+  of place-2 and no setup repair after the clock tree. The pass on the
+  frozen RTL (route-2), with the SRAM access gates on the register tree and
+  repair after the tree and at global route, is under way.
+- The block is 2.6 times its planned size (doc/spec.rst, "Size").
+- CYCLES reads one short after a write that clears the counters while
+  `run` is 1 (doc/testbench.rst, "Known misses").
 
 `signoff/pending` lists every open sign-off item with its figure.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | at most 128 cycles per event | 126.3 cycles (126.52 with the held-back rework) | bench run `workload`, commits f43f047 and 70c563f |
-| Pairs per event (workload) | at least 76 | 83.5 | bench run `workload`, commit f43f047 |
-| Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes 28 cycles before the pop) | bench, every run, commit f43f047 |
-| Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | **-278.7 ps** (TNS -227 ns) for the RTL in main; -119.2 ps (TNS -33.9 ns) for the held-back rework; not met | runs place-3 (first measurement) and place-4 |
-| Core clock after routing | 1.111 ns | **-605 ps** at SS, no setup repair after the tree, place-2 RTL | run route-1 |
-| Hold at FF | 8 ps uncertainty | -20 ps at 46 queue SRAM inputs after routing | run route-1 |
+| Throughput | at most 128 cycles per event | 126.52 cycles | bench run `workload`, commit cf2cbce |
+| Pairs per event (workload) | at least 76 | 83.49 | bench run `workload`, commit cf2cbce |
+| Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes at most 28 cycles before the pop) | bench, every run, commit cf2cbce |
+| Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | **-63.2 ps** (TNS -4.8 ns, 300 endpoints), not met | run place-5, commit 7ef33f1 (RTL as frozen) |
+| Core clock after routing | 1.111 ns | **-605 ps** at SS on the old RTL without setup repair after the tree | run route-1 |
+| Hold at FF | 8 ps uncertainty | -20 ps at 46 queue SRAM inputs after routing, old RTL | run route-1 |
 | Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
 | Clock skew within `clk` | about 40 ps, insertion about 300 ps | 315.5 ps routed (route-1); 60.5 ps before routing with the SRAM gates moved up the tree; insertion 215 ps | runs route-1 and the rebuilt tree in route-1's record |
-| SLVT share | at most 35% of cells | 9.5% placed, 8.8% routed | runs place-2, route-1 |
-| Scan | 16 chains within 10% | 16 chains of 861 to 862 flops, and they shift on the placed netlist | runs place-2, route-1 |
-| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.7% placed; 61.8% final | runs place-2, route-1 |
-| Size | about 50,000 cells | 124,665 cells at synthesis, **2.5 times the plan** | run place-3 (first measurement) |
-| Static IR drop | 3% per rail | 2.09% (14.6 mV) | `signoff run --only ir` on route-1 |
+| SLVT share | at most 35% of cells | 6.4% placed | run place-5 |
+| Scan | 16 chains within 10% | 16 chains of 987 to 988 flops | run place-5 |
+| Starting utilization | 54% of the L's core | 54.0% at synthesis, 57.2% placed | run place-5 |
+| Size | about 50,000 cells | 131,605 cells at synthesis, **2.6 times the plan** | run place-5 |
+| Static IR drop | 3% per rail | 2.09% (14.6 mV), old RTL and outline | `signoff run --only ir` on route-1 |
 | Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on route-1's netlist | bench runs `bist`, `bist_fault`; gatesim on route-1 |
-| Coverage | 90% of lines and branches | passes (98.0% lines, 97.2% branches at f43f047) | `signoff run` of route-1 |
-| Mutants | 26 of 30, 14 of 20 in control | passes for the RTL in main; 25 of 30 for the held-back rework | sign-off run of route-1; `signoff run --only mutants` on commit 70c563f |
+| Coverage | 90% of lines and branches | 98.1% lines, 96.9% branches | `signoff run --only coverage`, commit cf2cbce |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (28 and 18 by the engine bench alone) | `signoff run --only mutants`, commit cf2cbce |
 
 ## Running it
 
