@@ -1,0 +1,26 @@
+route-2: the frozen RTL to GDS
+==============================
+
+The pass from run place-5's placed database (frozen RTL, 131,605 cells at
+synthesis, the 223.83 um L) through the clock tree, repair, routing, fill
+and GDS, with every repair step on. The flow ran at 8 threads.
+
+Clock tree and repair. The 38 SRAM access gates were taken off the clock
+net before the tree, upsized to ICGx4, hung on the nearest leaf of the
+register tree and all 38 moved up the tree to meet the registers' mean
+arrival. After the tree, with the SDC read again and placement parasitics,
+setup repair took the worst slack from -95.8 ps to +0.05 ps (97 buffers,
+284 cells resized, 247 of them to a faster Vt), and hold repair with a
+10 ps margin inserted 2,482 buffers (route-1's tree needed 13,718). The
+step took 9.3 minutes.
+
+Global route. No overflow, with 29.9% of the resources used (M2 47.9%, M3
+38.2%, M4 37.4%, M5 16.2%, M6 27.1%, M7 3.1%). The congestion reports of
+the intermediate iterations showed single-track overflows on horizontal
+edges around x = 88 to 95 um, y = 105 to 160 um, which is the prediction
+unit's channel between the two bank columns, and the extra iterations
+removed them all. Repair at global-route parasitics then found 1,633
+setup endpoints failing, inserted 441 buffers and resized 2,093 cells,
+and left -21.5 ps on 187 endpoints (the prediction unit's reciprocal
+register worst). Hold repair inserted 485 more buffers (+10.0 ps). The
+step took 58 minutes, 37 of them in setup repair.
