@@ -24,3 +24,21 @@ setup endpoints failing, inserted 441 buffers and resized 2,093 cells,
 and left -21.5 ps on 187 endpoints (the prediction unit's reciprocal
 register worst). Hold repair inserted 485 more buffers (+10.0 ps). The
 step took 58 minutes, 37 of them in setup repair.
+
+Detailed route. Pin access and the first pass left 43,895 violations, the
+second pass 5,906 and the third 4,252. From the eighth pass on one M4
+metal spacing violation remained, as in route-1, and the router ended with
+it after 2 hours 29 minutes at a peak of 43.8 GB. No antenna violation was
+found. Fill and the final report took 9 minutes, and the GDS was written.
+The flow's own drop analysis in the final report read 16.3% on VDD,
+because it feeds the grid differently from the bump sites that the sign-off
+command uses; it is not the sign-off figure.
+
+.. image:: ../doc/images/route-2-routing.png
+
+Sign-off run. Not all of it fitted in the time left, so `signoff run
+signoff/dmd_engine.toml --only` was run on the final database with the
+layout, logic and timing checks that need no gate-level simulation. The
+results are listed below as they were read. gatesim, equiv, rtl, power, ir,
+drc and lvs were not run on this database, and the run was not recorded
+(runs/signoff.csv does not exist).
