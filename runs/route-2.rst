@@ -42,3 +42,33 @@ layout, logic and timing checks that need no gate-level simulation. The
 results are listed below as they were read. gatesim, equiv, rtl, power, ir,
 drc and lvs were not run on this database, and the run was not recorded
 (runs/signoff.csv does not exist).
+
+.. code-block:: text
+
+   PASS  size, placement, grid, macros, parasitics, corners
+   FAIL  structure    only because its pending row has nothing left to hold
+   FAIL  crossings    only because its pending row has nothing left to hold
+   OPEN  electrical   slew func SS: 240 pins over; worst u_mesh_port.u_out_fifo.
+                      write_pointer/SI 0.3993 ns (at most 0.32); TT 65, FF 44;
+                      port_buffers: scan_in[0], scan_in[13], scan_out[15],
+                      scan_out[7], scan_out[8] meet logic with no buffer
+   OPEN  slack        setup func SS -57.6 ps, u_mesh_port.req_state[2] to
+                      u_store.u_state0.u_macro/wd_in[70], 173 of 32,992 endpoints
+                      setup bist SS -44.4 ps, 149 endpoints
+                      hold func FF -4.8 ps, 3 endpoints at queue SRAM wdata_in
+                      hold shift SS -144 ps, 27 endpoints, request_toggle into
+                      its synchronizer's first stage (scan shift path)
+                      removal shift -55 ps at u_core_reset.stage1/SETN from rst_n
+   not read when the record was written: routing, clocks, sdc, constrained,
+   exceptions
+
+Against route-1 on the old RTL, setup at SS went from -605 ps to -57.6 ps
+and hold at FF from -20 ps to -4.8 ps, and the slew misses fell from 718 to
+240 pins. The worst setup paths now end at the state bank's write data, from
+the mesh port's request registers across the die, and are marked by the
+command as estimates because the SRAM views are typical only. The structure
+and crossings items of route-1 are closed on this layout. Next steps: an
+ECO round on the routed database for the slew misses and the remaining
+setup and hold endpoints, buffers on the five scan ports, and a hold margin
+for the shift mode's ring-to-core synchronizer path; then the full run with
+gatesim, equiv, rtl, power, ir, drc and lvs, and `--record`.

@@ -10,13 +10,12 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Routed dmd_engine, run route-1](doc/images/route-1-routing.png)
+![Routed dmd_engine, run route-2](doc/images/route-2-routing.png)
 
-The picture is the routed design of run route-1, the first pass to GDS, on
-the placed database of run place-2 (RTL of commit 794974b), drawn by the
-flow's final report. The router's notch is the empty northeast corner, the
-SRAM macros stand along the west and south edges, and M2 to M7 are drawn in
-their layer colours.
+The picture is the routed design of run route-2, the frozen RTL (commit
+cf2cbce, flow at 7ef33f1 with the same RTL) taken to GDS in the 223.83 um L,
+drawn by the flow's final report. The router's notch is the empty northeast
+corner, and the SRAM macros stand along the west and south edges.
 
 ## Status
 
@@ -26,10 +25,11 @@ The design is **not signed off**. The RTL is frozen at commit cf2cbce (doc/spec.
 - Timing at the slow corner misses the pre-route aim of -56 ps by 7.2 ps:
   -63.2 ps placed (run place-5), in the 223.83 um L recomputed for the
   frozen RTL's cells.
-- The only pass to GDS with a full sign-off run (route-1) used the older RTL
-  of place-2 and no setup repair after the clock tree. The pass on the
-  frozen RTL (route-2), with the SRAM access gates on the register tree and
-  repair after the tree and at global route, is under way.
+- route-2 took the frozen RTL to GDS with one M4 spacing violation left.
+  A partial sign-off run on it (runs/route-2.rst) leaves setup at -57.6 ps
+  (SS), hold at -4.8 ps (FF), shift-mode hold and removal misses, and 240
+  pins over the slew limit open. gatesim, equiv, rtl, power, ir, drc and lvs
+  were not run on route-2, and no run is recorded yet.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
 - CYCLES reads one short after a write that clears the counters while
   `run` is 1 (doc/testbench.rst, "Known misses").
@@ -42,10 +42,10 @@ The design is **not signed off**. The RTL is frozen at commit cf2cbce (doc/spec.
 | Pairs per event (workload) | at least 76 | 83.49 | bench run `workload`, commit cf2cbce |
 | Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes at most 28 cycles before the pop) | bench, every run, commit cf2cbce |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | **-63.2 ps** (TNS -4.8 ns, 300 endpoints), not met | run place-5, commit 7ef33f1 (RTL as frozen) |
-| Core clock after routing | 1.111 ns | **-605 ps** at SS on the old RTL without setup repair after the tree | run route-1 |
-| Hold at FF | 8 ps uncertainty | -20 ps at 46 queue SRAM inputs after routing, old RTL | run route-1 |
+| Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints) | run route-2, partial sign-off run |
+| Hold at FF | 8 ps uncertainty | -4.8 ps at 3 queue SRAM inputs; shift mode -144 ps at 27 endpoints | run route-2, partial sign-off run |
 | Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 315.5 ps routed (route-1); 60.5 ps before routing with the SRAM gates moved up the tree; insertion 215 ps | runs route-1 and the rebuilt tree in route-1's record |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 315.5 ps routed on the old tree (route-1); 60.5 ps before routing with the SRAM gates moved up the tree; route-2's routed tree not yet reported | runs route-1 and route-2 |
 | SLVT share | at most 35% of cells | 6.4% placed | run place-5 |
 | Scan | 16 chains within 10% | 16 chains of 987 to 988 flops | run place-5 |
 | Starting utilization | 54% of the L's core | 54.0% at synthesis, 57.2% placed | run place-5 |
