@@ -59,8 +59,8 @@ drc and lvs were not run on this database, and the run was not recorded
                       hold shift SS -144 ps, 27 endpoints, request_toggle into
                       its synchronizer's first stage (scan shift path)
                       removal shift -55 ps at u_core_reset.stage1/SETN from rst_n
-   not read when the record was written: routing, clocks, sdc, constrained,
-   exceptions
+   PASS  clocks, sdc, constrained, exceptions
+   not read when the record was written: routing
 
 Against route-1 on the old RTL, setup at SS went from -605 ps to -57.6 ps
 and hold at FF from -20 ps to -4.8 ps, and the slew misses fell from 718 to

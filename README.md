@@ -28,7 +28,7 @@ The design is **not signed off**. The RTL is frozen at commit cf2cbce (doc/spec.
 - route-2 took the frozen RTL to GDS with one M4 spacing violation left.
   A partial sign-off run on it (runs/route-2.rst) leaves setup at -57.6 ps
   (SS), hold at -4.8 ps (FF), shift-mode hold and removal misses, and 240
-  pins over the slew limit open. gatesim, equiv, rtl, power, ir, drc and lvs
+  pins over the slew limit open. clocks, sdc, constrained and exceptions pass. gatesim, equiv, rtl, power, ir, drc and lvs
   were not run on route-2, and no run is recorded yet.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
 - CYCLES reads one short after a write that clears the counters while
