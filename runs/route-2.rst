@@ -60,7 +60,8 @@ drc and lvs were not run on this database, and the run was not recorded
                       its synchronizer's first stage (scan shift path)
                       removal shift -55 ps at u_core_reset.stage1/SETN from rst_n
    PASS  clocks, sdc, constrained, exceptions
-   not read when the record was written: routing
+   routing      no result: the run was ended by its 40-minute time limit
+                (timeout 2400) before this check reported
 
 Against route-1 on the old RTL, setup at SS went from -605 ps to -57.6 ps
 and hold at FF from -20 ps to -4.8 ps, and the slew misses fell from 718 to
