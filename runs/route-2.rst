@@ -73,3 +73,58 @@ ECO round on the routed database for the slew misses and the remaining
 setup and hold endpoints, buffers on the five scan ports, and a hold margin
 for the shift mode's ring-to-core synchronizer path; then the full run with
 gatesim, equiv, rtl, power, ir, drc and lvs, and `--record`.
+
+Full sign-off run
+-----------------
+
+`signoff run signoff/dmd_engine.toml --record -j 8` on route-2's final
+database (the snapshot of commit 7ef33f1 with the pending list of this
+commit's parent), 16:24 to 17:25 UTC, 61 minutes. Its figures are in
+runs/signoff.csv. Summary lines as printed, with the failing items::
+
+   PASS  lock, placement, size, structure, grid, bench, design, coverage,
+         equiv, crossings, lvs, parasitics, corners, macros, gatesim, power,
+         exceptions, constrained, clocks, sdc, ir, drc, mutants, goals
+   N/A   frozen, antenna, rebuilt, levels, faults
+   FAIL  rtl      7 of 8: nothing fails under the pending row dmd_engine:rtl
+   FAIL  record   0 of 1: nothing fails under the pending row dmd_engine:record
+   OPEN  routing  rules/Metal_Spacing/M4: 1, u_store.u_time1.u_macro and
+                  u_store.state1_rdata[0] at 88.892 137.688 um
+   OPEN  electrical  slew 240 pins over at SS, 65 at TT, 44 at FF (the same
+                  in func, bist and shift); port_buffers: scan_in[0],
+                  scan_in[13], scan_out[15], scan_out[7], scan_out[8]
+   OPEN  slack    setup func SS -57.6 ps (173 endpoints, -2.48 ns in all)
+                  hold func FF -4.8 ps (3 endpoints)
+                  setup bist SS -44.4 ps (149 endpoints)
+                  hold shift SS -144.2 ps, TT -112.7 ps, FF -97.4 ps
+                  (27 to 30 endpoints, ring_clk request registers into clk
+                  registers of the configuration ring)
+                  removal shift SS -54.9 ps, TT -41.0 ps, FF -32.7 ps
+                  (rst_n into u_core_reset.stage1 and stage2)
+   figures: cells 131,583, die 50,100 um2, core 48,185 um2, cell area
+            18,529 um2, wire 985,748 um, power 97.0 mW, setup -57.6 ps,
+            hold -144.2 ps
+   SIGNOFF FAIL: 24 passed; failed: rtl, record; open: routing, slack,
+                 electrical
+
+The two failures are pending rows that held nothing any more (rtl ran
+clean, and the record now exists); they are removed. drc, lvs, ir, power,
+gatesim and equiv, which the partial run left out, all pass on the frozen
+RTL's GDS. The routing check's only violation is the M4 spacing at the time
+bank's read data pin that the router left.
+
+The shift-mode hold misses come from the two trees' insertion: in shift
+both clocks come from one tester source, and ring_clk's tree (148 ps mean at
+SS) is 221 ps shorter than clk's (369 ps), so ring_clk registers feeding clk
+registers through the request handshake launch early. They are D-pin paths
+of scan flops, which the chains do not use while they shift, but the
+command times them, and so does this project.
+
+Clock tree report of the routed database (`scripts/clock_tree_report.tcl`
+with the run's SS extraction)::
+
+   clk      slow  15709 sinks (38 macro pins)  insertion mean 369.0 ps  skew 99.3 ps
+   clk      fast  15709 sinks (38 macro pins)  insertion mean 225.9 ps  skew 78.8 ps
+   ring_clk slow    127 sinks                  insertion mean 148.2 ps  skew 15.7 ps
+   ring_clk fast    127 sinks                  insertion mean  91.7 ps  skew 16.3 ps
+   clock_tree: FAIL skew of clk above 40 ps at both corners
