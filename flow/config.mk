@@ -48,6 +48,11 @@ export POST_PDN_TCL       = flow/check_supply.tcl
 
 # Placement
 export PLACE_DENSITY        = 0.62
+# Mend slew and capacitance with a margin at placement and global route:
+# with the limits alone, place-5's worst path began at a flop driving
+# 24.7 fF at 312 ps, and route-2's extraction read 240 pins over 320 ps
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS  = 1
 

@@ -27,6 +27,24 @@ proc output_net {inst pin} {
   return $net
 }
 
+# A port buffer at the port's place on the core edge, with its input on
+# net_in and its output on a new net, which it returns
+proc port_buffer {port_name master_name net_in name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net_out [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net_in
+  [$buffer findITerm Y] connect $net_out
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net_out
+}
+
 # Collect scan flops by clock
 set ring_flops {}
 set core_flops {}
@@ -102,8 +120,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [concat [lreplace $flops $index $index] [list $keeper]]
   }
 
-  # Link scan_in, the flops and scan_out
-  set previous [port_net "scan_in\[$chain\]"]
+  # Link scan_in, the flops and scan_out. The flow buffered the ports
+  # before the chains reached them, so each gets its buffer here.
+  set previous [port_buffer "scan_in\[$chain\]" BUFx2_ASAP7_75t_R \
+    [port_net "scan_in\[$chain\]"] "scan_in_buffer_$chain"]
   set previous_clock ""
   foreach inst $flops {
     set clock [[$inst findITerm CLK] getNet]
@@ -126,20 +146,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_inst $inst
   }
 
-  # Move scan_out from its tie cell to the last flop
+  # Move scan_out from its tie cell, and the port buffer that the flow put
+  # behind it, to a buffer of its own after the last flop
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$bterm getNet]
-  $bterm connect $previous
-  if {$tie_net ne "NULL"} {
+  $bterm connect [port_buffer "scan_out\[$chain\]" BUFx4_ASAP7_75t_R $previous "scan_out_buffer_$chain"]
+  while {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
+    set next_net "NULL"
+    set loads 0
     foreach iterm [$tie_net getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIELO* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
-    if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} {
-      odb::dbNet_destroy $tie_net
+    if {$loads} {
+      break
     }
+    foreach iterm [$tie_net getITerms] {
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match TIELO* $master]} {
+        odb::dbInst_destroy $cell
+      } elseif {[regexp {^BUF} $master]} {
+        set next_net [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+      } else {
+        error "scan stitch: scan_out\[$chain\] was driven by $master"
+      }
+    }
+    odb::dbNet_destroy $tie_net
+    set tie_net $next_net
   }
   lappend lengths [llength $flops]
 }
