@@ -22,7 +22,12 @@ CTS_DB        = $(RESULTS)/4_cts.odb
 ROUTED_DB     = $(RESULTS)/5_route.odb
 FINAL_DB      = $(RESULTS)/6_final.odb
 
-.PHONY: ci unit synth floorplan place cts route final views signoff early \
+# The ECO on the routed database is a flow variant of its own
+ECO_RESULTS = $(WORK)/results/asap7/dmd_engine/eco
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
+ECO_RUN     = $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
+
+.PHONY: ci unit synth floorplan place cts route final eco views signoff early \
 	check-floorplan vt-share timing-place picture cell-count power-sources clean
 
 ci:
@@ -69,10 +74,34 @@ final: route
 	$(ORFS) finish
 	@echo "final: $(FINAL_DB)"
 
-# Hand-off views from the final database. FROM names the results folder
-# that the views and the final checks read, so that they can be pointed at
-# another run without starting the flow.
-FROM       ?= $(RESULTS)
+# Timing and electrical ECO on the routed database (flow/eco.tcl), then the
+# flow's final report and GDS merge for the variant. ECO_FROM names the
+# results folder of the routed run that it starts from.
+ECO_FROM ?= $(RESULTS)
+eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
+	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/dmd_engine/eco $(WORK)/reports/asap7/dmd_engine/eco $(WORK)/objects/asap7/dmd_engine/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/1_synth.odb $(ECO_RESULTS)/
+	ECO_STEP=bist ECO_IN=$(abspath $(ECO_FROM))/6_final.odb ECO_OUT=$(abspath $(ECO_RESULTS))/6_eco_bist.odb \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=6_eco_bist
+	ECO_STEP=func ECO_IN=$(abspath $(ECO_RESULTS))/6_eco_bist.odb ECO_OUT=$(abspath $(ECO_RESULTS))/6_eco_func.odb \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=6_eco_func
+	ECO_STEP=shift ECO_IN=$(abspath $(ECO_RESULTS))/6_eco_func.odb ECO_OUT=$(abspath $(ECO_RESULTS))/6_eco_shift.odb \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=6_eco_shift
+	ECO_STEP=route ECO_IN=$(abspath $(ECO_RESULTS))/6_eco_shift.odb ECO_OUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=6_eco_route
+	cp $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	@for file in 6_final.odb 6_final.gds 6_final.v; do \
+	  test -s $(ECO_RESULTS)/$$file || { echo "eco: FAIL missing $(ECO_RESULTS)/$$file"; exit 1; }; \
+	done
+	@echo "eco: $(ECO_RESULTS)/6_final.odb"
+
+# Hand-off views from the final database, which the ECO writes. FROM names
+# the results folder that the views and the final checks read, so that they
+# can be pointed at another run without starting the flow.
+FROM       ?= $(ECO_RESULTS)
 VIEWS      ?= build/views
 CHECKS     ?= build/checks
 VIEWS_SDC  ?= constraints/func.sdc
@@ -86,7 +115,7 @@ flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 .PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
 	utilization chains clock-tree
 
-views: $(if $(filter $(RESULTS),$(FROM)),final)
+views: $(if $(filter $(ECO_RESULTS),$(FROM)),eco)
 	@for file in 6_final.odb 6_final.gds 6_final.v; do \
 	  test -s $(FROM)/$$file || { echo "views: FAIL missing $(FROM)/$$file"; exit 1; }; \
 	done
@@ -107,13 +136,13 @@ views: $(if $(filter $(RESULTS),$(FROM)),final)
 	  $(OPENROAD) -log $(VIEWS)/logs/check.log scripts/check_views.tcl
 	@echo "views: $(VIEWS)"
 
-# Full sign-off from scratch: the flow to GDS, the views, the sign-off
+# Full sign-off from scratch: the flow to GDS, the ECO, the views, the sign-off
 # command and the project's own checks. The views and checks run even if
 # one of them fails, and the target fails at the end.
 signoff:
 	$(MAKE) clean
 	rm -rf $(VIEWS)
-	$(MAKE) final
+	$(MAKE) eco
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) signoff-checks || status=1; \
@@ -152,7 +181,7 @@ chains:
 	ODB=$(FROM)/6_final.odb $(OPENROAD) -log $(CHECKS)/chains.log scripts/chain_lengths.tcl
 
 clock-tree:
-	ODB=$(FROM)/5_route.odb SDC=constraints/func.sdc SPEF=$(VIEWS)/dmd_engine_slow.spef \
+	ODB=$(FROM)/6_final.odb SDC=constraints/func.sdc SPEF=$(VIEWS)/dmd_engine_slow.spef \
 	  $(OPENROAD) scripts/clock_tree_report.tcl
 
 # Checks

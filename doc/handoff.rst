@@ -5,7 +5,8 @@ Hand-off views
 router. The team gets the layout, an abstract for placement and routing
 that has the L outline, timing models at the slow and fast corners, the
 final netlist, parasitics and the functional constraints. `make views`
-writes all of them from the flow's final database into `build/views/`.
+writes all of them from the final database, which the ECO on the routed
+database writes (`make eco`, below), into `build/views/`.
 The build folder is not committed, so you make the views again from a
 checkout.
 
@@ -44,7 +45,7 @@ Making the views
 ----------------
 
 Run `make views` from the repository's root. It runs the flow through
-`make final` first when the final results are out of date. The steps are
+`make eco` first. The steps are
 `scripts/write_views.tcl` in four OpenROAD sessions (abstract, slow, fast
 and constraints) and then `scripts/check_views.tcl` in a fifth. Each step
 prints its progress with the prefix `views:` or `check_views:`, and stops
@@ -54,9 +55,9 @@ written.
 To write the views of another run, name its results folder and an output
 folder, for example::
 
-    make views FROM=build/trial1/results/asap7/dmd_engine/base VIEWS=build/views_trial
+    make views FROM=build/trial1/results/asap7/dmd_engine/eco VIEWS=build/views_trial
 
-With `FROM` set to anything but the flow's own results, the flow is not
+With `FROM` set to anything but the ECO's own results, the flow is not
 run. `NUM_CORES` sets OpenROAD's thread count. At two threads the views of
 the full design take about 16 minutes, most of it in the two extractions.
 
@@ -137,11 +138,55 @@ Limits
 * The check reads the views back, but no top-level placement, routing or
   timing run has used them.
 
+ECO on the routed database
+--------------------------
+
+The flow repairs timing and slew with wire estimates. On the extracted
+routed design some paths and pins still miss, so `make eco` mends them on
+the routed database (`flow/eco.tcl`) in a flow variant of its own,
+`build/flow/results/asap7/dmd_engine/eco/`, and then runs the flow's final
+report and GDS merge there. `ECO_FROM` names the routed run to start from
+(by default the flow's own `base` results, which it builds first).
+
+Four OpenROAD sessions run in turn, one for each mode's constraints, since
+a session holds one mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Mends
+   * - `bist`
+     - setup in bist mode
+   * - `func`
+     - port buffers, slew (at 90% of the limit) and capacitance, setup and
+       hold in func mode
+   * - `shift`
+     - hold and removal in shift mode
+   * - `route`
+     - global routing for guides, detailed routing of the changed nets,
+       fillers
+
+Each editing step extracts the routed wires with the platform's rules and
+times them at both corners, with placement estimates on nets that have no
+wires. The moves are made on the database directly: every cell of a failing
+path goes to the next faster threshold flavour (the flavours share one
+layout, so no wire moves); the driver of a net over the slew or
+capacitance limit goes to a faster flavour, then to a stronger drive; a
+BUFx2 goes in front of each endpoint below the hold margin, round by round.
+The resizer's own repair commands are not used, because on this routed
+database they stop in the global router's incremental mode (a segmentation
+fault without that mode, RSZ-0074 with it). Cells whose layout did not
+change stay locked while the rest are legalized, and the wires of every
+net whose pins changed or moved are removed for the route step. The logs
+are `build/flow/logs/asap7/dmd_engine/eco/6_eco_*.log`.
+
 Sign-off run
 ------------
 
 `make signoff` starts from nothing. It removes `build/flow/` and
-`build/views/`, runs the flow to GDS with `make final`, writes the views,
+`build/views/`, runs the flow to GDS with `make final`, runs the ECO with
+`make eco`, writes the views,
 and then runs these checks in turn. Each check runs even if an earlier one
 failed, and the target ends with `signoff: PASS` or with a FAIL line that
 names the checks that failed. `make signoff-checks` runs only the checks,
@@ -173,7 +218,7 @@ on the results that are there.
      - final database
    * - `clock-tree`
      - `scripts/clock_tree_report.tcl`
-     - routed database, `constraints/func.sdc` and the slow SPEF
+     - final database, `constraints/func.sdc` and the slow SPEF
 
 The utilization report reads the L's core from the final database as a
 polygon and checks it against the bounding box less the notch. Cells are

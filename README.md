@@ -20,16 +20,18 @@ corner, and the SRAM macros stand along the west and south edges.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit cf2cbce (doc/spec.rst,
-"RTL freeze"), every run of its testbench passes, and the flow runs to GDS. Open:
+"RTL freeze"), every run of its testbench passes, and the flow runs to GDS.
+The full sign-off run on route-2, the frozen RTL's GDS, is recorded in
+runs/signoff.csv (runs/route-2.rst, "Full sign-off run"): 24 checks pass,
+drc, lvs, ir, power, gatesim and equiv among them. Open:
 
-- Timing at the slow corner misses the pre-route aim of -56 ps by 7.2 ps:
-  -63.2 ps placed (run place-5), in the 223.83 um L recomputed for the
-  frozen RTL's cells.
-- route-2 took the frozen RTL to GDS with one M4 spacing violation left.
-  A partial sign-off run on it (runs/route-2.rst) leaves setup at -57.6 ps
-  (SS), hold at -4.8 ps (FF), shift-mode hold and removal misses, and 240
-  pins over the slew limit open. clocks, sdc, constrained and exceptions pass. gatesim, equiv, rtl, power, ir, drc and lvs
-  were not run on route-2, and no run is recorded yet.
+- route-2: setup -57.6 ps at SS (173 endpoints), hold -4.8 ps at FF
+  (3 endpoints), setup -44.4 ps in bist, shift-mode hold -144 ps on the
+  configuration ring's ring_clk to clk registers and removal -55 ps at the
+  core reset synchronizer, 240 pins over the slew limit at SS, five scan
+  ports without a buffer, and one M4 spacing violation at a macro pin.
+- Clock skew within `clk` is 99.3 ps at SS on route-2's routed tree, against
+  the plan's 40 ps.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
 - CYCLES reads one short after a write that clears the counters while
   `run` is 1 (doc/testbench.rst, "Known misses").
@@ -41,17 +43,19 @@ The design is **not signed off**. The RTL is frozen at commit cf2cbce (doc/spec.
 | Throughput | at most 128 cycles per event | 126.52 cycles | bench run `workload`, commit cf2cbce |
 | Pairs per event (workload) | at least 76 | 83.49 | bench run `workload`, commit cf2cbce |
 | Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes at most 28 cycles before the pop) | bench, every run, commit cf2cbce |
-| Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | **-63.2 ps** (TNS -4.8 ns, 300 endpoints), not met | run place-5, commit 7ef33f1 (RTL as frozen) |
-| Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints) | run route-2, partial sign-off run |
-| Hold at FF | 8 ps uncertainty | -4.8 ps at 3 queue SRAM inputs; shift mode -144 ps at 27 endpoints | run route-2, partial sign-off run |
+| Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
+| Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints); bist -44.4 ps | run route-2, full sign-off run (runs/signoff.csv) |
+| Hold at FF | 8 ps uncertainty | -4.8 ps at 3 queue SRAM inputs; shift mode -144 ps at 27 endpoints, removal -55 ps | run route-2, full sign-off run |
 | Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 315.5 ps routed on the old tree (route-1); 60.5 ps before routing with the SRAM gates moved up the tree; route-2's routed tree not yet reported | runs route-1 and route-2 |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | **99.3 ps** at SS and 78.8 ps at FF, insertion 369.0 and 225.9 ps | route-2, scripts/clock_tree_report.tcl |
 | SLVT share | at most 35% of cells | 6.4% placed | run place-5 |
 | Scan | 16 chains within 10% | 16 chains of 987 to 988 flops | run place-5 |
 | Starting utilization | 54% of the L's core | 54.0% at synthesis, 57.2% placed | run place-5 |
 | Size | about 50,000 cells | 131,605 cells at synthesis, **2.6 times the plan** | run place-5 |
-| Static IR drop | 3% per rail | 2.09% (14.6 mV), old RTL and outline | `signoff run --only ir` on route-1 |
-| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on route-1's netlist | bench runs `bist`, `bist_fault`; gatesim on route-1 |
+| Static IR drop | 3% per rail | passes (`ir`, 2 of 2 items) | run route-2, full sign-off run |
+| Layout rules and LVS | clean | `drc` and `lvs` pass; the router left one M4 spacing violation at a macro pin (`routing`) | run route-2, full sign-off run |
+| Power | figure recorded | 97.0 mW in func with the workload's activity | run route-2, full sign-off run |
+| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on route-2's netlist (`gatesim`, 24 of 24 items) | bench runs `bist`, `bist_fault`; run route-2, full sign-off run |
 | Coverage | 90% of lines and branches | 98.1% lines, 96.9% branches | `signoff run --only coverage`, commit cf2cbce |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (28 and 18 by the engine bench alone) | `signoff run --only mutants`, commit cf2cbce |
 
