@@ -502,12 +502,6 @@ if {$step in {bist func shift}} {
   read_mode $step
   remove_fillers
   read_parasitics
-  # The route guides stored with the routed database make the resizer
-  # estimate changed nets from them, and they no longer reach every pin
-  # (RSZ-0074). Drop them: the route step makes new ones.
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
   set before [snapshot]
   report_state "$step before"
 
@@ -518,7 +512,7 @@ if {$step in {bist func shift}} {
     func {
       buffer_unbuffered_ports
       set_max_transition $max_slew [current_design]
-      fix_electrical 8
+      fix_electrical 4
       fix_setup $setup_margin 4
       fix_hold $hold_margin 6
     }
@@ -538,6 +532,8 @@ if {$step in {bist func shift}} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # Its route guides are stale too; the route step makes new ones
+    $net clearGuides
     puts $file $name
   }
   close $file
@@ -549,7 +545,6 @@ if {$step in {bist func shift}} {
   set names [lsort -unique [split [string trim [read [set file [open $nets_file]]]] "\n"]]
   close $file
   source $::env(FASTROUTE_TCL)
-  pin_access
   # Global routing of every net, so that each unrouted net gets guides;
   # the nets that kept their wires keep them in detailed routing
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
