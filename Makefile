@@ -98,10 +98,10 @@ eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 	done
 	@echo "eco: $(ECO_RESULTS)/6_final.odb"
 
-# Hand-off views from the final database, which the ECO writes. FROM names
-# the results folder that the views and the final checks read, so that they
-# can be pointed at another run without starting the flow.
-FROM       ?= $(ECO_RESULTS)
+# Hand-off views from the final database. FROM names the results folder
+# that the views and the final checks read, so that they can be pointed at
+# another run (the ECO's, for one) without starting the flow.
+FROM       ?= $(RESULTS)
 VIEWS      ?= build/views
 CHECKS     ?= build/checks
 VIEWS_SDC  ?= constraints/func.sdc
@@ -115,7 +115,7 @@ flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 .PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
 	utilization chains clock-tree
 
-views: $(if $(filter $(ECO_RESULTS),$(FROM)),eco)
+views: $(if $(filter $(RESULTS),$(FROM)),final)
 	@for file in 6_final.odb 6_final.gds 6_final.v; do \
 	  test -s $(FROM)/$$file || { echo "views: FAIL missing $(FROM)/$$file"; exit 1; }; \
 	done
@@ -136,13 +136,13 @@ views: $(if $(filter $(ECO_RESULTS),$(FROM)),eco)
 	  $(OPENROAD) -log $(VIEWS)/logs/check.log scripts/check_views.tcl
 	@echo "views: $(VIEWS)"
 
-# Full sign-off from scratch: the flow to GDS, the ECO, the views, the sign-off
+# Full sign-off from scratch: the flow to GDS, the views, the sign-off
 # command and the project's own checks. The views and checks run even if
 # one of them fails, and the target fails at the end.
 signoff:
 	$(MAKE) clean
 	rm -rf $(VIEWS)
-	$(MAKE) eco
+	$(MAKE) final
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) signoff-checks || status=1; \

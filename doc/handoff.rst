@@ -5,8 +5,7 @@ Hand-off views
 router. The team gets the layout, an abstract for placement and routing
 that has the L outline, timing models at the slow and fast corners, the
 final netlist, parasitics and the functional constraints. `make views`
-writes all of them from the final database, which the ECO on the routed
-database writes (`make eco`, below), into `build/views/`.
+writes all of them from the flow's final database into `build/views/`.
 The build folder is not committed, so you make the views again from a
 checkout.
 
@@ -45,7 +44,7 @@ Making the views
 ----------------
 
 Run `make views` from the repository's root. It runs the flow through
-`make eco` first. The steps are
+`make final` first when the final results are out of date. The steps are
 `scripts/write_views.tcl` in four OpenROAD sessions (abstract, slow, fast
 and constraints) and then `scripts/check_views.tcl` in a fifth. Each step
 prints its progress with the prefix `views:` or `check_views:`, and stops
@@ -55,9 +54,9 @@ written.
 To write the views of another run, name its results folder and an output
 folder, for example::
 
-    make views FROM=build/trial1/results/asap7/dmd_engine/eco VIEWS=build/views_trial
+    make views FROM=build/flow/results/asap7/dmd_engine/eco VIEWS=build/views_eco
 
-With `FROM` set to anything but the ECO's own results, the flow is not
+With `FROM` set to anything but the flow's own results, the flow is not
 run. `NUM_CORES` sets OpenROAD's thread count. At two threads the views of
 the full design take about 16 minutes, most of it in the two extractions.
 
@@ -181,12 +180,17 @@ change stay locked while the rest are legalized, and the wires of every
 net whose pins changed or moved are removed for the route step. The logs
 are `build/flow/logs/asap7/dmd_engine/eco/6_eco_*.log`.
 
+The route step does not complete on this machine yet: detailed routing of
+the whole design with the unchanged nets' wires in place ran out of memory
+(run eco-1, runs/eco-1.rst). Until it does, `make signoff` and the sign-off
+configuration use the flow's own final database, and `make eco` stands
+apart.
+
 Sign-off run
 ------------
 
 `make signoff` starts from nothing. It removes `build/flow/` and
-`build/views/`, runs the flow to GDS with `make final`, runs the ECO with
-`make eco`, writes the views,
+`build/views/`, runs the flow to GDS with `make final`, writes the views,
 and then runs these checks in turn. Each check runs even if an earlier one
 failed, and the target ends with `signoff: PASS` or with a FAIL line that
 names the checks that failed. `make signoff-checks` runs only the checks,

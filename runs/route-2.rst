@@ -128,3 +128,21 @@ with the run's SS extraction)::
    ring_clk slow    127 sinks                  insertion mean 148.2 ps  skew 15.7 ps
    ring_clk fast    127 sinks                  insertion mean  91.7 ps  skew 16.3 ps
    clock_tree: FAIL skew of clk above 40 ps at both corners
+
+Project checks on the final database
+------------------------------------
+
+The project's own checks, run on route-2's final netlist and database with
+`make <target> FROM=<route-2 results>` (commit 86eb069's Makefile)::
+
+   scan: PASS, 16 chains shift as traced (15,793 flops, 987 to 988 a chain,
+         one lockup latch, no chain ends on a synchronizer's first stage)
+   fourstate: PASS, no control output unknown after reset (6_final)
+              2033 core and 222 ring samples, 0 unknown
+   vt_share: PASS, SLVT share 7.9% (at most 35%)
+   utilization: PASS, starting 54.0% (target 54%), final 58.9%
+   chains: PASS, 16 chains within 10% of each other
+
+`signoff run --only rtl` on the same snapshot, with the stale pending row
+removed, then passed rtl (7 of 7 items); the record check of that partial
+run had no figure to compare, since rtl gives none.

@@ -5,13 +5,11 @@ patience = 4
 
 [vars]
 results = "build/flow/results/asap7/dmd_engine/base"
-# The ECO on the routed database (make eco) writes the final database
-final = "build/flow/results/asap7/dmd_engine/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$final/6_final.odb"
-gds = "$final/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,6 +30,10 @@ drc, lvs, ir, power, gatesim and equiv among them. Open:
   configuration ring's ring_clk to clk registers and removal -55 ps at the
   core reset synchronizer, 240 pins over the slew limit at SS, five scan
   ports without a buffer, and one M4 spacing violation at a macro pin.
+- An ECO on route-2's routed database (run eco-1, `make eco`) met setup
+  and hold with a 12 ps margin in all three modes and buffered the scan
+  ports before routing, but its detailed routing ran out of memory, so it
+  has no GDS yet; 20 pins stayed over the slew limit there.
 - Clock skew within `clk` is 99.3 ps at SS on route-2's routed tree, against
   the plan's 40 ps.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
@@ -44,13 +48,13 @@ drc, lvs, ir, power, gatesim and equiv among them. Open:
 | Pairs per event (workload) | at least 76 | 83.49 | bench run `workload`, commit cf2cbce |
 | Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes at most 28 cycles before the pop) | bench, every run, commit cf2cbce |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
-| Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints); bist -44.4 ps | run route-2, full sign-off run (runs/signoff.csv) |
+| Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints); bist -44.4 ps; +12.3 ps after eco-1's moves, before its routing | run route-2, full sign-off run (runs/signoff.csv), commit 7ef33f1; run eco-1 |
 | Hold at FF | 8 ps uncertainty | -4.8 ps at 3 queue SRAM inputs; shift mode -144 ps at 27 endpoints, removal -55 ps | run route-2, full sign-off run |
 | Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
 | Clock skew within `clk` | about 40 ps, insertion about 300 ps | **99.3 ps** at SS and 78.8 ps at FF, insertion 369.0 and 225.9 ps | route-2, scripts/clock_tree_report.tcl |
-| SLVT share | at most 35% of cells | 6.4% placed | run place-5 |
-| Scan | 16 chains within 10% | 16 chains of 987 to 988 flops | run place-5 |
-| Starting utilization | 54% of the L's core | 54.0% at synthesis, 57.2% placed | run place-5 |
+| SLVT share | at most 35% of cells | 6.4% placed (place-6), 7.9% in route-2's final database | runs place-6 and route-2, `make vt-share-final` |
+| Scan | 16 chains within 10% | 16 chains of 987 to 988 flops; every chain shifts as traced in a simulation of route-2's final netlist | runs place-6 and route-2, `make chains` and `make scan-final` |
+| Starting utilization | 54% of the L's core | 54.0% at synthesis, 57.2% placed, 58.9% final | runs place-6 and route-2, `make utilization` |
 | Size | about 50,000 cells | 131,605 cells at synthesis, **2.6 times the plan** | run place-5 |
 | Static IR drop | 3% per rail | passes (`ir`, 2 of 2 items) | run route-2, full sign-off run |
 | Layout rules and LVS | clean | `drc` and `lvs` pass; the router left one M4 spacing violation at a macro pin (`routing`) | run route-2, full sign-off run |
