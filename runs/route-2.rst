@@ -146,3 +146,34 @@ The project's own checks, run on route-2's final netlist and database with
 `signoff run --only rtl` on the same snapshot, with the stale pending row
 removed, then passed rtl (7 of 7 items); the record check of that partial
 run had no figure to compare, since rtl gives none.
+
+Drop map
+--------
+
+`python3 scripts/ir_map.py NET <run>/ir/NET.voltage.csv 0.7 PNG` on the
+voltage files of the full sign-off run's ir check (static, func activity,
+supplies at the bump sites)::
+
+   ir_map: VDD 308017 points, worst 14.63 mV (2.09% of 0.7 V) at u_queue.node[6] SRAM (84.68, 10.70)
+   ir_map:   queue SRAMs (u_queue.node[*])   worst 14.63 mV (2.09%) at node[6]'s SRAM (84.7, 10.7)
+   ir_map:   state banks (u_store.u_state*)  worst  4.27 mV (0.61%) at u_state0 (10.5, 179.6)
+   ir_map:   time banks (u_store.u_time*)    worst  4.92 mV (0.70%) at u_time0 (6.3, 116.8)
+   ir_map:   cell lists                      worst  4.03 mV (0.58%) at u_cells1 (70.4, 200.8)
+   ir_map:   standard cells                  worst 11.59 mV (1.66%) at clkbuf_leaf_837_clk (212.4, 59.1)
+   ir_map: VSS 308017 points, worst 12.80 mV (1.83% of 0.7 V) at u_queue.node[4] SRAM (63.52, 9.94)
+   ir_map:   queue SRAMs                     worst 12.80 mV (1.83%)
+   ir_map:   state banks                     worst  3.82 mV (0.55%)
+   ir_map:   time banks                      worst  5.98 mV (0.85%)
+   ir_map:   standard cells                  worst 12.66 mV (1.81%) at u_queue.node[4] head_entry[4] (68.4, 8.6)
+
+.. image:: ../doc/images/route-2-ir-vdd.png
+
+The worst drop lies under the queue chain: its sixteen register files stand
+along the south edge, between the bump columns, and the queue nodes' flops
+beside them switch every cycle. It is 2.09% on VDD and 1.83% on VSS,
+inside the 3% limit with 0.9 points to spare. The state banks, at the west
+edge near the bumps, see under 0.7%. The map (white no drop, red the worst
+bin, grey where no supply pin lies, such as inside the macros and in the
+notch) also shows the east edge's clock leaf buffers at 1.66%. The script
+fails on a missing file and on an unparsed line (seen with a voltage field
+of 'oops': `ir_map: FAIL /tmp/bad.csv:2: unparsed line`).
