@@ -27,6 +27,9 @@ failure.
    * - Clock tree
      - `ODB=DB SDC=SDC [SPEF=SPEF] openroad -exit -no_init scripts/clock_tree_report.tcl`
      - skew within `clk` at most 40 ps at the slow and fast corners
+   * - Drop map
+     - `python3 scripts/ir_map.py NET VOLTAGE_CSV 0.7 PNG`
+     - none: reports the worst static drop under each macro group and over the cells, and draws the map; the limit is the sign-off command's
 
 Run every command from the repository's root. Results and logs go to
 `build/checks/`.
@@ -205,3 +208,19 @@ on them. The run takes about five minutes.
    * - `*_missing`, `vt_unset`
      - missing file or variable
      - fails
+
+Drop map
+--------
+
+`scripts/ir_map.py` reads the voltage file that the sign-off command's ir
+check writes for one supply net (`ir/VDD.voltage.csv` or
+`ir/VSS.voltage.csv` in the run's folder), takes the drop from the supply
+(VDD) or from ground (VSS) at every supply pin, and prints the worst point
+overall and under each group: the queue's register files, the state banks,
+the time banks, the cell lists and the standard cells. It draws the worst
+drop in each 1 um bin of the die as a PNG, white for none and red for the
+worst point, grey where no supply pin lies. It judges nothing against the
+3% limit, which the sign-off command holds. It fails on a missing file, a
+header it does not know, an unparsed line or an empty file; it was seen to
+fail on a line with a voltage field of 'oops' (runs/route-2.rst, "Drop
+map").
