@@ -47,12 +47,14 @@ whole design with the other nets' wires in place then grew to 44 GB within
 killer (49 GB, exit 137), against a peak of 43.8 GB for route-2's complete
 detailed routing. A second try with the route guides of the unchanged nets
 kept grew at the same rate (31 GB after 5 minutes) and was stopped by
-hand. So eco-1 has no routed database, GDS or sign-off run, and route-2
+hand, and a third at 4 threads grew at 3 to 4 GB a minute (24 GB after 6
+minutes) and was stopped too: the growth does not follow the thread
+count. So eco-1 has no routed database, GDS or sign-off run, and route-2
 remains the design's GDS. `make eco` is therefore not part of
 `make signoff` yet, and the sign-off configuration reads the flow's own
-final database. The next try routes the changed nets alone:
-in a session from the DEF with the held nets made special, as the ECO
-notes of the flow's closing guide describe, or with fewer router threads.
+final database. The next try routes the changed nets alone,
+in a session from the DEF with the held nets made special and their wiring
+spliced back.
 
 Attempts before this one used the resizer's repair commands on the routed
 database and were dropped: without the global router's incremental mode,
