@@ -40,7 +40,10 @@ drc, lvs, ir, power, gatesim and equiv among them. Open:
 - CYCLES reads one short after a write that clears the counters while
   `run` is 1 (doc/testbench.rst, "Known misses").
 
-`signoff/pending` lists every open sign-off item with its figure.
+`signoff/pending` lists every open sign-off item with its figure. The
+table's figures name their runs; route-2's layout comes from commit 7ef33f1
+(RTL as frozen), place-6's from commit b92daff, and the records are in
+`runs/`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
