@@ -80,3 +80,9 @@ max = 28
 [[goal]]
 figure = "bench_pairs_per_event"
 min = 76
+
+# Outline at RTL freeze: the 223.83 um square bounding box of the L that
+# 54% starting utilization gives for the frozen netlist's cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 50100
