@@ -2032,14 +2032,6 @@ module dmd_engine_tb;
         if (counted != clk_cycles)
             fail($sformatf("CYCLES %0d after a run of exactly %0d clk cycles", counted, clk_cycles));
 
-        // The RTL drops the cycle in which a counter clear executes, so CYCLES reads one short after
-        // a run started with a clear or a clear while running. These checks are left out of the
-        // listed runs until that is fixed, and +counter_clear runs them.
-        if (!$test$plusargs("counter_clear")) begin
-            $display("[%0t]   counter clear checks not run (+counter_clear runs them)", $time);
-            return;
-        end
-
         // Start a run with a counter clear in the same write
         control_pair(16'h0009, ring_cycles);
         core_read32(CYCLES, counted);
