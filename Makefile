@@ -100,41 +100,102 @@ eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 
 # Hand-off views from the final database. FROM names the results folder
 # that the views and the final checks read, so that they can be pointed at
-# another run (the ECO's, for one) without starting the flow.
+# another run (the ECO's, for one) without starting the flow. VIEWS_STAGE
+# names the database in it, and a database without wires takes
+# VIEWS_PARASITICS=placement.
 FROM       ?= $(RESULTS)
 VIEWS      ?= build/views
 CHECKS     ?= build/checks
-VIEWS_SDC  ?= constraints/func.sdc
+VIEWS_STAGE      ?= 6_final
+VIEWS_PARASITICS ?= extract
+VIEWS_MODES = func bist shift
 UTIL_START ?= $(FROM)/1_synth.odb
 OPENROAD    = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-VIEWS_ENV   = VIEWS_DB=$(FROM)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC)
+STA         = sta -no_init -no_splash -threads $(NUM_CORES) -exit
+PYTHON_EXE ?= python3
 
 # Read one of the flow's settings, such as a corner's Liberty list
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
+# Ask the flow once for each setting that the views need
+once = $(eval $(1) := $$(call flow_setting,$(2)))$($(1))
+SLOW_LIBS    = $(call once,SLOW_LIBS,SLOW_LIB_FILES)
+FAST_LIBS    = $(call once,FAST_LIBS,FAST_LIB_FILES)
+VIEWS_RULES  = $(call once,VIEWS_RULES,RCX_RULES)
+VIEWS_TECH   = $(call once,VIEWS_TECH,TECH_LEF)
+VIEWS_PLATFORM = $(call once,VIEWS_PLATFORM,PLATFORM_DIR)
+
+VIEWS_ENV = VIEWS_DB=$(FROM)/$(VIEWS_STAGE).odb VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(VIEWS_PLATFORM)
+
+# A database without a GDS of its own is streamed by the flow's merge script
+# in a scratch flow variant, for trials before the final stage
+STREAM_WORK = $(VIEWS)/stream
+STREAM_DEF  = $(STREAM_WORK)/results/asap7/dmd_engine/views/6_final.def
+STREAM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(abspath $(STREAM_WORK)) FLOW_VARIANT=views
+
 .PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
-	utilization chains clock-tree
+	utilization chains clock-tree views-gds views-check
 
 views: $(if $(filter $(RESULTS),$(FROM)),final)
-	@for file in 6_final.odb 6_final.gds 6_final.v; do \
-	  test -s $(FROM)/$$file || { echo "views: FAIL missing $(FROM)/$$file"; exit 1; }; \
-	done
+	@test -s $(FROM)/$(VIEWS_STAGE).odb || { echo "views: FAIL missing $(FROM)/$(VIEWS_STAGE).odb"; exit 1; }
+	@echo "views: $(VIEWS_STAGE) of $(FROM) into $(VIEWS), parasitics by $(VIEWS_PARASITICS)"
 	mkdir -p $(VIEWS)/logs
-	cp $(FROM)/6_final.gds $(VIEWS)/dmd_engine.gds
-	cp $(FROM)/6_final.v $(VIEWS)/dmd_engine.v
-	@echo "views: copied the GDS and the netlist from $(FROM)"
+	VIEW=netlist $(VIEWS_ENV) $(OPENROAD) -log $(VIEWS)/logs/netlist.log scripts/write_views.tcl
+	$(MAKE) --no-print-directory views-gds
 	VIEW=abstract $(VIEWS_ENV) $(OPENROAD) -log $(VIEWS)/logs/abstract.log scripts/write_views.tcl
-	VIEW=slow $(VIEWS_ENV) VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
-	  RCX_RULES="$(call flow_setting,RCX_RULES)" \
-	  $(OPENROAD) -log $(VIEWS)/logs/slow.log scripts/write_views.tcl
-	VIEW=fast $(VIEWS_ENV) VIEWS_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
-	  RCX_RULES="$(call flow_setting,RCX_RULES)" \
-	  $(OPENROAD) -log $(VIEWS)/logs/fast.log scripts/write_views.tcl
-	VIEW=sdc $(VIEWS_ENV) VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
-	  $(OPENROAD) -log $(VIEWS)/logs/sdc.log scripts/write_views.tcl
-	$(VIEWS_ENV) TECH_LEF="$(call flow_setting,TECH_LEF)" \
-	  $(OPENROAD) -log $(VIEWS)/logs/check.log scripts/check_views.tcl
+	VIEW=parasitics CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	  RCX_RULES=$(VIEWS_RULES) $(VIEWS_ENV) $(OPENROAD) -log $(VIEWS)/logs/slow_parasitics.log scripts/write_views.tcl
+	VIEW=parasitics CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	  RCX_RULES=$(VIEWS_RULES) $(VIEWS_ENV) $(OPENROAD) -log $(VIEWS)/logs/fast_parasitics.log scripts/write_views.tcl
+	@for mode in $(VIEWS_MODES); do \
+	  VIEW=model MODE=$$mode CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" $(VIEWS_ENV) \
+	    $(OPENROAD) -log $(VIEWS)/logs/$${mode}_slow.log scripts/write_views.tcl || exit 1; \
+	  VIEW=model MODE=$$mode CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" $(VIEWS_ENV) \
+	    $(OPENROAD) -log $(VIEWS)/logs/$${mode}_fast.log scripts/write_views.tcl || exit 1; \
+	  VIEW=sdc MODE=$$mode CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" $(VIEWS_ENV) \
+	    $(OPENROAD) -log $(VIEWS)/logs/$${mode}_sdc.log scripts/write_views.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory views-check
 	@echo "views: $(VIEWS)"
+
+# Copy the stage's GDS, or stream the database when it has none
+views-gds:
+	@if [ -s $(FROM)/$(VIEWS_STAGE).gds ]; then \
+	  cp $(FROM)/$(VIEWS_STAGE).gds $(VIEWS)/dmd_engine.gds; \
+	  echo "views: copied $(FROM)/$(VIEWS_STAGE).gds"; \
+	else \
+	  echo "views: $(FROM) has no $(VIEWS_STAGE).gds, streaming the database with the flow's merge script"; \
+	  rm -rf $(STREAM_WORK); \
+	  mkdir -p $(dir $(STREAM_DEF)) $(STREAM_WORK)/logs/asap7/dmd_engine/views; \
+	  VIEW=netlist VIEWS_DEF=$(STREAM_DEF) VIEWS_DIR=$(STREAM_WORK) VIEWS_DB=$(FROM)/$(VIEWS_STAGE).odb \
+	    $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/logs/stream.log 2>&1 && \
+	  $(STREAM_ORFS) do-klayout_tech do-klayout do-gds-merged >> $(VIEWS)/logs/stream.log 2>&1 && \
+	  cp $(STREAM_WORK)/results/asap7/dmd_engine/views/6_1_merged.gds $(VIEWS)/dmd_engine.gds || \
+	  { tail -20 $(VIEWS)/logs/stream.log; echo "views: FAIL streaming $(FROM)/$(VIEWS_STAGE).odb"; exit 1; }; \
+	  echo "views: wrote $(VIEWS)/dmd_engine.gds"; \
+	fi
+
+# Read every view back: abstract, models and parasitics against the
+# database, GDS cells against the netlist, and each mode's constraints and
+# models against flat timing at both corners. Every step runs, and the
+# target fails at the end if one of them failed.
+views-check: SHELL := /bin/bash
+views-check: .SHELLFLAGS := -o pipefail -c
+views-check:
+	@failed=""; \
+	$(VIEWS_ENV) TECH_LEF=$(VIEWS_TECH) $(OPENROAD) -log $(VIEWS)/logs/check.log scripts/check_views.tcl \
+	  || failed="$$failed abstract"; \
+	$(PYTHON_EXE) scripts/check_gds_cells.py $(VIEWS)/dmd_engine.gds $(VIEWS)/dmd_engine.v \
+	  $(VIEWS)/logs/database_cells.txt 2>&1 | tee $(VIEWS)/logs/check_gds.log || failed="$$failed gds"; \
+	for mode in $(VIEWS_MODES); do \
+	  VIEWS_DIR=$(VIEWS) MODE=$$mode CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" $(STA) scripts/check_models.tcl 2>&1 \
+	    | tee $(VIEWS)/logs/check_$${mode}_slow.log || failed="$$failed $${mode}_slow"; \
+	  VIEWS_DIR=$(VIEWS) MODE=$$mode CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" $(STA) scripts/check_models.tcl 2>&1 \
+	    | tee $(VIEWS)/logs/check_$${mode}_fast.log || failed="$$failed $${mode}_fast"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_views: FAIL in$$failed"; exit 1; fi; \
+	echo "check_views: PASS, every view in $(VIEWS)"
 
 # Full sign-off from scratch: the flow to GDS, the views, the sign-off
 # command and the project's own checks. The views and checks run even if

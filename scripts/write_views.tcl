@@ -41,12 +41,8 @@ proc output_file {path} {
 set view [setting VIEW]
 set out [setting VIEWS_DIR]
 set database [input_file [setting VIEWS_DB]]
-set parasitics [setting VIEWS_PARASITICS extract]
-if {$view ni {abstract slow fast sdc}} {
-  fail "unknown view $view (abstract, slow, fast or sdc)"
-}
-if {$parasitics ni {extract placement}} {
-  fail "unknown VIEWS_PARASITICS $parasitics (extract or placement)"
+if {$view ni {abstract netlist parasitics model sdc}} {
+  fail "unknown view $view (abstract, netlist, parasitics, model or sdc)"
 }
 file mkdir $out
 
@@ -55,6 +51,29 @@ read_db $database
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   fail "no block in $database"
+}
+
+# Write the netlist without fill, decap and tap cells, as the flow's final
+# report does
+if {$view eq "netlist"} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical [new_file $out/$design.v]
+  output_file $out/$design.v
+
+  # Write a DEF as well when the GDS is to be streamed from this database
+  if {[info exists ::env(VIEWS_DEF)]} {
+    write_def [new_file $::env(VIEWS_DEF)]
+    output_file $::env(VIEWS_DEF)
+  }
+  puts "views: netlist done, [llength $physical] physical-only masters left out"
+  exit 0
 }
 
 # Write the abstract
@@ -93,6 +112,36 @@ if {$view eq "abstract"} {
       return {}
     }
     return [list $x0 $y0 $x1 $y1]
+  }
+
+  # Keep each signal pin clear by one pitch of its layer, so that a top-level
+  # wire can reach the pin's outer end without touching an obstruction
+  proc subtract {box hole} {
+    lassign $box x0 y0 x1 y1
+    lassign $hole hx0 hy0 hx1 hy1
+    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+      return [list $box]
+    }
+    set pieces {}
+    if {$hy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $hy0] }
+    if {$hy1 < $y1} { lappend pieces [list $x0 $hy1 $x1 $y1] }
+    set low [expr {max($y0, $hy0)}]
+    set high [expr {min($y1, $hy1)}]
+    if {$hx0 > $x0} { lappend pieces [list $x0 $low $hx0 $high] }
+    if {$hx1 < $x1} { lappend pieces [list $hx1 $low $x1 $high] }
+    return $pieces
+  }
+  set keepouts [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set margin [$layer getPitch]
+        dict lappend keepouts [$layer getName] [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
   }
 
   set result {}
@@ -134,11 +183,20 @@ if {$view eq "abstract"} {
     } elseif {$first eq "RECT" && [llength $words] == 6 && [lindex $words 5] eq ";"} {
       set box [lmap value [lrange $words 1 4] {expr {round($value * $micron)}}]
       regexp {^\s*} $line indent
+      set pieces {}
       foreach part [list $west $south] {
         set piece [clip $box $part]
         if {[llength $piece]} {
-          lappend result "$indent[format {RECT  %.3f %.3f %.3f %.3f ;} {*}[lmap value $piece {expr {double($value) / $micron}}]]"
+          lappend pieces $piece
         }
+      }
+      if {[dict exists $keepouts $layer]} {
+        foreach hole [dict get $keepouts $layer] {
+          set pieces [concat {*}[lmap piece $pieces {subtract $piece $hole}]]
+        }
+      }
+      foreach piece $pieces {
+        lappend result "$indent[format {RECT  %.3f %.3f %.3f %.3f ;} {*}[lmap value $piece {expr {double($value) / $micron}}]]"
       }
     } else {
       fail "unparsed obstruction line in $raw: $line"
@@ -161,73 +219,189 @@ if {$view eq "abstract"} {
 }
 
 # Read one corner's libraries only
+set corner [setting CORNER]
 set libraries [setting VIEWS_LIBS]
-set sdc [input_file [setting VIEWS_SDC]]
 # Silence the kit's warnings on timing groups from output pins (STA-1212)
 suppress_message STA 1212
 foreach library $libraries {
   read_liberty [input_file $library]
 }
-puts "views: read [llength $libraries] libraries"
+puts "views: read [llength $libraries] libraries of the $corner corner"
+set spef $out/${design}_$corner.spef
 
-# Extract the routed nets, or estimate them on a trial before routing
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
+# Extract the routed nets, or estimate them from placement on a database
+# that has no wires yet
+if {$view eq "parasitics"} {
+  set parasitics [setting VIEWS_PARASITICS extract]
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
   }
-}
-if {$parasitics eq "extract"} {
-  if {$routed == 0} {
-    fail "$database has no routed nets to extract"
-  }
-  set spef $out/${design}_[expr {$view eq "sdc" ? "slow" : $view}].spef
-  if {$view eq "sdc"} {
-    read_spef [input_file $spef]
-  } else {
+  if {$parasitics eq "extract"} {
+    if {$routed == 0} {
+      fail "$database has no routed nets to extract"
+    }
     set rules [input_file [setting RCX_RULES]]
     puts "views: extracting $routed routed nets with $rules"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     write_spef [new_file $spef]
-    output_file $spef
-    read_spef $spef
+  } elseif {$parasitics eq "placement"} {
+    source [input_file flow/set_rc.tcl]
+    estimate_parasitics -placement -spef_file [new_file $spef]
+    puts "views: parasitics estimated from placement ($routed routed nets ignored)"
+  } else {
+    fail "unknown VIEWS_PARASITICS $parasitics (extract or placement)"
   }
-} else {
-  source [input_file [setting PLATFORM_DIR]/setRC.tcl]
-  estimate_parasitics -placement
-  puts "views: parasitics estimated from placement, no SPEF written"
-}
-
-# Measure the port budgets from the built tree
-set ::clock_tree_built 1
-if {$view eq "sdc"} {
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp [new_file $out/${design}_func.sdc]
-  output_file $out/${design}_func.sdc
-  puts "views: sdc done"
+  output_file $spef
+  puts "views: $corner parasitics done"
   exit 0
 }
 
-# Leave out the drivers of the inputs. write_timing_model would add the
-# driving cell's delay into every arc, clock pins included, and a top level
-# then reads hold from this view as better than it is.
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {
-  puts "views: set_driving_cell left out of the timing model"
+# Read the mode's constraints with clocks through the built tree, or ideal
+# clocks on a database that has no tree yet
+set mode [setting MODE]
+set sdc [input_file constraints/$mode.sdc]
+read_spef [input_file $spef]
+set ::clock_tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+puts "views: clock tree [expr {$::clock_tree_built ? "built, clocks propagated" : "not built, clocks ideal"}]"
+
+# Leave out the drivers of the inputs in the models. write_timing_model
+# would add the driving cell's delay into every arc, clock pins included,
+# and a top level then reads hold from this view as better than it is.
+if {$view eq "model"} {
+  rename set_driving_cell views_set_driving_cell
+  proc set_driving_cell {args} {
+    incr ::left_out
+  }
+  set ::left_out 0
 }
 read_sdc $sdc
+if {$view eq "model"} {
+  puts "views: $::left_out set_driving_cell commands left out of the timing model"
+}
 
 # Read the parasitics again, because loads that the SDC sets after a SPEF
 # are timed wrongly until it is read once more
-if {$parasitics eq "extract"} {
-  read_spef $spef
+read_spef $spef
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
-puts [format "views: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $view \
+puts [format "views: %s mode at the %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-write_timing_model -library_name ${design}_$view -cell_name $design [new_file $out/${design}_$view.lib]
-output_file $out/${design}_$view.lib
-puts "views: $view done"
+# Write the constraints flat, without the helper that the project's files source
+if {$view eq "sdc"} {
+  set file $out/${design}_$mode.sdc
+  write_sdc -no_timestamp [new_file $file]
+  output_file $file
+  puts "views: $mode sdc done"
+  exit 0
+}
+
+set file $out/${design}_${mode}_$corner.lib
+set draft $out/${design}_${mode}_$corner.draft.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design [new_file $draft]
+output_file $draft
+
+# Set the inputs' setup and hold values from derated flat timing.
+# write_timing_model leaves the SDC's derates out of every arc. A top level
+# that derates the model puts them back on the clock-to-output arcs, but
+# never on setup and hold, which would then be 5% of the internal path and
+# clock insertion too optimistic (about 20 ps at the slow corner).
+set handle [open $draft]
+set lines [split [read $handle] \n]
+close $handle
+if {![regexp {time_unit\s*:\s*"1ps"} [join $lines \n]]} {
+  fail "$draft is not in ps"
+}
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] $clock
+  }
+}
+set_clock_uncertainty 0 [all_clocks]
+
+# Find the setup and hold values of the inputs in the draft
+set entries {}
+set pin ""
+set related ""
+set type ""
+set constraint ""
+set index 0
+foreach line $lines {
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    set pin [string map {\\ ""} $pin]
+  } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\s*\(\s*(\w+)\s*\)} $line -> constraint template]} {
+    if {$type in {setup_rising hold_rising} && $template ne "scalar"} {
+      fail "$draft: $type of $pin has a $template table, not a scalar"
+    }
+  } elseif {$constraint ne "" && $type in {setup_rising hold_rising} && [regexp {^\s*values\s*\(\s*"([-0-9.eE+]+)"} $line -> value]} {
+    if {![dict exists $clock_of $related]} {
+      fail "$draft: $pin is checked against $related, which carries no clock"
+    }
+    lappend entries [list $index $pin $type $constraint [dict get $clock_of $related] $value]
+    set constraint ""
+  }
+  incr index
+}
+
+# Put each checked input at zero delay from its clocks
+set port_clocks [dict create]
+foreach entry $entries {
+  lassign $entry index pin type constraint clock
+  if {![dict exists $port_clocks $pin] || $clock ni [dict get $port_clocks $pin]} {
+    dict lappend port_clocks $pin $clock
+  }
+}
+dict for {pin clocks} $port_clocks {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [get_ports $pin]
+  }
+  foreach clock $clocks {
+    set_input_delay 0 -clock $clock -add_delay [get_ports $pin]
+  }
+}
+
+# Replace each value by the flat check. The model's setup at a clock edge
+# is the period less the flat slack, and its hold the negative hold slack.
+set result $lines
+set largest 0.0
+foreach entry $entries {
+  lassign $entry index pin type constraint clock value
+  set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
+  set from [list -${constraint}_from [get_ports $pin]]
+  if {[llength [dict get $port_clocks $pin]] > 1} {
+    set from [list -from $clock -${constraint}_through [get_ports $pin]]
+  }
+  set paths [find_timing_paths {*}$from -rise_to $clock -path_delay $delay]
+  if {![llength $paths]} {
+    fail "$pin has a $type arc in the model but no $constraint path to [get_name $clock]"
+  }
+  set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+  set derated [expr {$delay eq "max" ? [get_property $clock period] - $slack : -$slack}]
+  set largest [expr {max($largest, abs($derated - $value))}]
+  lset result $index [regsub {"[-0-9.eE+]+"} [lindex $lines $index] [format {"%.5f"} $derated]]
+}
+set handle [open [new_file $file] w]
+puts $handle [join $result \n]
+close $handle
+file delete $draft
+puts [format "views: %d setup and hold values of %d inputs set from derated timing, the largest change %.1f ps" \
+  [llength $entries] [dict size $port_clocks] $largest]
+output_file $file
+puts "views: $mode model at the $corner corner done"
