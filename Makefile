@@ -135,7 +135,7 @@ STREAM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	WORK_HOME=$(abspath $(STREAM_WORK)) FLOW_VARIANT=views
 
 .PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
-	utilization chains clock-tree views-gds views-check
+	utilization chains clock-tree views-gds views-check $(VIEWS_SESSIONS)
 
 views: $(if $(filter $(RESULTS),$(FROM)),final)
 	@test -s $(FROM)/$(VIEWS_STAGE).odb || { echo "views: FAIL missing $(FROM)/$(VIEWS_STAGE).odb"; exit 1; }
@@ -148,16 +148,23 @@ views: $(if $(filter $(RESULTS),$(FROM)),final)
 	  RCX_RULES=$(VIEWS_RULES) $(VIEWS_ENV) $(OPENROAD) -log $(VIEWS)/logs/slow_parasitics.log scripts/write_views.tcl
 	VIEW=parasitics CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	  RCX_RULES=$(VIEWS_RULES) $(VIEWS_ENV) $(OPENROAD) -log $(VIEWS)/logs/fast_parasitics.log scripts/write_views.tcl
-	@for mode in $(VIEWS_MODES); do \
-	  VIEW=model MODE=$$mode CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" $(VIEWS_ENV) \
-	    $(OPENROAD) -log $(VIEWS)/logs/$${mode}_slow.log scripts/write_views.tcl || exit 1; \
-	  VIEW=model MODE=$$mode CORNER=fast VIEWS_LIBS="$(FAST_LIBS)" $(VIEWS_ENV) \
-	    $(OPENROAD) -log $(VIEWS)/logs/$${mode}_fast.log scripts/write_views.tcl || exit 1; \
-	  VIEW=sdc MODE=$$mode CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" $(VIEWS_ENV) \
-	    $(OPENROAD) -log $(VIEWS)/logs/$${mode}_sdc.log scripts/write_views.tcl || exit 1; \
-	done
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) $(VIEWS_SESSIONS)
 	$(MAKE) --no-print-directory views-check
 	@echo "views: $(VIEWS)"
+
+# One session for each model and each mode's constraints, VIEWS_JOBS at once
+VIEWS_JOBS ?= 2
+VIEWS_SESSIONS = $(foreach mode,$(VIEWS_MODES),views-model-$(mode)-slow views-model-$(mode)-fast views-sdc-$(mode))
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+views-model-%:
+	VIEW=model MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  VIEWS_LIBS="$(call corner_libs,$(word 2,$(subst -, ,$*)))" $(VIEWS_ENV) \
+	  $(OPENROAD) -log $(VIEWS)/logs/$(subst -,_,$*).log scripts/write_views.tcl
+
+views-sdc-%:
+	VIEW=sdc MODE=$* CORNER=slow VIEWS_LIBS="$(SLOW_LIBS)" $(VIEWS_ENV) \
+	  $(OPENROAD) -log $(VIEWS)/logs/$*_sdc.log scripts/write_views.tcl
 
 # Copy the stage's GDS, or stream the database when it has none
 views-gds:

@@ -27,6 +27,9 @@ failure.
    * - Clock tree
      - `ODB=DB SDC=SDC [SPEF=SPEF] openroad -exit -no_init scripts/clock_tree_report.tcl`
      - skew within `clk` at most 40 ps at the slow and fast corners
+   * - Hand-off views
+     - `make views-check VIEWS=VIEWS [FROM=RESULTS VIEWS_STAGE=STAGE]`
+     - abstract, GDS cells and timing models as in doc/handoff.rst, "Checking the views"
    * - Drop map
      - `python3 scripts/ir_map.py NET VOLTAGE_CSV 0.7 PNG`
      - none: reports the worst static drop under each macro group and over the cells, and draws the map; the limit is the sign-off command's

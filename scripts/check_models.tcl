@@ -93,17 +93,92 @@ proc zero_port_delays {clocks} {
   }
 }
 
-# Read the libraries and the flat netlist with its parasitics
-suppress_message STA 1212
+# Find the clock that each named port is timed against
+set commands [sdc_commands $sdc]
+set port_clocks [dict create]
+foreach command $commands {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^\}]+)\}\]} $command -> kind clock port]} {
+    dict set port_clocks [string trim $port] $clock
+  }
+}
+foreach port [concat $inputs $outputs] {
+  if {![dict exists $port_clocks $port]} {
+    fail "$sdc gives $port no delay"
+  }
+}
+
+# Read the libraries and the model
+# Silence the kit's warnings on timing groups from output pins (STA-1212)
+catch {suppress_message STA 1212}
 foreach library $::env(VIEWS_LIBS) {
   read_liberty $library
 }
+if {[catch {read_liberty $model} message]} {
+  fail "$model does not read: $message"
+}
+
+# Time the model first, in a wrapper of its own, because a linked netlist
+# of the same name would take the place of the model's cell. The wrapper
+# gets what a top level would set: the same clocks, uncertainty, loads,
+# derates, port case analysis and exceptions between clocks and ports.
+set wrapper $out/logs/wrapper_${mode}_$corner.v
+set handle [open $netlist]
+set header ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*(input|output|inout)\s} $line]} {
+    append header $line \n
+  } elseif {[regexp {^\s*wire\s} $line]} {
+    break
+  }
+}
+close $handle
+set names {}
+foreach line [split $header \n] {
+  if {[regexp {([A-Za-z_]\w*)\s*;} $line -> name]} {
+    lappend names $name
+  }
+}
+set handle [open $wrapper w]
+puts $handle "module ${design}_wrapper ([join $names {, }]);"
+puts -nonewline $handle $header
+puts $handle "  $design block ([join [lmap name $names {format {.%s(%s)} $name $name}] {, }]);"
+puts $handle "endmodule"
+close $handle
+read_verilog $wrapper
+link_design ${design}_wrapper
+if {[get_property [get_cells block] is_hierarchical]} {
+  fail "the wrapper's block is linked to a netlist, not to the model"
+}
+set kept {}
+foreach command $commands {
+  if {[regexp {^(create_clock|set_clock_uncertainty|set_load|set_propagated_clock)\M} $command]} {
+    lappend kept $command
+  } elseif {[regexp {^(set_case_analysis|set_timing_derate|set_max_delay|set_false_path|set_multicycle_path)\M} $command]
+            && ![regexp {get_pins|get_cells|get_lib_cells} $command]} {
+    lappend kept $command
+  }
+}
+set model_sdc $out/logs/model_${mode}_$corner.sdc
+set handle [open $model_sdc w]
+puts $handle [join $kept \n]
+close $handle
+read_sdc $model_sdc
+zero_port_delays $port_clocks
+set timed [dict create]
+foreach delay {max min} {
+  foreach port $inputs {
+    dict set timed $port $delay [port_slack from $port $delay]
+  }
+  foreach port $outputs {
+    dict set timed $port $delay [port_slack to $port $delay]
+  }
+}
+puts "check_models: model timed in a wrapper, [llength $kept] of [llength $commands] commands kept"
+
+# Read the flat netlist and the mode's constraints as written
 read_verilog $netlist
 link_design $design
 puts "check_models: flat netlist linked with [llength $::env(VIEWS_LIBS)] $corner libraries"
-
-# Read the mode's constraints as written and check the clocks
-set commands [sdc_commands $sdc]
 if {[catch {read_sdc $sdc} message]} {
   fail "$sdc does not read back: $message"
 }
@@ -113,19 +188,6 @@ if {$clock_names ne {clk ring_clk}} {
 }
 set periods [lmap name $clock_names {expr {[get_property [get_clocks $name] period]}}]
 puts "check_models: $sdc reads back, clocks $clock_names with periods $periods, [llength $commands] commands"
-
-# Find the clock that each named port is timed against
-set port_clocks [dict create]
-foreach command $commands {
-  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{?(\w+)\}?\].*\[get_ports \{?([^\]\}]+)\}?\]} $command -> kind clock port]} {
-    dict set port_clocks [string trim $port] $clock
-  }
-}
-foreach port [concat $inputs $outputs] {
-  if {![dict exists $port_clocks $port]} {
-    fail "$sdc gives $port no delay"
-  }
-}
 
 # Time the flat netlist as the model was written: the same constraints
 # without the input drivers, and zero delays on the named ports
@@ -154,49 +216,6 @@ foreach delay {max min} {
 }
 puts "check_models: flat timing of [expr {[llength $inputs] + [llength $outputs]}] named ports done"
 
-# Time the model in a wrapper as a top level would: the same clocks,
-# uncertainty, loads, derates and port case analysis
-read_liberty $model
-set wrapper $out/logs/wrapper_${mode}_$corner.v
-set handle [open $netlist]
-set header ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*(input|output|inout)\s} $line]} {
-    append header $line \n
-  } elseif {[regexp {^\s*wire\s} $line]} {
-    break
-  }
-}
-close $handle
-set names {}
-foreach line [split $header \n] {
-  if {[regexp {([A-Za-z_]\w*)\s*;} $line -> name]} {
-    lappend names $name
-  }
-}
-set handle [open $wrapper w]
-puts $handle "module ${design}_wrapper ([join $names {, }]);"
-puts -nonewline $handle $header
-puts $handle "  $design block ([join [lmap name $names {format {.%s(%s)} $name $name}] {, }]);"
-puts $handle "endmodule"
-close $handle
-read_verilog $wrapper
-link_design ${design}_wrapper
-set kept {}
-foreach command $commands {
-  if {[regexp {^(create_clock|set_clock_uncertainty|set_load|set_propagated_clock)\M} $command]} {
-    lappend kept $command
-  } elseif {[regexp {^(set_case_analysis|set_timing_derate)\M} $command] && ![regexp {get_pins|get_cells|get_lib_cells} $command]} {
-    lappend kept $command
-  }
-}
-set model_sdc $out/logs/model_${mode}_$corner.sdc
-set handle [open $model_sdc w]
-puts $handle [join $kept \n]
-close $handle
-read_sdc $model_sdc
-zero_port_delays $port_clocks
-
 # Compare the two, port by port
 set table $out/logs/compare_${mode}_$corner.txt
 set handle [open $table w]
@@ -207,7 +226,7 @@ foreach port [concat $inputs $outputs] {
   set row [list $port $corner $kind]
   foreach delay {max min} {
     set flat_slack [dict get $flat $port $delay]
-    set model_slack [port_slack $side $port $delay]
+    set model_slack [dict get $timed $port $delay]
     if {$flat_slack eq "" || $model_slack eq ""} {
       miss "$port $delay: no path in the [expr {$flat_slack eq "" ? "flat netlist" : "model"}]"
       lappend row - -

@@ -260,19 +260,21 @@ if {$view eq "parasitics"} {
   exit 0
 }
 
-# Read the mode's constraints with clocks through the built tree, or ideal
-# clocks on a database that has no tree yet
+# Read the mode's constraints with the clocks propagated. A model written
+# with ideal clocks is timed wrongly at a top level, which takes its clock
+# tree arcs off the clock-to-output and hold values, so a database without
+# a tree is propagated as well (for trials only).
 set mode [setting MODE]
 set sdc [input_file constraints/$mode.sdc]
 read_spef [input_file $spef]
-set ::clock_tree_built 0
+set ::clock_tree_built 1
+set buffers 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
-    set ::clock_tree_built 1
-    break
+    incr buffers
   }
 }
-puts "views: clock tree [expr {$::clock_tree_built ? "built, clocks propagated" : "not built, clocks ideal"}]"
+puts "views: $buffers clock tree buffers in the database"
 
 # Leave out the drivers of the inputs in the models. write_timing_model
 # would add the driving cell's delay into every arc, clock pins included,
@@ -292,9 +294,7 @@ if {$view eq "model"} {
 # Read the parasitics again, because loads that the SDC sets after a SPEF
 # are timed wrongly until it is read once more
 read_spef $spef
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 puts [format "views: %s mode at the %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -330,6 +330,7 @@ foreach clock [all_clocks] {
   }
 }
 set_clock_uncertainty 0 [all_clocks]
+suppress_message STA 1010
 
 # Find the setup and hold values of the inputs in the draft
 set entries {}
@@ -360,48 +361,66 @@ foreach line $lines {
   incr index
 }
 
-# Put each checked input at zero delay from its clocks
-set port_clocks [dict create]
-foreach entry $entries {
-  lassign $entry index pin type constraint clock
-  if {![dict exists $port_clocks $pin] || $clock ni [dict get $port_clocks $pin]} {
-    dict lappend port_clocks $pin $clock
+# Replace each value by the flat check with the port at zero delay from
+# the clock at the block's pin. The worst slack of the paths that start at
+# the port, less the port's own arrival from the SDC's reference register,
+# is that check's slack. The model's setup at a clock's rising edge is then
+# the period less that slack, and its hold the negative hold slack. Both
+# are read off the port's vertex after one timing update, since a search
+# from each port alone took over a second a port.
+proc start_path {port transition delay clock} {
+  set found ""
+  foreach vertex [[sta::find_pin $port] vertices] {
+    set paths [$vertex path_iterator $transition $delay]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lsearch -exact [split [$path tag]] [get_name $clock]] >= 0} {
+        set found $path
+      }
+    }
+    $paths finish
   }
-}
-dict for {pin clocks} $port_clocks {
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [get_ports $pin]
-  }
-  foreach clock $clocks {
-    set_input_delay 0 -clock $clock -add_delay [get_ports $pin]
-  }
+  return $found
 }
 
-# Replace each value by the flat check. The model's setup at a clock edge
-# is the period less the flat slack, and its hold the negative hold slack.
 set result $lines
 set largest 0.0
+set ports [dict create]
+set kept {}
+sta::find_requireds
 foreach entry $entries {
   lassign $entry index pin type constraint clock value
+  dict set ports $pin 1
   set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
-  set from [list -${constraint}_from [get_ports $pin]]
-  if {[llength [dict get $port_clocks $pin]] > 1} {
-    set from [list -from $clock -${constraint}_through [get_ports $pin]]
+
+  # Leave the resets as written outside shift mode, where their arcs come
+  # from the SDC's set_max_delay bound and not from a clocked check
+  if {$mode ne "shift" && $pin in {rst_n ring_rst_n}} {
+    lappend kept "$pin $type $constraint"
+    continue
   }
-  set paths [find_timing_paths {*}$from -rise_to $clock -path_delay $delay]
-  if {![llength $paths]} {
-    fail "$pin has a $type arc in the model but no $constraint path to [get_name $clock]"
+
+  # Leave an arc to a clock that the SDC does not time the port against,
+  # such as a scan input's path to ring_clk registers outside shift mode
+  set path [start_path $pin $constraint $delay $clock]
+  if {$path eq ""} {
+    lappend kept "$pin $type $constraint"
+    continue
   }
-  set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+  set arrival [$path arrival]
+  set slack [expr {([$path slack] + ($delay eq "max" ? $arrival : -$arrival)) * 1e12}]
   set derated [expr {$delay eq "max" ? [get_property $clock period] - $slack : -$slack}]
   set largest [expr {max($largest, abs($derated - $value))}]
   lset result $index [regsub {"[-0-9.eE+]+"} [lindex $lines $index] [format {"%.5f"} $derated]]
+}
+if {[llength $kept]} {
+  puts "views: [llength $kept] values left as written: [join [lrange $kept 0 3] {, }][expr {[llength $kept] > 4 ? ", ..." : ""}]"
 }
 set handle [open [new_file $file] w]
 puts $handle [join $result \n]
 close $handle
 file delete $draft
 puts [format "views: %d setup and hold values of %d inputs set from derated timing, the largest change %.1f ps" \
-  [llength $entries] [dict size $port_clocks] $largest]
+  [expr {[llength $entries] - [llength $kept]}] [dict size $ports] $largest]
 output_file $file
 puts "views: $mode model at the $corner corner done"
