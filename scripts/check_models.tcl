@@ -27,7 +27,8 @@ set netlist $out/$design.v
 set spef $out/${design}_$corner.spef
 set sdc $out/${design}_$mode.sdc
 set model $out/${design}_${mode}_$corner.lib
-foreach file [list $netlist $spef $sdc $model] {
+set model_min $out/${design}_${mode}_${corner}_min.lib
+foreach file [list $netlist $spef $sdc $model $model_min] {
   if {![file exists $file] || [file size $file] == 0} {
     fail "missing or empty $file"
   }
@@ -113,14 +114,18 @@ catch {suppress_message STA 1212}
 foreach library $::env(VIEWS_LIBS) {
   read_liberty $library
 }
-if {[catch {read_liberty $model} message]} {
+if {[catch {read_liberty -max $model} message]} {
   fail "$model does not read: $message"
+}
+if {[catch {read_liberty -min $model_min} message]} {
+  fail "$model_min does not read: $message"
 }
 
 # Time the model first, in a wrapper of its own, because a linked netlist
 # of the same name would take the place of the model's cell. The wrapper
 # gets what a top level would set: the same clocks, uncertainty, loads,
-# derates, port case analysis and exceptions between clocks and ports.
+# port case analysis and exceptions between clocks and ports. It gets no
+# derates, since the models hold the block's own.
 set wrapper $out/logs/wrapper_${mode}_$corner.v
 set handle [open $netlist]
 set header ""
@@ -153,7 +158,7 @@ set kept {}
 foreach command $commands {
   if {[regexp {^(create_clock|set_clock_uncertainty|set_load|set_propagated_clock)\M} $command]} {
     lappend kept $command
-  } elseif {[regexp {^(set_case_analysis|set_timing_derate|set_max_delay|set_false_path|set_multicycle_path)\M} $command]
+  } elseif {[regexp {^(set_case_analysis|set_max_delay|set_false_path|set_multicycle_path)\M} $command]
             && ![regexp {get_pins|get_cells|get_lib_cells} $command]} {
     lappend kept $command
   }

@@ -28,7 +28,7 @@ set views [list $out/$design.lef $out/$design.gds $out/$design.v]
 foreach mode $modes {
   lappend views $out/${design}_$mode.sdc
   foreach corner $corners {
-    lappend views $out/${design}_${mode}_$corner.lib
+    lappend views $out/${design}_${mode}_$corner.lib $out/${design}_${mode}_${corner}_min.lib
   }
 }
 foreach corner $corners {
@@ -356,7 +356,7 @@ puts "check_views: $rules antenna rules in the technology LEF, $figures antenna 
 
 # Timing models: cell, pins, directions and checks of each mode and corner
 foreach mode $modes {
-  foreach corner $corners {
+  foreach corner [concat $corners [lmap corner $corners {format %s_min $corner}]] {
     set file $out/${design}_${mode}_$corner.lib
     if {[catch {read_liberty $file} message]} {
       miss "$file does not read: $message"

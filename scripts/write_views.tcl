@@ -368,13 +368,17 @@ foreach line $lines {
 # the period less that slack, and its hold the negative hold slack. Both
 # are read off the port's vertex after one timing update, since a search
 # from each port alone took over a second a port.
-proc start_path {port transition delay clock} {
+proc port_path {port transition delay clock key} {
   set found ""
   foreach vertex [[sta::find_pin $port] vertices] {
     set paths [$vertex path_iterator $transition $delay]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[lsearch -exact [split [$path tag]] [get_name $clock]] >= 0} {
+      if {[lsearch -exact [split [$path tag]] [get_name $clock]] < 0} continue
+      if {$found eq ""
+          || ($key eq "slack" && [$path slack] < [$found slack])
+          || ($key eq "arrival" && $delay eq "max" && [$path arrival] > [$found arrival])
+          || ($key eq "arrival" && $delay eq "min" && [$path arrival] < [$found arrival])} {
         set found $path
       }
     }
@@ -402,7 +406,7 @@ foreach entry $entries {
 
   # Leave an arc to a clock that the SDC does not time the port against,
   # such as a scan input's path to ring_clk registers outside shift mode
-  set path [start_path $pin $constraint $delay $clock]
+  set path [port_path $pin $constraint $delay $clock slack]
   if {$path eq ""} {
     lappend kept "$pin $type $constraint"
     continue
@@ -416,9 +420,95 @@ foreach entry $entries {
 if {[llength $kept]} {
   puts "views: [llength $kept] values left as written: [join [lrange $kept 0 3] {, }][expr {[llength $kept] > 4 ? ", ..." : ""}]"
 }
+
+# Shift each clock-to-output table to the flat arrival at the port's SDC
+# load, derates included, in this model for late paths and in a copy for
+# early ones. A Liberty arc holds one delay, so write_timing_model gives
+# early paths the late delay, which read hold at the top as up to 200 ps
+# better than flat timing on the reset-gated outputs.
+proc table_value {indices values load} {
+  set last [expr {[llength $indices] - 2}]
+  set i 0
+  while {$i < $last && $load > [lindex $indices [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $indices $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+set late $result
+set early $result
+set pin ""
+set related ""
+set type ""
+set table ""
+set indices {}
+set shifted 0
+set largest_late 0.0
+set largest_early 0.0
+for {set index 0} {$index < [llength $result]} {incr index} {
+  set line [lindex $result $index]
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    set pin_load 0.0
+  } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> pin_load]} {
+  } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type]} {
+  } elseif {$type eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\s*\(} $line -> table]} {
+  } elseif {$table ne "" && [regexp {^\s*index_1\s*\(\s*"([^"]*)"} $line -> list]} {
+    set indices [split [string map {" " ""} $list] ,]
+  } elseif {$table ne "" && [regexp {^(\s*values\s*\(\s*")([^"]*)(".*)$} $line -> head list tail]} {
+    if {![dict exists $clock_of $related]} {
+      fail "$draft: $pin is timed from $related, which carries no clock"
+    }
+    set clock [dict get $clock_of $related]
+    set values [split [string map {" " ""} $list] ,]
+    if {[llength $values] != [llength $indices] || [llength $values] < 2} {
+      fail "$draft: $pin cell_$table is no one-dimensional table"
+    }
+    # The model's tables count the pin's own capacitance into the load
+    set load [expr {[sta::port_ext_pin_cap [lindex [get_ports $pin] 0] max] * 1e15 + $pin_load}]
+    set model [table_value $indices $values $load]
+    foreach delay {max min} {
+      set path [port_path $pin $table $delay $clock arrival]
+      if {$path eq ""} {
+        fail "$pin has a clock-to-output arc in the model but no $table arrival from [get_name $clock]"
+      }
+      set shift [expr {[$path arrival] * 1e12 - $model}]
+      set line "$head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] {,}]$tail"
+      if {$delay eq "max"} {
+        lset late $index $line
+        set largest_late [expr {max($largest_late, abs($shift))}]
+      } else {
+        lset early $index $line
+        set largest_early [expr {max($largest_early, abs($shift))}]
+      }
+    }
+    set table ""
+    incr shifted
+  }
+}
+puts [format "views: %d clock-to-output tables shifted to flat arrivals, late by up to %.1f ps, early by up to %.1f ps" \
+  $shifted $largest_late $largest_early]
+if {!$shifted} {
+  fail "$draft has no clock-to-output tables"
+}
+
 set handle [open [new_file $file] w]
-puts $handle [join $result \n]
+puts $handle [join $late \n]
 close $handle
+set early_file $out/${design}_${mode}_${corner}_min.lib
+set early [lreplace $early 0 0 [regsub {library\s*\(\s*"?([^")]+)"?\s*\)} [lindex $early 0] {library (\1_min)}]]
+if {![string match *_min* [lindex $early 0]]} {
+  fail "$draft does not begin with its library name"
+}
+set handle [open [new_file $early_file] w]
+puts $handle [join $early \n]
+close $handle
+output_file $early_file
 file delete $draft
 puts [format "views: %d setup and hold values of %d inputs set from derated timing, the largest change %.1f ps" \
   [expr {[llength $entries] - [llength $kept]}] [dict size $ports] $largest]
