@@ -2,12 +2,13 @@ Hand-off views
 ==============
 
 `dmd_engine` goes to the chip team as a hard block beside its tile's mesh
-router. The team gets the layout, an abstract for placement and routing
-that has the L outline, timing models at the slow and fast corners, the
-final netlist, parasitics and the functional constraints. `make views`
-writes all of them from the flow's final database into `build/views/`.
-The build folder is not committed, so you make the views again from a
-checkout.
+router, which fills the notch at the northeast corner of the block's
+223.83 um square bounding box. You receive the layout, the final netlist,
+an abstract for placement and routing, timing models of the three modes
+at the slow and fast corners, parasitics of both corners and the
+constraints of each mode. `make views` writes all of them from the final
+database that sign-off reads, into `build/views/`. The build folder is not
+committed, so you make the views again from a checkout.
 
 .. list-table::
    :header-rows: 1
@@ -18,98 +19,226 @@ checkout.
    * - `dmd_engine.gds`
      - layout, macros as empty cells
      - copy of the flow's `6_final.gds`
-   * - `dmd_engine.lef`
-     - abstract: size, pins, and obstructions of every layer over the L
-     - `write_abstract_lef -bloat_occupied_layers`, obstructions cut to the L
-   * - `dmd_engine_slow.lib`
-     - timing model at SS, 0.63 V, 100 C
-     - `write_timing_model` with the slow libraries only
-   * - `dmd_engine_fast.lib`
-     - timing model at FF, 0.77 V, 25 C
-     - `write_timing_model` with the fast libraries only
    * - `dmd_engine.v`
      - final netlist without fill, decap and tap cells
-     - copy of the flow's `6_final.v`
+     - `write_verilog`, physical-only masters removed as in the flow's final report
+   * - `dmd_engine.lef`
+     - abstract: size, pins, supply straps, obstructions over the L
+     - `write_abstract_lef -bloat_occupied_layers`, obstructions cut to the L and clear of the pins
+   * - `dmd_engine_func_slow.lib`, `dmd_engine_bist_slow.lib`, `dmd_engine_shift_slow.lib`
+     - timing model of each mode at SS, 0.63 V, 100 C, for late paths
+     - `write_timing_model` with the slow libraries only, checks and clock-to-output delays set from derated flat timing
+   * - `dmd_engine_func_slow_min.lib`, `dmd_engine_bist_slow_min.lib`, `dmd_engine_shift_slow_min.lib`
+     - the same for early paths
+     - the same session
+   * - `dmd_engine_func_fast.lib`, `dmd_engine_bist_fast.lib`, `dmd_engine_shift_fast.lib`, and their `_min` copies
+     - timing models of each mode at FF, 0.77 V, 25 C
+     - the same with the fast libraries only
    * - `dmd_engine_slow.spef`, `dmd_engine_fast.spef`
      - parasitics of every routed signal net
      - `extract_parasitics` with the platform's extraction rules
-   * - `dmd_engine_func.sdc`
-     - functional-mode constraints, flat, in ps and fF
-     - `write_sdc` after reading `constraints/func.sdc` at the slow corner
+   * - `dmd_engine_func.sdc`, `dmd_engine_bist.sdc`, `dmd_engine_shift.sdc`
+     - constraints of each mode, flat, in ps and fF
+     - `write_sdc` after reading `constraints/MODE.sdc` at the slow corner
    * - `logs/`
-     - the log of each step
+     - the log of each step, the check's tables
      -
 
 Making the views
 ----------------
 
 Run `make views` from the repository's root. It runs the flow through
-`make final` first when the final results are out of date. The steps are
-`scripts/write_views.tcl` in four OpenROAD sessions (abstract, slow, fast
-and constraints) and then `scripts/check_views.tcl` in a fifth. Each step
-prints its progress with the prefix `views:` or `check_views:`, and stops
-the target with a FAIL line when an input is missing or a view is not
-written.
+`make final` first when the final results are out of date. Every view is
+written by `scripts/write_views.tcl` in an OpenROAD session of its own:
+the netlist, the abstract, the parasitics of each corner, and then for
+each mode the slow model, the fast model and the constraints. Each session
+loads one corner's Liberty files only. The check runs last (see "Checking
+the views"). Every step prints its progress with the prefix `views:`,
+`check_views:`, `check_gds:` or `check_models:`, and stops the target with
+a FAIL line when an input is missing or a view is not written.
 
-To write the views of another run, name its results folder and an output
-folder, for example::
+These variables select what the views are made from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - `FROM`
+     - `build/flow/results/asap7/dmd_engine/base`
+     - results folder of the run
+   * - `VIEWS`
+     - `build/views`
+     - output folder
+   * - `VIEWS_STAGE`
+     - `6_final`
+     - database in `FROM`, without `.odb`
+   * - `VIEWS_PARASITICS`
+     - `extract`
+     - `extract` for routed wires, `placement` for estimates before routing
+   * - `NUM_CORES`
+     - 8
+     - OpenROAD and OpenSTA threads of each session
+
+With `FROM` set to anything but the flow's own results, the flow is not
+run. For example, the views of the ECO's results are made with::
 
     make views FROM=build/flow/results/asap7/dmd_engine/eco VIEWS=build/views_eco
 
-With `FROM` set to anything but the flow's own results, the flow is not
-run. `NUM_CORES` sets OpenROAD's thread count. At two threads the views of
-the full design take about 16 minutes, most of it in the two extractions.
+A database before routing can be used for trials of the views and of the
+check, for example a placed one::
 
-The last step reads the views back in a fresh session. It fails when the
-abstract's size differs from the die, when an obstruction reaches into the
-notch or a routing layer is not obstructed over exactly the L, when the
-abstract's pins differ from the database's ports in name or direction,
-when a model lacks one of the abstract's signal pins or has no setup, hold
-or clock-to-output arc, or when a SPEF file has no design header or no
-nets. It does not compare timing values with a timing run.
+    make views FROM=/path/to/results VIEWS=/path/to/views VIEWS_STAGE=3_place VIEWS_PARASITICS=placement NUM_CORES=2
+
+The parasitics are then the placement estimates of `flow/set_rc.tcl`,
+written as SPEF so that the models and the check read them as they would
+read extracted ones. A stage without a GDS of its own gets one from the
+flow's merge script (`def2stream.py`) run on a DEF of the database in a
+scratch flow variant under `VIEWS/stream/`. Never hand such views to the
+chip team: a model written before the clock tree is built has no tree
+latency in its arcs, and a top level balanced to early views misses hold
+on the final ones.
+
+At two threads the views of the placed design took 28 minutes and the
+check 12 (run place trial below). Most of a model session goes into
+timing the design once and setting the input checks.
 
 Abstract
 --------
 
 A LEF macro has only a rectangular `SIZE`, and the kit's technology LEF
 defines no `OVERLAP` layer, so the abstract gives the L by its
-obstructions. `write_abstract_lef` obstructs the whole bounding box on
-every layer, notch included. The script cuts every obstruction to two
-rectangles, the west part of the box at full height and the part east of
-it below the notch, and fails on any obstruction line that it cannot
-parse. The notch is then free on every layer, from the implant and well
-layers to M9 and Pad, and a pin that lies inside the notch stops the step.
+obstructions. `write_abstract_lef -bloat_occupied_layers` obstructs the
+whole bounding box on every layer, notch included. The script cuts every
+obstruction to two rectangles, the west part of the box at full height
+and the part east of it below the notch, and fails on any obstruction line
+that it cannot parse. The notch is then free on every layer, from the
+implant and well layers to M9 and Pad, and a pin that lies inside the notch
+stops the step. Around every signal pin the obstruction of the pin's layer
+is cut back by one track pitch (48 nm on M4 and M5), so that a top-level
+wire can reach the pin's outer end without touching an obstruction.
 
 `SIZE` remains the bounding box. A top-level tool that checks overlap by
 the macro's size alone reports the router in the notch as an overlap, and
-that report must be judged against the obstructions. The router's pins
-(`mesh_in_*` on M4 along the notch's vertical edge and `mesh_out_*` on M5
-along its horizontal edge) lie on the notch's boundary. The supply pins
-are the M9 straps of the chip grid. Every layer is obstructed across the
-whole L, so the top level routes nothing over the engine.
+that report must be judged against the obstructions. Every layer is
+obstructed across the rest of the L, so the top level routes nothing over
+the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Edge
+     - Order
+   * - `mesh_in_valid`, `mesh_in_ready`, `mesh_in_data[127:0]`
+     - M4
+     - notch, vertical edge
+     - upward from the notch's inner corner, data bit 0 first
+   * - `mesh_out_valid`, `mesh_out_ready`, `mesh_out_data[127:0]`
+     - M5
+     - notch, horizontal edge
+     - eastward from the notch's inner corner, data bit 0 first
+   * - `ring_in_data[31:0]`, `ring_clk`, `ring_rst_n`, `ring_in_valid`
+     - M4
+     - west
+     - upward from the south corner
+   * - `ring_out_valid`, `ring_out_data[31:0]`
+     - M4
+     - east, below the notch
+     - upward from the south corner
+   * - `scan_in[15:0]`, `scan_enable`, `test_mode`, `clk`, `rst_n`, `scan_out[15:0]`
+     - M5
+     - south, centred
+     - eastward
+   * - `VDD`, `VSS`
+     - M9
+     - straps across the L
+     -
+
+Every signal pin is centred on a track of its layer, with tracks 48 nm
+apart on M4 and M5. The box is not a whole number of tracks from the
+tracks' origin, so a mirrored copy (north and south, or east and west,
+swapped) keeps its pins on track only when it is placed 30 nm off the
+grid of an unmirrored one. Place mirrored copies with `place_macro`, which
+snaps the pins to the tracks, and not by setting their location directly.
+
+The kit's technology LEF has no antenna rules and its cells give no gate
+or diffusion areas, so the abstract carries no antenna figures and a top
+level built on this kit has nothing to check them against. The check
+fails when the technology LEF has antenna rules and the abstract lacks the
+figures.
 
 Timing models
 -------------
 
-Each model is written in a session of its own with only its corner's
-Liberty files loaded. With both corners in one session, the fast model
-gets the slow corner's clock-to-output delays, which hides hold misses at
-the top. Both read the extracted parasitics, propagate the clocks through
-the built tree and read `constraints/func.sdc`. The clock insertion delay
-inside the block is therefore part of every arc.
+Each model is written by `write_timing_model` in a session of its own with
+only its corner's Liberty files loaded. With both corners in one session,
+the fast model gets the slow corner's clock-to-output delays, which hides
+hold misses at the top. Every session reads the corner's SPEF, propagates
+the clocks through the built tree and reads the mode's constraints, so the
+clock insertion delay inside the block is part of every arc. The models
+carry it apart as well, in `min_clock_tree_path` and
+`max_clock_tree_path` arcs of `clk` and `ring_clk`.
+
+There is one model for each mode, because a mode's case analysis decides
+which arcs exist at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Ports with arcs
+   * - `func`
+     - `test_mode` and `scan_enable` at 0, BIST collars off
+     - mesh and ring ports
+   * - `bist`
+     - `test_mode` and `scan_enable` at 0, BIST collars on
+     - mesh and ring ports, the SRAM paths from the controller
+   * - `shift`
+     - `test_mode` and `scan_enable` at 1, both clocks at 10 ns
+     - scan ports, resets, mesh and ring ports as the tester sees them
+
+Read the model of the mode that you time, with that mode's clocks. A
+placement and routing tool that takes one model for each corner should
+take the `func` models. The reset pins `rst_n` and `ring_rst_n` have no
+arcs in `func` and `bist`, where they are asynchronous and bounded inside
+the block by the SDC's `set_max_delay`.
 
 The models are written without the SDC's `set_driving_cell`.
 `write_timing_model` adds the driving cell's delay to every arc, the clock
 pins' arcs included, and a top level then reads hold at this block as
-better than flat timing does. On the database after the clock tree, with
-placement estimates, the driver made the fast model's clock-to-output up to
-12 ps later. Drive the block's inputs from your own netlist instead. The
-port budgets of the SDC are not part of a model.
+better than flat timing does. Drive the block's inputs from your own
+netlist instead. The port budgets of the SDC are not part of a model.
 
-The models cover the functional mode only: `test_mode`, `scan_enable` and
-the BIST collar select are held off by case analysis. The shift and BIST
-modes have no model, and their constraints are `constraints/shift.sdc` and
-`constraints/bist.sdc`.
+Two more gaps of `write_timing_model` are closed by the script, from flat
+timing in the same session:
+
+* It leaves the SDC's derates (5% early and late on cells and nets, 10% on
+  the SRAMs) out of every arc, and a top level can never put them back on
+  setup and hold values. The script times every input at zero delay from
+  the clock at the block's pin, with the derates and without clock
+  uncertainty, and writes the period less the setup slack as the setup
+  value and the negative hold slack as the hold value.
+* A Liberty arc holds one delay, and `write_timing_model` gives it the late
+  clock-to-output delay, so a top level reads early paths (hold at the far
+  side) as late ones. The script shifts every clock-to-output table so
+  that its value at the port's SDC load is the flat late arrival, derates
+  included, and writes a copy of the model, `dmd_engine_MODE_CORNER_min.lib`
+  (library `dmd_engine_MODE_CORNER_min`), whose tables give the flat early
+  arrival.
+
+Read each model for late paths and its `_min` copy for early ones (in
+OpenSTA, `read_liberty -max` and `read_liberty -min`). The block's derates
+are inside the models, so set no derate on the block's instance. The
+clock tree arcs (`min_clock_tree_path` and `max_clock_tree_path`) remain
+as `write_timing_model` writes them, without derates. The resets'
+`setup_rising` arcs in `func` and `bist`, and arcs to a clock that the SDC
+does not time a port against (the scan inputs' arcs to `ring_clk` outside
+shift mode), are also left as written, and each model session lists them
+in its log.
 
 Parasitics and constraints
 --------------------------
@@ -121,9 +250,150 @@ under the corner's name.
 
 The committed mode files source the sign-off command's SDC helper, which
 measures each port's reference register from the built tree.
-`dmd_engine_func.sdc` is the result written out by `write_sdc`, and it
-stands alone. Its `-reference_pin` registers are the ones chosen at the
-slow corner. It keeps `set_driving_cell` on the inputs, unlike the models.
+`dmd_engine_MODE.sdc` is the result written out by `write_sdc`, and it
+stands alone: ports, clocks, case analysis (one of them on the BIST select
+register's output pin), derates, loads, drivers and exceptions, with each
+port delay counted from a `-reference_pin` register chosen at the slow
+corner. Unlike the models, it keeps `set_driving_cell` on the inputs.
+
+Checking the views
+------------------
+
+`make views` ends with `make views-check`, which you can also run alone on
+views that are there. It reads every view back in fresh sessions, runs
+every step even if an earlier one failed, and ends with
+`check_views: PASS` or with a FAIL line that names the failed steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Fails when
+   * - abstract
+     - `scripts/check_views.tcl`
+     - the abstract's size is not the die's; an obstruction reaches into the
+       notch or within a pitch of a signal pin; a routing layer is not
+       obstructed over exactly the L less the pins' clearance; a pin differs
+       from the netlist's ports in name or direction, or from the database's
+       pin in layer and shape; a pin touches no edge of the L or lies off
+       its layer's tracks; a bus spans two layers or edges, or its bits are
+       out of order along the edge; a model lacks a netlist port or has no
+       setup, hold or clock-to-output arc; a SPEF file has no design header
+       or fewer nets than the database has signal nets
+   * - gds
+     - `scripts/check_gds_cells.py`
+     - a master's references in the GDS top cell differ from its instances
+       in the database, a standard cell or macro's instances in the netlist
+       differ from the database, the netlist holds a fill, decap or tap
+       cell, or the GDS references a cell that is neither a master nor a via
+   * - MODE_CORNER
+     - `scripts/check_models.tcl`, in OpenSTA
+     - the mode's SDC does not read back on the netlist or lacks a clock, or
+       the model's setup or hold slack at a named port differs from flat
+       timing by more than 3 ps
+
+The abstract's edges are named from the database's outline: `west`,
+`south`, `east` (the south wing's east edge), `north` (the west part's top
+edge), and the notch's `notch_vertical` and `notch_horizontal` edges.
+
+The timing comparison builds a wrapper netlist around the model's cell,
+reads the model with `-max` and its `_min` copy with `-min`, and times it
+as a top level would: the mode's clocks, uncertainty, loads, port case
+analysis and the exceptions between clocks and ports, no derates, the
+clocks propagated, and the named ports at zero delay from their clock at
+the block's pin. The flat side reads `dmd_engine.v`, the corner's SPEF
+and the mode's SDC as written, without its drivers and port delays, and
+times the same ports at zero delay. Setup and hold slack of each named
+port, at its worst path, must agree within 3 ps. The named ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Inputs to registers
+     - Registers to outputs
+   * - `func`
+     - `mesh_in_valid`, `mesh_in_data[8]`, `mesh_in_data[127]`, `mesh_out_ready`, `ring_in_valid`, `ring_in_data[0]`
+     - `mesh_in_ready`, `mesh_out_valid`, `mesh_out_data[0]`, `mesh_out_data[127]`, `ring_out_valid`, `ring_out_data[0]`
+   * - `bist`
+     - `mesh_in_valid`, `mesh_out_ready`, `ring_in_valid`
+     - `mesh_in_ready`, `mesh_out_valid`, `ring_out_valid`
+   * - `shift`
+     - `scan_in[0]`, `scan_in[15]`
+     - `scan_out[0]`, `scan_out[15]`
+
+Each step writes its table to `logs/compare_MODE_CORNER.txt`.
+
+Trial on the database after the clock tree
+------------------------------------------
+
+No routed database of the frozen design was on hand when the views were
+last changed, so `make views` and its check were run on `4_cts.odb` of
+the flow at commit 0f9c190 (the frozen RTL), with `VIEWS_STAGE=4_cts`,
+`VIEWS_PARASITICS=placement` and `NUM_CORES=2` (run views-cts below). The
+figures below come from that run and are placement estimates, not
+extracted parasitics. The SPEF files hold the estimated parasitics of all
+136,573 signal nets. The GDS was streamed from the database by the flow's
+merge script, so it has no fill and no wires. The extraction, the copy of
+`6_final.gds` and a netlist with fill cells were not exercised.
+
+The abstract check passed with 364 signal pins and the two supply pins
+(`VDD` on 18 M9 straps, `VSS` on 19), the notch free on all 20 obstructed
+layers, and every bus in bit order along its edge. The GDS check counted
+136,537 netlist instances against 226,681 references in the GDS top cell:
+136,515 standard cells and 22 macros in both, 6,351 tap cells in the GDS
+only, and 83,793 references to 23 via cells.
+
+The models as `write_timing_model` wrote them were further from flat
+timing than the check's 3 ps. The script's changes to them measure that
+distance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Setup and hold values changed by up to
+     - Late clock-to-output changed by up to
+     - Early clock-to-output changed by up to
+   * - `func` and `bist` at SS
+     - 35.6 ps
+     - 27.3 ps
+     - 271.0 ps
+   * - `func` and `bist` at FF
+     - 21.8 ps
+     - 16.7 ps
+     - 150.8 ps
+   * - `shift` at SS
+     - @SHIFT_SLOW_IN@ ps
+     - @SHIFT_SLOW_LATE@ ps
+     - @SHIFT_SLOW_EARLY@ ps
+   * - `shift` at FF
+     - @SHIFT_FAST_IN@ ps
+     - @SHIFT_FAST_LATE@ ps
+     - @SHIFT_FAST_EARLY@ ps
+
+After those changes every named port agreed with flat timing to 0.1 ps in
+every mode and corner. Because the models' values are set from flat
+timing in the writing session, the agreement shows that the written
+netlist, SPEF and SDC reproduce that timing in a separate OpenSTA session
+and that the models carry it through a wrapper, late and early. It is no
+test of the models against an independent timer. Slack in ps, run
+views-cts (placement estimates):
+
+@TABLE@
+
+A check that fails
+------------------
+
+To see the check fail, a copy of the trial's views was broken in a
+scratch folder: the shapes of `mesh_out_data[1]` and `mesh_out_data[2]`
+were swapped in the abstract, an M5 obstruction was put inside the notch,
+one `BUFx2_ASAP7_75t_R` instance was taken out of the netlist, and the
+setup value of `mesh_in_valid` in `dmd_engine_func_slow.lib` was made
+20 ps smaller. `make views-check` on that copy printed, among its lines:
+
+@BROKEN@
 
 Limits
 ------
@@ -134,8 +404,13 @@ Limits
   the SDC, so every model arc through a macro is an estimate.
 * The views are only as good as the run that `FROM` names. Until
   `make signoff` passes, see `signoff/pending` for what is still open.
+* The views have been made and checked only on a database after the clock
+  tree, with placement estimates (see the trial above). Extraction of a
+  routed database and the final GDS and netlist have not gone through
+  `make views` since these changes.
 * The check reads the views back, but no top-level placement, routing or
-  timing run has used them.
+  timing run has used them, and the abstract has not been read by a
+  router.
 
 ECO on the routed database
 --------------------------

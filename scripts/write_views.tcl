@@ -332,8 +332,10 @@ foreach clock [all_clocks] {
 set_clock_uncertainty 0 [all_clocks]
 suppress_message STA 1010
 
-# Find the setup and hold values of the inputs in the draft
+# Find the setup and hold values of the inputs in the draft, and the
+# inputs with a combinational path to an output
 set entries {}
+set through [dict create]
 set pin ""
 set related ""
 set type ""
@@ -351,6 +353,8 @@ foreach line $lines {
     if {$type in {setup_rising hold_rising} && $template ne "scalar"} {
       fail "$draft: $type of $pin has a $template table, not a scalar"
     }
+  } elseif {$type eq "combinational" && $related ne ""} {
+    dict set through $related 1
   } elseif {$constraint ne "" && $type in {setup_rising hold_rising} && [regexp {^\s*values\s*\(\s*"([-0-9.eE+]+)"} $line -> value]} {
     if {![dict exists $clock_of $related]} {
       fail "$draft: $pin is checked against $related, which carries no clock"
@@ -374,7 +378,9 @@ proc port_path {port transition delay clock key} {
     set paths [$vertex path_iterator $transition $delay]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[lsearch -exact [split [$path tag]] [get_name $clock]] < 0} continue
+      set words [split [$path tag]]
+      if {[lsearch -exact $words [get_name $clock]] < 0} continue
+      if {$key eq "arrival" && [lsearch -exact $words input] >= 0} continue
       if {$found eq ""
           || ($key eq "slack" && [$path slack] < [$found slack])
           || ($key eq "arrival" && $delay eq "max" && [$path arrival] > [$found arrival])
@@ -406,13 +412,31 @@ foreach entry $entries {
 
   # Leave an arc to a clock that the SDC does not time the port against,
   # such as a scan input's path to ring_clk registers outside shift mode
-  set path [port_path $pin $constraint $delay $clock slack]
+  # Search the paths of an input that also reaches an output, since the
+  # worst slack at the port may then end at that output
+  set path ""
+  if {[dict exists $through $pin]} {
+    foreach path_end [find_timing_paths -${constraint}_from [get_ports $pin] -path_delay $delay \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set target [$path_end target_clk]
+      if {[$path_end is_check] && ![$path_end is_output_delay] && $target ne "NULL" && [get_name $target] eq [get_name $clock]
+          && ($path eq "" || [$path_end slack] < $worst)} {
+        set path [[$path_end path] start_path]
+        set worst [$path_end slack]
+      }
+    }
+  } else {
+    set path [port_path $pin $constraint $delay $clock slack]
+    if {$path ne ""} {
+      set worst [$path slack]
+    }
+  }
   if {$path eq ""} {
     lappend kept "$pin $type $constraint"
     continue
   }
   set arrival [$path arrival]
-  set slack [expr {([$path slack] + ($delay eq "max" ? $arrival : -$arrival)) * 1e12}]
+  set slack [expr {($worst + ($delay eq "max" ? $arrival : -$arrival)) * 1e12}]
   set derated [expr {$delay eq "max" ? [get_property $clock period] - $slack : -$slack}]
   set largest [expr {max($largest, abs($derated - $value))}]
   lset result $index [regsub {"[-0-9.eE+]+"} [lindex $lines $index] [format {"%.5f"} $derated]]
@@ -437,6 +461,12 @@ proc table_value {indices values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# Cut the inputs with a combinational path to an output out of the timing
+# first, because their arrivals there are no clock-to-output delay
+foreach pin [dict keys $through] {
+  set_disable_timing [get_ports $pin]
+}
+sta::find_requireds
 set late $result
 set early $result
 set pin ""
