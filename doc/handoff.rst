@@ -80,6 +80,9 @@ These variables select what the views are made from:
    * - `NUM_CORES`
      - 8
      - OpenROAD and OpenSTA threads of each session
+   * - `VIEWS_JOBS`
+     - 2
+     - model and constraint sessions run at once
 
 With `FROM` set to anything but the flow's own results, the flow is not
 run. For example, the views of the ECO's results are made with::
@@ -96,13 +99,14 @@ written as SPEF so that the models and the check read them as they would
 read extracted ones. A stage without a GDS of its own gets one from the
 flow's merge script (`def2stream.py`) run on a DEF of the database in a
 scratch flow variant under `VIEWS/stream/`. Never hand such views to the
-chip team: a model written before the clock tree is built has no tree
-latency in its arcs, and a top level balanced to early views misses hold
-on the final ones.
+chip team. Their wire delays are estimates, a model written before the
+clock tree has no real tree latency in its arcs, and a top level balanced
+to early views misses hold on the final ones.
 
-At two threads the views of the placed design took 28 minutes and the
-check 12 (run place trial below). Most of a model session goes into
-timing the design once and setting the input checks.
+At two threads, with two sessions at once (`VIEWS_JOBS`, default 2), the
+views of the design after the clock tree took 16 minutes and the
+check 6 (the trial described below). Most of a model session goes into
+timing the design and writing the draft model.
 
 Abstract
 --------
@@ -331,7 +335,7 @@ Trial on the database after the clock tree
 No routed database of the frozen design was on hand when the views were
 last changed, so `make views` and its check were run on `4_cts.odb` of
 the flow at commit 0f9c190 (the frozen RTL), with `VIEWS_STAGE=4_cts`,
-`VIEWS_PARASITICS=placement` and `NUM_CORES=2` (run views-cts below). The
+`VIEWS_PARASITICS=placement` and `NUM_CORES=2`. The
 figures below come from that run and are placement estimates, not
 extracted parasitics. The SPEF files hold the estimated parasitics of all
 136,573 signal nets. The GDS was streamed from the database by the flow's
@@ -365,23 +369,187 @@ distance:
      - 16.7 ps
      - 150.8 ps
    * - `shift` at SS
-     - @SHIFT_SLOW_IN@ ps
-     - @SHIFT_SLOW_LATE@ ps
-     - @SHIFT_SLOW_EARLY@ ps
+     - 63.9 ps
+     - 17.5 ps
+     - 80.6 ps
    * - `shift` at FF
-     - @SHIFT_FAST_IN@ ps
-     - @SHIFT_FAST_LATE@ ps
-     - @SHIFT_FAST_EARLY@ ps
+     - 36.2 ps
+     - 12.2 ps
+     - 41.1 ps
 
 After those changes every named port agreed with flat timing to 0.1 ps in
 every mode and corner. Because the models' values are set from flat
 timing in the writing session, the agreement shows that the written
 netlist, SPEF and SDC reproduce that timing in a separate OpenSTA session
 and that the models carry it through a wrapper, late and early. It is no
-test of the models against an independent timer. Slack in ps, run
-views-cts (placement estimates):
+test of the models against an independent timer. Slack in ps with the
+named ports at zero delay, from the trial on `4_cts.odb` with placement
+estimates:
 
-@TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Port
+     - Path
+     - SS setup, flat / model
+     - SS hold, flat / model
+     - FF setup, flat / model
+     - FF hold, flat / model
+   * - func
+     - `mesh_in_valid`
+     - input to register
+     - 932.0 / 932.0
+     - -214.0 / -214.0
+     - 1027.1 / 1027.1
+     - -154.8 / -154.8
+   * - func
+     - `mesh_in_data[8]`
+     - input to register
+     - 1161.4 / 1161.4
+     - -205.4 / -205.4
+     - 1161.0 / 1161.0
+     - -154.1 / -154.1
+   * - func
+     - `mesh_in_data[127]`
+     - input to register
+     - 1208.7 / 1208.7
+     - -221.1 / -221.1
+     - 1181.8 / 1181.8
+     - -161.2 / -161.2
+   * - func
+     - `mesh_out_ready`
+     - input to register
+     - 898.5 / 898.5
+     - -211.6 / -211.6
+     - 981.6 / 981.6
+     - -151.7 / -151.7
+   * - func
+     - `ring_in_valid`
+     - input to register
+     - 10164.4 / 10164.4
+     - -316.8 / -316.8
+     - 10086.4 / 10086.4
+     - -179.0 / -179.0
+   * - func
+     - `ring_in_data[0]`
+     - input to register
+     - 10143.3 / 10143.3
+     - -289.6 / -289.6
+     - 10063.2 / 10063.2
+     - -160.8 / -160.8
+   * - func
+     - `mesh_in_ready`
+     - register to output
+     - 343.0 / 343.0
+     - 445.6 / 445.6
+     - 652.2 / 652.2
+     - 254.8 / 254.8
+   * - func
+     - `mesh_out_valid`
+     - register to output
+     - 362.3 / 362.3
+     - 408.3 / 408.3
+     - 659.2 / 659.2
+     - 239.2 / 239.2
+   * - func
+     - `mesh_out_data[0]`
+     - register to output
+     - 620.5 / 620.5
+     - 390.3 / 390.3
+     - 807.0 / 807.0
+     - 228.5 / 228.5
+   * - func
+     - `mesh_out_data[127]`
+     - register to output
+     - 618.5 / 618.5
+     - 386.8 / 386.8
+     - 804.1 / 804.1
+     - 230.4 / 230.4
+   * - func
+     - `ring_out_valid`
+     - register to output
+     - 9125.0 / 9125.0
+     - 677.8 / 677.8
+     - 9507.6 / 9507.6
+     - 361.0 / 361.0
+   * - func
+     - `ring_out_data[0]`
+     - register to output
+     - 9253.1 / 9253.1
+     - 619.4 / 619.4
+     - 9569.8 / 9569.8
+     - 338.0 / 338.0
+   * - bist
+     - `mesh_in_valid`
+     - input to register
+     - 932.0 / 932.0
+     - -214.0 / -214.0
+     - 1027.1 / 1027.1
+     - -154.8 / -154.8
+   * - bist
+     - `mesh_out_ready`
+     - input to register
+     - 898.5 / 898.5
+     - -211.6 / -211.6
+     - 981.6 / 981.6
+     - -151.7 / -151.7
+   * - bist
+     - `ring_in_valid`
+     - input to register
+     - 10164.4 / 10164.4
+     - -316.8 / -316.8
+     - 10086.4 / 10086.4
+     - -179.0 / -179.0
+   * - bist
+     - `mesh_in_ready`
+     - register to output
+     - 343.0 / 343.0
+     - 445.6 / 445.6
+     - 652.2 / 652.2
+     - 254.8 / 254.8
+   * - bist
+     - `mesh_out_valid`
+     - register to output
+     - 362.3 / 362.3
+     - 408.3 / 408.3
+     - 659.2 / 659.2
+     - 239.2 / 239.2
+   * - bist
+     - `ring_out_valid`
+     - register to output
+     - 9125.0 / 9125.0
+     - 677.8 / 677.8
+     - 9507.6 / 9507.6
+     - 361.0 / 361.0
+   * - shift
+     - `scan_in[0]`
+     - input to register
+     - 10165.5 / 10165.5
+     - -301.3 / -301.3
+     - 10087.6 / 10087.6
+     - -184.2 / -184.2
+   * - shift
+     - `scan_in[15]`
+     - input to register
+     - 10063.7 / 10063.7
+     - -198.2 / -198.2
+     - 10054.8 / 10054.8
+     - -150.2 / -150.2
+   * - shift
+     - `scan_out[0]`
+     - register to output
+     - 9337.2 / 9337.2
+     - 542.8 / 542.8
+     - 9596.4 / 9596.4
+     - 314.7 / 314.7
+   * - shift
+     - `scan_out[15]`
+     - register to output
+     - 9434.3 / 9434.3
+     - 455.7 / 455.7
+     - 9657.5 / 9657.5
+     - 262.5 / 262.5
 
 A check that fails
 ------------------

@@ -280,7 +280,6 @@ puts "views: $buffers clock tree buffers in the database"
 # would add the driving cell's delay into every arc, clock pins included,
 # and a top level then reads hold from this view as better than it is.
 if {$view eq "model"} {
-  rename set_driving_cell views_set_driving_cell
   proc set_driving_cell {args} {
     incr ::left_out
   }
@@ -312,11 +311,10 @@ set draft $out/${design}_${mode}_$corner.draft.lib
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design [new_file $draft]
 output_file $draft
 
-# Set the inputs' setup and hold values from derated flat timing.
-# write_timing_model leaves the SDC's derates out of every arc. A top level
-# that derates the model puts them back on the clock-to-output arcs, but
-# never on setup and hold, which would then be 5% of the internal path and
-# clock insertion too optimistic (about 20 ps at the slow corner).
+# Set the inputs' setup and hold values from derated flat timing, because
+# write_timing_model leaves the SDC's derates out of every arc and a top
+# level never derates setup and hold. Its own values were up to 36 ps
+# optimistic at the slow corner after the clock tree.
 set handle [open $draft]
 set lines [split [read $handle] \n]
 close $handle
@@ -410,12 +408,17 @@ foreach entry $entries {
     continue
   }
 
-  # Leave an arc to a clock that the SDC does not time the port against,
-  # such as a scan input's path to ring_clk registers outside shift mode
   # Search the paths of an input that also reaches an output, since the
-  # worst slack at the port may then end at that output
+  # worst slack at the port may then end at that output, and of an input
+  # captured by another clock than its own (scan_in[0] in shift mode)
   set path ""
-  if {[dict exists $through $pin]} {
+  if {![dict exists $through $pin]} {
+    set path [port_path $pin $constraint $delay $clock slack]
+    if {$path ne ""} {
+      set worst [$path slack]
+    }
+  }
+  if {$path eq ""} {
     foreach path_end [find_timing_paths -${constraint}_from [get_ports $pin] -path_delay $delay \
         -group_path_count 1000 -endpoint_path_count 1] {
       set target [$path_end target_clk]
@@ -425,12 +428,10 @@ foreach entry $entries {
         set worst [$path_end slack]
       }
     }
-  } else {
-    set path [port_path $pin $constraint $delay $clock slack]
-    if {$path ne ""} {
-      set worst [$path slack]
-    }
   }
+  # Leave an arc that no clocked check stands behind, such as a scan
+  # input's path to ring_clk registers outside shift mode, where a
+  # set_max_delay bounds it
   if {$path eq ""} {
     lappend kept "$pin $type $constraint"
     continue

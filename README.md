@@ -89,7 +89,7 @@ takes about 45 minutes at 8 threads.
 | `make eco` | the timing and electrical ECO on the routed database, to a final database and GDS in `build/flow/results/asap7/dmd_engine/eco/` (doc/handoff.rst) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | rebuilds from a clean tree to GDS, runs the ECO, writes the views and runs the sign-off command and the project's checks (hours) |
-| `make views` | the hand-off views from the final database (doc/handoff.rst) |
+| `make views` | the hand-off views from the final database: GDS, netlist, abstract, timing models of each mode and corner, SPEF and SDC, and their check (doc/handoff.rst) |
 | `python3 model/dmd_model.py` | the reference model's workload figures |
 
 ## Documents
