@@ -558,10 +558,21 @@ To see the check fail, a copy of the trial's views was broken in a
 scratch folder: the shapes of `mesh_out_data[1]` and `mesh_out_data[2]`
 were swapped in the abstract, an M5 obstruction was put inside the notch,
 one `BUFx2_ASAP7_75t_R` instance was taken out of the netlist, and the
-setup value of `mesh_in_valid` in `dmd_engine_func_slow.lib` was made
-20 ps smaller. `make views-check` on that copy printed, among its lines:
+rising-data setup value of `mesh_in_valid` in `dmd_engine_func_slow.lib` was made
+20 ps smaller. `make views-check` on that copy printed these FAIL lines and
+exited non-zero::
 
-@BROKEN@
+    check_views: FAIL obstructions reach into the notch on 1 layers: M5
+    check_views: FAIL obstruction on M5 covers 43455.434 um2, the L less the pins' clearance 43405.434 um2
+    check_views: FAIL abstract pin mesh_out_data[1] M5 153744 133998 153768 134190 differs from the database's {M5 153360 133998 153384 134190}
+    check_views: FAIL abstract pin mesh_out_data[2] M5 153360 133998 153384 134190 differs from the database's {M5 153744 133998 153768 134190}
+    check_views: FAIL mesh_out_data[2] breaks the bit order along the notch_horizontal edge
+    check_views: FAIL 5 problems in the views
+    check_gds: FAIL BUFx2_ASAP7_75t_R (cell): 2963 in the netlist, 2964 expected
+    check_gds: FAIL 1 cells differ between broken/dmd_engine.gds, broken/dmd_engine.v and the database
+    check_models: FAIL mesh_in_valid max slack 946.5 ps in the model, 932.0 ps flat (+14.5 ps)
+    check_models: FAIL 1 problems in the func model at slow
+    check_views: FAIL in abstract gds func_slow
 
 Limits
 ------
