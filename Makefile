@@ -64,6 +64,9 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	SHIFT_DB=$(abspath $(CTS_DB)) $(ORFS) run RUN_SCRIPT=flow/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	@grep -q "^cts_shift: wrote" $(WORK)/logs/asap7/dmd_engine/base/4_2_cts_shift.log || \
+	  { echo "cts: FAIL shift-mode hold repair did not finish"; exit 1; }
 	@echo "cts: $(CTS_DB)"
 
 route: cts

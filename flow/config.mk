@@ -56,6 +56,9 @@ export CAP_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS  = 1
 
+# Global route: slew and setup margins by moves that keep the guides
+export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -76,7 +76,13 @@ set cells_height [[$cells0 getMaster] getHeight]
 set predict_width [expr {70 * $micron}]
 put_macro $state0 [$core xMin] [expr {[$core yMax] - $state_height}] MY
 set state_y [[$state0 getBBox] yMin]
-set time_y  [expr {$state_y - $time_height}]
+
+# Leave 12 M4 pitches between the time and state banks. Abutted, the state
+# bank's lowest read data pin stood 48 nm above the time bank's M4
+# obstruction, which covers the whole macro, and the router's access to it
+# broke M4 spacing there in route-1 and route-2.
+set bank_gap [expr {12 * 48}]
+set time_y  [expr {$state_y - $bank_gap - $time_height}]
 put_macro $time0  [$core xMin] $time_y MY
 set bank1_x [expr {[$core xMin] + $state_width + $predict_width}]
 put_macro $state1 $bank1_x $state_y R0

@@ -95,6 +95,48 @@ foreach gate $::detached_gates {
 puts "post_cts: moved $moved clock gates up the tree"
 estimate_parasitics -placement
 
+# Delay the ring_clk tree at its root to the mean insertion of the clk
+# tree. In shift both clocks come from one tester source, and a ring tree
+# that is 200 ps shorter costs hold buffers on every ring-to-core path. In
+# operation the two clocks are asynchronous and the ring ports' budgets
+# follow the tree, so the delay costs nothing there.
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_sinks [$ring_port_net getITerms]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ring_delay_net $ring_port_net
+set ring_delays 0
+set clk_mean [mean_clock_arrival clk slow]
+set ring_mean [mean_clock_arrival ring_clk slow]
+puts [format "post_cts: mean insertion at SS clk %.1f ps, ring_clk %.1f ps" $clk_mean $ring_mean]
+set port_box [[$block findBTerm ring_clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set core [$block getCoreArea]
+set port_x [expr {min(max($port_x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+set port_y [expr {min(max($port_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+while {$clk_mean - $ring_mean > 8.0 && $ring_delays < 60} {
+  # Add two buffers at the head of the chain
+  for {set i 0} {$i < 2} {incr i} {
+    set buffer [odb::dbInst_create $block $delay_master "clkdelay_ring_$ring_delays"]
+    set net [odb::dbNet_create $block "clkdelay_ring_net_$ring_delays"]
+    $net setSigType CLOCK
+    foreach sink [$ring_port_net getITerms] {
+      $sink disconnect
+      $sink connect $net
+    }
+    [$buffer findITerm A] connect $ring_port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    incr ring_delays
+  }
+  estimate_parasitics -placement
+  set ring_mean [mean_clock_arrival ring_clk slow]
+}
+puts [format "post_cts: %d delay buffers ahead of the ring_clk tree, mean insertion at SS now %.1f ps" $ring_delays $ring_mean]
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup, then hold with its margin. TRIAL_SKIP_SETUP_REPAIR leaves
 # setup alone in a trial run whose RTL is known to miss, where the repair
 # runs for hours and changes nothing that lasts.

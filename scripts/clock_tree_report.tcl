@@ -94,6 +94,43 @@ if {$spef ne ""} {
 set_propagated_clock [all_clocks]
 report_worst_slack -max > /dev/null
 
+# Latency by sink group: macros, each unit, and each tenth of the die on
+# both axes, to show what sets the spread
+proc report_groups {values block} {
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set groups [dict create]
+    foreach value $values {
+        lassign $value insertion name
+        set inst_name [join [lrange [split $name /] 0 end-1] /]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            fail "no instance $inst_name for clock pin $name"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set unit "macro [[$inst getMaster] getName]"
+        } else {
+            set unit "unit [lindex [split $inst_name .] 0]"
+        }
+        lassign [$inst getLocation] x y
+        set column [expr {10 * ($x - [$die xMin]) / ([$die xMax] - [$die xMin])}]
+        set row [expr {10 * ($y - [$die yMin]) / ([$die yMax] - [$die yMin])}]
+        foreach group [list $unit "column $column" "row $row"] {
+            dict lappend groups $group $insertion
+        }
+    }
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set list [dict get $groups $group]
+        set total 0.0
+        foreach value $list {
+            set total [expr {$total + $value}]
+        }
+        puts [format "clock_tree: group %-32s %6d sinks  mean %6.1f  min %6.1f  max %6.1f ps" \
+                  $group [llength $list] [expr {$total / [llength $list]}] \
+                  [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+    }
+}
+
 # Collect register and macro clock pins of each clock
 foreach clock_name {clk ring_clk} {
     if {[get_clocks -quiet $clock_name] eq ""} {
@@ -190,6 +227,9 @@ foreach clock_name {clk ring_clk} {
                   $clock_name $corner [llength $values] $macro_count $mean [lindex $earliest 0] [lindex $latest 0] $skew]
         puts "clock_tree:                earliest [lindex $earliest 1], latest [lindex $latest 1]"
         lappend results [list $clock_name $corner $mean $skew]
+        if {$clock_name eq "clk" && $corner eq "slow"} {
+            report_groups $values $block
+        }
         if {$clock_name eq "clk" && $skew > $skew_limit_ps} {
             puts [format "clock_tree: FAIL skew of clk at the %s corner is %.1f ps, above %.0f ps" $corner $skew $skew_limit_ps]
             incr failures

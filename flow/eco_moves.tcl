@@ -1,0 +1,423 @@
+# Repair moves on a placed or routed database
+
+# Two masters that differ in threshold flavour only share one layout
+proc same_layout {a b} {
+  if {$a eq $b} {
+    return 1
+  }
+  set pa [cell_parts $a]
+  set pb [cell_parts $b]
+  if {$pa eq {} || $pb eq {}} {
+    return 0
+  }
+  return [expr {[lrange $pa 0 2] eq [lrange $pb 0 2]}]
+}
+
+# A signature of each instance and each net, to find what a step changed
+proc snapshot {} {
+  set insts [dict create]
+  foreach inst [$::block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# Nets whose pins changed, or that reach a cell that was added, moved or
+# resized
+proc changed_nets {before} {
+  lassign $before insts nets
+  set changed [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $insts $name]} {
+      set was [dict get $insts $name]
+      if {[lrange $was 1 2] eq [lrange $now 1 2] && [same_layout [lindex $was 0] [lindex $now 0]]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $changed $name]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      dict set changed $name 1
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Legalize the added and resized cells only: every other cell is locked
+proc legalize {before} {
+  set insts [lindex $before 0]
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $insts $name] && [same_layout [lindex [dict get $insts $name] 0] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# A buffer between each switching port and its cells. Ports that clock,
+# ports under case analysis and ports already buffered are left alone.
+proc buffer_unbuffered_ports {} {
+  set added 0
+  set core [$::block getCoreArea]
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {$name in {clk ring_clk}} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    if {$input} {
+      # Buffered when the port drives one buffer or inverter alone
+      if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          continue
+        }
+      }
+    } else {
+      # Buffered when the port's net has one driver that drives nothing else
+      if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {[regexp {^(BUF|INV)} [$master getName]]} {
+          continue
+        }
+      }
+    }
+    if {[llength [$net getBTerms]] != 1} {
+      error "eco: port $name shares its net with another port"
+    }
+    # Place the buffer at the port, inside the core
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    set master [[ord::get_db] findMaster [expr {$input ? "BUFx2_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]]
+    set buffer [odb::dbInst_create $::block $master "eco_port_buffer_$added"]
+    set new_net [odb::dbNet_create $::block "eco_port_net_$added"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$input} {
+      # The port keeps its net, which now drives the buffer alone
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    } else {
+      # The port moves to a net of its own, driven by the buffer
+      $bterm disconnect
+      $bterm connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    }
+    puts "eco: buffered port $name with [$master getName]"
+    incr added
+  }
+  return $added
+}
+
+# The resizer's repair commands are not used here: on this routed database
+# they stop in the global router's incremental mode (a segmentation fault in
+# grt::GlobalRouter::addDirtyNet without it, RSZ-0074 with it, where the
+# routes taken from the wires miss a pin). The moves below are made on the
+# database directly, and the timer follows them.
+
+# Names of ASAP7 cells: function, drive, flavour
+proc cell_parts {master_name} {
+  if {![regexp {^(.*x)(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> stem drive suffix flavour]} {
+    return {}
+  }
+  return [list $stem $drive $suffix $flavour]
+}
+
+# The same cell in a faster (or slower) threshold flavour, or "" if none.
+# The flavours share one layout apart from the implant, so a swap moves no
+# pin and needs no new routing.
+proc flavour_swap {master_name faster} {
+  set parts [cell_parts $master_name]
+  if {$parts eq {}} {
+    return ""
+  }
+  lassign $parts stem drive suffix flavour
+  set order {R L SL}
+  set index [lsearch $order $flavour]
+  set index [expr {$faster ? $index + 1 : $index - 1}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name "${stem}${drive}${suffix}_ASAP7_75t_[lindex $order $index]"
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# The next stronger drive of the same cell and flavour, or ""
+proc stronger_cell {master_name} {
+  set parts [cell_parts $master_name]
+  if {$parts eq {}} {
+    return ""
+  }
+  lassign $parts stem drive suffix flavour
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [cell_parts [$master getName]]
+      if {$other eq {}} {
+        continue
+      }
+      lassign $other other_stem other_drive other_suffix other_flavour
+      if {$other_stem ne $stem || $other_flavour ne $flavour || $other_drive <= $drive} {
+        continue
+      }
+      if {$best eq "" || $other_drive < $best_drive} {
+        set best [$master getName]
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# Cells that the ECO may change: standard cells off the clock network
+proc movable_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  set name [$master getName]
+  if {[regexp {^(ICG|TAP|FILLER|DECAP|TIE|DLL)} $name]} {
+    return 0
+  }
+  # Cells that drive a clock net belong to the tree
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    return 0
+  }
+  return 1
+}
+
+proc swap_master {inst name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  $inst swapMaster $master
+}
+
+# Setup: every cell on each failing path, its launching flop included, goes
+# to the next faster flavour, round by round, until the paths meet the
+# margin or nothing faster is left
+proc fix_setup {margin rounds} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $paths]} {
+      break
+    }
+    set cells [dict create]
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && $inst ne ""} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+    set count 0
+    dict for {name inst} $cells {
+      if {![movable_cell $inst]} {
+        continue
+      }
+      set faster [flavour_swap [[$inst getMaster] getName] 1]
+      if {$faster ne ""} {
+        swap_master $inst $faster
+        incr count
+      }
+    }
+    puts "eco: setup round $round: [llength $paths] endpoints below $margin ps, $count cells to a faster flavour"
+    incr swapped $count
+    if {!$count} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# Slew and capacitance: the driver of each net over a limit goes to a
+# faster flavour, then to stronger drives, round by round
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc fix_electrical {rounds} {
+  set changed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [electrical_violators]
+    if {![llength $pins]} {
+      break
+    }
+    set drivers [dict create]
+    foreach pin_name $pins {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set count 0
+    dict for {name inst} $drivers {
+      if {![movable_cell $inst]} {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      set next [flavour_swap $master_name 1]
+      if {$next eq ""} {
+        set next [stronger_cell $master_name]
+      }
+      if {$next ne ""} {
+        swap_master $inst $next
+        incr count
+      }
+    }
+    puts "eco: electrical round $round: [llength $pins] pins over a limit, $count drivers changed"
+    incr changed $count
+    if {!$count} {
+      break
+    }
+  }
+  return $changed
+}
+
+# A buffer in front of one input pin, at the pin's cell
+proc buffer_before {pin_name master_name name} {
+  set pin [get_pins $pin_name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    puts "eco: $pin_name has no net, left alone"
+    return 0
+  }
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  set new_net [odb::dbNet_create $::block "${name}_net"]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# Hold and removal: a buffer in front of each endpoint that misses the
+# margin, round by round
+proc fix_hold {margin rounds} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path_end endpoint]
+      lappend pins [get_full_name $pin]
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+      break
+    }
+    set count 0
+    foreach pin_name $pins {
+      if {[buffer_before $pin_name BUFx2_ASAP7_75t_R "eco_hold_$::step$added"]} {
+        incr added
+        incr count
+      }
+    }
+    if {!$count} {
+      break
+    }
+    puts "eco: hold round $round: [llength $pins] endpoints below $margin ps, one buffer before each"
+  }
+  return $added
+}

@@ -1,0 +1,30 @@
+# Repair after global routing
+
+source [file join [file dirname [info script]] eco_moves.tcl]
+set ::block [ord::get_db_block]
+set ::step grt
+sta::set_recovery_removal_checks_enabled 1
+
+# Margins over the sign-off bars. Extraction after detailed routing read
+# setup 36 ps worse than global-route parasitics on route-2, so failing
+# paths get faster flavours here, where a swap moves no pin.
+set setup_margin 30
+set max_slew 288
+
+estimate_parasitics -global_routing
+report_state "post_grt before"
+
+# Drivers of nets over the slew or capacitance limit
+set_max_transition $max_slew [current_design]
+global_route -start_incremental
+set before [snapshot]
+fix_electrical 4
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt.rpt
+set_max_transition 320 [current_design]
+estimate_parasitics -global_routing
+
+# Faster flavours on paths under the setup margin
+fix_setup $setup_margin 6
+estimate_parasitics -global_routing
+report_state "post_grt after"
