@@ -272,16 +272,9 @@ opened (no BIST run judged).
 Known misses
 ------------
 
-* CYCLES after a counter clear. The interface specification lets a ring
-  write take effect between two cycles and counts every cycle with `run` =
-  1, so a run started by a write of 0x0009 (clear and run), or a clear while
-  running, should count every `clk` cycle up to the stop. The RTL drops the
-  cycle in which the clear takes effect and reads one short (1,249 for
-  1,250). The two checks are in the ring test but run only with
-  `+counter_clear`, which no listed run sets, and fail on the current RTL.
-  This leaves the control-logic mutant that keeps `cycle_counted` through a
-  clear uncaught, because it gives the value that the specification calls
-  for.
+None. The ring test checks CYCLES after a run started by a write of 0x0009
+(clear and run) and after a clear while running, and both read every `clk`
+cycle up to the stop (1,250 for 1,250).
 
 Not covered
 -----------

@@ -37,8 +37,6 @@ drc, lvs, ir, power, gatesim and equiv among them. Open:
 - Clock skew within `clk` is 99.3 ps at SS on route-2's routed tree, against
   the plan's 40 ps.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
-- CYCLES reads one short after a write that clears the counters while
-  `run` is 1 (doc/testbench.rst, "Known misses").
 
 `signoff/pending` lists every open sign-off item with its figure. The
 table's figures name their runs; route-2's layout comes from commit 7ef33f1
