@@ -70,6 +70,7 @@
   "bench": {
     "top": "dmd_engine_tb",
     "files": [
+      "tb/macro_port_monitor.v",
       "tb/dmd_engine_tb.v"
     ],
     "inc": [],

@@ -52,7 +52,11 @@ Runs
        velocities) and `WINDOW_LOG2` 11: about 500 events of every kind, with
        migrations and halo exports. `full_speed` has four pairs that close at full
        speed on every axis, two predicted with a magnitude of b above 2^26 and
-       two with an impulse on x that saturates both velocities.
+       two with an impulse on x that saturates both velocities. Last, a peek
+       timing: two particles close head-on into a well of class 0 with
+       nothing else in flight, and a HORIZON releases their capture, which
+       must commit. Under the macro clocking bench it prints `peek_latency`
+       (below).
    * - `+test=halo`
      - Cases `halo_update`, `halo_early` and `epoch_capture`. `epoch_capture`
        has `WINDOW_LOG2` 11 and three updates of one halo copy within one
@@ -128,8 +132,40 @@ Runs
        common period of both clocks apart (139 `ring_clk` cycles, 1,250 `clk`
        cycles at 1.112 ns), and CYCLES must equal that number of `clk` cycles.
 
-Every run prints `FIGURE commit_latency N`, the largest MAX_COMMIT_LATENCY read
-in the run, and fails when a value above 28 is read.
+Commit latency
+--------------
+
+The specification bounds two spans of an event at 28 cycles each: from the
+pop to the velocity write-back, and the computation of a peek, from the head
+read to the new states. Neither end of either span is a port, so the bench
+takes each from the nearest place that it can see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Span
+     - Where it is measured
+     - Check
+   * - `commit_latency`
+     - pop to velocity write-back
+     - the largest MAX_COMMIT_LATENCY read over the ring in the run, printed
+       by every run. The pop is seen at no port or macro pin, so the engine's
+       own register is the only view of it.
+     - fails above 28
+   * - `peek_latency`
+     - head read to new states
+     - the `physics` run under the macro clocking bench, at the macro pins:
+       `clk` edges from the first state-bank read after the HORIZON (the
+       owner's read, taken in the cycle in which the head is read) to the
+       first cell-list read of the owner's walk, the first place where the
+       new states leave the commit unit
+     - none, printed only
+
+`peek_latency` is an upper bound of the computation, because it also counts
+the cycles in which the commit unit requests the owner's walk and the
+walker starts it. The standalone bench has no monitor on the macros and
+prints `peek_latency not measured` in place of the figure.
 
 Checks in every run
 -------------------
@@ -248,7 +284,8 @@ Macro clocking bench
 --------------------
 
 The second bench, `dmd_engine_clocking_tb` (`tb/dmd_engine_clocking_tb.v`),
-runs `dmd_engine_tb` unchanged with `+test=bist` and `+test=workload`, and
+runs `dmd_engine_tb` unchanged with `+test=bist`, `+test=workload` and
+`+test=physics`, and
 binds one `macro_port_monitor` (`tb/macro_port_monitor.v`) to each port of
 every macro by macro type, so that it finds the macros in the RTL and in a
 flat netlist alike. It checks two rules:
@@ -263,7 +300,10 @@ flat netlist alike. It checks two rules:
   this count, because the core starts to initialise them as soon as the march
   ends. A `+test=bist` run in which no BIST run was judged fails.
 
-The sign-off tool builds it as an extra bench for coverage and mutants. It
+It also fills the peek timing of the `physics` run: the monitors of the
+state banks and the cell lists note the first read of each kind while the
+bench holds its timing window open. The sign-off tool builds it as an extra
+bench for coverage and mutants. It
 was seen to fail with the access gate's enable held at 1 (a clock edge on
 node 0's read port without an access), with the state bank collar's BIST
 enable held at 1 (2,564 accesses in one run), and with the BIST window never

@@ -8,29 +8,34 @@ module dmd_engine_clocking_tb;
 
     // Bind a monitor to every macro port, by macro type, so that the bench
     // finds the macros in the flat netlist as well as in the RTL
-    bind fakeram_256x128 macro_port_monitor #(.ACCESSES(2560)) u_clock_monitor (
+    bind fakeram_256x128 macro_port_monitor #(.ACCESSES(2560), .ROLE(1)) u_clock_monitor (
         .port_clk (clk),
-        .enable   (ce_in)
+        .enable   (ce_in),
+        .write    (we_in)
     );
 
     bind fakeram7_256x32 macro_port_monitor #(.ACCESSES(0)) u_clock_monitor (
         .port_clk (clk),
-        .enable   (ce_in)
+        .enable   (ce_in),
+        .write    (we_in)
     );
 
-    bind fakeram7_256x34 macro_port_monitor #(.ACCESSES(0)) u_clock_monitor (
+    bind fakeram7_256x34 macro_port_monitor #(.ACCESSES(0), .ROLE(2)) u_clock_monitor (
         .port_clk (clk),
-        .enable   (ce_in)
+        .enable   (ce_in),
+        .write    (we_in)
     );
 
     bind fakeregfile_32x46 macro_port_monitor #(.ACCESSES(160)) u_read_clock_monitor (
         .port_clk (rclk),
-        .enable   (ren_in)
+        .enable   (ren_in),
+        .write    (1'b0)
     );
 
     bind fakeregfile_32x46 macro_port_monitor #(.ACCESSES(160)) u_write_clock_monitor (
         .port_clk (wclk),
-        .enable   (wen_in)
+        .enable   (wen_in),
+        .write    (1'b1)
     );
 
     // Hold the gates open in reset and for the synchronizer's release

@@ -1194,6 +1194,62 @@ module dmd_engine_tb;
         run_case("horizon", 1'b1);
         run_case("dense", 1'b1);
         run_case("full_speed", 1'b1);
+        peek_timing();
+    endtask
+
+    // Time one well capture at the macro ports, with nothing else in flight.
+    // The head is read in the cycle of the owner's state read, and the new
+    // states first leave the commit unit as the owner's walk, whose first
+    // cell-list read ends the span. The span therefore also counts the walk
+    // request and is an upper bound of the computation alone.
+    task automatic peek_timing();
+        reg got_head_time;
+        reg [31:0] events;
+        integer span;
+        $display("[%0t] peek timing at the macro ports", $time);
+        reset_engine();
+
+        // Class 0: a core of a quarter cell inside a well of half a cell
+        core_write(CORE2, 16'h0000);
+        core_write(CORE2 + 8'd1, 16'h0010);
+        core_write(CORE2 + 8'd2, 16'h0000);
+        core_write(CORE2 + 8'd3, 16'h0040);
+        core_write(CORE2 + 8'd4, 16'h8000);
+        core_write(CORE2 + 8'd5, 16'h0000);
+
+        // Two particles closing head-on along x in one cell
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7000));
+        mesh_send(particle({3'd3, 19'h10000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, 18'sd20000, 18'd0, 18'd0, 4'd0, 1'b0));
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7001));
+        mesh_send(particle({3'd3, 19'h70000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, -18'sd20000, 18'd0, 18'd0, 4'd0, 1'b0));
+        wait_answers(20000, "peek timing loads");
+        wait_cycles(2000);
+        core_write(CONTROL, 16'h0001);
+        wait_cycles(300);
+
+        // Open the window just before the HORIZON that releases the head
+        macro_clocking::peek_read_seen = 1'b0;
+        macro_clocking::walk_read_seen = 1'b0;
+        macro_clocking::peek_window = 1'b1;
+        mesh_send(header(OP_HORIZON, 9'd0, 24'd4000, 4'd0, 16'd0));
+        mesh_drain();
+        wait_stop(40000, 1'b0, got_head_time);
+        macro_clocking::peek_window = 1'b0;
+        core_write(CONTROL, 16'h0000);
+        core_read32(EVENTS, events);
+        if (events == 0)
+            fail("peek timing: the well capture was not committed");
+
+        if (!macro_clocking::monitors_bound) begin
+            $display("[%0t]   peek_latency not measured: no macro port monitor is bound (dmd_engine_clocking_tb binds them)", $time);
+        end else if (!macro_clocking::peek_read_seen || !macro_clocking::walk_read_seen) begin
+            fail("peek timing: no state read or no cell-list read seen at the macro ports after the HORIZON");
+        end else begin
+            span = $rtoi((macro_clocking::walk_read_time - macro_clocking::peek_read_time) / (2.0 * clk_half) + 0.5);
+            $display("[%0t]   owner state read at %0.3f ns, first cell-list read of its walk at %0.3f ns, %0d events",
+                     $time, macro_clocking::peek_read_time, macro_clocking::walk_read_time, events);
+            $display("FIGURE peek_latency %0d", span);
+        end
     endtask
 
     task automatic test_halo();
