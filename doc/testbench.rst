@@ -86,7 +86,11 @@ Runs
        first cycle after the reset (it must be answered with ID 0), and during a
        run with back-pressure, with a READ offered in the first cycle. Core
        registers must read their reset values, RING_STATUS bit 3 must show the
-       reset, and the case `core_pair` must pass afterwards.
+       reset. Then six core resets of 50 ns, each followed by a CORE_WDATA
+       write of WINDOW_LOG2 that enters the ring stage in ring cycle 1 to 6
+       after `rst_n` rises: the write must either take effect with the
+       overrun bit clear or be refused with WINDOW_LOG2 at 14 and the overrun
+       bit set. The case `core_pair` must pass afterwards.
    * - `+test=reset_ring`
      - `ring_rst_n` alone while the core runs and two ring words are in flight.
        The ring must accept a word in the first cycle after its reset
@@ -102,7 +106,11 @@ Runs
        write and read-back. Then 76 resets swept across a core register write
        (core reset in each `clk` cycle, ring reset every 4 ns, both every 3
        `clk` cycles). The register must read the old value (ring reset) or the
-       reset value (core reset), or the new value, never a mix.
+       reset value (core reset), or the new value, never a mix. Then the same
+       76 resets swept across a CORE_READ of WINDOW_LOG2: afterwards the
+       request must not be busy, a ring reset (alone or with the core's) must
+       leave RING_STATUS bit 1 clear, and after a core reset alone valid read
+       data must be the value read or the reset value 14.
    * - `+test=backpressure`
      - Cases `halo_meet` and `mirror` with `mesh_out_ready` high 40% of the
        time and gaps of up to 3 cycles between inbound flits.

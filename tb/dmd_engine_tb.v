@@ -1445,6 +1445,43 @@ module dmd_engine_tb;
         clear_tracking();
     endtask
 
+    // Offer a core register write in a given ring cycle after rst_n rises. The
+    // ring side either executes it or refuses it with the overrun bit set.
+    task automatic request_after_core_reset(input integer delay);
+        reg [15:0] status;
+        reg [15:0] value;
+        reg [15:0] wanted;
+        wanted = 16'(9 + delay);
+        ring_write(CORE_WADDR, {8'd0, WINDOW_LOG2});
+        ring_read(RING_STATUS, status);
+
+        ring_wait_ready();
+        keep_off_edges();
+        rst_n = 1'b0;
+        repeat (5) @(negedge ring_clk);
+        #0.4;
+        keep_off_edges();
+        rst_n = 1'b1;
+        clear_tracking();
+        repeat (delay - 1) @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_WDATA, wanted);
+        last_request_edge = ring_edges + 1;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = random32();
+
+        repeat (6) @(negedge ring_clk);
+        ring_read(RING_STATUS, status);
+        wait_init(4000);
+        core_read(WINDOW_LOG2, value);
+        $display("[%0t]   request in ring cycle %0d after rst_n rises: WINDOW_LOG2 %0d, overrun %b", $time, delay,
+                 value, status[2]);
+        if (!((value == wanted && status[2] === 1'b0) || (value == 16'd14 && status[2] === 1'b1)))
+            fail($sformatf("request in ring cycle %0d after a core reset: WINDOW_LOG2 %0d and overrun %b, expected %0d and 0 or 14 and 1",
+                           delay, value, status[2], wanted));
+    endtask
+
     task automatic test_reset_core();
         integer step;
         integer index;
@@ -1511,6 +1548,11 @@ module dmd_engine_tb;
         core_expect(PARTICLES, 16'd0, 16'hffff, "no particles after a core reset");
         core_expect(EVENTS, 16'd0, 16'hffff, "EVENTS cleared by a core reset");
         core_expect(ERRORS, 16'd0, 16'h000f, "ERRORS cleared by a core reset");
+
+        // A core register request in each of the first ring cycles after the reset
+        $display("[%0t] core register requests just after a core reset", $time);
+        for (step = 1; step <= 6 + rolled; step = step + 1)
+            request_after_core_reset(step);
 
         // The engine works again
         run_case("core_pair", 1'b1);
@@ -1650,6 +1692,75 @@ module dmd_engine_tb;
                            kind, offset_ns, value, allowed, new_value));
     endtask
 
+    // Check a core read cut by a reset: valid data is the register's old or reset value, and a ring reset clears it
+    task automatic read_crossing_reset(input integer kind, input real offset_ns, input [15:0] window);
+        reg [15:0] status;
+        reg [15:0] value;
+        integer tries;
+
+        core_write(WINDOW_LOG2, window);
+        core_expect(WINDOW_LOG2, window, 16'hffff, "WINDOW_LOG2 written before a read cut by a reset");
+
+        ring_wait_ready();
+        while (ring_edges + 1 < last_request_edge + 5)
+            @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_WRITE, 6'd0, CORE_READ, {8'd0, WINDOW_LOG2});
+        last_request_edge = ring_edges + 1;
+        @(posedge ring_clk);
+        fork
+            begin
+                @(negedge ring_clk);
+                ring_in_valid = 1'b0;
+            end
+            begin
+                #(offset_ns);
+                keep_off_edges();
+                if (kind != 1)
+                    rst_n = 1'b0;
+                if (kind != 0)
+                    ring_rst_n = 1'b0;
+                if (kind == 0) begin
+                    #(32.0 * period_ns + 0.01);
+                    keep_off_edges();
+                    rst_n = 1'b1;
+                end else if (kind == 1) begin
+                    #30.01;
+                    keep_off_edges();
+                    ring_rst_n = 1'b1;
+                end else begin
+                    #30.01;
+                    keep_off_edges();
+                    ring_rst_n = 1'b1;
+                    #(32.0 * period_ns - 30.0);
+                    keep_off_edges();
+                    rst_n = 1'b1;
+                end
+            end
+        join
+        clear_tracking();
+
+        // Read the ring side's result before any new core read replaces it
+        tries = 0;
+        ring_read(RING_STATUS, status);
+        while (status[3] !== 1'b0 && tries < 50) begin
+            ring_read(RING_STATUS, status);
+            tries = tries + 1;
+        end
+        repeat (8) @(negedge ring_clk);
+        ring_read(RING_STATUS, status);
+        ring_read(CORE_RDATA, value);
+        if (status[0] !== 1'b0)
+            fail($sformatf("reset kind %0d at %0.2f ns into a read: RING_STATUS %04h still busy", kind, offset_ns, status));
+        if (kind != 0 && status[1] !== 1'b0)
+            fail($sformatf("reset kind %0d at %0.2f ns into a read: RING_STATUS %04h, read data valid after a ring reset",
+                           kind, offset_ns, status));
+        if (kind == 0 && status[1] === 1'b1 && value !== window && value !== 16'd14)
+            fail($sformatf("core reset at %0.2f ns into a read: CORE_RDATA %04h valid, expected %04h or the reset value 000e",
+                           offset_ns, value, window));
+        wait_init(2000);
+    endtask
+
     task automatic test_reset_min();
         integer step;
         reg [15:0] value;
@@ -1733,6 +1844,19 @@ module dmd_engine_tb;
         end
         core_write(CORE2, 16'h1234);
         core_expect(CORE2, 16'h1234, 16'hffff, "write after the sweep");
+
+        // The same sweep across a register read crossing back to the ring
+        $display("[%0t] resets swept across a register read", $time);
+        for (step = 0; step < 76 + rolled; step = step + 1) begin
+            if (step < 48)
+                read_crossing_reset(0, step * period_ns + 0.05, 16'(8 + step % 9));
+            else if (step < 60)
+                read_crossing_reset(1, (step - 48) * 4.0 + 0.3, 16'(8 + step % 9));
+            else
+                read_crossing_reset(2, (step - 60) * 3.0 * period_ns + 0.2, 16'(8 + step % 9));
+        end
+        core_write(WINDOW_LOG2, 16'd10);
+        core_expect(WINDOW_LOG2, 16'd10, 16'hffff, "read after the read sweep");
     endtask
 
     task automatic test_backpressure();
