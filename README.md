@@ -49,7 +49,8 @@ table's figures name their runs; route-2's layout comes from commit 7ef33f1
 |---|---|---|---|
 | Throughput | at most 128 cycles per event | 126.52 cycles | bench run `workload`, commit cf2cbce |
 | Pairs per event (workload) | at least 76 | 83.49 | bench run `workload`, commit cf2cbce |
-| Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes at most 28 cycles before the pop) | bench, every run, commit cf2cbce |
+| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, read from MAX_COMMIT_LATENCY (the pop is seen at no port or macro pin) | bench, every run, RTL of commit f5785fa |
+| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 31 cycles at the macro pins on a well capture, an upper bound that also counts the walk request | bench run `physics` under the macro clocking bench, RTL of commit f5785fa |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
 | Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints); bist -44.4 ps; +12.3 ps after eco-1's moves, before its routing | run route-2, full sign-off run (runs/signoff.csv), commit 7ef33f1; run eco-1 |
 | Hold at FF | 8 ps uncertainty | -4.8 ps at 3 queue SRAM inputs; shift mode -144 ps at 27 endpoints, removal -55 ps | run route-2, full sign-off run |
