@@ -113,7 +113,7 @@ VIEWS_ENV   = VIEWS_DB=$(FROM)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS_
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
-	utilization chains clock-tree
+	utilization chains clock-tree test-files
 
 views: $(if $(filter $(RESULTS),$(FROM)),final)
 	@for file in 6_final.odb 6_final.gds 6_final.v; do \
@@ -183,6 +183,17 @@ chains:
 clock-tree:
 	ODB=$(FROM)/6_final.odb SDC=constraints/func.sdc SPEF=$(VIEWS)/dmd_engine_slow.spef \
 	  $(OPENROAD) scripts/clock_tree_report.tcl
+
+# Scan chain order and BIST result map for test (doc/test.rst). TEST_DB
+# names another database of the run, such as a placed one.
+TEST_DB    ?= $(FROM)/6_final.odb
+TEST_FILES ?= doc/test
+TEST_RUN   ?= $(notdir $(FROM))
+
+test-files: $(if $(filter $(RESULTS),$(FROM)),final)
+	mkdir -p $(CHECKS)
+	TEST_DB=$(TEST_DB) TEST_FILES_DIR=$(TEST_FILES) TEST_RUN=$(TEST_RUN) \
+	  $(OPENROAD) -log $(CHECKS)/test_files.log scripts/write_test_files.tcl
 
 # Checks
 early:
