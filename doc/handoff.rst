@@ -109,7 +109,9 @@ port budgets of the SDC are not part of a model.
 The models cover the functional mode only: `test_mode`, `scan_enable` and
 the BIST collar select are held off by case analysis. The shift and BIST
 modes have no model, and their constraints are `constraints/shift.sdc` and
-`constraints/bist.sdc`.
+`constraints/bist.sdc`. The test engineers get doc/test.rst with the scan
+chain order and the BIST result map, which `make test-files` writes from
+the same final database.
 
 Parasitics and constraints
 --------------------------

@@ -90,6 +90,7 @@ takes about 45 minutes at 8 threads.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | rebuilds from a clean tree to GDS, runs the ECO, writes the views and runs the sign-off command and the project's checks (hours) |
 | `make views` | the hand-off views from the final database (doc/handoff.rst) |
+| `make test-files` | the scan chain order and BIST result map from the final database (doc/test.rst) |
 | `python3 model/dmd_model.py` | the reference model's workload figures |
 
 ## Documents
@@ -100,6 +101,8 @@ takes about 45 minutes at 8 threads.
 - `doc/microarchitecture.rst`: the signals between units and their figures.
 - `doc/floorplan.rst`: outline, macros, pins, power grid, clock tree and scan.
 - `doc/handoff.rst`: the hand-off views and the sign-off run.
+- `doc/test.rst`: memory BIST and scan for the test engineers, with the
+  chain order and BIST result map in `doc/test/`.
 - `doc/integration.rst`: notes for the chip team.
 - `doc/design_review.rst`: the review findings and their fixes.
 - `doc/model.rst`, `doc/verification.rst`, `doc/testbench.rst`,
