@@ -14,7 +14,7 @@ flop on one of 16 scan chains, shifted from the south-edge test pins at
    * - File
      - Contents
    * - `doc/test/dmd_engine_scan_chains.txt`
-     - every chain from `scan_in` to `scan_out`: scan cells in order with instance, clock and inversion, and the lockup latch
+     - the scan cells of every chain in order from `scan_in` to `scan_out`, with instance, clock and inversion, and the lockup latch
    * - `doc/test/dmd_engine_bist_map.txt`
      - every macro with its BIST result bit, depth, width and collar flop
 
@@ -58,7 +58,7 @@ one engine.
      - write CORE_WADDR = 0x00 (CONTROL)
    * - 2
      - `0x4004_0004`
-     - write CORE_WDATA = 0x0004: start BIST, `run` = 0
+     - write CORE_WDATA = 0x0004, which starts BIST with `run` = 0
    * - 3
      - `0x4001_0002`
      - write CORE_READ = 0x02, a read of STATUS
@@ -67,7 +67,7 @@ one engine.
      - read RING_STATUS until bit 1 (read data valid) is 1 and bit 0 (busy) is 0
    * - 5
      - `0x8002_0000`
-     - read CORE_RDATA; repeat from step 3 until STATUS bit 4 (BIST done) is 1
+     - read CORE_RDATA, and repeat from step 3 until STATUS bit 4 (BIST done) is 1
    * - 6
      - `0x4001_0004`, `0x4001_0005`
      - read BIST_FAIL, low and high word, each as in steps 3 to 5
@@ -361,9 +361,9 @@ block for this:
      - 35 ps and 8 ps
 
 Change `scan_in` within 4 ns after a rising edge, and strobe `scan_out` in
-the last 4 ns before the next one. The first bit that you apply lands in the cell
-at the highest position, next to `scan_out`, once the chain has shifted
-its full length. Chains shorter than the longest are padded at the front
+the last 4 ns before the next one. The first bit that you apply lands in
+the cell at the highest position, next to `scan_out`, once the chain has
+shifted its full length. Chains shorter than the longest are padded at the front
 of their load. Before the first shift, `scan_out` shows the last cell of
 its chain, so the unload of one pattern overlaps the load of the next.
 
@@ -416,7 +416,7 @@ Where a chain passes from its last `ring_clk` flop to its first `clk` flop,
 a DLL latch stands between them, clocked by `ring_clk`. It is transparent
 while `ring_clk` is low, so it passes the ring flop's new value in the
 second half of the cycle and holds it while `clk` rises. It costs no shift
-cycle, and it keeps the transfer safe against the skew between the two
+cycle, and it tolerates up to half a shift period of skew between the two
 clock trees in either direction. The latch is named `scan_lockup_<chain>`
 and is placed at its ring flop.
 
@@ -464,7 +464,7 @@ runs from `scan_in` to `scan_out`.
    * - Field
      - Meaning
    * - position
-     - 0 next to `scan_in`; the highest is unloaded first; `-` for a lockup latch, which takes no shift cycle
+     - 0 next to `scan_in`, and the highest is unloaded first. A lockup latch has `-`, because it takes no shift cycle.
    * - kind
      - `flop` or `lockup`
    * - instance
@@ -511,8 +511,8 @@ committed files were written with `TEST_DB` set to run base's
 
 The script walks each chain back from `scan_out[k]` through buffers,
 inverters, scan flops (from QN to SI) and DLL lockup latches (from Q to D)
-to `scan_in[k]`, and it traces every clock pin
-and scan enable back to its port. It stops with a FAIL line and a
+to `scan_in[k]`, and it traces every clock pin and scan enable back to its
+port. It stops with a FAIL line and a
 non-zero exit when
 
 * a chain passes through any other cell, loops, or starts at another port,
@@ -542,5 +542,15 @@ leaves no chain file behind.
 
 On run base the chain file agrees with the project's own traces:
 `scripts/chain_lengths.tcl` gives the same length and inversion for every
-chain, and `tests/scan/trace_chains.py` the same lengths and the same last
-cell of every chain.
+chain, and `tests/scan/trace_chains.py` the same lengths, inversions and
+last cell of every chain. The scan shift check
+(`tests/scan/run_scan_shift.sh` on run base's `3_place.odb`) then shifted
+every chain by its traced length and inversion in Icarus and passed.
+
+The inversions of single cells were checked in Icarus on the self-check
+netlist of `tests/selfcheck`, which has 16 chains of six flops with
+inverters and lockup latches and was placed with a clock tree. After a
+random load through `scan_in`, the output of each of the 96 flops and
+each `scan_out` matched the chain file that the script's chain part wrote
+for it (that netlist has no BIST, so the map part was left out), and all
+96 flops mismatched when the expected values were inverted.
