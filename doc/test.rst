@@ -537,6 +537,9 @@ the SI pin of the flop at position 500 of chain 5 was left open:
    test files: FAIL chain 5: u_commit.now[14]$_SDFFE_PP0P_ has no net on SI
    make: *** [Makefile:195: test-files] Error 1
 
+On a second copy, in which the lockup latch of chain 0 was taken out and
+its two flops joined, it stopped with `FAIL chain 0 passes from ring_clk to
+clk without a lockup latch before u_queue.node[0].u_node.carry[2]$_DFFE_PP_`.
 The old files are deleted before the database is read, so a failed run
 leaves no chain file behind.
 
