@@ -101,9 +101,7 @@ estimate_parasitics -placement
 # operation the two clocks are asynchronous and the ring ports' budgets
 # follow the tree, so the delay costs nothing there.
 set ring_port_net [[$block findBTerm ring_clk] getNet]
-set ring_sinks [$ring_port_net getITerms]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set ring_delay_net $ring_port_net
 set ring_delays 0
 set clk_mean [mean_clock_arrival clk slow]
 set ring_mean [mean_clock_arrival ring_clk slow]
@@ -114,22 +112,50 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set core [$block getCoreArea]
 set port_x [expr {min(max($port_x, [$core xMin] + 2000), [$core xMax] - 2000)}]
 set port_y [expr {min(max($port_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
-while {$clk_mean - $ring_mean > 8.0 && $ring_delays < 60} {
-  # Add two buffers at the head of the chain
-  for {set i 0} {$i < 2} {incr i} {
-    set buffer [odb::dbInst_create $block $delay_master "clkdelay_ring_$ring_delays"]
-    set net [odb::dbNet_create $block "clkdelay_ring_net_$ring_delays"]
-    $net setSigType CLOCK
-    foreach sink [$ring_port_net getITerms] {
-      $sink disconnect
-      $sink connect $net
-    }
-    [$buffer findITerm A] connect $ring_port_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $port_x $port_y
-    $buffer setPlacementStatus PLACED
-    incr ring_delays
+proc add_ring_delay {port_net master x y index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master "clkdelay_ring_$index"]
+  set net [odb::dbNet_create $block "clkdelay_ring_net_$index"]
+  $net setSigType CLOCK
+  foreach sink [$port_net getITerms] {
+    $sink disconnect
+    $sink connect $net
   }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc remove_ring_delay {port_net buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  foreach sink [$net getITerms] {
+    if {[$sink getInst] ne $buffer} {
+      $sink disconnect
+      $sink connect $port_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Add buffers one at a time at the head of the chain until the ring tree
+# is no earlier than clk's, then keep whichever of the last two counts is
+# nearer
+set previous_gap [expr {$clk_mean - $ring_mean}]
+set last ""
+while {$clk_mean > $ring_mean && $ring_delays < 60} {
+  set previous_gap [expr {$clk_mean - $ring_mean}]
+  set last [add_ring_delay $ring_port_net $delay_master $port_x $port_y $ring_delays]
+  incr ring_delays
+  estimate_parasitics -placement
+  set ring_mean [mean_clock_arrival ring_clk slow]
+  puts [format "post_cts: %d ring_clk delay buffers, mean insertion at SS %.1f ps" $ring_delays $ring_mean]
+}
+if {$last ne "" && $ring_mean - $clk_mean > $previous_gap} {
+  remove_ring_delay $ring_port_net $last
+  incr ring_delays -1
   estimate_parasitics -placement
   set ring_mean [mean_clock_arrival ring_clk slow]
 }

@@ -933,23 +933,14 @@ module commit_unit (
                       ((state == S_PART_READ) || request_write)                  ? target_id :
                                                                                    evict_held[25:17];
 
-    // Copy the request's state word for the bank write. The mesh port's
-    // request register stands at the far corner from the banks, and it holds
-    // its word from request_go to S_REQ_DONE, at least three cycles before
-    // S_PART_APPLY writes it, so the copy adds no latency.
-    reg [127:8] req_state_copy;
-
-    always @(posedge clk)
-        req_state_copy <= req_state[127:8];
-
     // Words written by a load, an update or a removal
     wire [127:0] request_state;
     wire [31:0]  request_time;
 
     // A removal only moves the counter on
-    assign request_state = ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) ? {req_state_copy, req_type, req_op == OP_HALO_ARRIVE, 1'b1, 2'b00} :
+    assign request_state = ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) ? {req_state[127:8], req_type, req_op == OP_HALO_ARRIVE, 1'b1, 2'b00} :
                            request_removal                                      ? {owner_state[127:3], 1'b0, owner_state[1:0]} :
-                                                                                  {req_state_copy, owner_state[7:0]};
+                                                                                  {req_state[127:8], owner_state[7:0]};
     assign request_time  = ((req_op == OP_LOAD) || (req_op == OP_HALO_ARRIVE)) ? {req_time, 4'd1, owner_time[3:0] + 4'd1} :
                            request_removal                                      ? {owner_time[31:4], owner_time[3:0] + 4'd1} :
                                                                                   request_time_word;

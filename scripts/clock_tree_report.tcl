@@ -87,7 +87,11 @@ if {$spef ne ""} {
     read_spef -corner fast $spef
     puts "clock_tree: parasitics from $spef"
 } else {
-    source $platform/setRC.tcl
+    if {[info exists ::env(RC_TCL)] && $::env(RC_TCL) ne ""} {
+        source $::env(RC_TCL)
+    } else {
+        source $platform/setRC.tcl
+    }
     estimate_parasitics -placement
     puts "clock_tree: parasitics estimated from placement"
 }
@@ -96,17 +100,17 @@ report_worst_slack -max > /dev/null
 
 # Latency by sink group: macros, each unit, and each tenth of the die on
 # both axes, to show what sets the spread
-proc report_groups {values block} {
-    set micron [$block getDbUnitsPerMicron]
+proc report_groups {values pins} {
+    set block [ord::get_db_block]
     set die [$block getDieArea]
     set groups [dict create]
     foreach value $values {
         lassign $value insertion name
-        set inst_name [join [lrange [split $name /] 0 end-1] /]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            fail "no instance $inst_name for clock pin $name"
+        set inst [sta::sta_to_db_inst [[dict get $pins $name] instance]]
+        if {$inst eq "NULL" || $inst eq ""} {
+            fail "no instance for clock pin $name"
         }
+        set inst_name [$inst getName]
         if {[[$inst getMaster] isBlock]} {
             set unit "macro [[$inst getMaster] getName]"
         } else {
@@ -228,7 +232,7 @@ foreach clock_name {clk ring_clk} {
         puts "clock_tree:                earliest [lindex $earliest 1], latest [lindex $latest 1]"
         lappend results [list $clock_name $corner $mean $skew]
         if {$clock_name eq "clk" && $corner eq "slow"} {
-            report_groups $values $block
+            report_groups $values $pins
         }
         if {$clock_name eq "clk" && $skew > $skew_limit_ps} {
             puts [format "clock_tree: FAIL skew of clk at the %s corner is %.1f ps, above %.0f ps" $corner $skew $skew_limit_ps]
