@@ -421,3 +421,107 @@ proc fix_hold {margin rounds} {
   }
   return $added
 }
+
+# Clock arrival at every register and macro clock pin of a clock at the
+# slow corner, in ps, as the sign-off constraints measure it
+proc sink_arrivals {clock_name} {
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} {
+      dict set arrivals $pin [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no clock arrivals for $clock_name"
+  }
+  return $arrivals
+}
+
+proc spread {arrivals} {
+  set values [dict values $arrivals]
+  set total [tcl::mathop::+ {*}$values]
+  return [list [expr {$total / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Trim a clock tree's skew by the threshold flavour of its buffers, which
+# moves no pin. Level by level from the root, a buffer whose sinks arrive
+# on average more than the threshold after the mean goes to a faster
+# flavour, and one more than the threshold before it to a slower one.
+proc trim_clock_skew {clock_name threshold} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set level 0} {$level < 16} {incr level} {
+    set arrivals [sink_arrivals $clock_name]
+    lassign [spread $arrivals] mean earliest latest
+    if {$level == 0} {
+      puts [format "clock trim: %s mean %.1f ps, range %.1f to %.1f ps" $clock_name $mean $earliest $latest]
+    }
+
+    # Sum each buffer's sinks, walking up from every sink
+    set sums [dict create]
+    set depth [dict create]
+    dict for {pin time} $arrivals {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      set steps {}
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set node [$driver getInst]
+        lappend steps $node
+        set input [$node findITerm A]
+        if {$input eq "NULL"} {
+          set input [$node findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+      set count [llength $steps]
+      foreach node $steps {
+        set name [$node getName]
+        dict lappend sums $name $time
+        dict set depth $name $count
+        incr count -1
+      }
+    }
+
+    if {$level + 1 > [tcl::mathfunc::max {*}[dict values $depth]]} {
+      break
+    }
+
+    # Swap the buffers of this level
+    set changed 0
+    dict for {name times} $sums {
+      if {[dict get $depth $name] != $level + 1} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set master_name [[$inst getMaster] getName]
+      if {![string match BUF* $master_name]} {
+        continue
+      }
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      set next ""
+      if {$offset > $threshold} {
+        set next [flavour_swap $master_name 1]
+      } elseif {$offset < -$threshold} {
+        set next [flavour_swap $master_name 0]
+      }
+      if {$next ne ""} {
+        swap_master $inst $next
+        incr changed
+      }
+    }
+    incr swapped $changed
+  }
+  set arrivals [sink_arrivals $clock_name]
+  lassign [spread $arrivals] mean earliest latest
+  puts [format "clock trim: %s %d buffers swapped, mean %.1f ps, range %.1f to %.1f ps" $clock_name $swapped $mean $earliest $latest]
+  return $swapped
+}

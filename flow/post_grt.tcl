@@ -14,10 +14,16 @@ set max_slew 288
 estimate_parasitics -global_routing
 report_state "post_grt before"
 
-# Drivers of nets over the slew or capacitance limit
+# Trim the clk tree with the global routes' parasitics. Its skew was 45 ps
+# with placement estimates after the tree in run base and 99 ps after
+# routing in route-2, so the trim waits for the routes.
+trim_clock_skew clk 5.0
+
+# Repair hold after the trim, and the drivers of nets over the slew or
+# capacitance limit
 set_max_transition $max_slew [current_design]
 global_route -start_incremental
-set before [snapshot]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 fix_electrical 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt.rpt

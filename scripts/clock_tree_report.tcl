@@ -80,8 +80,10 @@ foreach corner {slow fast} {
     puts "clock_tree: $corner corner reads [llength $files] libraries for flavours [dict keys $flavours] and [dict size $macros] macro types"
 }
 
-# Constraints and parasitics
+# Constraints and parasitics. Clocks are propagated first, because the
+# placement estimate leaves the wires of ideal clock nets out.
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 if {$spef ne ""} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
