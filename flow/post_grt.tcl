@@ -1,6 +1,10 @@
 # Repair after global routing
 
 source [file join [file dirname [info script]] eco_moves.tcl]
+
+# The stage reads the written constraints, which lack the clock arrival
+# procedures that the trim uses
+source /opt/signoff/sdc.tcl
 set ::block [ord::get_db_block]
 set ::step grt
 sta::set_recovery_removal_checks_enabled 1
