@@ -525,3 +525,53 @@ proc trim_clock_skew {clock_name threshold} {
   puts [format "clock trim: %s %d buffers swapped, mean %.1f ps, range %.1f to %.1f ps" $clock_name $swapped $mean $earliest $latest]
   return $swapped
 }
+
+# Delay buffers at the root of the ring_clk tree, added and taken off at
+# the head of the chain
+proc add_ring_delay {port_net master x y index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master "clkdelay_ring_$index"]
+  set net [odb::dbNet_create $block "clkdelay_ring_net_$index"]
+  $net setSigType CLOCK
+  foreach sink [$port_net getITerms] {
+    $sink disconnect
+    $sink connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc remove_ring_delay {port_net buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  foreach sink [$net getITerms] {
+    if {[$sink getInst] ne $buffer} {
+      $sink disconnect
+      $sink connect $port_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# The delay buffer that the ring_clk port drives, or ""
+proc ring_delay_head {port_net} {
+  foreach iterm [$port_net getITerms] {
+    if {[string match clkdelay_ring_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Rising arrival at a pin at the slow corner, in ps
+proc pin_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    error "no pin $pin_name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
+}

@@ -100,6 +100,7 @@ estimate_parasitics -placement
 # that is 200 ps shorter costs hold buffers on every ring-to-core path. In
 # operation the two clocks are asynchronous and the ring ports' budgets
 # follow the tree, so the delay costs nothing there.
+source [file join [file dirname [info script]] eco_moves.tcl]
 set ring_port_net [[$block findBTerm ring_clk] getNet]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set ring_delays 0
@@ -112,34 +113,6 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set core [$block getCoreArea]
 set port_x [expr {min(max($port_x, [$core xMin] + 2000), [$core xMax] - 2000)}]
 set port_y [expr {min(max($port_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
-proc add_ring_delay {port_net master x y index} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master "clkdelay_ring_$index"]
-  set net [odb::dbNet_create $block "clkdelay_ring_net_$index"]
-  $net setSigType CLOCK
-  foreach sink [$port_net getITerms] {
-    $sink disconnect
-    $sink connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-proc remove_ring_delay {port_net buffer} {
-  set net [[$buffer findITerm Y] getNet]
-  foreach sink [$net getITerms] {
-    if {[$sink getInst] ne $buffer} {
-      $sink disconnect
-      $sink connect $port_net
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
 # Add buffers one at a time at the head of the chain until the ring tree
 # is no earlier than clk's, then keep whichever of the last two counts is
 # nearer

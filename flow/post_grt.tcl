@@ -23,10 +23,26 @@ report_state "post_grt before"
 # routing in route-2, so the trim waits for the routes.
 trim_clock_skew clk 5.0
 
-# Repair hold after the trim, and the drivers of nets over the slew or
-# capacitance limit
+# Take ring_clk delay buffers off again as far as the trim made the clk
+# tree earlier, counting by the delay of one buffer of the chain
 set_max_transition $max_slew [current_design]
 global_route -start_incremental
+set ring_port_net [[$::block findBTerm ring_clk] getNet]
+set ring_gap [expr {[mean_clock_arrival ring_clk slow] - [mean_clock_arrival clk slow]}]
+set head [ring_delay_head $ring_port_net]
+if {$head ne ""} {
+  set name [$head getName]
+  set step [expr {[pin_arrival $name/Y] - [pin_arrival $name/A]}]
+  set removed 0
+  while {$ring_gap - $removed * $step > $step / 2 && [set head [ring_delay_head $ring_port_net]] ne ""} {
+    remove_ring_delay $ring_port_net $head
+    incr removed
+  }
+  puts [format "post_grt: ring_clk %.1f ps after clk, %d delay buffers of %.1f ps taken off" $ring_gap $removed $step]
+}
+
+# Repair hold after the trim, and the drivers of nets over the slew or
+# capacitance limit
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 fix_electrical 4
 detailed_placement
