@@ -152,4 +152,9 @@ if {$mode eq "flow"} {
   # tester's 10 ns, so bound them by the ring period instead.
   set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_enable scan_in[*]}] -to [get_clocks ring_clk]
   set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
+  # scan_enable reaches every scan flop of clk too. It switches only in
+  # shift, where it has 60% of the tester's period, and func and bist hold
+  # it at 0, so give it that budget here rather than a core period. At one
+  # core period it set the placed WNS (-64.5 ps) of the closure run.
+  set_max_delay [expr {0.60 * $ring_period}] -from [get_ports scan_enable] -to [get_clocks clk]
 }
