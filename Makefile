@@ -27,7 +27,7 @@ ECO_RESULTS = $(WORK)/results/asap7/dmd_engine/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 ECO_RUN     = $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
 
-.PHONY: ci unit synth floorplan place cts route final eco views signoff early \
+.PHONY: ci unit model model-faults model-findings synth floorplan place cts route final eco views signoff early \
 	check-floorplan vt-share timing-place picture cell-count power-sources clean
 
 ci:
@@ -48,6 +48,26 @@ unit:
 	tests/unit/run_store.sh
 	tests/unit/run_predict.sh
 	tests/unit/run_commit.sh
+
+# Protocol models (rumur), outside ci
+model:
+	model/protocol/run.sh messages
+	model/protocol/run.sh commit
+
+# Each fault of the plan's second review put back must give a counterexample
+model-faults:
+	model/protocol/run.sh messages FAULT_UPDATE_AT_ONCE
+	model/protocol/run.sh messages FAULT_STRICT_HORIZON
+	model/protocol/run.sh commit FAULT_UPDATE_AT_ONCE
+	model/protocol/run.sh commit FAULT_FORWARD_UNTAGGED
+	model/protocol/run.sh commit FAULT_CONFIRM_WITH_WALKS
+	model/protocol/run.sh commit FAULT_NO_UPDATE_SQUASH
+
+# Cases that the specification leaves open, each with its counterexample
+model-findings:
+	model/protocol/run.sh messages SAME_TICK
+	model/protocol/run.sh messages HEAD_TIME_ON_CHANGE
+	model/protocol/run.sh commit SQUASH_ANY_UPDATE
 
 # Flow stages
 synth:
