@@ -59,6 +59,20 @@ Runs
        epoch (times 4200, 4300 and 4500, each sent after a HORIZON), a capture
        in the deepest well, and a glancing bounce at full speed on every axis
        whose impulse on x is above 2^18.
+   * - `+test=same_tick`
+     - Cases `same_tick` and `same_tick_neighbour`: a local particle at rest
+       in a border cell, with a local particle and a halo copy closing on it
+       from either side in mirror image, so that both collisions round to
+       tick 5363. The first case is this engine, loaded so that the local
+       pair's entry is inserted first, and the second is the neighbour that
+       owns the copy. Both are checked against the reference model. This
+       engine commits the local pair at 5363 and the shared pair at 5364,
+       while the neighbour commits the shared pair at 5363, which is the
+       disagreement that the specification's "Events at one tick" section
+       describes. The frozen RTL gives the model's events, states and
+       exports but fails this run on WALKS (9, model 8) and PAIRS (24, model
+       21), because its commit unit drops a head whose partner moved while
+       walks are still in flight and walks the owner once more.
    * - `+test=errors`
      - Cases `store_full`, `cell_overflow` and `alias` (ERRORS against meta
        line 7, and EVENTS must not grow once an error is set), and `queue_fill`:

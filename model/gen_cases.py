@@ -200,6 +200,39 @@ def case_halo_meet():
     return case
 
 
+def same_tick_positions():
+    """A at rest in a border cell, C and the copy of B closing on it from either side, mirrored."""
+    y = z = int(3.5 * CELL)
+    a = int(1.2 * CELL)
+    gap = 288358
+    return a, a + gap, a - gap, y, z
+
+
+def case_same_tick():
+    case = Case("same_tick")
+    a, c, b, y, z = same_tick_positions()
+
+    # Load C first, so that its entry heads the two entries of the same tick
+    case.local([c, y, z], [-20000, 0, 0])
+    case.local([a, y, z], [0, 0, 0])
+    case.halo([b, y, z], [20000, 0, 0])
+    case.horizon(20000)
+    return case
+
+
+def case_same_tick_neighbour():
+    case = Case("same_tick_neighbour")
+    a, c, b, y, z = same_tick_positions()
+
+    # The neighbour's frame is six cells further on x, and C is a copy there
+    shift = 6 * CELL
+    case.local([b + shift, y, z], [20000, 0, 0])
+    case.halo([a + shift, y, z], [0, 0, 0])
+    case.halo([c + shift, y, z], [-20000, 0, 0])
+    case.horizon(20000)
+    return case
+
+
 def case_horizon():
     case = Case("horizon")
 
@@ -365,7 +398,7 @@ def case_full_speed():
 CASES = [case_workload, case_core_pair, case_well_pair, case_mirror, case_halo_update,
          case_halo_early, case_halo_meet, case_horizon, case_alias, case_store_full,
          case_cell_overflow, case_queue_fill, case_dense, case_epoch_capture,
-         case_full_speed]
+         case_full_speed, case_same_tick, case_same_tick_neighbour]
 
 
 # Files

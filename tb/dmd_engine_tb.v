@@ -1203,6 +1203,14 @@ module dmd_engine_tb;
         run_case("epoch_capture", 1'b1);
     endtask
 
+    // Two events of one particle at the same tick, one with a halo copy, in
+    // this engine and in the neighbour that owns the copy
+    task automatic test_same_tick();
+        watchdog_cycles = 2000000;
+        run_case("same_tick", 1'b1);
+        run_case("same_tick_neighbour", 1'b1);
+    endtask
+
     // Fill the queue past its 512 entries with run = 0, where no entry can leave it
     task automatic queue_overflow();
         integer x;
@@ -2081,6 +2089,14 @@ module dmd_engine_tb;
 
     initial begin
         wait (test_go);
+        if (test_name == "same_tick") begin
+            test_same_tick();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
         if (test_name == "errors") begin
             test_errors();
             test_done = 1'b1;
@@ -2147,7 +2163,8 @@ module dmd_engine_tb;
         wait (test_go);
         if (test_name != "workload" && test_name != "physics" && test_name != "halo" && test_name != "errors"
             && test_name != "reset_core" && test_name != "reset_ring" && test_name != "reset_min"
-            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring") begin
+            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring"
+            && test_name != "same_tick") begin
             fail($sformatf("unknown test %s", test_name));
             test_done = 1'b1;
         end
