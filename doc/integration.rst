@@ -34,6 +34,17 @@ particle, and so two engines that hold the same event across their face
 both commit it. A HALO_UPDATE beyond the horizon waits inside the engine
 until the next HORIZON, which must be the next message after it.
 
+The protocol model checks one router rule that meets this. The router
+sends a HORIZON to every engine and waits for a HEAD_TIME from each. The
+next horizon is then the earliest of these HEAD_TIME values and of the
+times of every HALO_UPDATE that it forwarded since the last HORIZON. A
+HEAD_TIME equal to the horizon that was sent comes from an empty queue and
+is left out. The updates must count, because an engine that applies one
+after its report can commit at the horizon and export again, so its report
+is out of date. With a time step of zero, a horizon often repeats, and each
+repeat must be answered by a HEAD_TIME. When no HEAD_TIME and no update
+gives a time, the run is over.
+
 Configuration ring
 ------------------
 

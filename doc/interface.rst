@@ -220,9 +220,11 @@ the owner, then of the partner.
 Requests that meet
 ------------------
 
-* A HALO_UPDATE of a particle that is in the open peek squashes the peek,
-  and the peek is taken again after the update. The update is applied only
-  once every event at or before its time is committed.
+* A HALO_UPDATE that is earlier than the event of the open peek squashes
+  the peek, and the peek is taken again after the update. An update at the
+  peeked event's time or later waits for the commit and does not squash.
+  The update is applied only once every event at or before its time is
+  committed.
 * A LOAD, REMOVE or READ waits until no peek is open, so it sees the
   state of the last committed event. A READ of a particle whose event is
   being confirmed returns the state after that event.

@@ -330,14 +330,25 @@ the horizon the engine stops and reports that head's time once. A new
 horizon restarts it. After a reset the engine takes no head until the first
 HORIZON arrives. An engine stopped by an error also reports HEAD_TIME, with
 the head entry's time, or with the horizon when the queue is empty.
-HEAD_TIME is sent once for each HORIZON.
+HEAD_TIME is sent once for each HORIZON, also for a HORIZON that repeats
+the last time.
+
+An engine whose queue is empty reports HEAD_TIME with its horizon. Because
+a live head at the horizon is always committed, a HEAD_TIME equal to the
+horizon means that the engine holds no entry. A halo update that arrives
+after the report can give the engine a live head at or before the horizon.
+The engine commits it without waiting for a new HORIZON and reports again
+only after the next HORIZON, so its last HEAD_TIME can be later than its
+head. The router allows for this by the rule in the integration notes.
 
 A head is dropped or committed only at a decision point, when no walk is in
 flight and every entry that a walk owes has been inserted. A head whose
 owner moved may be dropped at any time, because dropping it changes
 nothing else. A head whose only stale particle is the partner waits for a
 decision point, because otherwise the owner's new walk could read states
-from before an earlier event.
+from before an earlier event. The commit pipeline model, which has no loads,
+finds no fault when such a head is dropped early. The rule also fixes the
+number of walks, which the bench compares with the reference model.
 
 Event cycle
 -----------
@@ -349,11 +360,13 @@ walks of both particles with the peek's speculation tag. Those pairs take
 the two peeked particles' new states from the commit registers by ID
 compare; every pair without the tag reads the banks.
 
-The peek is confirmed when all of the following hold:
+The commit unit takes no peek while a waiting halo update comes before the
+head, that is, while the queue is empty or the head is later than the
+update. The peek is confirmed when all of the following hold:
 
 * every walk that was started before the peek has inserted its entry
   (event walks, walks of stale owners, halo walks and load walks)
-* no halo update or halo arrival has been written since the peek
+* no waiting halo update is earlier than the peeked event
 * the head entry equals the peeked entry
 * both counters, read again, still match
 
@@ -365,6 +378,14 @@ the velocity write-back, is at most 28 cycles. The computation of a peek,
 from the head read to the new states, is at most 28 cycles too, including
 the square root of a well event.
 
+A halo update is never written while a peek is open, so a waiting update
+that is earlier than the peeked event squashes the peek, and the update is
+then applied at the next decision point. An update at the peeked event's
+time or later waits and does not squash it. This is the case of the
+neighbour's own export of a shared event, which must follow this engine's
+commit of that event, so squashing for it would take the same peek again
+without end.
+
 Halo updates from the mesh are held until every event at or before the
 update's time has been committed here: an update with time `u` is applied
 at a decision point when no peek is open and the head entry, live or stale,
@@ -374,6 +395,27 @@ the shared event before this engine commits it. Horizon messages pass a
 held update.
 
 Loads and removals are executed between events, when no peek is open.
+
+Because no counter is written while a peek is open, the two counters read
+again at the pop always match in the protocol model. The read is kept as a
+check on the implementation.
+
+Events at one tick
+------------------
+
+Entries of equal time are committed in the order in which they were
+inserted, and a walk keeps the first of its candidates of equal time. Both
+engines of a shared event rely on holding the same event. This fails when
+a local particle in a border cell has two events at the same tick, one with
+a halo copy and one with another particle of its own engine. The engine
+that owns the copy holds only the shared event and commits it. This engine
+commits the event that it inserted first. When that is the other event, the
+shared event is predicted again from the particle's new state, and the two
+engines apply different impulses to the shared particle. The protocol model
+shows it (`make model-findings`), and the bench run `same_tick` shows that
+the engine behaves so. The specification does not resolve the case. Event
+times are whole ticks, so the case needs two collisions that round to the
+same tick.
 
 Error flags
 -----------
