@@ -20,27 +20,27 @@ and rows DR-16 to DR-20 from the second.
      - A summed counter tag in mirror entries lets the partner's entry fail its check and walk its owner again, so every local event adds a live entry and the queue fills in about 300 events.
      - Serious
      - Owner and partner counters are separate fields. An owner change drops the entry only, and a partner-only change drops it and walks the owner.
-     - Bench run `physics` (case `mirror`); the model's peak occupancy on the workload.
+     - Bench run `physics` (case `mirror`); the model's peak occupancy on the workload; the commit pipeline model's invariant of one live entry for each owner.
    * - DR-2
      - A halo update starts no prediction, so a local particle flies through the moved copy.
      - Serious
      - A halo update is handled like a commit of the copy: counter incremented and the copy walked against local particles, its soonest local event entered as an entry owned by the copy.
-     - Bench run `halo` (case `halo_update`); halo walks in the model's pairs per event.
+     - Bench run `halo` (case `halo_update`); halo walks in the model's pairs per event; the commit pipeline model's invariant that a settled engine heads its earliest event, with halo updates of the copy.
    * - DR-3
      - The speculative candidate stream reads the peeked particles' state from before the commit, so their new entries are stale on arrival.
      - Serious
      - Tagged walks take the two peeked particles from the commit registers by ID compare.
-     - Bench run `workload` (final states equal the model's); the model's walks per event.
+     - Bench run `workload` (final states equal the model's); the model's walks per event; the commit pipeline model's invariant that a live entry was predicted from the banks.
    * - DR-4
      - An event with a halo partner committed for the local particle alone repeats at the same time until the halo update arrives.
      - Serious
      - Such an event also writes the copy's new state and counter, without an entry for the copy.
-     - Bench run `physics` (case `halo_meet`).
+     - Bench run `physics` (case `halo_meet`); the message model's invariant that both engines apply the same list of shared events.
    * - DR-5
      - Two neighbours that each hold a shared event at the other's horizon, or a stale head, stop for good.
      - Serious
      - Commit at or before the horizon, drop stale heads whatever the horizon, report the first live head's time.
-     - Bench run `physics` (case `horizon`).
+     - Bench run `physics` (case `horizon`); the message model's liveness check, and its fault `FAULT_STRICT_HORIZON`, which ends the run with the shared event uncommitted.
    * - DR-6
      - Registers behind a clock gate miss the synchronous reset, so old events pop after reset.
      - Serious
@@ -95,17 +95,17 @@ and rows DR-16 to DR-20 from the second.
      - A neighbour's halo update of a shared partner arrives before this engine commits the shared event, makes it stale and cancels it.
      - Serious
      - A halo update is held until every event at or before its time has committed; horizon messages pass it.
-     - Bench run `halo` (case `halo_early`).
+     - Bench run `halo` (case `halo_early`); fault `FAULT_UPDATE_AT_ONCE` in both protocol models gives a counterexample.
    * - DR-17
      - Pairs outside the peeked event are given the peek's speculative state, so real events are missed or a counter from a path that never happened looks live.
      - Serious
      - Only tagged pairs are forwarded; all other pairs read the banks.
-     - Bench run `workload`; the model's event order.
+     - Bench run `workload`; the model's event order; fault `FAULT_FORWARD_UNTAGGED` in the commit pipeline model gives a counterexample.
    * - DR-18
      - The check before a pop misses halo writes and walks still in flight, so a cancelled event is written back or an earlier collision is lost.
      - Serious
      - Pop only after every earlier walk has inserted its entry, squash the peek for a halo update that comes first, and read both counters again at the pop.
-     - Bench runs `halo` and `workload`.
+     - Bench runs `halo` and `workload`; faults `FAULT_CONFIRM_WITH_WALKS` and `FAULT_NO_UPDATE_SQUASH` in the commit pipeline model give counterexamples, and leaving out the counter read again does not.
    * - DR-19
      - With no record of whether a pair is inside its well, rounding of the event time leaves the pair on the wrong side and its well energy is applied twice.
      - Serious

@@ -47,3 +47,280 @@ A run flit with operation 0 and bits 123:0 holding a count `n` is not sent:
 it tells the testbench to wait until `n` events have committed (EVENTS
 read through the ring) before it sends the next flit. This places halo
 updates between events as a case needs.
+
+Protocol models
+---------------
+
+The order of events between two engines and inside the commit unit is
+checked by two Murphi models in `model/protocol/`, which rumur turns into a
+multi-threaded checker. They model the specification, not the RTL. You run
+them with these targets, which are not part of `make ci`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Passes when
+   * - `make model`
+     - `messages.m` and `commit.m` as written
+     - both models hold
+   * - `make model-faults`
+     - each fault of the plan's second review put back, one at a time
+     - every run ends with a counterexample
+   * - `make model-findings`
+     - the cases that the specification left open or got wrong
+     - every run ends with a counterexample
+
+`model/protocol/run.sh MODEL [CONSTANT]` does the work of each line. It
+installs rumur with `apt-get` when it is missing, sets the named Boolean
+constant to true in a copy of the model, compiles the generated C with
+`cc -O2 -mcx16` and runs it with 4 threads under a limit of 300 s, with
+deadlock detection on states that have no enabled rule. A run that passes
+the limit, or a fault run that finds nothing, fails. Every file goes to
+`build/model/` (or `$MODEL_FOLDER`), and the log of a failing run holds the
+counterexample as a trace of rules.
+
+Both models replace the arithmetic with an oracle. A particle's flight
+between two of its events is a path, and a pair's next event is a time of
+0 to `TMAX` ticks, or none, that the checker chooses freely once per pair
+of paths, the first time that a walk or an invariant needs it. Both engines
+of a shared pair read the same choice, which stands for the specification's
+equal arithmetic on both sides. Three limits keep the choice physical: an
+event is not earlier than the start of either path, a pair that has just
+met does not meet again at the same tick, and a particle does not meet two
+partners at the same tick. The last limit is lifted in the finding
+`SAME_TICK`. Each particle has at most two events (`PMAX`). Particle A is
+local in a border cell, B is the neighbour's particle with a halo copy
+here, and C is a local particle that only A can meet, so (A, B) is the
+shared pair and (A, C) a local one.
+
+Message model
+~~~~~~~~~~~~~
+
+`messages.m` holds two engines. Engine 1 owns A and C and holds a copy of B,
+and engine 2 owns B and holds a copy of A. Each engine has a sorted queue of
+4 entries with both counters, a walk list, a horizon, one held HALO_UPDATE
+and an inbound and an outbound FIFO of 4 messages. One rule is one step at
+a decision point, in the specification's order: a held update that the head
+no longer precedes, a stale head, a commit at or before the horizon, and a
+HEAD_TIME. A commit writes both particles, a copy included, exports the
+local border particle as HALO_EXPORT and walks both. The router forwards a
+HALO_EXPORT as a HALO_UPDATE and computes the next HORIZON by the rule in
+the integration notes. Ticks run from 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - commits in time order, and no event of a held pair is earlier than the one committed
+     - order
+   * - at a commit, no copy lags an event of its owner that is earlier
+     - order
+   * - a halo update is not applied after a later local event, nor while a live entry at or before its time is queued
+     - order
+   * - both engines log the same shared events with the same paths of A and B, so the same impulse, and at the end of the run the same number
+     - data
+   * - a HALO_UPDATE names a copy, never a local particle, and never an older path than the copy's
+     - ownership
+   * - a copy is never ahead of its owner except by a shared event at or after the owner's time
+     - ownership
+   * - the router gets one HEAD_TIME for each HORIZON, and horizons never move back
+     - messages
+   * - no live entry is left when the run ends, and from every state the run can end
+     - deadlock
+
+Commit pipeline model
+~~~~~~~~~~~~~~~~~~~~~
+
+`commit.m` holds one engine cycle by cycle, as the specification's event
+cycle states it: the particle banks (path and counter), the event queue of
+6 entries, the insert FIFO of 5, the walk FIFO of 5, the cell walker, the
+commit unit's states (idle, peek open, counters read again) with its
+forwarding registers, and one waiting HALO_UPDATE of B. The walker reads the
+walked particle in one step and its partners in the next, and a tagged read
+of a peeked particle takes the commit registers. The running minimum emits
+the entry with its time raised to `now`, and tagged entries wait in the
+insert FIFO for the confirmation. The units advance in any order, so every
+latency of the prediction pipeline and the queue is covered. Inserts and
+pops are single steps, because the head is valid only while the queue is
+idle. The neighbour that owns B either commits the shared event, with the
+export that follows it, or moves B on its own at a tick before any event
+here. Such an update can come before the open peek's event. A correct
+router's horizon rules that out, but allowing it exercises the squash.
+Ticks run from 0 to 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - a live queue entry was predicted from the paths in the banks
+     - data
+   * - the popped entry is live, and the neighbour's shared event is committed from the same paths
+     - data
+   * - each particle owns at most one live entry
+     - data
+   * - the forwarding registers hold only the open peek's particles
+     - ownership
+   * - commits in time order, no earlier event missed, no copy lagging its owner, no commit past an earlier waiting update
+     - order
+   * - a halo update is not applied after a later local event, nor while a live entry at or before its time is queued
+     - order
+   * - a settled engine heads its earliest event, and from every state it can settle
+     - deadlock
+
+Results
+~~~~~~~
+
+From `make model` on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - `messages.m`
+     - 399,738
+     - 1,150,325
+     - 185 s
+   * - `commit.m`
+     - 1,111,699
+     - 1,946,418
+     - 101 s
+
+Most of the time is the liveness check, which starts after the states are
+explored (at about 22 s for `messages.m` and 30 s for `commit.m`).
+
+Fault runs
+~~~~~~~~~~
+
+Each fault of the second review (rows DR-16 to DR-18) and the horizon fault
+of row DR-5 is a constant in the models. `make model-faults` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Row
+     - First failing check
+     - States
+     - Counterexample
+   * - `FAULT_UPDATE_AT_ONCE`
+     - messages
+     - DR-16
+     - halo update applied before an earlier local event
+     - 15,319
+     - At horizon 3 engine 1 commits the shared event and exports A. Engine
+       2 applies the HALO_UPDATE at once, while its own entry for the same
+       event at tick 3 is live.
+   * - `FAULT_STRICT_HORIZON`
+     - messages
+     - DR-5
+     - run ends with no live entry
+     - 420
+     - Both engines hold the shared event at tick 0 and the horizon is 0.
+       Neither commits it, both report tick 0, and the run ends with the
+       event in both queues.
+   * - `FAULT_UPDATE_AT_ONCE`
+     - commit
+     - DR-16
+     - halo update applied before an earlier local event
+     - 803
+     - The head is the shared event (A, B) at tick 2. The neighbour commits
+       it and its export is applied at once, before this engine's commit.
+   * - `FAULT_FORWARD_UNTAGGED`
+     - commit
+     - DR-17
+     - a live entry was predicted from the banks
+     - 4,208
+     - A peek of (A, B) at tick 2 opens while B's load walk is in flight,
+       and that untagged walk reads B from the commit registers. An update
+       of B at tick 0 squashes the peek. The walk's entry carries B's
+       counter of the squashed path, and the update then writes B with the
+       same counter, so the entry looks live.
+   * - `FAULT_CONFIRM_WITH_WALKS`
+     - commit
+     - DR-18
+     - earlier event missed
+     - 6,633
+     - The neighbour moves B at tick 0, and B's halo walk, which finds
+       (A, B) at tick 0, is in flight when the peek of (A, C) at tick 2 is
+       confirmed and committed.
+   * - `FAULT_NO_UPDATE_SQUASH`
+     - commit
+     - DR-18
+     - copy lags its owner at a commit
+     - 1,517
+     - The peek of (A, C) at tick 2 has read its counters again when an
+       update of B at tick 0 arrives, and the pop commits past it.
+
+Leaving out the counters read again at the pop (`FAULT_NO_REREAD`) gives no
+counterexample: no counter can be written while a peek is open, because
+halo updates wait for a decision point and loads and removals for the end
+of the peek. Dropping a partner-stale head before a decision point
+(`FAULT_EARLY_PARTNER_DROP`) gives none either. Both runs pass with the
+figures of the model as written.
+
+Findings
+~~~~~~~~
+
+`make model-findings` runs three cases that the models found against the
+specification as it stood. Each ends with a counterexample, and the
+specification now states the rule or the open case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - First failing check
+     - States
+     - Case and outcome
+   * - `SAME_TICK` (messages)
+     - run ends with every shared event applied by both engines
+     - 241,312
+     - At tick 3 A meets both B and C. Engine 1 commits (A, C) first and
+       predicts (A, B) again from A's new path, while engine 2 commits
+       (A, B). The engines apply different impulses to the shared pair. The
+       specification's "Events at one tick" section now describes the case
+       as open, and the bench run `same_tick` shows that the RTL commits as
+       the reference model does.
+   * - `HEAD_TIME_ON_CHANGE` (messages)
+     - deadlock
+     - 33,040
+     - The engines answer a HORIZON only when it changes the horizon. After
+       the shared event at tick 2 both engines export, so the router's next
+       horizon is 2 again, no engine answers, and the router waits for good.
+       The RTL arms HEAD_TIME only on a change of the horizon value
+       (`head_time_armed` in `rtl/commit_unit.v`), so it shares this. The
+       specification now says that a repeated HORIZON is answered.
+   * - `SQUASH_ANY_UPDATE` (commit)
+     - liveness: engine settles
+     - 1,125,556
+     - The interface specification squashed the peek for any HALO_UPDATE of
+       a peeked particle. The neighbour's export of the shared event that is
+       being peeked then squashes it, the update waits for that same event,
+       and the peek is taken and squashed again without end. Only an update
+       earlier than the peeked event squashes now.
+
+The bench run `same_tick` gives the reference model's events, states and
+exports with the frozen RTL but fails on WALKS and PAIRS, because the RTL
+drops a partner-stale head while walks are still in flight and walks its
+owner once more.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models hold no MIGRATE, LOAD, HALO_ARRIVE, REMOVE or READ during a run,
+so ownership never moves between engines. They have no cell crossings,
+placeholders at the window's end, time wrap, epochs, counter aliasing,
+error stops, resets, BIST or back-pressure on the mesh ports. They have two
+engines and one shared pair, so a particle with shared events toward two
+neighbours is not covered. The queue's ripple, the prediction latency and
+the commit datapath are single steps whose order is free. The commit
+pipeline model has a horizon that never stops it, and the message model
+takes one decision as one step, without the pipeline.
