@@ -262,9 +262,12 @@ of row DR-5 is a constant in the models. `make model-faults` gave:
 Leaving out the counters read again at the pop (`FAULT_NO_REREAD`) gives no
 counterexample: no counter can be written while a peek is open, because
 halo updates wait for a decision point and loads and removals for the end
-of the peek. Dropping a partner-stale head before a decision point
-(`FAULT_EARLY_PARTNER_DROP`) gives none either. Both runs pass with the
-figures of the model as written.
+of the peek, and the run explores the same 1,111,699 states. Dropping a
+partner-stale head before a decision point (`FAULT_EARLY_PARTNER_DROP`),
+which is what the RTL does, gives none either, with 1,659,068 states and
+2,993,889 rules fired in 183 s. Neither constant is in a make target. You
+run them with `model/protocol/run.sh commit CONSTANT`, which reports a
+failure for them because it expects a counterexample.
 
 Findings
 ~~~~~~~~
