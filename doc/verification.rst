@@ -223,9 +223,9 @@ of row DR-5 is a constant in the models. `make model-faults` gave:
      - DR-5
      - run ends with no live entry
      - 420
-     - Both engines hold the shared event at tick 0 and the horizon is 0.
-       Neither commits it, both report tick 0, and the run ends with the
-       event in both queues.
+     - Both engines hold the shared event at tick 2 and get horizon 2.
+       Neither commits it, and both report tick 2, which the router reads
+       as empty queues. The run ends with the event in both queues.
    * - `FAULT_UPDATE_AT_ONCE`
      - commit
      - DR-16
@@ -295,9 +295,10 @@ specification now states the rule or the open case.
    * - `HEAD_TIME_ON_CHANGE` (messages)
      - deadlock
      - 33,040
-     - The engines answer a HORIZON only when it changes the horizon. After
-       the shared event at tick 2 both engines export, so the router's next
-       horizon is 2 again, no engine answers, and the router waits for good.
+     - The engines answer a HORIZON only when it changes the horizon.
+       Under the first horizon, 0, engine 1 commits (A, C) at tick 0 and
+       exports A, so the router's next horizon is 0 again. No engine
+       answers, and the router waits for good.
        The RTL arms HEAD_TIME only on a change of the horizon value
        (`head_time_armed` in `rtl/commit_unit.v`), so it shares this. The
        specification now says that a repeated HORIZON is answered.
