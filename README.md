@@ -83,7 +83,8 @@ takes about 45 minutes at 8 threads.
 
 | Command | What it does |
 |---|---|
-| `tests/bench/run_bench.sh` | builds and runs the twelve testbench runs |
+| `tests/bench/run_bench.sh` | builds and runs the thirteen testbench runs |
+| `make model`, `model-faults`, `model-findings` | the protocol models of the event order with rumur, and their fault and finding runs (doc/verification.rst), outside `make ci` |
 | `make synth`, `floorplan`, `place` | the flow stages, results in `build/flow/` |
 | `make timing-place` | slow-corner timing of the placed design by unit |
 | `make eco` | the timing and electrical ECO on the routed database, to a final database and GDS in `build/flow/results/asap7/dmd_engine/eco/` (doc/handoff.rst) |
