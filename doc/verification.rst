@@ -259,6 +259,18 @@ of row DR-5 is a constant in the models. `make model-faults` gave:
      - The peek of (A, C) at tick 2 has read its counters again when an
        update of B at tick 0 arrives, and the pop commits past it.
 
+The first lines of that run, with the folder shortened:
+
+.. code-block:: text
+
+   PASS: messages-FAULT_UPDATE_AT_ONCE fails as it must: Assertion failed:
+         build/model/messages-FAULT_UPDATE_AT_ONCE.m:336.3-339.63: halo update
+         applied before an earlier local event
+         15319 states, 40080 rules fired in 2s.
+   PASS: messages-FAULT_STRICT_HORIZON fails as it must: invariant "run ends
+         with no live entry" failed
+         420 states, 920 rules fired in 0s.
+
 Leaving out the counters read again at the pop (`FAULT_NO_REREAD`) gives no
 counterexample: no counter can be written while a peek is open, because
 halo updates wait for a decision point and loads and removals for the end
