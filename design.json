@@ -83,6 +83,7 @@
       "+test=workload",
       "+test=physics",
       "+test=halo",
+      "+test=same_tick",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_ring",
