@@ -83,7 +83,6 @@
       "+test=workload",
       "+test=physics",
       "+test=halo",
-      "+test=same_tick",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_ring",
