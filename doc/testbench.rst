@@ -334,9 +334,17 @@ opened (no BIST run judged).
 Known misses
 ------------
 
-None. The ring test checks CYCLES after a run started by a write of 0x0009
-(clear and run) and after a clear while running, and both read every `clk`
-cycle up to the stop (1,250 for 1,250).
+* Run `+test=same_tick` fails. The RTL commits the same events as the
+  reference model and ends in the same states and exports, but WALKS reads 9
+  against 8 and PAIRS 24 against 21, because the commit unit drops a head
+  whose partner moved before the walks in flight have landed and then walks
+  the owner once more. The specification allows the drop only at a decision
+  point. The run is kept out of `design.json`'s listed runs until the RTL is
+  fixed, so that the listed runs stay a pass-or-fail check of the rest.
+
+The ring test checks CYCLES after a run started by a write of 0x0009 (clear
+and run) and after a clear while running, and both read every `clk` cycle
+up to the stop (1,250 for 1,250).
 
 Not covered
 -----------
