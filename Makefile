@@ -27,7 +27,7 @@ ECO_RESULTS = $(WORK)/results/asap7/dmd_engine/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 ECO_RUN     = $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
 
-.PHONY: ci unit synth floorplan place cts route final eco views signoff early \
+.PHONY: ci unit model model-faults model-findings synth floorplan place cts route final eco views signoff early \
 	check-floorplan vt-share timing-place picture cell-count power-sources clean
 
 ci:
@@ -49,6 +49,26 @@ unit:
 	tests/unit/run_predict.sh
 	tests/unit/run_commit.sh
 
+# Protocol models (rumur), outside ci
+model:
+	model/protocol/run.sh messages
+	model/protocol/run.sh commit
+
+# Each fault of the plan's second review put back must give a counterexample
+model-faults:
+	model/protocol/run.sh messages FAULT_UPDATE_AT_ONCE
+	model/protocol/run.sh messages FAULT_STRICT_HORIZON
+	model/protocol/run.sh commit FAULT_UPDATE_AT_ONCE
+	model/protocol/run.sh commit FAULT_FORWARD_UNTAGGED
+	model/protocol/run.sh commit FAULT_CONFIRM_WITH_WALKS
+	model/protocol/run.sh commit FAULT_NO_UPDATE_SQUASH
+
+# Cases that the specification leaves open, each with its counterexample
+model-findings:
+	model/protocol/run.sh messages SAME_TICK
+	model/protocol/run.sh messages HEAD_TIME_ON_CHANGE
+	model/protocol/run.sh commit SQUASH_ANY_UPDATE
+
 # Flow stages
 synth:
 	$(ORFS) synth
@@ -64,6 +84,9 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	SHIFT_DB=$(abspath $(CTS_DB)) $(ORFS) run RUN_SCRIPT=flow/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	@grep -q "^cts_shift: wrote" $(WORK)/logs/asap7/dmd_engine/base/4_2_cts_shift.log || \
+	  { echo "cts: FAIL shift-mode hold repair did not finish"; exit 1; }
 	@echo "cts: $(CTS_DB)"
 
 route: cts
@@ -134,8 +157,13 @@ STREAM_DEF  = $(STREAM_WORK)/results/asap7/dmd_engine/views/6_final.def
 STREAM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(abspath $(STREAM_WORK)) FLOW_VARIANT=views
 
+# One session for each model and each mode's constraints, VIEWS_JOBS at once
+VIEWS_JOBS ?= 2
+VIEWS_SESSIONS = $(foreach mode,$(VIEWS_MODES),views-model-$(mode)-slow views-model-$(mode)-fast views-sdc-$(mode))
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
 .PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
-	utilization chains clock-tree views-gds views-check $(VIEWS_SESSIONS)
+	utilization chains clock-tree test-files views-gds views-check $(VIEWS_SESSIONS)
 
 views: $(if $(filter $(RESULTS),$(FROM)),final)
 	@test -s $(FROM)/$(VIEWS_STAGE).odb || { echo "views: FAIL missing $(FROM)/$(VIEWS_STAGE).odb"; exit 1; }
@@ -152,11 +180,7 @@ views: $(if $(filter $(RESULTS),$(FROM)),final)
 	$(MAKE) --no-print-directory views-check
 	@echo "views: $(VIEWS)"
 
-# One session for each model and each mode's constraints, VIEWS_JOBS at once
-VIEWS_JOBS ?= 2
-VIEWS_SESSIONS = $(foreach mode,$(VIEWS_MODES),views-model-$(mode)-slow views-model-$(mode)-fast views-sdc-$(mode))
-corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
-
+# Write one model or one mode's constraints
 views-model-%:
 	VIEW=model MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	  VIEWS_LIBS="$(call corner_libs,$(word 2,$(subst -, ,$*)))" $(VIEWS_ENV) \
@@ -251,6 +275,17 @@ chains:
 clock-tree:
 	ODB=$(FROM)/6_final.odb SDC=constraints/func.sdc SPEF=$(VIEWS)/dmd_engine_slow.spef \
 	  $(OPENROAD) scripts/clock_tree_report.tcl
+
+# Scan chain order and BIST result map for test (doc/test.rst). TEST_DB
+# names another database of the run, such as a placed one.
+TEST_DB    ?= $(FROM)/6_final.odb
+TEST_FILES ?= doc/test
+TEST_RUN   ?= $(notdir $(FROM))
+
+test-files: $(if $(filter $(RESULTS),$(FROM)),final)
+	mkdir -p $(CHECKS)
+	TEST_DB=$(TEST_DB) TEST_FILES_DIR=$(TEST_FILES) TEST_RUN=$(TEST_RUN) \
+	  $(OPENROAD) -log $(CHECKS)/test_files.log scripts/write_test_files.tcl
 
 # Checks
 early:

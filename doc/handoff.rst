@@ -244,6 +244,9 @@ does not time a port against (the scan inputs' arcs to `ring_clk` outside
 shift mode), are also left as written, and each model session lists them
 in its log.
 
+The test engineers get doc/test.rst with the scan chain order and the BIST
+result map, which `make test-files` writes from the same final database.
+
 Parasitics and constraints
 --------------------------
 

@@ -52,13 +52,31 @@ Runs
        velocities) and `WINDOW_LOG2` 11: about 500 events of every kind, with
        migrations and halo exports. `full_speed` has four pairs that close at full
        speed on every axis, two predicted with a magnitude of b above 2^26 and
-       two with an impulse on x that saturates both velocities.
+       two with an impulse on x that saturates both velocities. Last, a peek
+       timing: two particles close head-on into a well of class 0 with
+       nothing else in flight, and a HORIZON releases their capture, which
+       must commit. Under the macro clocking bench it prints `peek_latency`
+       (below).
    * - `+test=halo`
      - Cases `halo_update`, `halo_early` and `epoch_capture`. `epoch_capture`
        has `WINDOW_LOG2` 11 and three updates of one halo copy within one
        epoch (times 4200, 4300 and 4500, each sent after a HORIZON), a capture
        in the deepest well, and a glancing bounce at full speed on every axis
        whose impulse on x is above 2^18.
+   * - `+test=same_tick`
+     - Cases `same_tick` and `same_tick_neighbour`: a local particle at rest
+       in a border cell, with a local particle and a halo copy closing on it
+       from either side in mirror image, so that both collisions round to
+       tick 5363. The first case is this engine, loaded so that the local
+       pair's entry is inserted first, and the second is the neighbour that
+       owns the copy. Both are checked against the reference model. This
+       engine commits the local pair at 5363 and the shared pair at 5364,
+       while the neighbour commits the shared pair at 5363, which is the
+       disagreement that the specification's "Events at one tick" section
+       describes. The frozen RTL gives the model's events, states and
+       exports but fails this run on WALKS (9, model 8) and PAIRS (24, model
+       21), because its commit unit drops a head whose partner moved while
+       walks are still in flight and walks the owner once more.
    * - `+test=errors`
      - Cases `store_full`, `cell_overflow` and `alias` (ERRORS against meta
        line 7, and EVENTS must not grow once an error is set), and `queue_fill`:
@@ -82,7 +100,11 @@ Runs
        first cycle after the reset (it must be answered with ID 0), and during a
        run with back-pressure, with a READ offered in the first cycle. Core
        registers must read their reset values, RING_STATUS bit 3 must show the
-       reset, and the case `core_pair` must pass afterwards.
+       reset. Then six core resets of 50 ns, each followed by a CORE_WDATA
+       write of WINDOW_LOG2 that enters the ring stage in ring cycle 1 to 6
+       after `rst_n` rises: the write must either take effect with the
+       overrun bit clear or be refused with WINDOW_LOG2 at 14 and the overrun
+       bit set. The case `core_pair` must pass afterwards.
    * - `+test=reset_ring`
      - `ring_rst_n` alone while the core runs and two ring words are in flight.
        The ring must accept a word in the first cycle after its reset
@@ -98,7 +120,11 @@ Runs
        write and read-back. Then 76 resets swept across a core register write
        (core reset in each `clk` cycle, ring reset every 4 ns, both every 3
        `clk` cycles). The register must read the old value (ring reset) or the
-       reset value (core reset), or the new value, never a mix.
+       reset value (core reset), or the new value, never a mix. Then the same
+       76 resets swept across a CORE_READ of WINDOW_LOG2: afterwards the
+       request must not be busy, a ring reset (alone or with the core's) must
+       leave RING_STATUS bit 1 clear, and after a core reset alone valid read
+       data must be the value read or the reset value 14.
    * - `+test=backpressure`
      - Cases `halo_meet` and `mirror` with `mesh_out_ready` high 40% of the
        time and gaps of up to 3 cycles between inbound flits.
@@ -128,8 +154,40 @@ Runs
        common period of both clocks apart (139 `ring_clk` cycles, 1,250 `clk`
        cycles at 1.112 ns), and CYCLES must equal that number of `clk` cycles.
 
-Every run prints `FIGURE commit_latency N`, the largest MAX_COMMIT_LATENCY read
-in the run, and fails when a value above 28 is read.
+Commit latency
+--------------
+
+The specification bounds two spans of an event at 28 cycles each: from the
+pop to the velocity write-back, and the computation of a peek, from the head
+read to the new states. Neither end of either span is a port, so the bench
+takes each from the nearest place that it can see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Span
+     - Where it is measured
+     - Check
+   * - `commit_latency`
+     - pop to velocity write-back
+     - the largest MAX_COMMIT_LATENCY read over the ring in the run, printed
+       by every run. The pop is seen at no port or macro pin, so the engine's
+       own register is the only view of it.
+     - fails above 28
+   * - `peek_latency`
+     - head read to new states
+     - the `physics` run under the macro clocking bench, at the macro pins:
+       `clk` edges from the first state-bank read after the HORIZON (the
+       owner's read, taken in the cycle in which the head is read) to the
+       first cell-list read of the owner's walk, the first place where the
+       new states leave the commit unit
+     - none, printed only
+
+`peek_latency` is an upper bound of the computation, because it also counts
+the cycles in which the commit unit requests the owner's walk and the
+walker starts it. The standalone bench has no monitor on the macros and
+prints `peek_latency not measured` in place of the figure.
 
 Checks in every run
 -------------------
@@ -248,7 +306,8 @@ Macro clocking bench
 --------------------
 
 The second bench, `dmd_engine_clocking_tb` (`tb/dmd_engine_clocking_tb.v`),
-runs `dmd_engine_tb` unchanged with `+test=bist` and `+test=workload`, and
+runs `dmd_engine_tb` unchanged with `+test=bist`, `+test=workload` and
+`+test=physics`, and
 binds one `macro_port_monitor` (`tb/macro_port_monitor.v`) to each port of
 every macro by macro type, so that it finds the macros in the RTL and in a
 flat netlist alike. It checks two rules:
@@ -263,7 +322,10 @@ flat netlist alike. It checks two rules:
   this count, because the core starts to initialise them as soon as the march
   ends. A `+test=bist` run in which no BIST run was judged fails.
 
-The sign-off tool builds it as an extra bench for coverage and mutants. It
+It also fills the peek timing of the `physics` run: the monitors of the
+state banks and the cell lists note the first read of each kind while the
+bench holds its timing window open. The sign-off tool builds it as an extra
+bench for coverage and mutants. It
 was seen to fail with the access gate's enable held at 1 (a clock edge on
 node 0's read port without an access), with the state bank collar's BIST
 enable held at 1 (2,564 accesses in one run), and with the BIST window never
@@ -272,16 +334,17 @@ opened (no BIST run judged).
 Known misses
 ------------
 
-* CYCLES after a counter clear. The interface specification lets a ring
-  write take effect between two cycles and counts every cycle with `run` =
-  1, so a run started by a write of 0x0009 (clear and run), or a clear while
-  running, should count every `clk` cycle up to the stop. The RTL drops the
-  cycle in which the clear takes effect and reads one short (1,249 for
-  1,250). The two checks are in the ring test but run only with
-  `+counter_clear`, which no listed run sets, and fail on the current RTL.
-  This leaves the control-logic mutant that keeps `cycle_counted` through a
-  clear uncaught, because it gives the value that the specification calls
-  for.
+* Run `+test=same_tick` fails. The RTL commits the same events as the
+  reference model and ends in the same states and exports, but WALKS reads 9
+  against 8 and PAIRS 24 against 21, because the commit unit drops a head
+  whose partner moved before the walks in flight have landed and then walks
+  the owner once more. The specification allows the drop only at a decision
+  point. The run is kept out of `design.json`'s listed runs until the RTL is
+  fixed, so that the listed runs stay a pass-or-fail check of the rest.
+
+The ring test checks CYCLES after a run started by a write of 0x0009 (clear
+and run) and after a clear while running, and both read every `clk` cycle
+up to the stop (1,250 for 1,250).
 
 Not covered
 -----------

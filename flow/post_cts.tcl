@@ -95,6 +95,47 @@ foreach gate $::detached_gates {
 puts "post_cts: moved $moved clock gates up the tree"
 estimate_parasitics -placement
 
+# Delay the ring_clk tree at its root to the mean insertion of the clk
+# tree. In shift both clocks come from one tester source, and a ring tree
+# that is 200 ps shorter costs hold buffers on every ring-to-core path. In
+# operation the two clocks are asynchronous and the ring ports' budgets
+# follow the tree, so the delay costs nothing there.
+source [file join [file dirname [info script]] eco_moves.tcl]
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ring_delays 0
+set clk_mean [mean_clock_arrival clk slow]
+set ring_mean [mean_clock_arrival ring_clk slow]
+puts [format "post_cts: mean insertion at SS clk %.1f ps, ring_clk %.1f ps" $clk_mean $ring_mean]
+set port_box [[$block findBTerm ring_clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set core [$block getCoreArea]
+set port_x [expr {min(max($port_x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+set port_y [expr {min(max($port_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+# Add buffers one at a time at the head of the chain until the ring tree
+# is no earlier than clk's, then keep whichever of the last two counts is
+# nearer
+set previous_gap [expr {$clk_mean - $ring_mean}]
+set last ""
+while {$clk_mean > $ring_mean && $ring_delays < 60} {
+  set previous_gap [expr {$clk_mean - $ring_mean}]
+  set last [add_ring_delay $ring_port_net $delay_master $port_x $port_y $ring_delays]
+  incr ring_delays
+  estimate_parasitics -placement
+  set ring_mean [mean_clock_arrival ring_clk slow]
+  puts [format "post_cts: %d ring_clk delay buffers, mean insertion at SS %.1f ps" $ring_delays $ring_mean]
+}
+if {$last ne "" && $ring_mean - $clk_mean > $previous_gap} {
+  remove_ring_delay $ring_port_net $last
+  incr ring_delays -1
+  estimate_parasitics -placement
+  set ring_mean [mean_clock_arrival ring_clk slow]
+}
+puts [format "post_cts: %d delay buffers ahead of the ring_clk tree, mean insertion at SS now %.1f ps" $ring_delays $ring_mean]
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup, then hold with its margin. TRIAL_SKIP_SETUP_REPAIR leaves
 # setup alone in a trial run whose RTL is known to miss, where the repair
 # runs for hours and changes nothing that lasts.

@@ -80,19 +80,62 @@ foreach corner {slow fast} {
     puts "clock_tree: $corner corner reads [llength $files] libraries for flavours [dict keys $flavours] and [dict size $macros] macro types"
 }
 
-# Constraints and parasitics
+# Constraints and parasitics. Clocks are propagated first, because the
+# placement estimate leaves the wires of ideal clock nets out.
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 if {$spef ne ""} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     puts "clock_tree: parasitics from $spef"
 } else {
-    source $platform/setRC.tcl
+    if {[info exists ::env(RC_TCL)] && $::env(RC_TCL) ne ""} {
+        source $::env(RC_TCL)
+    } else {
+        source $platform/setRC.tcl
+    }
     estimate_parasitics -placement
     puts "clock_tree: parasitics estimated from placement"
 }
 set_propagated_clock [all_clocks]
 report_worst_slack -max > /dev/null
+
+# Latency by sink group: macros, each unit, and each tenth of the die on
+# both axes, to show what sets the spread
+proc report_groups {values pins} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set groups [dict create]
+    foreach value $values {
+        lassign $value insertion name
+        set inst [sta::sta_to_db_inst [[dict get $pins $name] instance]]
+        if {$inst eq "NULL" || $inst eq ""} {
+            fail "no instance for clock pin $name"
+        }
+        set inst_name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            set unit "macro [[$inst getMaster] getName]"
+        } else {
+            set unit "unit [lindex [split $inst_name .] 0]"
+        }
+        lassign [$inst getLocation] x y
+        set column [expr {10 * ($x - [$die xMin]) / ([$die xMax] - [$die xMin])}]
+        set row [expr {10 * ($y - [$die yMin]) / ([$die yMax] - [$die yMin])}]
+        foreach group [list $unit "column $column" "row $row"] {
+            dict lappend groups $group $insertion
+        }
+    }
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set list [dict get $groups $group]
+        set total 0.0
+        foreach value $list {
+            set total [expr {$total + $value}]
+        }
+        puts [format "clock_tree: group %-32s %6d sinks  mean %6.1f  min %6.1f  max %6.1f ps" \
+                  $group [llength $list] [expr {$total / [llength $list]}] \
+                  [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+    }
+}
 
 # Collect register and macro clock pins of each clock
 foreach clock_name {clk ring_clk} {
@@ -190,6 +233,9 @@ foreach clock_name {clk ring_clk} {
                   $clock_name $corner [llength $values] $macro_count $mean [lindex $earliest 0] [lindex $latest 0] $skew]
         puts "clock_tree:                earliest [lindex $earliest 1], latest [lindex $latest 1]"
         lappend results [list $clock_name $corner $mean $skew]
+        if {$clock_name eq "clk" && $corner eq "slow"} {
+            report_groups $values $pins
+        }
         if {$clock_name eq "clk" && $skew > $skew_limit_ps} {
             puts [format "clock_tree: FAIL skew of clk at the %s corner is %.1f ps, above %.0f ps" $corner $skew $skew_limit_ps]
             incr failures

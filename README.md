@@ -37,8 +37,6 @@ drc, lvs, ir, power, gatesim and equiv among them. Open:
 - Clock skew within `clk` is 99.3 ps at SS on route-2's routed tree, against
   the plan's 40 ps.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
-- CYCLES reads one short after a write that clears the counters while
-  `run` is 1 (doc/testbench.rst, "Known misses").
 
 `signoff/pending` lists every open sign-off item with its figure. The
 table's figures name their runs; route-2's layout comes from commit 7ef33f1
@@ -49,7 +47,8 @@ table's figures name their runs; route-2's layout comes from commit 7ef33f1
 |---|---|---|---|
 | Throughput | at most 128 cycles per event | 126.52 cycles | bench run `workload`, commit cf2cbce |
 | Pairs per event (workload) | at least 76 | 83.49 | bench run `workload`, commit cf2cbce |
-| Commit latency, pop to velocity write-back | at most 28 cycles | 1 cycle (the computation takes at most 28 cycles before the pop) | bench, every run, commit cf2cbce |
+| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, read from MAX_COMMIT_LATENCY (the pop is seen at no port or macro pin) | bench, every run, RTL of commit f5785fa |
+| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 31 cycles at the macro pins on a well capture, an upper bound that also counts the walk request | bench run `physics` under the macro clocking bench, RTL of commit f5785fa |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
 | Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints); bist -44.4 ps; +12.3 ps after eco-1's moves, before its routing | run route-2, full sign-off run (runs/signoff.csv), commit 7ef33f1; run eco-1 |
 | Hold at FF | 8 ps uncertainty | -4.8 ps at 3 queue SRAM inputs; shift mode -144 ps at 27 endpoints, removal -55 ps | run route-2, full sign-off run |
@@ -83,13 +82,15 @@ takes about 45 minutes at 8 threads.
 
 | Command | What it does |
 |---|---|
-| `tests/bench/run_bench.sh` | builds and runs the twelve testbench runs |
+| `tests/bench/run_bench.sh` | builds and runs the thirteen testbench runs |
+| `make model`, `model-faults`, `model-findings` | the protocol models of the event order with rumur, and their fault and finding runs (doc/verification.rst), outside `make ci` |
 | `make synth`, `floorplan`, `place` | the flow stages, results in `build/flow/` |
 | `make timing-place` | slow-corner timing of the placed design by unit |
 | `make eco` | the timing and electrical ECO on the routed database, to a final database and GDS in `build/flow/results/asap7/dmd_engine/eco/` (doc/handoff.rst) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | rebuilds from a clean tree to GDS, runs the ECO, writes the views and runs the sign-off command and the project's checks (hours) |
 | `make views` | the hand-off views from the final database: GDS, netlist, abstract, timing models of each mode and corner, SPEF and SDC, and their check (doc/handoff.rst) |
+| `make test-files` | the scan chain order and BIST result map from the final database (doc/test.rst) |
 | `python3 model/dmd_model.py` | the reference model's workload figures |
 
 ## Documents
@@ -100,6 +101,8 @@ takes about 45 minutes at 8 threads.
 - `doc/microarchitecture.rst`: the signals between units and their figures.
 - `doc/floorplan.rst`: outline, macros, pins, power grid, clock tree and scan.
 - `doc/handoff.rst`: the hand-off views and the sign-off run.
+- `doc/test.rst`: memory BIST and scan for the test engineers, with the
+  chain order and BIST result map in `doc/test/`.
 - `doc/integration.rst`: notes for the chip team.
 - `doc/design_review.rst`: the review findings and their fixes.
 - `doc/model.rst`, `doc/verification.rst`, `doc/testbench.rst`,
