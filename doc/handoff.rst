@@ -279,26 +279,27 @@ every step even if an earlier one failed, and ends with
      - Fails when
    * - abstract
      - `scripts/check_views.tcl`
-     - the abstract's size is not the die's; an obstruction reaches into the
-       notch or within a pitch of a signal pin; a routing layer is not
-       obstructed over exactly the L less the pins' clearance; a pin differs
-       from the netlist's ports in name or direction, or from the database's
-       pin in layer and shape; a pin touches no edge of the L or lies off
-       its layer's tracks; a bus spans two layers or edges, or its bits are
-       out of order along the edge; a model lacks a netlist port or has no
-       setup, hold or clock-to-output arc; a SPEF file has no design header
-       or fewer nets than the database has signal nets
+     - The abstract's size is not the die's. An obstruction reaches into the
+       notch or within a pitch of a signal pin, or a routing layer is not
+       obstructed over exactly the L less the pins' clearance. A pin differs
+       from the netlist's ports in name or direction or from the database's
+       pin in layer and shape, touches no edge of the L, or lies off its
+       layer's tracks. A bus spans two layers or edges, or its bits are out
+       of order along the edge. A model lacks a netlist port or has no
+       setup, hold or clock-to-output arc. A SPEF file has no design header
+       or fewer nets than the database has signal nets.
    * - gds
      - `scripts/check_gds_cells.py`
-     - a master's references in the GDS top cell differ from its instances
-       in the database, a standard cell or macro's instances in the netlist
-       differ from the database, the netlist holds a fill, decap or tap
-       cell, or the GDS references a cell that is neither a master nor a via
+     - A master's references in the GDS top cell differ from its instances
+       in the database, a standard cell's or macro's instances in the
+       netlist differ from the database, the netlist holds a fill, decap or
+       tap cell, or the GDS references a cell that is neither a master nor a
+       via.
    * - MODE_CORNER
      - `scripts/check_models.tcl`, in OpenSTA
-     - the mode's SDC does not read back on the netlist or lacks a clock, or
-       the model's setup or hold slack at a named port differs from flat
-       timing by more than 3 ps
+     - The mode's SDC does not read back on the netlist or lacks a clock,
+       or the model's setup or hold slack at a named port differs from flat
+       timing by more than 3 ps.
 
 The abstract's edges are named from the database's outline: `west`,
 `south`, `east` (the south wing's east edge), `north` (the west part's top
