@@ -313,7 +313,11 @@ clocks propagated, and the named ports at zero delay from their clock at
 the block's pin. The flat side reads `dmd_engine.v`, the corner's SPEF
 and the mode's SDC as written, without its drivers and port delays, and
 times the same ports at zero delay. Setup and hold slack of each named
-port, at its worst path, must agree within 3 ps. The named ports are:
+port, at its worst path, must agree within 3 ps. Note that the script
+writes the setup, hold and clock-to-output values from flat timing of the
+same netlist, so the comparison shows that the models read back as written
+at a top level (arcs, units, loads, corners). It is not a timing check made
+independently of that flat timing. The named ports are:
 
 .. list-table::
    :header-rows: 1
