@@ -174,7 +174,10 @@ The mesh port decodes inbound messages into requests on `req_valid`,
 `req_ready` with `req_op` (the inbound operation code), `req_id`,
 `req_time`, `req_type`, `req_tag` and `req_state` (the payload flit, or
 zero). It executes HORIZON itself into `horizon`, also while a request is
-waiting, so a horizon passes a held update. The commit unit sends outbound
+waiting, so a horizon passes a held update. `horizon_taken` is high for
+one cycle, with the new `horizon`, after each HORIZON is taken, also one
+that repeats the last time. Each pulse arms one HEAD_TIME in the commit
+unit, which is sent once the engine stops. The commit unit sends outbound
 messages on `msg_valid`, `msg_ready` with `msg_op` (the outbound operation
 code) and the header fields; `msg_state` is the payload for operations that
 have one. The mesh port keeps a FIFO of at least two outbound messages.

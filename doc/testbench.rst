@@ -62,7 +62,13 @@ Runs
        has `WINDOW_LOG2` 11 and three updates of one halo copy within one
        epoch (times 4200, 4300 and 4500, each sent after a HORIZON), a capture
        in the deepest well, and a glancing bounce at full speed on every axis
-       whose impulse on x is above 2^18.
+       whose impulse on x is above 2^18. Last, a repeated HORIZON: after a
+       reset the empty engine gets HORIZON 0, the reset value of the
+       horizon, twice, and each must be answered by exactly one HEAD_TIME
+       of 0. Then two loaded particles close head-on and HORIZON 1 is sent
+       twice. Each must be answered by exactly one HEAD_TIME, both with the
+       same time above 1 and with no event committed, and a HORIZON at that
+       time must then commit the head (NOW equal to it).
    * - `+test=same_tick`
      - Cases `same_tick` and `same_tick_neighbour`: a local particle at rest
        in a border cell, with a local particle and a halo copy closing on it

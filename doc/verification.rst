@@ -403,9 +403,11 @@ specification now states the rule or the open case.
        Under the first horizon, 0, engine 1 commits (A, C) at tick 0 and
        exports A, so the router's next horizon is 0 again. No engine
        answers, and the router waits for good.
-       The RTL arms HEAD_TIME only on a change of the horizon value
-       (`head_time_armed` in `rtl/commit_unit.v`), so it shares this. The
-       specification now says that a repeated HORIZON is answered.
+       The specification now says that a repeated HORIZON is answered. The
+       frozen RTL armed HEAD_TIME only on a change of the horizon value and
+       shared the deadlock. It now arms it on every HORIZON taken, and the
+       bench run `halo` sends the same HORIZON twice and checks both
+       answers.
    * - `SQUASH_ANY_UPDATE` (commit)
      - liveness: engine settles
      - 1,125,556

@@ -13,6 +13,7 @@ module commit_unit (
     input  wire         clear_errors,
     input  wire         clear_counters,
     input  wire [23:0]  horizon,
+    input  wire         horizon_taken,
     output reg  [23:0]  now,
     output reg  [3:0]   error_flags,
     output wire         stopped,
@@ -161,7 +162,6 @@ module commit_unit (
     reg         partner_mismatch;
     reg         head_time_armed;
     reg  [23:0] report_time;
-    reg  [23:0] horizon_seen;
     reg  [8:0]  target_id;
     reg         refused;
     reg  [5:0]  untagged_walks;
@@ -1012,18 +1012,14 @@ module commit_unit (
         endcase
     end
 
-    // HEAD_TIME once per stop, armed again by a change of the horizon
+    // HEAD_TIME once per stop, armed again by every HORIZON
     always @(posedge clk) begin
-        if (clear) begin
+        if (clear)
             head_time_armed <= 1'b0;
-            horizon_seen    <= 24'd0;
-        end else begin
-            horizon_seen <= horizon;
-            if (horizon != horizon_seen)
-                head_time_armed <= 1'b1;
-            else if ((state == S_HEAD_TIME) && msg_ready)
-                head_time_armed <= 1'b0;
-        end
+        else if (horizon_taken)
+            head_time_armed <= 1'b1;
+        else if ((state == S_HEAD_TIME) && msg_ready)
+            head_time_armed <= 1'b0;
     end
 
     assign stopped = ((state == S_HOLD) || (state == S_HEAD_TIME)) && horizon_stop;

@@ -211,6 +211,7 @@ module dmd_engine #(
     wire [15:0]  req_tag;
     wire [127:0] req_state;
     wire [23:0]  horizon;
+    wire         horizon_taken;
     wire         msg_valid;
     wire         msg_ready;
     wire [3:0]   msg_op;
@@ -311,6 +312,7 @@ module dmd_engine #(
         .req_tag        (req_tag),
         .req_state      (req_state),
         .horizon        (horizon),
+        .horizon_taken  (horizon_taken),
         .msg_valid      (msg_valid),
         .msg_ready      (msg_ready),
         .msg_op         (msg_op),
@@ -336,6 +338,7 @@ module dmd_engine #(
         .clear_errors       (clear_errors),
         .clear_counters     (clear_counters),
         .horizon            (horizon),
+        .horizon_taken      (horizon_taken),
         .now                (now),
         .error_flags        (error_flags),
         .stopped            (status_stopped),

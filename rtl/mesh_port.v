@@ -22,6 +22,7 @@ module mesh_port (
     output reg  [15:0]  req_tag,
     output reg  [127:0] req_state,
     output reg  [23:0]  horizon,
+    output reg          horizon_taken,
 
     input  wire         msg_valid,
     output wire         msg_ready,
@@ -148,12 +149,17 @@ module mesh_port (
         end
     end
 
-    // Horizon register, updated even while a request waits
+    // Horizon register, updated even while a request waits. The flag marks
+    // every HORIZON taken, also one that repeats the last time, because each
+    // one is answered by a HEAD_TIME.
     always @(posedge clk) begin
         if (clear) begin
-            horizon <= 24'd0;
-        end else if (take_horizon) begin
-            horizon <= head_time;
+            horizon       <= 24'd0;
+            horizon_taken <= 1'b0;
+        end else begin
+            horizon_taken <= take_horizon;
+            if (take_horizon)
+                horizon <= head_time;
         end
     end
 

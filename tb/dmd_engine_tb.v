@@ -1252,11 +1252,76 @@ module dmd_engine_tb;
         end
     endtask
 
+    // Send one HORIZON and wait for its HEAD_TIME
+    task automatic horizon_answer(input [23:0] time_value, input string what, output [23:0] answer);
+        reg got_head_time;
+        integer answered;
+        answered = head_times;
+        mesh_send(header(OP_HORIZON, 9'd0, time_value, 4'd0, 16'd0));
+        mesh_drain();
+        wait_stop(20000, 1'b0, got_head_time);
+        answer = last_head_time;
+        if (!got_head_time || head_times != answered + 1)
+            fail($sformatf("%s: HORIZON %06h gave %0d HEAD_TIME messages, expected 1", what, time_value, head_times - answered));
+    endtask
+
+    // Every HORIZON is answered, also one that repeats the last time. First
+    // the empty engine gets HORIZON 0, the reset value, twice. Then a pair
+    // holds a live head beyond HORIZON 1, sent twice, and a HORIZON at the
+    // reported time must commit that head.
+    task automatic repeated_horizon();
+        reg [23:0] first;
+        reg [23:0] second;
+        reg [23:0] ignored;
+        reg [31:0] events;
+        reg [31:0] now;
+        $display("[%0t] repeated HORIZON", $time);
+        reset_engine();
+        core_write(CONTROL, 16'h0001);
+
+        // Check the empty engine
+        horizon_answer(24'd0, "empty engine, first HORIZON", first);
+        horizon_answer(24'd0, "empty engine, repeated HORIZON", second);
+        $display("[%0t]   empty engine: HEAD_TIME %06h and %06h", $time, first, second);
+        if (first != 24'd0 || second != 24'd0)
+            fail($sformatf("empty engine: HEAD_TIME %06h and %06h, expected the horizon 000000", first, second));
+        core_write(CONTROL, 16'h0000);
+
+        // Load two particles that close head-on along x in one cell
+        set_cores();
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7100));
+        mesh_send(particle({3'd3, 19'h10000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, 18'sd20000, 18'd0, 18'd0, 4'd0, 1'b0));
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7101));
+        mesh_send(particle({3'd3, 19'h70000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, -18'sd20000, 18'd0, 18'd0, 4'd0, 1'b0));
+        wait_answers(20000, "repeated HORIZON loads");
+        wait_cycles(2000);
+        core_write(CONTROL, 16'h0001);
+
+        // Hold the live head with the same HORIZON twice
+        horizon_answer(24'd1, "live head, first HORIZON", first);
+        horizon_answer(24'd1, "live head, repeated HORIZON", second);
+        core_read32(EVENTS, events);
+        $display("[%0t]   live head: HEAD_TIME %06h and %06h, EVENTS %0d", $time, first, second, events);
+        if (first <= 24'd1 || second != first || events != 0)
+            fail($sformatf("live head: HEAD_TIME %06h and %06h with EVENTS %0d, expected one time above 000001 twice and no event",
+                           first, second, events));
+
+        // Commit the reported head
+        horizon_answer(first, "HORIZON at the reported head", ignored);
+        core_write(CONTROL, 16'h0000);
+        core_read32(EVENTS, events);
+        core_read32(NOW, now);
+        $display("[%0t]   HORIZON %06h: EVENTS %0d NOW %06h", $time, first, events, now);
+        if (events == 0 || now[23:0] != first)
+            fail($sformatf("HORIZON %06h: EVENTS %0d NOW %06h, expected the head committed at %06h", first, events, now, first));
+    endtask
+
     task automatic test_halo();
         watchdog_cycles = 2000000;
         run_case("halo_update", 1'b1);
         run_case("halo_early", 1'b1);
         run_case("epoch_capture", 1'b1);
+        repeated_horizon();
     endtask
 
     // Two events of one particle at the same tick, one with a halo copy, in

@@ -28,6 +28,7 @@ module periph_mesh_tb;
     wire [15:0]  req_tag;
     wire [127:0] req_state;
     wire [23:0]  horizon;
+    wire         horizon_taken;
 
     reg          msg_valid;
     wire         msg_ready;
@@ -46,7 +47,7 @@ module periph_mesh_tb;
         .mesh_out_valid (mesh_out_valid), .mesh_out_ready (mesh_out_ready), .mesh_out_data (mesh_out_data),
         .req_valid (req_valid), .req_ready (req_ready), .req_op (req_op), .req_id (req_id),
         .req_time (req_time), .req_type (req_type), .req_tag (req_tag), .req_state (req_state),
-        .horizon (horizon),
+        .horizon (horizon), .horizon_taken (horizon_taken),
         .msg_valid (msg_valid), .msg_ready (msg_ready), .msg_op (msg_op), .msg_id (msg_id),
         .msg_time (msg_time), .msg_type (msg_type), .msg_tag (msg_tag), .msg_refused (msg_refused),
         .msg_counters (msg_counters), .msg_state (msg_state)
@@ -76,6 +77,8 @@ module periph_mesh_tb;
     integer     expected_count;
     integer     request_count;
     reg [23:0]  expected_horizon;
+    integer     horizons_sent;
+    integer     horizons_taken;
     integer     in_gap_percent;
 
     function [127:0] header;
@@ -109,6 +112,7 @@ module periph_mesh_tb;
                 expected_count = expected_count + 1;
             end else if (op == 4'd5) begin
                 expected_horizon = time_value;
+                horizons_sent = horizons_sent + 1;
             end
         end
     endtask
@@ -143,6 +147,15 @@ module periph_mesh_tb;
         if (mesh_in_valid && mesh_in_ready) begin
             in_sent <= in_sent + 1;
             mesh_in_ready_seen <= 1'b1;
+        end
+    end
+
+    // Count the flags of taken HORIZON flits, one cycle each
+    always @(posedge clk) begin
+        if (reset || soft_clear) begin
+            check("horizon flag in reset", horizon_taken !== 1'b1);
+        end else if (horizon_taken === 1'b1) begin
+            horizons_taken = horizons_taken + 1;
         end
     end
 
@@ -253,6 +266,8 @@ module periph_mesh_tb;
             out_received = 0;
             msg_total = 0;
             msg_sent = 0;
+            horizons_sent = 0;
+            horizons_taken = 0;
         end
     endtask
 
@@ -316,6 +331,13 @@ module periph_mesh_tb;
         check("held messages done", request_count == expected_count && in_sent == in_count);
         check("second horizon", horizon === 24'h001400);
 
+        // Flag a HORIZON that repeats the last time
+        $display("repeated horizon");
+        add_message(4'd5, 9'd0, 24'h001400, 4'd0, 16'h0014, 128'd0);
+        repeat (10) @(negedge clk);
+        check("repeated horizon", horizon === 24'h001400 && in_sent == in_count);
+        check("horizon flags", horizons_taken == horizons_sent && horizons_sent == 4);
+
         // Stop acceptance while blocked
         $display("block");
         block = 1'b1;
@@ -341,6 +363,7 @@ module periph_mesh_tb;
         end
         check("random traffic complete", cycles < 20000);
         check("random horizon", horizon === expected_horizon);
+        check("random horizon flags", horizons_taken == horizons_sent);
         $display("  %0d requests, %0d outbound flits in %0d cycles", request_count, out_received, cycles);
 
         // Full rate with no back-pressure
