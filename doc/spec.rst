@@ -350,6 +350,12 @@ from before an earlier event. The commit pipeline model, which has no loads,
 finds no fault when such a head is dropped early. The rule also fixes the
 number of walks, which the bench compares with the reference model.
 
+So that the wait costs little, the engine starts the owner's walk with the
+speculation tag as soon as it finds such a head. At the decision point the
+head is dropped if it is still the head, which confirms the walk, and
+otherwise the walk is squashed and the new head is peeked. Both follow the
+rules of a peek in the event cycle below.
+
 Event cycle
 -----------
 
@@ -412,8 +418,9 @@ that owns the copy holds only the shared event and commits it. This engine
 commits the event that it inserted first. When that is the other event, the
 shared event is predicted again from the particle's new state, and the two
 engines apply different impulses to the shared particle. The protocol model
-shows it (`make model-findings`), and the bench run `same_tick` shows that
-the engine behaves so. The specification does not resolve the case. Event
+shows it (`make model-findings`), and the cases `same_tick` and
+`same_tick_neighbour` of the bench run `halo` show that the engine behaves
+so. The specification does not resolve the case. Event
 times are whole ticks, so the case needs two collisions that round to the
 same tick.
 

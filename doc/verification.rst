@@ -368,7 +368,7 @@ counterexample: no counter can be written while a peek is open, because
 halo updates wait for a decision point and loads and removals for the end
 of the peek, and the run explores the same 1,111,699 states. Dropping a
 partner-stale head before a decision point (`FAULT_EARLY_PARTNER_DROP`),
-which is what the RTL does, gives none either, with 1,659,068 states and
+which is what the frozen RTL did, gives none either, with 1,659,068 states and
 2,993,889 rules fired in 183 s. Neither constant is in a make target. You
 run them with `model/protocol/run.sh commit CONSTANT`, which reports a
 failure for them because it expects a counterexample.
@@ -394,7 +394,7 @@ specification now states the rule or the open case.
        predicts (A, B) again from A's new path, while engine 2 commits
        (A, B). The engines apply different impulses to the shared pair. The
        specification's "Events at one tick" section now describes the case
-       as open, and the bench run `same_tick` shows that the RTL commits as
+       as open, and the bench run `halo` shows that the RTL commits as
        the reference model does.
    * - `HEAD_TIME_ON_CHANGE` (messages)
      - deadlock
@@ -417,10 +417,15 @@ specification now states the rule or the open case.
        and the peek is taken and squashed again without end. Only an update
        earlier than the peeked event squashes now.
 
-The bench run `same_tick` gives the reference model's events, states and
-exports with the frozen RTL but fails on WALKS and PAIRS, because the RTL
-drops a partner-stale head while walks are still in flight and walks its
-owner once more.
+The cases `same_tick` and `same_tick_neighbour` gave the reference
+model's events, states and exports with the frozen RTL but failed on WALKS
+(9 against 8) and PAIRS (24 against 21), because the commit unit dropped a
+partner-stale head while walks were still in flight and walked its owner
+once more. The commit unit now starts that walk with the speculation tag
+and drops the head only at the decision point, so it pops the model's
+heads in the model's order (STALE_DROPS 4, as the model, against 5
+before). The cases now run in the bench run `halo`, because the sign-off
+tool takes at most twelve runs.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

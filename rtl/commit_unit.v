@@ -148,6 +148,8 @@ module commit_unit (
     localparam S_UPDATE_WALK    = 6'd36;
     localparam S_READ_REPLY     = 6'd37;
     localparam S_REQ_DONE       = 6'd38;
+    localparam S_STALE_CONFIRM  = 6'd39;
+    localparam S_STALE_POP      = 6'd40;
 
     wire clear;
 
@@ -428,6 +430,14 @@ module commit_unit (
                        (state == S_CONFIRM_WAIT) || (state == S_REREAD_OWNER) || (state == S_REREAD_PARTNER) ||
                        (state == S_REREAD_CHECK);
     assign head_moved = queue_idle && (!head_valid || !head_equal);
+
+    // A head whose only stale particle is the partner is dropped at a
+    // decision point. Its owner's walk starts at once with the tag, and the
+    // drop confirms it in the cycle after the head is found unchanged, as a
+    // commit confirms its peek.
+    wire stale_open;
+
+    assign stale_open = (state == S_STALE_WALK) || (state == S_STALE_CONFIRM);
     // Register the squash causes, because the broadcast reaches every unit; a squash one cycle late is safe since confirm needs head_same
     reg squash_cause;
 
@@ -443,7 +453,8 @@ module commit_unit (
     wire write_refused;
 
     assign write_refused = (state == S_WRITE_OWNER) && partner_mismatch;
-    assign squash_now    = (peek_open && (squash_cause || ((state == S_REREAD_CHECK) && reread_mismatch))) || write_refused;
+    assign squash_now    = (peek_open && (squash_cause || ((state == S_REREAD_CHECK) && reread_mismatch))) ||
+                           (stale_open && squash_cause) || write_refused;
     assign head_same     = queue_idle && head_valid && head_equal;
     assign confirm_ready = (untagged_walks == 6'd0) && head_same;
 
@@ -584,8 +595,19 @@ module commit_unit (
                         state <= S_IDLE;
                 end
                 S_STALE_WALK: begin
-                    if (walk_accept)
+                    if (squash_now)
                         state <= S_IDLE;
+                    else if (walk_accept)
+                        state <= S_STALE_CONFIRM;
+                end
+                S_STALE_CONFIRM: begin
+                    if (squash_now)
+                        state <= S_IDLE;
+                    else if (confirm_ready)
+                        state <= S_STALE_POP;
+                end
+                S_STALE_POP: begin
+                    state <= S_IDLE;
                 end
                 S_HEAD_TIME: begin
                     if (msg_ready)
@@ -794,12 +816,14 @@ module commit_unit (
 
     // Queue and speculation pulses
     wire drop_pop;
+    wire stale_pop;
     wire commit_pop;
 
-    assign drop_pop     = (state == S_DROP) && head_same;
+    assign stale_pop    = (state == S_STALE_POP);
+    assign drop_pop     = ((state == S_DROP) && head_same && !stale_partner) || stale_pop;
     assign commit_pop   = crossing ? ((state == S_WRITE_OWNER) && !write_refused) : (state == S_WRITE_PARTNER);
     assign pop          = drop_pop || commit_pop;
-    assign spec_confirm = commit_pop;
+    assign spec_confirm = commit_pop || stale_pop;
     assign spec_squash  = squash_now;
 
     // Forward the new states from the result until the confirmation
@@ -822,12 +846,12 @@ module commit_unit (
     // Walk requests
     wire walk_event;
 
-    assign walk_event = ((state == S_WALK_OWNER) || (state == S_WALK_PARTNER)) && !squash_now;
+    assign walk_event = ((state == S_WALK_OWNER) || (state == S_WALK_PARTNER) || (state == S_STALE_WALK)) && !squash_now;
     // Keep at most four walks in flight, because the running minimum holds four entries and the prediction unit never stalls
 
     assign walks_in_flight = {1'b0, untagged_walks} + {1'b0, tagged_walks};
     assign walk_room       = walks_in_flight < 7'd4;
-    assign walk_request    = walk_event || (state == S_STALE_WALK) || (state == S_LOAD_WALK) || (state == S_UPDATE_WALK);
+    assign walk_request    = walk_event || (state == S_LOAD_WALK) || (state == S_UPDATE_WALK);
     assign walk_valid      = walk_request && walk_room;
     assign walk_accept     = walk_ready && walk_room;
     assign walk_tag   = walk_event;

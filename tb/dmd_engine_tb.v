@@ -1316,20 +1316,16 @@ module dmd_engine_tb;
             fail($sformatf("HORIZON %06h: EVENTS %0d NOW %06h, expected the head committed at %06h", first, events, now, first));
     endtask
 
+    // The last two cases have one particle with two events at the same tick,
+    // one with a halo copy, in this engine and in the neighbour that owns it
     task automatic test_halo();
         watchdog_cycles = 2000000;
         run_case("halo_update", 1'b1);
         run_case("halo_early", 1'b1);
         run_case("epoch_capture", 1'b1);
-        repeated_horizon();
-    endtask
-
-    // Two events of one particle at the same tick, one with a halo copy, in
-    // this engine and in the neighbour that owns the copy
-    task automatic test_same_tick();
-        watchdog_cycles = 2000000;
         run_case("same_tick", 1'b1);
         run_case("same_tick_neighbour", 1'b1);
+        repeated_horizon();
     endtask
 
     // Fill the queue past its 512 entries with run = 0, where no entry can leave it
@@ -2334,14 +2330,6 @@ module dmd_engine_tb;
 
     initial begin
         wait (test_go);
-        if (test_name == "same_tick") begin
-            test_same_tick();
-            test_done = 1'b1;
-        end
-    end
-
-    initial begin
-        wait (test_go);
         if (test_name == "errors") begin
             test_errors();
             test_done = 1'b1;
@@ -2408,8 +2396,7 @@ module dmd_engine_tb;
         wait (test_go);
         if (test_name != "workload" && test_name != "physics" && test_name != "halo" && test_name != "errors"
             && test_name != "reset_core" && test_name != "reset_ring" && test_name != "reset_min"
-            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring"
-            && test_name != "same_tick") begin
+            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring") begin
             fail($sformatf("unknown test %s", test_name));
             test_done = 1'b1;
         end
