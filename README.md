@@ -37,6 +37,12 @@ drc, lvs, ir, power, gatesim and equiv among them. Open:
 - Clock skew within `clk` is 99.3 ps at SS on route-2's routed tree, against
   the plan's 40 ps.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
+- Two RTL changes after the freeze, each for a failing bench check, are in
+  no layout run yet: HEAD_TIME answers every HORIZON (commit 8178fdd), and a
+  partner-stale head is dropped only at a decision point (commit aaf92e5).
+- The RTL keeps halo-walk entries beyond the window, against the
+  specification's "Time window and counters" (doc/testbench.rst, "Known
+  misses").
 
 `signoff/pending` lists every open sign-off item with its figure. The
 table's figures name their runs; route-2's layout comes from commit 7ef33f1
@@ -45,8 +51,8 @@ table's figures name their runs; route-2's layout comes from commit 7ef33f1
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | at most 128 cycles per event | 126.52 cycles | bench run `workload`, commit cf2cbce |
-| Pairs per event (workload) | at least 76 | 83.49 | bench run `workload`, commit cf2cbce |
+| Throughput | at most 128 cycles per event | 127.70 cycles | bench run `workload`, commit aaf92e5 |
+| Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, commit aaf92e5 |
 | Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, read from MAX_COMMIT_LATENCY (the pop is seen at no port or macro pin) | bench, every run, RTL of commit f5785fa |
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 31 cycles at the macro pins on a well capture, an upper bound that also counts the walk request | bench run `physics` under the macro clocking bench, RTL of commit f5785fa |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
@@ -62,8 +68,8 @@ table's figures name their runs; route-2's layout comes from commit 7ef33f1
 | Layout rules and LVS | clean | `drc` and `lvs` pass; the router left one M4 spacing violation at a macro pin (`routing`) | run route-2, full sign-off run |
 | Power | figure recorded | 97.0 mW in func with the workload's activity | run route-2, full sign-off run |
 | Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on route-2's netlist (`gatesim`, 24 of 24 items) | bench runs `bist`, `bist_fault`; run route-2, full sign-off run |
-| Coverage | 90% of lines and branches | 98.1% lines, 96.9% branches | `signoff run --only coverage`, commit cf2cbce |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control (28 and 18 by the engine bench alone) | `signoff run --only mutants`, commit cf2cbce |
+| Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | `signoff run --only coverage`, commit aaf92e5 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (28 and 19 by the engine bench alone) | `signoff run --only mutants`, commit aaf92e5 |
 
 ## Running it
 
@@ -82,7 +88,7 @@ takes about 45 minutes at 8 threads.
 
 | Command | What it does |
 |---|---|
-| `tests/bench/run_bench.sh` | builds and runs the thirteen testbench runs |
+| `tests/bench/run_bench.sh` | builds and runs the twelve testbench runs |
 | `make model`, `model-faults`, `model-findings` | the protocol models of the event order with rumur, and their fault and finding runs (doc/verification.rst), outside `make ci` |
 | `make synth`, `floorplan`, `place` | the flow stages, results in `build/flow/` |
 | `make timing-place` | slow-corner timing of the placed design by unit |
