@@ -446,9 +446,11 @@ proc spread {arrivals} {
 
 # Trim a clock tree's skew by the threshold flavour of its buffers, which
 # moves no pin. Level by level from the root, a buffer whose sinks arrive
-# on average more than the threshold after the mean goes to a faster
-# flavour, and one more than the threshold before it to a slower one.
-proc trim_clock_skew {clock_name threshold} {
+# on average more than the threshold after the target (the tree's mean at
+# the start, unless given) goes to a faster flavour, and one more than the
+# threshold before it to a slower one. Against a moving mean the trim took
+# clk's mean down by 95 ps in the first closure run.
+proc trim_clock_skew {clock_name threshold {target ""}} {
   set block [ord::get_db_block]
   set swapped 0
   for {set level 0} {$level < 16} {incr level} {
@@ -456,6 +458,9 @@ proc trim_clock_skew {clock_name threshold} {
     lassign [spread $arrivals] mean earliest latest
     if {$level == 0} {
       puts [format "clock trim: %s mean %.1f ps, range %.1f to %.1f ps" $clock_name $mean $earliest $latest]
+      if {$target eq ""} {
+        set target $mean
+      }
     }
 
     # Sum each buffer's sinks, walking up from every sink
@@ -506,7 +511,7 @@ proc trim_clock_skew {clock_name threshold} {
       if {![string match BUF* $master_name]} {
         continue
       }
-      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
       set next ""
       if {$offset > $threshold} {
         set next [flavour_swap $master_name 1]
@@ -554,24 +559,4 @@ proc remove_ring_delay {port_net buffer} {
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
-}
-
-# The delay buffer that the ring_clk port drives, or ""
-proc ring_delay_head {port_net} {
-  foreach iterm [$port_net getITerms] {
-    if {[string match clkdelay_ring_* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Rising arrival at a pin at the slow corner, in ps
-proc pin_arrival {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL"} {
-    error "no pin $pin_name"
-  }
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
 }

@@ -16,7 +16,11 @@ add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.448} -pitch {10.8} -offset {1.0}
 add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {4.4} -pitch {12.0} -offset {2.0}
 add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {4.4} -pitch {12.0} -offset {2.0}
-add_pdn_connect -grid {core} -layers {M1 M2}
+# Space the cuts between the M1 and M2 rails 0.54 um apart. At pdngen's
+# minimum pitch the two rails of every row held 3.55 million V1 cuts, which
+# the detailed router checks in every window, and its memory at a tenth of
+# the first pass fell from 14.5 to 10.2 GB with the wider pitch
+add_pdn_connect -grid {core} -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
 # Spread the via arrays between M6 and M7, and between M8 and M9, because

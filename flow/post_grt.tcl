@@ -19,32 +19,24 @@ estimate_parasitics -global_routing
 report_state "post_grt before"
 
 # Trim the clk tree with the global routes' parasitics. Its skew was 45 ps
-# with placement estimates after the tree in run base and 99 ps after
-# routing in route-2, so the trim waits for the routes.
+# with placement estimates after the tree in run base, 68 ps here in the
+# first closure run and 99 ps after routing in route-2, so the trim waits
+# for the routes. Then bring the ring_clk tree to clk's mean the same way,
+# since shift times the two trees as one clock.
 trim_clock_skew clk 5.0
+trim_clock_skew ring_clk 5.0 [mean_clock_arrival clk slow]
 
-# Take ring_clk delay buffers off again as far as the trim made the clk
-# tree earlier, counting by the delay of one buffer of the chain
-set_max_transition $max_slew [current_design]
-global_route -start_incremental
-set ring_port_net [[$::block findBTerm ring_clk] getNet]
-set ring_gap [expr {[mean_clock_arrival ring_clk slow] - [mean_clock_arrival clk slow]}]
-set head [ring_delay_head $ring_port_net]
-if {$head ne ""} {
-  set name [$head getName]
-  set step [expr {[pin_arrival $name/Y] - [pin_arrival $name/A]}]
-  set removed 0
-  while {$ring_gap - $removed * $step > $step / 2 && [set head [ring_delay_head $ring_port_net]] ne ""} {
-    remove_ring_delay $ring_port_net $head
-    incr removed
-  }
-  puts [format "post_grt: ring_clk %.1f ps after clk, %d delay buffers of %.1f ps taken off" $ring_gap $removed $step]
-}
+# Parasitics after the swaps
+estimate_parasitics -global_routing
 
 # Repair hold after the trim, and the drivers of nets over the slew or
-# capacitance limit
+# capacitance limit, then legalize with the changed nets routed again as
+# the flow's own stage does (the resizer stops with EST-0104 inside the
+# incremental window)
+set_max_transition $max_slew [current_design]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 fix_electrical 4
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt.rpt
 set_max_transition 320 [current_design]
