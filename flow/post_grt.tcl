@@ -26,13 +26,15 @@ report_state "post_grt before"
 trim_clock_skew clk 5.0
 trim_clock_skew ring_clk 5.0 [mean_clock_arrival clk slow]
 
-# Parasitics after the swaps
+# Estimate from placement first and then from the routes again. With the
+# routes' estimate alone after the master swaps, the resizer stops with
+# EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 # Repair hold after the trim, and the drivers of nets over the slew or
 # capacitance limit, then legalize with the changed nets routed again as
-# the flow's own stage does (the resizer stops with EST-0104 inside the
-# incremental window)
+# the flow's own stage does
 set_max_transition $max_slew [current_design]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 fix_electrical 4

@@ -12,3 +12,4 @@ place-5,frozen RTL in the 223.83 um L,detailed placement,-63.2,-4804,0.3,,,23731
 route-2,frozen RTL to GDS with repair after the tree and at global route,detailed route,-57.6,,-4.8,0,1,
 place-6,slew and capacitance margins and scan port buffers on the frozen RTL,detailed placement,-37.6,-4072,14.5,,,
 eco-1,ECO on route-2 (threshold swaps; driver sizing; hold and port buffers); route step not completed,before routing,12.3,0,12.0,,,
+close-1,closure pass: ring_clk balanced and shift session after the tree; stopped in the global-route hook,global route,-50.0,-4012.8,2.9,0,,

@@ -19,30 +19,40 @@ corner, and the SRAM macros stand along the west and south edges.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit cf2cbce (doc/spec.rst,
-"RTL freeze"), every run of its testbench passes, and the flow runs to GDS.
-The full sign-off run on route-2, the frozen RTL's GDS, is recorded in
-runs/signoff.csv (runs/route-2.rst, "Full sign-off run"): 24 checks pass,
-drc, lvs, ir, power, gatesim and equiv among them. Open:
+The design is **not signed off**. The RTL was frozen at commit cf2cbce
+(doc/spec.rst, "RTL freeze") and has since changed three times, each for a
+failing bench check: CYCLES counts the cycle of a counter clear, HEAD_TIME
+answers every HORIZON, and a partner-stale head is dropped only at a
+decision point (the last two found by the protocol models,
+doc/verification.rst). Every listed run of the testbench passes. The
+latest GDS with a full sign-off run is route-2, of the RTL as frozen
+(runs/signoff.csv, runs/route-2.rst): 24 checks pass, drc, lvs, ir, power,
+gatesim and equiv among them. Open:
 
 - route-2: setup -57.6 ps at SS (173 endpoints), hold -4.8 ps at FF
-  (3 endpoints), setup -44.4 ps in bist, shift-mode hold -144 ps on the
-  configuration ring's ring_clk to clk registers and removal -55 ps at the
-  core reset synchronizer, 240 pins over the slew limit at SS, five scan
-  ports without a buffer, and one M4 spacing violation at a macro pin.
-- An ECO on route-2's routed database (run eco-1, `make eco`) met setup
-  and hold with a 12 ps margin in all three modes and buffered the scan
-  ports before routing, but its detailed routing ran out of memory, so it
-  has no GDS yet; 20 pins stayed over the slew limit there.
-- Clock skew within `clk` is 99.3 ps at SS on route-2's routed tree, against
-  the plan's 40 ps.
+  (3 endpoints), setup -44.4 ps in bist, shift-mode hold -144 ps and
+  removal -55 ps, 240 pins over the slew limit at SS, five scan ports
+  without a buffer, one M4 spacing violation at a macro pin, and 99.3 ps of
+  clk skew at SS against the plan's 40 ps.
+- The closure pass close-1 (runs/close-1.rst) reached global route with
+  the fixes for these: the scan ports buffered at their pins, the ring_clk
+  tree balanced to clk's (shift hold +10.0 ps after a shift-mode session),
+  the time and state banks apart, and a skew trim by buffer flavour after
+  global route. It stopped there on an error of the new hook, since fixed
+  and run on another database, and has no detailed route. Setup read
+  -50.0 ps at global route before the hook.
+- The detailed router's memory (43.8 GB on route-2, aim under 32 GB):
+  3.55 million V1 cuts between the M1 and M2 rails were most of the
+  router's shapes; with them spaced 0.54 um apart its memory at a tenth of
+  the first pass fell from 14.5 to 10.2 GB, but a full route with the
+  change has not run.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
-- Two RTL changes after the freeze, each for a failing bench check, are in
-  no layout run yet: HEAD_TIME answers every HORIZON (commit 8178fdd), and a
-  partner-stale head is dropped only at a decision point (commit aaf92e5).
+- The three RTL changes after the freeze are in no routed layout yet.
 - The RTL keeps halo-walk entries beyond the window, against the
   specification's "Time window and counters" (doc/testbench.rst, "Known
-  misses").
+  misses"), and events of one particle at one tick with a copy and a local
+  partner are an open case of the specification (doc/spec.rst, "Events at
+  one tick").
 
 `signoff/pending` lists every open sign-off item with its figure. The
 table's figures name their runs; route-2's layout comes from commit 7ef33f1
