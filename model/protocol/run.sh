@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Check one protocol model with rumur
-#
-# run.sh MODEL            passes when the model holds
-# run.sh MODEL CONSTANT   sets CONSTANT true and passes when the check fails
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
