@@ -25,14 +25,17 @@ failure.
      - `ODB=DB openroad -exit -no_init scripts/vt_share.tcl`
      - at most 35% of the standard cells
    * - Clock tree
-     - `ODB=DB SDC=SDC [SPEF=SPEF] openroad -exit -no_init scripts/clock_tree_report.tcl`
-     - skew within `clk` at most 40 ps at the slow and fast corners
+     - `ODB=DB SDC=SDC [SPEF=SPEF] [RC_TCL=RC] openroad -exit -no_init scripts/clock_tree_report.tcl`
+     - skew within `clk` at most 40 ps at the slow and fast corners; also prints the latency of each unit, macro type and tenth of the die at SS
    * - Hand-off views
      - `make views-check VIEWS=VIEWS [FROM=RESULTS VIEWS_STAGE=STAGE]`
      - abstract, GDS cells and timing models as in doc/handoff.rst, "Checking the views"
    * - Drop map
      - `python3 scripts/ir_map.py NET VOLTAGE_CSV 0.7 PNG`
      - none: reports the worst static drop under each macro group and over the cells, and draws the map; the limit is the sign-off command's
+   * - Step times
+     - `python3 scripts/stage_times.py LOG_FOLDER`
+     - every step's log has the flow's closing line of wall time and peak memory (a step left as a `.tmp.log` fails)
 
 Run every command from the repository's root. Results and logs go to
 `build/checks/`.

@@ -155,13 +155,18 @@ allocator, before and after the grid change:
    * - 80%
      -
      - 27.2 GB at 59.0 minutes
+   * - end of the first pass
+     -
+     - 29.3 GB at 81.4 minutes (peak 29.8 GB), 45,569 violations
 
 The memory grows with the share of windows routed, not with the thread
 count: a run with jemalloc preloaded in place of the C library's allocator
 grew the same way (13.5 GB at 10%, 24.4 GB at 20%), so fragmentation is not
-the cause. The grid change takes about a quarter off, and route-2's 43.8 GB
-peak at 8 threads is not yet shown to fall below the 32 GB aim, since no
-full route ran with it. Pin access also runs twice, once in the global
+the cause. The grid change takes about a quarter off at the one point where
+both runs were measured. With it, the first pass peaked at 29.8 GB at 4
+threads, under the 32 GB aim; whether the later passes and 8 threads stay
+under it is not shown, since no full route ran with the change (route-2
+peaked at 43.8 GB at 8 threads with the old grid). Pin access also runs twice, once in the global
 route step (12.2 minutes at 8 threads) and again in the detailed route
 (21 minutes at 4 threads).
 
