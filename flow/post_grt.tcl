@@ -46,5 +46,14 @@ estimate_parasitics -global_routing
 
 # Faster flavours on paths under the setup margin
 fix_setup $setup_margin 6
+
+# Repair hold again, since the faster flavours shorten short paths too (the
+# hook's trial on close-0 ended at -10.1 ps without this)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
 estimate_parasitics -global_routing
 report_state "post_grt after"

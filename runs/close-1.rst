@@ -119,8 +119,20 @@ called the resizer. On close-0's database the same error came after master
 swaps alone whenever the resizer followed a global-route estimate directly,
 inside or outside the incremental routing window; an estimate from
 placement and then from the routes again clears it. The hook now does that,
-trims ring_clk by flavour instead of removing buffers, and runs the
-resizer's repairs outside the incremental window as the flow does.
+trims ring_clk by flavour instead of removing buffers, runs the
+resizer's repairs outside the incremental window as the flow does, and
+repairs hold again after the setup swaps.
+
+The fixed hook ran end to end on close-0's database with the guides read
+back (26 minutes at 6 threads). Setup went from -7.9 ps to +18.0 ps (21
+pins over the slew limit, three drivers changed, 283 cells to a faster
+flavour), short of the 30 ps margin because the failing paths had no
+faster flavour left. Hold stayed at -10.1 ps: both hold repairs resized 17
+and 29 cells, inserted no buffer and stopped with RSZ-0064, worst at scan
+SI pins of `u_store.u_alloc`. close-0 had no hold repair at global route
+before the hook, and in close-1's own session the flow's repair inserted
+1,334 hold buffers, so why the resizer inserts none after the hook's swaps
+is open; the hook must be watched on the next real global route.
 
 Detailed routing memory
 -----------------------
@@ -158,6 +170,9 @@ allocator, before and after the grid change:
    * - end of the first pass
      -
      - 29.3 GB at 81.4 minutes (peak 29.8 GB), 45,569 violations
+   * - 40% of the second pass (stopped)
+     -
+     - 30.4 GB at 2 hours 21 minutes
 
 The memory grows with the share of windows routed, not with the thread
 count: a run with jemalloc preloaded in place of the C library's allocator
