@@ -39,7 +39,8 @@ gatesim and equiv among them. Open:
   tree balanced to clk's (shift hold +10.0 ps after a shift-mode session),
   the time and state banks apart, and a skew trim by buffer flavour after
   global route. It stopped there on an error of the new hook, since fixed
-  and run on another database, and has no detailed route. Setup read
+  and run on another database (where its hold repair inserted no buffer and
+  left -10.1 ps), and has no detailed route. Setup read
   -50.0 ps at global route before the hook.
 - The detailed router's memory (43.8 GB on route-2, aim under 32 GB):
   3.55 million V1 cuts between the M1 and M2 rails were most of the
