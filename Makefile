@@ -2,6 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Detailed routing is most of the run, so it gets more threads than the
+# other steps; its memory at this count is in runs/close-2.rst. Runs repeat
+# exactly only at a fixed thread count.
+ROUTE_CORES ?= 12
 CONFIG    ?= signoff/dmd_engine.toml
 
 WORK    = build/flow
@@ -90,7 +94,8 @@ cts: place
 	@echo "cts: $(CTS_DB)"
 
 route: cts
-	$(ORFS) route
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 	@echo "route: $(ROUTED_DB)"
 
 final: route

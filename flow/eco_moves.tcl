@@ -393,27 +393,60 @@ proc buffer_before {pin_name master_name name} {
   return 1
 }
 
+# Endpoints whose hold or removal slack is under the margin. With a setup
+# floor, only those whose setup slack stays above it, so that no buffer
+# lands on a path that the setup repair needs.
+proc hold_endpoints {margin {setup_floor ""}} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend found [get_full_name [get_property $path_end endpoint]]
+  }
+  # The setup slack is read only after the search: a setup query frees
+  # the path ends of the hold search (the property read then crashes)
+  set pins {}
+  set skipped 0
+  foreach pin_name [lsort -unique $found] {
+    if {$setup_floor ne ""} {
+      set setup [get_property [get_pins $pin_name] slack_max]
+      if {$setup ne "" && $setup < $setup_floor} {
+        incr skipped
+        continue
+      }
+    }
+    lappend pins $pin_name
+  }
+  if {$skipped} {
+    puts "eco: $skipped hold endpoints left alone, setup slack under $setup_floor ps"
+  }
+  return $pins
+}
+
+# One buffer in front of each pin; odb edits only, so that they can run
+# inside the global router's incremental window, which must see the new
+# nets created
+proc buffer_endpoints {pins} {
+  set added 0
+  foreach pin_name $pins {
+    if {[buffer_before $pin_name BUFx2_ASAP7_75t_R "eco_hold_$::step$::hold_buffers"]} {
+      incr ::hold_buffers
+      incr added
+    }
+  }
+  return $added
+}
+set ::hold_buffers 0
+
 # Hold and removal: a buffer in front of each endpoint that misses the
-# margin, round by round
-proc fix_hold {margin rounds} {
+# margin, round by round (no global routes)
+proc fix_hold {margin rounds {setup_floor ""}} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_property $path_end endpoint]
-      lappend pins [get_full_name $pin]
-    }
-    set pins [lsort -unique $pins]
+    set pins [hold_endpoints $margin $setup_floor]
     if {![llength $pins]} {
       break
     }
-    set count 0
-    foreach pin_name $pins {
-      if {[buffer_before $pin_name BUFx2_ASAP7_75t_R "eco_hold_$::step$added"]} {
-        incr added
-        incr count
-      }
-    }
+    set count [buffer_endpoints $pins]
+    incr added $count
     if {!$count} {
       break
     }

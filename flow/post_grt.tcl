@@ -52,8 +52,37 @@ fix_setup $setup_margin 6
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
+
+# The resizer leaves some endpoints (RSZ-0064: on the trial, scan SI pins at
+# -10.1 ps, with no buffer inserted). Put a buffer in front of each that
+# stays under the margin, where its setup slack is ample. The buffers are
+# made inside the router's incremental window, since a net made outside it
+# is unknown to the router and legalization then crashes it.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set pins [hold_endpoints $::env(HOLD_SLACK_MARGIN) 60]
+  if {![llength $pins]} {
+    break
+  }
+  global_route -start_incremental
+  set added [buffer_endpoints $pins]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold$round.rpt
+  puts "eco: post_grt hold round $round: [llength $pins] endpoints, $added buffers"
+}
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# Legalizing the hold buffers moves their neighbours: on close-0's database
+# (1,597 buffers, cells moved up to 12 um) the worst setup path, in the
+# square root, went from -7.9 to -23.9 ps. Faster flavours again, which
+# move nothing.
+fix_setup $setup_margin 6
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_state "post_grt after"
