@@ -31,7 +31,7 @@ ECO_RESULTS = $(WORK)/results/asap7/dmd_engine/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
 ECO_RUN     = $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
 
-.PHONY: ci unit model model-faults model-findings synth floorplan place cts route final eco views signoff early \
+.PHONY: ci unit model model-faults model-findings synth floorplan place cts route final eco eco-swap views signoff early \
 	check-floorplan vt-share timing-place picture cell-count power-sources clean
 
 ci:
@@ -125,6 +125,32 @@ eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 	  test -s $(ECO_RESULTS)/$$file || { echo "eco: FAIL missing $(ECO_RESULTS)/$$file"; exit 1; }; \
 	done
 	@echo "eco: $(ECO_RESULTS)/6_final.odb"
+
+# Swap-only ECO on the routed database (flow/eco.tcl with ECO_SWAP=1):
+# clock trims and threshold swaps with the extracted wires, which move no
+# pin, so no route step follows; then the flow's final report and GDS merge
+# for the variant. It starts from the detailed route's database, before the
+# base run's own final report.
+SWAP_FROM ?= $(RESULTS)
+SWAP_RUN   = $(ECO_ORFS) ECO_SWAP=1 run RUN_SCRIPT=flow/eco.tcl
+eco-swap: $(if $(filter $(RESULTS),$(SWAP_FROM)),route)
+	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/dmd_engine/eco $(WORK)/reports/asap7/dmd_engine/eco $(WORK)/objects/asap7/dmd_engine/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(SWAP_FROM)/1_2_yosys.v $(SWAP_FROM)/1_synth.odb $(ECO_RESULTS)/
+	for step in trim bist shift; do \
+	  case $$step in trim) in=$(abspath $(SWAP_FROM))/5_route.odb;; bist) in=$(abspath $(ECO_RESULTS))/6_eco_trim.odb;; shift) in=$(abspath $(ECO_RESULTS))/6_eco_bist.odb;; esac; \
+	  ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$(abspath $(ECO_RESULTS))/6_eco_$$step.odb \
+	    $(SWAP_RUN) RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
+	  grep -q "^eco: wrote" $(WORK)/logs/asap7/dmd_engine/eco/6_eco_$$step.log || { echo "eco-swap: FAIL step $$step"; exit 1; }; \
+	done
+	cp $(ECO_RESULTS)/6_eco_shift.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(SWAP_FROM)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(SWAP_FROM)/5_route.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	@for file in 6_final.odb 6_final.gds 6_final.v; do \
+	  test -s $(ECO_RESULTS)/$$file || { echo "eco-swap: FAIL missing $(ECO_RESULTS)/$$file"; exit 1; }; \
+	done
+	@echo "eco-swap: $(ECO_RESULTS)/6_final.odb"
 
 # Hand-off views from the final database. FROM names the results folder
 # that the views and the final checks read, so that they can be pointed at

@@ -32,18 +32,47 @@ proc read_mode {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# Swap-only steps change threshold flavours alone: no pin moves, no net
+# changes, and the routed wires stand, so no route step follows them. They
+# extract once (step trim) and read that extraction again.
+set swap_only [expr {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP)}]
+
 # Parasitics: placement estimates first, so that nets without wires and
 # nets that the repair changes are estimated, then the extracted wires of
-# every routed net at both corners
+# every routed net at both corners. ECO_PARASITICS=placement stops at the
+# estimates, for a trial on a database without wires.
 proc read_parasitics {} {
   estimate_parasitics -placement
-  set spef $::env(RESULTS_DIR)/eco_$::step.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
+    puts "eco: placement parasitics only"
+    return
+  }
+  if {$::swap_only && $::step ne "trim"} {
+    set spef $::env(RESULTS_DIR)/eco_trim.spef
+    if {![file exists $spef]} {
+      error "eco: no extraction $spef from the trim step"
+    }
+  } else {
+    set spef $::env(RESULTS_DIR)/eco_$::step.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    # The clock nets alone as well, which the clock trims read again after
+    # each level of swaps
+    set nets {}
+    foreach net [$::block getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend nets [$net getName]
+      }
+    }
+    set ::clock_spef [file rootname $spef]_clock.spef
+    write_spef -nets $nets $::clock_spef
+    puts "eco: [llength $nets] clock nets in $::clock_spef"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  set ::spef $spef
   # Reading a SPEF makes it the parasitics' source, and the resizer would
   # then take the global router's routes for the nets that it changes.
   # Estimate those from their placement instead.
@@ -53,8 +82,58 @@ proc read_parasitics {} {
 # Repair moves
 source [file join [file dirname [info script]] eco_moves.tcl]
 
+# After threshold swaps: the estimates, and the extraction over them; for
+# the clock trims the clock nets' extraction only, which reads in seconds
+proc refresh_parasitics {{scope all}} {
+  estimate_parasitics -placement
+  if {![info exists ::spef]} {
+    return
+  }
+  set file $::spef
+  if {$scope eq "clock" && [info exists ::clock_spef]} {
+    set file $::clock_spef
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $file
+  }
+  est::set_parasitics_src placement
+}
 
-if {$step in {bist func shift}} {
+
+if {$swap_only} {
+  # Clock trims and threshold swaps on the routed database
+  if {$step ni {trim bist shift}} {
+    error "eco: unknown swap step $step"
+  }
+  read_mode [expr {$step eq "trim" ? "func" : $step}]
+  read_parasitics
+  set before [snapshot]
+  report_state "$step before"
+  switch $step {
+    trim {
+      # The skew trim of the global route stage, now with the wires, and
+      # ring_clk brought to clk's mean, since shift times them as one clock
+      trim_clock_skew clk 5.0
+      balance_clock_mean ring_clk [mean_clock_arrival clk slow] 5.0
+      fix_setup $setup_margin 4
+      fix_hold_swap $hold_margin 30 4
+    }
+    bist {
+      fix_setup $setup_margin 4
+      fix_hold_swap $hold_margin 30 4
+    }
+    shift {
+      fix_hold_swap $hold_margin 30 4
+    }
+  }
+  report_state "$step after"
+  set changed [changed_nets $before]
+  if {[llength $changed]} {
+    error "eco: swap step $step changed [llength $changed] nets"
+  }
+  write_db $eco_out
+  puts "eco: wrote $eco_out"
+} elseif {$step in {bist func shift}} {
   read_mode $step
   remove_fillers
   read_parasitics

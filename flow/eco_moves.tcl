@@ -264,6 +264,21 @@ proc movable_cell {inst} {
   return 1
 }
 
+# Parasitics again after threshold swaps. A swap through OpenDB leaves the
+# nets of the swapped cells with parasitics that no longer match a fresh
+# session: on close-2's tree database, 400 setup swaps read hold -17.0 ps in
+# the session and +4.0 ps after a new estimate or in a new session. The
+# calling script defines refresh_parasitics for its stage; without it the
+# placement estimate is taken again. Scope clock: only the clock arrivals
+# are read next, so only the clock nets need their wires.
+proc parasitics_after_swaps {{scope all}} {
+  if {[info commands ::refresh_parasitics] ne ""} {
+    ::refresh_parasitics $scope
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc swap_master {inst name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -304,6 +319,9 @@ proc fix_setup {margin rounds} {
     }
     puts "eco: setup round $round: [llength $paths] endpoints below $margin ps, $count cells to a faster flavour"
     incr swapped $count
+    if {$count} {
+      parasitics_after_swaps
+    }
     if {!$count} {
       break
     }
@@ -557,10 +575,156 @@ proc trim_clock_skew {clock_name threshold {target ""}} {
       }
     }
     incr swapped $changed
+    if {$changed} {
+      parasitics_after_swaps clock
+    }
   }
   set arrivals [sink_arrivals $clock_name]
   lassign [spread $arrivals] mean earliest latest
   puts [format "clock trim: %s %d buffers swapped, mean %.1f ps, range %.1f to %.1f ps" $clock_name $swapped $mean $earliest $latest]
+  return $swapped
+}
+
+# Bring a clock tree's mean insertion to a target by the threshold flavour
+# of the buffers that every sink shares, root first, one swap at a time. A
+# swap that overshoots further than it started is taken back. The level
+# trim above moves each level's buffers together, and took ring_clk from
+# 73 ps after clk's mean to 57 ps before it in close-2's global route.
+proc balance_clock_mean {clock_name target threshold} {
+  set block [ord::get_db_block]
+  set arrivals [sink_arrivals $clock_name]
+  lassign [spread $arrivals] mean earliest latest
+  puts [format "clock balance: %s mean %.1f ps, target %.1f ps" $clock_name $mean $target]
+  set sinks [dict size $arrivals]
+
+  # Buffers above every sink, with their distance from the root
+  set counts [dict create]
+  set depth [dict create]
+  dict for {pin time} $arrivals {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set steps {}
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set node [$driver getInst]
+      lappend steps $node
+      set input [$node findITerm A]
+      if {$input eq "NULL"} {
+        set input [$node findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    set level [llength $steps]
+    foreach node $steps {
+      dict incr counts [$node getName]
+      dict set depth [$node getName] $level
+      incr level -1
+    }
+  }
+  set shared {}
+  dict for {name count} $counts {
+    if {$count == $sinks} {
+      lappend shared [list [dict get $depth $name] $name]
+    }
+  }
+  set swaps 0
+  foreach item [lsort -integer -index 0 $shared] {
+    set inst [$block findInst [lindex $item 1]]
+    while {abs($mean - $target) > $threshold} {
+      set master_name [[$inst getMaster] getName]
+      if {![string match BUF* $master_name]} {
+        break
+      }
+      set next [flavour_swap $master_name [expr {$mean > $target}]]
+      if {$next eq ""} {
+        break
+      }
+      swap_master $inst $next
+      parasitics_after_swaps clock
+      set offset [expr {$mean - $target}]
+      lassign [spread [sink_arrivals $clock_name]] now
+      if {abs($now - $target) >= abs($offset)} {
+        swap_master $inst $master_name
+        parasitics_after_swaps clock
+        break
+      }
+      set mean $now
+      incr swaps
+    }
+  }
+  lassign [spread [sink_arrivals $clock_name]] mean earliest latest
+  puts [format "clock balance: %s %d swaps, mean %.1f ps, range %.1f to %.1f ps" $clock_name $swaps $mean $earliest $latest]
+  return $swaps
+}
+
+# Hold by threshold flavour, which moves no pin: the cells of each path
+# under the margin go to the next slower flavour where the worst setup
+# slack through the cell's output stays above the floor
+proc fix_hold_swap {margin floor rounds} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names [dict create]
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+      incr ends
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && $inst ne ""} {
+          dict set names [$inst getName] 1
+        }
+      }
+    }
+    if {!$ends} {
+      break
+    }
+    # Setup slack is read after the hold search, which it would free, and
+    # for every cell before any swap, so that timing updates once a round
+    set chosen {}
+    foreach name [dict keys $names] {
+      set inst [$::block findInst $name]
+      if {![movable_cell $inst]} {
+        continue
+      }
+      set slower [flavour_swap [[$inst getMaster] getName] 0]
+      if {$slower eq ""} {
+        continue
+      }
+      set worst ""
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set slack [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      if {$worst eq "" || $worst < $floor} {
+        continue
+      }
+      lappend chosen $inst $slower
+    }
+    set count 0
+    foreach {inst slower} $chosen {
+      swap_master $inst $slower
+      incr count
+    }
+    puts "eco: hold swap round $round: $ends endpoints below $margin ps, $count cells to a slower flavour"
+    incr swapped $count
+    if {$count} {
+      parasitics_after_swaps
+    }
+    if {!$count} {
+      break
+    }
+  }
   return $swapped
 }
 

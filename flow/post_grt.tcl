@@ -2,6 +2,13 @@
 
 source [file join [file dirname [info script]] eco_moves.tcl]
 
+# After threshold swaps, estimate again: from placement first, since the
+# resizer stops on the routes' estimate alone after swaps (EST-0104)
+proc ::refresh_parasitics {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
 # The stage reads the written constraints, which lack the clock arrival
 # procedures that the trim uses
 source /opt/signoff/sdc.tcl
@@ -21,10 +28,10 @@ report_state "post_grt before"
 # Trim the clk tree with the global routes' parasitics. Its skew was 45 ps
 # with placement estimates after the tree in run base, 68 ps here in the
 # first closure run and 99 ps after routing in route-2, so the trim waits
-# for the routes. Then bring the ring_clk tree to clk's mean the same way,
-# since shift times the two trees as one clock.
+# for the routes. Then bring the ring_clk tree to clk's mean by the buffers
+# that all its sinks share, since shift times the two trees as one clock.
 trim_clock_skew clk 5.0
-trim_clock_skew ring_clk 5.0 [mean_clock_arrival clk slow]
+balance_clock_mean ring_clk [mean_clock_arrival clk slow] 5.0
 
 # Estimate from placement first and then from the routes again. With the
 # routes' estimate alone after the master swaps, the resizer stops with
