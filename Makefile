@@ -132,18 +132,21 @@ eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 # for the variant. It starts from the detailed route's database, before the
 # base run's own final report.
 SWAP_FROM ?= $(RESULTS)
-SWAP_RUN   = $(ECO_ORFS) ECO_SWAP=1 run RUN_SCRIPT=flow/eco.tcl
+# The trim step comes first: it extracts, and the others read its extraction
+SWAP_STEPS ?= trim bist shift
+SWAP_RUN   = ECO_SWAP=1 $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
 eco-swap: $(if $(filter $(RESULTS),$(SWAP_FROM)),route)
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/dmd_engine/eco $(WORK)/reports/asap7/dmd_engine/eco $(WORK)/objects/asap7/dmd_engine/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(SWAP_FROM)/1_2_yosys.v $(SWAP_FROM)/1_synth.odb $(ECO_RESULTS)/
-	for step in trim bist shift; do \
-	  case $$step in trim) in=$(abspath $(SWAP_FROM))/5_route.odb;; bist) in=$(abspath $(ECO_RESULTS))/6_eco_trim.odb;; shift) in=$(abspath $(ECO_RESULTS))/6_eco_bist.odb;; esac; \
+	in=$(abspath $(SWAP_FROM))/5_route.odb; \
+	for step in $(SWAP_STEPS); do \
 	  ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$(abspath $(ECO_RESULTS))/6_eco_$$step.odb \
 	    $(SWAP_RUN) RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
 	  grep -q "^eco: wrote" $(WORK)/logs/asap7/dmd_engine/eco/6_eco_$$step.log || { echo "eco-swap: FAIL step $$step"; exit 1; }; \
-	done
-	cp $(ECO_RESULTS)/6_eco_shift.odb $(ECO_RESULTS)/6_1_fill.odb
+	  in=$(abspath $(ECO_RESULTS))/6_eco_$$step.odb; \
+	done; \
+	cp $$in $(ECO_RESULTS)/6_1_fill.odb
 	cp $(SWAP_FROM)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(SWAP_FROM)/5_route.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
@@ -259,16 +262,17 @@ views-check:
 	if [ -n "$$failed" ]; then echo "check_views: FAIL in$$failed"; exit 1; fi; \
 	echo "check_views: PASS, every view in $(VIEWS)"
 
-# Full sign-off from scratch: the flow to GDS, the views, the sign-off
-# command and the project's own checks. The views and checks run even if
-# one of them fails, and the target fails at the end.
+# Full sign-off from scratch: the flow to the detailed route, the swap-only
+# ECO to GDS, the views, the sign-off command and the project's own checks,
+# all on the ECO's database. The views and checks run even if one of them
+# fails, and the target fails at the end.
 signoff:
 	$(MAKE) clean
 	rm -rf $(VIEWS)
-	$(MAKE) final
+	$(MAKE) eco-swap
 	@status=0; \
-	$(MAKE) views || status=1; \
-	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) views FROM=$(ECO_RESULTS) || status=1; \
+	$(MAKE) signoff-checks FROM=$(ECO_RESULTS) || status=1; \
 	exit $$status
 
 SIGNOFF_CHECKS = signoff-run scan-final fourstate-final vt-share-final utilization chains clock-tree
@@ -283,7 +287,7 @@ signoff-checks:
 	echo "signoff: PASS, all $(words $(SIGNOFF_CHECKS)) checks"
 
 signoff-run:
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) -D results=$(FROM)
 
 scan-final:
 	tests/scan/run_scan_shift.sh $(FROM)/6_final.v

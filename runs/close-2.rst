@@ -1,0 +1,107 @@
+close-2: the closure pass from synthesis, with the swap-only ECO
+=================================================================
+
+Main at commit d8795d4 (every RTL change after the freeze: the counter
+clear, HEAD_TIME for every HORIZON, the partner-stale head at a decision
+point; and every flow change of close-1) taken from synthesis through the
+clock tree; global route with the hook of commit 0b5a2a4; detailed route at
+12 threads (`ROUTE_CORES`); then the swap-only ECO of commit 7fbf68d on the
+routed database. Steps at 8 threads unless named. One machine, nothing
+heavy beside the detailed route.
+
+Synthesis and placement
+-----------------------
+
+128,472 cells at synthesis (close-1: 130,046; route-2's frozen RTL:
+131,605). Placement ran with the scan_enable budget of close-1.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   post_cts: mean insertion at SS clk 388.8 ps, ring_clk 175.7 ps
+   post_cts: 7 delay buffers ahead of the ring_clk tree, mean insertion at SS now 393.7 ps
+
+The flow's setup repair after the tree started at -127.3 ps (TNS -29.3 ns)
+and ended at -46.3 ps (TNS -9.5 ns, 366 endpoints, a commit divider's
+remainder worst); close-1 had started at -92.0 ps. Hold repair inserted
+2,661 buffers (close-1: 2,659). The shift-mode session took hold from
+-56.7 ps at 36 endpoints to +10.0 ps with 86 buffers.
+
+Global route
+------------
+
+Pin access 657 s, routing 440 s, no overflow (30.12% of the resources; M2
+47.2%, M3 38.5%, M4 37.4%). The flow's repair inserted 880 buffers for slew
+and capacitance; its setup repair went from -219.4 to -116.6 ps (TNS
+-15.0 ns, 770 endpoints), stuck from the 1,500th pass on
+`u_commit.u_datapath.q[25]`; hold repair inserted 82 buffers (RSZ-0064 at
++1.6 ps). The hook (34 minutes) then read, in its own session:
+
+.. code-block:: text
+
+   eco: post_grt before   worst slack max -118.3   min 1.6   tns max -15276.6
+   clock trim: clk mean 366.4 ps, range 342.1 to 420.2 ps
+   clock trim: clk 1598 buffers swapped, mean 318.7 ps, range 306.1 to 335.5 ps
+   clock trim: ring_clk mean 392.1 ps, range 384.4 to 442.8 ps
+   clock trim: ring_clk 28 buffers swapped, mean 261.8 ps, range 257.0 to 304.0 ps
+   eco: post_grt after    worst slack max -106.8   min 4.3   tns max -2342.6
+
+A new session on the written database with the same guides read back
+(5_1_grt.odb, route.guide) read something else:
+
+.. code-block:: text
+
+   worst slack max -24.0   min -51.9   tns max -65.9
+   clk      mean 276.0 ps, range 251.6 to 300.1 ps
+   ring_clk mean 286.3 ps
+
+Threshold swaps through OpenDB leave the session's timing off
+-------------------------------------------------------------------
+
+The hook, the ECO and the clock trims swap cells to another threshold
+flavour through OpenDB, and measured the result in the same session. A
+trial on close-2's tree database settled which reading is right: 400 cells
+of the worst setup paths to a faster flavour read setup -40.0 ps and hold
+-17.0 ps in the session, and -40.5 and +4.0 ps both after a new placement
+estimate in the same session and in a new session on the written database.
+The swap through the timer's own `replace_cell` gave the same -17.0 ps,
+and invalidating the delays alone, or another parasitics source, did not
+change it; only estimating the parasitics again did. So the nets of the
+swapped cells keep parasitics that a fresh estimate does not give, and
+every measurement after a swap, until the next estimate, was off: the
+trim's levels, its ring_clk target, the setup rounds after the first, and
+the resizer's hold repair after the swaps. That explains the trim's
+"falling mean" of close-1 (95 ps) and close-2 (48 ps) and the ring_clk
+overshoot above, and the hold buffers that close-2's hook inserted (620 and
+293) against a timing that a new session does not see.
+
+The repair procedures (flow/eco_moves.tcl) now read the parasitics again
+after every round of swaps: the flow's global-route hook estimates from
+placement and then from the routes; the ECO reads its extraction again,
+the clock nets' part only during the clock trims. ring_clk is brought to
+clk's mean by the buffers that all its sinks share, one swap at a time
+(`balance_clock_mean`). On close-2's tree database with placement
+estimates the trim step then read the same figures in its session and in a
+new one:
+
+.. code-block:: text
+
+   clock trim: clk mean 388.8 ps, range 367.0 to 413.1 ps
+   clock trim: clk 180 buffers swapped, mean 389.4 ps, range 383.6 to 394.2 ps
+   clock balance: ring_clk mean 395.5 ps, target 389.4 ps
+   clock balance: ring_clk 1 swaps, mean 387.9 ps, range 378.8 to 442.0 ps
+   eco: trim after   worst slack max -30.9   min 8.4   tns max -350.0
+   new session:      worst slack max -30.9   min 8.4   tns max -350.0
+
+The hook's hold loop (a buffer before each endpoint that the resizer
+leaves, made inside the router's incremental window) inserted one buffer
+in close-2; on close-0's database it had inserted 1,597 and taken hold from
+-40.6 to +7.4 ps. Made outside the window, the new nets crashed the router
+during legalization (addDirtyNet), which is why they are made inside.
+
+Detailed route
+--------------
+
+(filled in below)
