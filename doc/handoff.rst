@@ -642,18 +642,55 @@ change stay locked while the rest are legalized, and the wires of every
 net whose pins changed or moved are removed for the route step. The logs
 are `build/flow/logs/asap7/dmd_engine/eco/6_eco_*.log`.
 
-The route step does not complete on this machine yet: detailed routing of
+The route step has not completed on this machine: detailed routing of
 the whole design with the unchanged nets' wires in place ran out of memory
-(run eco-1, runs/eco-1.rst). Until it does, `make signoff` and the sign-off
-configuration use the flow's own final database, and `make eco` stands
-apart.
+(run eco-1, runs/eco-1.rst), and it has not been run again since the power
+grid's V1 cuts were spaced out (runs/close-1.rst). `make eco` therefore
+stands apart from `make signoff`.
+
+Swap-only ECO
+~~~~~~~~~~~~~
+
+`make eco-swap` changes threshold flavours only, which moves no pin and no
+wire, so no route step follows it. It starts from the detailed route's
+database (`SWAP_FROM`, by default the flow's own `base` results, which it
+builds first) and runs the steps of `SWAP_STEPS` in turn, one session each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Mode
+     - Does
+   * - `trim`
+     - func
+     - extracts the wires (the other steps read this extraction again);
+       trims the clk tree's skew by its buffers' flavour, level by level
+       from the root, against the starting mean; brings ring_clk's mean to
+       clk's by the buffers that all its sinks share; setup by faster
+       flavours; hold by slower flavours where the cell's setup slack
+       stays above 30 ps
+   * - `bist`
+     - bist
+     - setup and hold by flavour
+   * - `shift`
+     - shift
+     - hold by flavour
+
+After every round of swaps the session reads the parasitics again: a swap
+made through OpenDB leaves the swapped cells' nets with parasitics that a
+new session does not give (runs/close-2.rst). A step that changes a net
+stops with an error. The flow's final report and GDS merge then run in the
+`eco` variant, `build/flow/results/asap7/dmd_engine/eco/`.
 
 Sign-off run
 ------------
 
 `make signoff` starts from nothing. It removes `build/flow/` and
-`build/views/`, runs the flow to GDS with `make final`, writes the views,
-and then runs these checks in turn. Each check runs even if an earlier one
+`build/views/`, runs the flow to the detailed route and the swap-only ECO
+to GDS with `make eco-swap`, writes the views of the ECO's database, and
+then runs these checks in turn on it (`FROM` is the `eco` results, and
+`signoff-run` passes it to the sign-off command as `-D results=`). Each check runs even if an earlier one
 failed, and the target ends with `signoff: PASS` or with a FAIL line that
 names the checks that failed. `make signoff-checks` runs only the checks,
 on the results that are there.
@@ -665,7 +702,7 @@ on the results that are there.
      - Check
      - Input
    * - `signoff-run`
-     - `signoff run signoff/dmd_engine.toml`
+     - `signoff run signoff/dmd_engine.toml -D results=FROM`
      - the files that the configuration names
    * - `scan-final`
      - `tests/scan/run_scan_shift.sh`
