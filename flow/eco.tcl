@@ -115,6 +115,9 @@ if {$swap_only} {
       # ring_clk brought to clk's mean, since shift times them as one clock
       trim_clock_skew clk 5.0
       balance_clock_mean ring_clk [mean_clock_arrival clk slow] 5.0
+      set_max_transition $max_slew [current_design]
+      fix_electrical 3 0
+      set_max_transition 320 [current_design]
       fix_setup $setup_margin 4
       fix_hold_swap $hold_margin 30 4
     }

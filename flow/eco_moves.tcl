@@ -344,7 +344,9 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
-proc fix_electrical {rounds} {
+# Drivers of nets over the slew or capacitance limit to a faster flavour,
+# and then to a stronger drive unless only flavours may change
+proc fix_electrical {rounds {stronger 1}} {
   set changed 0
   for {set round 0} {$round < $rounds} {incr round} {
     set pins [electrical_violators]
@@ -373,7 +375,7 @@ proc fix_electrical {rounds} {
       }
       set master_name [[$inst getMaster] getName]
       set next [flavour_swap $master_name 1]
-      if {$next eq ""} {
+      if {$next eq "" && $stronger} {
         set next [stronger_cell $master_name]
       }
       if {$next ne ""} {
@@ -383,6 +385,9 @@ proc fix_electrical {rounds} {
     }
     puts "eco: electrical round $round: [llength $pins] pins over a limit, $count drivers changed"
     incr changed $count
+    if {$count} {
+      parasitics_after_swaps
+    }
     if {!$count} {
       break
     }
