@@ -232,6 +232,17 @@ registers' mean at the slow corner (within 10 ps). On the place-2 database
 this put the latest SRAM clock at 239 ps against a register mean of 215 ps,
 where the gates on leaves gave 408 ps.
 
+In shift mode both clocks come from one tester source, so the ring_clk
+tree is delayed at its root by a chain of BUFx4 cells until its mean
+insertion reaches clk's (flow/post_cts.tcl), and a shift-mode session
+repairs hold after the tree (flow/cts_shift.tcl). After global route the
+clk tree's skew is trimmed by the threshold flavour of its buffers, level
+by level from the root, against the tree's starting mean, and ring_clk is
+brought to clk's mean by the flavour of the buffers that all its sinks
+share (flow/post_grt.tcl); the swap-only ECO does the same again with the
+extracted wires. A flavour swap moves no pin. The aim is 40 ps of skew and
+about 300 ps of insertion; the figures of each run are in its record.
+
 The port delays count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built, before timing repair.
 
