@@ -57,17 +57,6 @@ proc read_parasitics {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    # The clock nets alone as well, which the clock trims read again after
-    # each level of swaps
-    set nets {}
-    foreach net [$::block getNets] {
-      if {[$net getSigType] eq "CLOCK"} {
-        lappend nets [$net getName]
-      }
-    }
-    set ::clock_spef [file rootname $spef]_clock.spef
-    write_spef -nets $nets $::clock_spef
-    puts "eco: [llength $nets] clock nets in $::clock_spef"
   }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -82,21 +71,21 @@ proc read_parasitics {} {
 # Repair moves
 source [file join [file dirname [info script]] eco_moves.tcl]
 
-# After threshold swaps: the estimates, and the extraction over them; for
-# the clock trims the clock nets' extraction only, which reads in seconds
+# After threshold swaps: the estimates, and the extraction over them. A
+# SPEF of the clock nets alone, for the clock trims, crashed the extractor's
+# writer (write_spef -nets with the 1,000-odd clock net names), so every
+# refresh reads the whole extraction.
 proc refresh_parasitics {{scope all}} {
+  set start [clock seconds]
   estimate_parasitics -placement
   if {![info exists ::spef]} {
     return
   }
-  set file $::spef
-  if {$scope eq "clock" && [info exists ::clock_spef]} {
-    set file $::clock_spef
-  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $file
+    read_spef -corner $corner $::spef
   }
   est::set_parasitics_src placement
+  puts "eco: parasitics read again in [expr {[clock seconds] - $start}] s"
 }
 
 
