@@ -73,7 +73,7 @@ source [file join [file dirname [info script]] eco_moves.tcl]
 
 # After threshold swaps: the estimates, and the extraction over them. A
 # SPEF of the clock nets alone, for the clock trims, crashed the extractor's
-# writer (write_spef -nets with the 1,000-odd clock net names), so every
+# writer (write_spef -nets with the names of the clock nets), so every
 # refresh reads the whole extraction.
 proc refresh_parasitics {{scope all}} {
   set start [clock seconds]
