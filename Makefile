@@ -132,8 +132,10 @@ eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 # for the variant. It starts from the detailed route's database, before the
 # base run's own final report.
 SWAP_FROM ?= $(RESULTS)
-# The trim step comes first: it extracts, and the others read its extraction
-SWAP_STEPS ?= trim bist shift
+# The trim step comes first: it extracts, and the others read its
+# extraction. By default the trim step alone: on close-2's routed database
+# the misses in bist and shift were the endpoints of func's (runs/close-2.rst)
+SWAP_STEPS ?= trim
 SWAP_RUN   = ECO_SWAP=1 $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
 eco-swap: $(if $(filter $(RESULTS),$(SWAP_FROM)),route)
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/dmd_engine/eco $(WORK)/reports/asap7/dmd_engine/eco $(WORK)/objects/asap7/dmd_engine/eco

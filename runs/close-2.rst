@@ -104,4 +104,53 @@ during legalization (addDirtyNet), which is why they are made inside.
 Detailed route
 --------------
 
-(filled in below)
+12 threads, the power grid's M1-M2 cuts at the 0.54 um pitch of close-1.
+From the router's log (elapsed time, router's own memory figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed
+     - Memory at its end (peak so far)
+   * - pin access
+     -
+     - 8.0 min
+     - 1.9 GB
+   * - 0
+     - 44,473
+     - 27.6 min
+     - 29.4 GB (31.7 GB)
+   * - 1
+     - 6,249
+     - 33.0 min
+     - 30.1 GB (34.2 GB)
+   * - 2
+     - 4,485
+     - 22.3 min
+     - 29.3 GB (34.2 GB)
+   * - 3
+     - 119
+     - 10.1 min
+     - 29.2 GB
+   * - 4
+     - 0
+     - 0.9 min
+     - 29.2 GB
+
+`detailed_route` took 1 h 34 min (6,173 s) and the step 1 h 45 min; the
+process peaked at 35.0 GB resident (its own report; the 15-second sampler
+saw 33.4 GB). route-2, with the rail cuts at pdngen's minimum pitch, peaked
+at 43.8 GB at 8 threads and took 2 h 33 min. The router's peak is 34.2 GB
+against the aim of 32 GB: under it at the end of the first pass, over it
+during the second. Whether 8 threads stay under 32 GB is not measured. The
+M4 spacing at the time bank's pin of route-1 and route-2 did not come back:
+the route ends with no violation, with the time and state banks 0.576 um
+apart. The ECO's reroute (make eco's route step) was not run.
+
+.. image:: ../doc/images/close-2-routing.png
+   :width: 480
+
+The flow's final report's picture of the routed design; the notch is the
+empty northeast corner.
