@@ -154,3 +154,78 @@ apart. The ECO's reroute (make eco's route step) was not run.
 
 The flow's final report's picture of the routed design; the notch is the
 empty northeast corner.
+
+Sign-off run on the routed database (base)
+------------------------------------------
+
+`signoff run signoff/dmd_engine.toml --record -j 8` on the flow's own final
+database (`base`), 09:18 to 10:13 UTC. Its record in runs/signoff.csv was
+overwritten by a checkout before it was copied, so the figures below are
+from its report (build/signoff/base/report.json) and its printed lines;
+runs/signoff.csv holds the ECO database's run (below).
+
+.. code-block:: text
+
+   PASS  lock, placement, grid, size, structure, design, bench, coverage,
+         lvs, equiv, crossings, power, macros, gatesim, parasitics, corners,
+         ir, drc, exceptions, constrained, clocks, sdc, mutants, goals
+   FAIL  electrical  19 of 20: nothing fails under the pending row (removed)
+   FAIL  rtl         4 of 6: 4469 of 15951 registers' next states differ
+                     from the RTL; 1049 of 2150 macro inputs differ
+   OPEN  routing     rules/Lef58EolKeepOut/M4 and Metal_Spacing/M4: 1 each,
+                     VDD and _000979_ at 40.504 97.485 um
+   OPEN  slack       setup func/SS -111.6 ps, 79 of 32,946 endpoints, 2.358 ns
+                     in all (bist the same); hold FF -5.1 ps, 7 endpoints
+                     (func, bist, shift)
+   SIGNOFF FAIL dmd_engine (not signed off): 24 passed; failed: rtl,
+         electrical; open: routing, slack
+
+Against route-2: the slew misses (240 pins at SS) and the port buffers are
+gone (electrical passes); shift-mode hold (-144 ps) and removal (-55 ps)
+are gone; the router's M4 spacing at the time bank's pin is gone, and a new
+one, next to a VDD rail, appeared, which the router did not report. Setup
+is worse (-111.6 against -57.6 ps, but 79 against 173 endpoints and 2.36
+against 2.48 ns in all). IR drop 2.09%, power 95.9 mW, 128,450 cells at
+synthesis, 138,508 placed.
+
+The worst setup path runs from a commit lane's product register to
+`u_commit.u_datapath.q[25]`, the sum of the three lanes: 0.457 ns of launch
+clock against 0.377 ns of capture clock (80 ps of skew against it) and a
+carry chain of MAJ cells, all SLVT. The flow maps the 28-bit add as a
+ripple of majority cells; at placement the same path read -37.7 ps with
+54 ps of skew.
+
+The rtl check failed here and passed on route-2. The synthesis of this run
+re-encoded the queue's state register: `u_queue.state` is 3 bits in the
+RTL and 5 registers in the netlist (Yosys's FSM pass), and 200 RTL
+registers have no partner. The bench passes on the final netlist (gatesim,
+all 12 runs) and equiv passes. Keeping the encoding (an `fsm_encoding`
+attribute or the FSM pass off) needs a new synthesis and is open.
+
+Swap-only ECO
+-------------
+
+`make eco-swap` with the trim step only, on the routed database
+(`SWAP_STEPS` was trim, bist and shift; the run was stopped after the trim
+step, since the base run's misses in bist and shift were the endpoints of
+func's, and the default is now the trim step). Extraction took about a
+minute; each read of the whole extraction again about two (16 reads).
+
+.. code-block:: text
+
+   eco: trim before   worst slack max -111.6   min -5.1   tns max -2358.1
+   clock trim: clk mean 390.1 ps, range 371.3 to 469.0 ps
+   clock trim: clk 66 buffers swapped, mean 383.3 ps, range 367.1 to 408.0 ps
+   clock balance: ring_clk mean 321.6 ps, target 383.3 ps
+   clock balance: ring_clk 7 swaps, mean 379.2 ps, range 370.7 to 435.2 ps
+   eco: electrical round 0: 102 pins over a limit, 21 drivers changed
+   eco: setup round 0: 99 endpoints below 12 ps, 107 cells to a faster flavour
+   eco: setup round 1: 62 endpoints below 12 ps, 0 cells to a faster flavour
+   eco: hold swap round 0: 965 endpoints below 12 ps, 1815 cells to a slower flavour
+   eco: hold swap round 1: 25 endpoints below 12 ps, 17 cells to a slower flavour
+   eco: trim after    worst slack max -100.4   min 1.0   tns max -1307.3
+
+The ring_clk tree stood 62 ps before clk after routing: the global-route
+hook had trimmed it against the session's stale timing. The trim found no
+faster flavour left on the failing paths, so setup stays a matter of the
+lane sum's structure or the clock tree, not of flavours.
