@@ -10,55 +10,53 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Routed dmd_engine, run route-2](doc/images/route-2-routing.png)
+![Routed dmd_engine, run close-2](doc/images/close-2-routing.png)
 
-The picture is the routed design of run route-2, the frozen RTL (commit
-cf2cbce, flow at 7ef33f1 with the same RTL) taken to GDS in the 223.83 um L,
-drawn by the flow's final report. The router's notch is the empty northeast
-corner, and the SRAM macros stand along the west and south edges.
+The picture is the routed design of run close-2 (runs/close-2.rst): main
+at commit d8795d4, the RTL with its three changes after the freeze, taken
+from synthesis to GDS in the 223.83 um L, drawn by the flow's final report.
+The router's notch is the empty northeast corner, and the SRAM macros stand
+along the west and south edges.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit cf2cbce
-(doc/spec.rst, "RTL freeze") and has since changed three times, each for a
-failing bench check: CYCLES counts the cycle of a counter clear, HEAD_TIME
-answers every HORIZON, and a partner-stale head is dropped only at a
-decision point (the last two found by the protocol models,
-doc/verification.rst). Every listed run of the testbench passes. The
-latest GDS with a full sign-off run is route-2, of the RTL as frozen
-(runs/signoff.csv, runs/route-2.rst): 24 checks pass, drc, lvs, ir, power,
-gatesim and equiv among them. Open:
+The design is **not signed off**. Figures below name their runs; close-2's
+come from the flow of commits d8795d4 (to the clock tree), 0b5a2a4 (global
+route hook) and 7fbf68d to 7784583 (swap-only ECO).
 
-- route-2: setup -57.6 ps at SS (173 endpoints), hold -4.8 ps at FF
-  (3 endpoints), setup -44.4 ps in bist, shift-mode hold -144 ps and
-  removal -55 ps, 240 pins over the slew limit at SS, five scan ports
-  without a buffer, one M4 spacing violation at a macro pin, and 99.3 ps of
-  clk skew at SS against the plan's 40 ps.
-- The closure pass close-1 (runs/close-1.rst) reached global route with
-  the fixes for these: the scan ports buffered at their pins, the ring_clk
-  tree balanced to clk's (shift hold +10.0 ps after a shift-mode session),
-  the time and state banks apart, and a skew trim by buffer flavour after
-  global route. It stopped there on an error of the new hook, since fixed
-  and run on another database (where its hold repair inserted no buffer and
-  left -10.1 ps), and has no detailed route. Setup read
-  -50.0 ps at global route before the hook.
-- The detailed router's memory (43.8 GB on route-2, aim under 32 GB):
-  3.55 million V1 cuts between the M1 and M2 rails were most of the
-  router's shapes; with them spaced 0.54 um apart its memory at a tenth of
-  the first pass fell from 14.5 to 10.2 GB, but a full route with the
-  change has not run.
+- close-2 routed with no router violation in 1 h 34 min at 12 threads;
+  the router peaked at 34.2 GB (route-2: 43.8 GB at 8 threads), above the
+  32 GB aim during its second pass.
+- The full sign-off run on close-2's base database: 24 checks pass,
+  electrical among them (route-2's 240 slew misses and five unbuffered
+  scan ports are gone), shift-mode hold and removal are met, and route-2's
+  M4 spacing at the time bank is gone. Open or failing: setup -111.6 ps at
+  SS in func and bist (79 endpoints, the commit datapath's lane sum, whose
+  28-bit add is a chain of majority cells, with 80 ps of clock skew against
+  it); hold -5.1 ps at FF (7 endpoints); one M4 spacing beside a VDD rail
+  that the router did not report; and the rtl check, because synthesis
+  re-encoded the queue's state register (the bench passes on the final
+  netlist, and equiv passes).
+- The swap-only ECO (`make eco-swap`) trimmed the clk tree from 97.7 to
+  40.9 ps of spread at SS, brought ring_clk to clk's mean, and left setup
+  at -100.4 ps and hold at +1.0 ps in its own session; no faster flavour is
+  left on the failing paths. Its database's sign-off run is in
+  runs/signoff.csv (see runs/close-2.rst for its result).
+- A finding about the flow's own measurements: threshold swaps made through
+  OpenDB left the session's timing off until the parasitics were estimated
+  again (hold -17.0 ps in the session, +4.0 ps in a new one). The skew
+  trim's apparent falling mean and the ring_clk overshoot of close-1 and
+  close-2 came from it; the repair procedures now read the parasitics again
+  after every round of swaps.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
-- The three RTL changes after the freeze are in no routed layout yet.
 - The RTL keeps halo-walk entries beyond the window, against the
   specification's "Time window and counters" (doc/testbench.rst, "Known
   misses"), and events of one particle at one tick with a copy and a local
   partner are an open case of the specification (doc/spec.rst, "Events at
   one tick").
 
-`signoff/pending` lists every open sign-off item with its figure. The
-table's figures name their runs; route-2's layout comes from commit 7ef33f1
-(RTL as frozen), place-6's from commit b92daff, and the records are in
-`runs/`.
+`signoff/pending` lists every open sign-off item with its figure, and the
+records are in `runs/`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -67,18 +65,18 @@ table's figures name their runs; route-2's layout comes from commit 7ef33f1
 | Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, read from MAX_COMMIT_LATENCY (the pop is seen at no port or macro pin) | bench, every run, RTL of commit f5785fa |
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 31 cycles at the macro pins on a well capture, an upper bound that also counts the walk request | bench run `physics` under the macro clocking bench, RTL of commit f5785fa |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
-| Core clock after routing | 1.111 ns | **-57.6 ps** at SS (173 of 32,992 endpoints); bist -44.4 ps; +12.3 ps after eco-1's moves, before its routing | run route-2, full sign-off run (runs/signoff.csv), commit 7ef33f1; run eco-1 |
-| Hold at FF | 8 ps uncertainty | -4.8 ps at 3 queue SRAM inputs; shift mode -144 ps at 27 endpoints, removal -55 ps | run route-2, full sign-off run |
+| Core clock after routing | 1.111 ns | **-111.6 ps** at SS in func and bist (79 of 32,946 endpoints, 2.36 ns in all); -100.4 ps after the swap-only ECO in its own session | run close-2, sign-off run on the base database (runs/close-2.rst); close-2's ECO |
+| Hold at FF | 8 ps uncertainty | -5.1 ps at 7 endpoints in each mode; shift-mode hold and removal otherwise met; +1.0 ps after the swap-only ECO in its own session | run close-2, sign-off run on the base database; close-2's ECO |
 | Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | **99.3 ps** at SS and 78.8 ps at FF, insertion 369.0 and 225.9 ps | route-2, scripts/clock_tree_report.tcl |
-| SLVT share | at most 35% of cells | 6.4% placed (place-6), 7.9% in route-2's final database | runs place-6 and route-2, `make vt-share-final` |
-| Scan | 16 chains within 10% | 16 chains of 987 to 988 flops; every chain shifts as traced in a simulation of route-2's final netlist | runs place-6 and route-2, `make chains` and `make scan-final` |
-| Starting utilization | 54% of the L's core | 54.0% at synthesis, 57.2% placed, 58.9% final | runs place-6 and route-2, `make utilization` |
-| Size | about 50,000 cells | 131,605 cells at synthesis, **2.6 times the plan** | run place-5 |
-| Static IR drop | 3% per rail | passes (`ir`, 2 of 2 items) | run route-2, full sign-off run |
-| Layout rules and LVS | clean | `drc` and `lvs` pass; the router left one M4 spacing violation at a macro pin (`routing`) | run route-2, full sign-off run |
-| Power | figure recorded | 97.0 mW in func with the workload's activity | run route-2, full sign-off run |
-| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on route-2's netlist (`gatesim`, 24 of 24 items) | bench runs `bist`, `bist_fault`; run route-2, full sign-off run |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 97.7 ps at SS before the ECO's trim (mean 390.1 ps), **40.9 ps** after it (mean 383.3 ps), with the extracted wires | run close-2, the swap-only ECO's session (runs/close-2.rst) |
+| SLVT share | at most 35% of cells | 11.9% in close-2's ECO database | run close-2, `make vt-share-final` |
+| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of close-2's ECO netlist | run close-2, `make chains` and `make scan-final` |
+| Starting utilization | 54% of the L's core | 53.2% at synthesis, 58.8% final | run close-2, `make utilization` on its ECO database |
+| Size | about 50,000 cells | 128,450 cells at synthesis, **2.6 times the plan** | run close-2, sign-off run on the base database |
+| Static IR drop | 3% per rail | 2.09% (`ir` passes) | run close-2, sign-off run on the base database |
+| Layout rules and LVS | clean | `drc` and `lvs` pass on the base database; one M4 spacing beside a VDD rail (`routing`); the ECO database's GDS misses 16 M2 shapes of the database (`lvs`) | run close-2, both sign-off runs |
+| Power | figure recorded | 95.9 mW in func with the workload's activity | run close-2, sign-off run on the base database |
+| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on close-2's base netlist (`gatesim`, 24 of 24 items) | bench runs `bist`, `bist_fault`; run close-2, sign-off run on the base database |
 | Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | `signoff run --only coverage`, commit aaf92e5 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (28 and 19 by the engine bench alone) | `signoff run --only mutants`, commit aaf92e5 |
 
