@@ -687,10 +687,13 @@ Sign-off run
 ------------
 
 `make signoff` starts from nothing. It removes `build/flow/` and
-`build/views/`, runs the flow to the detailed route and the swap-only ECO
-to GDS with `make eco-swap`, writes the views of the ECO's database, and
-then runs these checks in turn on it (`FROM` is the `eco` results, and
-`signoff-run` passes it to the sign-off command as `-D results=`). Each check runs even if an earlier one
+`build/views/`, runs the flow to GDS with `make final`, writes the views,
+and then runs these checks in turn (`signoff-run` passes `FROM` to the
+sign-off command as `-D results=`, so the checks can be pointed at the
+ECO's results). The swap-only ECO is not part of it yet: on close-2 the
+database that its session wrote had its wires rewritten (the GDS merge
+joined 19 paths that the flow's own database does not have), and its GDS
+failed drc and lvs where the flow's passed (runs/close-2.rst). Each check runs even if an earlier one
 failed, and the target ends with `signoff: PASS` or with a FAIL line that
 names the checks that failed. `make signoff-checks` runs only the checks,
 on the results that are there.

@@ -123,7 +123,28 @@ if {$swap_only} {
   if {[llength $changed]} {
     error "eco: swap step $step changed [llength $changed] nets"
   }
-  write_db $eco_out
+  # The swaps go to the input database read fresh (flow/eco_apply.tcl),
+  # since this session's extraction rewrote the wires
+  lassign $before masters_before
+  set swaps [file rootname $eco_out].swaps
+  set file [open $swaps w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {[lindex [dict get $masters_before $name] 0] ne $master_name} {
+      puts $file [list $name $master_name]
+      incr count
+    }
+  }
+  close $file
+  puts "eco: $step swapped $count cells, list in $swaps"
+  set apply [file join [file dirname [info script]] eco_apply.tcl]
+  puts [exec env ECO_IN=$eco_in ECO_OUT=$eco_out ECO_SWAPS=$swaps \
+    openroad -no_init -no_splash -exit $apply 2>@1]
+  if {![file exists $eco_out]} {
+    error "eco: $eco_out not written"
+  }
   puts "eco: wrote $eco_out"
 } elseif {$step in {bist func shift}} {
   read_mode $step
