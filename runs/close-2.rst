@@ -229,3 +229,36 @@ The ring_clk tree stood 62 ps before clk after routing: the global-route
 hook had trimmed it against the session's stale timing. The trim found no
 faster flavour left on the failing paths, so setup stays a matter of the
 lane sum's structure or the clock tree, not of flavours.
+
+Sign-off run on the ECO's database
+----------------------------------
+
+`signoff run signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco --record -j 14`,
+from 10:26 UTC; its figures are in runs/signoff.csv. Against the base run:
+
+.. code-block:: text
+
+   PASS  electrical  19 of 19
+   OPEN  slack       setup func/SS and bist/SS -100.4 ps, 41 of 32,946
+                     endpoints, 1.307 ns in all; hold met in every mode
+                     and corner
+   FAIL  lvs         gds/wires: 16 wires, vias or pins of the database are
+                     missing from the GDS (M2)
+   FAIL  drc         gds/wires as above; M2.S.6 472, M3.S.6 3,251,
+                     V1.M2.EN.2 35,333, V1.S.3 18 (on 106 of 529 windows)
+   OPEN  routing     5 of 22 items (the base run: 5 of 7)
+   OPEN  rtl         as in the base run
+   SIGNOFF FAIL dmd_engine (not signed off): 23 passed; failed: drc, lvs;
+         open: rtl, routing, slack
+
+The slack figures equal the ECO session's own. The layout failures are the
+ECO's: the GDS merge of its database joined 19 paths ("short-edged begin or
+end segments", none in the base merge), so the database that the ECO's
+session wrote after extracting had its wires rewritten. The ECO now writes
+its list of swaps and applies it to the routed database read fresh
+(flow/eco_apply.tcl). Applied to base's 5_route.odb, close-2's 2,024 swaps
+gave a database whose GDS merge joined no path (variant `ecofix`);
+`signoff run --only drc,lvs` on it: drc 3 of 3 and lvs 7 of 7 pass
+(a partial run, no sign-off; the other checks were not run on it). Until a whole sign-off
+run passes on such a database, `make signoff` uses the flow's final
+database.

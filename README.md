@@ -40,8 +40,12 @@ route hook) and 7fbf68d to 7784583 (swap-only ECO).
 - The swap-only ECO (`make eco-swap`) trimmed the clk tree from 97.7 to
   40.9 ps of spread at SS, brought ring_clk to clk's mean, and left setup
   at -100.4 ps and hold at +1.0 ps in its own session; no faster flavour is
-  left on the failing paths. Its database's sign-off run is in
-  runs/signoff.csv (see runs/close-2.rst for its result).
+  left on the failing paths. The sign-off run on its database
+  (runs/signoff.csv) agrees: setup -100.4 ps (41 endpoints), hold met in
+  every mode and corner, electrical passes; but its GDS failed drc and lvs,
+  because that session's extraction had rewritten the wires. The ECO now
+  applies its swaps to the routed database read fresh; `make signoff`
+  stays on the flow's final database until that is shown clean.
 - A finding about the flow's own measurements: threshold swaps made through
   OpenDB left the session's timing off until the parasitics were estimated
   again (hold -17.0 ps in the session, +4.0 ps in a new one). The skew
@@ -66,7 +70,7 @@ records are in `runs/`.
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 31 cycles at the macro pins on a well capture, an upper bound that also counts the walk request | bench run `physics` under the macro clocking bench, RTL of commit f5785fa |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
 | Core clock after routing | 1.111 ns | **-111.6 ps** at SS in func and bist (79 of 32,946 endpoints, 2.36 ns in all); -100.4 ps after the swap-only ECO in its own session | run close-2, sign-off run on the base database (runs/close-2.rst); close-2's ECO |
-| Hold at FF | 8 ps uncertainty | -5.1 ps at 7 endpoints in each mode; shift-mode hold and removal otherwise met; +1.0 ps after the swap-only ECO in its own session | run close-2, sign-off run on the base database; close-2's ECO |
+| Hold at FF | 8 ps uncertainty | -5.1 ps at 7 endpoints in each mode on the base database; met in every mode and corner after the swap-only ECO | run close-2, sign-off runs on the base and ECO databases |
 | Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
 | Clock skew within `clk` | about 40 ps, insertion about 300 ps | 97.7 ps at SS before the ECO's trim (mean 390.1 ps), **40.9 ps** after it (mean 383.3 ps), with the extracted wires | run close-2, the swap-only ECO's session (runs/close-2.rst) |
 | SLVT share | at most 35% of cells | 11.9% in close-2's ECO database | run close-2, `make vt-share-final` |
