@@ -11,6 +11,7 @@
     "rtl/commit_dp_multiply.v",
     "rtl/commit_isqrt.v",
     "rtl/commit_isqrt_step.v",
+    "rtl/commit_lane_total.v",
     "rtl/commit_unit.v",
     "rtl/commit_writeback.v",
     "rtl/config_ring.v",

@@ -21,7 +21,12 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNER         = WC
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+# -nofsm keeps each state register's encoding, so that every register of
+# the RTL has its partner in the netlist (close-2's synthesis re-encoded
+# u_queue.state from 3 bits to 5 registers)
+export SYNTH_ARGS     = -noabc -nofsm
+# Mapped alone for its own delay (rtl/commit_lane_total.v)
+export SYNTH_KEEP_MODULES = commit_lane_total
 export SYNTH_HIERARCHICAL = 0
 export DFF_MAP_FILE   = flow/dff_map.v
 

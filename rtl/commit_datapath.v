@@ -477,9 +477,11 @@ module commit_datapath (
     // offsets and well2 come in through lane 0.
     wire [29:0] lane_total;
 
-    assign lane_total = lane_sum[29:0] + lane_carry[29:0]
-                      + lane_sum[65:36] + lane_carry[65:36]
-                      + lane_sum[101:72] + lane_carry[101:72];
+    commit_lane_total u_lane_total (
+        .lane_sum   (lane_sum),
+        .lane_carry (lane_carry),
+        .total      (lane_total)
+    );
 
     // Core region when well2 <= core2 or 2q <= core2 + well2
     wire [29:0] core_difference;

@@ -51,6 +51,7 @@ fi
 
 datapath=(
     "$root/rtl/commit_datapath.v"
+    "$root/rtl/commit_lane_total.v"
     "$root/rtl/commit_dp_multiply.v"
     "$root/rtl/commit_isqrt.v"
     "$root/rtl/commit_isqrt_step.v"
