@@ -1,4 +1,5 @@
-# Apply a list of master swaps to a database read fresh, and write it.
+# Swaps applied to a fresh database
+
 # The swap-only ECO measures in a session that has extracted the wires,
 # and the extractor rewrites them there (close-2: the GDS merge then joined
 # 19 paths and the GDS failed drc and lvs), so its database is not written;
