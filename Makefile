@@ -264,18 +264,17 @@ views-check:
 	if [ -n "$$failed" ]; then echo "check_views: FAIL in$$failed"; exit 1; fi; \
 	echo "check_views: PASS, every view in $(VIEWS)"
 
-# Full sign-off from scratch: the flow to GDS, the views, the sign-off
-# command and the project's own checks. The views and checks run even if
-# one of them fails, and the target fails at the end. The swap-only ECO is
-# not part of it yet: on close-2 its session's database came back with
-# rewritten wires, and its GDS failed drc and lvs (runs/close-2.rst).
+# Full sign-off from scratch: the flow to the detailed route, the swap-only
+# ECO on its database, then the views, the sign-off command and the
+# project's own checks on the ECO's database. The views and checks run even
+# if one of them fails, and the target fails at the end.
 signoff:
 	$(MAKE) clean
 	rm -rf $(VIEWS)
-	$(MAKE) final
+	$(MAKE) eco-swap
 	@status=0; \
-	$(MAKE) views || status=1; \
-	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) views FROM=$(ECO_RESULTS) || status=1; \
+	$(MAKE) signoff-checks FROM=$(ECO_RESULTS) || status=1; \
 	exit $$status
 
 SIGNOFF_CHECKS = signoff-run scan-final fourstate-final vt-share-final utilization chains clock-tree
