@@ -680,20 +680,21 @@ builds first) and runs the steps of `SWAP_STEPS` in turn, one session each:
 After every round of swaps the session reads the parasitics again: a swap
 made through OpenDB leaves the swapped cells' nets with parasitics that a
 new session does not give (runs/close-2.rst). A step that changes a net
-stops with an error. The flow's final report and GDS merge then run in the
-`eco` variant, `build/flow/results/asap7/dmd_engine/eco/`.
+stops with an error. The session's own database is not written, since its
+extraction rewrites the wires (on close-2 the GDS merge then joined 19
+paths, and drc and lvs failed): each step writes its list of swaps
+(`6_eco_STEP.swaps`) and applies it to its input database read fresh
+(flow/eco_apply.tcl). The flow's final report and GDS merge then run in
+the `eco` variant, `build/flow/results/asap7/dmd_engine/eco/`.
 
 Sign-off run
 ------------
 
 `make signoff` starts from nothing. It removes `build/flow/` and
-`build/views/`, runs the flow to GDS with `make final`, writes the views,
-and then runs these checks in turn (`signoff-run` passes `FROM` to the
-sign-off command as `-D results=`, so the checks can be pointed at the
-ECO's results). The swap-only ECO is not part of it yet: on close-2 the
-database that its session wrote had its wires rewritten (the GDS merge
-joined 19 paths that the flow's own database does not have), and its GDS
-failed drc and lvs where the flow's passed (runs/close-2.rst). Each check runs even if an earlier one
+`build/views/`, runs the flow to the detailed route, the swap-only ECO
+on its database (`make eco-swap`), writes the views from the ECO's
+database, and then runs these checks in turn on it (`signoff-run` passes
+`FROM` to the sign-off command as `-D results=`). Each check runs even if an earlier one
 failed, and the target ends with `signoff: PASS` or with a FAIL line that
 names the checks that failed. `make signoff-checks` runs only the checks,
 on the results that are there.
