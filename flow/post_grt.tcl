@@ -3,8 +3,10 @@
 source [file join [file dirname [info script]] eco_moves.tcl]
 
 # After threshold swaps, estimate again: from placement first, since the
-# resizer stops on the routes' estimate alone after swaps (EST-0104)
-proc ::refresh_parasitics {} {
+# resizer stops on the routes' estimate alone after swaps (EST-0104). The
+# scope that the repair procedures pass is not used: both estimates are
+# cheap here
+proc ::refresh_parasitics {{scope all}} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
