@@ -65,4 +65,50 @@ to +10.0 ps with 68 buffers.
 Global route
 ------------
 
-No overflow (30.47% of the resources; close-2 30.12%).
+The first attempt stopped in the global-route hook after 46 minutes: the
+hook's `refresh_parasitics` took no argument, and the repair procedures
+now pass a scope (`wrong # args`, fixed in commit d521f77; close-2's
+global route had run an older hook). The stage was run again from the
+tree's database and took 1 h 21 min.
+
+No overflow (30.47% of the resources; close-2 30.12%; M2 48.1%, M3 38.9%,
+M4 37.4%). The flow's repair inserted 880 buffers for slew and
+capacitance; its setup repair went from -172.5 ps (1,213 endpoints) to
+-11.8 ps (79 endpoints) by its own reading (close-2: -219.4 to -116.6 ps,
+stuck on the lane sum); hold repair inserted 358 buffers. The hook, which
+estimates the parasitics again before it reads, then found -77.3 ps: the
+resizer's own figure after its swaps is optimistic in the same way as the
+OpenDB swaps of close-2 (runs/close-2.rst). The hook:
+
+.. code-block:: text
+
+   eco: post_grt before   worst slack max -77.3   min 9.7   tns max -3058.4
+   clock trim: clk mean 378.0 ps, range 358.1 to 433.0 ps
+   clock trim: clk 208 buffers swapped, mean 378.6 ps, range 372.2 to 408.3 ps
+   clock balance: ring_clk mean 389.6 ps, target 378.6 ps
+   clock balance: ring_clk 1 swaps, mean 381.8 ps, range 377.4 to 434.9 ps
+   eco: electrical round 0: 35 pins over a limit, 4 drivers changed
+   eco: setup round 0: 1035 endpoints below 30 ps, 4405 cells to a faster flavour
+   eco: setup round 5: 10 endpoints below 30 ps, 9 cells to a faster flavour
+   eco: setup round 4: 8 endpoints below 30 ps, 0 cells to a faster flavour
+   eco: post_grt after    worst slack max 5.1   min 10.0   tns max 0.0
+
+Hold repair inside the hook inserted 72 and 86 buffers; no endpoint was
+left for the hook's own hold buffers. With global-route parasitics, setup
+and hold are met at the slow and fast corners in func (+5.1 ps and
++10.0 ps), short of the hook's 30 ps setup margin at 8 endpoints. SLVT
+share on the global-route database 10.2% (`scripts/vt_share.tcl`).
+
+Detailed route
+--------------
+
+Started at 18:09 UTC at 12 threads. It had not finished when the session
+ended, which stopped it; the route, the ECO and the sign-off run are still
+to be made on this database (the global-route database and guides remain
+in the build folder of this machine).
+
+Not checked
+-----------
+
+Bist and shift modes were not timed at global route (the hook times func).
+The placement figure's paths were not read beyond the worst of each unit.

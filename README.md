@@ -24,6 +24,14 @@ The design is **not signed off**. Figures below name their runs; close-2's
 come from the flow of commits d8795d4 (to the clock tree), 0b5a2a4 (global
 route hook) and 7fbf68d to 7784583 (swap-only ECO).
 
+- close-3 (commit de4084f, the hook fix of d521f77; runs/close-3.rst)
+  takes the lane sum out of the netlist-wide mapping, which had relaxed
+  it to the slowest path of the whole design (955 to 610 ps unplaced), and
+  keeps the state encodings for the rtl check. Placed WNS -29.0 ps; after
+  the tree -18.3 ps; at global route, after the hook, setup +5.1 ps and
+  hold +10.0 ps in func with no overflow (close-2 at the same point:
+  -106.8 ps). Its detailed route, ECO and sign-off run are not made yet,
+  so the figures below are still close-2's.
 - close-2 routed with no router violation in 1 h 34 min at 12 threads;
   the router peaked at 34.2 GB (route-2: 43.8 GB at 8 threads), above the
   32 GB aim during its second pass.
@@ -40,12 +48,13 @@ route hook) and 7fbf68d to 7784583 (swap-only ECO).
 - The swap-only ECO (`make eco-swap`) trimmed the clk tree from 97.7 to
   40.9 ps of spread at SS, brought ring_clk to clk's mean, and left setup
   at -100.4 ps and hold at +1.0 ps in its own session; no faster flavour is
-  left on the failing paths. The sign-off run on its database
-  (runs/signoff.csv) agrees: setup -100.4 ps (41 endpoints), hold met in
-  every mode and corner, electrical passes; but its GDS failed drc and lvs,
-  because that session's extraction had rewritten the wires. The ECO now
-  applies its swaps to the routed database read fresh; `make signoff`
-  stays on the flow's final database until that is shown clean.
+  left on the failing paths. It applies its swaps to the routed database
+  read fresh (its own session's extraction rewrites the wires). The whole
+  sign-off run on that database (variant `ecofix`, runs/close-2.rst;
+  figures in runs/signoff.csv): 25 checks pass, drc, lvs, electrical and
+  hold in every mode and corner among them; open: setup -100.4 ps
+  (41 endpoints), the M4 rule beside VDD, and the rtl check.
+  `make signoff` now runs the ECO after the detailed route.
 - A finding about the flow's own measurements: threshold swaps made through
   OpenDB left the session's timing off until the parasitics were estimated
   again (hold -17.0 ps in the session, +4.0 ps in a new one). The skew
@@ -78,7 +87,7 @@ records are in `runs/`.
 | Starting utilization | 54% of the L's core | 53.2% at synthesis, 58.8% final | run close-2, `make utilization` on its ECO database |
 | Size | about 50,000 cells | 128,450 cells at synthesis, **2.6 times the plan** | run close-2, sign-off run on the base database |
 | Static IR drop | 3% per rail | 2.09% (`ir` passes) | run close-2, sign-off run on the base database |
-| Layout rules and LVS | clean | `drc` and `lvs` pass on the base database; one M4 spacing beside a VDD rail (`routing`); the ECO database's GDS misses 16 M2 shapes of the database (`lvs`) | run close-2, both sign-off runs |
+| Layout rules and LVS | clean | `drc` and `lvs` pass on the base and `ecofix` databases; one M4 spacing beside a VDD rail (`routing`) | run close-2, sign-off runs on the base and `ecofix` databases |
 | Power | figure recorded | 95.9 mW in func with the workload's activity | run close-2, sign-off run on the base database |
 | Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on close-2's base netlist (`gatesim`, 24 of 24 items) | bench runs `bist`, `bist_fault`; run close-2, sign-off run on the base database |
 | Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | `signoff run --only coverage`, commit aaf92e5 |
