@@ -99,6 +99,16 @@ and hold are met at the slow and fast corners in func (+5.1 ps and
 +10.0 ps), short of the hook's 30 ps setup margin at 8 endpoints. SLVT
 share on the global-route database 10.2% (`scripts/vt_share.tcl`).
 
+The rtl check on close-3's netlist, as a probe: `signoff run --only rtl`
+on a scratch results folder holding the synthesized netlist and the
+global-route database in place of the final one (the logic that the
+detailed route and the swap-only ECO leave unchanged). 7 of 8 items pass
+in 850 s; the eighth asks for the pending row to go, since nothing fails
+under it, and the row is removed. Three of 50,272 compare points rest on
+20,000 random cycles instead of a proof (`u_mesh_port.pending_op[2]`,
+`[3]`, `req_op[3]`). It is no sign-off run; the final database has not been
+checked.
+
 Detailed route
 --------------
 
