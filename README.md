@@ -30,8 +30,10 @@ route hook) and 7fbf68d to 7784583 (swap-only ECO).
   keeps the state encodings for the rtl check. Placed WNS -29.0 ps; after
   the tree -18.3 ps; at global route, after the hook, setup +5.1 ps and
   hold +10.0 ps in func with no overflow (close-2 at the same point:
-  -106.8 ps). Its detailed route, ECO and sign-off run are not made yet,
-  so the figures below are still close-2's.
+  -106.8 ps). The rtl check passes on its netlist (a probe on the
+  global-route database; the pending row is gone). Its detailed route,
+  ECO and sign-off run are not made yet, so the figures below are still
+  close-2's.
 - close-2 routed with no router violation in 1 h 34 min at 12 threads;
   the router peaked at 34.2 GB (route-2: 43.8 GB at 8 threads), above the
   32 GB aim during its second pass.
