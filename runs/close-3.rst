@@ -109,16 +109,36 @@ under it, and the row is removed. Three of 50,272 compare points rest on
 `[3]`, `req_op[3]`). It is no sign-off run; the final database has not been
 checked.
 
+A separate session on the global-route database (the flow's loader, the
+route guides read back, each mode's constraints read in turn) read func
+at setup +34.7 ps and hold -15.6 ps, with routes missing to pins of the
+hook's new buffers (EST-0026); its later modes read the constraints on
+top of func's, which read_sdc does not clear (shift -7,451 ps), so only
+func is quoted and its hold figure is not judged. The swap-only ECO after
+the detailed route is where hold is read with the extracted wires.
+
+The checks that `make ci` runs after placement pass on close-3's placed
+database (`make check-floorplan`: 16 chains of 985 to 986 flops, all
+passed; `make early`: sdc, constrained, exceptions pass; `make vt-share`:
+SLVT 7.3%), and `signoff run --only lock,design,bench,coverage,mutants`
+on the changed RTL passes (mutants as before: survivor 103 alone in
+control).
+
 Detailed route
 --------------
 
-Started at 18:09 UTC at 12 threads. It had not finished when the session
-ended, which stopped it; the route, the ECO and the sign-off run are still
-to be made on this database (the global-route database and guides remain
-in the build folder of this machine).
+Started at 18:09 UTC at 12 threads. At 19:02 it was in its second pass;
+the first ended with 45,182 violations (close-2: 44,473), and the router's
+memory had peaked at 33.0 GB so far (close-2: 34.2 GB over the whole
+route; aim 32 GB). The session ended before the route did, which stopped
+it: the route, the ECO and the sign-off run are still to be made from the
+global-route database (5_1_grt.odb and route.guide, kept in the build
+folder of this machine; a clean checkout rebuilds them with `make route`).
 
 Not checked
 -----------
 
-Bist and shift modes were not timed at global route (the hook times func).
-The placement figure's paths were not read beyond the worst of each unit.
+Bist and shift were not timed at global route (the hook times func, and
+the separate session above read the modes' constraints on top of each
+other). The placement figure's paths were not read beyond the worst of
+each unit. The memory aim is not met so far in this route either.
