@@ -72,6 +72,7 @@
     "top": "dmd_engine_tb",
     "files": [
       "tb/macro_port_monitor.v",
+      "tb/commit_timing_monitor.v",
       "tb/dmd_engine_tb.v"
     ],
     "inc": [],

@@ -382,7 +382,9 @@ tagged pairs and any tagged entry are dropped, and the new head is peeked.
 Only a popped entry is written back. The commit latency, from the pop to
 the velocity write-back, is at most 28 cycles. The computation of a peek,
 from the head read to the new states, is at most 28 cycles too, including
-the square root of a well event.
+the square root of a well event. Each span counts the cycle of its first
+event and the cycle of its last, so a write-back in the pop's own cycle
+takes one cycle.
 
 A halo update is never written while a peek is open, so a waiting update
 that is earlier than the peeked event squashes the peek, and the update is

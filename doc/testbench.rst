@@ -39,10 +39,11 @@ Runs
    * - `+test=workload`
      - Replays the case `workload` and checks its final states, EVENTS and
        HEAD_TIME. Prints `cycles_per_event` (bench cycles from the HORIZON flit
-       to HEAD_TIME over EVENTS), `pairs_per_event` (PAIRS over EVENTS) and
-       `commit_latency`. Fails above 128 cycles per event, below 76 pairs per
-       event, above 28 cycles of commit latency, or when the CYCLES register
-       differs from the bench count by more than 3% plus 100 cycles.
+       to HEAD_TIME over EVENTS) and `pairs_per_event` (PAIRS over EVENTS).
+       Fails above 128 cycles per event, below 76 pairs per event, or when
+       the CYCLES register differs from the bench count by more than 3% plus
+       100 cycles. Like every run, it also prints `commit_latency` (see
+       Commit latency).
        `mesh_out_ready` stays high, so this run is the activity for power.
    * - `+test=physics`
      - Cases `core_pair`, `well_pair`, `mirror`, `halo_meet`, `horizon`,
@@ -52,11 +53,10 @@ Runs
        velocities) and `WINDOW_LOG2` 11: about 500 events of every kind, with
        migrations and halo exports. `full_speed` has four pairs that close at full
        speed on every axis, two predicted with a magnitude of b above 2^26 and
-       two with an impulse on x that saturates both velocities. Last, a peek
-       timing: two particles close head-on into a well of class 0 with
+       two with an impulse on x that saturates both velocities. Last, a well
+       capture: two particles close head-on into a well of class 0 with
        nothing else in flight, and a HORIZON releases their capture, which
-       must commit. Under the macro clocking bench it prints `peek_latency`
-       (below).
+       must commit.
    * - `+test=halo`
      - Cases `halo_update`, `halo_early` and `epoch_capture`. `epoch_capture`
        has `WINDOW_LOG2` 11 and three updates of one halo copy within one
@@ -163,35 +163,87 @@ Commit latency
 
 The specification bounds two spans of an event at 28 cycles each: from the
 pop to the velocity write-back, and the computation of a peek, from the head
-read to the new states. Neither end of either span is a port, so the bench
-takes each from the nearest place that it can see.
+read to the new states. Neither span starts at a port or a macro pin, so
+both are measured in the macro clocking bench (below). A probe bound into
+`commit_unit` (`commit_probe` in `tb/commit_timing_monitor.v`) sees the pop
+and the datapath, and a monitor on each state bank (`state_write_monitor`)
+notes every write of a particle's state word at the macro pins. A span
+counts the cycle of its first event and the cycle of its last, so a pop and
+a write in the same cycle give one cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Span
-     - Where it is measured
+     - Starts in
+     - Ends in
      - Check
    * - `commit_latency`
-     - pop to velocity write-back
-     - the largest MAX_COMMIT_LATENCY read over the ring in the run, printed
-       by every run. The pop is seen at no port or macro pin, so the engine's
-       own register is the only view of it.
-     - fails above 28
+     - the cycle in which the commit unit pops a committed head
+       (`commit_pop`, so a dropped stale head is not counted)
+     - the cycle of the last write of the owner's and the partner's state
+       words at the bank pins. For each particle this is its last write
+       since the peek's head read, or its first write after the pop if there
+       was none.
+     - fails above 28, when a popped particle is not written, or when
+       MAX_COMMIT_LATENCY differs from the largest span since the last clear
    * - `peek_latency`
-     - head read to new states
-     - the `physics` run under the macro clocking bench, at the macro pins:
-       `clk` edges from the first state-bank read after the HORIZON (the
-       owner's read, taken in the cycle in which the head is read) to the
-       first cell-list read of the owner's walk, the first place where the
-       new states leave the commit unit
-     - none, printed only
+     - the cycle in which the commit unit takes the head entry
+     - the cycle at whose closing edge the datapath loads the new states
+       into the commit registers and raises `done`
+     - fails above 28
 
-`peek_latency` is an upper bound of the computation, because it also counts
-the cycles in which the commit unit requests the owner's walk and the
-walker starts it. The standalone bench has no monitor on the macros and
-prints `peek_latency not measured` in place of the figure.
+Each figure is the largest span over every commit or peek of the run. A
+peek that a squash restarts before `done` is not counted. The sequencer
+enters the owner's read only from the idle cycle in which it takes the head
+entry, so the probe takes that cycle as the head read and fails the run if
+the cycle before the datapath's start was not idle.
+
+The pop is not taken from the queue's macros. Node 0's register file shows
+a pop one cycle later as a read of the next slot, but the first step of an
+insert into node 0 makes the same accesses, and a dropped stale head pops
+in the same way as a commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (macro clocking bench)
+     - Commits timed
+     - `commit_latency`
+     - Peeks timed
+     - `peek_latency`
+   * - `+test=bist`
+     - 1
+     - 1
+     - 3
+     - 29
+   * - `+test=workload`
+     - 1,997
+     - 1
+     - 2,510
+     - 29
+   * - `+test=physics`
+     - 528
+     - 1
+     - 607
+     - 29
+
+The RTL writes the owner in the cycle before the pop and the partner in the
+pop's cycle, so every commit takes one cycle, and MAX_COMMIT_LATENCY, which
+is set to 1 at the first pop after a clear, agrees with it. The datapath
+loads the new states in the 28th cycle from the owner's read, and the owner
+is read in the cycle after the head, so every peek takes 29 cycles (see
+Known misses). The physics run covers the square root of well events in
+the cases `well_pair` and `dense` and in its last well capture. The halo
+run is not part of the clocking bench.
+
+The engine bench alone cannot see inside the design, so it prints the
+largest MAX_COMMIT_LATENCY read in the run as `commit_latency` and prints
+no `peek_latency`. The sign-off tool reads its figures from that bench
+only, so `bench_max_commit_latency` rests on the register, which the
+clocking bench holds to the measurement. A flat netlist has no
+`commit_unit`, so the probe is not bound there and the clocking bench
+falls back in the same way.
 
 Checks in every run
 -------------------
@@ -326,10 +378,10 @@ flat netlist alike. It checks two rules:
   this count, because the core starts to initialise them as soon as the march
   ends. A `+test=bist` run in which no BIST run was judged fails.
 
-It also fills the peek timing of the `physics` run: the monitors of the
-state banks and the cell lists note the first read of each kind while the
-bench holds its timing window open. The sign-off tool builds it as an extra
-bench for coverage and mutants. It
+It also binds the commit timing monitors of the section Commit latency:
+a `state_write_monitor` on each state bank, which finds its bank (`u_state0`
+or `u_state1`) in its instance name, and a `commit_probe` in `commit_unit`.
+The sign-off tool builds it as an extra bench for coverage and mutants. It
 was seen to fail with the access gate's enable held at 1 (a clock edge on
 node 0's read port without an access), with the state bank collar's BIST
 enable held at 1 (2,564 accesses in one run), and with the BIST window never
@@ -337,6 +389,16 @@ opened (no BIST run judged).
 
 Known misses
 ------------
+
+Every peek takes 29 cycles from the head read to the new states, one more
+than the specification's 28 (section "Event cycle"). The datapath's own 28
+cycles start at the owner's read, which the commit unit makes in the cycle
+after it takes the head. The `peek_latency` check therefore fails the runs
+`bist`, `workload` and `physics` of the macro clocking bench. The sign-off
+tool's coverage check needs every run of both benches to pass, so
+`signoff run signoff/dmd_engine.toml --only bench,coverage` fails on it
+(the bench check passes). The mutant check, which also needs every run to
+pass without a mutant, was not run.
 
 The RTL keeps the entry of a halo walk whose earliest event is more than
 `W` ticks after `now`, which the specification's "Time window and

@@ -40,12 +40,13 @@ name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]
 
 # The engine bench again, with a monitor on the clock pin of every macro
-# port: a port is clocked only on an access, in reset or in test mode, one
-# BIST run gives March C-'s count of accesses on every port, and the physics
-# run times a peek at the state-bank and cell-list ports
+# port: a port is clocked only on an access, in reset or in test mode, and
+# one BIST run gives March C-'s count of accesses on every port. A probe in
+# the commit unit times every commit to its last state write at the bank
+# pins, and every peek from the head read to the new states.
 [[extra_bench]]
 top = "dmd_engine_clocking_tb"
-files = ["tb/macro_port_monitor.v", "tb/dmd_engine_tb.v", "tb/dmd_engine_clocking_tb.v"]
+files = ["tb/macro_port_monitor.v", "tb/commit_timing_monitor.v", "tb/dmd_engine_tb.v", "tb/dmd_engine_clocking_tb.v"]
 plusargs = ["+test=bist", "+test=workload", "+test=physics"]
 
 [[inserted]]

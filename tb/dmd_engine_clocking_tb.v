@@ -8,7 +8,7 @@ module dmd_engine_clocking_tb;
 
     // Bind a monitor to every macro port, by macro type, so that the bench
     // finds the macros in the flat netlist as well as in the RTL
-    bind fakeram_256x128 macro_port_monitor #(.ACCESSES(2560), .ROLE(1)) u_clock_monitor (
+    bind fakeram_256x128 macro_port_monitor #(.ACCESSES(2560)) u_clock_monitor (
         .port_clk (clk),
         .enable   (ce_in),
         .write    (we_in)
@@ -20,7 +20,7 @@ module dmd_engine_clocking_tb;
         .write    (we_in)
     );
 
-    bind fakeram7_256x34 macro_port_monitor #(.ACCESSES(0), .ROLE(2)) u_clock_monitor (
+    bind fakeram7_256x34 macro_port_monitor #(.ACCESSES(0)) u_clock_monitor (
         .port_clk (clk),
         .enable   (ce_in),
         .write    (we_in)
@@ -36,6 +36,30 @@ module dmd_engine_clocking_tb;
         .port_clk (wclk),
         .enable   (wen_in),
         .write    (1'b1)
+    );
+
+    // Note every state word write at the bank pins
+    bind fakeram_256x128 state_write_monitor u_write_monitor (
+        .port_clk (clk),
+        .enable   (ce_in),
+        .write    (we_in),
+        .address  (addr_in)
+    );
+
+    // Take the pop and the peek steps from the commit unit. A flat netlist
+    // has no commit_unit, so the probe is left out there and the bench
+    // reads MAX_COMMIT_LATENCY in place of the measurement.
+    bind commit_unit commit_probe u_commit_probe (
+        .clk            (clk),
+        .clear          (clear || bist_running),
+        .counters_clear (clear || clear_counters),
+        .run            (run),
+        .commit_pop     (commit_pop),
+        .owner_id       (owner_id),
+        .partner_id     (partner_id),
+        .sequencer_idle (state == S_IDLE),
+        .owner_read     (datapath_start),
+        .datapath_done  (datapath_done)
     );
 
     // Hold the gates open in reset and for the synchronizer's release

@@ -767,6 +767,34 @@ module dmd_engine_tb;
             max_latency = value;
         if (value > 16'd28)
             fail($sformatf("MAX_COMMIT_LATENCY %0d is above 28 cycles", value));
+        if (commit_timing::probe_bound && value != 16'(commit_timing::commit_most_since_clear))
+            fail($sformatf("MAX_COMMIT_LATENCY %0d, but %0d cycles measured at the state banks since the last clear",
+                           value, commit_timing::commit_most_since_clear));
+    endtask
+
+    // Print the commit and peek spans that the commit probe measured, or the register without it
+    task automatic report_latency();
+        if (!commit_timing::probe_bound || commit_timing::commits == 0) begin
+            $display("[%0t] no commit timed at the state banks, so commit_latency is read from MAX_COMMIT_LATENCY", $time);
+            $display("FIGURE commit_latency %0d", max_latency);
+        end else begin
+            $display("[%0t] %0d commits timed from the pop to the last state write", $time, commit_timing::commits);
+            $display("FIGURE commit_latency %0d", commit_timing::commit_most);
+            if (commit_timing::commit_most > 28)
+                fail($sformatf("commit_latency %0d is above 28 cycles", commit_timing::commit_most));
+        end
+        if (commit_timing::open && (commit_timing::owner_waiting || commit_timing::partner_waiting))
+            fail($sformatf("no state write of particle %0d or %0d after its pop at %0t",
+                           commit_timing::open_owner, commit_timing::open_partner, commit_timing::open_edge));
+
+        if (!commit_timing::probe_bound || commit_timing::peeks == 0) begin
+            $display("[%0t] no peek timed, so peek_latency is not measured", $time);
+        end else begin
+            $display("[%0t] %0d peeks timed from the head read to the new states", $time, commit_timing::peeks);
+            $display("FIGURE peek_latency %0d", commit_timing::peek_most);
+            if (commit_timing::peek_most > 28)
+                fail($sformatf("peek_latency %0d is above 28 cycles", commit_timing::peek_most));
+        end
     endtask
 
     // Particles made by the bench
@@ -1197,16 +1225,11 @@ module dmd_engine_tb;
         peek_timing();
     endtask
 
-    // Time one well capture at the macro ports, with nothing else in flight.
-    // The head is read in the cycle of the owner's state read, and the new
-    // states first leave the commit unit as the owner's walk, whose first
-    // cell-list read ends the span. The span therefore also counts the walk
-    // request and is an upper bound of the computation alone.
+    // Commit one well capture with nothing else in flight
     task automatic peek_timing();
         reg got_head_time;
         reg [31:0] events;
-        integer span;
-        $display("[%0t] peek timing at the macro ports", $time);
+        $display("[%0t] well capture released by a HORIZON", $time);
         reset_engine();
 
         // Class 0: a core of a quarter cell inside a well of half a cell
@@ -1227,29 +1250,14 @@ module dmd_engine_tb;
         core_write(CONTROL, 16'h0001);
         wait_cycles(300);
 
-        // Open the window just before the HORIZON that releases the head
-        macro_clocking::peek_read_seen = 1'b0;
-        macro_clocking::walk_read_seen = 1'b0;
-        macro_clocking::peek_window = 1'b1;
+        // Release the head with a HORIZON
         mesh_send(header(OP_HORIZON, 9'd0, 24'd4000, 4'd0, 16'd0));
         mesh_drain();
         wait_stop(40000, 1'b0, got_head_time);
-        macro_clocking::peek_window = 1'b0;
         core_write(CONTROL, 16'h0000);
         core_read32(EVENTS, events);
         if (events == 0)
-            fail("peek timing: the well capture was not committed");
-
-        if (!macro_clocking::monitors_bound) begin
-            $display("[%0t]   peek_latency not measured: no macro port monitor is bound (dmd_engine_clocking_tb binds them)", $time);
-        end else if (!macro_clocking::peek_read_seen || !macro_clocking::walk_read_seen) begin
-            fail("peek timing: no state read or no cell-list read seen at the macro ports after the HORIZON");
-        end else begin
-            span = $rtoi((macro_clocking::walk_read_time - macro_clocking::peek_read_time) / (2.0 * clk_half) + 0.5);
-            $display("[%0t]   owner state read at %0.3f ns, first cell-list read of its walk at %0.3f ns, %0d events",
-                     $time, macro_clocking::peek_read_time, macro_clocking::walk_read_time, events);
-            $display("FIGURE peek_latency %0d", span);
-        end
+            fail("the well capture was not committed");
     endtask
 
     // Send one HORIZON and wait for its HEAD_TIME
@@ -2430,7 +2438,7 @@ module dmd_engine_tb;
         note_latency();
         if (assign_answered != assign_sent)
             fail($sformatf("%0d LOAD and HALO_ARRIVE messages, %0d ID_ASSIGNED answers", assign_sent, assign_answered));
-        $display("FIGURE commit_latency %0d", max_latency);
+        report_latency();
         finish_run();
     end
 

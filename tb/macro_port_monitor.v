@@ -9,23 +9,13 @@ package macro_clocking;
     bit bist_window = 1'b0;
     bit bist_expected = 1'b0;
 
-    // Peek timing, filled by the monitors of the state banks and cell lists
-    bit      monitors_bound = 1'b0;
-    bit      peek_window = 1'b0;
-    bit      peek_read_seen = 1'b0;
-    bit      walk_read_seen = 1'b0;
-    realtime peek_read_time = 0.0;
-    realtime walk_read_time = 0.0;
-
 endpackage
 
 // A port of 256 words takes ten accesses a word in one March C- run, and a
 // register file port takes five. ACCESSES = 0 leaves the count out, for the
-// banks that the core initialises as soon as BIST ends. ROLE marks a state
-// bank (1) or a cell list (2) for the peek timing.
+// banks that the core initialises as soon as BIST ends.
 module macro_port_monitor #(
-    parameter integer ACCESSES = 0,
-    parameter integer ROLE = 0
+    parameter integer ACCESSES = 0
 ) (
     input wire port_clk,
     input wire enable,
@@ -41,24 +31,6 @@ module macro_port_monitor #(
             $error("%m: clock edge at %0t without an access, a reset or test mode", $time);
         if (macro_clocking::bist_window && enable === 1'b1)
             accesses = accesses + 1;
-    end
-
-    // Time the first state read and the first cell-list read after the window opens
-    initial begin
-        if (ROLE != 0)
-            macro_clocking::monitors_bound = 1'b1;
-    end
-
-    always @(posedge port_clk) begin
-        if (macro_clocking::peek_window && enable === 1'b1 && write !== 1'b1) begin
-            if (ROLE == 1 && !macro_clocking::peek_read_seen) begin
-                macro_clocking::peek_read_seen = 1'b1;
-                macro_clocking::peek_read_time = $realtime;
-            end else if (ROLE == 2 && macro_clocking::peek_read_seen && !macro_clocking::walk_read_seen) begin
-                macro_clocking::walk_read_seen = 1'b1;
-                macro_clocking::walk_read_time = $realtime;
-            end
-        end
     end
 
     // Count the accesses of one BIST run

@@ -12,7 +12,7 @@ echo "building the testbench in $folder"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
     --top-module dmd_engine_tb --Mdir "$folder/obj" -o bench -j 4 \
-    -CFLAGS -O1 rtl/*.v tb/models/*.v tb/macro_port_monitor.v tb/dmd_engine_tb.v $(ls tb/tb_*.v 2>/dev/null || true) \
+    -CFLAGS -O1 rtl/*.v tb/models/*.v tb/macro_port_monitor.v tb/commit_timing_monitor.v tb/dmd_engine_tb.v $(ls tb/tb_*.v 2>/dev/null || true) \
     > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
 
 # Run every plusargs entry of design.json, four at a time (Verilator's own report lines start with "- ")

@@ -64,6 +64,10 @@ route hook) and 7fbf68d to 7784583 (swap-only ECO).
   close-2 came from it; the repair procedures now read the parasitics again
   after every round of swaps.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
+- Every peek takes 29 cycles from the head read to the new states, one
+  above the specification's 28 ("Event cycle"). The macro clocking bench
+  fails its three runs on it, so sign-off's coverage check fails too
+  (doc/testbench.rst, "Known misses").
 - The RTL keeps halo-walk entries beyond the window, against the
   specification's "Time window and counters" (doc/testbench.rst, "Known
   misses"), and events of one particle at one tick with a copy and a local
@@ -77,8 +81,8 @@ records are in `runs/`.
 |---|---|---|---|
 | Throughput | at most 128 cycles per event | 127.70 cycles | bench run `workload`, commit aaf92e5 |
 | Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, commit aaf92e5 |
-| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, read from MAX_COMMIT_LATENCY (the pop is seen at no port or macro pin) | bench, every run, RTL of commit f5785fa |
-| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 31 cycles at the macro pins on a well capture, an upper bound that also counts the walk request | bench run `physics` under the macro clocking bench, RTL of commit f5785fa |
+| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins, in every commit; MAX_COMMIT_LATENCY agrees | bench runs `bist`, `workload` and `physics` under the macro clocking bench, RTL of commit de4084f |
+| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | **29 cycles** in every peek (doc/testbench.rst, "Known misses") | bench runs `bist`, `workload` and `physics` under the macro clocking bench, RTL of commit de4084f |
 | Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
 | Core clock after routing | 1.111 ns | **-111.6 ps** at SS in func and bist (79 of 32,946 endpoints, 2.36 ns in all); -100.4 ps after the swap-only ECO in its own session | run close-2, sign-off run on the base database (runs/close-2.rst); close-2's ECO |
 | Hold at FF | 8 ps uncertainty | -5.1 ps at 7 endpoints in each mode on the base database; met in every mode and corner after the swap-only ECO | run close-2, sign-off runs on the base and ECO databases |
