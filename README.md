@@ -66,7 +66,7 @@ route hook) and 7fbf68d to 7784583 (swap-only ECO).
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
 - Every peek takes 29 cycles from the head read to the new states, one
   above the specification's 28 ("Event cycle"). The macro clocking bench
-  fails its three runs on it, so sign-off's coverage check fails too
+  prints it in three runs and fails on it with `+peek_limit`
   (doc/testbench.rst, "Known misses").
 - The RTL keeps halo-walk entries beyond the window, against the
   specification's "Time window and counters" (doc/testbench.rst, "Known
