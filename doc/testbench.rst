@@ -121,7 +121,15 @@ Runs
      - Starts without a reset, with random inputs for a random time. Then
        both resets, `rst_n` alone (32 `clk` cycles) and `ring_rst_n` alone (3
        `ring_clk` cycles) at their minimum lengths, each followed by a register
-       write and read-back. Then 76 resets swept across a core register write
+       write and read-back. Then each reset alone at its minimum length from
+       random inputs, with the other domain reset first: the ring reset
+       during 64 LOADs, after which the ring registers must read 0 and the
+       core must keep its reset values and every loaded particle, and the
+       core reset after random inputs into a committing engine, after which
+       every core register from 0x00 to 0x2F must read its reset value, all
+       512 time words must read 0, CORE_WADDR must keep its value, and one
+       resting particle must walk alone (WALKS 1, PAIRS 1) and report its
+       placeholder at 0x004000. Then 76 resets swept across a core register write
        (core reset in each `clk` cycle, ring reset every 4 ns, both every 3
        `clk` cycles). The register must read the old value (ring reset) or the
        reset value (core reset), or the new value, never a mix. Then the same

@@ -98,7 +98,7 @@ those of `design.json`.
        write that follows must take effect. After a ring reset with no word
        in flight, a core write must leave RING_STATUS bit 1 clear.
    * - Both resets together at their minimum lengths, from a random start
-     - `+test=reset_min +seed=1`: `test_reset_min`
+     - `+test=reset_min +seed=1`: `test_reset_min`, `random_inputs`
      - random inputs on both ports for 200 to 1,500 cycles without a reset,
        then `ring_rst_n` for 3 `ring_clk` cycles and `rst_n` for 32 `clk`
        cycles, both falling together. A core write and read-back and a ring
@@ -108,6 +108,30 @@ those of `design.json`.
      - `rst_n` alone for 32 `clk` cycles must bring WINDOW_LOG2 back to 14
        and leave the ring working. `ring_rst_n` alone for 3 `ring_clk`
        cycles must keep WINDOW_LOG2. Both start from a configured engine.
+   * - `ring_rst_n` alone at its minimum length, from a random start
+     - `+test=reset_min +seed=1`: `ring_alone_from_random`,
+       `ring_reset_min`
+     - random inputs, then `rst_n` alone for 32 `clk` cycles, which leaves
+       the ring with random state. 64 LOADs follow, and `ring_rst_n` falls
+       for exactly 3 `ring_clk` edges once 1 to 24 of them are answered.
+       The first ring words afterwards must read RING_STATUS bits 3:0 and
+       CORE_WADDR as 0. Every LOAD must be answered, every core register
+       must hold its reset value with PARTICLES at 64, and a READ of each
+       ID must return the loaded state with counter 1 and epoch count 1.
+   * - `rst_n` alone at its minimum length, from a random start
+     - `+test=reset_min +seed=1`: `core_alone_from_random`,
+       `core_reset_min`
+     - a committing engine (run set, a far HORIZON) gets random inputs,
+       then `ring_rst_n` alone for 3 `ring_clk` cycles and a CORE_WADDR
+       write. This leaves only the core with random state. `rst_n` then
+       falls for exactly 32 `clk` edges. CORE_WADDR must read its value during
+       and after the reset, and RING_STATUS bits 0 and 3 must be clear.
+       Every core register from 0x00 to 0x2F must read its reset value,
+       and a READ of each of the 512 IDs must show time and time word 0.
+       One resting particle loaded with run set into cell (3, 3, 3), in the
+       middle of the old cluster, must give WALKS 1, PAIRS 1 (no cell word
+       kept), counter 1 and a HEAD_TIME of 0x004000 for HORIZON 0, which is
+       its placeholder at the end of the window.
    * - Each reset alone and together at its minimum length, from an
        unknown start
      - the four-state check, `tests/fourstate/run.sh` (not a bench run)
@@ -134,11 +158,39 @@ Sign-off repeats every bench run on the synthesized and the final netlist
 from three random starts and from all ones, so each run's first reset is
 also taken from a random state there.
 
-The bench does not apply a reset of one domain alone at its minimum length
-from a random start. The random start of `test_reset_min` ends with both
-resets, and the bench's ring and mesh checks cannot run while either domain
-still holds random state. The four-state check covers each reset alone from
-an unknown start, but for unknown outputs only.
+Random inputs are those of `random_inputs`: a random flit on `mesh_in`
+in every other cycle, `mesh_out_ready` high half the time, and a random
+ring word in every other cycle, half of which write or read this engine's
+ring registers. Core writes among them keep bit 2 clear, so no BIST starts
+during random inputs, because the march would itself clear the particles,
+cell lists and queue that the reset must clear. Each random phase starts
+from the state that the run has reached, so only the first one starts
+from the simulator's random power-up values. The ring checks start when
+`ring_rst_n` falls and the mesh checks when `rst_n` falls, because neither
+can predict a domain that still holds random state.
+
+The two cases of one reset alone from a random start show that
+the minimum lengths are enough, not that they are needed. With the bench's
+two reset lengths shortened, the run still passes on the RTL with `rst_n`
+held for 30 `clk` edges and `ring_rst_n` for 2 `ring_clk` edges, and also
+with 2 `clk` edges (no `ring_clk` edge) and 1 `ring_clk` edge.
+
+The reset cases rest on these choices where the specifications are silent:
+
+* The ring registers have no stated reset values. The bench expects
+  CORE_WADDR, and bits 0 to 2 of RING_STATUS, to read 0 after a ring reset,
+  and expects a core reset to leave CORE_WADDR unchanged, because it is a
+  register of the ring domain.
+* STATUS has no stated reset value. After a core reset and the cell and
+  time word clearing, the bench expects init done and idle set, and
+  running, BIST running, BIST done and BIST pass clear. Bit 2 (stopped at
+  the horizon) is not checked.
+* Unused bits of the high halves of BIST_FAIL, the interaction table and
+  NOW are not checked. After loads with `run` = 0, QUEUE_PEAK and
+  MAX_EPOCH_COUNT are not checked, because the interface specification
+  does not say whether they move while the counters are stopped.
+* LOADs offered while the core is initialising after its reset are held
+  by `mesh_in_ready` and executed once the core is ready.
 
 Protocol models
 ---------------

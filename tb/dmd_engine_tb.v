@@ -101,6 +101,7 @@ module dmd_engine_tb;
     integer seed = 1;
     integer errors = 0;
     reg     checks_on = 1'b0;
+    reg     ring_checks_on = 1'b0;
     reg     bist_window = 1'b0;
     reg     [63:0] watchdog_cycles = 64'd3000000;
     reg     [31:0] random_state = 32'h2545f491;
@@ -206,7 +207,7 @@ module dmd_engine_tb;
         ring_edges = ring_edges + 1;
         last_ring_edge = $realtime;
 
-        if (checks_on) begin
+        if (checks_on || ring_checks_on) begin
             if (!ring_rst_n) begin
                 if (ring_out_valid !== 1'b0)
                     fail("ring_out_valid high at a ring_clk edge while ring_rst_n is low");
@@ -258,7 +259,7 @@ module dmd_engine_tb;
 
     // Outputs change only at their clock edge or when their reset falls
     always @(ring_out_valid)
-        if (checks_on && ring_rst_n && $realtime != last_ring_edge)
+        if ((checks_on || ring_checks_on) && ring_rst_n && $realtime != last_ring_edge)
             fail("ring_out_valid changed between ring_clk edges");
 
     always @(mesh_in_ready)
@@ -790,19 +791,24 @@ module dmd_engine_tb;
         end
     endtask
 
+    reg [127:0] cluster_state [0:63];
+
     // Load one moving particle in each cell of a 4 x 4 x 4 block
     task automatic load_cluster(input integer count);
         integer index;
         reg [21:0] x;
         reg [21:0] y;
         reg [21:0] z;
+        reg [127:0] payload;
         for (index = 0; index < count; index = index + 1) begin
             x = {3'(2 + index % 4), 19'(random_range(16'h4000, 19'h6c000))};
             y = {3'(2 + (index / 4) % 4), 19'(random_range(16'h4000, 19'h6c000))};
             z = {3'(2 + (index / 16) % 4), 19'(random_range(16'h4000, 19'h6c000))};
+            payload = particle(x, y, z, 18'(random_range(-20000, 20000)), 18'(random_range(-20000, 20000)),
+                               18'(random_range(-20000, 20000)), 4'(index % 2), 1'b0);
+            cluster_state[index % 64] = payload;
             mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'(index % 2), 16'(16'h4000 + index)));
-            mesh_send(particle(x, y, z, 18'(random_range(-20000, 20000)), 18'(random_range(-20000, 20000)),
-                               18'(random_range(-20000, 20000)), 4'(index % 2), 1'b0));
+            mesh_send(payload);
         end
     endtask
 
@@ -1830,6 +1836,275 @@ module dmd_engine_tb;
         wait_init(2000);
     endtask
 
+    // Random ring words, half of them writes and reads of this engine's ring
+    // registers. Core writes keep bit 2 clear, so that no BIST starts and wipes
+    // the particles, cell lists and queue that the resets must clear.
+    function automatic [31:0] random_ring_word();
+        reg [31:0] word;
+        word = random32();
+        if (random32() % 2 == 0) begin
+            word[31:30] = 2'(1 + random32() % 2);
+            word[29:24] = 6'd0;
+            word[23:16] = 8'(random32() % 5);
+            if (word[23:16] != CORE_WDATA)
+                word[7:0] = 8'(random32() % 48);
+            else
+                word[2] = 1'b0;
+        end
+        return word;
+    endfunction
+
+    // Drive random inputs on both ports without a reset
+    task automatic random_inputs();
+        integer count;
+        checks_on = 1'b0;
+        ring_checks_on = 1'b0;
+        count = random_range(200, 1500);
+        $display("[%0t] %0d cycles of random inputs without a reset", $time, count);
+        repeat (count) begin
+            @(negedge clk);
+            mesh_in_valid = random32() % 2;
+            mesh_in_data = {random32(), random32(), random32(), random32()};
+            out_ready_percent = 50;
+            ring_in_valid = random32() % 2;
+            ring_in_data = random_ring_word();
+        end
+        mesh_in_valid = 1'b0;
+        ring_in_valid = 1'b0;
+        out_ready_percent = 100;
+    endtask
+
+    // Hold rst_n low for exactly 32 clk edges. The fall and the rise keep the
+    // same clk phase, away from both clk edges, and 32 clk periods also span
+    // the 3 ring_clk edges.
+    task automatic core_reset_min();
+        reg [63:0] clk_start;
+        reg [63:0] ring_start;
+        @(posedge clk);
+        #((random_range(10, 40) + 50 * random_range(0, 1)) * clk_half / 50.0);
+        keep_off_edges();
+        rst_n = 1'b0;
+        checks_on = 1'b1;
+        clk_start = cycle;
+        ring_start = ring_edges;
+        #(64.0 * clk_half);
+        keep_off_edges();
+        rst_n = 1'b1;
+        $display("[%0t]   rst_n low for %0d clk and %0d ring_clk edges", $time, cycle - clk_start, ring_edges - ring_start);
+        if (cycle - clk_start != 32 || ring_edges - ring_start < 3)
+            fatal("core reset is not at its minimum length");
+        clear_tracking();
+    endtask
+
+    // Hold ring_rst_n low for exactly 3 ring_clk edges
+    task automatic ring_reset_min();
+        reg [63:0] ring_start;
+        @(posedge ring_clk);
+        #((random_range(10, 40) + 50 * random_range(0, 1)) / 10.0);
+        keep_off_edges();
+        ring_rst_n = 1'b0;
+        ring_checks_on = 1'b1;
+        ring_start = ring_edges;
+        #30.0;
+        keep_off_edges();
+        ring_rst_n = 1'b1;
+        $display("[%0t]   ring_rst_n low for %0d ring_clk edges", $time, ring_edges - ring_start);
+        if (ring_edges - ring_start != 3)
+            fatal("ring reset is not at its minimum length");
+    endtask
+
+    // Read every core register address up to NOW against its reset value
+    task automatic expect_reset_values(input [15:0] particles, input string what);
+        integer address;
+        reg [15:0] value;
+        reg [15:0] expected;
+        reg [15:0] mask;
+        integer wrong;
+        wrong = 0;
+        for (address = 0; address < 8'h30 + rolled; address = address + 1) begin
+            expected = 16'd0;
+            mask = 16'hffff;
+            case (8'(address))
+                WINDOW_LOG2:
+                    expected = 16'd14;
+                STATUS: begin
+                    expected = 16'h0041;
+                    mask = 16'h007b;
+                end
+                ERRORS:
+                    mask = 16'h000f;
+                BIST_FAIL + 8'd1:
+                    mask = 16'h003f;
+                PARTICLES:
+                    expected = particles;
+                NOW + 8'd1:
+                    mask = 16'h00ff;
+                default: ;
+            endcase
+            if (address >= CORE2 && address < CORE2 + 8'd18 && (address - CORE2) % 2 == 1)
+                mask = ((address - CORE2) % 6 == 5) ? 16'h00ff : 16'h03ff;
+            // Loads made with run = 0 may or may not move these two
+            if (particles != 0 && (8'(address) == QUEUE_PEAK || 8'(address) == MAX_EPOCH_COUNT))
+                mask = 16'h0000;
+            core_read(8'(address), value);
+            if ((value & mask) !== (expected & mask)) begin
+                wrong = wrong + 1;
+                fail($sformatf("%s: core register %02h reads %04h, expected %04h (mask %04h)", what, address, value,
+                               expected, mask));
+            end
+        end
+        $display("[%0t]   core registers 00 to 2f read, %0d not at the expected value", $time, wrong);
+    endtask
+
+    // From a random start, reset the core alone so that only the ring holds
+    // random state, then reset the ring alone in the middle of loads
+    task automatic ring_alone_from_random();
+        reg [15:0] value;
+        integer index;
+        integer first;
+        integer wanted;
+        reg [63:0] start;
+        reg [127:0] want;
+        $display("[%0t] ring reset alone at minimum length from a random start", $time);
+        random_inputs();
+        core_reset_min();
+
+        // Load a cluster while the ring still holds random state
+        load_cluster(64);
+        wanted = random_range(1, 24);
+        start = cycle;
+        while (assign_answered < wanted && cycle - start < 20000)
+            @(posedge clk);
+        $display("[%0t]   %0d of 64 loads answered", $time, assign_answered);
+        ring_reset_min();
+        if (assign_answered == 64)
+            fail("loads finished before the ring reset");
+
+        // Ring registers first, before any other word reaches them
+        ring_read(RING_STATUS, value);
+        if (value[3:0] !== 4'd0)
+            fail($sformatf("RING_STATUS %04h after a ring reset alone, expected bits 3:0 clear", value));
+        ring_read(CORE_WADDR, value);
+        if (value !== 16'd0)
+            fail($sformatf("CORE_WADDR %04h after a ring reset alone, expected 0000", value));
+
+        // The core kept its loads and its reset values
+        wait_answers(20000, "loads across a ring reset");
+        wait_init(2000);
+        wait_cycles(2000);
+        expect_reset_values(16'd64, "ring reset alone during loads");
+        first = read_sent;
+        for (index = 0; index < 64 + rolled; index = index + 1)
+            mesh_send(header(OP_READ, 9'(index), 24'd0, 4'd0, 16'd0));
+        wait_answers(20000, "reads after a ring reset alone");
+        for (index = 0; index < 64 + rolled; index = index + 1) begin
+            want = header(OUT_STATE, 9'(index), 24'd0, 4'(index % 2), 16'd0);
+            want[69:62] = 8'h11;
+            if (state_header[(first + index) % FLITS] !== want || state_payload[(first + index) % FLITS] !== cluster_state[index])
+                fail($sformatf("ID %0d after a ring reset alone: STATE %032h %032h, expected %032h %032h", index,
+                               state_header[(first + index) % FLITS], state_payload[(first + index) % FLITS], want,
+                               cluster_state[index]));
+        end
+
+        // Both domains work again
+        ring_write(CORE_WADDR, 16'h0029);
+        ring_read(CORE_WADDR, value);
+        if (value !== 16'h0029)
+            fail($sformatf("CORE_WADDR reads %04h, expected 0029", value));
+        core_write(WINDOW_LOG2, 16'd12);
+        core_expect(WINDOW_LOG2, 16'd12, 16'hffff, "write after a ring reset alone");
+    endtask
+
+    // From a random start, reset the ring alone so that only the core holds
+    // random state, then reset the core alone
+    task automatic core_alone_from_random();
+        reg [15:0] value;
+        reg [15:0] address;
+        reg [127:0] payload;
+        reg [23:0] answer;
+        reg [31:0] count;
+        integer index;
+        integer first;
+        integer wrong;
+        $display("[%0t] core reset alone at minimum length from a random start", $time);
+        set_cores();
+        core_write(CONTROL, 16'h0001);
+        mesh_send(header(OP_HORIZON, 9'd0, 24'd400000, 4'd0, 16'd0));
+        mesh_drain();
+        wait_cycles(random_range(500, 2000));
+        core_read(EVENTS, value);
+        $display("[%0t]   %0d events before the random inputs", $time, value);
+        random_inputs();
+        ring_reset_min();
+        address = 16'(random_range(1, 255));
+        ring_write(CORE_WADDR, address);
+        ring_read(CORE_WADDR, value);
+        if (value !== address)
+            fail($sformatf("CORE_WADDR reads %04h before the core reset, expected %04h", value, address));
+
+        // The ring answers during the core reset and keeps its own register
+        fork
+            core_reset_min();
+            begin
+                ring_read(CORE_WADDR, value);
+                if (value !== address)
+                    fail($sformatf("CORE_WADDR reads %04h during a core reset alone, expected %04h", value, address));
+            end
+        join
+        ring_read(CORE_WADDR, value);
+        if (value !== address)
+            fail($sformatf("CORE_WADDR reads %04h after a core reset alone, expected %04h", value, address));
+        wait_init(2000);
+        ring_read(RING_STATUS, value);
+        if (value[0] !== 1'b0 || value[3] !== 1'b0)
+            fail($sformatf("RING_STATUS %04h after a core reset alone, expected bits 0 and 3 clear", value));
+        expect_reset_values(16'd0, "core reset alone from a random start");
+
+        // Every time word is cleared
+        first = read_sent;
+        for (index = 0; index < 512 + rolled; index = index + 1)
+            mesh_send(header(OP_READ, 9'(index), 24'd0, 4'd0, 16'd0));
+        wait_answers(50000, "reads after a core reset alone");
+        wrong = 0;
+        for (index = 0; index < 512 + rolled; index = index + 1)
+            if (state_header[(first + index) % FLITS][114:91] !== 24'd0 || state_header[(first + index) % FLITS][69:62] !== 8'd0) begin
+                wrong = wrong + 1;
+                if (wrong <= 4)
+                    fail($sformatf("ID %0d after a core reset alone: STATE header %032h, expected time and time word bits 0",
+                                   index, state_header[(first + index) % FLITS]));
+            end
+        $display("[%0t]   512 IDs read, %0d with a time word left", $time, wrong);
+
+        // One resting particle in the middle of the old cluster walks alone
+        core_write(CONTROL, 16'h0001);
+        payload = particle({3'd3, 19'h40000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, 18'd0, 18'd0, 18'd0, 4'd0, 1'b0);
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h5e70));
+        mesh_send(payload);
+        wait_answers(4000, "load after a core reset alone");
+        wait_cycles(500);
+        core_read32(WALKS, count);
+        if (count != 1)
+            fail($sformatf("WALKS %0d after one load, expected 1", count));
+        core_read32(PAIRS, count);
+        if (count != 1)
+            fail($sformatf("PAIRS %0d after one load, expected the self pair alone (a cell word was kept)", count));
+        core_expect(PARTICLES, 16'd1, 16'hffff, "one particle after a core reset alone");
+        first = read_sent;
+        mesh_send(header(OP_READ, 9'd0, 24'd0, 4'd0, 16'd0));
+        wait_answers(4000, "read of the new particle");
+        if (state_header[first % FLITS][114:91] !== 24'd0 || state_header[first % FLITS][69:62] !== 8'h11
+            || state_payload[first % FLITS] !== payload)
+            fail($sformatf("ID 0 after a core reset alone: STATE %032h %032h, expected time 0, time word bits 11 and %032h",
+                           state_header[first % FLITS], state_payload[first % FLITS], payload));
+
+        // A resting particle holds a placeholder at the end of the window
+        horizon_answer(24'd0, "first HORIZON after a core reset alone", answer);
+        if (answer != 24'h004000)
+            fail($sformatf("HEAD_TIME %06h after a core reset alone, expected 004000", answer));
+        core_write(CONTROL, 16'h0000);
+        core_expect(EVENTS, 16'd0, 16'hffff, "no event before the placeholder");
+    endtask
+
     task automatic test_reset_min();
         integer step;
         reg [15:0] value;
@@ -1837,20 +2112,7 @@ module dmd_engine_tb;
         watchdog_cycles = 1500000;
 
         // Start without a reset, with random inputs
-        checks_on = 1'b0;
-        step = random_range(200, 1500);
-        $display("[%0t] %0d cycles of random inputs without a reset", $time, step);
-        repeat (step) begin
-            @(negedge clk);
-            mesh_in_valid = random32() % 2;
-            mesh_in_data = {random32(), random32(), random32(), random32()};
-            out_ready_percent = 50;
-            ring_in_valid = random32() % 2;
-            ring_in_data = random32();
-        end
-        mesh_in_valid = 1'b0;
-        ring_in_valid = 1'b0;
-        out_ready_percent = 100;
+        random_inputs();
 
         // Both resets at their minimum lengths
         $display("[%0t] both resets at minimum length", $time);
@@ -1899,6 +2161,10 @@ module dmd_engine_tb;
         core_expect(WINDOW_LOG2, 16'd11, 16'hffff, "core register kept through a ring reset");
         core_write(WINDOW_LOG2, 16'd15);
         core_expect(WINDOW_LOG2, 16'd15, 16'hffff, "write after a ring reset");
+
+        // Each reset alone from a random start
+        ring_alone_from_random();
+        core_alone_from_random();
 
         // Resets at every cycle of a write crossing into the core
         $display("[%0t] resets swept across a register write", $time);
