@@ -6,11 +6,11 @@ tile's mesh router. The router fills the notch at the northeast corner of
 the block's L-shaped outline, and the engine is joined to the rest of the
 chip only through that router, the configuration ring, its clocks and
 resets, the test pins and the supply grid. The views that you place it
-from are described in the hand-off document (`doc/handoff.rst`). The block
+from are described in the hand-off document, "Hand-off views". The block
 is not signed off yet, and `signoff/pending` lists what is open.
 
 Every layout figure below comes from run route-2, the frozen RTL taken to
-GDS (runs/route-2.rst), unless another run is named.
+GDS (see its run record), unless another run is named.
 
 Outline
 -------
@@ -162,7 +162,8 @@ hold padding when the clocks are balanced. The reset budgets bound the path
 from the pin through the reset synchronizers to the gates that hold
 `mesh_in_ready`, `mesh_out_valid` and `ring_out_valid` low, so the router
 and the next engine on the ring see the port drop within one cycle of
-their clock. The timing models in the views cover `func` only.
+their clock. The views hold a timing model of each mode at both corners,
+described in the hand-off document under "Timing models".
 
 The ring clock
 --------------
@@ -356,18 +357,23 @@ The power check ran on route-2's final netlist with the activity of the
 bench run `workload` at 900 MHz, so the figure is the engine committing at
 its sustained rate. The macros count at the specification's fixed figure
 per macro (5 mW for a 256x128, 2.5 mW for a 256x32 or 256x34 and 1.5 mW for
-a 32x46). No figure
-exists for BIST, in which every macro is accessed each cycle, or for scan
-shift at 100 MHz, so size the chip's grid for those modes with your own
-margin.
+a 32x46). The same check on run close-2's base database read 95.9 mW.
+
+No figure exists for BIST, in which every macro is accessed each cycle, or
+for scan shift at 100 MHz, so you must size the chip's grid for those
+modes with your own margin.
 
 Test
 ----
 
-`test_mode` and `scan_enable` are static in operation and held at 0. In
-scan shift both clocks run at 10 ns from one tester source, `test_mode`
-bypasses the reset synchronizers so that the pins drive the resets, and
-the 16 chains hold 987 or 988 flops each. Memory BIST is started by
-CONTROL bit 2 with `run` at 0, takes about 2,570 core cycles at 900 MHz,
-reports one fail bit for each of the 22 macros, and leaves the core
-initialised as after a reset with its configuration kept.
+`test_mode` and `scan_enable` are static in operation and must be held
+at 0. In scan shift both clocks run at 10 ns from one tester source, and
+`test_mode` bypasses the reset synchronizers so that the pins drive the
+resets. In run close-2, whose ECO database the committed chain order file
+was written from, the 16 chains hold 985 or 986 flops each (route-2 had
+987 or 988). Memory BIST is started by CONTROL bit 2 with `run` at 0 and
+sets done 2,564 core cycles after the start (2.85 us at 900 MHz). It
+reports one fail bit for each of the 22 macros and leaves the core
+initialised as after a reset with its configuration kept. The test
+document, "Test of dmd_engine", gives the procedures for the test
+engineers.

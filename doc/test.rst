@@ -22,8 +22,8 @@ Both are written by `scripts/write_test_files.tcl` from a database of the
 flow (see "Writing the test files" below). The committed files and the
 chain figures in this document come from run close-2, the final database
 of its swap-only ECO (`eco/6_final.odb`, RTL of commit d8795d4). That
-database is not signed off (runs/close-2.rst): a later layout must write
-them again before patterns are made.
+database is not signed off (see the run record close-2), so a later
+layout must write them again before patterns are made.
 
 Memory BIST
 -----------
@@ -362,8 +362,8 @@ block for this:
 Change `scan_in` within 4 ns after a rising edge, and strobe `scan_out` in
 the last 4 ns before the next one. The first bit that you apply lands in
 the cell at the highest position, next to `scan_out`, once the chain has
-shifted its full length. Chains shorter than the longest are padded at the front
-of their load. Before the first shift, `scan_out` shows the last cell of
+shifted its full length. Chains shorter than the longest are padded at
+the front of their load. Before the first shift, `scan_out` shows the last cell of
 its chain, so the unload of one pattern overlaps the load of the next.
 
 Chains
@@ -440,21 +440,22 @@ The chain order file
 ~~~~~~~~~~~~~~~~~~~~
 
 `doc/test/dmd_engine_scan_chains.txt` is plain text. Lines that start with
-`#` are comments. Each chain starts with a header line and ends with
+`#` are comments. The example below is the start and end of chain 0 in the
+committed file. Each chain starts with a header line and ends with
 `end chain <k>`, and between them one line per scan cell or lockup latch
 runs from `scan_in` to `scan_out`.
 
 .. code-block:: text
 
-   chain 0 scan_in scan_in[0] scan_out scan_out[0] length 987 inverting 1 buffers 8 inverters 0
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] length 985 inverting 1 buffers 96 inverters 0
    # position kind instance cell clock output load_inv unload_inv
-   0 flop u_config_ring.ring_out_data_q[22]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L ring_clk QN 1 0
+   0 flop u_config_ring.in_data_q[20]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R ring_clk QN 1 0
    ...
-   123 flop u_config_ring.request_address[5]$_DFFE_PP_ SDFHx1_ASAP7_75t_L ring_clk QN 0 1
+   123 flop u_config_ring.request_address[2]$_DFFE_PP_ SDFHx1_ASAP7_75t_L ring_clk QN 0 1
    - lockup scan_lockup_0 DLLx2_ASAP7_75t_R ring_clk Q 0 1
-   124 flop u_queue.node[0].u_node.carry[2]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk QN 1 0
+   124 flop u_queue.node[0].u_node.carry[1]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk QN 1 0
    ...
-   986 flop u_predict.stage_valid[24]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L clk QN 1 0
+   984 flop u_store.u_alloc.taken[218]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L clk QN 1 0
    end chain 0
 
 .. list-table:: Fields of a cell line
@@ -512,8 +513,7 @@ The log is `build/checks/test_files.log`.
 The script walks each chain back from `scan_out[k]` through buffers,
 inverters, scan flops (from QN to SI) and DLL lockup latches (from Q to D)
 to `scan_in[k]`, and it traces every clock pin and scan enable back to its
-port. It stops with a FAIL line and a
-non-zero exit when
+port. It stops with a FAIL line and a non-zero exit when
 
 * a chain passes through any other cell, loops, or starts at another port,
 * a chain holds no flop, or a scan flop lies on no chain,
@@ -525,8 +525,8 @@ non-zero exit when
   does not lead to exactly one collar flop and one macro.
 
 Chain lengths within 10% of each other and the synchronizer rule are
-checked by `make chains` and the scan shift simulation (doc/checks.rst),
-not here.
+checked by `make chains` and the scan shift simulation, which the
+project checks document describes, not here.
 
 The script was seen to fail on a copy of run base's database in which
 the SI pin of the flop at position 500 of chain 5 was left open:
