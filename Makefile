@@ -2,9 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-# Detailed routing is most of the run, so it gets more threads than the
-# other steps; its memory at this count is in runs/close-2.rst. Runs repeat
-# exactly only at a fixed thread count.
+# Give detailed routing more threads, because it is most of the run. Runs
+# repeat exactly only at a fixed thread count.
 ROUTE_CORES ?= 12
 CONFIG    ?= signoff/dmd_engine.toml
 
@@ -58,7 +57,7 @@ model:
 	model/protocol/run.sh messages
 	model/protocol/run.sh commit
 
-# Each fault of the plan's second review put back must give a counterexample
+# Reviewed faults put back, each must give a counterexample
 model-faults:
 	model/protocol/run.sh messages FAULT_UPDATE_AT_ONCE
 	model/protocol/run.sh messages FAULT_STRICT_HORIZON
@@ -67,7 +66,7 @@ model-faults:
 	model/protocol/run.sh commit FAULT_CONFIRM_WITH_WALKS
 	model/protocol/run.sh commit FAULT_NO_UPDATE_SQUASH
 
-# Cases that the specification leaves open, each with its counterexample
+# Open cases, each with its counterexample
 model-findings:
 	model/protocol/run.sh messages SAME_TICK
 	model/protocol/run.sh messages HEAD_TIME_ON_CHANGE
@@ -102,9 +101,7 @@ final: route
 	$(ORFS) finish
 	@echo "final: $(FINAL_DB)"
 
-# Timing and electrical ECO on the routed database (flow/eco.tcl), then the
-# flow's final report and GDS merge for the variant. ECO_FROM names the
-# results folder of the routed run that it starts from.
+# Timing and electrical ECO on a routed run's results
 ECO_FROM ?= $(RESULTS)
 eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/dmd_engine/eco $(WORK)/reports/asap7/dmd_engine/eco $(WORK)/objects/asap7/dmd_engine/eco
@@ -126,15 +123,12 @@ eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 	done
 	@echo "eco: $(ECO_RESULTS)/6_final.odb"
 
-# Swap-only ECO on the routed database (flow/eco.tcl with ECO_SWAP=1):
-# clock trims and threshold swaps with the extracted wires, which move no
-# pin, so no route step follows; then the flow's final report and GDS merge
-# for the variant. It starts from the detailed route's database, before the
-# base run's own final report.
+# Swap-only ECO on a detailed route's database. Its swaps move no pin, so
+# no route step follows.
 SWAP_FROM ?= $(RESULTS)
-# The trim step comes first: it extracts, and the others read its
-# extraction. By default the trim step alone: on close-2's routed database
-# the misses in bist and shift were the endpoints of func's (runs/close-2.rst)
+# Keep the trim step first, because it extracts and the other steps read
+# its extraction. It runs alone by default, since close-2's misses in bist
+# and shift were the endpoints of func's.
 SWAP_STEPS ?= trim
 SWAP_RUN   = ECO_SWAP=1 $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
 eco-swap: $(if $(filter $(RESULTS),$(SWAP_FROM)),route)
@@ -157,15 +151,12 @@ eco-swap: $(if $(filter $(RESULTS),$(SWAP_FROM)),route)
 	done
 	@echo "eco-swap: $(ECO_RESULTS)/6_final.odb"
 
-# Hand-off views from the final database. FROM names the results folder
-# that the views and the final checks read, so that they can be pointed at
-# another run (the ECO's, for one) without starting the flow. VIEWS_STAGE
-# names the database in it, and a database without wires takes
-# VIEWS_PARASITICS=placement.
+# Hand-off views and final checks of one results folder
 FROM       ?= $(RESULTS)
 VIEWS      ?= build/views
 CHECKS     ?= build/checks
 VIEWS_STAGE      ?= 6_final
+# A database without wires needs VIEWS_PARASITICS=placement
 VIEWS_PARASITICS ?= extract
 VIEWS_MODES = func bist shift
 UTIL_START ?= $(FROM)/1_synth.odb
@@ -186,8 +177,7 @@ VIEWS_PLATFORM = $(call once,VIEWS_PLATFORM,PLATFORM_DIR)
 
 VIEWS_ENV = VIEWS_DB=$(FROM)/$(VIEWS_STAGE).odb VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(VIEWS_PLATFORM)
 
-# A database without a GDS of its own is streamed by the flow's merge script
-# in a scratch flow variant, for trials before the final stage
+# Stream a database without a GDS in a scratch flow variant
 STREAM_WORK = $(VIEWS)/stream
 STREAM_DEF  = $(STREAM_WORK)/results/asap7/dmd_engine/views/6_final.def
 STREAM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -243,10 +233,7 @@ views-gds:
 	  echo "views: wrote $(VIEWS)/dmd_engine.gds"; \
 	fi
 
-# Read every view back: abstract, models and parasitics against the
-# database, GDS cells against the netlist, and each mode's constraints and
-# models against flat timing at both corners. Every step runs, and the
-# target fails at the end if one of them failed.
+# Check every view, and fail at the end so that one failure hides no other
 views-check: SHELL := /bin/bash
 views-check: .SHELLFLAGS := -o pipefail -c
 views-check:
@@ -264,10 +251,7 @@ views-check:
 	if [ -n "$$failed" ]; then echo "check_views: FAIL in$$failed"; exit 1; fi; \
 	echo "check_views: PASS, every view in $(VIEWS)"
 
-# Full sign-off from scratch: the flow to the detailed route, the swap-only
-# ECO on its database, then the views, the sign-off command and the
-# project's own checks on the ECO's database. The views and checks run even
-# if one of them fails, and the target fails at the end.
+# Full sign-off from a clean tree on the swap-only ECO's database
 signoff:
 	$(MAKE) clean
 	rm -rf $(VIEWS)
@@ -313,8 +297,7 @@ clock-tree:
 	ODB=$(FROM)/6_final.odb SDC=constraints/func.sdc SPEF=$(VIEWS)/dmd_engine_slow.spef \
 	  $(OPENROAD) scripts/clock_tree_report.tcl
 
-# Scan chain order and BIST result map for test (doc/test.rst). TEST_DB
-# names another database of the run, such as a placed one.
+# Scan chain order and BIST result map
 TEST_DB    ?= $(FROM)/6_final.odb
 TEST_FILES ?= doc/test
 TEST_RUN   ?= $(notdir $(FROM))

@@ -102,9 +102,7 @@ module config_ring #(
         .q     (acknowledge_synced)
     );
 
-    // Start a core access, or drop it and flag the overrun. A request flips
-    // request_toggle, and the core flips acknowledge_toggle to match once it
-    // has executed the request.
+    // Start a core access, or drop it and flag the overrun
     reg         busy;
     reg         request_toggle;
     reg         request_write;

@@ -1,10 +1,8 @@
 # Floorplan and scan check
 
-# Run from the project's root: openroad -exit scripts/check_floorplan.tcl
-# CHECK_DB names the database (default the placed one) and CHECK_SYNTH_DB
-# the synthesized one that sizes the core.
 source flow/geometry.tcl
 
+# Inputs and targets
 set results build/flow/results/asap7/dmd_engine/base
 set placed_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_place.odb"}]
 set synth_file [expr {[info exists ::env(CHECK_SYNTH_DB)] ? $::env(CHECK_SYNTH_DB) : "$results/1_synth.odb"}]

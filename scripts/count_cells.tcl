@@ -1,8 +1,5 @@
 # Cell count by unit
 
-# Synthesize with the hierarchy kept, map to the flow's primary cells and
-# print each unit's cells including its submodules. Run from the project's
-# root with 'yosys -c scripts/count_cells.tcl'.
 yosys -import
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

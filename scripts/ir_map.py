@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop map from the sign-off run's voltage file.
-
-Reads a voltage file written by the sign-off command's ir check
-(ir/VDD.voltage.csv or ir/VSS.voltage.csv: instance, terminal, layer, x, y,
-voltage), reports the worst drop under each group of macros and over the
-standard cells, and draws the drop over the die as a PNG (white no drop,
-red the worst point).
-
-    python3 scripts/ir_map.py NET VOLTAGE_CSV SUPPLY_V PNG
-
-NET is VDD or VSS; SUPPLY_V is the supply (0.7). For VDD the drop is
-SUPPLY_V - V, for VSS it is V. Fails on a missing file, an unparsed line or
-an empty file.
-"""
+"""Static IR drop map"""
 
 import csv
 import re

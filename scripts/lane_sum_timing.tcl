@@ -1,8 +1,6 @@
 # Lane sum timing on a synthesized netlist
 
-# Slow-corner timing without wires or clock tree, from the commit lanes'
-# product registers to q, the lane sum's register. Run with OpenSTA:
-#   NETLIST=build/flow/results/asap7/dmd_engine/base/1_2_yosys.v sta -exit scripts/lane_sum_timing.tcl
+# Read the slow corner's libraries
 set platform /opt/orfs/flow/platforms/asap7
 foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*] {
   if {[string match *FAKE* $file] || [string match *SRAM* $file]} {
@@ -13,6 +11,7 @@ foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*] {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_32x46} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+# Time the product registers to the lane sum, without wires or clock tree
 read_verilog $::env(NETLIST)
 link_design dmd_engine
 create_clock -name clk -period 1111 [get_ports clk]

@@ -1,10 +1,7 @@
 # Layout picture
 
-# Draw the placed design as SVG: the outline, the macros, the cells of each
-# unit in its own colour and, when a global route congestion report is
-# given, its overflowing tiles in red. The GUI's image export does not work
-# headless on this machine, so the picture is drawn directly.
-#   openroad -exit scripts/layout_picture.tcl   (PICTURE_DB, CONGESTION)
+# Write the SVG directly, because the GUI's image export does not work
+# without a display
 set database [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "build/flow/results/asap7/dmd_engine/base/3_place.odb"}]
 set congestion [expr {[info exists ::env(CONGESTION)] ? $::env(CONGESTION) : ""}]
 set out build/flow/reports/images

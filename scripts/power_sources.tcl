@@ -1,12 +1,8 @@
 # Power feed points for the drop analysis
 
-# The chip's bumps are assumed on a 50 um pitch for each rail, VDD and VSS
-# interleaved on a checkerboard. A 16 um pad over each site feeds every M9
-# strap of its net that runs under it, so points are put along those straps
-# inside the pad. The table [power] in the sign-off configuration is
-# written again from the grid of the given database.
 source flow/geometry.tcl
 
+# Assume a 16 um bump pad every 50 um for each rail, over the M9 straps
 set database [expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : "build/flow/results/asap7/dmd_engine/base/2_floorplan.odb"}]
 set configuration signoff/dmd_engine.toml
 set bump_pitch 50.0

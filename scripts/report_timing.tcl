@@ -1,12 +1,10 @@
 # Placed timing report
 
-# Time a placed database at the slow corner with wire estimates from the
-# placement. Run through the flow's loader, which reads both corners:
-#   make timing-place
 set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "3_place"}]
 set out build/flow/reports/timing
 file mkdir $out
 
+# Load through the flow, which reads both corners
 source $::env(SCRIPTS_DIR)/load.tcl
 puts "timing: loading $stage"
 load_design $stage.odb $stage.sdc

@@ -61,9 +61,8 @@ if ! iverilog -g2012 -o "$folder/$label.vvp" -s tb_fourstate \
     fail "the $label does not compile (see $folder/$label.compile.log)"
 fi
 
-# Name the cause of the first unknown output in a netlist. The run is made
-# again with a dump from the start, so that the state at the end of reset is
-# known.
+# Name the first unknown output's cause. The run is repeated with a dump
+# from the start, because the state at the end of reset is needed.
 diagnose() {
     local order=$1 log=$2 snapshot=$3
     local history="$folder/$label.$order.history.vcd"

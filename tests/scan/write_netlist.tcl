@@ -1,7 +1,5 @@
 # Netlist of a flow database
 
-# Physical-only cells (tap, fill, decap) have no signal pins and nothing to
-# simulate, so they are left out of the netlist. Power pins are not written.
 foreach name {ODB NETLIST} {
     if {![info exists ::env($name)]} {
         puts "write_netlist: FAIL variable $name is not set"
@@ -15,7 +13,7 @@ if {![file exists $::env(ODB)]} {
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Find the masters without signal pins
+# Find the physical-only masters (tap, fill, decap) to leave out
 set physical {}
 set counts [dict create]
 foreach inst [$block getInsts] {
