@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# Clocks
+# Clocks, both from one tester source in shift
 if {$mode eq "shift"} {
   set clk_period  10000
   set ring_period 10000

@@ -1,9 +1,6 @@
 # Constraint checks
 
-# Read the flow SDC again while counting objects that it names and that do
-# not exist, then list unconstrained endpoints. Either stops the flow. Scan
-# inputs are open until the chains are stitched, so the caller may set
-# scan_open to pass them.
+# Read the SDC again and count objects that match nothing
 set ::missing_objects {}
 rename ::sta::sta_warn ::sta::sta_warn_plain
 proc ::sta::sta_warn {id message} {
@@ -24,6 +21,7 @@ if {[llength $::missing_objects]} {
   error "check: [llength $::missing_objects] constraints match nothing"
 }
 
+# Let the caller pass SI pins, which stay open until the chains are stitched
 if {![info exists scan_open]} {
   set scan_open 0
 }
@@ -42,6 +40,7 @@ proc tied_input {name} {
   return 0
 }
 
+# List unconstrained endpoints
 set unconstrained {}
 set open_scan 0
 foreach group [sta::check_timing_cmd 0 0 0 0 1 0 0] {

@@ -1,7 +1,6 @@
 # Supply checks
 
-# Stop the flow on any cell or macro whose supply pins reach no net, and on
-# any supply net whose grid leaves a pin or shape unconnected
+# Find supply pins on no net
 set block [ord::get_db_block]
 set open_pins {}
 foreach inst [$block getInsts] {
@@ -16,6 +15,7 @@ if {[llength $open_pins]} {
   error "check: [llength $open_pins] supply pins unconnected"
 }
 
+# Check each grid for unconnected pins and shapes
 foreach net {VDD VSS} {
   puts "check: power grid of $net"
   check_power_grid -net $net -floorplanning

@@ -1,8 +1,8 @@
-// Flop mapping with the synchronous reset kept as the last gate
-//
-// Yosys folds a synchronous reset into the next-state logic, where a four-state
-// simulation can keep a register unknown through reset (D = w & ~w with w
-// unknown). Map each reset as its own gate in front of the flop instead.
+// Flop mapping
+
+// Map each synchronous reset as its own gate in front of the flop. Folded
+// into the next-state logic by Yosys, a reset can leave a register unknown
+// in four-state simulation (D = w & ~w with w unknown).
 
 module $_DFF_P_ (input D, input C, output Q);
     wire QN;

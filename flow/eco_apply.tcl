@@ -1,10 +1,8 @@
 # Swaps applied to a fresh database
 
-# The swap-only ECO measures in a session that has extracted the wires,
-# and the extractor rewrites them there (close-2: the GDS merge then joined
-# 19 paths and the GDS failed drc and lvs), so its database is not written;
-# its swaps are applied here instead, to the routed database as it was.
-
+# Apply the swaps to the routed database as it was read. The ECO session's
+# own database is not used, because its extraction rewrote the wires, and
+# close-2's GDS from it failed drc and lvs.
 set in $::env(ECO_IN)
 set out $::env(ECO_OUT)
 set list $::env(ECO_SWAPS)

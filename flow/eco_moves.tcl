@@ -177,11 +177,9 @@ proc buffer_unbuffered_ports {} {
   return $added
 }
 
-# The resizer's repair commands are not used here: on this routed database
-# they stop in the global router's incremental mode (a segmentation fault in
-# grt::GlobalRouter::addDirtyNet without it, RSZ-0074 with it, where the
-# routes taken from the wires miss a pin). The moves below are made on the
-# database directly, and the timer follows them.
+# Make the moves on the database directly. The resizer's repair commands
+# stop on a routed database, with a segmentation fault in
+# grt::GlobalRouter::addDirtyNet or with RSZ-0074.
 
 # Names of ASAP7 cells: function, drive, flavour
 proc cell_parts {master_name} {
@@ -264,13 +262,10 @@ proc movable_cell {inst} {
   return 1
 }
 
-# Parasitics again after threshold swaps. A swap through OpenDB leaves the
-# nets of the swapped cells with parasitics that no longer match a fresh
-# session: on close-2's tree database, 400 setup swaps read hold -17.0 ps in
-# the session and +4.0 ps after a new estimate or in a new session. The
-# calling script defines refresh_parasitics for its stage; without it the
-# placement estimate is taken again. Scope clock: only the clock arrivals
-# are read next, so only the clock nets need their wires.
+# Read the parasitics again after threshold swaps, because a swap through
+# OpenDB leaves stale parasitics in the session (close-2: hold -17.0 ps in
+# the session, +4.0 ps in a new one). The caller may define
+# refresh_parasitics for its stage.
 proc parasitics_after_swaps {{scope all}} {
   if {[info commands ::refresh_parasitics] ne ""} {
     ::refresh_parasitics $scope
@@ -500,12 +495,9 @@ proc spread {arrivals} {
   return [list [expr {$total / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Trim a clock tree's skew by the threshold flavour of its buffers, which
-# moves no pin. Level by level from the root, a buffer whose sinks arrive
-# on average more than the threshold after the target (the tree's mean at
-# the start, unless given) goes to a faster flavour, and one more than the
-# threshold before it to a slower one. Against a moving mean the trim took
-# clk's mean down by 95 ps in the first closure run.
+# Trim a clock tree's skew by buffer flavour, level by level from the root.
+# The target is the tree's starting mean, because against a moving mean the
+# trim took clk 95 ps earlier in close-1.
 proc trim_clock_skew {clock_name threshold {target ""}} {
   set block [ord::get_db_block]
   set swapped 0
@@ -590,11 +582,10 @@ proc trim_clock_skew {clock_name threshold {target ""}} {
   return $swapped
 }
 
-# Bring a clock tree's mean insertion to a target by the threshold flavour
-# of the buffers that every sink shares, root first, one swap at a time. A
-# swap that overshoots further than it started is taken back. The level
-# trim above moves each level's buffers together, and took ring_clk from
-# 73 ps after clk's mean to 57 ps before it in close-2's global route.
+# Bring a clock tree's mean to a target by the flavour of the buffers that
+# every sink shares, one swap at a time. The level trim, which moves a
+# level's buffers together, overshot on ring_clk in close-2 (from 73 ps
+# late to 57 ps early).
 proc balance_clock_mean {clock_name target threshold} {
   set block [ord::get_db_block]
   set arrivals [sink_arrivals $clock_name]

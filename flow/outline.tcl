@@ -1,8 +1,5 @@
 # L outline
 
-# Size the bounding box from the flow settings and cut the router's notch
-# out of its northeast corner, a third of the width and two fifths of the
-# height. Edges are snapped to the placement site and the row height.
 set site_width 0.054
 set row_height 0.270
 set width  $::env(BOX_WIDTH)
@@ -13,6 +10,7 @@ proc snap {value step} {
   return [format %.3f [expr {round($value / $step) * $step}]]
 }
 
+# Snap the notch's inner corner to sites and rows
 set inner_x [snap [expr {$width - $width / 3.0}] $site_width]
 set inner_y [snap [expr {$height - 2.0 * $height / 5.0}] $row_height]
 

@@ -95,11 +95,9 @@ foreach gate $::detached_gates {
 puts "post_cts: moved $moved clock gates up the tree"
 estimate_parasitics -placement
 
-# Delay the ring_clk tree at its root to the mean insertion of the clk
-# tree. In shift both clocks come from one tester source, and a ring tree
-# that is 200 ps shorter costs hold buffers on every ring-to-core path. In
-# operation the two clocks are asynchronous and the ring ports' budgets
-# follow the tree, so the delay costs nothing there.
+# Delay the ring_clk tree to clk's mean insertion. In shift both clocks
+# come from one source, and a ring tree 200 ps shorter costs hold buffers
+# on every ring-to-core path.
 source [file join [file dirname [info script]] eco_moves.tcl]
 set ring_port_net [[$block findBTerm ring_clk] getNet]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]

@@ -27,11 +27,10 @@ set max_slew 288
 estimate_parasitics -global_routing
 report_state "post_grt before"
 
-# Trim the clk tree with the global routes' parasitics. Its skew was 45 ps
-# with placement estimates after the tree in run base, 68 ps here in the
-# first closure run and 99 ps after routing in route-2, so the trim waits
-# for the routes. Then bring the ring_clk tree to clk's mean by the buffers
-# that all its sinks share, since shift times the two trees as one clock.
+# Trim the clk tree here, because its skew grew with the wires (45 ps after
+# the tree in run base, 68 ps at global route in close-1, 99 ps routed in
+# route-2). Then bring ring_clk to clk's mean, since shift times the two
+# trees as one clock.
 trim_clock_skew clk 5.0
 balance_clock_mean ring_clk [mean_clock_arrival clk slow] 5.0
 

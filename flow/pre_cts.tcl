@@ -1,9 +1,8 @@
 # Clock gates off the macro tree
 
-# The tree builder puts every clock gate on the macro tree, apart from the
-# registers, and only balances the two trees coarsely. Take the SRAM access
-# gates off the clock net here, and post_cts.tcl hangs each on the nearest
-# leaf of the register tree, so that the SRAM clock pins sit on that tree.
+# Take the SRAM access gates off the clock net, to be hung on the register
+# tree after it is built. The tree builder would put them on a macro tree
+# of their own that it balances only coarsely against the registers.
 set ::detached_gates {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -1,8 +1,5 @@
 # Scan chain stitching
 
-# Chains are cut from one serpentine order of the flops over the die, so
-# each chain stays local. Flops of ring_clk come first in the first chains
-# and pass to clk flops through a lockup latch.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16

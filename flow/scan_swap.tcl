@@ -1,10 +1,5 @@
 # Scan flop swap
 
-# Replace every plain flop by the scan flop of the same drive and threshold
-# voltage. OpenROAD's scan_replace fails on ASAP7, so each instance is made
-# again under its own name and its pins are reconnected. SDFH has QN like
-# DFFHQN, so the function is unchanged. SI stays open until the chains are
-# stitched after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -13,6 +8,8 @@ if {$scan_enable eq "NULL"} {
   error "scan swap: no net scan_enable"
 }
 
+# Make each plain flop again as the scan flop of its drive and flavour,
+# because scan_replace fails on ASAP7. SI stays open until stitching.
 set swapped [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
