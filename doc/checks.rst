@@ -29,7 +29,7 @@ failure.
      - skew within `clk` at most 40 ps at the slow and fast corners; also prints the latency of each unit, macro type and tenth of the die at SS
    * - Hand-off views
      - `make views-check VIEWS=VIEWS [FROM=RESULTS VIEWS_STAGE=STAGE]`
-     - abstract, GDS cells and timing models as in doc/handoff.rst, "Checking the views"
+     - abstract, GDS cells and timing models as in the hand-off document, "Checking the views"
    * - Drop map
      - `python3 scripts/ir_map.py NET VOLTAGE_CSV 0.7 PNG`
      - none: reports the worst static drop under each macro group and over the cells, and draws the map; the limit is the sign-off command's
@@ -228,5 +228,5 @@ drop in each 1 um bin of the die as a PNG, white for none and red for the
 worst point, grey where no supply pin lies. It judges nothing against the
 3% limit, which the sign-off command holds. It fails on a missing file, a
 header it does not know, an unparsed line or an empty file; it was seen to
-fail on a line with a voltage field of 'oops' (runs/route-2.rst, "Drop
-map").
+fail on a line with a voltage field of 'oops' (run record route-2,
+"Drop map").

@@ -244,8 +244,8 @@ does not time a port against (the scan inputs' arcs to `ring_clk` outside
 shift mode), are also left as written, and each model session lists them
 in its log.
 
-The test engineers get doc/test.rst with the scan chain order and the BIST
-result map, which `make test-files` writes from the same final database.
+The test engineers get the test document, "Test of dmd_engine", with the
+scan chain order and the BIST result map, which `make test-files` writes from the same final database.
 
 Parasitics and constraints
 --------------------------
@@ -644,8 +644,8 @@ are `build/flow/logs/asap7/dmd_engine/eco/6_eco_*.log`.
 
 The route step has not completed on this machine: detailed routing of
 the whole design with the unchanged nets' wires in place ran out of memory
-(run eco-1, runs/eco-1.rst), and it has not been run again since the power
-grid's V1 cuts were spaced out (runs/close-1.rst). `make eco` therefore
+(see the run record eco-1), and it has not been run again since the power
+grid's V1 cuts were spaced out (run close-1). `make eco` therefore
 stands apart from `make signoff`.
 
 Swap-only ECO
@@ -679,7 +679,7 @@ builds first) and runs the steps of `SWAP_STEPS` in turn, one session each:
 
 After every round of swaps the session reads the parasitics again: a swap
 made through OpenDB leaves the swapped cells' nets with parasitics that a
-new session does not give (runs/close-2.rst). A step that changes a net
+new session does not give (run close-2). A step that changes a net
 stops with an error. The session's own database is not written, since its
 extraction rewrites the wires (on close-2 the GDS merge then joined 19
 paths, and drc and lvs failed): each step writes its list of swaps

@@ -345,7 +345,7 @@ Power
    * - `func`
      - 97.0 mW, with the workload's activity at the typical corner,
        including the specification's 44 mW for the 22 macros
-     - route-2's full sign-off run (runs/signoff.csv, `power_mw`)
+     - route-2's full sign-off run, as its run record gives it
    * - `bist`
      - not analysed
      -

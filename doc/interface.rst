@@ -1,9 +1,11 @@
 Chiton-DMD interface
 ====================
 
-This is what you see of `dmd_engine` at its ports and through its
-registers. It is written so that you can verify the block from it alone.
-The arithmetic and the event rules are in the specification.
+`dmd_engine` is driven through a 128-bit mesh port in each direction and
+configured through a register ring, and every behaviour that you can
+observe at its ports and registers is given here, so that you can verify
+the block from this document alone. The arithmetic and the event rules
+are in the specification.
 
 Ports
 -----

@@ -1,9 +1,9 @@
 Chiton-DMD microarchitecture
 ============================
 
-This page gives the signals between the units of `dmd_engine`, as wired in
-`rtl/dmd_engine.v`, with their timing. The function is in the
-specification, and the ports in the interface specification. All signals
+The units of `dmd_engine` are wired together in `rtl/dmd_engine.v` by the
+signals below, each with its timing. You find the function in the
+specification and the ports in the interface specification. All signals
 are in the `clk` domain unless stated, every unit has a synchronous active
 high `reset`, and `soft_clear` is a one-cycle pulse at the end of BIST that
 returns the unit to its reset state. A valid/ready pair transfers on a

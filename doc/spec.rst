@@ -11,10 +11,8 @@ tiles 64 engines on a mesh, and each engine talks to its tile's mesh router
 over one 128-bit valid/ready port in each direction.
 
 The block is `dmd_engine`, built flat in ASAP7 at 900 MHz with scan and
-memory BIST. This document fixes the function, the arithmetic, the
-microarchitecture and the physical plan. The ports, messages and registers
-are in the interface specification (`interface.rst`), which is the reference
-for verification.
+memory BIST. The ports, messages and registers are in the interface
+specification, which is the reference for verification.
 
 Units of measure
 ----------------

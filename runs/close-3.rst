@@ -78,7 +78,7 @@ capacitance; its setup repair went from -172.5 ps (1,213 endpoints) to
 stuck on the lane sum); hold repair inserted 358 buffers. The hook, which
 estimates the parasitics again before it reads, then found -77.3 ps: the
 resizer's own figure after its swaps is optimistic in the same way as the
-OpenDB swaps of close-2 (runs/close-2.rst). The hook:
+OpenDB swaps of close-2 (see its record). The hook:
 
 .. code-block:: text
 

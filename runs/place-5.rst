@@ -10,7 +10,7 @@ shows an event one cycle after it) and compares the partner's counter in the
 cycle after it arrives, and the store waits one cycle on a new halo update
 or head before it decides. The synthesized area grew from 15,264 to
 16,500 um2, which put the 217.62 um L at 57.1%, so the box was recomputed
-for 54% (223.83 um, doc/floorplan.rst).
+for 54% (223.83 um, derived in the floorplan document).
 
 From `make timing-place` (commit 7ef33f1, RTL as frozen)::
 
