@@ -109,6 +109,14 @@ if {$swap_only} {
       set_max_transition 320 [current_design]
       fix_setup $setup_margin 4
       fix_hold_swap $hold_margin 30 4
+      # Repair slew and setup again after the hold swaps. Each swap keeps
+      # 30 ps of setup slack alone, but swaps along one path add up (close-3:
+      # +12 ps after the setup round, -8.3 ps after 1,030 hold swaps), and a
+      # slower driver can break the slew limit.
+      set_max_transition $max_slew [current_design]
+      fix_electrical 3 0
+      set_max_transition 320 [current_design]
+      fix_setup $setup_margin 4
     }
     bist {
       fix_setup $setup_margin 4
