@@ -189,7 +189,7 @@ VIEWS_SESSIONS = $(foreach mode,$(VIEWS_MODES),views-model-$(mode)-slow views-mo
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
 .PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
-	utilization chains clock-tree test-files views-gds views-check $(VIEWS_SESSIONS)
+	utilization chains clock-tree test-files views-gds views-check
 
 views: $(if $(filter $(RESULTS),$(FROM)),final)
 	@test -s $(FROM)/$(VIEWS_STAGE).odb || { echo "views: FAIL missing $(FROM)/$(VIEWS_STAGE).odb"; exit 1; }
