@@ -114,14 +114,9 @@ if {$swap_only} {
       # +12 ps after the setup round, -8.3 ps after 1,030 hold swaps), and a
       # slower driver can break the slew limit.
       set_max_transition $max_slew [current_design]
-      fix_electrical 3 0 1
+      fix_electrical 3 0
       set_max_transition 320 [current_design]
       fix_setup $setup_margin 4
-      # Check slew once more after the setup round, whose faster loads
-      # raise their nets' capacitance
-      set_max_transition $max_slew [current_design]
-      fix_electrical 3 0 1
-      set_max_transition 320 [current_design]
     }
     bist {
       fix_setup $setup_margin 4

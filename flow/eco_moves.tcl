@@ -340,10 +340,8 @@ proc electrical_violators {} {
 }
 
 # Drivers of nets over the slew or capacitance limit to a faster flavour,
-# and then to a stronger drive unless only flavours may change. With
-# upstream set, a driver that has no faster flavour has the drivers of its
-# inputs swapped instead, since its output slew follows its input slew.
-proc fix_electrical {rounds {stronger 1} {upstream 0}} {
+# and then to a stronger drive unless only flavours may change
+proc fix_electrical {rounds {stronger 1}} {
   set changed 0
   for {set round 0} {$round < $rounds} {incr round} {
     set pins [electrical_violators]
@@ -378,8 +376,6 @@ proc fix_electrical {rounds {stronger 1} {upstream 0}} {
       if {$next ne ""} {
         swap_master $inst $next
         incr count
-      } elseif {$upstream} {
-        incr count [faster_input_drivers $inst]
       }
     }
     puts "eco: electrical round $round: [llength $pins] pins over a limit, $count drivers changed"
@@ -392,31 +388,6 @@ proc fix_electrical {rounds {stronger 1} {upstream 0}} {
     }
   }
   return $changed
-}
-
-# Drivers of a cell's input nets to a faster flavour
-proc faster_input_drivers {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-      if {![$other isOutputSignal]} {
-        continue
-      }
-      set driver [$other getInst]
-      if {![movable_cell $driver]} {
-        continue
-      }
-      set next [flavour_swap [[$driver getMaster] getName] 1]
-      if {$next ne ""} {
-        swap_master $driver $next
-        incr count
-      }
-    }
-  }
-  return $count
 }
 
 # A buffer in front of one input pin, at the pin's cell
