@@ -180,6 +180,66 @@ with the routed database in place of the final one, as a probe) passes
 nothing fails under it. The M4 spacing beside VDD of close-2 is not there,
 and no other rule fails, so the row is removed.
 
+Swap-only ECO
+-------------
+
+`make eco-swap` on the routed database, in one session with the extracted
+wires (func, slow and fast corners). The routed database read +3.9 ps of
+hold and -6.6 ps of setup, and eight pins over the 320 ps slew limit, the
+worst 342.0 ps:
+
+.. code-block:: text
+
+   eco: trim before
+   worst slack max -6.6
+   worst slack min 3.9
+   _226183_/A2                 320.00  342.02  -22.02 (VIOLATED)
+   clock trim: clk mean 341.9 ps, range 329.2 to 380.6 ps
+   clock trim: clk 174 buffers swapped, mean 342.4 ps, range 334.5 to 380.6 ps
+   clock balance: ring_clk 2 swaps, mean 343.2 ps, range 338.1 to 395.6 ps
+   eco: electrical round 0: 119 pins over a limit, 25 drivers changed
+   eco: setup round 0: 9 endpoints below 12 ps, 36 cells to a faster flavour
+   eco: hold swap round 0: 536 endpoints below 12 ps, 1030 cells to a slower flavour
+   eco: hold swap round 1: 14 endpoints below 12 ps, 14 cells to a slower flavour
+   eco: trim after
+   worst slack max -8.3
+   worst slack min 8.7
+
+The setup round left no endpoint below its 12 ps margin, and the hold
+swaps then took setup to -8.3 ps. Each hold swap keeps 30 ps of setup
+slack on its own cell, but the 1,030 swaps of one round are chosen before
+any of them is timed, so swaps along one path add up. Commit 58b2aa9 runs
+the slew repair and the setup round again after the hold swaps. The ECO
+made again with it (second ECO, the database signed below):
+
+.. code-block:: text
+
+   eco: electrical round 0: 77 pins over a limit, 3 drivers changed
+   eco: setup round 0: 6 endpoints below 12 ps, 68 cells to a faster flavour
+   eco: trim after
+   worst slack max 15.7
+   worst slack min 7.8
+   _226183_/A2                 320.00  342.03  -22.03 (VIOLATED)
+   _197848_/A                  320.00  322.68   -2.68 (VIOLATED)
+   _125090_/B                  320.00  321.24   -1.24 (VIOLATED)
+   eco: trim swapped 1338 cells
+
+A sign-off probe on this database (`--only slack,electrical,drc,lvs`)
+passed slack in every mode and corner (setup +15.7 ps, hold +5.7 ps),
+drc and lvs, and failed electrical on those three pins alone, all loads of
+one net (net13955): a BUFx10 at (143.5, 149.6 um) drives them 70 um to
+the west, and sign-off reads 342 ps at SS, 337 ps at TT and 336 ps at FF.
+The driver has no faster flavour. A third version that swapped the drivers
+of such a driver's inputs was started and stopped: the slew at FF shows
+that the wire, not the input slew, sets it, so the change was reverted
+(commit d852aa0) and `make eco-swap` makes the second ECO's database. The
+net needs a buffer near its loads, which means routing the net again; the
+swap-only ECO moves no pin.
+
+Clock trim after the route: clk spread 51.4 ps before and 46.1 ps after
+(mean 342.4 ps), in the ECO session; the trim did not move the latest
+sinks (380.6 ps), and their cause was not read.
+
 Not checked
 -----------
 
