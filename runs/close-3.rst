@@ -240,10 +240,103 @@ Clock trim after the route: clk spread 51.4 ps before and 46.1 ps after
 (mean 342.4 ps), in the ECO session; the trim did not move the latest
 sinks (380.6 ps), and their cause was not read.
 
+Sign-off run
+------------
+
+The whole run on the ECO's database, recorded (runs/signoff.csv):
+`signoff run signoff/dmd_engine.toml -D
+results=build/flow/results/asap7/dmd_engine/eco --record -j 12`, at
+commit 83c611d, 29 minutes.
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed   (VDD 2.11%, VSS 1.82%)
+   PASS  power        4 of 4 items passed   (97.61 mW, func, TT)
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS 3 pins over; worst _226183_/A2 0.342 ns (at most 0.32)
+         fail slew/func/FF 1 pins over; worst _226183_/A2 0.3358 ns (at most 0.32)
+   FAIL  clocks       21 of 24 items passed
+         fail slew/func/TT: 71.091 ps (at most 60),
+              u_commit.u_datapath.tile_q_inverted[3]$_DFFE_PP_/CLK; 1 of 15773 pins over
+   figures: ... power_mw=97.608 period_ns=1.111 setup_slack_ns=0.015707 hold_slack_ns=0.005676
+   SIGNOFF FAIL dmd_engine (not signed off): 26 passed; failed: clocks; open: electrical
+
+The clock pin over the limit belongs to a leaf net of six sinks driven by
+`clkbuf_leaf_482_clk` (BUFx12, SLVT, not swapped by the ECO), the flop
+21 um from it. The same flop is the latest sink of clk at both corners
+(`make clock-tree`, below): its clock arrives at 405.0 ps at SS against a
+mean of 365.0 ps and the next latest at 387.6 ps. One late leaf wire
+therefore sets both the clock slew miss and most of the skew. Whether the
+detailed route detoured that wire or the tree's clustering left the flop
+far from its buffer was not read; the fix needs a clock buffer beside the
+flop or a shorter route, both of which need a route of the net.
+
+The project's checks on the same database: `make scan-final` (16 chains
+shift as traced), `make fourstate-final`, `make vt-share-final` (SLVT
+10.2%), `make utilization` (54.0% at synthesis, 58.8% final), `make chains`
+(985 to 986 flops) pass, and `make views` wrote every view with
+`check_views: PASS` (doc/handoff.rst). `make test-files` wrote the chain
+order and BIST map from it (doc/test/). `make clock-tree` fails its 40 ps
+aim:
+
+.. code-block:: text
+
+   clock_tree: clk      slow  15684 sinks (38 macro pins)  insertion mean  365.0 ps  range  355.7 to  405.0 ps  skew  49.4 ps
+   clock_tree:                earliest u_commit.u_datapath.b_square_carry[24]$_SDFFE_PP0P_/CLK, latest u_commit.u_datapath.tile_q_inverted[3]$_DFFE_PP_/CLK
+   clock_tree: clk      fast  15684 sinks (38 macro pins)  insertion mean  222.2 ps  range  210.9 to  278.3 ps  skew  67.3 ps
+   clock_tree: ring_clk slow    127 sinks (0 macro pins)  insertion mean  363.7 ps  range  358.8 to  371.3 ps  skew  12.5 ps
+   clock_tree: FAIL skew of clk at the slow corner is 49.4 ps, above 40 ps
+
+Without that flop the slow corner's range would be 355.7 to 387.6 ps
+(32 ps), read off the report's groups by die column.
+
+Before and after, close-2's ECO database against close-3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - close-2 (ECO, sign-off)
+     - close-3 (ECO, sign-off)
+   * - setup, worst
+     - -100.4 ps, 41 endpoints
+     - +15.7 ps
+   * - hold, worst
+     - met
+     - +5.7 ps
+   * - signal slew
+     - met
+     - 3 pins of one net, 342 ps
+   * - clock slew
+     - met
+     - 1 pin, 71.1 ps at TT
+   * - routing
+     - one M4 rule beside VDD
+     - clean
+   * - rtl check
+     - fails (queue state re-encoded)
+     - passes
+   * - router peak
+     - 34.2 GB
+     - 34.2 GB
+   * - clk spread after the trim (ECO session)
+     - 40.9 ps, mean 383.3 ps
+     - 46.1 ps, mean 342.4 ps
+
 Not checked
 -----------
 
 Bist and shift were not timed at global route (the hook times func, and
 the separate session above read the modes' constraints on top of each
-other). The placement figure's paths were not read beyond the worst of
-each unit. The memory aim is not met so far in this route either.
+other); the sign-off run times them on the final database. The placement
+figure's paths were not read beyond the worst of each unit. The router's
+memory aim (32 GB) is missed by about 2 GB. The third ECO version
+(upstream swaps) was not run to its end. The swap-only ECO's bist and shift
+steps were not run, since `SWAP_STEPS` holds the trim step alone and
+sign-off found no miss in those modes.

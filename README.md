@@ -10,94 +10,89 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Routed dmd_engine, run close-2](doc/images/close-2-routing.png)
+![Routed dmd_engine, run close-3](doc/images/close-3-routing.png)
 
-The picture is the routed design of run close-2 (runs/close-2.rst): main
-at commit d8795d4, the RTL with its three changes after the freeze, taken
-from synthesis to GDS in the 223.83 um L, drawn by the flow's final report.
-The router's notch is the empty northeast corner, and the SRAM macros stand
-along the west and south edges.
+The picture is the routed design of run close-3 after its swap-only ECO
+(runs/close-3.rst), drawn by the flow's final report. The router's notch
+is the empty northeast corner, and the SRAM macros stand along the west
+and south edges.
 
 ## Status
 
-The design is **not signed off**. Figures below name their runs; close-2's
-come from the flow of commits d8795d4 (to the clock tree), 0b5a2a4 (global
-route hook) and 7fbf68d to 7784583 (swap-only ECO).
+The design is **not signed off**. The whole sign-off run on close-3's
+final database ended in SIGNOFF FAIL, with 26 checks passing and two items
+left: one clock pin over the clock slew limit (`clocks`) and one net over
+the signal slew limit (`electrical`, on the pending list). The figures
+below come from that run (runs/signoff.csv) unless a row names another.
+close-3 ran the flow of commit 61dc40e from an empty build folder to the
+detailed route, and the swap-only ECO of commit 58b2aa9 after it. The
+commits between them changed comments in the flow scripts and the RTL (a
+comparison with comments stripped finds no other change), the testbench,
+and the ECO step; later commits change records, documents and the views'
+Makefile rule.
 
-- close-3 (commit de4084f, the hook fix of d521f77; runs/close-3.rst)
-  takes the lane sum out of the netlist-wide mapping, which had relaxed
-  it to the slowest path of the whole design (955 to 610 ps unplaced), and
-  keeps the state encodings for the rtl check. Placed WNS -29.0 ps; after
-  the tree -18.3 ps; at global route, after the hook, setup +5.1 ps and
-  hold +10.0 ps in func with no overflow (close-2 at the same point:
-  -106.8 ps). The rtl check passes on its netlist (a probe on the
-  global-route database; the pending row is gone). Its detailed route,
-  ECO and sign-off run are not made yet, so the figures below are still
-  close-2's.
-- close-2 routed with no router violation in 1 h 34 min at 12 threads;
-  the router peaked at 34.2 GB (route-2: 43.8 GB at 8 threads), above the
-  32 GB aim during its second pass.
-- The full sign-off run on close-2's base database: 24 checks pass,
-  electrical among them (route-2's 240 slew misses and five unbuffered
-  scan ports are gone), shift-mode hold and removal are met, and route-2's
-  M4 spacing at the time bank is gone. Open or failing: setup -111.6 ps at
-  SS in func and bist (79 endpoints, the commit datapath's lane sum, whose
-  28-bit add is a chain of majority cells, with 80 ps of clock skew against
-  it); hold -5.1 ps at FF (7 endpoints); one M4 spacing beside a VDD rail
-  that the router did not report; and the rtl check, because synthesis
-  re-encoded the queue's state register (the bench passes on the final
-  netlist, and equiv passes).
-- The swap-only ECO (`make eco-swap`) trimmed the clk tree from 97.7 to
-  40.9 ps of spread at SS, brought ring_clk to clk's mean, and left setup
-  at -100.4 ps and hold at +1.0 ps in its own session; no faster flavour is
-  left on the failing paths. It applies its swaps to the routed database
-  read fresh (its own session's extraction rewrites the wires). The whole
-  sign-off run on that database (variant `ecofix`, runs/close-2.rst;
-  figures in runs/signoff.csv): 25 checks pass, drc, lvs, electrical and
-  hold in every mode and corner among them; open: setup -100.4 ps
-  (41 endpoints), the M4 rule beside VDD, and the rtl check.
-  `make signoff` now runs the ECO after the detailed route.
-- A finding about the flow's own measurements: threshold swaps made through
-  OpenDB left the session's timing off until the parasitics were estimated
-  again (hold -17.0 ps in the session, +4.0 ps in a new one). The skew
-  trim's apparent falling mean and the ring_clk overshoot of close-1 and
-  close-2 came from it; the repair procedures now read the parasitics again
-  after every round of swaps.
-- The block is 2.6 times its planned size (doc/spec.rst, "Size").
+Open:
+
+- One net over the slew limit (`electrical`): net13955 runs 70 um from a
+  BUFx10 to three loads and reads 342 ps at SS and 336 ps at FF against
+  320 ps. Its wire sets the slew, so it needs a buffer and a route of that
+  net, which the swap-only ECO does not make.
+- One flop's clock pin is over the clock slew limit (`clocks`, 71.1 ps at
+  TT against 60 ps), and the same flop,
+  `u_commit.u_datapath.tile_q_inverted[3]`, is the latest sink of clk at
+  both corners. With it the clk skew is 49.4 ps at SS and 67.3 ps at FF
+  (`make clock-tree`, aim 40 ps); without it 32 ps at SS. Its leaf wire
+  needs a clock buffer or a shorter route.
+- The clk tree's mean insertion is 365.0 ps at SS and 222.2 ps at FF
+  (aim about 300 ps).
+- The detailed router peaked at 34.2 GB at 12 threads, against an aim of
+  32 GB; the machine has 48 GiB, so the release run fits.
 - Every peek takes 29 cycles from the head read to the new states, one
   above the specification's 28 ("Event cycle"). The macro clocking bench
   prints it in three runs and fails on it with `+peek_limit`
   (doc/testbench.rst, "Known misses").
+- The block is 2.6 times its planned size (doc/spec.rst, "Size").
 - The RTL keeps halo-walk entries beyond the window, against the
   specification's "Time window and counters" (doc/testbench.rst, "Known
   misses"), and events of one particle at one tick with a copy and a local
   partner are an open case of the specification (doc/spec.rst, "Events at
   one tick").
 
-`signoff/pending` lists every open sign-off item with its figure, and the
-records are in `runs/`.
+Closed in close-3: setup and hold in every mode and corner (the lane sum is
+mapped on its own, and the ECO repairs setup after its hold swaps), the
+rtl check (state encodings kept in synthesis), and the M4 rule beside VDD
+of close-2, which did not come back. `signoff/pending` lists every open
+sign-off item with its figure.
+
+The whole sign-off run is `signoff run signoff/dmd_engine.toml -D
+results=build/flow/results/asap7/dmd_engine/eco --record` on the ECO's
+database, at commit 83c611d (flow and RTL as 58b2aa9); "close-3 sign-off"
+below names it.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | at most 128 cycles per event | 127.70 cycles | bench run `workload`, commit aaf92e5 |
-| Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, commit aaf92e5 |
-| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins, in every commit; MAX_COMMIT_LATENCY agrees | bench runs `bist`, `workload` and `physics` under the macro clocking bench, RTL of commit de4084f |
-| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | **29 cycles** in every peek (doc/testbench.rst, "Known misses") | bench runs `bist`, `workload` and `physics` under the macro clocking bench, RTL of commit de4084f |
-| Core clock at SS 0.63 V 100 C | 1.111 ns, WNS above -56 ps at placement | -37.6 ps (TNS -4.1 ns, 291 endpoints) | run place-6, commit b92daff (RTL as frozen) |
-| Core clock after routing | 1.111 ns | **-111.6 ps** at SS in func and bist (79 of 32,946 endpoints, 2.36 ns in all); -100.4 ps after the swap-only ECO in its own session | run close-2, sign-off run on the base database (runs/close-2.rst); close-2's ECO |
-| Hold at FF | 8 ps uncertainty | -5.1 ps at 7 endpoints in each mode on the base database; met in every mode and corner after the swap-only ECO | run close-2, sign-off runs on the base and ECO databases |
-| Ring clock | 10 ns | met with 5.8 ns to spare at placement | run place-1 |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 97.7 ps at SS before the ECO's trim (mean 390.1 ps), **40.9 ps** after it (mean 383.3 ps), with the extracted wires | run close-2, the swap-only ECO's session (runs/close-2.rst) |
-| SLVT share | at most 35% of cells | 11.9% in close-2's ECO database | run close-2, `make vt-share-final` |
-| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of close-2's ECO netlist | run close-2, `make chains` and `make scan-final` |
-| Starting utilization | 54% of the L's core | 53.2% at synthesis, 58.8% final | run close-2, `make utilization` on its ECO database |
-| Size | about 50,000 cells | 128,450 cells at synthesis, **2.6 times the plan** | run close-2, sign-off run on the base database |
-| Static IR drop | 3% per rail | 2.09% (`ir` passes) | run close-2, sign-off run on the base database |
-| Layout rules and LVS | clean | `drc` and `lvs` pass on the base and `ecofix` databases; one M4 spacing beside a VDD rail (`routing`) | run close-2, sign-off runs on the base and `ecofix` databases |
-| Power | figure recorded | 95.9 mW in func with the workload's activity | run close-2, sign-off run on the base database |
-| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on close-2's base netlist (`gatesim`, 24 of 24 items) | bench runs `bist`, `bist_fault`; run close-2, sign-off run on the base database |
-| Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | `signoff run --only coverage`, commit aaf92e5 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (28 and 19 by the engine bench alone) | `signoff run --only mutants`, commit aaf92e5 |
+| Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, close-3 sign-off |
+| Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, close-3 sign-off |
+| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
+| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | **29 cycles** in every peek (doc/testbench.rst, "Known misses") | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
+| Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` |
+| Core clock after routing | 1.111 ns | setup +15.7 ps at SS in every mode (99,202 timed endpoints) | close-3 sign-off |
+| Hold | met with 8 ps uncertainty | +5.7 ps, worst of every mode and corner | close-3 sign-off |
+| Ring clock | 10 ns | met in every mode | close-3 sign-off |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | **49.4 ps** at SS (mean 365.0 ps) and **67.3 ps** at FF (mean 222.2 ps), set by one late flop; port registers within 6.2 ps of their mean at every corner | run close-3, `make clock-tree` on the ECO database; close-3 sign-off (`clocks`) |
+| Clock slew | 60 ps at TT | **71.1 ps** at one flop's clock pin, 1 of 15,773 (`clocks` fails) | close-3 sign-off |
+| Signal slew | 320 ps | **342 ps** at SS, 336 ps at FF on the three loads of one net (`electrical`, pending) | close-3 sign-off |
+| SLVT share | at most 35% of cells | 10.2% | run close-3, `make vt-share-final` on the ECO database |
+| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of the final netlist | run close-3, `make chains` and `make scan-final` |
+| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.8% final | run close-3, `make utilization` |
+| Outline | at most 50,100 um2 | 50,099.9 um2, the 223.83 um L | close-3 sign-off (`goals`) |
+| Size | about 50,000 cells | 131,786 cells at synthesis, **2.6 times the plan** (within the locked ceiling) | close-3 sign-off |
+| Static IR drop | 3% per rail | 2.11% VDD, 1.82% VSS | close-3 sign-off (`ir`) |
+| Layout rules, LVS and routing | clean | `drc`, `lvs` and `routing` pass | close-3 sign-off |
+| Power | figure recorded | 97.6 mW in func at TT with the workload's activity | close-3 sign-off |
+| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on the synthesized and final netlists (`gatesim`, 24 of 24 items) | close-3 sign-off |
+| Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | close-3 sign-off |
+| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | close-3 sign-off |
 
 ## Running it
 
