@@ -15,3 +15,4 @@ eco-1,ECO on route-2 (threshold swaps; driver sizing; hold and port buffers); ro
 close-1,closure pass: ring_clk balanced and shift session after the tree; stopped in the global-route hook,global route,-50.0,-4012.8,2.9,0,,
 close-2,closure pass from synthesis (RTL d8795d4): 0 router violations at 12 threads (34.2 GB peak); base sign-off run (routing: two M4 rules at one place),final (base),-111.6,-2358,-5.1,0,2,
 close-3,lane sum mapped alone and state encodings kept (RTL de4084f): setup met at global route after the hook,global route,5.1,0,10.0,0,,
+close-3,rebuilt from an empty build folder to the detailed route (0 violations; router 34.2 GB) and swap-only ECO with setup repaired after the hold swaps; sign-off: clocks fail at one pin and electrical open at one net,final (ECO),15.7,0,5.7,0,0,18523
