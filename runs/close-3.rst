@@ -271,8 +271,9 @@ The clock pin over the limit belongs to a leaf net of six sinks driven by
 `clkbuf_leaf_482_clk` (BUFx12, SLVT, not swapped by the ECO), the flop
 21 um from it. The same flop is the latest sink of clk at both corners
 (`make clock-tree`, below): its clock arrives at 405.0 ps at SS against a
-mean of 365.0 ps and the next latest at 387.6 ps. One late leaf wire
-therefore sets both the clock slew miss and most of the skew. Whether the
+mean of 365.0 ps, while the sinks of the other nine die columns end by
+387.6 ps. One late leaf wire therefore sets the clock slew miss and a
+large part of the skew. Whether the
 detailed route detoured that wire or the tree's clustering left the flop
 far from its buffer was not read; the fix needs a clock buffer beside the
 flop or a shorter route, both of which need a route of the net.
@@ -293,8 +294,8 @@ aim:
    clock_tree: ring_clk slow    127 sinks (0 macro pins)  insertion mean  363.7 ps  range  358.8 to  371.3 ps  skew  12.5 ps
    clock_tree: FAIL skew of clk at the slow corner is 49.4 ps, above 40 ps
 
-Without that flop the slow corner's range would be 355.7 to 387.6 ps
-(32 ps), read off the report's groups by die column.
+The report's groups by die column put every other column's latest sink
+by 387.6 ps; the second latest sink of the flop's own column was not read.
 
 Before and after, close-2's ECO database against close-3's:
 

@@ -41,8 +41,9 @@ Open:
   TT against 60 ps), and the same flop,
   `u_commit.u_datapath.tile_q_inverted[3]`, is the latest sink of clk at
   both corners. With it the clk skew is 49.4 ps at SS and 67.3 ps at FF
-  (`make clock-tree`, aim 40 ps); without it 32 ps at SS. Its leaf wire
-  needs a clock buffer or a shorter route.
+  (`make clock-tree`, aim 40 ps); the sinks of the other nine die columns
+  end by 387.6 ps at SS. Its leaf wire needs a clock buffer or a shorter
+  route.
 - The clk tree's mean insertion is 365.0 ps at SS and 222.2 ps at FF
   (aim about 300 ps).
 - The detailed router peaked at 34.2 GB at 12 threads, against an aim of
