@@ -277,6 +277,9 @@ large part of the skew. Whether the
 detailed route detoured that wire or the tree's clustering left the flop
 far from its buffer was not read; the fix needs a clock buffer beside the
 flop or a shorter route, both of which need a route of the net.
+The routed database before the ECO gives the same figure (probe with
+`--only clocks` on the detailed route's database: 71.091 ps at TT at the
+same pin), so the ECO's clock trim did not cause it.
 
 The project's checks on the same database: `make scan-final` (16 chains
 shift as traced), `make fourstate-final`, `make vt-share-final` (SLVT
