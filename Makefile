@@ -258,7 +258,7 @@ signoff:
 	$(MAKE) eco-swap
 	@status=0; \
 	$(MAKE) views FROM=$(ECO_RESULTS) || status=1; \
-	$(MAKE) signoff-checks FROM=$(ECO_RESULTS) || status=1; \
+	$(MAKE) signoff-checks FROM=$(ECO_RESULTS) SIGNOFF_ARGS="--record -j 12" || status=1; \
 	exit $$status
 
 SIGNOFF_CHECKS = signoff-run scan-final fourstate-final vt-share-final utilization chains clock-tree
@@ -272,8 +272,9 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, all $(words $(SIGNOFF_CHECKS)) checks"
 
+# The full sign-off records its figures in runs/signoff.csv
 signoff-run:
-	signoff run $(CONFIG) -D results=$(FROM)
+	signoff run $(CONFIG) -D results=$(FROM) $(SIGNOFF_ARGS)
 
 scan-final:
 	tests/scan/run_scan_shift.sh $(FROM)/6_final.v

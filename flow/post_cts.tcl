@@ -35,6 +35,83 @@ foreach gate $::detached_gates {
 }
 puts "post_cts: hung [llength $::detached_gates] clock gates on register tree leaves"
 
+# Move each sink that a macro parts from its leaf buffer to the nearest leaf
+# of the same tree on its side. Sink clustering does not see the macros, so
+# such a leaf net is routed over or round the macro (close-3: a flop 21 um
+# east of its buffer across a state bank took 110 um of wire, 71 ps of slew
+# at TT against 60 ps, and was the tree's latest sink).
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+# Whether a straight segment overlaps a macro
+proc segment_blocked {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    if {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]
+        && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Whether both L-shaped routes between two points cross a macro
+proc macro_between {x0 y0 x1 y1} {
+  set first [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
+  set second [expr {[segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
+# Leaf buffers by tree: the leaf net's name without its number
+set leaf_outputs [dict create]
+foreach leaf $leaves {
+  set output [$leaf findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || ![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree]} {
+    continue
+  }
+  dict lappend leaf_outputs $tree $output
+}
+set moved_sinks 0
+dict for {tree outputs} $leaf_outputs {
+  foreach output $outputs {
+    lassign [$output getAvgXY] ok x0 y0
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink getIoType] ne "INPUT" || [string match clkload* [[$sink getInst] getName]]} {
+        continue
+      }
+      lassign [$sink getAvgXY] ok x1 y1
+      if {![macro_between $x0 $y0 $x1 $y1]} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $outputs {
+        if {$other eq $output} {
+          continue
+        }
+        lassign [$other getAvgXY] ok x2 y2
+        set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {($best eq "" || $distance < $best_distance) && ![macro_between $x2 $y2 $x1 $y1]} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "post_cts: no leaf of $tree on the side of [[$sink getInst] getName]"
+        continue
+      }
+      puts [format "post_cts: %s from %s to %s, %.1f um away" [[$sink getInst] getName] \
+        [[$output getInst] getName] [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
+      set target [$best getNet]
+      $sink disconnect
+      $sink connect $target
+      incr moved_sinks
+    }
+  }
+}
+puts "post_cts: moved $moved_sinks clock sinks to a leaf on their side of a macro"
+
 # Read the constraints again now that the tree is built, so that port
 # delays count from the mean clock arrival at the registers
 set ::clock_tree_built 1

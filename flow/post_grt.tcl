@@ -52,6 +52,25 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 
+# Buffer the nets that a wire makes slow. The driver changes above cannot
+# repair a wire, and the flow's repair before this hook runs on routes that
+# the hook's incremental routing then changes: on close-3's database after
+# this hook, a new global route put 51 pins over 320 ps at SS, among them
+# net13955 (375 ps; 342 ps in the sign-off extraction, its only slew miss),
+# whose tree crosses the state bank column. This repair put them all under
+# the limit with 232 buffers in 164 s. Wires longer than the length at which
+# a buffer shortens the delay (151 um) are split too; a shorter limit, 80 um,
+# split 1,167 nets, cost 37 ps of setup and left 43 pins of one net that
+# crosses a bank (net15710) at up to 568 ps.
+set max_wire [sta::distance_sta_ui [rsz::find_max_wire_length]]
+puts [format "post_grt: buffers on wires over %.0f um" $max_wire]
+global_route -start_incremental
+repair_design -max_wire_length $max_wire -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_wires.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # Faster flavours on paths under the setup margin
 fix_setup $setup_margin 6
 
