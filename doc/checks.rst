@@ -34,8 +34,8 @@ failure.
      - `python3 scripts/ir_map.py NET VOLTAGE_CSV 0.7 PNG`
      - none: reports the worst static drop under each macro group and over the cells, and draws the map; the limit is the sign-off command's
    * - Step times
-     - `python3 scripts/stage_times.py LOG_FOLDER`
-     - every step's log has the flow's closing line of wall time and peak memory (a step left as a `.tmp.log` fails)
+     - `python3 scripts/stage_times.py [--samples SAMPLES] LOG_FOLDER`
+     - every step's log has the flow's closing line of wall time and peak memory (a step left as a `.tmp.log` fails); the project's own steps (`4_2_cts_shift`, the ECO steps) have no such line and fail unless SAMPLES, the output of `scripts/sample_memory.sh` run beside the flow, holds samples of them, whose rows are then marked `sampled`
 
 Run every command from the repository's root. Results and logs go to
 `build/checks/`.
