@@ -16,3 +16,4 @@ close-1,closure pass: ring_clk balanced and shift session after the tree; stoppe
 close-2,closure pass from synthesis (RTL d8795d4): 0 router violations at 12 threads (34.2 GB peak); base sign-off run (routing: two M4 rules at one place),final (base),-111.6,-2358,-5.1,0,2,
 close-3,lane sum mapped alone and state encodings kept (RTL de4084f): setup met at global route after the hook,global route,5.1,0,10.0,0,,
 close-3,rebuilt from an empty build folder to the detailed route (0 violations; router 34.2 GB) and swap-only ECO with setup repaired after the hold swaps; sign-off: clocks fail at one pin and electrical open at one net,final (ECO),15.7,0,5.7,0,0,18523
+close-4,make signoff from a clean clone at b0be603: clock sinks moved off the far side of macros and slow wires buffered after global route; clocks and electrical pass; sign-off fails on the rtl check only,final (ECO),12.6,0,7.0,0,0,18552

@@ -10,44 +10,35 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Routed dmd_engine, run close-3](doc/images/close-3-routing.png)
+![Routed dmd_engine, run close-4](doc/images/close-4-routing.png)
 
-The picture is the routed design of run close-3 after its swap-only ECO
-(runs/close-3.rst), drawn by the flow's final report. The router's notch
+The picture is the routed design of run close-4 after its swap-only ECO
+(runs/close-4.rst), drawn by the flow's final report. The router's notch
 is the empty northeast corner, and the SRAM macros stand along the west
 and south edges.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on close-3's
-final database ended in SIGNOFF FAIL, with 26 checks passing and two items
-left: one clock pin over the clock slew limit (`clocks`) and one net over
-the signal slew limit (`electrical`, on the pending list). The figures
-below come from that run (runs/signoff.csv) unless a row names another.
-close-3 ran the flow of commit 61dc40e from an empty build folder to the
-detailed route, and the swap-only ECO of commit 58b2aa9 after it. The
-commits between them changed comments in the flow scripts and the RTL (a
-comparison with comments stripped finds no other change), the testbench,
-and the ECO step; later commits change records, documents and the views'
-Makefile rule.
+The design is **not signed off**. Run close-4 is `make signoff` from a
+clean clone of commit b0be603 with no build folder; its own recorded
+sign-off run ended in SIGNOFF FAIL with 27 checks passing and one failing,
+`rtl`. The figures below come from that run (runs/signoff.csv, commit
+b0be603) unless a row names another. No release has been tagged.
 
 Open:
 
-- One net over the slew limit (`electrical`): net13955 runs 70 um from a
-  BUFx10 to three loads and reads 342 ps at SS and 336 ps at FF against
-  320 ps. Its wire sets the slew, so it needs a buffer and a route of that
-  net, which the swap-only ECO does not make.
-- One flop's clock pin is over the clock slew limit (`clocks`, 71.1 ps at
-  TT against 60 ps), and the same flop,
-  `u_commit.u_datapath.tile_q_inverted[3]`, is the latest sink of clk at
-  both corners. With it the clk skew is 49.4 ps at SS and 67.3 ps at FF
-  (`make clock-tree`, aim 40 ps); the sinks of the other nine die columns
-  end by 387.6 ps at SS. Its leaf wire needs a clock buffer or a shorter
-  route.
-- The clk tree's mean insertion is 365.0 ps at SS and 222.2 ps at FF
-  (aim about 300 ps).
-- The detailed router peaked at 34.2 GB at 12 threads, against an aim of
-  32 GB; the machine has 48 GiB, so the release run fits.
+- The rtl check (`rtl`, on the pending list): on close-4's final netlist
+  it reads 3,663 of 15,962 registers and 122 of 2,150 macro inputs as
+  differing from the RTL, and leaves 194 RTL registers without a partner.
+  The same RTL and the same synthesized netlist pass it against close-3's
+  final netlist (rerun in this state of the repository, 7 of 7 items), and
+  equiv and gatesim pass on close-4's. The cause is not found
+  (runs/close-4.rst, "The rtl check").
+- The clk skew is 28.7 ps at SS and 46.3 ps at FF (`make clock-tree`, aim
+  40 ps), and the mean insertion 368.9 ps at SS and 225.3 ps at FF (aim
+  about 300 ps).
+- The detailed router peaked at 35,064,068 KB (33.4 GiB) at 12 threads,
+  against an aim of 32 GB; the machine has 48 GiB, so the run fits.
 - Every peek takes 29 cycles from the head read to the new states, one
   above the specification's 28 ("Event cycle"). The macro clocking bench
   prints it in three runs and fails on it with `+peek_limit`
@@ -59,41 +50,41 @@ Open:
   partner are an open case of the specification (doc/spec.rst, "Events at
   one tick").
 
-Closed in close-3: setup and hold in every mode and corner (the lane sum is
-mapped on its own, and the ECO repairs setup after its hold swaps), the
-rtl check (state encodings kept in synthesis), and the M4 rule beside VDD
-of close-2, which did not come back. `signoff/pending` lists every open
-sign-off item with its figure.
+Closed in close-4: the clock slew (a sink across a macro from its leaf
+buffer now moves to a leaf on its side; 25.3 ps at TT against 60 ps) and
+the signal slew (the post-route hook buffers slow wires; worst pin
+308.9 ps against 320 ps), with setup, hold, routing, drc, lvs, IR drop and
+the rest still passing. `signoff/pending` lists every open sign-off item
+with its figure.
 
-The whole sign-off run is `signoff run signoff/dmd_engine.toml -D
-results=build/flow/results/asap7/dmd_engine/eco --record` on the ECO's
-database, at commit 83c611d (flow and RTL as 58b2aa9); "close-3 sign-off"
-below names it.
+The whole sign-off run is the one inside `make signoff` (`signoff run
+signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
+--record -j 12`); "close-4 sign-off" below names it.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, close-3 sign-off |
-| Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, close-3 sign-off |
+| Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, close-4 sign-off |
+| Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, close-4 sign-off |
 | Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | **29 cycles** in every peek (doc/testbench.rst, "Known misses") | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
 | Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` |
-| Core clock after routing | 1.111 ns | setup +15.7 ps at SS in every mode (99,202 timed endpoints) | close-3 sign-off |
-| Hold | met with 8 ps uncertainty | +5.7 ps, worst of every mode and corner | close-3 sign-off |
-| Ring clock | 10 ns | met in every mode | close-3 sign-off |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | **49.4 ps** at SS (mean 365.0 ps) and **67.3 ps** at FF (mean 222.2 ps), set by one late flop; port registers within 6.2 ps of their mean at every corner | run close-3, `make clock-tree` on the ECO database; close-3 sign-off (`clocks`) |
-| Clock slew | 60 ps at TT | **71.1 ps** at one flop's clock pin, 1 of 15,773 (`clocks` fails) | close-3 sign-off |
-| Signal slew | 320 ps | **342 ps** at SS, 336 ps at FF on the three loads of one net (`electrical`, pending) | close-3 sign-off |
-| SLVT share | at most 35% of cells | 10.2% | run close-3, `make vt-share-final` on the ECO database |
-| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of the final netlist | run close-3, `make chains` and `make scan-final` |
-| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.8% final | run close-3, `make utilization` |
-| Outline | at most 50,100 um2 | 50,099.9 um2, the 223.83 um L | close-3 sign-off (`goals`) |
-| Size | about 50,000 cells | 131,786 cells at synthesis, **2.6 times the plan** (within the locked ceiling) | close-3 sign-off |
-| Static IR drop | 3% per rail | 2.11% VDD, 1.82% VSS | close-3 sign-off (`ir`) |
-| Layout rules, LVS and routing | clean | `drc`, `lvs` and `routing` pass | close-3 sign-off |
-| Power | figure recorded | 97.6 mW in func at TT with the workload's activity | close-3 sign-off |
-| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on the synthesized and final netlists (`gatesim`, 24 of 24 items) | close-3 sign-off |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | close-3 sign-off |
-| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | close-3 sign-off |
+| Core clock after routing | 1.111 ns | setup +12.6 ps at SS in every mode (99,202 timed endpoints) | close-4 sign-off |
+| Hold | met with 8 ps uncertainty | +7.0 ps, worst of every mode and corner | close-4 sign-off |
+| Ring clock | 10 ns | met in every mode | close-4 sign-off |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 28.7 ps at SS (mean 368.9 ps) and **46.3 ps** at FF (mean 225.3 ps); port registers of clk within 5.5 ps of their mean at every corner in func and bist | run close-4, `make clock-tree` on the ECO database; close-4 sign-off (`clocks`) |
+| Clock slew | 60 ps at TT | 25.3 ps, worst of 15,773 pins | close-4 sign-off |
+| Signal slew | 320 ps | 308.9 ps at FF, 287.7 ps at SS (worst pin `_207161_/B`); capacitance 20.6 fF of 23.0 fF | close-4 sign-off |
+| SLVT share | at most 35% of cells | 10.1% | run close-4, `make vt-share-final` on the ECO database |
+| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of the final netlist | run close-4, `make chains` and `make scan-final` |
+| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.9% final | run close-4, `make utilization` |
+| Outline | at most 50,100 um2 | 50,099.9 um2, the 223.83 um L | close-4 sign-off (`goals`) |
+| Size | about 50,000 cells | 131,786 cells at synthesis, **2.6 times the plan** (within the locked ceiling) | close-4 sign-off |
+| Static IR drop | 3% per rail | 2.11% VDD, 1.82% VSS | close-4 sign-off (`ir`) |
+| Layout rules, LVS and routing | clean | `drc`, `lvs` and `routing` pass | close-4 sign-off |
+| Power | figure recorded | 97.5 mW in func at TT with the workload's activity | close-4 sign-off |
+| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on the synthesized and final netlists (`gatesim`, 24 of 24 items) | close-4 sign-off |
+| Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | close-4 sign-off |
+| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | close-4 sign-off |
 
 ## Running it
 
