@@ -337,18 +337,18 @@ independently of that flat timing. The named ports are:
 
 Each step writes its table to `logs/compare_MODE_CORNER.txt`.
 
-Views of close-3's final database
+Views of close-4's final database
 ---------------------------------
 
-`make views FROM=build/flow/results/asap7/dmd_engine/eco` on close-3's
-swap-only ECO database (runs/close-3.rst) wrote every view from extracted
-wires, and `check_views: PASS` ended it. The abstract reads back as a
-223.830 um box with a 74.628 by 89.640 um notch free on all 20 obstructed
-layers, 364 signal pins and the two supply pins on M9 (`VDD` on 18
-straps, `VSS` on 19). The GDS holds each of the netlist's 137,856
-instances as often as the netlist does, plus 169,288 physical-only cells
-(taps and fill). The writing session read func at SS with setup +15.7 ps
-and hold +19.1 ps, and at FF with setup +225.9 ps and hold +7.8 ps.
+`make signoff` of run close-4 (runs/close-4.rst) ran `make views` on its
+swap-only ECO database, which wrote every view from extracted wires, and
+`check_views: PASS` ended it. The abstract reads back as a 223.830 um box
+with a 74.628 by 89.640 um notch free on all 20 obstructed layers, 364
+signal pins and the two supply pins on M9 (`VDD` on 18 straps, `VSS` on
+19). The GDS holds each of the netlist's 137,929 instances as often as the
+netlist does, plus 169,105 physical-only cells (taps and fill). The
+writing session read func at SS with setup +12.6 ps and hold +21.6 ps, and
+at FF with setup +219.4 ps and hold +6.6 ps.
 
 Slack in ps of some named ports at zero external delay, flat netlist with
 SPEF against the model, from the same run:
@@ -364,45 +364,45 @@ SPEF against the model, from the same run:
      - FF hold, flat / model
    * - func
      - `mesh_in_valid`
-     - 869.3 / 869.3
-     - -156.7 / -156.7
-     - 978.3 / 978.3
-     - -132.5 / -132.5
+     - 871.7 / 871.7
+     - -165.3 / -165.3
+     - 976.6 / 976.6
+     - -138.0 / -138.0
    * - func
      - `ring_in_valid`
-     - 10140.2 / 10140.2
-     - -268.1 / -268.1
-     - 10074.7 / 10074.7
-     - -166.7 / -166.7
+     - 10141.9 / 10141.9
+     - -269.8 / -269.8
+     - 10076.1 / 10076.1
+     - -168.3 / -168.3
    * - func
      - `mesh_out_data[0]`
-     - 594.5 / 594.5
-     - 413.5 / 413.5
-     - 791.0 / 791.0
-     - 242.4 / 242.4
+     - 582.3 / 582.3
+     - 423.5 / 423.5
+     - 784.9 / 784.9
+     - 247.7 / 247.7
    * - func
      - `ring_out_data[0]`
-     - 9352.8 / 9352.8
-     - 534.3 / 534.3
-     - 9625.8 / 9625.8
-     - 289.5 / 289.5
+     - 9354.8 / 9354.8
+     - 532.6 / 532.6
+     - 9626.1 / 9626.1
+     - 289.4 / 289.4
    * - shift
      - `scan_in[0]`
-     - 10166.8 / 10166.8
-     - -286.4 / -286.4
-     - 10087.4 / 10087.4
-     - -176.3 / -176.3
+     - 10170.1 / 10170.1
+     - -290.0 / -290.0
+     - 10090.1 / 10090.1
+     - -179.2 / -179.2
    * - shift
      - `scan_out[0]`
-     - 9395.3 / 9395.3
-     - 489.9 / 489.9
-     - 9632.0 / 9632.0
-     - 283.9 / 283.9
+     - 9390.6 / 9390.6
+     - 493.9 / 493.9
+     - 9628.0 / 9628.0
+     - 287.6 / 287.6
 
 As in the trial below, the models' values are set from flat timing in the
 writing session, so the agreement is no test against an independent timer.
-This database is not signed off (runs/close-3.rst), so these views are not
-yet the hand-off release.
+This database is not signed off (runs/close-4.rst: the rtl check fails), so
+these views are not yet the hand-off release.
 
 Trial on the database after the clock tree
 ------------------------------------------
