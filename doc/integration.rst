@@ -310,8 +310,8 @@ The specification's limit is 3% of the 0.7 V supply per rail, 21 mV, from
 the bump to the cell. The block's analysis starts at the feed points above,
 so its drop and the chip's drop from each bump down to the block's M9 add,
 and the chip gets what the block leaves. The figures are from the ir check
-of route-2's full sign-off run (static, typical corner, `func` mode with the
-workload's activity) as read by `scripts/ir_map.py`.
+of close-4's sign-off run (static, typical corner, `func` mode with the
+workload's activity).
 
 .. list-table::
    :header-rows: 1
@@ -321,17 +321,18 @@ workload's activity) as read by `scripts/ir_map.py`.
      - Where
      - Left for the chip
    * - VDD
-     - 14.63 mV (2.09%)
-     - queue node 6's register file, (84.68, 10.70) um
-     - 6.37 mV (0.91%)
+     - 14.76 mV (2.11%)
+     - queue node 13's register file, (218.63, 51.50) um
+     - 6.24 mV (0.89%)
    * - VSS
-     - 12.80 mV (1.83%)
+     - 12.75 mV (1.82%)
      - queue node 4's register file, (63.52, 9.94) um
-     - 8.20 mV (1.17%)
+     - 8.25 mV (1.18%)
 
-The worst drop lies under the queue chain along the south edge, between
-the bump columns. The state banks at the west edge see under 0.7%. At
-97.0 mW the block draws about 139 mA on each rail, about 5 mA a site on
+The worst drops lie under the queue's register files, on the east edge
+for VDD and the south edge for VSS. On route-2's drop map
+(`scripts/ir_map.py`, not drawn for close-4) the state banks at the west
+edge saw under 0.7%. At 97.5 mW the block draws about 139 mA on each rail, about 5 mA a site on
 average, with the south edge drawing more than its share. The chip's
 drop from every bump down to the block's M9 straps, pad and vias included,
 must stay within the figures in the last column.
@@ -346,9 +347,9 @@ Power
      - Power
      - Source
    * - `func`
-     - 97.0 mW, with the workload's activity at the typical corner,
+     - 97.5 mW, with the workload's activity at the typical corner,
        including the specification's 44 mW for the 22 macros
-     - route-2's full sign-off run, as its run record gives it
+     - close-4's sign-off run (runs/close-4.rst)
    * - `bist`
      - not analysed
      -
@@ -356,11 +357,12 @@ Power
      - not analysed
      -
 
-The power check ran on route-2's final netlist with the activity of the
+The power check ran on close-4's final netlist with the activity of the
 bench run `workload` at 900 MHz, so the figure is the engine committing at
 its sustained rate. The macros count at the specification's fixed figure
 per macro (5 mW for a 256x128, 2.5 mW for a 256x32 or 256x34 and 1.5 mW for
-a 32x46). The same check on run close-2's base database read 95.9 mW.
+a 32x46). The same check read 97.0 mW on route-2 and 95.9 mW on run
+close-2's base database.
 
 No figure exists for BIST, in which every macro is accessed each cycle, or
 for scan shift at 100 MHz, so you must size the chip's grid for those
@@ -372,7 +374,7 @@ Test
 `test_mode` and `scan_enable` are static in operation and must be held
 at 0. In scan shift both clocks run at 10 ns from one tester source, and
 `test_mode` bypasses the reset synchronizers so that the pins drive the
-resets. In run close-2, whose ECO database the committed chain order file
+resets. In run close-4, whose ECO database the committed chain order file
 was written from, the 16 chains hold 985 or 986 flops each (route-2 had
 987 or 988). Memory BIST is started by CONTROL bit 2 with `run` at 0 and
 sets done 2,564 core cycles after the start (2.85 us at 900 MHz). It
