@@ -132,9 +132,29 @@ come from that reading. The flop of `u_bist.address[0]`, which it lists as
 unmatched, has the same clock, D, SE and QN nets in both final netlists
 (its SI net differs, since the scan stitching follows the placement).
 equiv (6 of 6 items) and gatesim (24 of 24, the bench on the synthesized
-and final netlists) pass on close-4. What in close-4's final netlist sets
-the check off was not found; the item stays open in signoff/pending (not
-a 'tool:' row, since no fault of the command is shown).
+and final netlists) pass on close-4.
+
+Probes with `--only rtl` on scratch results folders, each holding the
+synthesized netlist and one database in place of the final one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - rtl
+   * - close-4 after the clock tree (4_cts.odb, sinks moved)
+     - pass (3 points on random cycles, as close-3)
+   * - close-4 after global route (5_1_grt.odb, with the hook)
+     - fail, the same figures as the final database
+   * - close-3 after global route with the new `repair_design` applied
+       in a probe session (limit 151 um, and no limit)
+     - pass in both (7 of 7 items apart from the pending row)
+
+So the trigger is in close-4's global route stage, and the new repair
+alone on close-3's database does not set it off. What in close-4's
+global-route database sets the check off was not found; the item stays
+open in signoff/pending (not a 'tool:' row, since no fault of the command
+is shown).
 
 Before and after
 ----------------

@@ -32,8 +32,9 @@ Open:
   differing from the RTL, and leaves 194 RTL registers without a partner.
   The same RTL and the same synthesized netlist pass it against close-3's
   final netlist (rerun in this state of the repository, 7 of 7 items), and
-  equiv and gatesim pass on close-4's. The cause is not found
-  (runs/close-4.rst, "The rtl check").
+  equiv and gatesim pass on close-4's. The check passes on close-4's
+  database after the clock tree and fails on it after global route; the
+  cause is not found (runs/close-4.rst, "The rtl check").
 - The clk skew is 28.7 ps at SS and 46.3 ps at FF (`make clock-tree`, aim
   40 ps), and the mean insertion 368.9 ps at SS and 225.3 ps at FF (aim
   about 300 ps).
