@@ -122,7 +122,7 @@ The rtl check
 -------------
 
 The rtl check passed on close-3's final netlist with the same RTL and the
-same synthesized netlist (rerun this session from main: 7 of 7 items in
+same synthesized netlist (rerun at commit de26b8e: 7 of 7 items in
 397 s, 3 of 50,272 points on random cycles as before) and fails on
 close-4's, twice (in the run, and alone with `--only rtl -j 6`, same
 figures). On close-4's netlist the command read the RTL a second way

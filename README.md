@@ -31,7 +31,7 @@ Open:
   it reads 3,663 of 15,962 registers and 122 of 2,150 macro inputs as
   differing from the RTL, and leaves 194 RTL registers without a partner.
   The same RTL and the same synthesized netlist pass it against close-3's
-  final netlist (rerun in this state of the repository, 7 of 7 items), and
+  final netlist (rerun at commit de26b8e, 7 of 7 items), and
   equiv and gatesim pass on close-4's. The check passes on close-4's
   database after the clock tree and fails on it after global route; the
   cause is not found (runs/close-4.rst, "The rtl check").
