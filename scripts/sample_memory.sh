@@ -1,10 +1,8 @@
 #!/bin/bash
 # Memory samples of the flow's tools
-#
-# Prints, every 20 s until ended, one line per running process of the flow's
-# tools and per log writer: the time in seconds, the process id, its
-# resident memory in KB and its command line. scripts/stage_times.py reads
-# the lines with --samples, for the steps whose logs have no closing line.
+
+# One line a process every SAMPLE_SECONDS: time, process id, resident KB
+# and command line
 interval=${SAMPLE_SECONDS:-20}
 while true; do
   now=$(date +%s)
