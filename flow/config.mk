@@ -61,7 +61,9 @@ export CAP_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS  = 1
 
-# Global route: slew and setup margins by moves that keep the guides
+# Global route: no pin swaps in the stage's setup repair (see the hook),
+# then slew and setup margins by moves that keep the guides
+export PRE_GLOBAL_ROUTE_TCL  = flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
 
 # Routing layers
