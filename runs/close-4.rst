@@ -156,6 +156,21 @@ global-route database sets the check off was not found; the item stays
 open in signoff/pending (not a 'tool:' row, since no fault of the command
 is shown).
 
+Found after the run (at commit 8b0fd0a): the global-route stage's setup
+repair had exchanged the inputs of 82 commutative gates (`Swapped pins on
+82 instances`), 33 of them XNOR and XOR gates, most in the commit lanes'
+multiply adders; the other changes of the stage are sizes, threshold
+flavours and buffers, and the registers keep their names
+(scripts/pin_roots.tcl and scripts/pin_swaps.py on the two databases). In
+the check's folder the proof of the first reading left one compare point
+undecided (`abc.rest.aig`, one output of 16,936); a SAT run on that
+remainder without the conflict limit showed it unsatisfiable, that is,
+equal, after 46,865 conflicts, against the check's 3,000. With the 82 swaps
+put back on the same global-route database (the script that
+scripts/pin_swaps.py writes), the check passes: 7 of 7 items in 358 s,
+3 points on random cycles as before. The flow now skips pin swaps in that
+stage (flow/pre_grt.tcl); the next run is the release run.
+
 Before and after
 ----------------
 
@@ -263,7 +278,8 @@ Drawn by the flow's final report on the ECO database.
 Not checked
 -----------
 
-- The rtl check fails, as above; its cause is open.
+- The rtl check fails, as above; its cause was found after the run
+  (pin swaps at global route, above).
 - The clk skew at FF (46.3 ps) misses the 40 ps aim; the insertion
   (368.9 ps at SS) misses the aim of about 300 ps.
 - The ECO's bist and shift steps were not run (swap-only trim alone, as in
