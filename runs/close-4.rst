@@ -158,7 +158,7 @@ is shown).
 
 Found after the run (at commit 8b0fd0a): the global-route stage's setup
 repair had exchanged the inputs of 82 commutative gates (`Swapped pins on
-82 instances`), 34 of them XNOR and XOR gates, most in the commit lanes'
+82 instances`), 34 of them XNOR and XOR gates, many in the commit lanes'
 multiply adders; the other changes of the stage are sizes, threshold
 flavours and buffers, and the registers keep their names
 (scripts/pin_roots.tcl and scripts/pin_swaps.py on the two databases). In
