@@ -10,35 +10,35 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Routed dmd_engine, run close-4](doc/images/close-4-routing.png)
+![Routed dmd_engine, release 1.0](doc/images/release-1.0-routing.png)
 
-The picture is the routed design of run close-4 after its swap-only ECO
-(runs/close-4.rst), drawn by the flow's final report. The router's notch
-is the empty northeast corner, and the SRAM macros stand along the west
-and south edges.
+The picture is the signed-off layout of release 1.0 (run release-1.0, the
+routed design after its swap-only ECO), drawn by the flow's final report.
+The router's notch is the empty northeast corner, and the SRAM macros
+stand along the west and south edges.
 
 ## Status
 
-The design is **not signed off**. Run close-4 is `make signoff` from a
-clean clone of commit b0be603 with no build folder; its own recorded
-sign-off run ended in SIGNOFF FAIL with 27 checks passing and one failing,
-`rtl`. The figures below come from that run (runs/signoff.csv, commit
-b0be603) unless a row names another. No release has been tagged.
+The design is **signed off** as release 1.0, tag `v1.0` on commit
+c63886e. Run release-1.0 is `make signoff` from a clean clone of that
+commit with no build folder (3 h 36 min); its own recorded sign-off run
+ends in `SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record` (runs/release-1.0.rst). The
+figures below come from that run (runs/signoff.csv) unless a row names
+another.
+
+The project's own checks on the same database pass, except the clock
+tree's skew aim, so `make signoff` itself ends with `signoff: FAIL in
+clock-tree`.
 
 Open:
 
-- The rtl check (`rtl`, on the pending list): on close-4's final netlist
-  it reads 3,663 of 15,962 registers and 122 of 2,150 macro inputs as
-  differing from the RTL, and leaves 194 RTL registers without a partner.
-  The same RTL and the same synthesized netlist pass it against close-3's
-  final netlist (rerun at commit de26b8e, 7 of 7 items), and
-  equiv and gatesim pass on close-4's. The check passes on close-4's
-  database after the clock tree and fails on it after global route; the
-  cause is not found (runs/close-4.rst, "The rtl check").
-- The clk skew is 28.7 ps at SS and 46.3 ps at FF (`make clock-tree`, aim
-  40 ps), and the mean insertion 368.9 ps at SS and 225.3 ps at FF (aim
-  about 300 ps).
-- The detailed router peaked at 35,064,068 KB (33.4 GiB) at 12 threads,
+- The clk skew is 25.7 ps at SS and 47.5 ps at FF (`make clock-tree`, aim
+  40 ps), and the mean insertion 368.2 ps at SS and 225.0 ps at FF (aim
+  about 300 ps). Three fixes were tried (runs/close-1.rst, close-2,
+  close-3 and close-4); the best FF figure is close-4's 46.3 ps. It is on
+  the pending list.
+- The detailed router peaked at 35,024,024 KB (33.4 GiB) at 12 threads,
   against an aim of 32 GB; the machine has 48 GiB, so the run fits.
 - Every peek takes 29 cycles from the head read to the new states, one
   above the specification's 28 ("Event cycle"). The macro clocking bench
@@ -51,41 +51,41 @@ Open:
   partner are an open case of the specification (doc/spec.rst, "Events at
   one tick").
 
-Closed in close-4: the clock slew (a sink across a macro from its leaf
-buffer now moves to a leaf on its side; 25.3 ps at TT against 60 ps) and
-the signal slew (the post-route hook buffers slow wires; worst pin
-308.9 ps against 320 ps), with setup, hold, routing, drc, lvs, IR drop and
-the rest still passing. `signoff/pending` lists every open sign-off item
-with its figure.
+Closed in release-1.0: the rtl check, which failed close-4 after the
+global-route repair had swapped the inputs of 82 gates (one compare point
+then stayed undecided at the check's limit); that repair now swaps no
+pins (flow/pre_grt.tcl), and the check passes with 3 of 50,272 points on
+random cycles. `signoff/pending` lists every open item with its figure.
 
 The whole sign-off run is the one inside `make signoff` (`signoff run
 signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
---record -j 12`); "close-4 sign-off" below names it.
+--record -j 12`); "release sign-off" below names it.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, close-4 sign-off |
-| Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, close-4 sign-off |
+| Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, release sign-off |
+| Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, release sign-off |
 | Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | **29 cycles** in every peek (doc/testbench.rst, "Known misses") | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
-| Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` |
-| Core clock after routing | 1.111 ns | setup +12.6 ps at SS in every mode (99,202 timed endpoints) | close-4 sign-off |
-| Hold | met with 8 ps uncertainty | +7.0 ps, worst of every mode and corner | close-4 sign-off |
-| Ring clock | 10 ns | met in every mode | close-4 sign-off |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 28.7 ps at SS (mean 368.9 ps) and **46.3 ps** at FF (mean 225.3 ps); port registers of clk within 5.5 ps of their mean at every corner in func and bist | run close-4, `make clock-tree` on the ECO database; close-4 sign-off (`clocks`) |
-| Clock slew | 60 ps at TT | 25.3 ps, worst of 15,773 pins | close-4 sign-off |
-| Signal slew | 320 ps | 308.9 ps at FF, 287.7 ps at SS (worst pin `_207161_/B`); capacitance 20.6 fF of 23.0 fF | close-4 sign-off |
-| SLVT share | at most 35% of cells | 10.1% | run close-4, `make vt-share-final` on the ECO database |
-| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of the final netlist | run close-4, `make chains` and `make scan-final` |
-| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.9% final | run close-4, `make utilization` |
-| Outline | at most 50,100 um2 | 50,099.9 um2, the 223.83 um L | close-4 sign-off (`goals`) |
-| Size | about 50,000 cells | 131,786 cells at synthesis, **2.6 times the plan** (within the locked ceiling) | close-4 sign-off |
-| Static IR drop | 3% per rail | 2.11% VDD, 1.82% VSS | close-4 sign-off (`ir`) |
-| Layout rules, LVS and routing | clean | `drc`, `lvs` and `routing` pass | close-4 sign-off |
-| Power | figure recorded | 97.5 mW in func at TT with the workload's activity | close-4 sign-off |
-| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on the synthesized and final netlists (`gatesim`, 24 of 24 items) | close-4 sign-off |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | close-4 sign-off |
-| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | close-4 sign-off |
+| Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` (same placement as release-1.0) |
+| Core clock after routing | 1.111 ns | setup +17.2 ps at SS in every mode (99,202 timed endpoints) | release sign-off |
+| Hold | met with 8 ps uncertainty | +11.7 ps at FF; removal +7.2 ps (`ring_rst_n` in shift at FF) | release sign-off |
+| Ring clock | 10 ns | met in every mode | release sign-off |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 25.7 ps at SS (mean 368.2 ps) and **47.5 ps** at FF (mean 225.0 ps); port registers of clk within 6.1 ps of their mean at every corner in func and bist | run release-1.0, `make clock-tree` on the ECO database; release sign-off (`clocks`) |
+| Clock slew | 60 ps at TT | 25.2 ps, worst of 15,773 pins | release sign-off |
+| Signal slew | 320 ps | 293.4 ps at FF, 287.9 ps at SS; capacitance 20.5 fF of 23.0 fF | release sign-off |
+| SLVT share | at most 35% of cells | 10.1% | run release-1.0, `make vt-share-final` on the ECO database |
+| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of the final netlist | run release-1.0, `make chains` and `make scan-final` |
+| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.9% final | run release-1.0, `make utilization` |
+| Outline | at most 50,100 um2 | 50,099.9 um2, the 223.83 um L | release sign-off (`goals`) |
+| Size | about 50,000 cells | 131,786 cells at synthesis, **2.6 times the plan** (within the locked ceiling) | release sign-off |
+| Static IR drop | 3% per rail | 2.11% VDD, 1.82% VSS | release sign-off (`ir`) |
+| Layout rules, LVS and routing | clean | `drc`, `lvs` and `routing` pass | release sign-off |
+| Power | figure recorded | 97.5 mW in func at TT with the workload's activity | release sign-off |
+| Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on the synthesized and final netlists (`gatesim`, 24 of 24 items) | release sign-off |
+| Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | release sign-off |
+| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | release sign-off |
+| RTL against layout | proved | `rtl` 7 of 7 and `equiv` 6 of 6; 3 of 50,272 points on 64 random runs of 20,000 cycles | release sign-off |
 
 ## Running it
 
