@@ -337,18 +337,19 @@ independently of that flat timing. The named ports are:
 
 Each step writes its table to `logs/compare_MODE_CORNER.txt`.
 
-Views of close-4's final database
----------------------------------
+Views of release 1.0
+--------------------
 
-`make signoff` of run close-4 (runs/close-4.rst) ran `make views` on its
-swap-only ECO database, which wrote every view from extracted wires, and
+`make signoff` of run release-1.0 (runs/release-1.0.rst, commit c63886e,
+tag `v1.0`) ran `make views` on its swap-only ECO database, the one that
+the sign-off run passed, which wrote every view from extracted wires, and
 `check_views: PASS` ended it. The abstract reads back as a 223.830 um box
 with a 74.628 by 89.640 um notch free on all 20 obstructed layers, 364
 signal pins and the two supply pins on M9 (`VDD` on 18 straps, `VSS` on
-19). The GDS holds each of the netlist's 137,929 instances as often as the
-netlist does, plus 169,105 physical-only cells (taps and fill). The
-writing session read func at SS with setup +12.6 ps and hold +21.6 ps, and
-at FF with setup +219.4 ps and hold +6.6 ps.
+19). The GDS holds each of the netlist's 137,954 instances as often as the
+netlist does, plus 169,119 physical-only cells (taps and fill). The
+writing session read func at SS with setup +17.2 ps and hold +21.6 ps, and
+at FF with setup +255.4 ps and hold +10.5 ps.
 
 Slack in ps of some named ports at zero external delay, flat netlist with
 SPEF against the model, from the same run:
@@ -364,45 +365,44 @@ SPEF against the model, from the same run:
      - FF hold, flat / model
    * - func
      - `mesh_in_valid`
-     - 871.7 / 871.7
-     - -165.3 / -165.3
-     - 976.6 / 976.6
-     - -138.0 / -138.0
+     - 867.8 / 867.8
+     - -161.4 / -161.4
+     - 977.4 / 977.4
+     - -136.3 / -136.3
    * - func
      - `ring_in_valid`
-     - 10141.9 / 10141.9
-     - -269.8 / -269.8
-     - 10076.1 / 10076.1
-     - -168.3 / -168.3
+     - 10140.8 / 10140.8
+     - -268.7 / -268.7
+     - 10075.5 / 10075.5
+     - -167.5 / -167.5
    * - func
      - `mesh_out_data[0]`
-     - 582.3 / 582.3
-     - 423.5 / 423.5
-     - 784.9 / 784.9
-     - 247.7 / 247.7
+     - 583.8 / 583.8
+     - 421.9 / 421.9
+     - 785.3 / 785.3
+     - 247.3 / 247.3
    * - func
      - `ring_out_data[0]`
-     - 9354.8 / 9354.8
-     - 532.6 / 532.6
-     - 9626.1 / 9626.1
-     - 289.4 / 289.4
+     - 9353.8 / 9353.8
+     - 533.3 / 533.3
+     - 9625.6 / 9625.6
+     - 289.7 / 289.7
    * - shift
      - `scan_in[0]`
-     - 10170.1 / 10170.1
-     - -290.0 / -290.0
-     - 10090.1 / 10090.1
-     - -179.2 / -179.2
+     - 10167.8 / 10167.8
+     - -287.9 / -287.9
+     - 10088.9 / 10088.9
+     - -178.0 / -178.0
    * - shift
      - `scan_out[0]`
-     - 9390.6 / 9390.6
-     - 493.9 / 493.9
-     - 9628.0 / 9628.0
-     - 287.6 / 287.6
+     - 9392.4 / 9392.4
+     - 492.5 / 492.5
+     - 9629.4 / 9629.4
+     - 286.4 / 286.4
 
 As in the trial below, the models' values are set from flat timing in the
 writing session, so the agreement is no test against an independent timer.
-This database is not signed off (runs/close-4.rst: the rtl check fails), so
-these views are not yet the hand-off release.
+These are the views of the signed-off database of release 1.0.
 
 Trial on the database after the clock tree
 ------------------------------------------
