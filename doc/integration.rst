@@ -7,10 +7,15 @@ the block's L-shaped outline, and the engine is joined to the rest of the
 chip only through that router, the configuration ring, its clocks and
 resets, the test pins and the supply grid. The views that you place it
 from are described in the hand-off document, "Hand-off views". The block
-is not signed off yet, and `signoff/pending` lists what is open.
+is signed off as release 1.0 (tag `v1.0`, run record release-1.0), and
+`signoff/pending` lists what stays open: the clock tree's skew aim and the
+planned size.
 
-Every layout figure below comes from run route-2, the frozen RTL taken to
-GDS (see its run record), unless another run is named.
+Layout figures below come from run route-2, the frozen RTL taken to GDS
+(see its run record), unless another run is named. The outline, the notch
+and the pins are the same in release 1.0, whose abstract check reads the
+same box, notch and 364 signal pins; the drop, the power and the chains
+below are release 1.0's.
 
 Outline
 -------
@@ -310,7 +315,7 @@ The specification's limit is 3% of the 0.7 V supply per rail, 21 mV, from
 the bump to the cell. The block's analysis starts at the feed points above,
 so its drop and the chip's drop from each bump down to the block's M9 add,
 and the chip gets what the block leaves. The figures are from the ir check
-of close-4's sign-off run (static, typical corner, `func` mode with the
+of release 1.0's sign-off run (static, typical corner, `func` mode with the
 workload's activity).
 
 .. list-table::
@@ -331,7 +336,7 @@ workload's activity).
 
 The worst drops lie under the queue's register files, on the east edge
 for VDD and the south edge for VSS. On route-2's drop map
-(`scripts/ir_map.py`, not drawn for close-4) the state banks at the west
+(`scripts/ir_map.py`, not drawn for release 1.0) the state banks at the west
 edge saw under 0.7%. At 97.5 mW the block draws about 139 mA on each rail, about 5 mA a site on
 average, with the south edge drawing more than its share. The chip's
 drop from every bump down to the block's M9 straps, pad and vias included,
@@ -349,7 +354,7 @@ Power
    * - `func`
      - 97.5 mW, with the workload's activity at the typical corner,
        including the specification's 44 mW for the 22 macros
-     - close-4's sign-off run (runs/close-4.rst)
+     - release 1.0's sign-off run (runs/release-1.0.rst)
    * - `bist`
      - not analysed
      -
@@ -357,7 +362,7 @@ Power
      - not analysed
      -
 
-The power check ran on close-4's final netlist with the activity of the
+The power check ran on release 1.0's final netlist with the activity of the
 bench run `workload` at 900 MHz, so the figure is the engine committing at
 its sustained rate. The macros count at the specification's fixed figure
 per macro (5 mW for a 256x128, 2.5 mW for a 256x32 or 256x34 and 1.5 mW for
@@ -374,7 +379,7 @@ Test
 `test_mode` and `scan_enable` are static in operation and must be held
 at 0. In scan shift both clocks run at 10 ns from one tester source, and
 `test_mode` bypasses the reset synchronizers so that the pins drive the
-resets. In run close-4, whose ECO database the committed chain order file
+resets. In release 1.0, whose ECO database the committed chain order file
 was written from, the 16 chains hold 985 or 986 flops each (route-2 had
 987 or 988). Memory BIST is started by CONTROL bit 2 with `run` at 0 and
 sets done 2,564 core cycles after the start (2.85 us at 900 MHz). It
