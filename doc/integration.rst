@@ -116,10 +116,10 @@ Input and output delays count from the port's clock as it arrives at the
 engine's registers (a reference register at the tree's mean arrival), not
 from the clock pin. Route-2's tree puts that
 mean 369.0 ps after the `clk` pin at the slow corner and 225.9 ps at the
-fast corner, and 148.2 ps and 91.7 ps after the `ring_clk` pin. In run
-close-3's final database (not signed off) the means are 365.0 ps and
-222.2 ps for `clk`, and 363.7 ps and 204.4 ps for `ring_clk`, which that
-run balances to `clk` for shift (`make clock-tree`). Balance the
+fast corner, and 148.2 ps and 91.7 ps after the `ring_clk` pin. In
+release 1.0's final database the means are 368.2 ps and 225.0 ps for
+`clk`, and 366.9 ps and 207.6 ps for `ring_clk`, which the flow balances
+to `clk` for shift (`make clock-tree` in run release-1.0). Balance the
 router's clock to the engine's register clock, or the skew comes out of
 the budgets below.
 

@@ -20,10 +20,11 @@ flop on one of 16 scan chains, shifted from the south-edge test pins at
 
 Both are written by `scripts/write_test_files.tcl` from a database of the
 flow (see "Writing the test files" below). The committed files and the
-chain figures in this document come from run close-4, the final database
+chain figures in this document come from release 1.0, the final database
 of its swap-only ECO (`eco/6_final.odb`, `make signoff` at commit
-b0be603). That database is not signed off (see the run record close-4),
-so a later layout must write them again before patterns are made.
+c63886e, tag `v1.0`), which is the signed-off layout (run record
+release-1.0). Any later layout must write them again before patterns are
+made from it.
 
 Memory BIST
 -----------
@@ -382,11 +383,11 @@ with an odd number of inversions, counting its cells and any inverters,
 shows at `scan_out` the inverse of the bit that entered at `scan_in`. The
 chain file gives each cell's inversion on load and on unload.
 
-In run close-4 the 15,768 scan flops form these chains. Chain 0 carries
+In release 1.0 the 15,768 scan flops form these chains. Chain 0 carries
 all 124 `ring_clk` flops at its head, and the rest of it and all other
 chains are `clk` flops.
 
-.. list-table:: Chains of run close-4
+.. list-table:: Chains of release 1.0
    :header-rows: 1
 
    * - Chain
@@ -419,7 +420,7 @@ cycle, and it tolerates up to half a shift period of skew between the two
 clock trees in either direction. The latch is named `scan_lockup_<chain>`
 and is placed at its ring flop.
 
-In run close-4 there is one, `scan_lockup_0`, between positions 123 and
+In release 1.0 there is one, `scan_lockup_0`, between positions 123 and
 124 of chain 0. Repair sized it from DLLx1 to DLLx2 (in run base too), so
 read the cell from the chain file.
 
@@ -506,9 +507,9 @@ This reads `$(FROM)/6_final.odb` and writes the two files into `doc/test/`
 (`TEST_FILES` names another folder, `TEST_DB` another database of the run,
 and `TEST_RUN` the run name written into the files). With `FROM` left at
 the flow's own results, make runs the flow to its final stage first. The
-committed files were written from close-4's ECO results
+committed files were written from release 1.0's ECO results
 (`FROM=build/flow/results/asap7/dmd_engine/eco` of that run, with
-`TEST_RUN=close-4`).
+`TEST_RUN=release-1.0`).
 The log is `build/checks/test_files.log`.
 
 The script walks each chain back from `scan_out[k]` through buffers,
@@ -544,7 +545,7 @@ clk without a lockup latch before u_queue.node[0].u_node.carry[2]$_DFFE_PP_`.
 The old files are deleted before the database is read, so a failed run
 leaves no chain file behind.
 
-On close-4's ECO database, `make chains` gives 16 chains of 985 and 986
+On release 1.0's ECO database, `make chains` gives 16 chains of 985 and 986
 flops and the scan shift check (`tests/scan/run_scan_shift.sh` on its
 `6_final.v`) passed; the comparison of every chain's last cell with
 `tests/scan/trace_chains.py` below was made on run base only.
