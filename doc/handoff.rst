@@ -656,12 +656,13 @@ Limits
   holds their 22 cells empty, and the chip team must merge the memories'
   own layouts. Their Liberty views are typical only and derated by 10% in
   the SDC, so every model arc through a macro is an estimate.
-* The views are only as good as the run that `FROM` names. Until
-  `make signoff` passes, see `signoff/pending` for what is still open.
-* The views have been made and checked only on a database after the clock
-  tree, with placement estimates (see the trial above). Extraction of a
-  routed database and the final GDS and netlist have not gone through
-  `make views` since these changes.
+* The views are only as good as the run that `FROM` names. Release 1.0's
+  views come from the database that its sign-off run passed; what stays
+  open is listed in `signoff/pending` (the clock tree's skew aim and the
+  planned size).
+* Release 1.0's views were made from the routed ECO database with extracted
+  parasitics, and its GDS and final netlist went through the check
+  ("Views of release 1.0" above).
 * The check reads the views back, but no top-level placement, routing or
   timing run has used them, and the abstract has not been read by a
   router.
@@ -765,6 +766,12 @@ database, and then runs these checks in turn on it (`signoff-run` passes
 failed, and the target ends with `signoff: PASS` or with a FAIL line that
 names the checks that failed. `make signoff-checks` runs only the checks,
 on the results that are there.
+
+The global-route stage's timing repair swaps no gate inputs
+(flow/pre_grt.tcl). On run close-4 it had swapped the inputs of 82 gates,
+and one compare point of the sign-off command's rtl proof then stayed
+undecided at the command's limit, which failed the check; without the
+swaps release 1.0 passed it (runs/release-1.0.rst).
 
 .. list-table::
    :header-rows: 1
