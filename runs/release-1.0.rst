@@ -313,8 +313,11 @@ Not checked or not met
   about 300 ps. Attempts recorded: the tree trim after global route
   (runs/close-1.rst), the swap-only ECO's trim by flavour (runs/close-2.rst
   and runs/close-3.rst), and the move of sinks across macros to a leaf on their side
-  (runs/close-4.rst); the best FF figure is close-4's 46.3 ps. It stays on
-  the pending list.
+  (runs/close-4.rst); the best FF figure is close-4's 46.3 ps. The trims
+  balance arrivals at the slow corner only (flow/eco_moves.tcl); at the
+  fast corner the spread runs from `u_queue.node[8]`'s SRAM write clock
+  (213.2 ps) to `u_commit.u_datapath.try_owner[51]` (260.7 ps). It stays
+  on the pending list.
 - The detailed router's peak, 35,024,024 KB at 12 threads, misses the aim
   of 32 GB; it fits the machine's 48 GiB.
 - The swap-only ECO's bist and shift steps were not run (its trim alone,

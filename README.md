@@ -36,8 +36,12 @@ Open:
 - The clk skew is 25.7 ps at SS and 47.5 ps at FF (`make clock-tree`, aim
   40 ps), and the mean insertion 368.2 ps at SS and 225.0 ps at FF (aim
   about 300 ps). Three fixes were tried (runs/close-1.rst, close-2,
-  close-3 and close-4); the best FF figure is close-4's 46.3 ps. It is on
-  the pending list.
+  close-3 and close-4); the best FF figure is close-4's 46.3 ps. What
+  limits it: the flow trims the tree by buffer flavour against arrivals
+  at the slow corner only, where it meets the aim; at the fast corner the
+  spread runs from an SRAM write clock of the queue (213.2 ps) to
+  `u_commit` flops (260.7 ps), and no step trims it there. It is on the
+  pending list.
 - The detailed router peaked at 35,024,024 KB (33.4 GiB) at 12 threads,
   against an aim of 32 GB; the machine has 48 GiB, so the run fits.
 - Every peek takes 29 cycles from the head read to the new states, one
