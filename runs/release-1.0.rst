@@ -2,8 +2,8 @@ release-1.0: signed off from a clean checkout
 =============================================
 
 `make signoff` at commit c63886e from a clean clone of main with no build
-folder, 08:24 to 12:00 UTC (3 h 36 min wall time by `/usr/bin/time`), steps at 8 threads and the
-detailed route at 12. The RTL and the synthesized netlist are close-4's
+folder, 08:24 to 12:00 UTC (3 h 36 min wall time by `/usr/bin/time`),
+steps at 8 threads and the detailed route at 12. The RTL and the synthesized netlist are close-4's
 (the same `1_2_yosys.v`, and the same placed and clock-tree databases,
 byte for byte). Its own recorded sign-off run ends in:
 
