@@ -91,7 +91,7 @@ results=build/flow/results/asap7/dmd_engine/eco --record -j 12`, 27 min):
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with the worst items:
+with the worst items, condensed from its report.json:
 
 .. code-block:: text
 
