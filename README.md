@@ -43,7 +43,10 @@ Open:
   `u_commit` flops (260.7 ps), and no step trims it there. It is on the
   pending list.
 - The detailed router peaked at 35,024,024 KB (33.4 GiB) at 12 threads,
-  against an aim of 32 GB; the machine has 48 GiB, so the run fits.
+  against an aim of 32 GB; the machine has 48 GiB, so the run fits. The
+  rail grid's dense V1 cuts were the first cause (route-2 peaked at
+  43.8 GB, runs/close-1.rst); the rest is not found. It is on the pending
+  list.
 - Every peek takes 29 cycles from the head read to the new states, one
   above the specification's 28 ("Event cycle"). The macro clocking bench
   prints it in three runs and fails on it with `+peek_limit`
