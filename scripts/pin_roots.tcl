@@ -1,11 +1,5 @@
 # Input pins' root drivers of a database
 
-# For each cell other than buffers, fill and taps, one line: the instance
-# and each signal input pin with the driver behind any buffers on its net
-# (instance/pin, port:NAME, or none:NET). Two databases' dumps show which
-# gates had inputs exchanged between them. ODB names the database and OUT
-# the file to write.
-
 proc fail {message} {
   puts "pin_roots: FAIL $message"
   exit 1
@@ -19,6 +13,7 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "no block in $::env(ODB)" }
 
+# The driver behind any buffers on a net: instance/pin, port:NAME or none:NET
 proc root_driver {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -35,6 +30,8 @@ proc root_driver {net} {
   fail "buffer chain deeper than 64 at [$net getName]"
 }
 
+# One line a cell, buffers, fill and taps aside: instance, then PIN=ROOT for
+# each signal input
 set out [open $::env(OUT) w]
 set count 0
 foreach inst [$block getInsts] {

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Gates whose inputs were exchanged between two databases."""
-
-# Reads two dumps of scripts/pin_roots.tcl (before, after). A gate counts as
-# swapped when it has the same pins and the same root drivers in both, but
-# on other pins. With --revert FILE, writes an OpenROAD script that puts the
-# swapped gates' inputs back as they were before, on the later database
-# (read_db $env(DB), write_db $env(OUT)). Fails on a gate whose inputs
-# changed in any other way, or on a line that it cannot read.
+"""Gates whose inputs were exchanged between two databases"""
 
 import sys
 
@@ -38,6 +31,8 @@ def main():
     if len(args) != 2:
         sys.exit("usage: pin_swaps.py BEFORE AFTER [--revert FILE]")
     before, after = read(args[0]), read(args[1])
+    # Swapped: the same pins and root drivers, on other pins. Any other
+    # change to a gate's inputs fails
     swapped, changed = [], []
     for name, pins in before.items():
         later = after.get(name)
@@ -51,6 +46,7 @@ def main():
     if changed:
         print(f"pin_swaps: FAIL {len(changed)} gates changed otherwise, first {changed[0]}")
         return 1
+    # An OpenROAD script that puts the inputs back on the later database
     if revert:
         with open(revert, "w") as out:
             out.write("read_db $::env(DB)\nset block [ord::get_db_block]\n")
