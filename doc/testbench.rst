@@ -425,6 +425,19 @@ The ring test checks CYCLES after a run started by a write of 0x0009
 (clear and run) and after a clear while running, and both read every `clk`
 cycle up to the stop (1,250 for 1,250).
 
+One control mutant of the sign-off draw survives every run (release 1.0's
+sign-off run: 19 of 20): `stage[7]` stuck at 1 as the load enable of
+`u_commit.u_datapath.dr_sign` and `dr_magnitude` (rtl/commit_datapath.v).
+By reasoning, not by a proof, no test can catch it. With the mutant the
+two registers follow `separation_high` and `separation_round` in every
+cycle instead of loading them once at step 7. Those load only at step 5 of
+a pass, the two registers are read only at steps 12 and 17 of the same
+pass, and `start` sets the one-hot step register back to step 1, so a
+new step 5 never falls between a pass's step 7 and its reads. Both
+registers are 0 from reset until the first load, as the mutant's inputs
+are then. The sign-off tool's proof of this did not finish, so the draw
+counts it as a survivor.
+
 Not covered
 -----------
 
