@@ -26,7 +26,14 @@ OUT_MIGRATE = 3
 OUT_STATE = 4
 OUT_HEAD_TIME = 5
 
-ERROR_BITS = {"queue_overflow": 0, "cell_overflow": 1, "store_full": 2, "counter_alias": 3}
+ERROR_BITS = {"queue_overflow": 0, "cell_overflow": 1, "store_full": 2, "counter_alias": 3,
+              "tick_conflict": 4}
+
+# Queue key {T mod 2^18, local, tie}, compared by the sign of a 20-bit difference
+KEY_TIME_BITS = 18
+KEY_TIME_MASK = (1 << KEY_TIME_BITS) - 1
+KEY_MASK = (1 << (KEY_TIME_BITS + 2)) - 1
+MIRROR_PAIRS = 4
 
 # Table register addresses
 REG_CONTROL = 0x00
@@ -107,16 +114,28 @@ def is_border_cell(cell):
     return not is_halo_cell(cell) and any(c in (1, 6) for c in cell)
 
 
-class Entry:
-    __slots__ = ("key", "time", "owner", "partner", "owner_counter", "partner_counter")
+def queue_key(time, local, tie):
+    return ((time & KEY_TIME_MASK) << 2) | (int(local) << 1) | int(tie)
 
-    def __init__(self, key, time, owner, partner, owner_counter, partner_counter):
+
+class Entry:
+    __slots__ = ("key", "absolute", "owner", "partner", "owner_counter", "partner_counter")
+
+    def __init__(self, key, absolute, owner, partner, owner_counter, partner_counter):
         self.key = key
-        self.time = time
+        self.absolute = absolute
         self.owner = owner
         self.partner = partner
         self.owner_counter = owner_counter
         self.partner_counter = partner_counter
+
+    @property
+    def local(self):
+        return bool(self.key & 2)
+
+    @property
+    def tie(self):
+        return bool(self.key & 1)
 
 
 class Engine:
@@ -131,10 +150,13 @@ class Engine:
         self.cells = [[None] * SLOTS for _ in range(512)]
         self.cell_overflow = [False] * 512
         self.queue = []
-        self.keys = []
         self.pending = []
         self.now = 0
         self.now_key = 0
+        self.conflict = None
+        self.mirror_depth = MIRROR_PAIRS
+        self.mirror_tick = None
+        self.mirror_pairs = []
         self.horizon = None
         self.run = False
         self.reported = False
@@ -159,6 +181,7 @@ class Engine:
             self.run = bool(data & 1)
             if data & 2:
                 self.errors.clear()
+                self.conflict = None
         elif address == REG_WINDOW_LOG2:
             self.window_log2 = data
         elif 0x08 <= address < 0x08 + 18:
@@ -254,30 +277,33 @@ class Engine:
 
     # Queue
 
-    def insert(self, time, owner, partner, owner_counter, partner_counter):
+    def key_offset(self, key):
+        """Position of a key after now's key, as the 20-bit comparison orders it."""
+        return (key - queue_key(self.now, 0, 0)) & KEY_MASK
+
+    def insert(self, time, owner, partner, owner_counter, partner_counter, local=True, tie=False):
         offset = da.time_diff(time, self.now)
         if offset < 0:
             offset = 0
             time = self.now
-        if offset >= 1 << 19:
+        if offset >= 1 << (KEY_TIME_BITS - 1):
             self.stats["window_violation"] += 1
-        key = self.now_key + offset
-        entry = Entry(key, time, owner, partner, owner_counter, partner_counter)
-        position = bisect.bisect_right(self.keys, key)
-        self.keys.insert(position, key)
+        key = queue_key(time, local, tie)
+        entry = Entry(key, self.now_key + offset, owner, partner, owner_counter, partner_counter)
+
+        # Go behind every entry that is not later
+        position = bisect.bisect_right(self.queue, self.key_offset(key), key=lambda e: self.key_offset(e.key))
         self.queue.insert(position, entry)
         node = position // 32
         cost = 2 + min(32, len(self.queue) - 32 * node)
         if len(self.queue) > self.capacity:
             evicted = self.queue.pop()
-            self.keys.pop()
             if self.counter(evicted.owner) == evicted.owner_counter:
                 self.set_error("queue_overflow")
         self.stats["queue_peak"] = max(self.stats["queue_peak"], len(self.queue))
         return cost
 
     def pop_head(self):
-        self.keys.pop(0)
         return self.queue.pop(0)
 
     # Walks
@@ -290,11 +316,13 @@ class Engine:
         time_i = self.time[id]
         best_time = None
         best_partner = None
+        best_shared = False
+        shared_at_best = 0
         pairs = 0
 
         # Time the self pair first
         if not halo_walk:
-            best_time = da.cell_crossing(state_i, time_i, self.window_log2)
+            best_time = self.emitted(da.cell_crossing(state_i, time_i, self.window_log2))
             best_partner = id
             pairs += 1
 
@@ -315,9 +343,20 @@ class Engine:
                         has_event, time = da.predict_pair(state_i, time_i, self.state[partner],
                                                           self.time[partner], self.table,
                                                           self.window_log2, halo_walk)
-                        if has_event and (best_time is None or da.time_diff(time, best_time) < 0):
-                            best_time = time
-                            best_partner = partner
+                        if not has_event:
+                            continue
+
+                        # Keep the earliest emitted time, a shared candidate over a local one
+                        time = self.emitted(time)
+                        shared = halo_walk or bool(self.fields(partner)["halo"])
+                        difference = None if best_time is None else da.time_diff(time, best_time)
+                        if difference is None or difference < 0:
+                            best_time, best_partner, best_shared = time, partner, shared
+                            shared_at_best = int(shared)
+                        elif difference == 0 and shared:
+                            shared_at_best += 1
+                            if not best_shared:
+                                best_partner, best_shared = partner, True
 
         # A halo walk keeps no event beyond the window
         if best_time is not None and halo_walk:
@@ -330,9 +369,14 @@ class Engine:
         self.pairs_by_kind[kind] += pairs
         entry = None
         if best_time is not None:
-            entry = (best_time, id, best_partner, self.counter(id), self.counter(best_partner))
+            entry = (best_time, id, best_partner, self.counter(id), self.counter(best_partner),
+                     not best_shared, best_shared and shared_at_best >= 2)
         self.pending.append(entry)
         self.trace.append(("walk", kind, pairs, entry is not None))
+
+    def emitted(self, time):
+        """Time that an entry carries, max(T, now)."""
+        return self.now if da.time_diff(time, self.now) < 0 else time
 
     def settle_walks(self):
         """Insert the entries of every walk in flight, in walk order."""
@@ -403,7 +447,7 @@ class Engine:
     def commit(self, entry):
         T24 = entry.time_24(self)
         self.now = T24
-        self.now_key = entry.key
+        self.now_key = entry.absolute
         owner = entry.owner
         partner = entry.partner
         old_owner_cell = self.cell_of_id(owner)
@@ -437,6 +481,14 @@ class Engine:
                 self.send_particle(OUT_MIGRATE, id)
             elif is_border_cell(cell):
                 self.send_particle(OUT_HALO_EXPORT, id)
+
+        # Keep the shared pairs of this tick for the mirror exception
+        if self.mirror_tick != T24:
+            self.mirror_tick = T24
+            self.mirror_pairs = []
+        if not entry.local:
+            self.mirror_pairs.append((owner, partner))
+            del self.mirror_pairs[:max(0, len(self.mirror_pairs) - self.mirror_depth)]
 
         self.stats["events"] += 1
         self.events.append((T24, owner, partner, kind))
@@ -475,6 +527,12 @@ class Engine:
             return False
 
         entry = self.queue[0]
+        if self.tick_conflict(entry):
+            self.set_error("tick_conflict")
+            if self.conflict is None:
+                self.conflict = (entry.time_24(self), entry.owner, entry.partner)
+            self.report_head()
+            return False
         if self.counter(entry.owner) != entry.owner_counter:
             self.pop_head()
             self.stats["stale_owner"] += 1
@@ -503,6 +561,33 @@ class Engine:
         self.trace.append(("decide", "commit", outcome))
         self.commit(entry)
         return True
+
+    def tick_conflict(self, entry):
+        """Detection of a second shared event of one particle at the head's tick."""
+        T = entry.time_24(self)
+        owner_live = self.counter(entry.owner) == entry.owner_counter
+        partner_live = self.counter(entry.partner) == entry.partner_counter
+        ids = (entry.owner, entry.partner)
+
+        # Live heads are judged only when they would commit
+        if owner_live and partner_live:
+            if da.time_diff(self.horizon, T) < 0:
+                return False
+            if entry.tie:
+                return True
+            return not entry.local and any(da.time_of(self.time[id]) == T for id in ids)
+
+        # A stale shared head is a conflict unless it mirrors a pair committed at this tick
+        if entry.local:
+            return False
+        if self.mirror_tick == T and any(pair in self.mirror_pairs for pair in (ids, ids[::-1])):
+            return False
+        for id, counter in ((entry.owner, entry.owner_counter), (entry.partner, entry.partner_counter)):
+            if not self.fields(id)["valid"]:
+                continue
+            if self.counter(id) == (counter + 1) & 0xF and da.time_of(self.time[id]) == T:
+                return True
+        return False
 
     def report_head(self):
         if self.reported:
@@ -564,7 +649,7 @@ class Engine:
 
 
 def _time_24(entry, engine):
-    offset = (entry.time - engine.now) & da.QTIME_MASK
+    offset = ((entry.key >> 2) - engine.now) & KEY_TIME_MASK
     return (engine.now + offset) & da.TIME_MASK
 
 
@@ -763,7 +848,7 @@ def report(engine, occupancy):
     lines.append("queue peak               %d of %d" % (stats["queue_peak"], engine.capacity))
     lines.append("most write-backs         %d in one epoch, %d in any window of %d ticks" % (
         stats["max_epoch_count"], most_in_window, window))
-    lines.append("entries beyond 2^19      %d" % stats["window_violation"])
+    lines.append("entries beyond 2^17      %d" % stats["window_violation"])
     lines.append("cycles_per_event         %.1f" % (cycles["cycles"] / max(cycles["events"] - 1, 1)))
     lines.append("errors                   %s" % (", ".join(sorted(engine.errors)) or "none"))
     return lines

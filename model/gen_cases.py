@@ -233,6 +233,61 @@ def case_same_tick_neighbour():
     return case
 
 
+def conflict_positions():
+    """A at rest in a border edge cell, with a copy closing on it along x and one along y."""
+    a = int(1.2 * CELL)
+    gap = 288358
+    z = int(3.5 * CELL)
+    return a, a - gap, z
+
+
+def case_tick_tie():
+    case = Case("tick_tie")
+    a, b, z = conflict_positions()
+
+    # Load the copies first, so that only A's walk sees both events
+    case.halo([b, a, z], [20000, 0, 0])
+    case.halo([a, b, z], [0, 20000, 0])
+    case.local([a, a, z], [0, 0, 0])
+    case.horizon(20000)
+    return case
+
+
+def case_tick_stale():
+    case = Case("tick_stale")
+    a, b, z = conflict_positions()
+
+    # Load A first, so that each copy owns its event with A
+    case.local([a, a, z], [0, 0, 0])
+    case.halo([b, a, z], [20000, 0, 0])
+    case.halo([a, b, z], [0, 20000, 0])
+    case.horizon(20000)
+    return case
+
+
+def case_tick_born():
+    case = Case("tick_born")
+    y = z = int(3.5 * CELL)
+    a = int(1.2 * CELL)
+
+    # The copy rests against A inside its core, and C strikes A from the far side
+    case.halo([a - int(0.34 * CELL), y, z], [0, 0, 0])
+    case.local([a, y, z], [0, 0, 0])
+    case.local([a + 288358, y, z], [-20000, 0, 0])
+    case.horizon(20000)
+    return case
+
+
+def case_tick_mirror():
+    case = Case("tick_mirror", table=shallow_table())
+
+    # A class-1 copy inside A's well bounces at the core, then back at the well
+    case.local(at(1.45, 3.5, 3.5), [0, 0, 0], type=1)
+    case.halo(at(1.0, 3.52, 3.5), [30000, 0, 0], type=1)
+    case.horizon(8000)
+    return case
+
+
 def case_horizon():
     case = Case("horizon")
 
@@ -302,7 +357,7 @@ def case_queue_fill():
     for side in (0, 1):
         for y in range(1, 7):
             for z in range(1, 7):
-                pos = at(0.88 if side == 0 else 7.12, y + 0.25, z + 0.25)
+                pos = at(0.78 if side == 0 else 7.22, y + 0.25, z + 0.25)
                 case.halo(pos, [(1 if side == 0 else -1) * rng.randint(20000, 40000), 0, 0])
 
     # Remove most particles while stopped, then drain their stale entries
@@ -398,7 +453,8 @@ def case_full_speed():
 CASES = [case_workload, case_core_pair, case_well_pair, case_mirror, case_halo_update,
          case_halo_early, case_halo_meet, case_horizon, case_alias, case_store_full,
          case_cell_overflow, case_queue_fill, case_dense, case_epoch_capture,
-         case_full_speed, case_same_tick, case_same_tick_neighbour]
+         case_full_speed, case_same_tick, case_same_tick_neighbour, case_tick_tie,
+         case_tick_stale, case_tick_born, case_tick_mirror]
 
 
 # Files
@@ -424,7 +480,7 @@ def write_case(directory, case):
             stats["pairs"] - engine.loaded["pairs"], stats["walks"] - engine.loaded["walks"],
             stats["stale_owner"] + stats["stale_partner"], engine.loaded["queue_entries"],
             sum(engine.taken), stats["max_epoch_count"], engine.now, len(outbound),
-            stale_entries(engine)]
+            stale_entries(engine)] + list(engine.conflict or (0, 0, 0))
     base = os.path.join(directory, case.name)
     write_hex(base + ".meta.hex", meta, 8, "case %s summary" % case.name)
     write_hex(base + ".cfg.hex", cfg, 6, "case %s configuration writes" % case.name)

@@ -106,6 +106,77 @@ def test_error_cases():
     assert word >> 30 == 1
 
 
+def first_export(engine, id):
+    for head, payload in dm.split_outbound(engine.outbox):
+        if head["op"] == dm.OUT_HALO_EXPORT and head["id"] == id:
+            return head, payload
+    return None, None
+
+
+def test_same_tick_shared_first():
+    here = simulate(gc.case_same_tick())
+    there = simulate(gc.case_same_tick_neighbour())
+    assert not here.errors and not there.errors
+    assert here.events[0][0] == there.events[0][0] == 5363
+    assert {here.events[0][1], here.events[0][2]} == {1, 2}
+
+    # A's export here and its copy there must hold one state, six cells apart on x
+    head, payload = first_export(here, 1)
+    copy = there.fields(1)
+    exported = da.unpack_state(payload)
+    assert head["time"] == da.time_of(there.time[1]) == 5363
+    assert copy["vel"] == exported["vel"] == [20000, 0, 0]
+    assert copy["pos"] == [exported["pos"][0] + 6 * dm.CELL] + exported["pos"][1:]
+
+
+def test_tick_conflicts():
+    expected = {"tick_tie": (0, (5363, 2, 1)), "tick_stale": (1, (5363, 2, 0)),
+                "tick_born": (1, (5363, 1, 0))}
+    for make in (gc.case_tick_tie, gc.case_tick_stale, gc.case_tick_born):
+        case = make()
+        engine = simulate(case)
+        events, conflict = expected[case.name]
+        print(case.name, engine.events, engine.conflict, flush=True)
+        assert engine.errors == {"tick_conflict"}
+        assert engine.error_word() == 0x10
+        assert engine.stats["events"] == events and engine.conflict == conflict
+        assert engine.stats["stale_owner"] + engine.stats["stale_partner"] == 0
+
+        # The conflicting head stays, and clearing the errors finds it again
+        head = engine.queue[0]
+        assert (head.time_24(engine), head.owner, head.partner) == conflict
+        engine.write_register(dm.REG_CONTROL, 3)
+        assert engine.conflict is None
+        engine.settle()
+        assert engine.conflict == conflict and engine.stats["events"] == events
+
+
+def test_tick_mirror_needs_list():
+    engine = simulate(gc.case_tick_mirror())
+    assert [event[3] for event in engine.events] == ["core", "bounce_back"]
+    assert not engine.errors and engine.stats["stale_owner"] == 1
+
+    class NoMirror(dm.Engine):
+        def __init__(self):
+            super().__init__()
+            self.mirror_depth = 0
+
+    engine = simulate(gc.case_tick_mirror(), NoMirror)
+    assert engine.conflict == (engine.events[-1][0], 0, 1)
+
+
+def test_queue_key_order():
+    engine = dm.Engine()
+    engine.now = 0x3FFF0
+    engine.insert(0x40010, 5, 5, 0, 0, local=True)
+    engine.insert(0x40010, 6, 7, 0, 0, local=False, tie=True)
+    engine.insert(0x40010, 7, 6, 0, 0, local=False)
+    engine.insert(0x40000, 8, 8, 0, 0, local=True)
+    assert [entry.owner for entry in engine.queue] == [8, 7, 6, 5]
+    assert engine.queue[1].key == (0x10 << 2) and engine.queue[2].key == (0x10 << 2) | 1
+    assert [entry.time_24(engine) for entry in engine.queue] == [0x40000] + [0x40010] * 3
+
+
 if __name__ == "__main__":
     for name, function in list(globals().items()):
         if name.startswith("test_"):
