@@ -29,6 +29,9 @@ module dmd_engine_tb;
     localparam [7:0] PARTICLES          = 8'h2C;
     localparam [7:0] MAX_EPOCH_COUNT    = 8'h2D;
     localparam [7:0] NOW                = 8'h2E;
+    localparam [7:0] CONFLICT_TIME      = 8'h34;
+    localparam [7:0] CONFLICT_OWNER     = 8'h36;
+    localparam [7:0] CONFLICT_PARTNER   = 8'h37;
 
     // Ring commands
     localparam [1:0] RING_NONE     = 2'd0;
@@ -846,7 +849,7 @@ module dmd_engine_tb;
 
     // Case files
 
-    reg [31:0]  meta [0:16];
+    reg [31:0]  meta [0:19];
     reg [23:0]  config_words [0:255];
     reg [127:0] load_flits [0:FLITS-1];
     reg [127:0] run_flits [0:FLITS-1];
@@ -880,7 +883,7 @@ module dmd_engine_tb;
         reg part;
         string stem;
         stem = {case_folder, "/", name};
-        read_file({stem, ".meta.hex"}, 17, 0, ok);
+        read_file({stem, ".meta.hex"}, 20, 0, ok);
         if (!ok)
             return;
         if (meta[0] > 256 || meta[1] > FLITS || meta[2] > FLITS || meta[3] > FLITS || meta[3] % 2 != 0
@@ -987,8 +990,8 @@ module dmd_engine_tb;
         $display("[%0t]   WALKS %0d SQUASHES %0d STALE_DROPS %0d QUEUE_PEAK %0d PARTICLES %0d MAX_EPOCH_COUNT %0d NOW %06h",
                  $time, walks, squashes, stale, peak, particles, epoch, now);
 
-        // Squashed walks and their pairs may count too
-        if (squashes == 0 && meta[7] == 0) begin
+        // Squashed walks and their pairs may count too, and so may those of an error stop other than a conflict
+        if (squashes == 0 && meta[7][3:0] == 4'd0) begin
             if (case_pairs != meta[8])
                 fail($sformatf("%s: PAIRS %0d, expected %0d", name, case_pairs, meta[8]));
             if (walks != meta[9])
@@ -1001,7 +1004,7 @@ module dmd_engine_tb;
         end
 
         // Stale entries left behind the last head, and tagged entries of squashed peeks, may be dropped too
-        if (stale < meta[10] || (meta[7] == 0 && stale > meta[10] + meta[16] + 4 * squashes + 8))
+        if (stale < meta[10] || (meta[7][3:0] == 4'd0 && stale > meta[10] + meta[16] + 4 * squashes + 8))
             fail($sformatf("%s: STALE_DROPS %0d, expected %0d to %0d", name, stale, meta[10],
                            meta[10] + meta[16] + 4 * squashes + 8));
 
@@ -1050,7 +1053,7 @@ module dmd_engine_tb;
             end
             if (errors_expected && cycle > next_poll) begin
                 core_read(ERRORS, error_flags);
-                if (error_flags[3:0] != 4'd0) begin
+                if (error_flags[4:0] != 5'd0) begin
                     core_read32(EVENTS, events_before);
                     wait_cycles(3000);
                     core_read32(EVENTS, events_after);
@@ -1093,6 +1096,20 @@ module dmd_engine_tb;
         end
         if (mismatches > 4)
             fail($sformatf("%s: %0d of %0d particles differ from the expected state", name, mismatches, ids));
+    endtask
+
+    // Compare the latched tick conflict with the model's
+    task automatic check_conflict(input string name);
+        reg [31:0] time_value;
+        reg [15:0] owner;
+        reg [15:0] partner;
+        core_read32(CONFLICT_TIME, time_value);
+        core_read(CONFLICT_OWNER, owner);
+        core_read(CONFLICT_PARTNER, partner);
+        $display("[%0t]   CONFLICT_TIME %06h CONFLICT_OWNER %0d CONFLICT_PARTNER %0d", $time, time_value[23:0], owner[8:0], partner[8:0]);
+        if (time_value[23:0] != meta[17][23:0] || owner[8:0] != meta[18][8:0] || partner[8:0] != meta[19][8:0])
+            fail($sformatf("%s: CONFLICT_TIME %06h OWNER %0d PARTNER %0d, expected %06h %0d %0d", name, time_value[23:0],
+                           owner[8:0], partner[8:0], meta[17][23:0], meta[18][8:0], meta[19][8:0]));
     endtask
 
     reg [31:0] case_events;
@@ -1181,8 +1198,10 @@ module dmd_engine_tb;
 
         if (case_events != meta[4])
             fail($sformatf("%s: EVENTS %0d, expected %0d", name, case_events, meta[4]));
-        if (value[3:0] != meta[7][3:0])
-            fail($sformatf("%s: ERRORS %h, expected %h", name, value[3:0], meta[7][3:0]));
+        if (value[4:0] != meta[7][4:0])
+            fail($sformatf("%s: ERRORS %h, expected %h", name, value[4:0], meta[7][4:0]));
+        if (meta[7][4])
+            check_conflict(name);
         if (meta[7] == 0 && !got_head_time)
             fail($sformatf("%s: no HEAD_TIME", name));
         if (got_head_time && last_head_time != meta[5][23:0])
@@ -1334,15 +1353,65 @@ module dmd_engine_tb;
             fail($sformatf("HORIZON %06h: EVENTS %0d NOW %06h, expected the head committed at %06h", first, events, now, first));
     endtask
 
-    // The last two cases have one particle with two events at the same tick,
-    // one with a halo copy, in this engine and in the neighbour that owns it
+    // Find the first HALO_EXPORT of an ID in the last case
+    task automatic first_export(input [8:0] id, output [127:0] header_flit, output [127:0] payload_flit, output found);
+        integer index;
+        found = 1'b0;
+        for (index = 0; index < 2 * (exports + migrations) && index < FLITS; index = index + 2)
+            if (!found && moved_flits[index][127:124] == OUT_HALO_EXPORT && moved_flits[index][123:115] == id) begin
+                header_flit = moved_flits[index];
+                payload_flit = moved_flits[index + 1];
+                found = 1'b1;
+            end
+    endtask
+
+    // The shared particle's export here must match its copy in the neighbour,
+    // whose frame lies six cells further on x
+    task automatic check_shared_state(input [8:0] id, input [127:0] export_header, input [127:0] export_payload);
+        reg [127:0] copy_header;
+        reg [127:0] copy_payload;
+        reg [127:0] want;
+        mesh_send(header(OP_READ, id, 24'd0, 4'd0, 16'd0));
+        wait_answers(20000, "shared particle read");
+        copy_header = state_header[(read_answered - 1) % FLITS];
+        copy_payload = state_payload[(read_answered - 1) % FLITS];
+        want = export_payload;
+        want[127:106] = export_payload[127:106] + 22'(6 << 19);
+        want[3] = 1'b1;
+        $display("[%0t]   shared ID %0d: export at %06h %032h, neighbour's copy at %06h %032h", $time, id,
+                 export_header[114:91], export_payload, copy_header[114:91], copy_payload);
+        if (copy_header[114:91] != export_header[114:91] || copy_payload !== want)
+            fail($sformatf("same_tick: shared ID %0d left the event at %06h as %032h, the neighbour's copy at %06h as %032h (expected %032h)",
+                           id, export_header[114:91], export_payload, copy_header[114:91], copy_payload, want));
+    endtask
+
+    // Cases same_tick and same_tick_neighbour hold one particle with two
+    // events at one tick, one with a halo copy, in this engine and in the
+    // neighbour that owns the copy. The tick_* cases each have one particle
+    // with two shared events at one tick, which must stop on a conflict, and
+    // a mirror entry that must be dropped without one.
     task automatic test_halo();
+        reg [127:0] export_header;
+        reg [127:0] export_payload;
+        reg found;
         watchdog_cycles = 2000000;
         run_case("halo_update", 1'b1);
         run_case("halo_early", 1'b1);
         run_case("epoch_capture", 1'b1);
+
+        // Particle A is ID 1 in both engines
         run_case("same_tick", 1'b1);
+        first_export(9'd1, export_header, export_payload, found);
+        if (!found)
+            fail("same_tick: no HALO_EXPORT of the shared ID 1");
         run_case("same_tick_neighbour", 1'b1);
+        if (found)
+            check_shared_state(9'd1, export_header, export_payload);
+
+        run_case("tick_tie", 1'b1);
+        run_case("tick_stale", 1'b1);
+        run_case("tick_born", 1'b1);
+        run_case("tick_mirror", 1'b1);
         repeated_horizon();
     endtask
 
