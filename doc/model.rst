@@ -82,14 +82,20 @@ messages. You give it configuration writes with `write_register` and inbound
 flits with `deliver`. It puts its outbound flits in `outbox`, and it keeps
 the committed events in `events` and the counts in `stats`.
 
-The queue is a list sorted by event time. A new entry goes behind the
-entries of equal time, and an insert beyond `32 x QUEUE_NODES` entries
-pushes out the last entry. A walk of a local particle times the self pair
-first. It then times the slots of the 27 cells with dz, dy and dx each from
--1 to +1 (dx fastest) and slots 0 to 2 in each cell. The earliest event of
-the walk wins, and the first candidate is kept on equal times. A halo walk
-skips halo partners, and gives no entry when it finds no event or when its
-earliest event is more than `W` ticks after `now`.
+The queue is a list sorted by the entry's 20-bit key `{T mod 2^18, local,
+tie}`, compared by the sign of the difference, so entries of one tick are
+ordered shared, then tied, then local. A new entry goes behind the entries
+of equal key, and an insert beyond `32 x QUEUE_NODES` entries pushes out
+the last entry. The 24-bit time of an entry is
+`now + ((T18 - now) mod 2^18)`. A walk of a local particle times the self
+pair first. It then times the slots of the 27 cells with dz, dy and dx each
+from -1 to +1 (dx fastest) and slots 0 to 2 in each cell. Candidates are
+compared by the time that the entry will carry, `max(T, now)`. The earliest
+wins, a shared candidate (one particle a halo copy) is kept over a local
+one of equal time, and otherwise the first candidate is kept. The entry is
+tied when two shared candidates share the minimum. A halo walk skips halo
+partners, and gives no entry when it finds no event or when its earliest
+event is more than `W` ticks after `now`.
 
 The model takes its decisions at points where no walk is in flight, and
 the RTL must give the same order. At each point the model does the first of
@@ -97,10 +103,33 @@ these that applies:
 
 #. Apply a held HALO_UPDATE when the queue is empty or the head entry, live
    or stale, is later than the update.
-#. With `run` set and a horizon received, drop a stale head (walking the
-   owner when only the partner moved).
+#. With `run` set and a horizon received, stop on a tick conflict (below).
+#. Drop a stale head (walking the owner when only the partner moved).
 #. Commit the live head if it is at or before the horizon, and otherwise
    stop and send one HEAD_TIME.
+
+A head at tick `T` is a tick conflict when it is live, at or before the
+horizon, and tied; when it is live, shared, at or before the horizon, and
+either particle's time word reads `T`; or when it is shared and stale and
+a valid particle that made it stale has the entry's counter plus one and
+time `T`. The last does not apply when the head's pair, in either order,
+is among the last four shared pairs committed at `T`. A conflict sets
+`tick_conflict` (ERRORS bit 4), keeps the head, counts nothing and stops
+the engine as every error does. The first one gives the figures of
+CONFLICT_TIME, CONFLICT_OWNER and CONFLICT_PARTNER, which
+`CONTROL.clear_errors` clears.
+
+The rule stops on some cases that the neighbour would resolve alike. The
+model shows these false alarms in the same way as the RTL must:
+
+* a tie whose tied partner moves before `T`, because the entry does not
+  track it
+* a shared event at `T` after a cell crossing, a window placeholder or a
+  load at `T` of one of its particles. A halo copy loaded inside a local
+  particle's core has its event at the load's tick and stops the engine
+  there, so case `queue_fill` starts its copies outside every core.
+* a fifth shared commit at one tick, which pushes the oldest pair out of
+  the mirror list
 
 Inbound messages other than HORIZON wait behind a held update. Until the
 first HORIZON after reset the engine takes no head. An engine that is
@@ -253,6 +282,12 @@ Cases
      - 512 particles fill the store and a 513th LOAD is refused with `store_full`
    * - `cell_overflow`
      - a fourth particle crosses into a full cell, which sets `cell_overflow` and the cell's overflow bit
+   * - `same_tick`, `same_tick_neighbour`
+     - a border particle meets a local particle and a halo copy at one tick, in this engine and in the neighbour; both commit the shared pair first
+   * - `tick_tie`, `tick_stale`, `tick_born`
+     - a border particle has two shared events at one tick, found as a tie, as a stale head and as an event predicted after a write-back; each stops with `tick_conflict`
+   * - `tick_mirror`
+     - the mirror entry of a shared bounce back is dropped with no conflict
 
 `predict_vectors.hex` (2,000 lines) and `commit_vectors.hex` (1,000 lines)
 hold unit vectors for the prediction and commit units. The first line of

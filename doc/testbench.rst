@@ -63,18 +63,20 @@ Runs
        epoch (times 4200, 4300 and 4500, each sent after a HORIZON), a capture
        in the deepest well, and a glancing bounce at full speed on every axis
        whose impulse on x is above 2^18. Then cases `same_tick` and
-       `same_tick_neighbour`: a local particle at rest in a border cell,
+       `same_tick_neighbour`: a local particle A at rest in a border cell,
        with a local particle and a halo copy closing on it from either side
        in mirror image, so that both collisions round to tick 5363. The
        first case is this engine, loaded so that the local pair's entry is
        inserted first, and the second is the neighbour that owns the copy.
-       This engine commits the local pair at 5363 and the shared pair at
-       5364, while the neighbour commits the shared pair at 5363, which is
-       the disagreement that the specification's "Events at one tick"
-       section describes. In the first case the owner's walk of a
-       partner-stale head is started and then squashed, because the walks
-       in flight insert an earlier head, so WALKS (9) and PAIRS (24) are
-       held to the model's 8 and 21 as lower bounds. Last, a repeated HORIZON: after a
+       Both engines must commit the shared pair at 5363. A is ID 1 in both
+       cases, and the first HALO_EXPORT of A in `same_tick` must equal the
+       STATE of A's copy in `same_tick_neighbour` (time, velocity and
+       position, with x six cells on and the halo bit set). Then four cases
+       of a particle with two shared events at one tick, which the
+       specification's "Events at one tick" section resolves by stopping
+       with `tick_conflict`. Each must give the ERRORS, EVENTS and
+       CONFLICT_* values in the table below. `tick_mirror` must stop on no
+       error. Last, a repeated HORIZON: after a
        reset the empty engine gets HORIZON 0, the reset value of the
        horizon, twice, and each must be answered by exactly one HEAD_TIME
        of 0. Then two loaded particles close head-on and HORIZON 1 is sent
@@ -165,6 +167,77 @@ Runs
        writes that start and stop a run are driven onto the ring a whole
        common period of both clocks apart (139 `ring_clk` cycles, 1,250 `clk`
        cycles at 1.112 ns), and CYCLES must equal that number of `clk` cycles.
+
+Cases at one tick
+-----------------
+
+Particle A is at rest in a border cell on x and y (cell 1, 1, 3). In the
+first three cases a halo copy closes on it along x (B) and another along y
+(D), both at tick 5363 (0x0014f3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+     - ERRORS
+     - EVENTS
+     - CONFLICT_TIME, OWNER, PARTNER
+   * - `tick_tie`
+     - The copies are loaded before A, so only A's walk finds the two
+       events, and its entry is tied.
+     - 0x10
+     - 0
+     - 0x0014f3, 2 (A), 1 (D)
+   * - `tick_stale`
+     - A is loaded first, so each copy owns its event with A. B's event
+       commits, and D's entry is the head, stale by one write-back of A at
+       its tick.
+     - 0x10
+     - 1
+     - 0x0014f3, 2 (D), 0 (A)
+   * - `tick_born`
+     - A copy B rests against A inside its core, and a local particle C
+       strikes A from the other side. After (C, A) commits, A's walk
+       predicts (A, B) at the same tick.
+     - 0x10
+     - 1
+     - 0x0014f3, 1 (A), 0 (B)
+   * - `tick_mirror`
+     - A class-1 copy inside A's well (the shallow table of `well_pair`)
+       bounces at the core at 1799 and back at the well at 6285. Both
+       particles' walks after the first event give mirror entries at 6285,
+       and the second one must be dropped as the mirror of the pair just
+       committed.
+     - 0
+     - 2
+     - not read
+
+In the three conflict cases HEAD_TIME must be 0x0014f3, and WALKS and PAIRS
+are held to the model's figures exactly when SQUASHES is 0, because a
+conflicting head is neither committed nor dropped.
+
+Against the release 1.0 RTL, which has no such rule, the run `halo` fails
+with 44 errors. These lines show each new check:
+
+.. code-block:: text
+
+   ERROR: same_tick: shared ID 1 left the event at 0014f3 as 266665c0000700003b1e000000000004, the neighbour's copy at 0014f3 as e66665c00007000004e200000000000c (expected e66665c0000700003b1e00000000000c)
+   ERROR: tick_tie: EVENTS 2, expected 0
+   ERROR: tick_tie: ERRORS 00, expected 10
+   ERROR: tick_tie: CONFLICT_TIME 000000 OWNER 0 PARTNER 0, expected 0014f3 2 1
+   ERROR: tick_stale: EVENTS 2, expected 1
+   ERROR: tick_stale: CONFLICT_TIME 000000 OWNER 0 PARTNER 0, expected 0014f3 2 0
+   ERROR: tick_born: EVENTS 2, expected 1
+   ERROR: tick_born: CONFLICT_TIME 000000 OWNER 0 PARTNER 0, expected 0014f3 1 0
+
+The first line is engine 1 committing the local pair first: A leaves tick
+5363 with velocity -20000 on x (0x3b1e0 in bits 61:44), while the neighbour
+gave its copy +20000. `same_tick` also fails on its own expected states
+and exports there. `tick_mirror` passes on release 1.0, because it has no
+detection. Its purpose is to catch a false alarm in an engine that has
+one, and the model shows that without the mirror list it stops with
+`tick_conflict` at 6285.
 
 Commit latency
 --------------
@@ -297,13 +370,15 @@ each the model's figure for the run with `run` = 1 (load walks excluded):
      - Check
    * - 8
      - pairs
-     - PAIRS equal when SQUASHES is 0 and no error is expected, else at least
+     - PAIRS equal when SQUASHES is 0 and no error other than
+       `tick_conflict` is expected, else at least
    * - 9
      - walks
      - WALKS, as PAIRS
    * - 10
      - stale heads dropped
-     - STALE_DROPS at least this, and with no error at most this plus line 16,
+     - STALE_DROPS at least this, and with no error other than
+       `tick_conflict` at most this plus line 16,
        4 for each squash and 8
    * - 11
      - queue entries when `run` is set
@@ -323,6 +398,10 @@ each the model's figure for the run with `run` = 1 (load walks excluded):
    * - 16
      - stale entries left in the queue at the end
      - bound of STALE_DROPS
+   * - 17, 18, 19
+     - time, owner and partner of the first tick conflict (0 without one)
+     - CONFLICT_TIME, CONFLICT_OWNER and CONFLICT_PARTNER equal, when
+       line 7 has bit 4 set
 
 `NAME.out.hex` holds every HALO_EXPORT and MIGRATE message of the run (header
 and payload) in the model's order. The bench compares them with the messages
@@ -412,14 +491,17 @@ change. With `+peek_limit` each of the three runs fails on this line:
 
 The RTL keeps the entry of a halo walk whose earliest event is more than
 `W` ticks after `now`, which the specification's "Time window and
-counters" section forbids. In case `queue_fill` (run `errors`) the halo
-copies 500 and 470 keep entries at 0x4aac (walked at `now` 0 with
-`WINDOW_LOG2` 14) and 0x6eec (walked at 0x1926), which the model drops.
-Both are later dropped as partner-stale heads, with a walk of their owner
-each, so the RTL counts two walks more than the model, and one squashed
-walk besides (WALKS 322 and PAIRS 4,752 against the model's 319 and
-4,733). The run passes only because the squash turns the WALKS and PAIRS
-checks into lower bounds.
+counters" section forbids. In case `queue_fill` (run `errors`) the model
+drops the result of six such walks, among them those of halo copies 500
+(0x56b5, walked at `now` 0) and 470 (0x6efe, walked at 0x1e7b). An entry
+that the RTL keeps and that reaches the head after its partner moved is
+dropped with a walk of its owner. The run has no squash, so its exact
+WALKS and PAIRS checks fail on release 1.0:
+
+.. code-block:: text
+
+   ERROR: queue_fill: PAIRS 4189, expected 4182
+   ERROR: queue_fill: WALKS 302, expected 300
 
 The ring test checks CYCLES after a run started by a write of 0x0009
 (clear and run) and after a clear while running, and both read every `clk`

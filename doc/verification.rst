@@ -39,8 +39,8 @@ sets `run`, sends the run flits, waits for HEAD_TIME, clears `run`, reads
 the counters, and then sends a READ for every ID named in the expected
 file and compares each answer with it.
 
-The generator also writes meta lines 8 to 16 (the model's counters and
-peaks) and `NAME.out.hex` (every HALO_EXPORT and MIGRATE message in the
+The generator also writes meta lines 8 to 19 (the model's counters, peaks
+and first tick conflict) and `NAME.out.hex` (every HALO_EXPORT and MIGRATE message in the
 model's order), which the testbench document describes with their checks.
 
 A run flit with operation 0 and bits 123:0 holding a count `n` is not sent:
@@ -445,9 +445,10 @@ specification now states the rule or the open case.
      - At tick 3 A meets both B and C. Engine 1 commits (A, C) first and
        predicts (A, B) again from A's new path, while engine 2 commits
        (A, B). The engines apply different impulses to the shared pair. The
-       specification's "Events at one tick" section now describes the case
-       as open, and the bench run `halo` shows that the RTL commits as
-       the reference model does.
+       specification's "Events at one tick" section now commits shared
+       events of a tick before local ones, and stops the engine with
+       `tick_conflict` where one particle has two shared events at one
+       tick. The bench run `halo` checks both (see below).
    * - `HEAD_TIME_ON_CHANGE` (messages)
      - deadlock
      - 33,040
@@ -469,15 +470,39 @@ specification now states the rule or the open case.
        and the peek is taken and squashed again without end. Only an update
        earlier than the peeked event squashes now.
 
-The cases `same_tick` and `same_tick_neighbour` gave the reference
-model's events, states and exports with the frozen RTL but failed on WALKS
-(9 against 8) and PAIRS (24 against 21), because the commit unit dropped a
-partner-stale head while walks were still in flight and walked its owner
-once more. The commit unit now starts that walk with the speculation tag
-and drops the head only at the decision point, so it pops the model's
-heads in the model's order (STALE_DROPS 4, as the model, against 5
-before). The cases now run in the bench run `halo`, because the sign-off
-tool takes at most twelve runs.
+The cases `same_tick` and `same_tick_neighbour` of the bench run `halo`
+hold the finding's A, B and C in both engines, at tick 5363. The reference
+model commits the shared pair first in both, and the bench compares the
+first HALO_EXPORT of A in `same_tick` with the STATE of A's copy in
+`same_tick_neighbour`, which must agree in time, position (six cells apart
+on x) and velocity. The release 1.0 RTL commits the local pair first and
+fails that comparison. The run also holds one case for each way in which
+the rule detects a second shared event of one particle at a tick, and one
+case for the mirror exception:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Detection
+     - Expected
+   * - `tick_tie`
+     - a live head whose walk found two shared events at its minimum (tie)
+     - ERRORS 0x10, EVENTS 0
+   * - `tick_stale`
+     - a shared head made stale by one write-back of a particle at its tick
+     - ERRORS 0x10, EVENTS 1
+   * - `tick_born`
+     - a live shared head at a tick at which one of its particles was
+       already written back
+     - ERRORS 0x10, EVENTS 1
+   * - `tick_mirror`
+     - none: the stale mirror entry of the shared bounce back just
+       committed is dropped
+     - ERRORS 0, EVENTS 2
+
+The conflict time, owner and partner that each case must latch are in the
+testbench document, section "Cases at one tick".
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
