@@ -15,7 +15,10 @@ module commit_unit (
     input  wire [23:0]  horizon,
     input  wire         horizon_taken,
     output reg  [23:0]  now,
-    output reg  [3:0]   error_flags,
+    output reg  [4:0]   error_flags,
+    output reg  [23:0]  conflict_time,
+    output reg  [8:0]   conflict_owner,
+    output reg  [8:0]   conflict_partner,
     output wire         stopped,
     output wire         idle,
     output reg  [31:0]  count_events,
@@ -107,6 +110,7 @@ module commit_unit (
     localparam ERROR_CELL_OVERFLOW  = 1;
     localparam ERROR_STORE_FULL     = 2;
     localparam ERROR_COUNTER_ALIAS  = 3;
+    localparam ERROR_TICK_CONFLICT  = 4;
 
     // Sequencer states
     localparam S_IDLE           = 6'd0;
@@ -150,6 +154,8 @@ module commit_unit (
     localparam S_REQ_DONE       = 6'd38;
     localparam S_STALE_CONFIRM  = 6'd39;
     localparam S_STALE_POP      = 6'd40;
+    localparam S_CONFLICT_WAIT  = 6'd41;
+    localparam S_CONFLICT       = 6'd42;
 
     wire clear;
 
@@ -185,6 +191,9 @@ module commit_unit (
     // 4-bit groups, from the group's own borrow and whether a borrow from
     // below passes it. The group results are kept, because flat synthesis
     // otherwise maps a compare onto a ripple chain as long as its width.
+    wire [19:0] head_tick;
+    wire [19:0] now_tick;
+    wire [19:0] request_tick;
     wire [23:0] horizon_low;
     wire [23:0] event_low;
     wire [23:0] request_low;
@@ -201,6 +210,9 @@ module commit_unit (
     (* keep *) wire [5:0]  update_group_pass;
     (* keep *) wire [11:0] head_group_equal;
 
+    assign head_tick    = {2'b00, head_entry[45:28]};
+    assign now_tick     = {2'b00, now[17:0]};
+    assign request_tick = {2'b00, req_time[17:0]};
     assign horizon_low = {1'b0, horizon[22:0]};
     assign event_low   = {1'b0, event_time[22:0]};
     assign request_low = {1'b0, req_time[22:0]};
@@ -211,10 +223,10 @@ module commit_unit (
 
     generate
         for (g = 0; g < 5; g = g + 1) begin : head_group
-            assign wrap_group_less[g]    = (head_entry[4*g+29:4*g+26] < now[4*g+3:4*g]);
-            assign wrap_group_pass[g]    = &(~head_entry[4*g+29:4*g+26] | now[4*g+3:4*g]);
-            assign borrow_group_less[g]  = (req_time[4*g+3:4*g] < head_entry[4*g+29:4*g+26]);
-            assign borrow_group_pass[g]  = &(~req_time[4*g+3:4*g] | head_entry[4*g+29:4*g+26]);
+            assign wrap_group_less[g]    = (head_tick[4*g+3:4*g] < now_tick[4*g+3:4*g]);
+            assign wrap_group_pass[g]    = &(~head_tick[4*g+3:4*g] | now_tick[4*g+3:4*g]);
+            assign borrow_group_less[g]  = (request_tick[4*g+3:4*g] < head_tick[4*g+3:4*g]);
+            assign borrow_group_pass[g]  = &(~request_tick[4*g+3:4*g] | head_tick[4*g+3:4*g]);
         end
         for (g = 0; g < 6; g = g + 1) begin : event_group
             assign horizon_group_less[g]  = (horizon_low[4*g+3:4*g] < event_low[4*g+3:4*g]);
@@ -255,11 +267,11 @@ module commit_unit (
     assign head_equal = &head_group_equal;
 
     // Full event time of a queue entry. The entry lies within the window
-    // after now, so its time is now's epoch above bit 20, plus one when the
-    // 20-bit time has wrapped below now. A compare replaces the two adds.
+    // after now, so its time is now's bits above bit 18, plus one when the
+    // 18-bit time has wrapped below now. A compare replaces the two adds.
     wire [23:0] head_time;
 
-    assign head_time = {now[23:20] + {3'd0, head_wrap}, head_entry[45:26]};
+    assign head_time = {now[23:18] + {5'd0, head_wrap}, head_entry[45:28]};
 
     // Datapath
     wire         datapath_start;
@@ -364,18 +376,18 @@ module commit_unit (
 
     // Take the sign of req_time - head_time from the two 20-bit borrows and
     // the epochs, so that no add waits for head_time
-    wire [3:0] request_epoch_gap;
+    wire [5:0] request_epoch_gap;
     wire       update_before_head;
 
-    assign request_epoch_gap  = req_time[23:20] - now[23:20] - {3'd0, head_wrap} - {3'd0, request_borrow};
-    assign update_before_head = request_epoch_gap[3];
+    assign request_epoch_gap  = req_time[23:18] - now[23:18] - {5'd0, head_wrap} - {5'd0, request_borrow};
+    assign update_before_head = request_epoch_gap[5];
 
     // Commit permission and the horizon stop
     wire any_error;
     wire may_commit;
     wire horizon_stop;
 
-    assign any_error    = (error_flags != 4'd0);
+    assign any_error    = (error_flags != 5'd0);
     assign may_commit   = run && !any_error && !bist_running;
     assign horizon_stop = run && !any_error && beyond_horizon;
 
@@ -474,6 +486,67 @@ module commit_unit (
 
     assign owner_stale   = !owner_state[2] || (owner_time[3:0] != peek_entry[7:4]);
     assign partner_stale = !partner_state[2] || (partner_time[3:0] != peek_entry[3:0]);
+
+    // Shared pairs committed at the current tick, newest first
+    reg  [3:0] tick_pair_valid;
+    reg  [8:0] tick_pair_owner [0:3];
+    reg  [8:0] tick_pair_partner [0:3];
+
+    wire       head_shared;
+    wire       head_tie;
+    wire [3:0] tick_pair_match;
+
+    assign head_shared = !peek_entry[27];
+    assign head_tie    = peek_entry[26];
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : tick_pair
+            assign tick_pair_match[g] = tick_pair_valid[g] &&
+                                        (((tick_pair_owner[g] == owner_id) && (tick_pair_partner[g] == partner_id)) ||
+                                         ((tick_pair_owner[g] == partner_id) && (tick_pair_partner[g] == owner_id)));
+        end
+    endgenerate
+
+    // Register each same-tick compare where it is made. The owner's time
+    // word is held from S_PEEK_WAIT and the peeked entry from S_PEEK_OWNER,
+    // so these are current in S_PEEK_CHECK.
+    reg owner_at_event;
+    reg owner_once;
+    reg pair_committed;
+    reg event_at_now;
+
+    always @(posedge clk) begin
+        owner_at_event <= (owner_time[31:8] == event_time);
+        owner_once     <= (owner_time[3:0] == peek_entry[7:4] + 4'd1);
+        pair_committed <= |tick_pair_match;
+        event_at_now   <= (event_time == now);
+    end
+
+    // The partner's time word arrives in S_PEEK_CHECK, so its compares go
+    // straight into the conflict flag, which the next state reads
+    wire partner_at_event;
+    wire partner_once;
+    wire owner_moved_at_event;
+    wire partner_moved_at_event;
+    wire live_conflict;
+    wire stale_conflict;
+
+    assign partner_at_event       = (partner_time[31:8] == event_time);
+    assign partner_once           = (partner_time[3:0] == peek_entry[3:0] + 4'd1);
+    assign owner_moved_at_event   = owner_state[2] && owner_once && owner_at_event;
+    assign partner_moved_at_event = partner_state[2] && partner_once && partner_at_event;
+    assign live_conflict          = head_tie || (head_shared && (owner_at_event || partner_at_event));
+    assign stale_conflict         = head_shared && (owner_moved_at_event || partner_moved_at_event) &&
+                                    !(pair_committed && event_at_now);
+
+    reg head_conflict;
+
+    always @(posedge clk) begin
+        if (clear)
+            head_conflict <= 1'b0;
+        else if (state == S_PEEK_CHECK)
+            head_conflict <= (owner_stale || partner_stale) ? stale_conflict : live_conflict;
+    end
 
     // Request write-back of a halo update or a removal
     wire [31:0] request_time_word;
@@ -589,7 +662,9 @@ module commit_unit (
                         state <= S_HOLD;
                 end
                 S_DROP: begin
-                    if (head_same && stale_partner)
+                    if (head_conflict)
+                        state <= S_CONFLICT_WAIT;
+                    else if (head_same && stale_partner)
                         state <= S_STALE_WALK;
                     else
                         state <= S_IDLE;
@@ -635,8 +710,22 @@ module commit_unit (
                 S_COMPUTE: begin
                     if (squash_now)
                         state <= S_IDLE;
+                    else if (head_conflict)
+                        state <= S_CONFLICT_WAIT;
                     else if (datapath_done)
                         state <= S_WALK_OWNER;
+                end
+
+                // Stop on a same-tick conflict at the decision point, with
+                // the head left in the queue
+                S_CONFLICT_WAIT: begin
+                    if (squash_cause)
+                        state <= S_IDLE;
+                    else if (settled && head_same)
+                        state <= S_CONFLICT;
+                end
+                S_CONFLICT: begin
+                    state <= S_IDLE;
                 end
                 S_WALK_OWNER: begin
                     if (squash_now)
@@ -820,7 +909,7 @@ module commit_unit (
     wire commit_pop;
 
     assign stale_pop    = (state == S_STALE_POP);
-    assign drop_pop     = ((state == S_DROP) && head_same && !stale_partner) || stale_pop;
+    assign drop_pop     = ((state == S_DROP) && head_same && !stale_partner && !head_conflict) || stale_pop;
     assign commit_pop   = crossing ? ((state == S_WRITE_OWNER) && !write_refused) : (state == S_WRITE_PARTNER);
     assign pop          = drop_pop || commit_pop;
     assign spec_confirm = commit_pop || stale_pop;
@@ -832,7 +921,7 @@ module commit_unit (
             fwd_valid <= 1'b0;
         else if (squash_now || commit_pop)
             fwd_valid <= 1'b0;
-        else if ((state == S_COMPUTE) && datapath_done)
+        else if ((state == S_COMPUTE) && datapath_done && !head_conflict)
             fwd_valid <= 1'b1;
     end
 
@@ -1059,21 +1148,51 @@ module commit_unit (
             now <= event_time;
     end
 
+    // Keep the last four shared commits of the tick, and start again at a
+    // commit of a later tick
+    wire commit_shared;
+
+    assign commit_shared = commit_pop && head_shared;
+
+    always @(posedge clk) begin
+        if (clear)
+            tick_pair_valid <= 4'd0;
+        else if (commit_pop && !event_at_now)
+            tick_pair_valid <= {3'd0, commit_shared};
+        else if (commit_shared)
+            tick_pair_valid <= {tick_pair_valid[2:0], 1'b1};
+    end
+
+    integer slot;
+
+    always @(posedge clk) begin
+        if (commit_shared) begin
+            for (slot = 3; slot > 0; slot = slot - 1) begin
+                tick_pair_owner[slot] <= tick_pair_owner[slot-1];
+                tick_pair_partner[slot] <= tick_pair_partner[slot-1];
+            end
+            tick_pair_owner[0] <= owner_id;
+            tick_pair_partner[0] <= partner_id;
+        end
+    end
+
     // Sticky errors
     wire cell_overflow_set;
     wire store_full_set;
     wire alias_set;
     wire overflow_set;
+    wire conflict_set;
 
     assign cell_overflow_set = (state == S_CELL_WRITE_NEW) && cell_full;
     assign store_full_set    = (state == S_LOAD_WAIT) && alloc_done && !alloc_ok;
     assign alias_set         = ((state == S_WRITE_OWNER) && !write_refused && owner_alias) || ((state == S_WRITE_PARTNER) && partner_alias) ||
                                (request_write && (req_op == OP_HALO_UPDATE) && !request_removal && request_alias);
     assign overflow_set      = (evict_reading && (cp_rtime[3:0] == evict_held[7:4])) || (evict_valid && evict_pending && !evict_reading);
+    assign conflict_set      = (state == S_CONFLICT) && !squash_cause;
 
     always @(posedge clk) begin
         if (clear || clear_errors) begin
-            error_flags <= 4'd0;
+            error_flags <= 5'd0;
         end else begin
             if (overflow_set)
                 error_flags[ERROR_QUEUE_OVERFLOW] <= 1'b1;
@@ -1083,6 +1202,22 @@ module commit_unit (
                 error_flags[ERROR_STORE_FULL] <= 1'b1;
             if (alias_set)
                 error_flags[ERROR_COUNTER_ALIAS] <= 1'b1;
+            if (conflict_set)
+                error_flags[ERROR_TICK_CONFLICT] <= 1'b1;
+        end
+    end
+
+    // Head of the conflict. Every error stops commits, so a conflict is set
+    // only while no error is, and the first one stays until cleared.
+    always @(posedge clk) begin
+        if (clear || clear_errors) begin
+            conflict_time    <= 24'd0;
+            conflict_owner   <= 9'd0;
+            conflict_partner <= 9'd0;
+        end else if (conflict_set) begin
+            conflict_time    <= event_time;
+            conflict_owner   <= owner_id;
+            conflict_partner <= partner_id;
         end
     end
 

@@ -63,7 +63,10 @@ module dmd_engine #(
     wire        bist_start;
 
     wire [15:0] status_word;
-    wire [3:0]  error_flags;
+    wire [4:0]  error_flags;
+    wire [23:0] conflict_time;
+    wire [8:0]  conflict_owner;
+    wire [8:0]  conflict_partner;
     wire [31:0] count_events;
     wire [31:0] count_pairs;
     wire [31:0] count_cycles;
@@ -149,6 +152,7 @@ module dmd_engine #(
     wire [8:0]   res_partner;
     wire [3:0]   res_owner_counter;
     wire [3:0]   res_partner_counter;
+    wire         res_shared;
     wire         res_last;
     wire         res_tag;
     wire         min_empty;
@@ -256,6 +260,9 @@ module dmd_engine #(
         .bist_start         (bist_start),
         .status_word        (status_word),
         .error_flags        (error_flags),
+        .conflict_time      (conflict_time),
+        .conflict_owner     (conflict_owner),
+        .conflict_partner   (conflict_partner),
         .bist_fail          (bist_fail_flags),
         .count_events       (count_events),
         .count_pairs        (count_pairs),
@@ -341,6 +348,9 @@ module dmd_engine #(
         .horizon_taken      (horizon_taken),
         .now                (now),
         .error_flags        (error_flags),
+        .conflict_time      (conflict_time),
+        .conflict_owner     (conflict_owner),
+        .conflict_partner   (conflict_partner),
         .stopped            (status_stopped),
         .idle               (status_idle),
         .count_events       (count_events),
@@ -415,7 +425,7 @@ module dmd_engine #(
         .msg_state          (msg_state)
     );
 
-    assign status_word = {9'b0, status_idle, bist_pass, bist_done, bist_running, status_stopped, run & (error_flags == 4'b0), store_init_done};
+    assign status_word = {9'b0, status_idle, bist_pass, bist_done, bist_running, status_stopped, run & (error_flags == 5'b0), store_init_done};
 
     cell_walker u_walker (
         .clk            (clk),
@@ -531,6 +541,7 @@ module dmd_engine #(
         .spec_squash          (spec_squash),
         .spec_confirm         (spec_confirm),
         .window_log2          (window_log2),
+        .now                  (now),
         .core2_table          (core2_table),
         .well2_table          (well2_table),
         .pr_valid             (pr_valid),
@@ -550,6 +561,7 @@ module dmd_engine #(
         .res_partner          (res_partner),
         .res_owner_counter    (res_owner_counter),
         .res_partner_counter  (res_partner_counter),
+        .res_shared           (res_shared),
         .res_last             (res_last),
         .res_tag              (res_tag)
     );
@@ -568,6 +580,7 @@ module dmd_engine #(
         .res_partner          (res_partner),
         .res_owner_counter    (res_owner_counter),
         .res_partner_counter  (res_partner_counter),
+        .res_shared           (res_shared),
         .res_last             (res_last),
         .res_tag              (res_tag),
         .ins_valid            (ins_valid),

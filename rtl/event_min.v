@@ -15,6 +15,7 @@ module event_min (
     input  wire [8:0]  res_partner,
     input  wire [3:0]  res_owner_counter,
     input  wire [3:0]  res_partner_counter,
+    input  wire        res_shared,
     input  wire        res_last,
     input  wire        res_tag,
 
@@ -47,16 +48,27 @@ module event_min (
     reg [8:0]  best_partner;
     reg [3:0]  best_owner_counter;
     reg [3:0]  best_partner_counter;
+    reg        best_shared;
+    reg        best_tie;
 
+    // Results arrive raised to now, so their times are the emitted ones. At
+    // an equal time a shared candidate wins over a local one, and a second
+    // shared candidate marks the tie.
     wire        best_kept;
     wire [23:0] time_difference;
     wire        result_earlier;
+    wire        result_same_time;
+    wire        shared_over_local;
     wire        take_result;
+    wire        shared_tie;
 
-    assign best_kept       = best_valid & ~(best_tag & spec_squash);
-    assign time_difference = res_time - best_time;
-    assign result_earlier  = time_difference[23];
-    assign take_result     = result_event & (~best_kept | result_earlier);
+    assign best_kept         = best_valid & ~(best_tag & spec_squash);
+    assign time_difference   = res_time - best_time;
+    assign result_earlier    = time_difference[23];
+    assign result_same_time  = (res_time == best_time);
+    assign shared_over_local = result_same_time & res_shared & ~best_shared;
+    assign take_result       = result_event & (~best_kept | result_earlier | shared_over_local);
+    assign shared_tie        = result_event & best_kept & result_same_time & res_shared & best_shared;
 
     // Merge the result into the walk minimum
     wire        merged_valid;
@@ -66,6 +78,8 @@ module event_min (
     wire [8:0]  merged_partner;
     wire [3:0]  merged_owner_counter;
     wire [3:0]  merged_partner_counter;
+    wire        merged_shared;
+    wire        merged_tie;
 
     assign merged_valid           = best_kept | result_event;
     assign merged_tag             = take_result ? result_tag : (best_tag & ~spec_confirm);
@@ -74,6 +88,8 @@ module event_min (
     assign merged_partner         = take_result ? res_partner : best_partner;
     assign merged_owner_counter   = take_result ? res_owner_counter : best_owner_counter;
     assign merged_partner_counter = take_result ? res_partner_counter : best_partner_counter;
+    assign merged_shared          = take_result ? res_shared : best_shared;
+    assign merged_tie             = take_result ? 1'b0 : (best_tie | shared_tie);
 
     wire walk_ends;
 
@@ -83,12 +99,15 @@ module event_min (
         if (clear) begin
             best_valid <= 1'b0;
             best_tag <= 1'b0;
+            best_tie <= 1'b0;
         end else if (walk_ends) begin
             best_valid <= 1'b0;
             best_tag <= 1'b0;
+            best_tie <= 1'b0;
         end else begin
             best_valid <= merged_valid;
             best_tag <= merged_tag;
+            best_tie <= merged_tie;
         end
     end
 
@@ -99,6 +118,7 @@ module event_min (
             best_partner <= res_partner;
             best_owner_counter <= res_owner_counter;
             best_partner_counter <= res_partner_counter;
+            best_shared <= res_shared;
         end
     end
 
@@ -110,6 +130,8 @@ module event_min (
     reg [8:0]  final_partner;
     reg [3:0]  final_owner_counter;
     reg [3:0]  final_partner_counter;
+    reg        final_shared;
+    reg        final_tie;
     reg        empty_valid;
     reg        empty_tag;
 
@@ -134,6 +156,8 @@ module event_min (
             final_partner <= merged_partner;
             final_owner_counter <= merged_owner_counter;
             final_partner_counter <= merged_partner_counter;
+            final_shared <= merged_shared;
+            final_tie <= merged_tie;
         end
     end
 
@@ -149,7 +173,7 @@ module event_min (
     assign now_difference = final_time - now;
     assign clamped_time   = now_difference[23] ? now : final_time;
     assign final_kept     = final_valid & ~(final_tag & spec_squash);
-    assign final_entry    = {clamped_time[19:0], final_owner, final_partner, final_owner_counter, final_partner_counter};
+    assign final_entry    = {clamped_time[17:0], ~final_shared, final_tie, final_owner, final_partner, final_owner_counter, final_partner_counter};
 
     min_fifo u_fifo (
         .clk          (clk),

@@ -7,6 +7,7 @@ module predict_unit (
     input  wire         spec_squash,
     input  wire         spec_confirm,
     input  wire [4:0]   window_log2,
+    input  wire [23:0]  now,
     input  wire [77:0]  core2_table,
     input  wire [77:0]  well2_table,
     input  wire         pr_valid,
@@ -26,6 +27,7 @@ module predict_unit (
     output wire [8:0]   res_partner,
     output wire [3:0]   res_owner_counter,
     output wire [3:0]   res_partner_counter,
+    output wire         res_shared,
     output wire         res_last,
     output wire         res_tag
 );
@@ -196,14 +198,15 @@ module predict_unit (
     assign res_valid = stage_valid[LATENCY];
     assign res_tag = stage_tag[LATENCY];
 
-    // Partner and its counter of each item; a start item carries the owner's
-    wire [13:0] meta_in;
-    wire [13:0] meta_out;
+    // Partner, its counter and its halo bit of each item; a start item
+    // carries the owner's. The self pair is never shared.
+    wire [14:0] meta_in;
+    wire [14:0] meta_out;
 
-    assign meta_in = {(pr_self | pr_start) ? pr_i : pr_j, pr_self ? walk_counter : pr_time[3:0], pr_last};
+    assign meta_in = {(pr_self | pr_start) ? pr_i : pr_j, pr_self ? walk_counter : pr_time[3:0], pr_state[3] & ~pr_self, pr_last};
 
     predict_delay #(
-        .WIDTH (14),
+        .WIDTH (15),
         .DEPTH (LATENCY)
     ) u_meta (
         .clk  (clk),
@@ -214,18 +217,21 @@ module predict_unit (
     // Owner of the results, taken from the start item as it leaves
     reg [8:0] owner;
     reg [3:0] owner_counter;
+    reg       owner_halo;
 
     always @(posedge clk) begin
         if (stage_start[LATENCY]) begin
-            owner <= meta_out[13:5];
-            owner_counter <= meta_out[4:1];
+            owner <= meta_out[14:6];
+            owner_counter <= meta_out[5:2];
+            owner_halo <= meta_out[1];
         end
     end
 
     assign res_owner = owner;
     assign res_owner_counter = owner_counter;
-    assign res_partner = meta_out[13:5];
-    assign res_partner_counter = meta_out[4:1];
+    assign res_partner = meta_out[14:6];
+    assign res_partner_counter = meta_out[5:2];
+    assign res_shared = owner_halo | meta_out[1];
     assign res_last = meta_out[0];
 
     // Cell crossing terms of the walked particle
@@ -1036,12 +1042,22 @@ module predict_unit (
         s33_time <= final_no_event ? 24'd0 : event_time;
     end
 
-    // S34: result register with no logic before it, so that placement can
-    // put it beside the running minimum, whose compare and select take the
-    // whole next cycle
+    // S34: raise the time to now, so that the running minimum compares the
+    // times that it will emit. The register stays beside the running
+    // minimum, whose compare and select take the whole next cycle, and the
+    // raise takes the slack of the wire to it instead. now is one cycle old
+    // here. It moves only at a commit, with no untagged walk in flight, and
+    // no candidate of a tagged walk is earlier than that commit, so the lag
+    // changes no result.
+    wire [23:0] now_difference;
+    wire        before_now;
+
+    assign now_difference = s33_time - now;
+    assign before_now     = s33_event & now_difference[23];
+
     always @(posedge clk) begin
         res_event <= s33_event;
-        res_time <= s33_time;
+        res_time <= before_now ? now : s33_time;
     end
 
 endmodule

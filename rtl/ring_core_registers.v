@@ -27,7 +27,10 @@ module ring_core_registers #(
 
     // Status and counters
     input  wire [15:0]       status_word,
-    input  wire [3:0]        error_flags,
+    input  wire [4:0]        error_flags,
+    input  wire [23:0]       conflict_time,
+    input  wire [8:0]        conflict_owner,
+    input  wire [8:0]        conflict_partner,
     input  wire [MACROS-1:0] bist_fail,
     input  wire [31:0]       count_events,
     input  wire [31:0]       count_pairs,
@@ -219,7 +222,7 @@ module ring_core_registers #(
             8'h00: read_word = {15'd0, run};
             8'h01: read_word = {11'd0, window_log2};
             8'h02: read_word = status_word;
-            8'h03: read_word = {12'd0, error_flags};
+            8'h03: read_word = {11'd0, error_flags};
             8'h04: read_word = fail_wide[15:0];
             8'h05: read_word = fail_wide[31:16];
             8'h20: read_word = count_events[15:0];
@@ -238,6 +241,10 @@ module ring_core_registers #(
             8'h2d: read_word = {12'd0, max_epoch_count};
             8'h2e: read_word = now[15:0];
             8'h2f: read_word = {8'd0, now[23:16]};
+            8'h34: read_word = conflict_time[15:0];
+            8'h35: read_word = {8'd0, conflict_time[23:16]};
+            8'h36: read_word = {7'd0, conflict_owner};
+            8'h37: read_word = {7'd0, conflict_partner};
             default: read_word = table_range ? table_word : 16'd0;
         endcase
     end

@@ -17,6 +17,7 @@ module event_min_tb;
     reg [8:0] res_partner;
     reg [3:0] res_owner_counter;
     reg [3:0] res_partner_counter;
+    reg res_shared;
     reg res_last;
     reg res_tag;
     reg ins_ready;
@@ -39,6 +40,7 @@ module event_min_tb;
         .res_partner         (res_partner),
         .res_owner_counter   (res_owner_counter),
         .res_partner_counter (res_partner_counter),
+        .res_shared          (res_shared),
         .res_last            (res_last),
         .res_tag             (res_tag),
         .ins_valid           (ins_valid),
@@ -61,10 +63,14 @@ module event_min_tb;
     reg        ref_best_tag;
     reg [23:0] ref_best_time;
     reg [25:0] ref_best_fields;
+    reg        ref_best_shared;
+    reg        ref_best_tie;
     reg        ref_final_valid;
     reg        ref_final_tag;
     reg [23:0] ref_final_time;
     reg [25:0] ref_final_fields;
+    reg        ref_final_shared;
+    reg        ref_final_tie;
     reg        ref_empty_valid;
     reg        ref_empty_tag;
 
@@ -77,6 +83,12 @@ module event_min_tb;
     integer entries_seen;
     integer empties_seen;
     integer ties_seen;
+    integer shared_wins;
+    integer shared_ties;
+    integer directed_walks;
+    reg     directed;
+    reg [45:0] last_entry;
+    reg [8*8-1:0] break_input;
     integer clamps_seen;
     integer squashes;
     integer confirms;
@@ -139,6 +151,7 @@ module event_min_tb;
                     end
                     expect_head = expect_head + 1;
                     entries_seen = entries_seen + 1;
+                    last_entry = ins_entry;
                 end
             end
 
@@ -169,7 +182,7 @@ module event_min_tb;
                     clamped = now;
                     clamps_seen = clamps_seen + 1;
                 end
-                expect_entry[expect_tail] = {clamped[19:0], ref_final_fields};
+                expect_entry[expect_tail] = {clamped[17:0], ~ref_final_shared, ref_final_tie, ref_final_fields};
                 expect_tag[expect_tail] = ref_final_tag & ~spec_confirm;
                 expect_live[expect_tail] = 1'b1;
                 expect_tail = expect_tail + 1;
@@ -192,14 +205,25 @@ module event_min_tb;
 
             // Fold in the result
             if (res_valid && !(res_tag && spec_squash)) begin
+                // Earlier wins, and at an equal time shared wins over local
                 if (res_event) begin
-                    take = !ref_best_valid || earlier(res_time, ref_best_time);
-                    if (ref_best_valid && res_time == ref_best_time)
+                    take = !ref_best_valid || earlier(res_time, ref_best_time) ||
+                           (res_time == ref_best_time && res_shared && !ref_best_shared);
+                    if (ref_best_valid && res_time == ref_best_time) begin
                         ties_seen = ties_seen + 1;
+                        if (res_shared && !ref_best_shared)
+                            shared_wins = shared_wins + 1;
+                        if (res_shared && ref_best_shared) begin
+                            shared_ties = shared_ties + 1;
+                            ref_best_tie = 1'b1;
+                        end
+                    end
                     if (take) begin
                         ref_best_valid = 1'b1;
                         ref_best_time = res_time;
                         ref_best_fields = {res_owner, res_partner, res_owner_counter, res_partner_counter};
+                        ref_best_shared = res_shared;
+                        ref_best_tie = 1'b0;
                     end
                     ref_best_tag = res_tag & ~spec_confirm;
                 end
@@ -209,6 +233,8 @@ module event_min_tb;
                         ref_final_tag = res_tag & ~spec_confirm;
                         ref_final_time = ref_best_time;
                         ref_final_fields = ref_best_fields;
+                        ref_final_shared = ref_best_shared;
+                        ref_final_tie = ref_best_tie;
                     end else begin
                         ref_empty_valid = 1'b1;
                         ref_empty_tag = res_tag & ~spec_confirm;
@@ -224,6 +250,7 @@ module event_min_tb;
         reg squash_next;
         reg confirm_next;
         begin
+          if (!directed) begin
             // Open, confirm or squash a peek
             squash_next = 1'b0;
             confirm_next = 1'b0;
@@ -268,6 +295,7 @@ module event_min_tb;
                 res_partner <= $random(seed);
                 res_owner_counter <= $random(seed);
                 res_partner_counter <= $random(seed);
+                res_shared <= ($random(seed) % 3) == 0;
                 res_last <= walk_left == 1;
                 res_tag <= walk_tag;
                 walk_left = walk_left - 1;
@@ -282,6 +310,67 @@ module event_min_tb;
             if (($random(seed) & 3) == 0)
                 now <= now + 1;
             ins_ready <= ($random(seed) & 3) == 0;
+          end
+        end
+    endtask
+
+    // Directed walk of up to four candidates at now + offset, with their
+    // shared flags, and the entry that it must give. +break=shared sends every
+    // candidate as local, and +break=tie moves the last candidate one tick
+    // later, and the check must then fail.
+    task directed_walk;
+        input integer count;
+        input [15:0] offsets;
+        input [3:0]  shared;
+        input integer winner;
+        input        tie;
+        integer k;
+        integer before;
+        reg [23:0] candidate_time;
+        reg        candidate_shared;
+        begin
+            directed_walks = directed_walks + 1;
+            before = entries_seen;
+            for (k = 0; k < count; k = k + 1) begin
+                candidate_time = now + offsets[4*k +: 4];
+                candidate_shared = shared[k];
+                if (break_input == "shared")
+                    candidate_shared = 1'b0;
+                if (break_input == "tie" && k == count - 1)
+                    candidate_time = candidate_time + 24'd1;
+                @(posedge clk);
+                res_valid <= 1'b1;
+                res_event <= 1'b1;
+                res_time <= candidate_time;
+                res_owner <= 9'd100;
+                res_partner <= 9'd200 + k;
+                res_owner_counter <= 4'd3;
+                res_partner_counter <= k;
+                res_shared <= candidate_shared;
+                res_last <= (k == count - 1);
+                res_tag <= 1'b0;
+            end
+            @(posedge clk);
+            res_valid <= 1'b0;
+            res_last <= 1'b0;
+            res_event <= 1'b0;
+            wait_count = 0;
+            while (entries_seen == before && wait_count < 20) begin
+                @(posedge clk);
+                wait_count = wait_count + 1;
+            end
+            if (entries_seen == before) begin
+                $display("ERROR: directed walk %0d gave no entry", directed_walks);
+                errors = errors + 1;
+            end else if (last_entry[16:8] != 9'd200 + winner || last_entry[27] != !shared[winner] || last_entry[26] != tie ||
+                         last_entry[45:28] != now[17:0] + offsets[4*winner +: 4]) begin
+                $display("ERROR: directed walk %0d gave entry %h, expected partner %0d, local %b, tie %b",
+                         directed_walks, last_entry, 200 + winner, !shared[winner], tie);
+                errors = errors + 1;
+            end else begin
+                $display("event_min_tb: directed walk %0d, partner %0d, local %b, tie %b", directed_walks,
+                         last_entry[16:8], last_entry[27], last_entry[26]);
+            end
         end
     endtask
 
@@ -308,6 +397,7 @@ module event_min_tb;
         res_partner = 9'd0;
         res_owner_counter = 4'd0;
         res_partner_counter = 4'd0;
+        res_shared = 1'b0;
         res_last = 1'b0;
         res_tag = 1'b0;
         ins_ready = 1'b0;
@@ -315,6 +405,8 @@ module event_min_tb;
         expect_tail = 0;
         ref_best_valid = 1'b0;
         ref_best_tag = 1'b0;
+        ref_best_shared = 1'b0;
+        ref_best_tie = 1'b0;
         ref_final_valid = 1'b0;
         ref_final_tag = 1'b0;
         ref_empty_valid = 1'b0;
@@ -328,6 +420,13 @@ module event_min_tb;
         entries_seen = 0;
         empties_seen = 0;
         ties_seen = 0;
+        shared_wins = 0;
+        shared_ties = 0;
+        directed_walks = 0;
+        directed = 1'b0;
+        last_entry = 46'd0;
+        if (!$value$plusargs("break=%s", break_input))
+            break_input = "none";
         clamps_seen = 0;
         squashes = 0;
         confirms = 0;
@@ -361,13 +460,27 @@ module event_min_tb;
             $display("ERROR: %0d entries never left", expect_tail - expect_head);
             errors = errors + 1;
         end
-        if (ties_seen == 0 || clamps_seen == 0 || squashes == 0 || empties_seen == 0) begin
-            $display("ERROR: coverage missing (ties %0d, clamps %0d, squashes %0d, empties %0d)",
-                     ties_seen, clamps_seen, squashes, empties_seen);
+        if (ties_seen == 0 || shared_wins == 0 || shared_ties == 0 || clamps_seen == 0 || squashes == 0 || empties_seen == 0) begin
+            $display("ERROR: coverage missing (ties %0d, shared wins %0d, shared ties %0d, clamps %0d, squashes %0d, empties %0d)",
+                     ties_seen, shared_wins, shared_ties, clamps_seen, squashes, empties_seen);
             errors = errors + 1;
         end
-        $display("event_min_tb: %0d cycles, %0d entries, %0d empty walks, %0d ties, %0d clamps, %0d squashes, %0d confirms",
-                 cycle, entries_seen, empties_seen, ties_seen, clamps_seen, squashes, confirms);
+        $display("event_min_tb: %0d cycles, %0d entries, %0d empty walks, %0d ties (%0d shared over local, %0d shared ties), %0d clamps, %0d squashes, %0d confirms",
+                 cycle, entries_seen, empties_seen, ties_seen, shared_wins, shared_ties, clamps_seen, squashes, confirms);
+
+        // Run the directed walks of the same-tick rule. The first candidate
+        // is in the lowest offset nibble and the lowest shared bit.
+        directed = 1'b1;
+        ins_ready <= 1'b1;
+        spec_squash <= 1'b0;
+        spec_confirm <= 1'b0;
+        directed_walk(2, 16'h0055, 4'b0010, 1, 1'b0);
+        directed_walk(2, 16'h0055, 4'b0001, 0, 1'b0);
+        directed_walk(2, 16'h0055, 4'b0011, 0, 1'b1);
+        directed_walk(4, 16'h5555, 4'b1010, 1, 1'b1);
+        directed_walk(3, 16'h0455, 4'b0011, 2, 1'b0);
+        directed_walk(3, 16'h0566, 4'b0111, 2, 1'b0);
+        directed_walk(2, 16'h0054, 4'b0010, 0, 1'b0);
         if (errors == 0)
             $display("PASS event_min_tb");
         else

@@ -8,7 +8,7 @@ module event_queue_tb;
     parameter OPERATIONS = 6000;
 
     localparam CAPACITY = 32 * QUEUE_NODES;
-    localparam SPAN = 20'h7FC00;
+    localparam SPAN = 18'h1FC00;
     localparam INSERT_LIMIT = 34;
     localparam POP_LIMIT = 3;
 
@@ -75,10 +75,13 @@ module event_queue_tb;
     initial clk = 1'b0;
     always #0.5 clk = ~clk;
 
-    // Reference list, earliest first, ties in insertion order
+    // Reference list, earliest first. An entry's key is its 18-bit tick,
+    // its local bit and its tie bit. At one tick shared entries go before
+    // local ones and a tied shared entry after the untied ones, and equal
+    // keys stay in insertion order.
     reg [45:0] model [0:CAPACITY];
     integer    model_size;
-    reg [19:0] now;
+    reg [17:0] now;
 
     // Outstanding work
     reg        insert_open;
@@ -98,6 +101,8 @@ module event_queue_tb;
     integer both;
     integer evictions;
     integer ties;
+    integer shared_ahead;
+    integer tied_behind;
     integer front_inserts;
     integer wraps;
     integer resets_busy;
@@ -120,12 +125,17 @@ module event_queue_tb;
     reg     after_reset;
 
     function earlier;
-        input [19:0] a;
-        input [19:0] b;
-        reg   [19:0] difference;
+        input [45:0] a;
+        input [45:0] b;
+        reg   [17:0] difference;
         begin
-            difference = a - b;
-            earlier = difference[19];
+            difference = a[45:28] - b[45:28];
+            if (difference != 18'd0)
+                earlier = difference[17];
+            else if (a[27] != b[27])
+                earlier = !a[27];
+            else
+                earlier = !a[27] && !a[26] && b[26];
         end
     endfunction
 
@@ -135,11 +145,15 @@ module event_queue_tb;
         begin
             position = model_size;
             for (i = model_size - 1; i >= 0; i = i - 1) begin
-                if (earlier(value[45:26], model[i][45:26]))
+                if (earlier(value, model[i]))
                     position = i;
             end
             if (position > 0 && model[position-1][45:26] == value[45:26])
                 ties = ties + 1;
+            if (position < model_size && model[position][45:28] == value[45:28] && model[position][27] && !value[27])
+                shared_ahead = shared_ahead + 1;
+            if (position > 0 && model[position-1][45:28] == value[45:28] && !model[position-1][27] && !model[position-1][26] && value[26])
+                tied_behind = tied_behind + 1;
             if (position == 0)
                 front_inserts = front_inserts + 1;
             for (i = model_size; i > position; i = i - 1)
@@ -159,32 +173,35 @@ module event_queue_tb;
 
     task model_pop;
         begin
-            if (model[0][45:26] < now)
+            if (model[0][45:28] < now)
                 wraps = wraps + 1;
-            now = model[0][45:26];
+            now = model[0][45:28];
             for (i = 0; i < model_size - 1; i = i + 1)
                 model[i] = model[i+1];
             model_size = model_size - 1;
         end
     endtask
 
-    // Draw a new entry time within the window ahead of now
+    // Draw a new entry tick within the window ahead of now, local or
+    // shared, and one shared entry in four tied
     function [45:0] new_entry;
         input integer kind;
-        reg [19:0] offset;
-        reg [19:0] time_value;
+        reg [17:0] offset;
+        reg [17:0] time_value;
+        reg        local_entry;
         begin
             offset = $random(seed);
             if (kind < 60) begin
                 time_value = now + (offset % SPAN);
             end else if (kind < 80 && model_size > 0) begin
-                time_value = model[{$random(seed)} % model_size][45:26];
+                time_value = model[{$random(seed)} % model_size][45:28];
             end else if (kind < 90) begin
-                time_value = now + (offset % 20'd8);
+                time_value = now + (offset % 18'd8);
             end else begin
-                time_value = now + SPAN - 20'd1 - (offset % 20'd4);
+                time_value = now + SPAN - 18'd1 - (offset % 18'd4);
             end
-            new_entry = {time_value, 26'd0};
+            local_entry = $random(seed);
+            new_entry = {time_value, local_entry, !local_entry && (($random(seed) & 3) == 0), 26'd0};
             new_entry[25:0] = $random(seed);
         end
     endfunction
@@ -457,6 +474,8 @@ module event_queue_tb;
         both = 0;
         evictions = 0;
         ties = 0;
+        shared_ahead = 0;
+        tied_behind = 0;
         front_inserts = 0;
         wraps = 0;
         resets_busy = 0;
@@ -537,10 +556,12 @@ module event_queue_tb;
 
         $display("event_queue_tb: %0d cycles, %0d inserts, %0d pops, %0d together, %0d evictions (%0d of the new entry), %0d ties, %0d at the front",
                  cycle, inserts, pops, both, evictions, new_evictions, ties, front_inserts);
+        $display("event_queue_tb: %0d shared entries placed ahead of a local one of their tick, %0d tied entries behind an untied one",
+                 shared_ahead, tied_behind);
         $display("event_queue_tb: %0d fills, %0d time wraps, %0d resets and %0d clears in an insert, %0d inserts right after them",
                  fills, wraps, resets_busy, clears_busy, first_cycle_inserts);
         $display("event_queue_tb: longest insert %0d cycles, with a pop %0d cycles, longest pop %0d cycles", longest_insert, longest_combined, longest_pop);
-        if (fills < 1 || wraps < 2 || evictions < 20 || new_evictions < 1 || ties < 100 || resets_busy < 1 || clears_busy < 1 || both < 10) begin
+        if (fills < 1 || wraps < 2 || evictions < 20 || new_evictions < 1 || ties < 100 || shared_ahead < 20 || tied_behind < 5 || resets_busy < 1 || clears_busy < 1 || both < 10) begin
             $display("ERROR: coverage missing");
             errors = errors + 1;
         end

@@ -13,6 +13,7 @@ module predict_unit_tb;
     reg          spec_squash;
     reg          spec_confirm;
     reg  [4:0]   window_log2;
+    reg  [23:0]  now;
     reg  [77:0]  core2_table;
     reg  [77:0]  well2_table;
     reg          pr_valid;
@@ -33,6 +34,7 @@ module predict_unit_tb;
     wire [8:0]   res_partner;
     wire [3:0]   res_owner_counter;
     wire [3:0]   res_partner_counter;
+    wire         res_shared;
     wire         res_last;
     wire         res_tag;
 
@@ -43,6 +45,7 @@ module predict_unit_tb;
         .spec_squash         (spec_squash),
         .spec_confirm        (spec_confirm),
         .window_log2         (window_log2),
+        .now                 (now),
         .core2_table         (core2_table),
         .well2_table         (well2_table),
         .pr_valid            (pr_valid),
@@ -62,6 +65,7 @@ module predict_unit_tb;
         .res_partner         (res_partner),
         .res_owner_counter   (res_owner_counter),
         .res_partner_counter (res_partner_counter),
+        .res_shared          (res_shared),
         .res_last            (res_last),
         .res_tag             (res_tag)
     );
@@ -82,8 +86,16 @@ module predict_unit_tb;
     reg [3:0]  expect_owner_counter   [0:63];
     reg [3:0]  expect_partner_counter [0:63];
     reg        expect_last     [0:63];
+    reg        expect_shared   [0:63];
+    reg [23:0] now_history     [0:63];
 
     reg [3:0] walk_counter;
+    reg       walk_halo;
+    reg [23:0] time_wanted;
+    integer clamps;
+    integer shared_results;
+    integer now_seed;
+    reg     now_below;
     integer cycle;
     integer slot;
     integer back;
@@ -96,9 +108,38 @@ module predict_unit_tb;
     reg [1023:0] vector_file;
     integer file_handle;
 
+    // Compare 24-bit times by the sign of their difference
+    function earlier;
+        input [23:0] a;
+        input [23:0] b;
+        reg   [23:0] difference;
+        begin
+            difference = a - b;
+            earlier = difference[23];
+        end
+    endfunction
+
+    task set_now;
+        input integer entered;
+        begin
+            if (entered >= 0) begin
+                if (now_below)
+                    now = expect_time[entered % 64] - 24'd1;
+                else
+                    now = expect_time[entered % 64] + 24'd3 - ({$random(now_seed)} % 12);
+            end
+            now_history[cycle % 64] = now;
+        end
+    endtask
+
+    // Check the result of the item that entered LATENCY cycles ago. Its time
+    // was raised against now as driven one cycle before this check.
     task check_output;
         input integer index;
         begin
+            time_wanted = expect_time[index];
+            if (expect_event[index] && earlier(time_wanted, now_history[(cycle + 63) % 64]))
+                time_wanted = now_history[(cycle + 63) % 64];
             if (expect_item[index] !== 1'b1) begin
                 if (res_valid !== 1'b0) begin
                     errors = errors + 1;
@@ -112,23 +153,27 @@ module predict_unit_tb;
                 end
             end else begin
                 results = results + 1;
-                if (res_valid !== 1'b1 || res_event !== expect_event[index] || res_time !== expect_time[index] ||
+                if (res_valid !== 1'b1 || res_event !== expect_event[index] || res_time !== time_wanted ||
+                    res_shared !== expect_shared[index] ||
                     res_owner !== expect_owner[index] || res_partner !== expect_partner[index] ||
                     res_owner_counter !== expect_owner_counter[index] || res_partner_counter !== expect_partner_counter[index] ||
                     res_last !== expect_last[index] || res_tag !== expect_tag[index]) begin
                     errors = errors + 1;
                     if (errors <= 20) begin
-                        $display("cycle %0d: got valid %b event %b time %06h owner %0d partner %0d counters %h %h last %b tag %b",
+                        $display("cycle %0d: got valid %b event %b time %06h owner %0d partner %0d counters %h %h shared %b last %b tag %b",
                                  cycle, res_valid, res_event, res_time, res_owner, res_partner,
-                                 res_owner_counter, res_partner_counter, res_last, res_tag);
-                        $display("cycle %0d: want valid 1 event %b time %06h owner %0d partner %0d counters %h %h last %b tag %b (vector line %0d)",
-                                 cycle, expect_event[index], expect_time[index], expect_owner[index], expect_partner[index],
-                                 expect_owner_counter[index], expect_partner_counter[index], expect_last[index], expect_tag[index],
-                                 cycle - LATENCY);
+                                 res_owner_counter, res_partner_counter, res_shared, res_last, res_tag);
+                        $display("cycle %0d: want valid 1 event %b time %06h owner %0d partner %0d counters %h %h shared %b last %b tag %b (vector line %0d)",
+                                 cycle, expect_event[index], time_wanted, expect_owner[index], expect_partner[index],
+                                 expect_owner_counter[index], expect_partner_counter[index], expect_shared[index],
+                                 expect_last[index], expect_tag[index], cycle - LATENCY);
                     end
                 end else begin
                     events = events + expect_event[index];
                     tagged_results = tagged_results + expect_tag[index];
+                    shared_results = shared_results + expect_shared[index];
+                    if (expect_event[index] && time_wanted != expect_time[index])
+                        clamps = clamps + 1;
                 end
             end
         end
@@ -170,6 +215,12 @@ module predict_unit_tb;
         pr_state = 128'd0;
         pr_time = 32'd0;
         window_log2 = 5'd14;
+        now = 24'd0;
+        now_seed = 5;
+        now_below = $test$plusargs("now_below");
+        walk_halo = 1'b0;
+        clamps = 0;
+        shared_results = 0;
         core2_table = 78'd0;
         well2_table = 78'd0;
         walk_counter = 4'd0;
@@ -181,6 +232,7 @@ module predict_unit_tb;
         done = 1'b0;
         for (slot = 0; slot < 64; slot = slot + 1) begin
             expect_item[slot] = 1'b0;
+            now_history[slot] = 24'd0;
         end
 
         repeat (4) @(negedge clk);
@@ -228,9 +280,15 @@ module predict_unit_tb;
                 well2_table = line[109:32];
             end
 
+            // Drive now near the time of the result that is registered next,
+            // up to 8 ticks before it or 3 after it, or just before it with
+            // +now_below
+            set_now(cycle + 1 - LATENCY);
+
             // Record the entering item
             if (pr_valid && pr_start) begin
                 walk_counter = pr_time[3:0];
+                walk_halo = pr_state[3];
             end
             expect_item[slot] = pr_valid & ~pr_start;
             expect_squashed[slot] = 1'b0;
@@ -242,6 +300,7 @@ module predict_unit_tb;
             expect_owner_counter[slot] = walk_counter;
             expect_partner_counter[slot] = pr_self ? walk_counter : pr_time[3:0];
             expect_last[slot] = pr_last;
+            expect_shared[slot] = walk_halo | (pr_state[3] & ~pr_self);
 
             // Apply squash and confirm to every item in flight
             for (back = 0; back < LATENCY && back <= cycle; back = back + 1) begin
@@ -264,12 +323,13 @@ module predict_unit_tb;
             @(negedge clk);
             check_output((cycle - LATENCY) % 64);
             expect_item[cycle % 64] = 1'b0;
+            set_now(cycle + 1 - LATENCY);
             cycle = cycle + 1;
         end
 
-        $display("predict_unit_tb: %0d results (%0d events, %0d tagged_results), %0d squashed, %0d errors",
-                 results, events, tagged_results, squashed, errors);
-        if (errors == 0 && results > 0) begin
+        $display("predict_unit_tb: %0d results (%0d events, %0d tagged_results, %0d shared, %0d raised to now), %0d squashed, %0d errors",
+                 results, events, tagged_results, shared_results, clamps, squashed, errors);
+        if (errors == 0 && results > 0 && clamps > 0 && shared_results > 0) begin
             $display("PASS");
         end else begin
             $display("FAIL");

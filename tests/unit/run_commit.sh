@@ -62,10 +62,11 @@ datapath=(
 )
 rtl=("$root/rtl/commit_unit.v" "${datapath[@]}")
 bench="$root/tb/unit/commit_datapath_tb.v"
+unit_bench="$root/tb/unit/commit_unit_tb.v"
 vectors_script="$root/tests/unit/commit_vectors.py"
 
 # Stop on a missing source
-for file in "${rtl[@]}" "$bench" "$vectors_script" "$root/model/dmd_arith.py"; do
+for file in "${rtl[@]}" "$bench" "$unit_bench" "$vectors_script" "$root/model/dmd_arith.py"; do
     if [ ! -f "$file" ]; then
         echo "FAIL run_commit: missing $file"
         exit 1
@@ -128,5 +129,28 @@ if [ -f "$cases" ]; then
         exit 1
     fi
 fi
+
+# Events at one tick: the sequencer with its queue, banks and walks modelled
+echo "run_commit: icarus build of the commit unit bench"
+iverilog -g2005 -o "$build/commit_unit.vvp" "$unit_bench" "${rtl[@]}"
+vvp -n "$build/commit_unit.vvp" > "$build/commit_unit.log"
+grep "^commit_unit_tb\|^ERROR" "$build/commit_unit.log"
+if ! grep -q "^PASS commit_unit_tb" "$build/commit_unit.log"; then
+    echo "FAIL run_commit: commit unit, see $build/commit_unit.log"
+    exit 1
+fi
+
+# Each same-tick check must fail when its input is broken: no tie bit (a),
+# a time word before the tick (b), a local entry (c), a pair that was not
+# committed (mirror)
+for broken in a b c mirror; do
+    echo "run_commit: commit unit with +break=$broken, expecting failure"
+    vvp -n "$build/commit_unit.vvp" +break=$broken > "$build/commit_unit_break_$broken.log"
+    if ! grep -q "^FAIL commit_unit_tb" "$build/commit_unit_break_$broken.log"; then
+        echo "FAIL run_commit: the commit unit bench passed with +break=$broken"
+        exit 1
+    fi
+    grep -m 1 "^ERROR" "$build/commit_unit_break_$broken.log"
+done
 
 echo "PASS run_commit"

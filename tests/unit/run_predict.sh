@@ -43,9 +43,10 @@ echo "run_predict: simulate"
 $SIMULATE +vectors="$BUILD/vectors.hex" | grep -v readmemh | tee "$BUILD/simulate.log"
 grep -q "^PASS" "$BUILD/simulate.log" || fail "results differ from the reference"
 
-# The bench must reject a wrong expected value and a missing file
+# The bench must reject a wrong expected value and a missing file. With now
+# below every walk no result is raised, so the corrupted time stays visible.
 echo "run_predict: simulate with one corrupted expected time"
-$SIMULATE +vectors="$BUILD/corrupt.hex" | grep -v readmemh > "$BUILD/corrupt.log"
+$SIMULATE +vectors="$BUILD/corrupt.hex" +now_below | grep -v readmemh > "$BUILD/corrupt.log"
 grep "^predict_unit_tb: [0-9]* results" "$BUILD/corrupt.log"
 grep -q "^FAIL" "$BUILD/corrupt.log" || fail "the corrupted vector was not detected"
 echo "run_predict: simulate with a missing vector file"

@@ -107,6 +107,18 @@ for seed in $seeds; do
     simulate "event_min_$seed" "$build/event_min_tb.vvp" +seed=$seed
 done
 
+# The same-tick checks of the running minimum must fail on a local-only
+# stream and on a tie broken by one tick
+for broken in shared tie; do
+    echo "run_store: icarus event_min +break=$broken, expecting failure"
+    vvp -n "$build/event_min_tb.vvp" +seed=1 +cycles=2000 +break=$broken > "$build/event_min_break_$broken.log"
+    if ! grep -q "^FAIL event_min_tb" "$build/event_min_break_$broken.log"; then
+        echo "FAIL run_store: event_min passed with +break=$broken"
+        exit 1
+    fi
+    grep -m 2 "^ERROR: directed" "$build/event_min_break_$broken.log"
+done
+
 # Plant a fault in each macro type and expect its two fail bits
 for macro in fakeram_256x128 fakeram7_256x32 fakeram7_256x34; do
     simulate "particle_store_bist_$macro" "$build/particle_store_tb.vvp" +bist_only +sram_fault=$macro
