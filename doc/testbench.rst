@@ -496,12 +496,16 @@ drops the result of six such walks, among them those of halo copies 500
 (0x56b5, walked at `now` 0) and 470 (0x6efe, walked at 0x1e7b). An entry
 that the RTL keeps and that reaches the head after its partner moved is
 dropped with a walk of its owner. The run has no squash, so its exact
-WALKS and PAIRS checks fail on release 1.0:
+WALKS and PAIRS checks fail, on release 1.0 and on the RTL with the rule
+for events at one tick alike:
 
 .. code-block:: text
 
    ERROR: queue_fill: PAIRS 4189, expected 4182
    ERROR: queue_fill: WALKS 302, expected 300
+
+An RTL that drops these results gives the model's PAIRS 4,182 and WALKS
+300, and the run passes.
 
 The ring test checks CYCLES after a run started by a write of 0x0009
 (clear and run) and after a clear while running, and both read every `clk`
