@@ -53,9 +53,11 @@ module commit_datapath (
     // A negated low root row is its inverse in 16 bits plus 1 - 2^16
     localparam [41:0] NUMERATOR_ROOT_BIAS_NEGATIVE = NUMERATOR_ROOT_BIAS + 42'd3 - 42'h30000;
 
-    // Step flags: stage[k] is high in step k, from the owner's read in
-    // step 1 to the result in step 27. Three multiplier lanes take turns
-    // through the steps, and each lane product is used in the next step.
+    // Step flags: stage[k] is high in step k. The owner is read with the
+    // head in step 0 and the partner in step 1, the start cycle, so the
+    // flags begin at step 2 and the result is in step 27. Three multiplier
+    // lanes take turns through the steps, and each lane product is used in
+    // the next step.
     //   3, 4    owner and partner velocity times elapsed ticks
     //   5       partner advance and separation
     //   6, 7    dot products, then squares of the separation
@@ -67,23 +69,23 @@ module commit_datapath (
     //   20      numerator, divisions start
     //   21..26  divisions, three bits a step
     //   27      new states
-    reg  [27:1] stage;
+    reg  [27:2] stage;
     reg  [23:0] time_reg;
     reg         crossing_reg;
 
     always @(posedge clk) begin
         if (reset) begin
-            stage        <= 27'd0;
+            stage        <= 26'd0;
             done         <= 1'b0;
             time_reg     <= 24'd0;
             crossing_reg <= 1'b0;
         end else if (start) begin
-            stage        <= 27'd1;
+            stage        <= 26'd1;
             done         <= 1'b0;
             time_reg     <= event_time;
             crossing_reg <= crossing;
         end else begin
-            stage <= {stage[26:1], 1'b0};
+            stage <= {stage[26:2], 1'b0};
             if (stage[27])
                 done <= 1'b1;
         end

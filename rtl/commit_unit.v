@@ -110,7 +110,6 @@ module commit_unit (
 
     // Sequencer states
     localparam S_IDLE           = 6'd0;
-    localparam S_PEEK_OWNER     = 6'd1;
     localparam S_PEEK_PARTNER   = 6'd2;
     localparam S_PEEK_WAIT      = 6'd3;
     localparam S_PEEK_CHECK     = 6'd4;
@@ -280,7 +279,7 @@ module commit_unit (
     wire         owner_alias;
     wire         partner_alias;
 
-    assign datapath_start = (state == S_PEEK_OWNER);
+    assign datapath_start = (state == S_PEEK_PARTNER);
     assign load_owner     = (state == S_PEEK_PARTNER) || (state == S_PART_CAPTURE);
     assign load_partner   = (state == S_PEEK_WAIT);
 
@@ -418,6 +417,14 @@ module commit_unit (
     wire peek_go;
 
     assign peek_go = head_valid && queue_idle && !bist_running && !(update_waiting && update_may_precede);
+
+    // Take the head and read its owner in the same cycle. A due eviction
+    // check goes first, so that the particle channel's ID select in the
+    // idle state rests on registers alone.
+    wire evict_due;
+    wire peek_take;
+
+    assign peek_take = (state == S_IDLE) && !request_go && run && !any_error && peek_go && !evict_due;
 
     // Conditions of the open peek
     wire head_same;
@@ -559,20 +566,17 @@ module commit_unit (
                             report_time <= head_valid ? head_time : horizon;
                             state       <= S_HEAD_TIME;
                         end
-                    end else if (run && peek_go) begin
+                    end else if (peek_take) begin
                         peek_entry <= head_entry;
                         event_time <= head_time;
-                        state      <= S_PEEK_OWNER;
+                        state      <= S_PEEK_PARTNER;
                     end else if (run && head_time_armed && settled && !head_valid) begin
                         report_time <= horizon;
                         state       <= S_HEAD_TIME;
                     end
                 end
 
-                // Peek: read both particles and apply the head rules
-                S_PEEK_OWNER: begin
-                    state <= S_PEEK_PARTNER;
-                end
+                // Peek: read the partner and apply the head rules
                 S_PEEK_PARTNER: begin
                     state <= S_PEEK_WAIT;
                 end
@@ -921,7 +925,8 @@ module commit_unit (
     wire sequencer_access;
     wire evict_read;
 
-    assign evict_read = evict_pending && !evict_reading && !sequencer_access;
+    assign evict_due  = evict_pending && !evict_reading;
+    assign evict_read = evict_due && !sequencer_access;
 
     always @(posedge clk) begin
         if (clear) begin
@@ -947,15 +952,16 @@ module commit_unit (
                            (((req_op == OP_HALO_UPDATE) || (req_op == OP_REMOVE)) && request_target_live));
     assign commit_write  = ((state == S_WRITE_OWNER) && !write_refused) || (state == S_WRITE_PARTNER);
 
-    assign sequencer_access = (state == S_PEEK_OWNER) || (state == S_PEEK_PARTNER) || (state == S_REREAD_OWNER) ||
+    assign sequencer_access = peek_take || (state == S_PEEK_PARTNER) || (state == S_REREAD_OWNER) ||
                               (state == S_REREAD_PARTNER) || (state == S_PART_READ) || request_write || commit_write;
 
     assign cp_valid = sequencer_access || evict_read;
     assign cp_write = request_write || commit_write;
-    assign cp_id    = ((state == S_PEEK_OWNER) || (state == S_REREAD_OWNER) || (state == S_WRITE_OWNER))       ? owner_id :
+    assign cp_id    = ((state == S_REREAD_OWNER) || (state == S_WRITE_OWNER))                                ? owner_id :
                       ((state == S_PEEK_PARTNER) || (state == S_REREAD_PARTNER) || (state == S_WRITE_PARTNER)) ? partner_id :
-                      ((state == S_PART_READ) || request_write)                  ? target_id :
-                                                                                   evict_held[25:17];
+                      ((state == S_PART_READ) || request_write)                                              ? target_id :
+                      ((state == S_IDLE) && !evict_due)                                                      ? head_entry[25:17] :
+                                                                                                               evict_held[25:17];
 
     // Words written by a load, an update or a removal
     wire [127:0] request_state;

@@ -91,7 +91,7 @@ module commit_probe (
     input wire [8:0] owner_id,
     input wire [8:0] partner_id,
     input wire       sequencer_idle,
-    input wire       owner_read,
+    input wire       datapath_start,
     input wire       datapath_done
 );
 
@@ -135,11 +135,11 @@ module commit_probe (
         if (counters_clear)
             commit_timing::commit_most_since_clear = 0;
 
-        // Start a peek. The sequencer enters the owner read only from the
-        // idle cycle that takes the head entry, so that cycle is the head read.
-        if (!clear && owner_read) begin
+        // Start a peek. The datapath starts only in the cycle after the idle
+        // cycle that takes the head entry, so that idle cycle is the head read.
+        if (!clear && datapath_start) begin
             if (!idle_before)
-                $error("%m: owner read at %0t without the head read in the cycle before", $time);
+                $error("%m: datapath start at %0t without the head read in the cycle before", $time);
             head_start = previous_start;
             peek_open = 1'b1;
         end else if (!clear && peek_open && datapath_done) begin

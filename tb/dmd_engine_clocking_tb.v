@@ -58,7 +58,7 @@ module dmd_engine_clocking_tb;
         .owner_id       (owner_id),
         .partner_id     (partner_id),
         .sequencer_idle (state == S_IDLE),
-        .owner_read     (datapath_start),
+        .datapath_start (datapath_start),
         .datapath_done  (datapath_done)
     );
 

@@ -100,9 +100,8 @@ module commit_datapath_tb;
 
     task run_vector;
         begin
-            // Owner read in the start cycle, data one cycle later, partner after it
+            // Owner read with the head, then start with the owner's word, then the partner's word
             @(negedge clk);
-            start       = 1'b1;
             crossing    = line_crossing[0];
             event_time  = line_time;
             window_log2 = line_window[4:0];
@@ -110,11 +109,12 @@ module commit_datapath_tb;
             well2_table = line_well2[77:0];
             depth_table = line_depth;
             @(negedge clk);
-            start        = 1'b0;
+            start        = 1'b1;
             load_owner   = 1'b1;
             read_state   = line_state_o;
             read_time    = line_time_o;
             @(negedge clk);
+            start        = 1'b0;
             load_owner   = 1'b0;
             load_partner = 1'b1;
             read_state   = line_crossing[0] ? line_state_o : line_state_p;
