@@ -47,7 +47,7 @@ model = ["tb/models/fakeregfile_32x46.v"]
 [[extra_bench]]
 top = "dmd_engine_clocking_tb"
 files = ["tb/macro_port_monitor.v", "tb/commit_timing_monitor.v", "tb/dmd_engine_tb.v", "tb/dmd_engine_clocking_tb.v"]
-plusargs = ["+test=bist", "+test=workload", "+test=physics"]
+plusargs = ["+test=bist +peek_limit", "+test=workload +peek_limit", "+test=physics +peek_limit"]
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }

@@ -793,12 +793,11 @@ module dmd_engine_tb;
         end else begin
             $display("[%0t] %0d peeks timed from the head read to the new states", $time, commit_timing::peeks);
             $display("FIGURE peek_latency %0d", commit_timing::peek_most);
-            // Fail on the limit only with +peek_limit, since every peek of
-            // the RTL takes 29 cycles, a listed miss
+            // Fail on the limit with +peek_limit, which the sign-off configuration gives every clocking run
             if (commit_timing::peek_most > 28 && $test$plusargs("peek_limit"))
                 fail($sformatf("peek_latency %0d is above 28 cycles", commit_timing::peek_most));
             else if (commit_timing::peek_most > 28)
-                $display("[%0t] peek_latency %0d is above 28 cycles, a listed miss that +peek_limit fails on", $time, commit_timing::peek_most);
+                $display("[%0t] peek_latency %0d is above 28 cycles, not failed without +peek_limit", $time, commit_timing::peek_most);
         end
     endtask
 
