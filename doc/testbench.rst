@@ -199,13 +199,15 @@ a write in the same cycle give one cycle.
      - the cycle in which the commit unit takes the head entry
      - the cycle at whose closing edge the datapath loads the new states
        into the commit registers and raises `done`
-     - fails above 28
+     - fails above 28 with `+peek_limit`, which every run of the macro
+       clocking bench has
 
 Each figure is the largest span over every commit or peek of the run. A
-peek that a squash restarts before `done` is not counted. The sequencer
-enters the owner's read only from the idle cycle in which it takes the head
-entry, so the probe takes that cycle as the head read and fails the run if
-the cycle before the datapath's start was not idle.
+peek that a squash restarts before `done` is not counted. The commit unit
+reads the owner in the idle cycle in which it takes the head entry, and
+starts the datapath in the next cycle, with the partner's read. The probe
+takes the cycle before the datapath's start as the head read and fails the
+run if that cycle was not idle.
 
 The pop is not taken from the queue's macros. Node 0's register file shows
 a pop one cycle later as a read of the next slot, but the first step of an
@@ -220,28 +222,27 @@ in the same way as a commit.
      - `commit_latency`
      - Peeks timed
      - `peek_latency`
-   * - `+test=bist`
+   * - `+test=bist +peek_limit`
      - 1
      - 1
      - 3
-     - 29
-   * - `+test=workload`
+     - 28
+   * - `+test=workload +peek_limit`
      - 1,997
      - 1
-     - 2,510
-     - 29
-   * - `+test=physics`
+     - 2,460
+     - 28
+   * - `+test=physics +peek_limit`
      - 528
      - 1
      - 607
-     - 29
+     - 28
 
 The RTL writes the owner in the cycle before the pop and the partner in the
 pop's cycle, so every commit takes one cycle, and MAX_COMMIT_LATENCY, which
 is set to 1 at the first pop after a clear, agrees with it. The datapath
-loads the new states in the 28th cycle from the owner's read, and the owner
-is read in the cycle after the head, so every peek takes 29 cycles (see
-Known misses). The physics run covers the square root of well events in
+loads the new states in the 28th cycle from the head read, so every peek
+takes 28 cycles. The physics run covers the square root of well events in
 the cases `well_pair` and `dense` and in its last well capture. The halo
 run is not part of the clocking bench.
 
@@ -371,7 +372,7 @@ Macro clocking bench
 
 The second bench, `dmd_engine_clocking_tb` (`tb/dmd_engine_clocking_tb.v`),
 runs `dmd_engine_tb` unchanged with `+test=bist`, `+test=workload` and
-`+test=physics`, and
+`+test=physics`, each with `+peek_limit`, and
 binds one `macro_port_monitor` (`tb/macro_port_monitor.v`) to each port of
 every macro by macro type, so that it finds the macros in the RTL and in a
 flat netlist alike. It checks two rules:
@@ -393,22 +394,15 @@ The sign-off tool builds it as an extra bench for coverage and mutants. It
 was seen to fail with the access gate's enable held at 1 (a clock edge on
 node 0's read port without an access), with the state bank collar's BIST
 enable held at 1 (2,564 accesses in one run), and with the BIST window never
-opened (no BIST run judged).
-
-Known misses
-------------
-
-Every peek takes 29 cycles from the head read to the new states, one more
-than the specification's 28 (section "Event cycle"). The datapath's own 28
-cycles start at the owner's read, which the commit unit makes in the cycle
-after it takes the head. The clocking bench prints `peek_latency` 29 in its
-runs `bist`, `workload` and `physics` and fails on the limit only when you
-add `+peek_limit`, so that the other checks of those runs still gate every
-change. With `+peek_limit` each of the three runs fails on this line:
+opened (no BIST run judged). On the release 1.0 RTL, which read the owner in
+the cycle after the head, each of its three runs failed on this line:
 
 .. code-block:: text
 
    ERROR: peek_latency 29 is above 28 cycles
+
+Known misses
+------------
 
 The RTL keeps the entry of a halo walk whose earliest event is more than
 `W` ticks after `now`, which the specification's "Time window and

@@ -47,10 +47,6 @@ Open:
   rail grid's dense V1 cuts were the first cause (route-2 peaked at
   43.8 GB, runs/close-1.rst); the rest is not found. It is on the pending
   list.
-- Every peek takes 29 cycles from the head read to the new states, one
-  above the specification's 28 ("Event cycle"). The macro clocking bench
-  prints it in three runs and fails on it with `+peek_limit`
-  (doc/testbench.rst, "Known misses").
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
 - The RTL keeps halo-walk entries beyond the window, against the
   specification's "Time window and counters" (doc/testbench.rst, "Known
@@ -73,7 +69,7 @@ signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
 | Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, release sign-off |
 | Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, release sign-off |
 | Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
-| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | **29 cycles** in every peek (doc/testbench.rst, "Known misses") | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
+| Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 28 cycles in every peek | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit 03af64b |
 | Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` (same placement as release-1.0) |
 | Core clock after routing | 1.111 ns | setup +17.2 ps at SS in every mode (99,202 timed endpoints) | release sign-off |
 | Hold | met with 8 ps uncertainty | +11.7 ps at FF; removal +7.2 ps (`ring_rst_n` in shift at FF) | release sign-off |
