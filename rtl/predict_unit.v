@@ -7,6 +7,9 @@ module predict_unit (
     input  wire         spec_squash,
     input  wire         spec_confirm,
     input  wire [4:0]   window_log2,
+    input  wire [23:0]  now,
+    input  wire         fwd_valid,
+    input  wire [31:0]  fwd_time_a,
     input  wire [77:0]  core2_table,
     input  wire [77:0]  well2_table,
     input  wire         pr_valid,
@@ -1036,11 +1039,51 @@ module predict_unit (
         s33_time <= final_no_event ? 24'd0 : event_time;
     end
 
-    // S34: result register with no logic before it, so that placement can
-    // put it beside the running minimum, whose compare and select take the
-    // whole next cycle
+    // Halo walk flag of each item, aligned with S33
+    wire s33_halo_walk;
+
+    predict_delay #(
+        .WIDTH (1),
+        .DEPTH (LATENCY - 1)
+    ) u_halo_walk (
+        .clk  (clk),
+        .din  (pr_halo_walk),
+        .dout (s33_halo_walk)
+    );
+
+    // Window ends of the current time and of the open peek's event
+    reg [23:0] now_limit;
+    reg [23:0] peek_limit;
+    reg        peek_open;
+    reg        confirmed;
+
     always @(posedge clk) begin
-        res_event <= s33_event;
+        now_limit <= now + {7'd0, window_end};
+        peek_limit <= fwd_time_a[31:8] + {7'd0, window_end};
+        peek_open <= fwd_valid;
+        confirmed <= spec_confirm;
+    end
+
+    // Drop a halo walk's event more than a window after the time that the
+    // walk's entry will see. A tagged item sees the open peek's event time,
+    // and so does every item in the cycle after its confirmation, because
+    // now_limit follows the new time one cycle late and no untagged walk
+    // is in flight at a confirmation.
+    wire [23:0] now_margin;
+    wire [23:0] peek_margin;
+    wire        use_peek;
+    wire        beyond_window;
+
+    assign now_margin    = now_limit - s33_time;
+    assign peek_margin   = peek_limit - s33_time;
+    assign use_peek      = peek_open & (stage_tag[LATENCY-1] | confirmed);
+    assign beyond_window = s33_halo_walk & (use_peek ? peek_margin[23] : now_margin[23]);
+
+    // S34: result register with only the window drop before it, so that
+    // placement can put it beside the running minimum, whose compare and
+    // select take the whole next cycle
+    always @(posedge clk) begin
+        res_event <= s33_event & ~beyond_window;
         res_time <= s33_time;
     end
 

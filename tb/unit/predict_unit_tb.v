@@ -25,6 +25,7 @@ module predict_unit_tb;
     reg          pr_last;
     reg          pr_tag;
     reg          pr_halo_walk;
+    reg  [23:0]  now;
 
     wire         res_valid;
     wire         res_event;
@@ -43,6 +44,9 @@ module predict_unit_tb;
         .spec_squash         (spec_squash),
         .spec_confirm        (spec_confirm),
         .window_log2         (window_log2),
+        .now                 (now),
+        .fwd_valid           (1'b0),
+        .fwd_time_a          (32'd0),
         .core2_table         (core2_table),
         .well2_table         (well2_table),
         .pr_valid            (pr_valid),
@@ -165,6 +169,7 @@ module predict_unit_tb;
         pr_last = 1'b0;
         pr_tag = 1'b0;
         pr_halo_walk = 1'b0;
+        now = 24'd0;
         pr_i = 9'd0;
         pr_j = 9'd0;
         pr_state = 128'd0;
@@ -227,6 +232,10 @@ module predict_unit_tb;
                 core2_table = line[189:112];
                 well2_table = line[109:32];
             end
+
+            // Set now to the event time of the item that reaches S33 next, so that no halo result is beyond the window
+            if (cycle >= 32 && expect_item[(cycle + 32) % 64] === 1'b1)
+                now = expect_time[(cycle + 32) % 64];
 
             // Record the entering item
             if (pr_valid && pr_start) begin
