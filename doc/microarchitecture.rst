@@ -112,7 +112,7 @@ it gives one result, in order:
    * - `res_valid`
      - one result
    * - `res_event`
-     - the pair has an event (always 1 for a self pair)
+     - the pair has an event (always 1 for a self pair). In a halo walk an event more than `W` after `now`, or after the open peek's event time for a tagged pair, counts as none
    * - `res_time[23:0]`
      - event time
    * - `res_owner`, `res_partner`
@@ -237,7 +237,7 @@ Unit figures and rules
    * - Unit
      - Figure or rule
    * - Prediction unit
-     - Fixed latency of 34 cycles from `pr_valid` to `res_valid`, no stall. The last stage only registers the result again, so that it can be placed beside the running minimum. Products are carry-save trees registered before their final add, the cross term b and the discriminant's products use radix-4 Booth digits of |dv_s| and of a, and each divider stage compares the shifted remainder with one, two and three times the divisor at once. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
+     - Fixed latency of 34 cycles from `pr_valid` to `res_valid`, no stall. The last stage registers the result again, with only the halo walk's window drop before it, so that it can be placed beside the running minimum. The drop compares the time with registered window ends of `now` and of the forwarded event time. Products are carry-save trees registered before their final add, the cross term b and the discriminant's products use radix-4 Booth digits of |dv_s| and of a, and each divider stage compares the shifted remainder with one, two and three times the divisor at once. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
    * - Running minimum
      - A walk's entry reaches the insert FIFO two cycles after its last result, and `walk_empty` comes one cycle after it. The FIFO holds four entries and drops a push when full, so the commit unit keeps at most four walks in flight.
    * - Cell walker

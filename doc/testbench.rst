@@ -87,7 +87,10 @@ Runs
        432 local particles and 72 approaching halo copies put 503 entries in the
        queue before the run; after the events up to time 8000, 380 particles are
        removed while the engine is stopped, their entries drain as stale heads,
-       and PARTICLES falls from 504 to 124. Then a queue
+       and PARTICLES falls from 504 to 124. WALKS must equal the model's
+       figure plus SQUASHES, because the case's squash cancels a peeked
+       cell crossing after its owner's walk has started, and PAIRS is held
+       to the model's figure as a lower bound (see Known misses). Then a queue
        overflow: 432 resting local particles and 80 approaching halo copies fill
        the 512 entries with `run` = 0, four HALO_UPDATE messages push live
        entries out, and ERRORS must read 1. Commits must not start with the
@@ -165,6 +168,20 @@ Runs
        writes that start and stop a run are driven onto the ring a whole
        common period of both clocks apart (139 `ring_clk` cycles, 1,250 `clk`
        cycles at 1.112 ns), and CYCLES must equal that number of `clk` cycles.
+
+The WALKS check of `queue_fill` is exact. The release 1.0 RTL kept the
+entry of a halo walk whose earliest event is more than `W` after `now`,
+which the specification's "Time window and counters" section forbids. The
+halo copies 500 and 470 kept entries at 0x4aac and 0x6eec, both were later
+dropped as partner-stale heads with a walk of their owner each, and the
+run `errors` failed on this line:
+
+.. code-block:: text
+
+   ERROR: queue_fill: WALKS 322, expected 319 and 1 squashed
+
+The prediction unit now drops such a result, and the case gives WALKS 320
+with one squash and QUEUE_PEAK 503, as the model.
 
 Commit latency
 --------------
@@ -410,16 +427,14 @@ change. With `+peek_limit` each of the three runs fails on this line:
 
    ERROR: peek_latency 29 is above 28 cycles
 
-The RTL keeps the entry of a halo walk whose earliest event is more than
-`W` ticks after `now`, which the specification's "Time window and
-counters" section forbids. In case `queue_fill` (run `errors`) the halo
-copies 500 and 470 keep entries at 0x4aac (walked at `now` 0 with
-`WINDOW_LOG2` 14) and 0x6eec (walked at 0x1926), which the model drops.
-Both are later dropped as partner-stale heads, with a walk of their owner
-each, so the RTL counts two walks more than the model, and one squashed
-walk besides (WALKS 322 and PAIRS 4,752 against the model's 319 and
-4,733). The run passes only because the squash turns the WALKS and PAIRS
-checks into lower bounds.
+PAIRS of case `queue_fill` (run `errors`) is 4,751 against the model's
+4,733 and is held only as a lower bound, for two reasons. A halo walk
+streams every slot of its local cells, so the halo copies that have moved
+into local cells (446, 468, 470, 475 and 483) enter the prediction unit
+as pairs without an event. The specification's "Microarchitecture" section
+skips them, and the model does not count them (11 pairs). The squashed
+peek's walk has streamed its first 7 pairs when the squash comes, and that
+number rests on the cycle of the squash, which the bench cannot see.
 
 The ring test checks CYCLES after a run started by a write of 0x0009
 (clear and run) and after a clear while running, and both read every `clk`

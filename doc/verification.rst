@@ -479,6 +479,13 @@ heads in the model's order (STALE_DROPS 4, as the model, against 5
 before). The cases now run in the bench run `halo`, because the sign-off
 tool takes at most twelve runs.
 
+The case `queue_fill` gave the model's events, states and exports with
+the release 1.0 RTL, but its halo copies 500 and 470 kept entries more than
+`W` after `now`, which the specification's "Time window and counters"
+section forbids (WALKS 322 against the model's 319 and one squash). The
+prediction unit now drops a halo walk's result beyond the window, and the
+bench holds WALKS to the model's figure plus SQUASHES.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
