@@ -1106,6 +1106,9 @@ module commit_unit (
     reg event_counted;
     reg cycle_counted;
     reg walk_counted;
+    reg walk_tagged;
+    reg walks_confirmed;
+    reg walks_decided;
     reg squash_counted;
     reg drop_counted;
 
@@ -1114,6 +1117,9 @@ module commit_unit (
             event_counted  <= 1'b0;
             cycle_counted  <= 1'b0;
             walk_counted   <= 1'b0;
+            walk_tagged    <= 1'b0;
+            walks_confirmed <= 1'b0;
+            walks_decided  <= 1'b0;
             squash_counted <= 1'b0;
             drop_counted   <= 1'b0;
         end else if (clear_counters) begin
@@ -1122,16 +1128,35 @@ module commit_unit (
             event_counted  <= 1'b0;
             cycle_counted  <= cycle_count;
             walk_counted   <= 1'b0;
+            walk_tagged    <= 1'b0;
+            walks_confirmed <= 1'b0;
+            walks_decided  <= 1'b0;
             squash_counted <= 1'b0;
             drop_counted   <= 1'b0;
         end else begin
             event_counted  <= run && commit_pop;
             cycle_counted  <= cycle_count;
-            walk_counted   <= run && walk_push;
+            walk_counted   <= run && push_untagged;
+            walk_tagged    <= run && push_tagged;
+            walks_confirmed <= run && spec_confirm;
+            walks_decided  <= spec_confirm || spec_squash;
             squash_counted <= run && spec_squash;
             drop_counted   <= run && drop_count;
         end
     end
+
+    // Hold tagged walks until their peek is decided, at most two
+    reg  [1:0] walks_pending;
+    wire [1:0] walks_added;
+
+    always @(posedge clk) begin
+        if (clear || clear_counters || walks_decided)
+            walks_pending <= 2'd0;
+        else if (walk_tagged)
+            walks_pending <= walks_pending + 2'd1;
+    end
+
+    assign walks_added = walks_confirmed ? walks_pending : 2'd0;
 
     // Increment the counters in 4-bit groups. The all-ones flag of each group
     // is kept, so that the carry into a group is a short AND of flags and not
@@ -1139,7 +1164,7 @@ module commit_unit (
     // saturated count.
     (* keep *) wire [7:0] events_group_full;
     (* keep *) wire [7:0] cycles_group_full;
-    (* keep *) wire [7:0] walks_group_full;
+    (* keep *) wire [7:2] walks_group_full;
     (* keep *) wire [3:0] squashes_group_full;
     (* keep *) wire [3:0] stale_drops_group_full;
 
@@ -1147,7 +1172,9 @@ module commit_unit (
         for (g = 0; g < 8; g = g + 1) begin : counter_group
             assign events_group_full[g] = &count_events[4*g+3:4*g];
             assign cycles_group_full[g] = &count_cycles[4*g+3:4*g];
-            assign walks_group_full[g]  = &count_walks[4*g+3:4*g];
+        end
+        for (g = 2; g < 8; g = g + 1) begin : walks_counter_group
+            assign walks_group_full[g] = &count_walks[4*g+3:4*g];
         end
         for (g = 0; g < 4; g = g + 1) begin : short_counter_group
             assign squashes_group_full[g]    = &count_squashes[4*g+3:4*g];
@@ -1169,18 +1196,23 @@ module commit_unit (
     always @* begin
         events_carry = 1'b1;
         cycles_carry = 1'b1;
-        walks_carry = 1'b1;
         for (group = 0; group < 8; group = group + 1) begin
             events_plus[4*group +: 4] = count_events[4*group +: 4] + {3'd0, events_carry};
             cycles_plus[4*group +: 4] = count_cycles[4*group +: 4] + {3'd0, cycles_carry};
-            walks_plus[4*group +: 4]  = count_walks[4*group +: 4] + {3'd0, walks_carry};
             events_carry = events_carry & events_group_full[group];
             cycles_carry = cycles_carry & cycles_group_full[group];
-            walks_carry  = walks_carry & walks_group_full[group];
         end
         events_plus[32] = events_carry;
         cycles_plus[32] = cycles_carry;
-        walks_plus[32]  = walks_carry;
+
+        // Add the walks to the low byte and carry into the groups above it
+        walks_plus[8:0] = {1'b0, count_walks[7:0]} + {7'd0, walks_added} + {8'd0, walk_counted};
+        walks_carry = walks_plus[8];
+        for (group = 2; group < 8; group = group + 1) begin
+            walks_plus[4*group +: 4] = count_walks[4*group +: 4] + {3'd0, walks_carry};
+            walks_carry = walks_carry & walks_group_full[group];
+        end
+        walks_plus[32] = walks_carry;
 
         squashes_carry = 1'b1;
         stale_drops_carry = 1'b1;
@@ -1208,8 +1240,8 @@ module commit_unit (
                 count_events <= events_plus[31:0];
             if (cycle_counted && !cycles_plus[32])
                 count_cycles <= cycles_plus[31:0];
-            if (walk_counted && !walks_plus[32])
-                count_walks <= walks_plus[31:0];
+            if (walk_counted || walks_confirmed)
+                count_walks <= walks_plus[32] ? 32'hffff_ffff : walks_plus[31:0];
             if (squash_counted && !squashes_plus[16])
                 count_squashes <= squashes_plus[15:0];
             if (drop_counted && !stale_drops_plus[16])

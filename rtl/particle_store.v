@@ -400,50 +400,85 @@ module particle_store (
     assign pr_state     = stage_forward ? forward_state : (stage_bank ? state1_rdata : state0_rdata);
     assign pr_time      = stage_forward ? forward_time : (stage_bank ? time1_rdata : time0_rdata);
 
-    // Count pairs, saturating. The count is incremented in 4-bit groups
-    // whose all-ones flags are kept, so that the carry into a group is a
-    // short AND and not a ripple chain. The carry out of the top group marks
-    // a saturated count.
-    (* keep *) wire [7:0] pairs_group_full;
+    // Classify the pair entering the prediction unit. A halo copy that has
+    // moved into a local cell is read by a halo walk, but it is no pair of
+    // that walk, and the prediction unit gives it no event.
+    wire pair_copy;
+    wire pair_entered;
+
+    assign pair_copy    = pr_halo_walk & pr_state[3] & ~pr_self;
+    assign pair_entered = run & pr_valid & ~stage_start & ~pair_copy;
+
+    // Register the counted pair and the speculation pulses, so that the
+    // count shows a pair one cycle after it
+    reg pair_counted;
+    reg pair_tagged;
+    reg pairs_confirmed;
+    reg pairs_decided;
+
+    always @(posedge clk) begin
+        if (clear || clear_counters) begin
+            pair_counted    <= 1'b0;
+            pair_tagged     <= 1'b0;
+            pairs_confirmed <= 1'b0;
+            pairs_decided   <= 1'b0;
+        end else begin
+            pair_counted    <= pair_entered & ~pr_tag;
+            pair_tagged     <= pair_entered & pr_tag;
+            pairs_confirmed <= run & spec_confirm;
+            pairs_decided   <= spec_confirm | spec_squash;
+        end
+    end
+
+    // Hold tagged pairs until their peek is decided. A peek tags at most
+    // two walks of 81 pairs each, so eight bits never wrap.
+    reg  [7:0] pairs_pending;
+    wire [7:0] pairs_added;
+
+    always @(posedge clk) begin
+        if (clear || clear_counters || pairs_decided)
+            pairs_pending <= 8'd0;
+        else if (pair_tagged)
+            pairs_pending <= pairs_pending + 8'd1;
+    end
+
+    assign pairs_added = pairs_confirmed ? pairs_pending : 8'd0;
+
+    // Add to the low 12 bits and carry into 4-bit groups above them, whose
+    // all-ones flags are kept, so that the carry is a short AND and not a
+    // ripple chain. The carry out of the top group saturates the count.
+    (* keep *) wire [7:3] pairs_group_full;
 
     genvar g;
 
     generate
-        for (g = 0; g < 8; g = g + 1) begin : pairs_group
+        for (g = 3; g < 8; g = g + 1) begin : pairs_group
             assign pairs_group_full[g] = &count_pairs[4*g+3:4*g];
         end
     endgenerate
 
-    reg [32:0] pairs_plus;
-    reg        pairs_carry;
+    wire [12:0] pairs_low;
+    reg  [31:0] pairs_sum;
+    reg         pairs_carry;
 
     integer group;
 
+    assign pairs_low = {1'b0, count_pairs[11:0]} + {5'd0, pairs_added} + {12'd0, pair_counted};
+
     always @* begin
-        pairs_carry = 1'b1;
-        for (group = 0; group < 8; group = group + 1) begin
-            pairs_plus[4*group +: 4] = count_pairs[4*group +: 4] + {3'd0, pairs_carry};
+        pairs_sum[11:0] = pairs_low[11:0];
+        pairs_carry = pairs_low[12];
+        for (group = 3; group < 8; group = group + 1) begin
+            pairs_sum[4*group +: 4] = count_pairs[4*group +: 4] + {3'd0, pairs_carry};
             pairs_carry = pairs_carry & pairs_group_full[group];
         end
-        pairs_plus[32] = pairs_carry;
-    end
-
-    // Register the counted pair, which waits for the squash, so that the
-    // count shows a pair one cycle after it
-    reg pair_counted;
-
-    always @(posedge clk) begin
-        if (clear || clear_counters)
-            pair_counted <= 1'b0;
-        else
-            pair_counted <= run && pr_valid && !stage_start;
     end
 
     always @(posedge clk) begin
         if (clear || clear_counters)
             count_pairs <= 32'd0;
-        else if (pair_counted && !pairs_plus[32])
-            count_pairs <= pairs_plus[31:0];
+        else if (pair_counted || pairs_confirmed)
+            count_pairs <= pairs_carry ? 32'hffff_ffff : pairs_sum;
     end
 
     // ID allocation

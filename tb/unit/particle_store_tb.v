@@ -176,6 +176,7 @@ module particle_store_tb;
     reg [25:0]  expect_pr_fields;
     reg         ref_confirmed;
     integer     ref_pairs;
+    integer     ref_pending;
 
     integer cycle;
     integer errors;
@@ -253,11 +254,21 @@ module particle_store_tb;
                     errors = errors + 1;
                 end
                 items_out = items_out + 1;
-                if (run && !pr_start)
-                    ref_pairs = ref_pairs + 1;
+                if (run && !pr_start && !(pr_halo_walk && pr_state[3] && !pr_self)) begin
+                    if (pr_tag)
+                        ref_pending = ref_pending + 1;
+                    else
+                        ref_pairs = ref_pairs + 1;
+                end
             end else if (expect_pr) begin
                 items_dropped = items_dropped + 1;
             end
+            // Count tagged pairs at their confirmation and drop them at a squash
+            if (run && spec_confirm)
+                ref_pairs = ref_pairs + ref_pending;
+            if (spec_confirm || spec_squash)
+                ref_pending = 0;
+
             expect_pr = 0;
             expect_cp = 0;
             expect_cc = 0;
@@ -307,6 +318,7 @@ module particle_store_tb;
             if (soft_clear) begin
                 expect_pr = 0;
                 ref_confirmed = 0;
+                ref_pending = 0;
             end
 
             // Walker cell reads
@@ -566,6 +578,7 @@ module particle_store_tb;
             clear_counters = 1'b1;
             @(negedge clk);
             clear_counters = 1'b0;
+            ref_pending = 0;
             if (count_pairs !== 32'd0) begin
                 $display("ERROR: count_pairs %0d after clear_counters", count_pairs);
                 errors = errors + 1;
@@ -692,6 +705,7 @@ module particle_store_tb;
         cell_ops = 0;
         grants_refused = 0;
         ref_pairs = 0;
+        ref_pending = 0;
         traffic = 1'b0;
         peek_open = 1'b0;
         id_range = 512;
