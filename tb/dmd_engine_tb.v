@@ -987,14 +987,11 @@ module dmd_engine_tb;
         $display("[%0t]   WALKS %0d SQUASHES %0d STALE_DROPS %0d QUEUE_PEAK %0d PARTICLES %0d MAX_EPOCH_COUNT %0d NOW %06h",
                  $time, walks, squashes, stale, peak, particles, epoch, now);
 
-        // Hold queue_fill's walks to the model, plus the one started walk that each of its squashes cancels
-        if (name == "queue_fill") begin
-            if (walks != meta[9] + squashes)
-                fail($sformatf("%s: WALKS %0d, expected %0d and %0d squashed", name, walks, meta[9], squashes));
-        end
-
-        // Squashed walks and their pairs may count too
-        if (squashes == 0 && meta[7] == 0) begin
+        // Hold walks and pairs to the model. In epoch_capture a load walk
+        // reads the cell of a particle loaded after it, which the order of
+        // cell reads and list updates allows, and the extra entry costs a
+        // stale walk, so that case keeps lower bounds.
+        if (name != "epoch_capture") begin
             if (case_pairs != meta[8])
                 fail($sformatf("%s: PAIRS %0d, expected %0d", name, case_pairs, meta[8]));
             if (walks != meta[9])
