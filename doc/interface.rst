@@ -359,7 +359,7 @@ between requests to one engine.
      - PAIRS
      - r
      - 0
-     - pairs that entered the prediction unit
+     - pairs that entered the prediction unit and were not squashed
    * - 0x24, 0x25
      - CYCLES
      - r
@@ -369,7 +369,7 @@ between requests to one engine.
      - WALKS
      - r
      - 0
-     - walks started
+     - walks started and not squashed
    * - 0x28
      - SQUASHES
      - r
@@ -409,6 +409,13 @@ between requests to one engine.
 Counters count only while CONTROL.run is 1 and stop at their largest value.
 EVENTS, CYCLES, WALKS, SQUASHES, STALE_DROPS and PAIRS show an event one
 cycle after it.
+
+WALKS and PAIRS count the work that the reference model does, which has no
+speculation. A walk without the speculation tag counts when it is
+requested, and a pair without the tag when it enters the prediction unit.
+A tagged walk or pair counts only when its peek is confirmed while run is
+1, and never when the peek is squashed. A start item is no pair, and
+neither is a halo copy met by a halo walk.
 Read them with run = 0 for a consistent set. The BIST fail bits are ordered
 state bank 0, state bank 1, time bank 0, time bank 1, cell bank 0, cell
 bank 1, then queue nodes 0 to 15.

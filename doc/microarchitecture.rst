@@ -61,7 +61,11 @@ is one start item (`item_start = 1`, `item_i = item_j = ` walked particle),
 then the self pair for a local walk (`item_self = 1`, `item_j = item_i`),
 then one item for each valid slot of the 27 cells except the walked
 particle itself. `item_last` marks the walk's last item, and the start item
-is never the last. `item_tag` and `item_halo_walk` are the walk's.
+is never the last. `item_tag` and `item_halo_walk` are the walk's. A halo
+walk reads only local cells, so it meets a halo copy only when the copy
+has moved into a local cell. The cell word does not mark copies, so the
+walker streams that slot, and the store and the prediction unit recognise
+it by the copy's state bit.
 
 Particle store to prediction unit
 ---------------------------------
@@ -86,9 +90,16 @@ later if the commit unit holds that bank:
    * - `pr_self`, `pr_last`, `pr_tag`, `pr_halo_walk`
      - as the item's
 
-The self pair needs no read, and the store passes it without one. The store
-counts every item that is not a start item in `count_pairs` while `run` is
-1.
+The self pair needs no read, and the store passes it without one.
+
+The store counts pairs in `count_pairs` while `run` is 1. A start item is
+no pair, and neither is a halo walk's item whose partner is a halo copy.
+An untagged pair counts one cycle after it leaves the store. A tagged pair
+is added to an 8-bit pending count instead, which is added to
+`count_pairs` in the cycle after `spec_confirm` and cleared after
+`spec_squash`. The commit unit counts walks in `count_walks` in the same
+way, with a 2-bit pending count of tagged walk requests. Both counters sit
+behind registers and feed only the ring.
 
 Forwarding
 ----------

@@ -374,15 +374,18 @@ update. The peek is confirmed when all of the following hold:
 * the head entry equals the peeked entry
 * both counters, read again, still match
 
-The head is then popped and both particles are written back, and the tagged
-walks continue as ordinary walks. Otherwise the peek is squashed: the
-tagged pairs and any tagged entry are dropped, and the new head is peeked.
-Only a popped entry is written back. The commit latency, from the pop to
-the velocity write-back, is at most 28 cycles. The computation of a peek,
-from the head read to the new states, is at most 28 cycles too, including
-the square root of a well event. Each span counts the cycle of its first
-event and the cycle of its last, so a write-back in the pop's own cycle
-takes one cycle.
+The head is then popped and both particles are written back, and the
+tagged walks continue as ordinary walks. Otherwise the peek is squashed:
+the tagged pairs and any tagged entry are dropped, and the new head is
+peeked. The counters WALKS and PAIRS take a tagged walk or pair at the
+confirmation and never take a squashed one, so they match the reference
+model, which does not speculate (the interface specification, section
+"Ring"). Only a popped entry is written back. The commit latency, from the
+pop to the velocity write-back, is at most 28 cycles. The computation of a
+peek, from the head read to the new states, is at most 28 cycles too,
+including the square root of a well event. Each span counts the cycle of
+its first event and the cycle of its last, so a write-back in the pop's
+own cycle takes one cycle.
 
 A halo update is never written while a peek is open, so a waiting update
 that is earlier than the peeked event squashes the peek, and the update is
@@ -495,10 +498,13 @@ Walks are requested by the commit unit into a walk FIFO of 8 entries. The
 cell walker takes one walk at a time. It first asks the particle store for
 the walked particle's state, which the prediction unit holds for the whole
 walk, then streams the self pair (local particles only) and one pair for
-each valid slot of the 27 cells, skipping the particle itself and, for a
-halo walk, other halo copies. The last pair of a walk is marked. A walk
-with no pair at all (a halo copy with no local neighbour) is reported done
-at once.
+each valid slot of the 27 cells, skipping the particle itself. A halo walk
+reads only local cells, which skips the other halo copies. A copy that has
+moved into a local cell is still streamed, because the cell list does not
+mark copies. The prediction unit gives such a pair no event, and PAIRS
+does not count it, so the walk has the model's result and pair count.
+The last pair of a walk is marked. A walk with no pair at all (a halo copy
+with no local neighbour) is reported done at once.
 
 For each pair, the particle store reads the partner's state and time word
 from its bank and the prediction unit starts the pair on the next cycle.

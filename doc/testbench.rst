@@ -73,8 +73,10 @@ Runs
        the disagreement that the specification's "Events at one tick"
        section describes. In the first case the owner's walk of a
        partner-stale head is started and then squashed, because the walks
-       in flight insert an earlier head, so WALKS (9) and PAIRS (24) are
-       held to the model's 8 and 21 as lower bounds. Last, a repeated HORIZON: after a
+       in flight insert an earlier head. The squashed walk is not counted,
+       so WALKS and PAIRS must equal the model's 8 and 21. In
+       `epoch_capture` they are held to the model's figures only as lower
+       bounds (see below the table). Last, a repeated HORIZON: after a
        reset the empty engine gets HORIZON 0, the reset value of the
        horizon, twice, and each must be answered by exactly one HEAD_TIME
        of 0. Then two loaded particles close head-on and HORIZON 1 is sent
@@ -87,10 +89,9 @@ Runs
        432 local particles and 72 approaching halo copies put 503 entries in the
        queue before the run; after the events up to time 8000, 380 particles are
        removed while the engine is stopped, their entries drain as stale heads,
-       and PARTICLES falls from 504 to 124. WALKS must equal the model's
-       figure plus SQUASHES, because the case's squash cancels a peeked
-       cell crossing after its owner's walk has started, and PAIRS is held
-       to the model's figure as a lower bound (see Known misses). Then a queue
+       and PARTICLES falls from 504 to 124. One peeked cell crossing is
+       squashed after its owner's walk has started, and WALKS and PAIRS
+       must still equal the model's 319 and 4,733. Then a queue
        overflow: 432 resting local particles and 80 approaching halo copies fill
        the 512 entries with `run` = 0, four HALO_UPDATE messages push live
        entries out, and ERRORS must read 1. Commits must not start with the
@@ -169,19 +170,35 @@ Runs
        common period of both clocks apart (139 `ring_clk` cycles, 1,250 `clk`
        cycles at 1.112 ns), and CYCLES must equal that number of `clk` cycles.
 
-The WALKS check of `queue_fill` is exact. The release 1.0 RTL kept the
-entry of a halo walk whose earliest event is more than `W` after `now`,
+WALKS and PAIRS are checked exactly in every case but `epoch_capture`,
+after squashes and errors too, because the engine counts neither squashed
+walks nor squashed pairs (the interface specification, section "Ring").
+The release 1.0 RTL fails these checks in five runs. It counted squashed
+work, it counted the halo copies that a halo walk meets in local cells as
+pairs, and it kept the entries of halo walks more than `W` after `now`,
 which the specification's "Time window and counters" section forbids. The
-halo copies 500 and 470 kept entries at 0x4aac and 0x6eec, both were later
-dropped as partner-stale heads with a walk of their owner each, and the
-run `errors` failed on this line:
+run `errors` failed on these lines:
 
 .. code-block:: text
 
-   ERROR: queue_fill: WALKS 322, expected 319 and 1 squashed
+   ERROR: queue_fill: PAIRS 4752, expected 4733
+   ERROR: queue_fill: WALKS 322, expected 319
 
-The prediction unit now drops such a result, and the case gives WALKS 320
-with one squash and QUEUE_PEAK 503, as the model.
+The runs `physics`, `backpressure` and `reset_ring` failed on `mirror`
+(WALKS 33, PAIRS 96 against 29 and 87), `physics` also on `well_pair` and
+`dense`, and `halo` on `same_tick` (WALKS 9, PAIRS 24 against 8 and 21).
+Every other case now gives the model's figures, among them `queue_fill`
+(WALKS 319, PAIRS 4,733, one squash) and `workload` (WALKS 3,946, PAIRS
+166,651). The workload gives 127.70 cycles and 83.45 pairs per event.
+
+`epoch_capture` gives WALKS 86 and PAIRS 152 against the model's 85 and
+149, and only these lower bounds are checked. Its loads arrive back to
+back, and the load walk of particle 8 reads the cell of particle 9, which
+is listed after it. The interface specification leaves this order free
+(section "Requests that meet"), but the model walks each load before the
+next one. The extra entry (8, 9) is partner-stale once particle 9 has
+crossed a cell, so the engine drops it and walks particle 8 once more,
+with 3 pairs.
 
 Commit latency
 --------------
@@ -314,7 +331,7 @@ each the model's figure for the run with `run` = 1 (load walks excluded):
      - Check
    * - 8
      - pairs
-     - PAIRS equal when SQUASHES is 0 and no error is expected, else at least
+     - PAIRS equal, and at least this in case `epoch_capture`
    * - 9
      - walks
      - WALKS, as PAIRS
@@ -426,15 +443,6 @@ change. With `+peek_limit` each of the three runs fails on this line:
 .. code-block:: text
 
    ERROR: peek_latency 29 is above 28 cycles
-
-PAIRS of case `queue_fill` (run `errors`) is 4,751 against the model's
-4,733 and is held only as a lower bound, for two reasons. A halo walk
-streams every slot of its local cells, so the halo copies that have moved
-into local cells (446, 468, 470, 475 and 483) enter the prediction unit
-as pairs without an event. The specification's "Microarchitecture" section
-skips them, and the model does not count them (11 pairs). The squashed
-peek's walk has streamed its first 7 pairs when the squash comes, and that
-number rests on the cycle of the squash, which the bench cannot see.
 
 The ring test checks CYCLES after a run started by a write of 0x0009
 (clear and run) and after a clear while running, and both read every `clk`

@@ -480,11 +480,20 @@ before). The cases now run in the bench run `halo`, because the sign-off
 tool takes at most twelve runs.
 
 The case `queue_fill` gave the model's events, states and exports with
-the release 1.0 RTL, but its halo copies 500 and 470 kept entries more than
-`W` after `now`, which the specification's "Time window and counters"
-section forbids (WALKS 322 against the model's 319 and one squash). The
-prediction unit now drops a halo walk's result beyond the window, and the
-bench holds WALKS to the model's figure plus SQUASHES.
+the release 1.0 RTL, but WALKS 322 and PAIRS 4,752 against the model's 319
+and 4,733. Two halo copies kept entries more than `W` after `now`, which
+the specification's "Time window and counters" section forbids, and each
+cost a partner-stale drop and a walk. The prediction unit now drops a halo
+walk's result beyond the window. The one squashed walk had counted itself
+and its first 7 pairs, and halo walks counted 11 pairs with halo copies
+that lie in local cells. A probe of the run showed that none of those 11
+pairs gave a candidate, because the prediction unit gives a copy met by a
+halo walk no event, so no entry differed from the model. WALKS and PAIRS
+now count a tagged walk or pair only at its confirmation, and PAIRS skips
+those copies. The case gives the model's 319 and 4,733, and so do
+`same_tick`, `well_pair`, `mirror` and `dense`, which had been held only
+to lower bounds after their squashes. The bench now holds WALKS and PAIRS
+exactly in every case but `epoch_capture` (see the testbench document).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

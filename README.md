@@ -52,12 +52,8 @@ Open:
   prints it in three runs and fails on it with `+peek_limit`
   (doc/testbench.rst, "Known misses").
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
-- A halo walk counts its halo copies in local cells as pairs, which the
-  specification's "Microarchitecture" section skips, so PAIRS of case
-  `queue_fill` is checked only as a lower bound (the testbench document,
-  "Known misses"), and events of one particle at one tick with a copy and a local
-  partner are an open case of the specification (doc/spec.rst, "Events at
-  one tick").
+- Events of one particle at one tick with a copy and a local partner are
+  an open case of the specification (doc/spec.rst, "Events at one tick").
 
 Closed in release-1.0: the rtl check, which failed close-4 after the
 global-route repair had swapped the inputs of 82 gates (one compare point
