@@ -89,7 +89,9 @@ Runs
        432 local particles and 72 approaching halo copies put 503 entries in the
        queue before the run; after the events up to time 8000, 380 particles are
        removed while the engine is stopped, their entries drain as stale heads,
-       and PARTICLES falls from 504 to 124. Then a queue
+       and PARTICLES falls from 504 to 124. One peeked cell crossing is
+       squashed after its owner's walk has started, and WALKS and PAIRS
+       must still equal the model's 319 and 4,733. Then a queue
        overflow: 432 resting local particles and 80 approaching halo copies fill
        the 512 entries with `run` = 0, four HALO_UPDATE messages push live
        entries out, and ERRORS must read 1. Commits must not start with the
@@ -214,8 +216,8 @@ first three cases a halo copy closes on it along x (B) and another along y
      - not read
 
 In the three conflict cases HEAD_TIME must be 0x0014f3, and WALKS and PAIRS
-are held to the model's figures exactly when SQUASHES is 0, because a
-conflicting head is neither committed nor dropped.
+must equal the model's figures, because a conflicting head is neither
+committed nor dropped.
 
 Against the release 1.0 RTL, which has no such rule, the run `halo` fails
 with 44 errors. These lines show each new check:
@@ -238,6 +240,39 @@ and exports there. `tick_mirror` passes on release 1.0, because it has no
 detection. Its purpose is to catch a false alarm in an engine that has
 one, and the model shows that without the mirror list it stops with
 `tick_conflict` at 6285.
+
+Walks and pairs
+---------------
+
+WALKS and PAIRS are checked exactly in every case but `epoch_capture`,
+after squashes and errors too, because the engine counts neither squashed
+walks nor squashed pairs (the interface specification, section "Ring").
+The release 1.0 RTL fails these checks in five runs. It counted squashed
+work, it counted the halo copies that a halo walk meets in local cells as
+pairs, and it kept the entries of halo walks more than `W` after `now`,
+which the specification's "Time window and counters" section forbids. The
+run `errors` failed on these lines:
+
+.. code-block:: text
+
+   ERROR: queue_fill: PAIRS 4752, expected 4733
+   ERROR: queue_fill: WALKS 322, expected 319
+
+The runs `physics`, `backpressure` and `reset_ring` failed on `mirror`
+(WALKS 33, PAIRS 96 against 29 and 87), `physics` also on `well_pair` and
+`dense`, and `halo` on `same_tick` (WALKS 9, PAIRS 24 against 8 and 21).
+Every other case now gives the model's figures, among them `queue_fill`
+(WALKS 319, PAIRS 4,733, one squash) and `workload` (WALKS 3,946, PAIRS
+166,651). The workload gives 127.70 cycles and 83.45 pairs per event.
+
+`epoch_capture` gives WALKS 86 and PAIRS 152 against the model's 85 and
+149, and only these lower bounds are checked. Its loads arrive back to
+back, and the load walk of particle 8 reads the cell of particle 9, which
+is listed after it. The interface specification leaves this order free
+(section "Requests that meet"), but the model walks each load before the
+next one. The extra entry (8, 9) is partner-stale once particle 9 has
+crossed a cell, so the engine drops it and walks particle 8 once more,
+with 3 pairs.
 
 Commit latency
 --------------
@@ -371,8 +406,7 @@ each the model's figure for the run with `run` = 1 (load walks excluded):
      - Check
    * - 8
      - pairs
-     - PAIRS equal when SQUASHES is 0 and no error other than
-       `tick_conflict` is expected, else at least
+     - PAIRS equal, and at least this in case `epoch_capture`
    * - 9
      - walks
      - WALKS, as PAIRS
@@ -479,27 +513,6 @@ the cycle after the head, each of its three runs failed on this line:
 .. code-block:: text
 
    ERROR: peek_latency 29 is above 28 cycles
-
-Known misses
-------------
-
-The RTL keeps the entry of a halo walk whose earliest event is more than
-`W` ticks after `now`, which the specification's "Time window and
-counters" section forbids. In case `queue_fill` (run `errors`) the model
-drops the result of six such walks, among them those of halo copies 500
-(0x56b5, walked at `now` 0) and 470 (0x6efe, walked at 0x1e7b). An entry
-that the RTL keeps and that reaches the head after its partner moved is
-dropped with a walk of its owner. The run has no squash, so its exact
-WALKS and PAIRS checks fail, on release 1.0 and on the RTL with the rule
-for events at one tick alike:
-
-.. code-block:: text
-
-   ERROR: queue_fill: PAIRS 4189, expected 4182
-   ERROR: queue_fill: WALKS 302, expected 300
-
-An RTL that drops these results gives the model's PAIRS 4,182 and WALKS
-300, and the run passes.
 
 The ring test checks CYCLES after a run started by a write of 0x0009
 (clear and run) and after a clear while running, and both read every `clk`

@@ -504,6 +504,22 @@ case for the mirror exception:
 The conflict time, owner and partner that each case must latch are in the
 testbench document, section "Cases at one tick".
 
+The case `queue_fill` gave the model's events, states and exports with
+the release 1.0 RTL, but WALKS 322 and PAIRS 4,752 against the model's 319
+and 4,733. Two halo copies kept entries more than `W` after `now`, which
+the specification's "Time window and counters" section forbids, and each
+cost a partner-stale drop and a walk. The prediction unit now drops a halo
+walk's result beyond the window. The one squashed walk had counted itself
+and its first 7 pairs, and halo walks counted 11 pairs with halo copies
+that lie in local cells. A probe of the run showed that none of those 11
+pairs gave a candidate, because the prediction unit gives a copy met by a
+halo walk no event, so no entry differed from the model. WALKS and PAIRS
+now count a tagged walk or pair only at its confirmation, and PAIRS skips
+those copies. The case gives the model's 319 and 4,733, and so do
+`same_tick`, `well_pair`, `mirror` and `dense`, which had been held only
+to lower bounds after their squashes. The bench now holds WALKS and PAIRS
+exactly in every case but `epoch_capture` (see the testbench document).
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

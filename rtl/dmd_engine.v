@@ -542,6 +542,8 @@ module dmd_engine #(
         .spec_confirm         (spec_confirm),
         .window_log2          (window_log2),
         .now                  (now),
+        .fwd_valid            (fwd_valid),
+        .fwd_time_a           (fwd_time_a),
         .core2_table          (core2_table),
         .well2_table          (well2_table),
         .pr_valid             (pr_valid),

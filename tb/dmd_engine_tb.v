@@ -989,8 +989,11 @@ module dmd_engine_tb;
         $display("[%0t]   WALKS %0d SQUASHES %0d STALE_DROPS %0d QUEUE_PEAK %0d PARTICLES %0d MAX_EPOCH_COUNT %0d NOW %06h",
                  $time, walks, squashes, stale, peak, particles, epoch, now);
 
-        // Squashed walks and their pairs may count too, and so may those of an error stop other than a conflict
-        if (squashes == 0 && meta[7][3:0] == 4'd0) begin
+        // Hold walks and pairs to the model. In epoch_capture a load walk
+        // reads the cell of a particle loaded after it, which the order of
+        // cell reads and list updates allows, and the extra entry costs a
+        // stale walk, so that case keeps lower bounds.
+        if (name != "epoch_capture") begin
             if (case_pairs != meta[8])
                 fail($sformatf("%s: PAIRS %0d, expected %0d", name, case_pairs, meta[8]));
             if (walks != meta[9])

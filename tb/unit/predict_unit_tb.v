@@ -26,6 +26,7 @@ module predict_unit_tb;
     reg          pr_last;
     reg          pr_tag;
     reg          pr_halo_walk;
+    reg  [23:0]  now;
 
     wire         res_valid;
     wire         res_event;
@@ -46,6 +47,8 @@ module predict_unit_tb;
         .spec_confirm        (spec_confirm),
         .window_log2         (window_log2),
         .now                 (now),
+        .fwd_valid           (1'b0),
+        .fwd_time_a          (32'd0),
         .core2_table         (core2_table),
         .well2_table         (well2_table),
         .pr_valid            (pr_valid),
@@ -210,6 +213,7 @@ module predict_unit_tb;
         pr_last = 1'b0;
         pr_tag = 1'b0;
         pr_halo_walk = 1'b0;
+        now = 24'd0;
         pr_i = 9'd0;
         pr_j = 9'd0;
         pr_state = 128'd0;

@@ -48,11 +48,8 @@ Open:
   43.8 GB, runs/close-1.rst); the rest is not found. It is on the pending
   list.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
-- The RTL keeps halo-walk entries beyond the window, against the
-  specification's "Time window and counters" (doc/testbench.rst, "Known
-  misses"), and events of one particle at one tick with a copy and a local
-  partner are an open case of the specification (doc/spec.rst, "Events at
-  one tick").
+- Events of one particle at one tick with a copy and a local partner are
+  an open case of the specification (doc/spec.rst, "Events at one tick").
 
 Closed in release-1.0: the rtl check, which failed close-4 after the
 global-route repair had swapped the inputs of 82 gates (one compare point
