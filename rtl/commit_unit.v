@@ -24,6 +24,8 @@ module commit_unit (
     output reg  [15:0]  count_squashes,
     output reg  [15:0]  count_stale_drops,
     output reg  [7:0]   max_commit_latency,
+    output reg  [9:0]   max_commit_span,
+    output reg  [9:0]   max_decision_wait,
     output reg  [3:0]   max_epoch_count,
     output wire         spec_squash,
     output wire         spec_confirm,
@@ -1107,6 +1109,44 @@ module commit_unit (
     assign drop_count  = drop_pop;
     assign cycle_count = run && !stopped && !any_error;
 
+    // Span of the open peek, from the head read to the pop, and its wait at
+    // the decision point. A cycle in the confirmation wait after its first
+    // is counted as waiting, so the first stands for the decision. The count
+    // of such cycles equals the count of held ones, because the wait of a
+    // peek that is popped ends with its confirming cycle.
+    reg       confirm_waited;
+    reg [9:0] span_count;
+    reg [9:0] wait_count;
+
+    wire peek_step;
+    wire wait_step;
+
+    assign peek_step = (state == S_PEEK_WAIT) || (state == S_PEEK_CHECK) || peek_open ||
+                       (state == S_WRITE_OWNER) || (state == S_WRITE_PARTNER);
+    assign wait_step = (state == S_CONFIRM_WAIT) && confirm_waited;
+
+    always @(posedge clk) begin
+        if (clear || bist_running) begin
+            confirm_waited <= 1'b0;
+            span_count     <= 10'd0;
+            wait_count     <= 10'd0;
+        end else begin
+            confirm_waited <= (state == S_CONFIRM_WAIT);
+
+            // Start with the head read and the partner read
+            if (state == S_PEEK_PARTNER) begin
+                span_count <= 10'd2;
+                wait_count <= 10'd0;
+            end else if (wait_step) begin
+                if (wait_count != 10'h3ff)
+                    wait_count <= wait_count + 10'd1;
+            end else if (peek_step) begin
+                if (span_count != 10'h3ff)
+                    span_count <= span_count + 10'd1;
+            end
+        end
+    end
+
     // Register the counted events, which come late from the sequencer, so
     // that each counter shows an event one cycle after it
     reg event_counted;
@@ -1208,6 +1248,8 @@ module commit_unit (
             count_squashes     <= 16'd0;
             count_stale_drops  <= 16'd0;
             max_commit_latency <= 8'd0;
+            max_commit_span    <= 10'd0;
+            max_decision_wait  <= 10'd0;
             max_epoch_count    <= 4'd0;
         end else begin
             if (event_counted && !events_plus[32])
@@ -1224,6 +1266,11 @@ module commit_unit (
             // The pop shares its cycle with the last state write, one cycle of latency
             if (run && commit_pop && (max_commit_latency == 8'd0))
                 max_commit_latency <= 8'd1;
+            // Compare in the cycle after the pop, in which both counts have stopped
+            if (event_counted && (span_count > max_commit_span))
+                max_commit_span <= span_count;
+            if (event_counted && (wait_count > max_decision_wait))
+                max_decision_wait <= wait_count;
             if (run && (commit_write || request_write) && (epoch_written > max_epoch_count))
                 max_epoch_count <= epoch_written;
         end

@@ -71,6 +71,8 @@ module dmd_engine #(
     wire [15:0] count_squashes;
     wire [15:0] count_stale_drops;
     wire [7:0]  max_commit_latency;
+    wire [9:0]  max_commit_span;
+    wire [9:0]  max_decision_wait;
     wire [9:0]  queue_peak;
     wire [9:0]  particle_count;
     wire [3:0]  max_epoch_count;
@@ -264,6 +266,8 @@ module dmd_engine #(
         .count_squashes     (count_squashes),
         .count_stale_drops  (count_stale_drops),
         .max_commit_latency (max_commit_latency),
+        .max_commit_span    (max_commit_span),
+        .max_decision_wait  (max_decision_wait),
         .queue_peak         (queue_peak),
         .particle_count     (particle_count),
         .max_epoch_count    (max_epoch_count),
@@ -349,6 +353,8 @@ module dmd_engine #(
         .count_squashes     (count_squashes),
         .count_stale_drops  (count_stale_drops),
         .max_commit_latency (max_commit_latency),
+        .max_commit_span    (max_commit_span),
+        .max_decision_wait  (max_decision_wait),
         .max_epoch_count    (max_epoch_count),
         .spec_squash        (spec_squash),
         .spec_confirm       (spec_confirm),

@@ -36,6 +36,8 @@ module ring_core_registers #(
     input  wire [15:0]       count_squashes,
     input  wire [15:0]       count_stale_drops,
     input  wire [7:0]        max_commit_latency,
+    input  wire [9:0]        max_commit_span,
+    input  wire [9:0]        max_decision_wait,
     input  wire [9:0]        queue_peak,
     input  wire [9:0]        particle_count,
     input  wire [3:0]        max_epoch_count,
@@ -238,6 +240,8 @@ module ring_core_registers #(
             8'h2d: read_word = {12'd0, max_epoch_count};
             8'h2e: read_word = now[15:0];
             8'h2f: read_word = {8'd0, now[23:16]};
+            8'h30: read_word = {6'd0, max_commit_span};
+            8'h31: read_word = {6'd0, max_decision_wait};
             default: read_word = table_range ? table_word : 16'd0;
         endcase
     end

@@ -46,20 +46,31 @@ module dmd_engine_clocking_tb;
         .address  (addr_in)
     );
 
-    // Take the pop and the peek steps from the commit unit. A flat netlist
-    // has no commit_unit, so the probe is left out there and the bench
-    // reads MAX_COMMIT_LATENCY in place of the measurement.
+    // Take the pop, the peek steps and the walk traffic from the commit
+    // unit. A flat netlist has no commit_unit, so the probe is left out there
+    // and the bench reads the registers in place of the measurement.
     bind commit_unit commit_probe u_commit_probe (
-        .clk            (clk),
-        .clear          (clear || bist_running),
-        .counters_clear (clear || clear_counters),
-        .run            (run),
-        .commit_pop     (commit_pop),
-        .owner_id       (owner_id),
-        .partner_id     (partner_id),
-        .sequencer_idle (state == S_IDLE),
-        .datapath_start (datapath_start),
-        .datapath_done  (datapath_done)
+        .clk              (clk),
+        .clear            (clear || bist_running),
+        .counters_clear   (clear || clear_counters),
+        .run              (run),
+        .commit_pop       (commit_pop),
+        .owner_id         (owner_id),
+        .partner_id       (partner_id),
+        .sequencer_idle   (state == S_IDLE),
+        .datapath_start   (datapath_start),
+        .datapath_done    (datapath_done),
+        .walk_valid       (walk_valid),
+        .walk_ready       (walk_ready),
+        .walk_tag         (walk_tag),
+        .ins_done         (ins_done),
+        .walker_empty     (walker_empty),
+        .walker_empty_tag (walker_empty_tag),
+        .min_empty        (min_empty),
+        .min_empty_tag    (min_empty_tag),
+        .queue_idle       (queue_idle),
+        .spec_confirm     (spec_confirm),
+        .spec_squash      (spec_squash)
     );
 
     // Hold the gates open in reset and for the synchronizer's release

@@ -29,6 +29,8 @@ module dmd_engine_tb;
     localparam [7:0] PARTICLES          = 8'h2C;
     localparam [7:0] MAX_EPOCH_COUNT    = 8'h2D;
     localparam [7:0] NOW                = 8'h2E;
+    localparam [7:0] MAX_COMMIT_SPAN    = 8'h30;
+    localparam [7:0] MAX_DECISION_WAIT  = 8'h31;
 
     // Ring commands
     localparam [1:0] RING_NONE     = 2'd0;
@@ -760,9 +762,28 @@ module dmd_engine_tb;
     endtask
 
     reg [15:0] max_latency = 16'd0;
+    reg [15:0] max_span = 16'd0;
+    reg [15:0] max_wait = 16'd0;
 
     task automatic note_latency();
         reg [15:0] value;
+        reg [15:0] span;
+        reg [15:0] waited;
+
+        // Hold the span registers to the probe's own spans since the last clear
+        core_read(MAX_COMMIT_SPAN, span);
+        core_read(MAX_DECISION_WAIT, waited);
+        if (span > max_span)
+            max_span = span;
+        if (waited > max_wait)
+            max_wait = waited;
+        if (commit_timing::probe_bound && span != 16'(commit_timing::span_most_since_clear))
+            fail($sformatf("MAX_COMMIT_SPAN %0d, but %0d cycles measured from the head read to the state banks since the last clear",
+                           span, commit_timing::span_most_since_clear));
+        if (commit_timing::probe_bound && waited != 16'(commit_timing::wait_most_since_clear))
+            fail($sformatf("MAX_DECISION_WAIT %0d, but %0d held decision cycles measured since the last clear",
+                           waited, commit_timing::wait_most_since_clear));
+
         core_read(MAX_COMMIT_LATENCY, value);
         if (value > max_latency)
             max_latency = value;
@@ -787,6 +808,23 @@ module dmd_engine_tb;
         if (commit_timing::open && (commit_timing::owner_waiting || commit_timing::partner_waiting))
             fail($sformatf("no state write of particle %0d or %0d after its pop at %0t",
                            commit_timing::open_owner, commit_timing::open_partner, commit_timing::open_edge));
+
+        // The head read to the write-back is a listed miss, so only +commit_span_limit fails on it
+        if (!commit_timing::probe_bound || commit_timing::commits == 0) begin
+            $display("[%0t] no commit timed from its head read, so commit_span and decision_wait are read from the registers", $time);
+            $display("FIGURE commit_span %0d", max_span);
+            $display("FIGURE decision_wait %0d", max_wait);
+        end else begin
+            $display("[%0t] %0d commits timed from the head read to the last state write, less the decision wait", $time,
+                     commit_timing::commits);
+            $display("FIGURE commit_span %0d", commit_timing::span_most);
+            $display("FIGURE decision_wait %0d", commit_timing::wait_most);
+            if (commit_timing::span_most > 28 && $test$plusargs("commit_span_limit"))
+                fail($sformatf("commit_span %0d is above 28 cycles", commit_timing::span_most));
+            else if (commit_timing::span_most > 28)
+                $display("[%0t] commit_span %0d is above the requirement's 28 cycles, a listed miss, not failed without +commit_span_limit",
+                         $time, commit_timing::span_most);
+        end
 
         if (!commit_timing::probe_bound || commit_timing::peeks == 0) begin
             $display("[%0t] no peek timed, so peek_latency is not measured", $time);
@@ -1220,6 +1258,12 @@ module dmd_engine_tb;
             fail($sformatf("cycles_per_event %0.2f is above 128", cycles_per_event));
         if (pairs_per_event < 76.0)
             fail($sformatf("pairs_per_event %0.2f is below 76", pairs_per_event));
+
+        // Clear the counters and see the three largest spans cleared
+        core_write(CONTROL, 16'h0008);
+        core_expect(MAX_COMMIT_LATENCY, 16'd0, 16'hffff, "MAX_COMMIT_LATENCY after a counter clear");
+        core_expect(MAX_COMMIT_SPAN, 16'd0, 16'hffff, "MAX_COMMIT_SPAN after a counter clear");
+        core_expect(MAX_DECISION_WAIT, 16'd0, 16'hffff, "MAX_DECISION_WAIT after a counter clear");
     endtask
 
     task automatic test_physics();
@@ -1924,7 +1968,7 @@ module dmd_engine_tb;
             fatal("ring reset is not at its minimum length");
     endtask
 
-    // Read every core register address up to NOW against its reset value
+    // Read every core register address up to MAX_DECISION_WAIT against its reset value
     task automatic expect_reset_values(input [15:0] particles, input string what);
         integer address;
         reg [15:0] value;
@@ -1932,7 +1976,7 @@ module dmd_engine_tb;
         reg [15:0] mask;
         integer wrong;
         wrong = 0;
-        for (address = 0; address < 8'h30 + rolled; address = address + 1) begin
+        for (address = 0; address < 8'h32 + rolled; address = address + 1) begin
             expected = 16'd0;
             mask = 16'hffff;
             case (8'(address))
@@ -2361,7 +2405,7 @@ module dmd_engine_tb;
         core_expect(BIST_FAIL + 8'd1, 16'd0, 16'h003f, "BIST_FAIL reset value");
         for (address = 8'h08; address < 8'h1a + rolled; address = address + 1)
             core_expect(8'(address), 16'd0, 16'hffff, "interaction table reset value");
-        for (address = 8'h20; address < 8'h30 + rolled; address = address + 1)
+        for (address = 8'h20; address < 8'h32 + rolled; address = address + 1)
             core_expect(8'(address), 16'd0, 16'hffff, "counter reset value");
         ring_read(RING_STATUS, value);
         if (value[0] !== 1'b0 || value[3:2] !== 2'b00)
