@@ -405,10 +405,22 @@ between requests to one engine.
      - r
      - 0
      - current time, low 16 and high 8 bits
+   * - 0x30
+     - MAX_COMMIT_SPAN
+     - r
+     - 0
+     - most cycles from the head read of a committed peek to its velocity write-back, less its decision wait
+   * - 0x31
+     - MAX_DECISION_WAIT
+     - r
+     - 0
+     - most cycles that one committed peek waited at its decision for walks started before it
 
 Counters count only while CONTROL.run is 1 and stop at their largest value.
 EVENTS, CYCLES, WALKS, SQUASHES, STALE_DROPS and PAIRS show an event one
-cycle after it.
+cycle after it. MAX_COMMIT_SPAN and MAX_DECISION_WAIT are 10 bits wide,
+stop at 1023 and take a commit in the cycle after its pop. The
+specification's "Event cycle" section defines both spans.
 Read them with run = 0 for a consistent set. The BIST fail bits are ordered
 state bank 0, state bank 1, time bank 0, time bank 1, cell bank 0, cell
 bank 1, then queue nodes 0 to 15.

@@ -384,6 +384,29 @@ the square root of a well event. Each span counts the cycle of its first
 event and the cycle of its last, so a write-back in the pop's own cycle
 takes one cycle.
 
+Two more spans of a committed event are measured, and neither is bounded.
+The commit span runs from the head read of a peek that is popped to its
+velocity write-back, which is the later of the event's two state writes.
+That is the partner's write, which shares its cycle with the pop, or the
+owner's write for a cell crossing, which has no partner. The commit span
+leaves out the decision wait, which is reported on its own. A cycle of
+decision wait is one in which the new states are in the commit registers,
+both walks of the peek have been requested, and the confirmation is held
+only because walks started before the peek have not all inserted their
+entries. A waiting halo update never holds the decision, because an
+earlier update squashes the peek and a later one waits for the commit. A
+squashed peek counts toward neither span.
+
+The shortest commit span is 37 cycles: 28 to the new states, one in which
+the sequencer takes them, two walk requests, the decision, three cycles
+that read both counters again and compare them, and the two writes. A walk
+request that waits for room among the walks in flight, or for the walker,
+lengthens the commit span and not the decision wait. If you read the requirement's 28 cycles of commit latency as this span, it
+is missed by 9 cycles. The datapath alone takes the 28 cycles, so the span
+cannot meet them while the walks, the confirmation and the write-back
+follow the new states. The requirement is taken here as the span from the
+pop, which is met.
+
 A halo update is never written while a peek is open, so a waiting update
 that is earlier than the peeked event squashes the peek, and the update is
 then applied at the next decision point. An update at the peeked event's

@@ -42,8 +42,10 @@ Runs
        to HEAD_TIME over EVENTS) and `pairs_per_event` (PAIRS over EVENTS).
        Fails above 128 cycles per event, below 76 pairs per event, or when
        the CYCLES register differs from the bench count by more than 3% plus
-       100 cycles. Like every run, it also prints `commit_latency` (see
-       Commit latency).
+       100 cycles. Like every run, it also prints `commit_latency`,
+       `commit_span` and `decision_wait` (see Commit latency). A counter
+       clear afterwards must leave MAX_COMMIT_LATENCY, MAX_COMMIT_SPAN and
+       MAX_DECISION_WAIT at 0.
        `mesh_out_ready` stays high, so this run is the activity for power.
    * - `+test=physics`
      - Cases `core_pair`, `well_pair`, `mirror`, `halo_meet`, `horizon`,
@@ -126,7 +128,7 @@ Runs
        during 64 LOADs, after which the ring registers must read 0 and the
        core must keep its reset values and every loaded particle, and the
        core reset after random inputs into a committing engine, after which
-       every core register from 0x00 to 0x2F must read its reset value, all
+       every core register from 0x00 to 0x31 must read its reset value, all
        512 time words must read 0, CORE_WADDR must keep its value, and one
        resting particle must walk alone (WALKS 1, PAIRS 1) and report its
        placeholder at 0x004000. Then 76 resets swept across a core register write
@@ -171,13 +173,16 @@ Commit latency
 
 The specification bounds two spans of an event at 28 cycles each: from the
 pop to the velocity write-back, and the computation of a peek, from the head
-read to the new states. Neither span starts at a port or a macro pin, so
-both are measured in the macro clocking bench (below). A probe bound into
-`commit_unit` (`commit_probe` in `tb/commit_timing_monitor.v`) sees the pop
-and the datapath, and a monitor on each state bank (`state_write_monitor`)
-notes every write of a particle's state word at the macro pins. A span
-counts the cycle of its first event and the cycle of its last, so a pop and
-a write in the same cycle give one cycle.
+read to the new states. It also defines two spans that are measured and
+not bounded, the commit span from the head read to the velocity write-back
+and the decision wait that the commit span leaves out. No span starts at a
+port or a macro pin, so all are measured in the macro clocking bench
+(below). A probe bound into `commit_unit` (`commit_probe` in
+`tb/commit_timing_monitor.v`) sees the pop, the datapath and the walk
+traffic, and a monitor on each state bank (`state_write_monitor`) notes
+every write of a particle's state word at the macro pins. A span counts the
+cycle of its first event and the cycle of its last, so a pop and a write in
+the same cycle give one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +206,18 @@ a write in the same cycle give one cycle.
        into the commit registers and raises `done`
      - fails above 28 with `+peek_limit`, which every run of the macro
        clocking bench has
+   * - `commit_span`
+     - the head read of the peek that the pop commits
+     - the same last state write as `commit_latency`, less the peek's
+       `decision_wait`
+     - fails when MAX_COMMIT_SPAN differs from the largest span since the
+       last clear, and above 28 only with `+commit_span_limit`
+   * - `decision_wait`
+     - the cycle after the peek's last walk request is accepted
+     - the cycle before the pop. Only cycles in which a walk started before
+       the head read has not ended, or the queue is busy, are counted.
+     - fails when MAX_DECISION_WAIT differs from the largest wait since
+       the last clear
 
 Each figure is the largest span over every commit or peek of the run. A
 peek that a squash restarts before `done` is not counted. The commit unit
@@ -208,6 +225,15 @@ reads the owner in the idle cycle in which it takes the head entry, and
 starts the datapath in the next cycle, with the partner's read. The probe
 takes the cycle before the datapath's start as the head read and fails the
 run if that cycle was not idle.
+
+The probe keeps its own count of the walks in flight from the walk request
+handshake and the end of each walk (`ins_done` and the empty pulses of the
+walker and the running minimum), by speculation tag. A confirmation turns
+the peek's own walks into earlier walks of the next peek, and a squash
+drops them. A walk's end is counted in the cycle after its pulse, as the
+commit unit counts it. The registers are compared with the probe's largest
+spans since the last clear at the end of every case and of the run, so a
+register that is off by one cycle fails the run.
 
 The pop is not taken from the queue's macros. Node 0's register file shows
 a pop one cycle later as a read of the next slot, but the first step of an
@@ -220,21 +246,29 @@ in the same way as a commit.
    * - Run (macro clocking bench)
      - Commits timed
      - `commit_latency`
+     - `commit_span`
+     - `decision_wait`
      - Peeks timed
      - `peek_latency`
    * - `+test=bist +peek_limit`
      - 1
      - 1
+     - 37
+     - 0
      - 3
      - 28
    * - `+test=workload +peek_limit`
      - 1,997
      - 1
+     - 37
+     - 165
      - 2,460
      - 28
    * - `+test=physics +peek_limit`
      - 528
      - 1
+     - 37
+     - 83
      - 607
      - 28
 
@@ -242,12 +276,14 @@ The RTL writes the owner in the cycle before the pop and the partner in the
 pop's cycle, so every commit takes one cycle, and MAX_COMMIT_LATENCY, which
 is set to 1 at the first pop after a clear, agrees with it. The datapath
 loads the new states in the 28th cycle from the head read, so every peek
-takes 28 cycles. The physics run covers the square root of well events in
-the cases `well_pair` and `dense` and in its last well capture. The halo
-run is not part of the clocking bench.
+takes 28 cycles. Every commit span is the shortest, 37 cycles, so no walk
+request of a peek waited in these runs. The physics run covers the square
+root of well events in the cases `well_pair` and `dense` and in its last
+well capture. The halo run is not part of the clocking bench.
 
 The engine bench alone cannot see inside the design, so it prints the
-largest MAX_COMMIT_LATENCY read in the run as `commit_latency` and prints
+largest MAX_COMMIT_LATENCY, MAX_COMMIT_SPAN and MAX_DECISION_WAIT read in
+the run as `commit_latency`, `commit_span` and `decision_wait`, and prints
 no `peek_latency`. The sign-off tool reads its figures from that bench
 only, so `bench_max_commit_latency` rests on the register, which the
 clocking bench holds to the measurement. A flat netlist has no
@@ -403,6 +439,27 @@ the cycle after the head, each of its three runs failed on this line:
 
 Known misses
 ------------
+
+The commit span is 37 cycles, which is above the requirement's 28 cycles
+of commit latency if you read them from the head read to the velocity
+write-back (the specification's "Event cycle" section). The clocking bench
+prints a line that says so in each run and fails on it only with
+`+commit_span_limit`, so that its other checks still gate every change.
+With that plusarg the run `bist` fails on this line:
+
+.. code-block:: text
+
+   ERROR: commit_span 37 is above 28 cycles
+
+The register checks were seen to fail on three designs. The release 1.0
+RTL has no MAX_COMMIT_SPAN, and every clocking run failed on lines such as
+``MAX_COMMIT_SPAN 0, but 38 cycles measured from the head read to the state
+banks since the last clear``. A commit unit that also counted the decision
+cycle as waiting failed every run with ``MAX_COMMIT_SPAN 36, but 37 cycles
+measured`` and ``MAX_DECISION_WAIT 166, but 165 held decision cycles
+measured``. One whose counter clear left both registers alone failed the
+run `workload` with ``MAX_COMMIT_SPAN after a counter clear: core register
+30 reads 0025, expected 0000``.
 
 The RTL keeps the entry of a halo walk whose earliest event is more than
 `W` ticks after `now`, which the specification's "Time window and

@@ -47,6 +47,14 @@ Open:
   rail grid's dense V1 cuts were the first cause (route-2 peaked at
   43.8 GB, runs/close-1.rst); the rest is not found. It is on the pending
   list.
+- Read from the head read of the peek to the velocity write-back, and
+  without the wait for earlier walks at the decision, every commit takes
+  37 cycles, above the requirement's 28. The datapath alone takes 28
+  cycles to the new states, and the walk requests, the decision, the
+  counter re-read and the two writes follow it. The sign-off figure stays
+  the span from the pop, which is 1 cycle. The specification's "Event
+  cycle" section defines both spans, and the clocking bench fails on the
+  longer one only with `+commit_span_limit`. It is on the pending list.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
 - The RTL keeps halo-walk entries beyond the window, against the
   specification's "Time window and counters" (doc/testbench.rst, "Known
@@ -68,7 +76,7 @@ signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
 |---|---|---|---|
 | Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, release sign-off |
 | Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, release sign-off |
-| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees | bench runs `bist`, `workload` and `physics` under the macro clocking bench, commit 5ad169e |
+| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees. Read from the head read, **37 cycles** in every commit (`commit_span`, MAX_COMMIT_SPAN agrees), besides a decision wait of at most 0, 165 and 83 cycles in the three runs (`decision_wait`, MAX_DECISION_WAIT agrees) | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit e887711 |
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 28 cycles in every peek | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit 03af64b |
 | Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` (same placement as release-1.0) |
 | Core clock after routing | 1.111 ns | setup +17.2 ps at SS in every mode (99,202 timed endpoints) | release sign-off |
