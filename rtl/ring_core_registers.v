@@ -39,6 +39,8 @@ module ring_core_registers #(
     input  wire [15:0]       count_squashes,
     input  wire [15:0]       count_stale_drops,
     input  wire [7:0]        max_commit_latency,
+    input  wire [9:0]        max_commit_span,
+    input  wire [9:0]        max_decision_wait,
     input  wire [9:0]        queue_peak,
     input  wire [9:0]        particle_count,
     input  wire [3:0]        max_epoch_count,
@@ -241,6 +243,8 @@ module ring_core_registers #(
             8'h2d: read_word = {12'd0, max_epoch_count};
             8'h2e: read_word = now[15:0];
             8'h2f: read_word = {8'd0, now[23:16]};
+            8'h30: read_word = {6'd0, max_commit_span};
+            8'h31: read_word = {6'd0, max_decision_wait};
             8'h34: read_word = conflict_time[15:0];
             8'h35: read_word = {8'd0, conflict_time[23:16]};
             8'h36: read_word = {7'd0, conflict_owner};
