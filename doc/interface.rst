@@ -232,7 +232,10 @@ Requests that meet
   being confirmed returns the state after that event.
 * At the banks, commit and mesh accesses come before prediction reads, and
   a prediction read waits. The order between the walker's cell reads and a
-  cell-list update is free, because the update's walk follows it.
+  cell-list update of a load or a halo update is free, because the
+  update's walk follows it. A commit's move of a particle between two cell
+  lists waits until the walker is idle, because the walks of the committed
+  pair start before it and must find the particle in one of the two cells.
 * A ring write of a core register takes effect between two cycles of the
   engine. Writing the interaction table or `WINDOW_LOG2` while `run` is 1
   is allowed but gives undefined events until every particle is walked

@@ -810,8 +810,13 @@ module commit_unit (
                 end
 
                 // Cell list read-modify-write
+                // Hold a pair event's move until its walks have read every
+                // cell. A walk that read the new cell before the insert and
+                // the old one after the remove would miss the particle.
                 S_CELL_START: begin
-                    if (cell_remove)
+                    if (cell_remove && cell_insert && !crossing && !walker_idle)
+                        state <= S_CELL_START;
+                    else if (cell_remove)
                         state <= S_CELL_READ_OLD;
                     else if (cell_insert)
                         state <= S_CELL_READ_NEW;
