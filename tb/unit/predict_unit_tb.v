@@ -26,7 +26,6 @@ module predict_unit_tb;
     reg          pr_last;
     reg          pr_tag;
     reg          pr_halo_walk;
-    reg  [23:0]  now;
 
     wire         res_valid;
     wire         res_event;
@@ -90,12 +89,16 @@ module predict_unit_tb;
     reg [3:0]  expect_partner_counter [0:63];
     reg        expect_last     [0:63];
     reg        expect_shared   [0:63];
+    reg        expect_halo_walk [0:63];
+    reg        event_wanted;
+    reg [23:0] window_margin;
     reg [23:0] now_history     [0:63];
 
     reg [3:0] walk_counter;
     reg       walk_halo;
     reg [23:0] time_wanted;
     integer clamps;
+    integer window_drops;
     integer shared_results;
     integer now_seed;
     reg     now_below;
@@ -143,6 +146,12 @@ module predict_unit_tb;
             time_wanted = expect_time[index];
             if (expect_event[index] && earlier(time_wanted, now_history[(cycle + 63) % 64]))
                 time_wanted = now_history[(cycle + 63) % 64];
+
+            // Drop a halo walk's event more than a window after now as
+            // driven two cycles before this check
+            window_margin = now_history[(cycle + 62) % 64] + ((window_log2 >= 5'd16) ? 24'h10000 : (24'd1 << window_log2)) -
+                            expect_time[index];
+            event_wanted = expect_event[index] & ~(expect_halo_walk[index] & window_margin[23]);
             if (expect_item[index] !== 1'b1) begin
                 if (res_valid !== 1'b0) begin
                     errors = errors + 1;
@@ -156,7 +165,7 @@ module predict_unit_tb;
                 end
             end else begin
                 results = results + 1;
-                if (res_valid !== 1'b1 || res_event !== expect_event[index] || res_time !== time_wanted ||
+                if (res_valid !== 1'b1 || res_event !== event_wanted || res_time !== time_wanted ||
                     res_shared !== expect_shared[index] ||
                     res_owner !== expect_owner[index] || res_partner !== expect_partner[index] ||
                     res_owner_counter !== expect_owner_counter[index] || res_partner_counter !== expect_partner_counter[index] ||
@@ -167,12 +176,13 @@ module predict_unit_tb;
                                  cycle, res_valid, res_event, res_time, res_owner, res_partner,
                                  res_owner_counter, res_partner_counter, res_shared, res_last, res_tag);
                         $display("cycle %0d: want valid 1 event %b time %06h owner %0d partner %0d counters %h %h shared %b last %b tag %b (vector line %0d)",
-                                 cycle, expect_event[index], time_wanted, expect_owner[index], expect_partner[index],
+                                 cycle, event_wanted, time_wanted, expect_owner[index], expect_partner[index],
                                  expect_owner_counter[index], expect_partner_counter[index], expect_shared[index],
                                  expect_last[index], expect_tag[index], cycle - LATENCY);
                     end
                 end else begin
-                    events = events + expect_event[index];
+                    events = events + event_wanted;
+                    window_drops = window_drops + (expect_event[index] & ~event_wanted);
                     tagged_results = tagged_results + expect_tag[index];
                     shared_results = shared_results + expect_shared[index];
                     if (expect_event[index] && time_wanted != expect_time[index])
@@ -213,7 +223,6 @@ module predict_unit_tb;
         pr_last = 1'b0;
         pr_tag = 1'b0;
         pr_halo_walk = 1'b0;
-        now = 24'd0;
         pr_i = 9'd0;
         pr_j = 9'd0;
         pr_state = 128'd0;
@@ -224,6 +233,7 @@ module predict_unit_tb;
         now_below = $test$plusargs("now_below");
         walk_halo = 1'b0;
         clamps = 0;
+        window_drops = 0;
         shared_results = 0;
         core2_table = 78'd0;
         well2_table = 78'd0;
@@ -305,6 +315,7 @@ module predict_unit_tb;
             expect_partner_counter[slot] = pr_self ? walk_counter : pr_time[3:0];
             expect_last[slot] = pr_last;
             expect_shared[slot] = walk_halo | (pr_state[3] & ~pr_self);
+            expect_halo_walk[slot] = pr_halo_walk;
 
             // Apply squash and confirm to every item in flight
             for (back = 0; back < LATENCY && back <= cycle; back = back + 1) begin
@@ -331,9 +342,9 @@ module predict_unit_tb;
             cycle = cycle + 1;
         end
 
-        $display("predict_unit_tb: %0d results (%0d events, %0d tagged_results, %0d shared, %0d raised to now), %0d squashed, %0d errors",
-                 results, events, tagged_results, shared_results, clamps, squashed, errors);
-        if (errors == 0 && results > 0 && clamps > 0 && shared_results > 0) begin
+        $display("predict_unit_tb: %0d results (%0d events, %0d tagged_results, %0d shared, %0d raised to now, %0d beyond the window), %0d squashed, %0d errors",
+                 results, events, tagged_results, shared_results, clamps, window_drops, squashed, errors);
+        if (errors == 0 && results > 0 && clamps > 0 && shared_results > 0 && window_drops > 0) begin
             $display("PASS");
         end else begin
             $display("FAIL");
