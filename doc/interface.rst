@@ -329,7 +329,7 @@ between requests to one engine.
      - ERRORS
      - r
      - 0
-     - bit 0 queue_overflow, bit 1 cell_overflow, bit 2 store_full, bit 3 counter_alias
+     - bit 0 queue_overflow, bit 1 cell_overflow, bit 2 store_full, bit 3 counter_alias, bit 4 tick_conflict
    * - 0x04, 0x05
      - BIST_FAIL
      - r
@@ -405,6 +405,25 @@ between requests to one engine.
      - r
      - 0
      - current time, low 16 and high 8 bits
+   * - 0x34, 0x35
+     - CONFLICT_TIME
+     - r
+     - 0
+     - event time of the head that set tick_conflict, low 16 and high 8 bits
+   * - 0x36
+     - CONFLICT_OWNER
+     - r
+     - 0
+     - owner ID of that head
+   * - 0x37
+     - CONFLICT_PARTNER
+     - r
+     - 0
+     - partner ID of that head
+
+The CONFLICT registers are written when tick_conflict is set, and
+CONTROL.clear_errors clears them with the errors. Because every error
+stops commits, they hold the first conflict since the last clear.
 
 Counters count only while CONTROL.run is 1 and stop at their largest value.
 EVENTS, CYCLES, WALKS, SQUASHES, STALE_DROPS and PAIRS show an event one

@@ -114,17 +114,22 @@ it gives one result, in order:
    * - `res_event`
      - the pair has an event (always 1 for a self pair)
    * - `res_time[23:0]`
-     - event time
+     - event time, raised to `now` when earlier
    * - `res_owner`, `res_partner`
      - walked particle and partner
    * - `res_owner_counter`, `res_partner_counter`
      - event counters (time word bits 3:0) as read
+   * - `res_shared`
+     - the walked particle or the partner is a halo copy (state word bit 3 as read); 0 for a self pair
    * - `res_last`, `res_tag`
      - as the item's
 
 The running minimum emits the earliest event of each walk after its last
 result, as a queue entry on `ins_valid`, `ins_ready`, with its time raised
-to `now` when earlier. A tagged entry is held until `spec_confirm` or
+to `now` when earlier. Because the results are already raised, it compares
+the times that it will emit. At an equal time a shared result replaces a
+local minimum, and a shared result equal to a shared minimum sets the
+entry's tie bit. Otherwise the earlier result stays. A tagged entry is held until `spec_confirm` or
 dropped at `spec_squash`. A walk with no event pulses `walk_empty` with the
 walk's tag after its last result.
 
@@ -152,7 +157,11 @@ Event queue
      - entries held, and the most held since `clear_peak` (counted while
        `run`). `count` follows a pop or an insert one cycle later.
 
-On equal times a new entry goes behind the entries already held.
+The queue orders entries by their 20-bit key (entry bits 45:26, tick
+modulo 2^18, local bit and tie bit) through the sign of the key difference.
+At one tick a shared entry therefore goes ahead of a local one and an
+untied shared entry ahead of a tied one. On equal keys a new entry goes
+behind the entries already held.
 
 Commit particle and cell channels
 ---------------------------------
@@ -237,7 +246,7 @@ Unit figures and rules
    * - Unit
      - Figure or rule
    * - Prediction unit
-     - Fixed latency of 34 cycles from `pr_valid` to `res_valid`, no stall. The last stage only registers the result again, so that it can be placed beside the running minimum. Products are carry-save trees registered before their final add, the cross term b and the discriminant's products use radix-4 Booth digits of |dv_s| and of a, and each divider stage compares the shifted remainder with one, two and three times the divisor at once. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
+     - Fixed latency of 34 cycles from `pr_valid` to `res_valid`, no stall. The last stage only raises the time to `now` (one cycle old, which changes no result because `now` moves only at a commit with no untagged walk in flight) and registers the result again, so that it can be placed beside the running minimum. Products are carry-save trees registered before their final add, the cross term b and the discriminant's products use radix-4 Booth digits of |dv_s| and of a, and each divider stage compares the shifted remainder with one, two and three times the divisor at once. A start item gives no result. With no event, `res_time` is 0. The self pair uses only the walked particle's held copy. A halo partner gives no event in a halo walk, which never applies to the self pair.
    * - Running minimum
      - A walk's entry reaches the insert FIFO two cycles after its last result, and `walk_empty` comes one cycle after it. The FIFO holds four entries and drops a push when full, so the commit unit keeps at most four walks in flight.
    * - Cell walker
@@ -245,9 +254,9 @@ Unit figures and rules
    * - Particle store
      - `alloc_done` comes 4 cycles after `alloc_req`. Init clears the cell and time words in 256 cycles after a reset or `soft_clear`. The wrappers take the core reset, not `soft_clear`, so BIST fail bits survive the end of BIST.
    * - Event queue
-     - An insert takes 34 cycles from acceptance to `ins_done`, 36 with a pop in the same cycle, and the pop is done first. `head_valid` returns 3 cycles after a pop. Once the new entry has taken a slot, every later ripple step writes, so a displaced entry never moves behind an older entry with the same time. If every node is full and no entry is later than the new one, the new entry itself is evicted.
+     - An insert takes 34 cycles from acceptance to `ins_done`, 36 with a pop in the same cycle, and the pop is done first. `head_valid` returns 3 cycles after a pop. Once the new entry has taken a slot, every later ripple step writes, so a displaced entry never moves behind an older entry with the same key. If every node is full and no entry is later than the new one, the new entry itself is evicted.
    * - Commit unit
-     - The datapath takes at most 28 cycles from the owner's read to the new states. Its three multiplier lanes leave each product in carry-save form for the next step's adder, and the square root and the three dividers find three bits a cycle. A quotient of 2^18 or more is not computed, because it saturates the velocity whatever the old value. Confirming reads both time words again, then writes the owner, then writes the partner with `pop` and `spec_confirm` in one cycle, so the pop to the velocity write-back is one cycle. The partner's counter, read again, is compared in the cycle after it arrives, so a mismatch there squashes the peek in the owner's write cycle, and that cycle then writes nothing. Each cell-list update is a three-cycle read-modify-write. A partner-stale head starts its owner's tagged walk at once and is popped with `spec_confirm` in the cycle after every untagged walk has inserted and the head was found unchanged. The registered squash causes of a peek squash it too. A queue eviction is checked against the owner's counter in the next cycle that the particle channel is free.
+     - The datapath takes at most 28 cycles from the owner's read to the new states. Its three multiplier lanes leave each product in carry-save form for the next step's adder, and the square root and the three dividers find three bits a cycle. A quotient of 2^18 or more is not computed, because it saturates the velocity whatever the old value. Confirming reads both time words again, then writes the owner, then writes the partner with `pop` and `spec_confirm` in one cycle, so the pop to the velocity write-back is one cycle. The partner's counter, read again, is compared in the cycle after it arrives, so a mismatch there squashes the peek in the owner's write cycle, and that cycle then writes nothing. Each cell-list update is a three-cycle read-modify-write. A partner-stale head starts its owner's tagged walk at once and is popped with `spec_confirm` in the cycle after every untagged walk has inserted and the head was found unchanged. The registered squash causes of a peek squash it too. A queue eviction is checked against the owner's counter in the next cycle that the particle channel is free. The same-tick checks of a head are found from registered compares in `S_PEEK_CHECK` and held in one flag. A head with a conflict starts no computation or walk and waits in `S_CONFLICT_WAIT` until no walk is in flight, the queue is idle and the head is unchanged. One cycle later, unless a registered squash cause has appeared, `tick_conflict` is set with nothing written or popped. A head that has changed, or a squash cause, returns the sequencer to `S_IDLE`. The last four shared pairs committed at `now` are kept in a list, which a commit at a later tick restarts.
    * - Mesh port
      - Inbound ops 0 and 7 to 15 are dropped as one-flit messages. A two-flit header is taken even while a request waits, and only its payload waits. `block` stops acceptance only. `soft_clear` empties the outbound FIFO.
    * - BIST controller

@@ -30,7 +30,7 @@ is bit-exact to every rule below.
      - 24 bits, modulo 2^24
      - one tick
    * - Queue event time
-     - 20 bits, modulo 2^20
+     - 18 bits, modulo 2^18
      - one tick
    * - Position, per axis
      - 22 bits unsigned (3-bit cell index, 19-bit fraction)
@@ -138,8 +138,12 @@ Data formats
 
    * - Bits
      - Field
-   * - 45:26
-     - event time, modulo 2^20
+   * - 45:28
+     - event time, modulo 2^18
+   * - 27
+     - local: neither particle is a halo copy (0 for a shared event)
+   * - 26
+     - tie: the walk found a second shared candidate at the same time
    * - 25:17
      - owner ID
    * - 16:8
@@ -157,8 +161,9 @@ Time window and counters
 
 The window is `W = 2^WINDOW_LOG2` ticks (register `WINDOW_LOG2`, 8 to 16,
 14 after reset). Every entry in the queue lies within `W` ticks after the
-engine's current time, so two queue times are compared by the sign bit of
-their difference modulo 2^20. A prediction beyond the window becomes a
+engine's current time, so two queue entries are compared by the sign bit
+of the difference of their bits 45:26 modulo 2^20. This orders them by time
+first, because `W` is below 2^17. A prediction beyond the window becomes a
 placeholder at the window's end, which is handled like a cell crossing.
 
 Each particle's event counter is incremented at every write-back of its
@@ -250,16 +255,20 @@ least axis time, limited to `W`, and the event time is `(t_i + Q) mod 2^24`
 with partner i.
 
 The running minimum keeps the earliest candidate of each walk, comparing
-24-bit times by the sign of their difference; on equal times the earlier
-candidate stays. The entry that it emits carries `max(T, now)` where
-`now` is the engine's current time, the owner's and partner's counters as
-read for the prediction, and the time modulo 2^20.
+the times `max(T, now)` that it emits, where `now` is the engine's current
+time, by the sign of their 24-bit difference. A candidate is shared when
+the walked particle or the partner is a halo copy (state word bit 3 as
+read). At an equal time a shared candidate is kept over a local one, and
+otherwise the earlier candidate stays. The walk is tied when at least two
+shared candidates have its least time. The entry carries `max(T, now)`
+modulo 2^18, the local and tie bits, and the owner's and partner's
+counters as read for the prediction.
 
 Commit
 ------
 
 The commit unit takes the live head with event time `T`, owner O and
-partner P. The 24-bit time is `now + ((T20 - now) mod 2^20)`.
+partner P. The 24-bit time is `now + ((T18 - now) mod 2^18)`.
 
 Cell crossing (O = P). O is advanced to `T` and its time word written. If
 its cell changed, it is moved between cell lists. A local particle that
