@@ -166,6 +166,13 @@ of the difference of their bits 45:26 modulo 2^20. This orders them by time
 first, because `W` is below 2^17. A prediction beyond the window becomes a
 placeholder at the window's end, which is handled like a cell crossing.
 
+A particle that is loaded or arrives with a time later than `now` can give
+entries up to `W` after its own time. The time of a LOAD or HALO_ARRIVE
+must therefore lie at most 2^16 ticks after the engine's current time, so
+that every entry stays within 2^17 ticks of `now`, where the 18-bit time of
+a queue entry still orders and decodes correctly. The engine does not check
+this.
+
 Each particle's event counter is incremented at every write-back of its
 time word (a commit, a halo update, a removal). An entry is stale when
 either counter in it differs from the particle's current one. Because the
