@@ -517,7 +517,7 @@ module commit_unit (
     endgenerate
 
     // Register each same-tick compare where it is made. The owner's time
-    // word is held from S_PEEK_WAIT and the peeked entry from S_PEEK_OWNER,
+    // word is held from S_PEEK_WAIT and the peeked entry from the head take,
     // so these are current in S_PEEK_CHECK.
     reg owner_at_event;
     reg owner_once;
@@ -545,8 +545,10 @@ module commit_unit (
     assign owner_moved_at_event   = owner_state[2] && owner_once && owner_at_event;
     assign partner_moved_at_event = partner_state[2] && partner_once && partner_at_event;
     assign live_conflict          = head_tie || (head_shared && (owner_at_event || partner_at_event));
+    // A tied head is never the mirror of a committed pair: its tie stands
+    // for a second shared event, which the mirror's commit does not settle
     assign stale_conflict         = head_shared && (owner_moved_at_event || partner_moved_at_event) &&
-                                    !(pair_committed && event_at_now);
+                                    !(pair_committed && event_at_now && !head_tie);
 
     reg head_conflict;
 

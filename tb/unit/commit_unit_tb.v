@@ -479,6 +479,17 @@ module commit_unit_tb;
         expect_no_conflict(1, 0);
         expect_value("STALE_DROPS", count_stale_drops, 1);
 
+        // A tied entry is never taken as a mirror. Its tie stands for a
+        // second shared event of the tick, which the first commit leaves
+        // unsettled.
+        start_test("tied mirror entry");
+        put_particle(10, 1'b0, 24'd40, 4'd2);
+        put_particle(20, 1'b1, 24'd60, 4'd9);
+        push_entry(entry(18'd100, SHARED, 1'b0, 20, 10));
+        push_entry(entry(18'd100, SHARED, (break_input == "untied") ? 1'b0 : 1'b1, 10, 20));
+        run_engine;
+        expect_conflict(100, 10, 20, 1);
+
         // Five shared commits at one tick push the first out of the list,
         // so its mirror is then taken as a conflict, and the fifth's is not
         start_test("fifth shared commit at one tick");

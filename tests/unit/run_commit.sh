@@ -142,8 +142,8 @@ fi
 
 # Each same-tick check must fail when its input is broken: no tie bit (a),
 # a time word before the tick (b), a local entry (c), a pair that was not
-# committed (mirror)
-for broken in a b c mirror; do
+# committed (mirror), a mirror entry without its tie (untied)
+for broken in a b c mirror untied; do
     echo "run_commit: commit unit with +break=$broken, expecting failure"
     vvp -n "$build/commit_unit.vvp" +break=$broken > "$build/commit_unit_break_$broken.log"
     if ! grep -q "^FAIL commit_unit_tb" "$build/commit_unit_break_$broken.log"; then
