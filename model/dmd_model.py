@@ -577,10 +577,12 @@ class Engine:
                 return True
             return not entry.local and any(da.time_of(self.time[id]) == T for id in ids)
 
-        # A stale shared head is a conflict unless it mirrors a pair committed at this tick
+        # A stale shared head is a conflict unless it mirrors a pair committed
+        # at this tick. A tied head is no mirror, because its tie stands for a
+        # second shared event.
         if entry.local:
             return False
-        if self.mirror_tick == T and any(pair in self.mirror_pairs for pair in (ids, ids[::-1])):
+        if not entry.tie and self.mirror_tick == T and any(pair in self.mirror_pairs for pair in (ids, ids[::-1])):
             return False
         for id, counter in ((entry.owner, entry.owner_counter), (entry.partner, entry.partner_counter)):
             if not self.fields(id)["valid"]:
