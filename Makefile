@@ -55,12 +55,19 @@ unit:
 # Protocol models (rumur), outside ci
 model:
 	model/protocol/run.sh messages
+	model/protocol/run.sh --holds messages SAME_TICK
 	model/protocol/run.sh commit
 
 # Reviewed faults put back, each must give a counterexample
 model-faults:
 	model/protocol/run.sh messages FAULT_UPDATE_AT_ONCE
 	model/protocol/run.sh messages FAULT_STRICT_HORIZON
+	model/protocol/run.sh messages FAULT_NO_MIRROR_LIST
+	model/protocol/run.sh messages SAME_TICK FAULT_SAME_TICK_INSERT_ORDER
+	model/protocol/run.sh messages SAME_TICK FAULT_NO_BORN_DETECT
+	model/protocol/run.sh messages SAME_TICK FAULT_NO_STALE_DETECT
+	model/protocol/run.sh messages SAME_TICK FAULT_MIRROR_EXCUSES_TIE
+	model/protocol/run.sh messages SAME_TICK FAULT_CONFLICT_IN_HEAD_TIME
 	model/protocol/run.sh commit FAULT_UPDATE_AT_ONCE
 	model/protocol/run.sh commit FAULT_FORWARD_UNTAGGED
 	model/protocol/run.sh commit FAULT_CONFIRM_WITH_WALKS
@@ -68,7 +75,6 @@ model-faults:
 
 # Open cases, each with its counterexample
 model-findings:
-	model/protocol/run.sh messages SAME_TICK
 	model/protocol/run.sh messages HEAD_TIME_ON_CHANGE
 	model/protocol/run.sh commit SQUASH_ANY_UPDATE
 
