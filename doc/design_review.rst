@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through
 it. Each row gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none) and the test or run
 that covers it. Rows DR-1 to DR-15 come from the first review of the plan
-and rows DR-16 to DR-20 from the second.
+and rows DR-16 to DR-20 from the second. Rows DR-21 to DR-24 come from the
+review of the rule for events at one tick (the specification's "Events at
+one tick" section), and row DR-25 from the message model's check of the
+rule as the review left it.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +119,28 @@ and rows DR-16 to DR-20 from the second.
      - Serious
      - The time word's upper counter bits count write-backs per epoch; at 8 a sticky `counter_alias` stops commits.
      - Bench run `errors` (case `alias`).
+   * - DR-21
+     - Engine A commits the shared event (I, J) at tick 90 while the mirror entry (J, I) at 90 is also queued. The mirror is then stale with both counters moved by one at 90, so a plain stale-by-one check sets the error in ordinary runs.
+     - Serious
+     - The engine keeps the shared pairs committed at the current tick, and a stale untied head whose pair is on that list is dropped as before.
+     - Fault `FAULT_NO_MIRROR_LIST` in the message model, which sets `tick_conflict` in a run with no two events of one particle at one tick; the halo run's tick-conflict cases.
+   * - DR-22
+     - Engine B commits a local event of J at tick 500, and J's walk finds (J, I) at 500 from I's state before 500, while engine A has already committed an event of I at 500. The shared event is born during the tick and no check sees it.
+     - Serious
+     - A live shared head at tick T whose particle's time word already reads T sets the error.
+     - Fault `FAULT_NO_BORN_DETECT` in the message model (B commits J's cell crossing and then (J, I) from I's old path, and the engines log different events); the halo run's tick-conflict cases.
+   * - DR-23
+     - The conflict is reported through HEAD_TIME. A HEAD_TIME equal to the horizon reads as an empty queue, and a late halo update can give a conflict after the report, so the host runs on past it.
+     - Serious
+     - CONFLICT registers latch the first conflict, and the host stops HORIZONs on any error and resolves the tick from the registers.
+     - Fault `FAULT_CONFLICT_IN_HEAD_TIME` in the message model, which ends the run with the conflicting head still live in the queue.
+   * - DR-24
+     - The tie bit outlives the tie when the tied partner moves before the tick, because the entry does not track the tied partner.
+     - Minor
+     - None. The case is a listed conservative false alarm that stops the engine for the host to resolve.
+     - The specification's list of false alarms.
+   * - DR-25
+     - I meets J at tick 1 and then J and M at tick 2, so I's walk gives the tied entry (I, J) at 2 and J's copy gives the untied (J, I) at 2, which sorts ahead. Its commit leaves the tied head stale, the mirror list excuses it, and I's event with M is lost in engine A while engine C commits it.
+     - Serious
+     - A tied head is never excused by the mirror list.
+     - Fault `FAULT_MIRROR_EXCUSES_TIE` in the message model.

@@ -250,8 +250,8 @@ least axis time, limited to `W`, and the event time is `(t_i + Q) mod 2^24`
 with partner i.
 
 The running minimum keeps the earliest candidate of each walk, comparing
-24-bit times by the sign of their difference; on equal times the earlier
-candidate stays. The entry that it emits carries `max(T, now)` where
+24-bit times by the sign of their difference. Equal times follow the rules
+of "Events at one tick". The entry that it emits carries `max(T, now)` where
 `now` is the engine's current time, the owner's and partner's counters as
 read for the prediction, and the time modulo 2^20.
 
@@ -322,6 +322,11 @@ Head rules
    * - moved
      - either
      - drop only
+
+Before a head is committed or dropped, it is checked for a conflict at its
+tick by the rules of "Events at one tick". A head that fails the check is
+neither committed nor dropped. The engine sets `tick_conflict` instead and
+stops.
 
 A stale head is dropped whatever the horizon. When the live head is beyond
 the horizon the engine stops and reports that head's time once. A new
@@ -406,23 +411,111 @@ Because no counter is written while a peek is open, the two counters read
 again at the pop always match in the protocol model. The read is kept as a
 check on the implementation.
 
+The conflict check of "Events at one tick" is made at the confirmation,
+from the counters and time words read again. When the head fails it, the
+peek is squashed with its tagged walks, nothing is popped or written, and
+the error is set.
+
 Events at one tick
 ------------------
 
-Entries of equal time are committed in the order in which they were
-inserted, and a walk keeps the first of its candidates of equal time. Both
-engines of a shared event rely on holding the same event. This fails when
-a local particle in a border cell has two events at the same tick, one with
-a halo copy and one with another particle of its own engine. The engine
-that owns the copy holds only the shared event and commits it. This engine
-commits the event that it inserted first. When that is the other event, the
-shared event is predicted again from the particle's new state, and the two
-engines apply different impulses to the shared particle. The protocol model
-shows it (`make model-findings`), and the cases `same_tick` and
-`same_tick_neighbour` of the bench run `halo` show that the engine behaves
-so. The specification does not resolve the case. Event
-times are whole ticks, so the case needs two collisions that round to the
-same tick.
+Event times are whole ticks, so two events of one particle can round to the
+same tick. An event is *shared* when one of its two particles is a halo copy
+in this engine (state word bit 3). The neighbour that owns the copy holds
+the same event and classes it as shared too. Every other entry is *local*:
+a pair of local particles, a cell crossing or a placeholder. Both engines of
+a shared event must apply it to the same states. Three rules keep them
+together, and where they cannot, the engine stops with `tick_conflict` and
+the host resolves the tick.
+
+Walk minimum
+~~~~~~~~~~~~
+
+A walk compares its candidates by the emitted time `max(T, now)`. At equal
+time a shared candidate is kept over a local one, and among candidates of
+one kind the earlier stays. The walk sets the entry's *tie* bit when at
+least two shared candidates share its minimum time.
+
+Queue order
+~~~~~~~~~~~
+
+Entries of equal time are committed shared before local. A tied entry
+sorts after the untied shared entries of its tick. Entries of the same
+kind and tie keep their insertion order. The queue compares the key
+`{T mod 2^18, local, tie}` by the sign of its difference, which orders by
+time first because every entry lies within `W <= 2^16` ticks after `now`.
+
+With one shared event and any number of local events of a particle at one
+tick, both engines therefore apply the shared event first, from the states
+at the start of the tick. The local entries are then stale and are walked
+again.
+
+Conflict check
+~~~~~~~~~~~~~~
+
+Two shared events of one particle at one tick cannot be ordered alike by
+both engines, because each neighbour may hold only one of them. The engine
+checks the head at tick `T` at the decision point and sets `tick_conflict`
+instead of committing or dropping it in each of these cases:
+
+#. The head is live and its tie bit is set.
+#. The head is live and shared, and the time word of either particle
+   already reads `T`, because the particle was written back earlier in this
+   tick.
+#. The head is shared and stale, and a particle that made it stale was
+   written back exactly once since the prediction, at `T` (its counter is
+   the entry's plus one and its time word reads `T`). A particle that is no
+   longer valid does not count. The head is dropped as before when it is
+   untied and its pair, in either order, is on the mirror list.
+
+The mirror list holds the last four shared pairs committed at the current
+tick, with that tick. A commit at a later tick clears it, a fifth shared
+commit at one tick pushes out the oldest pair, and a pair on the list
+counts only for a head at the list's tick. The list exists because the
+commit of a shared event leaves its mirror entry, owned by the other
+particle, stale at the same tick with both counters moved by one. A tied
+head is never excused by the list. Its own mirror sorts ahead of it, so
+excusing it would drop the tied partner's event in this engine while the
+neighbour that holds that event commits it.
+
+On a conflict nothing is written or popped, EVENTS does not count, and the
+head stays in the queue. The first conflict latches its 24-bit time and the
+head's owner and partner IDs in CONFLICT_TIME, CONFLICT_OWNER and
+CONFLICT_PARTNER, which reset and `CONTROL.clear_errors` clear. The engine
+stops as for every error and answers each HORIZON with HEAD_TIME. Note that
+HEAD_TIME cannot carry the conflict: a report equal to the horizon reads as
+an empty queue, and a late halo update can give a conflict after the
+report.
+
+Host procedure
+~~~~~~~~~~~~~~
+
+When any ERRORS bit is set, you must stop sending HORIZONs. For
+`tick_conflict`, read the CONFLICT registers of every engine that set it
+and take the earliest time. Restart every engine from its last saved state
+with horizons before that tick, then resolve the tick in software: commit
+its events of the particles concerned in an order of your own and write
+the result to every engine that holds them, by REMOVE and LOAD. Then go on
+with HORIZONs as before.
+
+False alarms
+~~~~~~~~~~~~
+
+The check is conservative. It stops the engine in these cases, although
+both engines would have agreed:
+
+* a tie whose tied partner moves before `T`, because the entry does not
+  track the tied partner
+* a shared event at `T` that follows another event of one of its particles
+  at `T`, such as a cell crossing or a placeholder, or a load at `T`
+* a fifth shared commit at one tick, when a mirror entry finds its pair
+  pushed out of the list
+
+The protocol model checks the rule with three engines and one particle
+shared toward two of them (`make model`). Its fault runs show that checks 2
+and 3, the mirror list and the exclusion of tied heads from it are each
+needed. It has no case in which check 1 alone prevents a divergence,
+because every tie in it has an untied entry ahead of it.
 
 Error flags
 -----------
@@ -443,6 +536,8 @@ Each error is sticky, stops commits and is cleared only by reset or by
      - a load or halo arrival finds no free ID
    * - `counter_alias`
      - an epoch count reaches 8
+   * - `tick_conflict`
+     - the head fails the conflict check of "Events at one tick"; the head stays in the queue and the CONFLICT registers latch the first one
 
 Capacity
 --------

@@ -195,7 +195,7 @@ The reset cases rest on these choices where the specifications are silent:
 Protocol models
 ---------------
 
-The order of events between two engines and inside the commit unit is
+The order of events between engines and inside the commit unit is
 checked by two Murphi models in `model/protocol/`, which rumur turns into a
 multi-threaded checker. They model the specification, not the RTL. You run
 them with these targets, which are not part of `make ci`:
@@ -207,21 +207,25 @@ them with these targets, which are not part of `make ci`:
      - What it runs
      - Passes when
    * - `make model`
-     - `messages.m` and `commit.m` as written
-     - both models hold
+     - `messages.m` and `commit.m` as written, and `messages.m` with `SAME_TICK`
+     - every run holds
    * - `make model-faults`
-     - each fault of the plan's second review put back, one at a time
+     - each reviewed fault put back, one at a time
      - every run ends with a counterexample
    * - `make model-findings`
      - the cases that the specification left open or got wrong
      - every run ends with a counterexample
 
-`model/protocol/run.sh MODEL [CONSTANT]` does the work of each line. It
-installs rumur with `apt-get` when it is missing, sets the named Boolean
-constant to true in a copy of the model, compiles the generated C with
+`model/protocol/run.sh [--holds] MODEL [CONSTANT...]` does the work of each
+line. It installs rumur with `apt-get` when it is missing, sets every named
+Boolean constant to true in a copy of the model, compiles the generated C with
 `cc -O2 -mcx16` and runs it with 4 threads under a limit of 300 s, with
-deadlock detection on states that have no enabled rule. A run that passes
-the limit, or a fault run that finds nothing, fails. Every file goes to
+deadlock detection on states that have no enabled rule. A run without
+constants, or with `--holds`, must hold. Any other run must end with a
+counterexample. A run that passes the limit, a run with no verdict, and a
+constant or model that does not exist all fail (`run.sh messages SAME_TICK
+FAULT_NO_SUCH_THING` gives `FAIL: messages has no constant
+FAULT_NO_SUCH_THING`). Every file goes to
 `build/model/` (or `$MODEL_FOLDER`), and the log of a failing run holds the
 counterexample as a trace of rules.
 
@@ -230,28 +234,56 @@ between two of its events is a path, and a pair's next event is a time of
 0 to `TMAX` ticks, or none, that the checker chooses freely once per pair
 of paths, the first time that a walk or an invariant needs it. Both engines
 of a shared pair read the same choice, which stands for the specification's
-equal arithmetic on both sides. Three limits keep the choice physical: an
-event is not earlier than the start of either path, a pair that has just
-met does not meet again at the same tick, and a particle does not meet two
-partners at the same tick. The last limit is lifted in the finding
-`SAME_TICK`. Each particle has at most two events (`PMAX`). Particle A is
-local in a border cell, B is the neighbour's particle with a halo copy
-here, and C is a local particle that only A can meet, so (A, B) is the
-shared pair and (A, C) a local one.
+equal arithmetic on both sides. An event is not earlier than the start of
+either path, and a pair that has just met does not meet again at the same
+tick.
 
 Message model
 ~~~~~~~~~~~~~
 
-`messages.m` holds two engines. Engine 1 owns A and C and holds a copy of B,
-and engine 2 owns B and holds a copy of A. Each engine has a sorted queue of
-4 entries with both counters, a walk list, a horizon, one held HALO_UPDATE
-and an inbound and an outbound FIFO of 4 messages. One rule is one step at
-a decision point, in the specification's order: a held update that the head
-no longer precedes, a stale head, a commit at or before the horizon, and a
-HEAD_TIME. A commit writes both particles, a copy included, exports the
-local border particle as HALO_EXPORT and walks both. The router forwards a
-HALO_EXPORT as a HALO_UPDATE and computes the next HORIZON by the rule in
-the integration notes. Ticks run from 0 to 3.
+`messages.m` holds three engines. Engine A owns particle I in a corner of
+its border, so B and C each hold a copy of I. B owns J and C owns M, and A
+holds copies of both. The pairs are (I, J), shared between A and B, and
+(I, M), shared between A and C, and J has cell crossings in B, which are
+local events. This is the smallest case in which one particle has two
+shared events at one tick that no neighbour sees together, and B's
+crossing gives the local and shared tie of one particle. I and J have at
+most two events each (`PMAX`), M one, and events fall on ticks 1 and 2
+(`TMAX` = 2, tick 0 is the load).
+
+Each engine has a sorted queue of 4 entries with both counters, the class
+and the tie bit, a walk list, each particle's time word, the mirror list of
+2 pairs, the error stop, a horizon, one held HALO_UPDATE and an inbound
+FIFO of 4 messages. A walk keeps its minimum by the walk rule of the
+specification's "Events at one tick" section and the queue sorts by its
+queue order. One rule is one step at a decision point, in the
+specification's order: a held update that the head no longer precedes, a
+stale head, a commit at or before the horizon, and a HEAD_TIME. The
+conflict check comes before every drop and commit, and an engine that sets
+`tick_conflict` takes no head and applies no update, but still receives and
+reports. A commit writes both particles, a copy included, exports the local
+particle to every engine that holds a copy and walks both. The router
+forwards each message as it is sent and computes the next HORIZON by the
+rule in the integration notes. Once every engine has reported, the host
+stops the run when any engine has an error.
+
+Without `SAME_TICK` the oracle gives no path of a particle two events at
+one tick and no event at the tick at which a path starts. With `SAME_TICK`
+it may, so ties, chains of events at one tick and events born within a
+tick all occur.
+
+Two reductions keep the run within its limit. The forward of a message by
+the router is merged into its send, because the delay between them only
+reorders steps that neither read nor write the message. Walks and oracle
+choices run before every other step, because a walk reads only its own
+engine and oracle entries that are already chosen. The checker's liveness
+search took longer than 300 s even for the run without `SAME_TICK`, so
+progress is checked as absence of deadlock instead. Every state but the end
+of the run must enable a rule. No cycle exists, because every step either
+chooses an oracle entry, writes a particle, sets an error, moves the
+horizon on or removes pending work (a walk, a queued entry, a message),
+and a horizon repeats only after an update, which follows a commit. This
+argument is not checked by the tool.
 
 .. list-table::
    :header-rows: 1
@@ -260,20 +292,32 @@ the integration notes. Ticks run from 0 to 3.
      - Kind
    * - commits in time order, and no event of a held pair is earlier than the one committed
      - order
+   * - a committed entry was predicted from the particles' current paths, so no stale entry is taken as live
+     - data
    * - at a commit, no copy lags an event of its owner that is earlier
      - order
    * - a halo update is not applied after a later local event, nor while a live entry at or before its time is queued
      - order
-   * - both engines log the same shared events with the same paths of A and B, so the same impulse, and at the end of the run the same number
+   * - A and B log the same events of (I, J), and A and C the same events of (I, M), each with its time and the paths of both particles before it, up to the shorter of the two lists
      - data
+   * - at the end of a run without an error, both lists of each pair have the same length and no live entry is left
+     - data
+   * - without `SAME_TICK`, no engine sets `tick_conflict`
+     - false alarm
    * - a HALO_UPDATE names a copy, never a local particle, and never an older path than the copy's
      - ownership
    * - a copy is never ahead of its owner except by a shared event at or after the owner's time
      - ownership
    * - the router gets one HEAD_TIME for each HORIZON, and horizons never move back
      - messages
-   * - no live entry is left when the run ends, and from every state the run can end
+   * - every state but the end of the run, or the host's stop on an error, enables a rule
      - deadlock
+
+Two lists agree when they are equal on their common length. One engine may
+commit more shared events than its neighbour only when an engine has set
+`tick_conflict` and the host has stopped, because the stopped engine
+commits nothing after the conflict. A divergence in an event that both
+engines commit always fails the check.
 
 Commit pipeline model
 ~~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +362,7 @@ Ticks run from 0 to 2.
 Results
 ~~~~~~~
 
-From `make model` on this machine:
+From `make model` with 4 threads on this machine:
 
 .. list-table::
    :header-rows: 1
@@ -328,22 +372,29 @@ From `make model` on this machine:
      - Rules fired
      - Time
    * - `messages.m`
-     - 399,738
-     - 1,150,325
-     - 185 s
+     - 311,826
+     - 619,538
+     - 16 s
+   * - `messages.m` with `SAME_TICK`
+     - 1,630,400
+     - 3,337,511
+     - 82 s
    * - `commit.m`
      - 1,111,699
      - 1,946,418
-     - 101 s
+     - 78 s
 
-Most of the time is the liveness check, which starts after the states are
-explored (at about 22 s for `messages.m` and 30 s for `commit.m`).
+The message model has no liveness property any more (see the message
+model above), and `commit.m` still has its liveness check.
 
 Fault runs
 ~~~~~~~~~~
 
-Each fault of the second review (rows DR-16 to DR-18) and the horizon fault
-of row DR-5 is a constant in the models. `make model-faults` gave:
+Each reviewed fault is a constant in the models, and `make model-faults`
+puts each back alone, with `SAME_TICK` where the fault needs two events at
+one tick. The states are counted up to the first counterexample and vary a
+little from run to run with the threads. In the message model, engine A
+owns I, B owns J and C owns M.
 
 .. list-table::
    :header-rows: 1
@@ -358,30 +409,77 @@ of row DR-5 is a constant in the models. `make model-faults` gave:
      - messages
      - DR-16
      - halo update applied before an earlier local event
-     - 15,319
-     - At horizon 3 engine 1 commits the shared event and exports A. Engine
-       2 applies the HALO_UPDATE at once, while its own entry for the same
-       event at tick 3 is live.
+     - 483
+     - C commits (M, I) at tick 1 and exports M. A applies the HALO_UPDATE
+       at once, while its own entry for the same event is live.
    * - `FAULT_STRICT_HORIZON`
      - messages
      - DR-5
      - run ends with no live entry
-     - 420
-     - Both engines hold the shared event at tick 2 and get horizon 2.
-       Neither commits it, and both report tick 2, which the router reads
-       as empty queues. The run ends with the event in both queues.
+     - 1,349
+     - A and C hold (I, M) at the horizon and neither commits it. Both
+       report that tick, which the router reads as empty queues.
+   * - `FAULT_NO_MIRROR_LIST`
+     - messages
+     - DR-21
+     - no conflict without two events at one tick
+     - 831
+     - C commits (M, I) at tick 1. Its copy's mirror entry (I, M) at 1 is
+       stale by one on both counters at 1, and C sets `tick_conflict` in a
+       run without two events of one particle at one tick.
+   * - `FAULT_SAME_TICK_INSERT_ORDER`
+     - messages, `SAME_TICK`
+     - the old rule
+     - neighbours log the same shared events
+     - 39,874
+     - J's crossing and (J, I) both fall on tick 1. With insertion order
+       and no check, B's walk keeps the crossing, which it times first, and
+       B then commits (J, I) at tick 1 from J's new path, while A commits
+       it from J's old path.
+   * - `FAULT_NO_BORN_DETECT`
+     - messages, `SAME_TICK`
+     - DR-22
+     - neighbours log the same shared events
+     - 67,933
+     - A commits (I, M) at tick 1. B commits J's crossing at tick 1, and
+       J's walk finds (J, I) at tick 1 from I's old path, which B commits.
+       A never commits that event.
+   * - `FAULT_NO_STALE_DETECT`
+     - messages, `SAME_TICK`
+     - check 3
+     - run ends with every shared event applied by both engines
+     - 600,073
+     - J's crossing at tick 1 brings (I, J) to tick 2, where A also holds
+       (I, M). A commits (J, I) first and drops the stale (I, M) entries,
+       while C commits (M, I) at tick 2.
+   * - `FAULT_MIRROR_EXCUSES_TIE`
+     - messages, `SAME_TICK`
+     - DR-25
+     - run ends with every shared event applied by both engines
+     - 921,410
+     - I meets J at tick 1, then J and M at tick 2. A commits the copy's
+       untied (J, I) at 2, and the mirror list excuses the stale tied
+       (I, J). C commits (M, I) at 2 and A never does.
+   * - `FAULT_CONFLICT_IN_HEAD_TIME`
+     - messages, `SAME_TICK`
+     - DR-23
+     - run ends with no live entry
+     - 95,675
+     - The host does not read the errors. A and B stop on conflicts at
+       tick 1, the horizon, and report it. The router reads both reports
+       as empty queues and ends the run with both heads live.
    * - `FAULT_UPDATE_AT_ONCE`
      - commit
      - DR-16
      - halo update applied before an earlier local event
-     - 803
+     - 900
      - The head is the shared event (A, B) at tick 2. The neighbour commits
        it and its export is applied at once, before this engine's commit.
    * - `FAULT_FORWARD_UNTAGGED`
      - commit
      - DR-17
      - a live entry was predicted from the banks
-     - 4,208
+     - 6,934
      - A peek of (A, B) at tick 2 opens while B's load walk is in flight,
        and that untagged walk reads B from the commit registers. An update
        of B at tick 0 squashes the peek. The walk's entry carries B's
@@ -391,7 +489,7 @@ of row DR-5 is a constant in the models. `make model-faults` gave:
      - commit
      - DR-18
      - earlier event missed
-     - 6,633
+     - 26,144
      - The neighbour moves B at tick 0, and B's halo walk, which finds
        (A, B) at tick 0, is in flight when the peek of (A, C) at tick 2 is
        confirmed and committed.
@@ -399,21 +497,22 @@ of row DR-5 is a constant in the models. `make model-faults` gave:
      - commit
      - DR-18
      - copy lags its owner at a commit
-     - 1,517
+     - 2,431
      - The peek of (A, C) at tick 2 has read its counters again when an
        update of B at tick 0 arrives, and the pop commits past it.
 
-The first lines of that run, with the folder shortened:
+The commit model's rows name its own particles A, B and C.
 
-.. code-block:: text
-
-   PASS: messages-FAULT_UPDATE_AT_ONCE fails as it must: Assertion failed:
-         build/model/messages-FAULT_UPDATE_AT_ONCE.m:336.3-339.63: halo update
-         applied before an earlier local event
-         15319 states, 40080 rules fired in 2s.
-   PASS: messages-FAULT_STRICT_HORIZON fails as it must: invariant "run ends
-         with no live entry" failed
-         420 states, 920 rules fired in 0s.
+Check 1 of the rule, the tie bit of a live head, has no fault run.
+`FAULT_NO_TIE_DETECT` explores the same 1,630,400 states as the passing
+run and finds nothing. In this model a particle's earlier event is always
+with one of its tied partners, whose copy is walked by that commit, so an
+untied entry of the same tick sorts ahead of the tied one and check 3
+catches the case. A model in which I also had a local event or a cell
+crossing would be needed to show check 1 at work. The constant is in no
+make target, and `model/protocol/run.sh messages SAME_TICK
+FAULT_NO_TIE_DETECT` reports a failure because it expects a
+counterexample.
 
 Leaving out the counters read again at the pop (`FAULT_NO_REREAD`) gives no
 counterexample: no counter can be written while a peek is open, because
@@ -428,7 +527,7 @@ failure for them because it expects a counterexample.
 Findings
 ~~~~~~~~
 
-`make model-findings` runs three cases that the models found against the
+`make model-findings` runs two cases that the models found against the
 specification as it stood. Each ends with a counterexample, and the
 specification now states the rule or the open case.
 
@@ -439,22 +538,13 @@ specification now states the rule or the open case.
      - First failing check
      - States
      - Case and outcome
-   * - `SAME_TICK` (messages)
-     - run ends with every shared event applied by both engines
-     - 241,312
-     - At tick 3 A meets both B and C. Engine 1 commits (A, C) first and
-       predicts (A, B) again from A's new path, while engine 2 commits
-       (A, B). The engines apply different impulses to the shared pair. The
-       specification's "Events at one tick" section now describes the case
-       as open, and the bench run `halo` shows that the RTL commits as
-       the reference model does.
    * - `HEAD_TIME_ON_CHANGE` (messages)
      - deadlock
-     - 33,040
-     - The engines answer a HORIZON only when it changes the horizon.
-       Under the first horizon, 0, engine 1 commits (A, C) at tick 0 and
-       exports A, so the router's next horizon is 0 again. No engine
-       answers, and the router waits for good.
+     - 4,920
+     - The engines answer a HORIZON only when it changes the horizon. A
+       commit at the horizon exports a particle, so the router's next
+       horizon repeats the last one. No engine answers, and the router
+       waits for good.
        The specification now says that a repeated HORIZON is answered. The
        frozen RTL armed HEAD_TIME only on a change of the horizon value and
        shared the deadlock. It now arms it on every HORIZON taken, and the
@@ -483,11 +573,18 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models hold no MIGRATE, LOAD, HALO_ARRIVE, REMOVE or READ during a run,
-so ownership never moves between engines. They have no cell crossings,
-placeholders at the window's end, time wrap, epochs, counter aliasing,
-error stops, resets, BIST or back-pressure on the mesh ports. They have two
-engines and one shared pair, so a particle with shared events toward two
-neighbours is not covered. The queue's ripple, the prediction latency and
-the commit datapath are single steps whose order is free. The commit
-pipeline model has a horizon that never stops it, and the message model
-takes one decision as one step, without the pipeline.
+so ownership never moves between engines. They have no placeholders at the
+window's end, time wrap, epochs, counter aliasing, resets, BIST or
+back-pressure on the mesh ports, and the only error is `tick_conflict`.
+The message model has three engines, three particles and cell crossings
+of J only. It does not reach check 1 of the conflict check alone, a fifth
+shared commit at one tick (its mirror list holds two pairs and at most two
+shared commits fall on one tick), a load or placeholder at the conflict's
+tick, or a second conflict after the first. The host's restart and its
+resolution of the tick are not modelled, since the run ends at the stop.
+The router forwards a message in the step that sends it, and the message
+model's progress rests on deadlock detection and the argument above, not
+on a liveness search. The queue's ripple, the prediction latency and the
+commit datapath are single steps whose order is free. The commit pipeline
+model has a horizon that never stops it and no conflict check, and the
+message model takes one decision as one step, without the pipeline.
