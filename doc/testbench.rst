@@ -398,6 +398,48 @@ clocking bench holds to the measurement. A flat netlist has no
 `commit_unit`, so the probe is not bound there and the clocking bench
 falls back in the same way.
 
+The engine bench holds the three registers to the specification after
+every case, as the table below gives. The case `core_pair` commits a single
+pair event with nothing else in flight, so it takes the shortest commit
+span of the specification's "Event cycle" section, and its partner write
+shares the pop's cycle. Those 37 cycles count two walk requests and two
+state writes, while a cell crossing has one of each. The case
+`cell_overflow`, which commits one cell crossing, reads MAX_COMMIT_SPAN
+35, so other cases are held only to a span above the datapath's 28 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - MAX_COMMIT_LATENCY
+     - MAX_COMMIT_SPAN
+     - MAX_DECISION_WAIT
+   * - a case with EVENTS 0
+     - 0
+     - 0
+     - 0
+   * - `core_pair`
+     - 1
+     - 37
+     - 0
+   * - any other case
+     - at least 1
+     - above 28
+     - not checked
+
+An RTL copy whose span count has bit 5 stuck at 1 (the sign-off draw's
+mutant at `rtl/commit_unit.v` line 1277, which every run passed before)
+fails the runs `physics`, `bist` and `reset_core` on this line:
+
+.. code-block:: text
+
+   ERROR: core_pair: MAX_COMMIT_LATENCY 1 MAX_COMMIT_SPAN 101 MAX_DECISION_WAIT 0 after one pair event, expected 1 37 0
+
+The other rows were seen to fail on RTL copies that set MAX_COMMIT_LATENCY
+to 2 at the first pop (`core_pair` reads latency 2), that clear
+MAX_COMMIT_SPAN to 1 (`store_full` reads span 1 with no commit) and that
+keep half of each span (`cell_overflow` reads span 17 after one event).
+
 Checks in every run
 -------------------
 

@@ -797,6 +797,31 @@ module dmd_engine_tb;
                            value, commit_timing::commit_most_since_clear));
     endtask
 
+    // Span registers against the event cycle
+    task automatic check_spans(input string name, input [31:0] events, input single_pair);
+        reg [15:0] latency;
+        reg [15:0] span;
+        reg [15:0] waited;
+        core_read(MAX_COMMIT_LATENCY, latency);
+        core_read(MAX_COMMIT_SPAN, span);
+        core_read(MAX_DECISION_WAIT, waited);
+        $display("[%0t]   MAX_COMMIT_LATENCY %0d MAX_COMMIT_SPAN %0d MAX_DECISION_WAIT %0d", $time, latency, span,
+                 waited);
+
+        // A single pair event that meets no walk in flight takes the shortest span.
+        // Cell crossings request one walk and write one particle, so other
+        // cases are held only to the datapath's 28 cycles.
+        if (events == 0 && (latency != 16'd0 || span != 16'd0 || waited != 16'd0))
+            fail($sformatf("%s: MAX_COMMIT_LATENCY %0d MAX_COMMIT_SPAN %0d MAX_DECISION_WAIT %0d with no commit, expected 0 0 0",
+                           name, latency, span, waited));
+        else if (events == 1 && single_pair && (latency != 16'd1 || span != 16'd37 || waited != 16'd0))
+            fail($sformatf("%s: MAX_COMMIT_LATENCY %0d MAX_COMMIT_SPAN %0d MAX_DECISION_WAIT %0d after one pair event, expected 1 37 0",
+                           name, latency, span, waited));
+        else if (events != 0 && (latency == 16'd0 || span <= 16'd28))
+            fail($sformatf("%s: MAX_COMMIT_LATENCY %0d MAX_COMMIT_SPAN %0d after %0d events, expected at least 1 and above 28",
+                           name, latency, span, events));
+    endtask
+
     // Print the commit and peek spans that the commit probe measured, or the register without it
     task automatic report_latency();
         if (!commit_timing::probe_bound || commit_timing::commits == 0) begin
@@ -1232,6 +1257,7 @@ module dmd_engine_tb;
         core_read32(CYCLES, case_cycles);
         core_read(ERRORS, value);
         note_latency();
+        check_spans(name, case_events, name == "core_pair");
         case_bench_cycles = last_head_cycle - first_horizon_cycle;
         $display("[%0t]   EVENTS %0d PAIRS %0d CYCLES %0d ERRORS %h HEAD_TIME %06h exports %0d migrations %0d",
                  $time, case_events, case_pairs, case_cycles, value, last_head_time, exports, migrations);
