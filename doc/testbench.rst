@@ -97,13 +97,14 @@ Runs
        overflow: 432 resting local particles and 80 approaching halo copies fill
        the 512 entries with `run` = 0, four HALO_UPDATE messages push live
        entries out, and ERRORS must read 1. Commits must not start with the
-       error set, and `CONTROL.clear_errors` must clear it. Last, a queue order
+       error set, and `CONTROL.clear_errors` must clear it. Then a queue order
        check: 321 resting local particles are loaded so that load 288 is the
        first entry of node 9, load 289 is earlier than node 8's tail and load
        320 lies 16 ticks before the tail of the full node 9. After a HORIZON
        at the latest entry, EVENTS must be 321, NOW and HEAD_TIME must be the
        latest and the rewalked earliest entry, QUEUE_PEAK 321, and a READ of
-       every ID must show its own entry time and counter 2.
+       every ID must show its own entry time and counter 2. Last, the case
+       `queue_key` (see Queue key order).
    * - `+test=reset_core`
      - `rst_n` alone, with `mesh_out_ready` held low and a flit offered, at
        nine phases of the clock. Then during loads, with a LOAD offered in the
@@ -242,6 +243,68 @@ and exports there. `tick_mirror` passes on release 1.0, because it has no
 detection. Its purpose is to catch a false alarm in an engine that has
 one, and the model shows that without the mirror list it stops with
 `tick_conflict` at 6285.
+
+Queue key order
+---------------
+
+The queue orders two entries by the sign of the 20-bit difference of their
+keys `{T mod 2^18, local, tie}`, so a borrow from the lowest key bit must
+reach the sign bit whenever the keys differ only in low bits. The case
+`queue_key` loads 333 resting local particles, two in each cell, and each
+load gives one placeholder a window (2^14 ticks) after its load time. The
+first 319 placeholders lie 16 ticks apart from 0x004010 to 0x0053f0 and
+fill nodes 0 to 8 and 31 slots of node 9. The next one, at 0x007fff,
+becomes the tail of the full node 9. Each of the last 13 clears one more
+low bit of that time (0x007ffe, 0x007ffc and so on down to 0x006000), so
+it is earlier than node 9's tail at that moment, differs from it in exactly
+one key bit (bits 2 to 14 in turn) and must take its place. A HORIZON at
+0x007fff must then commit all 333 placeholders in time order. The model
+gives EVENTS 333, NOW 0x007fff, HEAD_TIME 0x008010 and every particle at its
+own entry time, and the bench checks the case like every other.
+
+The model test `test_queue_key_reaches_node_9_borrows`
+(`tests/model/test_model.py`) places inserts as the chain of nodes does,
+and can drop the borrow out of the key bits below one group boundary in
+node 9's probe compare. The case's outcome changes for each boundary, while
+the same faults in node 8 or node 10 leave it unchanged, so the case
+covers the probe compare of node 9 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Borrow dropped below key bit
+     - EVENTS
+     - HEAD_TIME
+   * - none
+     - 333
+     - 0x008010
+   * - 4
+     - 331
+     - 0x047ffc
+   * - 8
+     - 327
+     - 0x047fc0
+   * - 12
+     - 323
+     - 0x047c00
+   * - 16
+     - 320
+     - 0x046000
+
+An RTL copy with the borrow below key bit 8 dropped in node 9 (the sign-off
+draw's mutant at `rtl/queue_node.v` line 94, which every run passed before
+this case) fails the run `errors` with 10 errors, among them these lines:
+
+.. code-block:: text
+
+   ERROR: queue_key: EVENTS 327, expected 333
+   ERROR: queue_key: HEAD_TIME 047fc0, expected 008010
+   ERROR: queue_key: WALKS 327, expected 333
+   ERROR: queue_key: ID 320 STATE 4a0001fff00000044000000000000000 a40001a0000b00000000000000000004, expected 4a0003fff00000048000000000000000 a40001a0000b00000000000000000004
+
+The six placeholders within 64 ticks of 0x007fff miss node 9 and go to
+node 10, and node 9's tail is pushed in front of them, so they decode as
+times about 2^18 ticks on and stay in the queue.
 
 Walks and pairs
 ---------------
@@ -403,9 +466,10 @@ every case, as the table below gives. The case `core_pair` commits a single
 pair event with nothing else in flight, so it takes the shortest commit
 span of the specification's "Event cycle" section, and its partner write
 shares the pop's cycle. Those 37 cycles count two walk requests and two
-state writes, while a cell crossing has one of each. The case
-`cell_overflow`, which commits one cell crossing, reads MAX_COMMIT_SPAN
-35, so other cases are held only to a span above the datapath's 28 cycles.
+state writes, while a cell crossing has one of each. The cases
+`cell_overflow` and `queue_key`, which commit only cell crossings, read
+MAX_COMMIT_SPAN 35, so other cases are held only to a span above the
+datapath's 28 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -371,6 +371,29 @@ def case_queue_fill():
     return case
 
 
+def queue_key_times():
+    """Entry times of case queue_key, in load order."""
+    window = 1 << WINDOW_LOG2
+    fill = [window + 16 * (index + 1) for index in range(319)]
+    tail = window + 0x3FFF
+    closer = [tail & ~((2 << bit) - 1) for bit in range(13)]
+    return fill + [tail] + closer
+
+
+def case_queue_key():
+    """A full node 9 whose tail is approached one key bit at a time."""
+    case = Case("queue_key")
+
+    # Rest two particles in each local cell, so each load gives one placeholder a window on
+    for index, entry_time in enumerate(queue_key_times()):
+        home = index // 2
+        cell = (1 + home // 36, 1 + (home // 6) % 6, 1 + home % 6)
+        offset = (0.125, 0.25, 0.5) if index % 2 == 0 else (0.625, 0.75, 0.5)
+        case.local(at(*[c + d for c, d in zip(cell, offset)]), [0, 0, 0], time=entry_time - (1 << WINDOW_LOG2))
+    case.horizon(queue_key_times()[319])
+    return case
+
+
 def squared(diameter):
     """Squared diameter in cells, in table units."""
     return int((diameter * CELL) ** 2) >> 14
@@ -452,7 +475,7 @@ def case_full_speed():
 
 CASES = [case_workload, case_core_pair, case_well_pair, case_mirror, case_halo_update,
          case_halo_early, case_halo_meet, case_horizon, case_alias, case_store_full,
-         case_cell_overflow, case_queue_fill, case_dense, case_epoch_capture,
+         case_cell_overflow, case_queue_fill, case_queue_key, case_dense, case_epoch_capture,
          case_full_speed, case_same_tick, case_same_tick_neighbour, case_tick_tie,
          case_tick_stale, case_tick_born, case_tick_mirror]
 

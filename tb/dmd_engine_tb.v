@@ -1653,6 +1653,7 @@ module dmd_engine_tb;
         run_case("queue_fill", 1'b1);
         queue_overflow();
         queue_order();
+        run_case("queue_key", 1'b1);
     endtask
 
     // Assert rst_n at a given fraction of the clock period

@@ -177,6 +177,66 @@ def test_queue_key_order():
     assert [entry.time_24(engine) for entry in engine.queue] == [0x40000] + [0x40010] * 3
 
 
+class NodeChain(dm.Engine):
+    """Engine whose queue places inserts as the chain of 32-entry nodes does.
+
+    The probe compare of one node can be made to lose the borrow out of the
+    key bits below a boundary, so that an entry that differs from that
+    node's tail only below the boundary is not seen as earlier.
+    """
+
+    def __init__(self, faulty_node=None, boundary=0):
+        super().__init__()
+        self.faulty_node = faulty_node
+        self.boundary = boundary
+
+    def earlier(self, key, other, bits=0):
+        width = dm.KEY_TIME_BITS + 2 - bits
+        difference = ((key >> bits) - (other >> bits)) & ((1 << width) - 1)
+        return bool(difference >> (width - 1))
+
+    def insert(self, time, owner, partner, owner_counter, partner_counter, local=True, tie=False):
+        offset = da.time_diff(time, self.now)
+        if offset < 0:
+            offset = 0
+            time = self.now
+        key = dm.queue_key(time, local, tie)
+        entry = dm.Entry(key, self.now_key + offset, owner, partner, owner_counter, partner_counter)
+
+        # Take the first node whose tail is later, or that has room
+        for node in range(self.capacity // 32):
+            stored = self.queue[32 * node:32 * node + 32]
+            bits = self.boundary if node == self.faulty_node else 0
+            if len(stored) < 32 or self.earlier(key, stored[-1].key, bits):
+                break
+
+        # Ripple in ahead of the first later entry, and push the rest on
+        slot = next((n for n, other in enumerate(stored) if self.earlier(key, other.key)), len(stored))
+        self.queue.insert(32 * node + slot, entry)
+        if len(self.queue) > self.capacity:
+            evicted = self.queue.pop()
+            if self.counter(evicted.owner) == evicted.owner_counter:
+                self.set_error("queue_overflow")
+        self.stats["queue_peak"] = max(self.stats["queue_peak"], len(self.queue))
+        return 2
+
+
+def outcome(engine):
+    return engine.stats["events"], engine.now, gc.head_time(engine), engine.expected_states()
+
+
+def test_queue_key_reaches_node_9_borrows():
+    case = gc.case_queue_key()
+    reference = simulate(case)
+    assert outcome(reference)[:3] == (333, 0x7FFF, 0x8010) and not reference.errors
+    assert outcome(simulate(case, NodeChain)) == outcome(reference)
+    for boundary in (4, 8, 12, 16):
+        faulty = simulate(case, lambda: NodeChain(9, boundary))
+        print("node 9 without the borrow below key bit %d: events %d, now %06x, head %06x" % (
+            boundary, *outcome(faulty)[:3]), flush=True)
+        assert outcome(faulty) != outcome(reference)
+
+
 if __name__ == "__main__":
     for name, function in list(globals().items()):
         if name.startswith("test_"):
