@@ -421,11 +421,14 @@ entries. A waiting halo update never holds the decision, because an
 earlier update squashes the peek and a later one waits for the commit. A
 squashed peek counts toward neither span.
 
-The shortest commit span is 37 cycles: 28 to the new states, one in which
-the sequencer takes them, two walk requests, the decision, three cycles
-that read both counters again and compare them, and the two writes. A walk
-request that waits for room among the walks in flight, or for the walker,
-lengthens the commit span and not the decision wait. If you read the requirement's 28 cycles of commit latency as this span, it
+The shortest commit span of a pair event is 37 cycles: 28 to the new
+states, one in which the sequencer takes them, two walk requests, the
+decision, three cycles that read both counters again and compare them, and
+the two writes. A cell crossing has one walk request and one write, so its
+shortest span is 35 cycles. A walk request that waits for room among the
+walks in flight, or for the walker, lengthens the commit span and not the
+decision wait. If you read the requirement's 28 cycles of commit latency
+as this span, it
 is missed by 9 cycles. The datapath alone takes the 28 cycles, so the span
 cannot meet them while the walks, the confirmation and the write-back
 follow the new states. The requirement is taken here as the span from the

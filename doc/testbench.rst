@@ -91,9 +91,8 @@ Runs
        432 local particles and 72 approaching halo copies put 503 entries in the
        queue before the run; after the events up to time 8000, 380 particles are
        removed while the engine is stopped, their entries drain as stale heads,
-       and PARTICLES falls from 504 to 124. One peeked cell crossing is
-       squashed after its owner's walk has started, and WALKS and PAIRS
-       must still equal the model's 319 and 4,733. Then a queue
+       and PARTICLES falls from 504 to 124. WALKS and PAIRS must equal the
+       model's 300 and 4,182. Then a queue
        overflow: 432 resting local particles and 80 approaching halo copies fill
        the 512 entries with `run` = 0, four HALO_UPDATE messages push live
        entries out, and ERRORS must read 1. Commits must not start with the
@@ -316,19 +315,30 @@ The release 1.0 RTL fails these checks in five runs. It counted squashed
 work, it counted the halo copies that a halo walk meets in local cells as
 pairs, and it kept the entries of halo walks more than `W` after `now`,
 which the specification's "Time window and counters" section forbids. The
-run `errors` failed on these lines:
+run `errors` failed on these lines, with `queue_fill` as it stood in
+release 1.0 and as it stands now (its halo copies were moved out of the
+local particles' cores, whose events at the load's tick now stop the
+engine with `tick_conflict`):
 
 .. code-block:: text
 
    ERROR: queue_fill: PAIRS 4752, expected 4733
    ERROR: queue_fill: WALKS 322, expected 319
 
+   ERROR: queue_fill: PAIRS 4189, expected 4182
+   ERROR: queue_fill: WALKS 302, expected 300
+
 The runs `physics`, `backpressure` and `reset_ring` failed on `mirror`
 (WALKS 33, PAIRS 96 against 29 and 87), `physics` also on `well_pair` and
 `dense`, and `halo` on `same_tick` (WALKS 9, PAIRS 24 against 8 and 21).
-Every other case now gives the model's figures, among them `queue_fill`
-(WALKS 319, PAIRS 4,733, one squash) and `workload` (WALKS 3,946, PAIRS
-166,651). The workload gives 127.70 cycles and 83.45 pairs per event.
+With the window and counter fixes but before the commit unit held a pair
+event's cell-list move for the walker, `queue_fill` read one pair short
+(`ERROR: queue_fill: PAIRS 4181, expected 4182`): the partner's tagged
+walk read the new cell before the insert and the old one after the
+remove, and missed a halo copy. Every case now gives the model's figures,
+among them `queue_fill` (WALKS 300, PAIRS 4,182) and `workload` (WALKS
+3,946, PAIRS 166,651). The workload gives 126.05 cycles and 83.45 pairs
+per event.
 
 `epoch_capture` gives WALKS 86 and PAIRS 152 against the model's 85 and
 149, and only these lower bounds are checked. Its loads arrive back to
