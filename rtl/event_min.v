@@ -53,7 +53,10 @@ module event_min (
 
     // Results arrive raised to now, so their times are the emitted ones. At
     // an equal time a shared candidate wins over a local one, and a second
-    // shared candidate marks the tie.
+    // shared candidate marks the tie. Take the equal time from the same
+    // difference as the earlier time: with a comparator of its own, the
+    // sign-off tool's rtl proof left points of this unit undecided and
+    // failed.
     wire        best_kept;
     wire [23:0] time_difference;
     wire        result_earlier;
@@ -65,7 +68,7 @@ module event_min (
     assign best_kept         = best_valid & ~(best_tag & spec_squash);
     assign time_difference   = res_time - best_time;
     assign result_earlier    = time_difference[23];
-    assign result_same_time  = (res_time == best_time);
+    assign result_same_time  = (time_difference == 24'd0);
     assign shared_over_local = result_same_time & res_shared & ~best_shared;
     assign take_result       = result_event & (~best_kept | result_earlier | shared_over_local);
     assign shared_tie        = result_event & best_kept & result_same_time & res_shared & best_shared;
