@@ -269,6 +269,17 @@ is out of date. With a time step of zero, a horizon often repeats, and each
 repeat must be answered by a HEAD_TIME. When no HEAD_TIME and no update
 gives a time, the run is over.
 
+Two rules came with release 1.1. Stop sending HORIZONs as soon as any
+engine shows an ERRORS bit. An engine that sets `tick_conflict` has found
+one particle with two shared events at one tick, which the engines cannot
+order alike, and its CONFLICT registers give the tick and the head's IDs.
+Restart every engine from your last saved state with horizons before the
+earliest such tick, resolve that tick in software and write its result to
+every engine that holds the particles, by REMOVE and LOAD (the
+specification's "Events at one tick" section). The time of a LOAD or
+HALO_ARRIVE must lie at most 2^16 ticks after the receiving engine's
+current time (register NOW), because queue entries keep 18 bits of time.
+
 Supply
 ------
 

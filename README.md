@@ -19,31 +19,38 @@ stand along the west and south edges.
 
 ## Status
 
-The design is **signed off** as release 1.0, tag `v1.0` on commit
-c63886e. Run release-1.0 is `make signoff` from a clean clone of that
-commit with no build folder (3 h 36 min); its own recorded sign-off run
-ends in `SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record` (runs/release-1.0.rst). The
-figures below come from that run (runs/signoff.csv) unless a row names
-another.
+The design is **signed off** as release 1.0 (commit c63886e, run
+release-1.0, runs/release-1.0.rst). Its recorded sign-off run ends in
+`SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`. The figures below come from that run
+(runs/signoff.csv) unless a row names another.
 
-The project's own checks on the same database pass, except the clock
-tree's skew aim, so `make signoff` itself ends with `signoff: FAIL in
-clock-tree`.
+Release 1.1 is **not signed off**. Its RTL (see "Changes in release 1.1")
+passes the whole bench, the unit benches, the protocol models, coverage,
+mutants and the four-state simulation. Its first implementation, run
+release-1.1-rc1 (`make signoff` in a clean clone of 5509f16, 3 h 07 min),
+passes 27 sign-off checks and every project check, the clock tree's skew
+aim included, but fails the rtl check (runs/release-1.1-rc1.rst). The
+check's proof left points of the running minimum undecided, and a change
+that takes its equal time from the same difference as its earlier time
+(commit 14b9304) makes the check pass on the synthesized netlist. The
+next step is `make signoff` from a clean clone of that commit, to tag it
+`v1.1`.
 
 Open:
 
-- The clk skew is 25.7 ps at SS and 47.5 ps at FF (`make clock-tree`, aim
-  40 ps), and the mean insertion 368.2 ps at SS and 225.0 ps at FF (aim
-  about 300 ps). Three fixes were tried (runs/close-1.rst, close-2,
-  close-3 and close-4); the best FF figure is close-4's 46.3 ps. What
-  limits it: the flow trims the tree by buffer flavour against arrivals
-  at the slow corner only, where it meets the aim; at the fast corner the
-  spread runs from an SRAM write clock of the queue (213.2 ps) to
-  `u_commit` flops (260.7 ps), and no step trims it there. It is on the
-  pending list.
-- The detailed router peaked at 35,024,024 KB (33.4 GiB) at 12 threads,
-  against an aim of 32 GB; the machine has 48 GiB, so the run fits. The
+- The rtl check fails on run release-1.1-rc1 (above); the fix is
+  committed and waits for its run. It is on the pending list.
+- In release 1.0 the clk skew is 25.7 ps at SS and 47.5 ps at FF (`make
+  clock-tree`, aim 40 ps). Run release-1.1-rc1 meets the aim (21.3 ps at
+  SS, 36.5 ps at FF) with the same flow, so the aim is met only where the
+  placement happens to allow it: the flow trims the tree by buffer flavour
+  against arrivals at the slow corner only. The mean insertion (369.5 ps
+  at SS, 225.6 ps at FF in release-1.1-rc1) still misses the aim of about
+  300 ps. It stays on the pending list.
+- The detailed router peaked at 35,024,024 KB (33.4 GiB) at 12 threads
+  in release 1.0 and 34,925,492 KB in release-1.1-rc1, against an aim of
+  32 GB; the machine has 48 GiB, so the run fits. The
   rail grid's dense V1 cuts were the first cause (route-2 peaked at
   43.8 GB, runs/close-1.rst); the rest is not found. It is on the pending
   list.
@@ -56,8 +63,10 @@ Open:
   cycle" section defines both spans, and the clocking bench fails on the
   longer one only with `+commit_span_limit`. It is on the pending list.
 - The block is 2.6 times its planned size (doc/spec.rst, "Size").
-- Events of one particle at one tick with a copy and a local partner are
-  an open case of the specification (doc/spec.rst, "Events at one tick").
+- The rule for events at one tick stops the engine with `tick_conflict`
+  in a few cases where both engines would have agreed (doc/spec.rst,
+  "Events at one tick", "False alarms"), and the protocol model has no
+  case that needs its first check (a tied live head) alone.
 
 Closed in release-1.0: the rtl check, which failed close-4 after the
 global-route repair had swapped the inputs of 82 gates (one compare point
@@ -94,6 +103,43 @@ signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
 | Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | release sign-off |
 | Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | release sign-off |
 | RTL against layout | proved | `rtl` 7 of 7 and `equiv` 6 of 6; 3 of 50,272 points on 64 random runs of 20,000 cycles | release sign-off |
+
+## Releases
+
+Each release rebuilds from its commit: clone the repository, `git checkout
+COMMIT`, and run `make signoff` with no build folder. Release 1.1 has no
+signed-off run yet.
+
+| Release | Commit | Run | Record |
+|---|---|---|---|
+| 1.0 | c63886e | release-1.0 | runs/release-1.0.rst |
+| 1.1, candidate 1 | 5509f16 | release-1.1-rc1 (SIGNOFF FAIL, rtl) | runs/release-1.1-rc1.rst |
+
+### Changes in release 1.1
+
+What a chip team must know when it takes release 1.1 in place of 1.0:
+
+- Events of one particle at one tick are committed shared before local,
+  and a walk keeps a shared candidate over a local one at an equal time.
+  Where one particle has two shared events at one tick, the engine stops
+  with the new sticky error `tick_conflict` (ERRORS bit 4) and latches
+  the tick and the head's IDs in CONFLICT_TIME (0x34, 0x35),
+  CONFLICT_OWNER (0x36) and CONFLICT_PARTNER (0x37). The host must stop
+  sending HORIZONs on any error and resolve the tick as the
+  specification's "Events at one tick" section says.
+- A queue entry's bits 45:26 now hold the key `{T mod 2^18, local, tie}`
+  in place of the time modulo 2^20. A LOAD or HALO_ARRIVE must carry a
+  time at most 2^16 ticks after the engine's current time.
+- A halo walk gives no entry more than `W` after `now`.
+- WALKS and PAIRS count only work that is not squashed, and PAIRS no
+  longer counts a halo walk's pair with another halo copy.
+- The peek takes 28 cycles from the head read to the new states (29 in
+  1.0). New registers MAX_COMMIT_SPAN (0x30) and MAX_DECISION_WAIT (0x31)
+  give the span from the head read to the velocity write-back and the
+  wait at the decision. MAX_COMMIT_LATENCY keeps its meaning.
+- A pair event's move of a particle between cell lists waits until the
+  walker is idle, so that the pair's own walks cannot miss it.
+- Ports, pins, macros, outline and floorplan are unchanged.
 
 ## Running it
 
