@@ -701,14 +701,18 @@ By reasoning, not by a proof, no test can catch it. With the mutant the
 two registers follow `separation_high` and `separation_round` in every
 cycle instead of loading them once at step 7. Those load only at step 5 of
 a pass, the two registers are read only at steps 12 and 17 of the same
-pass, and `start` sets the one-hot step register back to step 1, so a
+pass, and `start` sets the one-hot step register back to its first step, so a
 new step 5 never falls between a pass's step 7 and its reads. Both
 registers are 0 from reset until the first load, as the mutant's inputs
 are then. The sign-off tool's proof of this did not finish, so the draw
-counts it as a survivor. It is the only survivor of the release 1.1 draw
-(`signoff run signoff/dmd_engine.toml --only lock,design,bench,coverage,mutants`),
-in which the engine bench catches 28 of 30 mutants over all modules (30 of 30 with
-the clocking bench) and 19 of 20 in control logic.
+counts it as a survivor. It is the only survivor of the draw on the
+release 1.1 RTL at commit e10a829 (`signoff run signoff/dmd_engine.toml
+--only lock,design,bench,coverage,mutants`), in which the engine bench
+catches 28 of 30 mutants over all modules (30 of 30 with the clocking
+bench) and 19 of 20 in control logic. Run release-1.1-rc1, whose tests
+came before the checks of case `queue_key` and of the span registers, left
+two more: the queue key's borrow in node 9 and the span counter's start
+value.
 
 Not covered
 -----------
