@@ -112,8 +112,8 @@ A head at tick `T` is a tick conflict when it is live, at or before the
 horizon, and tied; when it is live, shared, at or before the horizon, and
 either particle's time word reads `T`; or when it is shared and stale and
 a valid particle that made it stale has the entry's counter plus one and
-time `T`. The last does not apply when the head's pair, in either order,
-is among the last four shared pairs committed at `T`. A conflict sets
+time `T`. The last does not apply when the head is untied and its pair,
+in either order, is among the last four shared pairs committed at `T`. A conflict sets
 `tick_conflict` (ERRORS bit 4), keeps the head, counts nothing and stops
 the engine as every error does. The first one gives the figures of
 CONFLICT_TIME, CONFLICT_OWNER and CONFLICT_PARTNER, which
