@@ -118,10 +118,36 @@ minimum (`best_shared`, `final_tie`), which is where the variants point. A SAT r
 all equal, and the equivalence check `equiv` and the gate-level bench
 `gatesim` pass on the same netlist, so the netlist is not wrong. The rtl
 check then tried other readings of the RTL and reported their
-differences. The fix takes the equal time of two candidates from the
-difference that already gives the earlier one (commit after 5509f16). It
+differences. The change takes the equal time of two candidates from the
+difference that already gives the earlier one (commit 14b9304). It
 lengthens the running minimum's select path by a zero test; that path had
 78 ps of setup slack at the slow corner in this run.
+
+That change is not enough. A run of commit d4870f4 (the same RTL) through
+the clock tree in a clean clone, with the rtl check run alone on each
+database, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database of commit d4870f4
+     - rtl check
+   * - synthesized netlist
+     - pass, 7 of 7 (19 points on random cycles)
+   * - floorplan (flops swapped to scan flops)
+     - pass (4 points on random cycles)
+   * - placement (chains stitched, repair by buffers and sizes)
+     - fail, 3,351 of 16,234 registers reported as differing
+   * - clock tree
+     - fail, 3,375 of 16,257 registers
+
+The check is at the edge of its conflict limit on this RTL, and placement
+already tips it, where release 1.0 passed up to the clock tree and beyond.
+The undecided points have to be found and their logic made easier to
+prove, or kept apart from the steps that restructure it, before the next
+release run. Taking pin swaps out of the clock-tree stage's repair as
+well (as flow/pre_grt.tcl does for global routing) cannot help on its
+own, because the placed database fails already.
 
 Report lines
 ------------
@@ -270,8 +296,9 @@ Drawn by the flow's final report on the ECO database.
 Not checked or not met
 ----------------------
 
-- The rtl check fails (above). The fix is committed and was checked only
-  on a synthesized netlist; no layout of it was made in this session.
+- The rtl check fails (above). The change in commit 14b9304 passes on
+  the synthesized and floorplan databases only; from placement on the
+  check still fails, and the cause is open.
 - The views and the test files of this run were written and checked
   (`check_views: PASS`), but the hand-off documents stay on release 1.0,
   because this run is not signed off.

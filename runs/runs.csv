@@ -18,4 +18,4 @@ close-3,lane sum mapped alone and state encodings kept (RTL de4084f): setup met 
 close-3,rebuilt from an empty build folder to the detailed route (0 violations; router 34.2 GB) and swap-only ECO with setup repaired after the hold swaps; sign-off: clocks fail at one pin and electrical open at one net,final (ECO),15.7,0,5.7,0,0,18523
 close-4,make signoff from a clean clone at b0be603: clock sinks moved off the far side of macros and slow wires buffered after global route; clocks and electrical pass; sign-off fails on the rtl check only,final (ECO),12.6,0,7.0,0,0,18552
 release-1.0,make signoff from a clean clone at c63886e (tag v1.0): no pin swaps in the global-route repair; SIGNOFF PASS (28 checks); project checks pass but clock-tree (47.5 ps at FF against the 40 ps aim),final (ECO),17.2,0,7.2,0,0,18555
-release-1.1-rc1,make signoff from a clean clone at 5509f16 (release 1.1 RTL): 27 sign-off checks and every project check pass (clock-tree skew 36.5 ps at FF); SIGNOFF FAIL on the rtl check (proof points left undecided in the running minimum; fixed in 14b9304 and checked at synthesis only),final (ECO),13.8,0,12.0,0,0,18712
+release-1.1-rc1,make signoff from a clean clone at 5509f16 (release 1.1 RTL): 27 sign-off checks and every project check pass (clock-tree skew 36.5 ps at FF); SIGNOFF FAIL on the rtl check (proof points left undecided; the change in 14b9304 passes at synthesis and floorplan and fails from placement on),final (ECO),13.8,0,12.0,0,0,18712

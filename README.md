@@ -31,16 +31,18 @@ mutants and the four-state simulation. Its first implementation, run
 release-1.1-rc1 (`make signoff` in a clean clone of 5509f16, 3 h 07 min),
 passes 27 sign-off checks and every project check, the clock tree's skew
 aim included, but fails the rtl check (runs/release-1.1-rc1.rst). The
-check's proof left points of the running minimum undecided, and a change
-that takes its equal time from the same difference as its earlier time
-(commit 14b9304) makes the check pass on the synthesized netlist. The
-next step is `make signoff` from a clean clone of that commit, to tag it
-`v1.1`.
+check's proof is at the edge of its conflict limit on this RTL. Taking
+the running minimum's equal time from the same difference as its earlier
+time (commit 14b9304) makes the check pass on the synthesized and
+floorplan databases, but it still fails from placement on. Finding the
+undecided points and making their logic easier to prove comes before the
+next `make signoff`, which is to be tagged `v1.1` when it prints SIGNOFF
+PASS.
 
 Open:
 
-- The rtl check fails on run release-1.1-rc1 (above); the fix is
-  committed and waits for its run. It is on the pending list.
+- The rtl check fails on run release-1.1-rc1 and, with commit 14b9304,
+  still from placement on (above). It is on the pending list.
 - In release 1.0 the clk skew is 25.7 ps at SS and 47.5 ps at FF (`make
   clock-tree`, aim 40 ps). Run release-1.1-rc1 meets the aim (21.3 ps at
   SS, 36.5 ps at FF) with the same flow, so the aim is met only where the
