@@ -27,6 +27,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc -nofsm
 # Mapped alone for its own delay (rtl/commit_lane_total.v)
 export SYNTH_KEEP_MODULES = commit_lane_total
+# Every register of the RTL kept as a flop of its own (flow/keep_registers.tcl)
+export SYNTH_CANONICALIZE_TCL = flow/keep_registers.tcl
 export SYNTH_HIERARCHICAL = 0
 export DFF_MAP_FILE   = flow/dff_map.v
 
