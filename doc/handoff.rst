@@ -773,6 +773,20 @@ and one compare point of the sign-off command's rtl proof then stayed
 undecided at the command's limit, which failed the check; without the
 swaps release 1.0 passed it (runs/release-1.0.rst).
 
+Synthesis keeps every register of the RTL as a flop of its own
+(flow/keep_registers.tcl, which the flow reads through
+`SYNTH_CANONICALIZE_TCL`). Without it, synthesis merged registers that
+load the same value in the same cycle, such as 17 bits of the commit
+unit's event time with the time bits of its copy of the head entry, and
+removed registers that hold a constant. The sign-off command then had to
+pair those with the RTL by their behaviour, and in run release-1.1-rc1 it
+lost that pairing and reported 3,340 registers as differing. With every
+register kept it pairs each one by name: with the RTL and flow of commit
+54f712f, the rtl check passes on the synthesized netlist (37 compare
+points on random cycles), the floorplan and the placed database (8 each),
+where commit d4870f4 failed from placement on. The netlist holds 209
+more flops (16,283 against 16,074), all of them in the scan chains.
+
 .. list-table::
    :header-rows: 1
 

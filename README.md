@@ -141,6 +141,10 @@ What a chip team must know when it takes release 1.1 in place of 1.0:
   wait at the decision. MAX_COMMIT_LATENCY keeps its meaning.
 - A pair event's move of a particle between cell lists waits until the
   walker is idle, so that the pair's own walks cannot miss it.
+- Synthesis keeps every register of the RTL as a flop of its own, so the
+  netlist holds 209 more flops than synthesis would leave (16,283 at
+  synthesis), and every RTL register has a flop of its name in the netlist
+  (doc/handoff.rst, "Sign-off run").
 - Ports, pins, macros, outline and floorplan are unchanged.
 
 ## Running it
