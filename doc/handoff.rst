@@ -784,8 +784,10 @@ lost that pairing and reported 3,340 registers as differing. With every
 register kept it pairs each one by name: with the RTL and flow of commit
 54f712f, the rtl check passes on the synthesized netlist (37 compare
 points on random cycles), the floorplan and the placed database (8 each),
-where commit d4870f4 failed from placement on. The netlist holds 209
-more flops (16,283 against 16,074), all of them in the scan chains.
+where commit d4870f4 failed from placement on, and it passes in release
+1.1's sign-off run (4 points on random cycles). At synthesis the netlist
+holds 209 more flops (16,283 against 16,074); the 16 chains of release
+1.1's final netlist hold 16,195 scan flops.
 
 .. list-table::
    :header-rows: 1

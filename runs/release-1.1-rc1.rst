@@ -149,6 +149,15 @@ release run. Taking pin swaps out of the clock-tree stage's repair as
 well (as flow/pre_grt.tcl does for global routing) cannot help on its
 own, because the placed database fails already.
 
+Found after this record: the undecided points were not the cause. Every
+failing check listed about 250 registers without a partner in its
+points.txt (`u_commit.event_low`, that is bits 0 to 16 of the commit
+unit's event time, which synthesis had merged with the time bits of its
+copy of the head entry; `u_commit.report_time` and `u_commit.state` on
+both sides), where the passing checks listed at most 6. Synthesis now
+keeps every register as a flop of its own, and the check passes from the
+synthesized netlist to the clock tree (runs/release-1.1.rst).
+
 Report lines
 ------------
 

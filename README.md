@@ -10,71 +10,65 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Routed dmd_engine, release 1.0](doc/images/release-1.0-routing.png)
+![Routed dmd_engine, release 1.1](doc/images/release-1.1-routing.png)
 
-The picture is the signed-off layout of release 1.0 (run release-1.0, the
+The picture is the signed-off layout of release 1.1 (run release-1.1, the
 routed design after its swap-only ECO), drawn by the flow's final report.
 The router's notch is the empty northeast corner, and the SRAM macros
 stand along the west and south edges.
 
 ## Status
 
-The design is **signed off** as release 1.0 (commit c63886e, run
-release-1.0, runs/release-1.0.rst). Its recorded sign-off run ends in
-`SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`. The figures below come from that run
-(runs/signoff.csv) unless a row names another.
+The design is **signed off** as release 1.1 (commit 2e4794b, run
+release-1.1, runs/release-1.1.rst, tag `v1.1`). Its recorded sign-off run
+ends in `SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`. The figures below come from
+that run (runs/signoff.csv) unless a row names another. Release 1.0
+(commit c63886e) stays buildable from its commit.
 
-Release 1.1 is **not signed off**. Its RTL (see "Changes in release 1.1")
-passes the whole bench, the unit benches, the protocol models, coverage,
-mutants and the four-state simulation. Its first implementation, run
-release-1.1-rc1 (`make signoff` in a clean clone of 5509f16, 3 h 07 min),
-passes 27 sign-off checks and every project check, the clock tree's skew
-aim included, but fails the rtl check (runs/release-1.1-rc1.rst). The
-check's proof is at the edge of its conflict limit on this RTL. Taking
-the running minimum's equal time from the same difference as its earlier
-time (commit 14b9304) makes the check pass on the synthesized and
-floorplan databases, but it still fails from placement on. Finding the
-undecided points and making their logic easier to prove comes before the
-next `make signoff`, which is to be tagged `v1.1` when it prints SIGNOFF
-PASS.
+Release 1.1 fixes the three functional misses of release 1.0 (events at
+one tick, the halo-walk window, the 29-cycle peek), each with an exact
+check that fails on release 1.0's RTL ("Changes in release 1.1" below).
+Its first implementation, run release-1.1-rc1, failed the rtl check,
+because synthesis had merged registers that the check then could not
+pair with the RTL; synthesis now keeps every register as a flop of its
+own, and the check passes (runs/release-1.1.rst).
 
 Open:
 
-- The rtl check fails on run release-1.1-rc1 and, with commit 14b9304,
-  still from placement on (above). It is on the pending list.
-- In release 1.0 the clk skew is 25.7 ps at SS and 47.5 ps at FF (`make
-  clock-tree`, aim 40 ps). Run release-1.1-rc1 meets the aim (21.3 ps at
-  SS, 36.5 ps at FF) with the same flow, so the aim is met only where the
-  placement happens to allow it: the flow trims the tree by buffer flavour
-  against arrivals at the slow corner only. The mean insertion (369.5 ps
-  at SS, 225.6 ps at FF in release-1.1-rc1) still misses the aim of about
-  300 ps. It stays on the pending list.
-- The detailed router peaked at 35,024,024 KB (33.4 GiB) at 12 threads
-  in release 1.0 and 34,925,492 KB in release-1.1-rc1, against an aim of
-  32 GB; the machine has 48 GiB, so the run fits. The
-  rail grid's dense V1 cuts were the first cause (route-2 peaked at
-  43.8 GB, runs/close-1.rst); the rest is not found. It is on the pending
-  list.
+- `make clock-tree` reads a clk skew of **82.0 ps at SS and 90.5 ps at
+  FF** in release 1.1 against the aim of 40 ps (release 1.0: 25.7 and
+  47.5 ps; release-1.1-rc1 met it with 21.3 and 36.5 ps). The latest sinks
+  hang off two leaf buffers whose stage takes about 100 ps; why was not
+  found. The mean insertion (370.8 ps at SS, 225.8 ps at FF) misses the
+  aim of about 300 ps. The sign-off command's `clocks` check passes. It is
+  on the pending list.
+- The detailed router peaked at 35,575,772 KB at 12 threads in release
+  1.1 (35,024,024 KB in release 1.0), against an aim of 32 GB; the machine
+  has 48 GiB, so the run fits. The rail grid's dense V1 cuts were the
+  first cause (route-2 peaked at 43.8 GB, runs/close-1.rst); the rest is
+  not found. It is on the pending list.
 - Read from the head read of the peek to the velocity write-back, and
   without the wait for earlier walks at the decision, every commit takes
   37 cycles, above the requirement's 28. The datapath alone takes 28
   cycles to the new states, and the walk requests, the decision, the
-  counter re-read and the two writes follow it. The sign-off figure stays
-  the span from the pop, which is 1 cycle. The specification's "Event
-  cycle" section defines both spans, and the clocking bench fails on the
-  longer one only with `+commit_span_limit`. It is on the pending list.
-- The block is 2.6 times its planned size (doc/spec.rst, "Size").
+  counter re-read and the two writes follow it. The sign-off figure
+  `commit_latency` stays the span from the pop, which is 1 cycle; the
+  sign-off run also records `commit_span` (37) and `decision_wait` (165).
+  The specification's "Event cycle" section defines both spans, and the
+  clocking bench fails on the longer one only with `+commit_span_limit`.
+  Meeting 28 cycles read that way needs a shorter datapath or a new
+  reading of the requirement. It is on the pending list.
+- The block is 2.7 times its planned size (doc/spec.rst, "Size").
 - The rule for events at one tick stops the engine with `tick_conflict`
   in a few cases where both engines would have agreed (doc/spec.rst,
   "Events at one tick", "False alarms"), and the protocol model has no
   case that needs its first check (a tied live head) alone.
+- The rtl check rests 4 of 51,166 compare points on random cycles instead
+  of a proof (bits of the commit lanes' sum and of the mesh port's
+  opcode).
 
-Closed in release-1.0: the rtl check, which failed close-4 after the
-global-route repair had swapped the inputs of 82 gates (one compare point
-then stayed undecided at the check's limit); that repair now swaps no
-pins (flow/pre_grt.tcl), and the check passes with 3 of 50,272 points on
-random cycles. `signoff/pending` lists every open item with its figure.
+`signoff/pending` lists every open item with its figure.
 
 The whole sign-off run is the one inside `make signoff` (`signoff run
 signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
@@ -82,40 +76,40 @@ signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | at most 128 cycles per event | 127.7 cycles | bench run `workload`, release sign-off |
+| Throughput | at most 128 cycles per event | 126.05 cycles | bench run `workload`, release sign-off |
 | Pairs per event (workload) | at least 76 | 83.45 | bench run `workload`, release sign-off |
-| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees. Read from the head read, **37 cycles** in every commit (`commit_span`, MAX_COMMIT_SPAN agrees), besides a decision wait of at most 0, 165 and 83 cycles in the three runs (`decision_wait`, MAX_DECISION_WAIT agrees) | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit e887711 |
+| Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees. Read from the head read, **37 cycles** in every commit (`commit_span`, MAX_COMMIT_SPAN agrees), besides a decision wait of at most 0, 165 and 83 cycles in the three runs (`decision_wait`, MAX_DECISION_WAIT agrees) | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit e887711; release sign-off records `commit_span` 37 and `decision_wait` 165 |
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 28 cycles in every peek | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit 03af64b |
-| Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` (same placement as release-1.0) |
-| Core clock after routing | 1.111 ns | setup +17.2 ps at SS in every mode (99,202 timed endpoints) | release sign-off |
-| Hold | met with 8 ps uncertainty | +11.7 ps at FF; removal +7.2 ps (`ring_rst_n` in shift at FF) | release sign-off |
+| Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` (release 1.0's placement; not run on release 1.1's) |
+| Core clock after routing | 1.111 ns | setup +16.95 ps at SS in func and bist (101,920 timed endpoints) | release sign-off |
+| Hold | met with 8 ps uncertainty | +4.8 ps (`scan_in[0]` to chain 0's first flop, shift at SS), +9.4 ps in func at FF; removal +5.3 ps (`ring_rst_n` in shift at FF) | release sign-off |
 | Ring clock | 10 ns | met in every mode | release sign-off |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | 25.7 ps at SS (mean 368.2 ps) and **47.5 ps** at FF (mean 225.0 ps); port registers of clk within 6.1 ps of their mean at every corner in func and bist | run release-1.0, `make clock-tree` on the ECO database; release sign-off (`clocks`) |
-| Clock slew | 60 ps at TT | 25.2 ps, worst of 15,773 pins | release sign-off |
-| Signal slew | 320 ps | 293.4 ps at FF, 287.9 ps at SS; capacitance 20.5 fF of 23.0 fF | release sign-off |
-| SLVT share | at most 35% of cells | 10.1% | run release-1.0, `make vt-share-final` on the ECO database |
-| Scan | 16 chains within 10% | 16 chains of 985 to 986 flops; every chain shifts as traced in a simulation of the final netlist | run release-1.0, `make chains` and `make scan-final` |
-| Starting utilization | 54% of the L's core | 54.0% at synthesis, 58.9% final | run release-1.0, `make utilization` |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | **82.0 ps** at SS (mean 370.8 ps) and **90.5 ps** at FF (mean 225.8 ps); port registers of clk within 27.8 ps of their mean at every corner in func and bist | run release-1.1, `make clock-tree` on the ECO database; release sign-off (`clocks`) |
+| Clock slew | 60 ps at TT | 30.5 ps, worst of 16,200 pins | release sign-off |
+| Signal slew | 320 ps | 289.3 ps at SS, 283.7 ps at FF; capacitance 15.4 fF of 23.0 fF | release sign-off |
+| SLVT share | at most 35% of cells | 10.3% | run release-1.1, `make vt-share-final` on the ECO database |
+| Scan | 16 chains within 10% | 16 chains of 1,012 to 1,013 flops; every chain shifts as traced in a simulation of the final netlist | run release-1.1, `make chains` and `make scan-final` |
+| Starting utilization | 54% of the L's core | 54.9% at synthesis, 59.9% final | run release-1.1, `make utilization` |
 | Outline | at most 50,100 um2 | 50,099.9 um2, the 223.83 um L | release sign-off (`goals`) |
-| Size | about 50,000 cells | 131,786 cells at synthesis, **2.6 times the plan** (within the locked ceiling) | release sign-off |
-| Static IR drop | 3% per rail | 2.11% VDD, 1.82% VSS | release sign-off (`ir`) |
+| Size | about 50,000 cells | 134,168 cells at synthesis, **2.7 times the plan** (within the locked ceiling) | release sign-off |
+| Static IR drop | 3% per rail | 2.12% VDD, 1.82% VSS | release sign-off (`ir`) |
 | Layout rules, LVS and routing | clean | `drc`, `lvs` and `routing` pass | release sign-off |
-| Power | figure recorded | 97.5 mW in func at TT with the workload's activity | release sign-off |
+| Power | figure recorded | 98.5 mW in func at TT with the workload's activity | release sign-off |
 | Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on the synthesized and final netlists (`gatesim`, 24 of 24 items) | release sign-off |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.0% branches | release sign-off |
+| Coverage | 90% of lines and branches | 98.3% lines, 96.7% branches (97.0% in release 1.0; new branches of the conflict wait and the counters) | release sign-off |
 | Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | release sign-off |
-| RTL against layout | proved | `rtl` 7 of 7 and `equiv` 6 of 6; 3 of 50,272 points on 64 random runs of 20,000 cycles | release sign-off |
+| RTL against layout | proved | `rtl` 7 of 7 and `equiv` 6 of 6; 4 of 51,166 points on 64 random runs of 20,000 cycles | release sign-off |
 
 ## Releases
 
 Each release rebuilds from its commit: clone the repository, `git checkout
-COMMIT`, and run `make signoff` with no build folder. Release 1.1 has no
-signed-off run yet.
+COMMIT`, and run `make signoff` with no build folder.
 
 | Release | Commit | Run | Record |
 |---|---|---|---|
 | 1.0 | c63886e | release-1.0 | runs/release-1.0.rst |
 | 1.1, candidate 1 | 5509f16 | release-1.1-rc1 (SIGNOFF FAIL, rtl) | runs/release-1.1-rc1.rst |
+| 1.1 | 2e4794b | release-1.1 | runs/release-1.1.rst |
 
 ### Changes in release 1.1
 
