@@ -337,19 +337,20 @@ independently of that flat timing. The named ports are:
 
 Each step writes its table to `logs/compare_MODE_CORNER.txt`.
 
-Views of release 1.0
+Views of release 1.1
 --------------------
 
-`make signoff` of run release-1.0 (runs/release-1.0.rst, commit c63886e,
-tag `v1.0`) ran `make views` on its swap-only ECO database, the one that
+`make signoff` of run release-1.1 (runs/release-1.1.rst, commit 2e4794b,
+tag `v1.1`) ran `make views` on its swap-only ECO database, the one that
 the sign-off run passed, which wrote every view from extracted wires, and
 `check_views: PASS` ended it. The abstract reads back as a 223.830 um box
 with a 74.628 by 89.640 um notch free on all 20 obstructed layers, 364
 signal pins and the two supply pins on M9 (`VDD` on 18 straps, `VSS` on
-19). The GDS holds each of the netlist's 137,954 instances as often as the
-netlist does, plus 169,119 physical-only cells (taps and fill). The
-writing session read func at SS with setup +17.2 ps and hold +21.6 ps, and
-at FF with setup +255.4 ps and hold +10.5 ps.
+19). The GDS holds each of the netlist's 140,791 instances as often as the
+netlist does, plus 169,701 physical-only cells (taps and fill). The
+writing session read func at SS with setup +17.0 ps and hold +13.2 ps, and
+at FF with setup +209.0 ps and hold +9.4 ps. Release 1.0's views are
+those of its commit (c63886e).
 
 Slack in ps of some named ports at zero external delay, flat netlist with
 SPEF against the model, from the same run:
@@ -365,44 +366,44 @@ SPEF against the model, from the same run:
      - FF hold, flat / model
    * - func
      - `mesh_in_valid`
-     - 867.8 / 867.8
-     - -161.4 / -161.4
-     - 977.4 / 977.4
-     - -136.3 / -136.3
+     - 905.9 / 905.9
+     - -162.4 / -162.4
+     - 964.9 / 964.9
+     - -153.0 / -153.0
    * - func
      - `ring_in_valid`
-     - 10140.8 / 10140.8
-     - -268.7 / -268.7
-     - 10075.5 / 10075.5
-     - -167.5 / -167.5
+     - 10112.5 / 10112.5
+     - -254.8 / -254.8
+     - 10047.6 / 10047.6
+     - -137.8 / -137.8
    * - func
      - `mesh_out_data[0]`
-     - 583.8 / 583.8
-     - 421.9 / 421.9
-     - 785.3 / 785.3
-     - 247.3 / 247.3
+     - 593.4 / 593.4
+     - 408.9 / 408.9
+     - 802.4 / 802.4
+     - 230.4 / 230.4
    * - func
      - `ring_out_data[0]`
-     - 9353.8 / 9353.8
-     - 533.3 / 533.3
-     - 9625.6 / 9625.6
-     - 289.7 / 289.7
+     - 9375.7 / 9375.7
+     - 510.2 / 510.2
+     - 9642.4 / 9642.4
+     - 273.9 / 273.9
    * - shift
      - `scan_in[0]`
-     - 10167.8 / 10167.8
-     - -287.9 / -287.9
-     - 10088.9 / 10088.9
-     - -178.0 / -178.0
+     - 10196.0 / 10196.0
+     - -318.4 / -318.4
+     - 10091.3 / 10091.3
+     - -178.9 / -178.9
    * - shift
      - `scan_out[0]`
-     - 9392.4 / 9392.4
-     - 492.5 / 492.5
-     - 9629.4 / 9629.4
-     - 286.4 / 286.4
+     - 9324.7 / 9324.7
+     - 545.0 / 545.0
+     - 9580.4 / 9580.4
+     - 324.2 / 324.2
 
 As in the trial below, the models' values are set from flat timing in the
 writing session, so the agreement is no test against an independent timer.
-These are the views of the signed-off database of release 1.0.
+These are the views of the signed-off database of release 1.1.
 
 Trial on the database after the clock tree
 ------------------------------------------
@@ -662,7 +663,7 @@ Limits
   planned size).
 * Release 1.0's views were made from the routed ECO database with extracted
   parasitics, and its GDS and final netlist went through the check
-  ("Views of release 1.0" above).
+  ("Views of release 1.1" above).
 * The check reads the views back, but no top-level placement, routing or
   timing run has used them, and the abstract has not been read by a
   router.

@@ -7,15 +7,16 @@ the block's L-shaped outline, and the engine is joined to the rest of the
 chip only through that router, the configuration ring, its clocks and
 resets, the test pins and the supply grid. The views that you place it
 from are described in the hand-off document, "Hand-off views". The block
-is signed off as release 1.0 (tag `v1.0`, run record release-1.0), and
-`signoff/pending` lists what stays open: the clock tree's skew aim and the
-planned size.
+is signed off as release 1.1 (tag `v1.1`, commit 2e4794b, run record
+release-1.1), and `signoff/pending` lists what stays open: the clock
+tree's skew and insertion aims, the router's memory aim, the commit span
+read from the head read, and the planned size.
 
 Layout figures below come from run route-2, the frozen RTL taken to GDS
 (see its run record), unless another run is named. The outline, the notch
-and the pins are the same in release 1.0, whose abstract check reads the
+and the pins are the same in release 1.1, whose abstract check reads the
 same box, notch and 364 signal pins; the drop, the power and the chains
-below are release 1.0's.
+below are release 1.1's.
 
 Outline
 -------
@@ -117,9 +118,10 @@ engine's registers (a reference register at the tree's mean arrival), not
 from the clock pin. Route-2's tree puts that
 mean 369.0 ps after the `clk` pin at the slow corner and 225.9 ps at the
 fast corner, and 148.2 ps and 91.7 ps after the `ring_clk` pin. In
-release 1.0's final database the means are 368.2 ps and 225.0 ps for
-`clk`, and 366.9 ps and 207.6 ps for `ring_clk`, which the flow balances
-to `clk` for shift (`make clock-tree` in run release-1.0). Balance the
+release 1.1's final database the means are 370.8 ps and 225.8 ps for
+`clk`, and 372.2 ps and 198.8 ps for `ring_clk`, which the flow balances
+to `clk` for shift (`make clock-tree` in run release-1.1; release 1.0 read
+368.2 ps and 225.0 ps for `clk`). Balance the
 router's clock to the engine's register clock, or the skew comes out of
 the budgets below.
 
@@ -326,7 +328,7 @@ The specification's limit is 3% of the 0.7 V supply per rail, 21 mV, from
 the bump to the cell. The block's analysis starts at the feed points above,
 so its drop and the chip's drop from each bump down to the block's M9 add,
 and the chip gets what the block leaves. The figures are from the ir check
-of release 1.0's sign-off run (static, typical corner, `func` mode with the
+of release 1.1's sign-off run (static, typical corner, `func` mode with the
 workload's activity).
 
 .. list-table::
@@ -337,18 +339,18 @@ workload's activity).
      - Where
      - Left for the chip
    * - VDD
-     - 14.76 mV (2.11%)
+     - 14.81 mV (2.12%)
      - queue node 13's register file, (218.63, 51.50) um
-     - 6.24 mV (0.89%)
+     - 6.19 mV (0.88%)
    * - VSS
-     - 12.75 mV (1.82%)
+     - 12.71 mV (1.82%)
      - queue node 4's register file, (63.52, 9.94) um
-     - 8.25 mV (1.18%)
+     - 8.29 mV (1.18%)
 
 The worst drops lie under the queue's register files, on the east edge
 for VDD and the south edge for VSS. On route-2's drop map
-(`scripts/ir_map.py`, not drawn for release 1.0) the state banks at the west
-edge saw under 0.7%. At 97.5 mW the block draws about 139 mA on each rail, about 5 mA a site on
+(`scripts/ir_map.py`, not drawn for release 1.0 or 1.1) the state banks at the west
+edge saw under 0.7%. At 98.5 mW the block draws about 141 mA on each rail, about 5 mA a site on
 average, with the south edge drawing more than its share. The chip's
 drop from every bump down to the block's M9 straps, pad and vias included,
 must stay within the figures in the last column.
@@ -363,9 +365,9 @@ Power
      - Power
      - Source
    * - `func`
-     - 97.5 mW, with the workload's activity at the typical corner,
+     - 98.5 mW, with the workload's activity at the typical corner,
        including the specification's 44 mW for the 22 macros
-     - release 1.0's sign-off run (runs/release-1.0.rst)
+     - release 1.1's sign-off run (runs/release-1.1.rst)
    * - `bist`
      - not analysed
      -
@@ -373,12 +375,12 @@ Power
      - not analysed
      -
 
-The power check ran on release 1.0's final netlist with the activity of the
+The power check ran on release 1.1's final netlist with the activity of the
 bench run `workload` at 900 MHz, so the figure is the engine committing at
 its sustained rate. The macros count at the specification's fixed figure
 per macro (5 mW for a 256x128, 2.5 mW for a 256x32 or 256x34 and 1.5 mW for
-a 32x46). The same check read 97.0 mW on route-2 and 95.9 mW on run
-close-2's base database.
+a 32x46). The same check read 97.5 mW on release 1.0, 97.0 mW on route-2
+and 95.9 mW on run close-2's base database.
 
 No figure exists for BIST, in which every macro is accessed each cycle, or
 for scan shift at 100 MHz, so you must size the chip's grid for those
@@ -390,9 +392,9 @@ Test
 `test_mode` and `scan_enable` are static in operation and must be held
 at 0. In scan shift both clocks run at 10 ns from one tester source, and
 `test_mode` bypasses the reset synchronizers so that the pins drive the
-resets. In release 1.0, whose ECO database the committed chain order file
-was written from, the 16 chains hold 985 or 986 flops each (route-2 had
-987 or 988). Memory BIST is started by CONTROL bit 2 with `run` at 0 and
+resets. In release 1.1, whose ECO database the committed chain order file
+was written from, the 16 chains hold 1,012 or 1,013 flops each (release
+1.0 had 985 or 986). Memory BIST is started by CONTROL bit 2 with `run` at 0 and
 sets done 2,564 core cycles after the start (2.85 us at 900 MHz). It
 reports one fail bit for each of the 22 macros and leaves the core
 initialised as after a reset with its configuration kept. The test

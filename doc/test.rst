@@ -20,10 +20,10 @@ flop on one of 16 scan chains, shifted from the south-edge test pins at
 
 Both are written by `scripts/write_test_files.tcl` from a database of the
 flow (see "Writing the test files" below). The committed files and the
-chain figures in this document come from release 1.0, the final database
+chain figures in this document come from release 1.1, the final database
 of its swap-only ECO (`eco/6_final.odb`, `make signoff` at commit
-c63886e, tag `v1.0`), which is the signed-off layout (run record
-release-1.0). Any later layout must write them again before patterns are
+2e4794b, tag `v1.1`), which is the signed-off layout (run record
+release-1.1). Release 1.0's files are in its commit (c63886e). Any later layout must write them again before patterns are
 made from it.
 
 Memory BIST
@@ -383,11 +383,11 @@ with an odd number of inversions, counting its cells and any inverters,
 shows at `scan_out` the inverse of the bit that entered at `scan_in`. The
 chain file gives each cell's inversion on load and on unload.
 
-In release 1.0 the 15,768 scan flops form these chains. Chain 0 carries
+In release 1.1 the 16,195 scan flops form these chains. Chain 0 carries
 all 124 `ring_clk` flops at its head, and the rest of it and all other
 chains are `clk` flops.
 
-.. list-table:: Chains of release 1.0
+.. list-table:: Chains of release 1.1
    :header-rows: 1
 
    * - Chain
@@ -395,19 +395,19 @@ chains are `clk` flops.
      - Positions and clocks
      - End to end
    * - 0
-     - 985
-     - 0 to 123 `ring_clk`, lockup latch, 124 to 984 `clk`
-     - inverting
-   * - 2, 4, 6, 8, 10, 12, 14
-     - 985 each
-     - `clk`
-     - inverting
-   * - 1, 3, 5, 7, 9, 11, 13, 15
-     - 986 each
+     - 1,012
+     - 0 to 123 `ring_clk`, lockup latch, 124 to 1,011 `clk`
+     - not inverting
+   * - 1, 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14
+     - 1,012 each
      - `clk`
      - not inverting
+   * - 5, 10, 15
+     - 1,013 each
+     - `clk`
+     - inverting
 
-The longest chain sets a load of 986 shift cycles, 9.86 us at 10 ns.
+The longest chain sets a load of 1,013 shift cycles, 10.13 us at 10 ns.
 
 Lockup latch
 ~~~~~~~~~~~~
@@ -420,7 +420,7 @@ cycle, and it tolerates up to half a shift period of skew between the two
 clock trees in either direction. The latch is named `scan_lockup_<chain>`
 and is placed at its ring flop.
 
-In release 1.0 there is one, `scan_lockup_0`, between positions 123 and
+In release 1.1 there is one, `scan_lockup_0`, between positions 123 and
 124 of chain 0. Repair sized it from DLLx1 to DLLx2 (in run base too), so
 read the cell from the chain file.
 
@@ -448,15 +448,15 @@ runs from `scan_in` to `scan_out`.
 
 .. code-block:: text
 
-   chain 0 scan_in scan_in[0] scan_out scan_out[0] length 985 inverting 1 buffers 96 inverters 0
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] length 1012 inverting 0 buffers 75 inverters 0
    # position kind instance cell clock output load_inv unload_inv
-   0 flop u_config_ring.in_data_q[20]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R ring_clk QN 1 0
+   0 flop u_config_ring.in_data_q[17]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L ring_clk QN 1 1
    ...
-   123 flop u_config_ring.request_address[2]$_DFFE_PP_ SDFHx1_ASAP7_75t_L ring_clk QN 0 1
-   - lockup scan_lockup_0 DLLx2_ASAP7_75t_R ring_clk Q 0 1
-   124 flop u_queue.node[0].u_node.carry[1]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk QN 1 0
+   123 flop u_config_ring.request_data[1]$_DFFE_PP_ SDFHx1_ASAP7_75t_L ring_clk QN 0 0
+   - lockup scan_lockup_0 DLLx2_ASAP7_75t_R ring_clk Q 0 0
+   124 flop u_queue.node[0].u_node.carry[0]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk QN 1 1
    ...
-   984 flop u_store.u_alloc.taken[218]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L clk QN 1 0
+   1011 flop u_queue.node[2].u_node.count[5]$_SDFFE_PP0P_ SDFHx1_ASAP7_75t_L clk QN 0 0
    end chain 0
 
 .. list-table:: Fields of a cell line
@@ -507,9 +507,9 @@ This reads `$(FROM)/6_final.odb` and writes the two files into `doc/test/`
 (`TEST_FILES` names another folder, `TEST_DB` another database of the run,
 and `TEST_RUN` the run name written into the files). With `FROM` left at
 the flow's own results, make runs the flow to its final stage first. The
-committed files were written from release 1.0's ECO results
+committed files were written from release 1.1's ECO results
 (`FROM=build/flow/results/asap7/dmd_engine/eco` of that run, with
-`TEST_RUN=release-1.0`).
+`TEST_RUN=release-1.1`).
 The log is `build/checks/test_files.log`.
 
 The script walks each chain back from `scan_out[k]` through buffers,
@@ -545,9 +545,9 @@ clk without a lockup latch before u_queue.node[0].u_node.carry[2]$_DFFE_PP_`.
 The old files are deleted before the database is read, so a failed run
 leaves no chain file behind.
 
-On release 1.0's ECO database, `make chains` gives 16 chains of 985 and 986
-flops and the scan shift check (`tests/scan/run_scan_shift.sh` on its
-`6_final.v`) passed; the comparison of every chain's last cell with
+On release 1.1's ECO database, `make chains` gives 16 chains of 1,012 and
+1,013 flops and the scan shift check (`tests/scan/run_scan_shift.sh` on
+its `6_final.v`) passed (as on release 1.0's, with 985 and 986); the comparison of every chain's last cell with
 `tests/scan/trace_chains.py` below was made on run base only.
 
 On run base the chain file agrees with the project's own traces:
