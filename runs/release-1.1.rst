@@ -307,6 +307,9 @@ Not checked or not met
   and the item is on the pending list (`commit-span`).
 - The swap-only ECO's bist and shift steps were not run (its trim alone),
   as in release 1.0.
-- The hand-off documents' view figures were brought to this run where
-  the closing commit says so; what it does not list stays on release
-  1.0's figures.
+- The test document, the integration notes and the hand-off document's
+  views section were brought to this run's figures; the hand-off
+  document's trial section and the integration notes' other layout
+  figures stay on the runs they name (route-2, close-4).
+- `make timing-place` (the unit-by-unit timing at placement) was not run
+  on this run's placement.
