@@ -137,8 +137,8 @@ What a chip team must know when it takes release 1.1 in place of 1.0:
   walker is idle, so that the pair's own walks cannot miss it.
 - Synthesis keeps every register of the RTL as a flop of its own, so the
   netlist holds 209 more flops than synthesis would leave (16,283 at
-  synthesis), and every RTL register has a flop of its name in the netlist
-  (doc/handoff.rst, "Sign-off run").
+  synthesis), and every register of the RTL that the design reads keeps a
+  flop of its own name (doc/handoff.rst, "Sign-off run").
 - Port timing moved by up to 68 ps at the named ports of the hand-off
   document's table (`scan_out[0]` setup at SS 9,324.7 ps against
   9,392.4 ps, its hold 545.0 ps against 492.5 ps); take release 1.1's
