@@ -223,15 +223,20 @@ their cause:
   reset synchronizer, set by the ring_clk arrival there.
 - Clock slew, 5.3 ps more: the worst clock pin is now a flop of the mesh
   port's output register; the clk tree drives 16,200 pins against 15,773.
-- clk skew: the latest sinks (421 to 422 ps at SS) hang off two leaf
-  buffers, `clkbuf_leaf_263_clk` and `clkbuf_leaf_266_clk`, in the middle
-  of the core, whose stage takes about 100 ps (318.7 ps at the output of
-  their parent `clkbuf_7_53__f_clk`, 421 ps at theirs) where a typical
-  leaf takes about 50 ps. Why these two leaves are slow (their wires, or
-  the slew of their parent's net of ten loads) was not found in this
-  session; the flow's trims balance arrivals at the slow corner by buffer
-  flavour and do not rebuild a leaf. The skew aim was missed in release
-  1.0 as well, and the item stays on the pending list.
+- clk skew: the latest sinks (421 to 422 ps at SS) are the 120 or so
+  flops under the ten leaf buffers of one net, `clknet_7_53__leaf_clk`.
+  Its driver, `clkbuf_7_53__f_clk`, stands at x = 86.9 um, while its ten
+  leaf buffers stand at x = 99.7 to 110.4 um, 13 to 24 um away. At their
+  inputs the clock arrives at 371 to 378 ps with a slew of 164 to 183 ps
+  (318.7 ps at the driver's output), and their outputs at 414.5 to
+  421.0 ps, where a typical leaf output is near 320 ps. The flops under
+  them are the ring's depth tables (`u_config_ring.u_core_registers`), the
+  commit datapath's `depth` register and their neighbours. How the driver
+  came to stand that far from its leaves (the clock-tree stage, its post
+  hook that moves sinks and gates, or the repair after it) was not traced
+  in this session; the flow's trims change buffer flavours and do not
+  move a buffer. The skew aim was missed in release 1.0 as well, and the
+  item stays on the pending list.
 - SLVT share, 0.2 points more, IR drop, 0.007 points more on VDD, power,
   1.0 mW more, and router memory, 0.55 GB more: the design has 2,382 more
   cells at synthesis (the release 1.1 logic and 209 kept flops) and 2,837

@@ -39,8 +39,9 @@ Open:
 - `make clock-tree` reads a clk skew of **82.0 ps at SS and 90.5 ps at
   FF** in release 1.1 against the aim of 40 ps (release 1.0: 25.7 and
   47.5 ps; release-1.1-rc1 met it with 21.3 and 36.5 ps). The latest sinks
-  hang off two leaf buffers whose stage takes about 100 ps; why was not
-  found. The mean insertion (370.8 ps at SS, 225.8 ps at FF) misses the
+  sit under ten leaf buffers whose common driver stands 13 to 24 um away,
+  so their inputs see a slew of up to 183 ps; how the driver came to
+  stand there was not traced. The mean insertion (370.8 ps at SS, 225.8 ps at FF) misses the
   aim of about 300 ps. The sign-off command's `clocks` check passes. It is
   on the pending list.
 - The detailed router peaked at 35,575,772 KB at 12 threads in release
