@@ -1,8 +1,83 @@
 # Repair after the clock tree
 
+set block [ord::get_db_block]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+# Whether a straight segment overlaps a macro
+proc segment_blocked {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    if {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]
+        && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Whether both L-shaped routes between two points cross a macro
+proc macro_between {x0 y0 x1 y1} {
+  set first [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
+  set second [expr {[segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
+
+# Move each branch buffer of the tree whose loads all lie across a macro
+# from it to the middle of its loads. The tree builder puts a branch point
+# that falls on a macro beside the macro. In release-1.1, clkbuf_7_53__f_clk
+# stood west of a time bank and its ten leaf buffers east of it: the routed
+# net took 28.9 fF (7_52's took 8.5), 164 to 183 ps of slew at the leaves,
+# and its 110 registers were the tree's latest at 50 ps after the mean. Its
+# input net, with one load, crosses the macro instead.
+set moved_branches 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] ok x0 y0
+  set loads 0
+  set across 0
+  set sum_x 0
+  set sum_y 0
+  foreach sink [$net getITerms] {
+    if {[$sink getIoType] ne "INPUT" || [string match clkload* [[$sink getInst] getName]]} {
+      continue
+    }
+    lassign [$sink getAvgXY] ok x1 y1
+    incr loads
+    incr sum_x $x1
+    incr sum_y $y1
+    if {[macro_between $x0 $y0 $x1 $y1]} {
+      incr across
+    }
+  }
+  if {$loads == 0 || $across < $loads} {
+    continue
+  }
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  if {[segment_blocked $x $y $x $y]} {
+    puts "post_cts: $name has its loads across a macro, but their middle is on a macro"
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  puts [format "post_cts: %s moved %.1f um to the middle of its %d loads across a macro" $name \
+    [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] $loads]
+  incr moved_branches
+}
+puts "post_cts: moved $moved_branches branch buffers to their loads' side of a macro"
+
 # Hang each detached clock gate on the nearest leaf buffer of its clock's
 # register tree
-set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -40,28 +115,6 @@ puts "post_cts: hung [llength $::detached_gates] clock gates on register tree le
 # such a leaf net is routed over or round the macro (close-3: a flop 21 um
 # east of its buffer across a state bank took 110 um of wire, 71 ps of slew
 # at TT against 60 ps, and was the tree's latest sink).
-set ::macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend ::macro_boxes [$inst getBBox]
-  }
-}
-# Whether a straight segment overlaps a macro
-proc segment_blocked {x0 y0 x1 y1} {
-  foreach box $::macro_boxes {
-    if {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]
-        && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]} {
-      return 1
-    }
-  }
-  return 0
-}
-# Whether both L-shaped routes between two points cross a macro
-proc macro_between {x0 y0 x1 y1} {
-  set first [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
-  set second [expr {[segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1]}]
-  return [expr {$first && $second}]
-}
 # Leaf buffers by tree: the leaf net's name without its number
 set leaf_outputs [dict create]
 foreach leaf $leaves {
@@ -118,10 +171,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Move each SRAM access gate up the tree until its SRAM clock pin is no
-# later than the registers' mean arrival at the slow corner. A gate on a leaf
-# puts the SRAM clock a gate delay after the registers, which costs hold
-# buffers on every SRAM input and setup on every SRAM output.
+# Hang each SRAM access gate on the tree net that brings its SRAM clock pin
+# nearest the registers' mean arrival at the slow corner, or a little after
+# it. A gate on a leaf puts the SRAM clock a gate delay after the registers,
+# which costs hold buffers on every SRAM input and setup on every SRAM
+# output. Each gate is measured on its leaf net and on the four nets above
+# it, all gates at one level at a time, and takes the level whose measured
+# arrival is nearest 5 ps after the mean: a late gate can still be made
+# faster by its flavour in the skew trims, an early one cannot be slowed.
+# Release-1.1 moved each gate up until a prediction (the driver's arrival
+# plus the gate's own delay) was at most 10 ps after the mean, which left
+# out the wire to the higher driver: its SRAM pins ended from 30 ps before
+# the mean to 24 ps after it. Moving each late gate up one level a round,
+# tried first, loaded the upper nets with the gates' long wires and took
+# the mean from 380 to 515 ps in ten rounds.
 proc clock_arrival_ps {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL"} {
@@ -131,8 +194,10 @@ proc clock_arrival_ps {pin_name} {
   set times [::clock_arrival::at_vertex $vertex rise]
   return [sta::time_sta_ui [dict get $times clk slow]]
 }
-set mean [mean_clock_arrival clk slow]
-set moved 0
+set gate_aim 5.0
+set gate_levels 5
+# Each gate with its SRAM clock pin and the nets from its leaf up
+set gates {}
 foreach gate $::detached_gates {
   set inst [$block findInst [lindex $gate 0]]
   set clock_pin [$inst findITerm CLK]
@@ -146,31 +211,65 @@ foreach gate $::detached_gates {
   if {$macro_pin eq ""} {
     continue
   }
-  set gate_delay [expr {[clock_arrival_ps $macro_pin] - [clock_arrival_ps "[$inst getName]/CLK"]}]
+  set nets {}
   set net [$clock_pin getNet]
-  while {1} {
+  while {$net ne "NULL" && [llength $nets] < $gate_levels} {
+    lappend nets $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
-    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    if {[clock_arrival_ps $driver_name] + $gate_delay <= $mean + 10.0} {
-      break
-    }
     set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    if {$input eq "NULL"} {
       break
     }
     set net [$input getNet]
   }
-  if {$net ne [$clock_pin getNet]} {
+  lappend gates [list $clock_pin $macro_pin $nets]
+}
+# Measure every gate at each level
+set offsets [lrepeat [llength $gates] {}]
+for {set level 0} {$level < $gate_levels} {incr level} {
+  foreach gate $gates {
+    lassign $gate clock_pin macro_pin nets
     $clock_pin disconnect
-    $clock_pin connect $net
+    $clock_pin connect [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  for {set k 0} {$k < [llength $gates]} {incr k} {
+    lassign [lindex $gates $k] clock_pin macro_pin nets
+    if {$level < [llength $nets]} {
+      lset offsets $k [concat [lindex $offsets $k] [expr {[clock_arrival_ps $macro_pin] - $mean}]]
+    }
+  }
+  puts [format "post_cts: SRAM access gates %d levels above their leaves, mean %.1f ps" $level $mean]
+}
+# Each gate at its best level
+set moved 0
+for {set k 0} {$k < [llength $gates]} {incr k} {
+  lassign [lindex $gates $k] clock_pin macro_pin nets
+  set best 0
+  set list [lindex $offsets $k]
+  for {set level 1} {$level < [llength $list]} {incr level} {
+    if {abs([lindex $list $level] - $gate_aim) < abs([lindex $list $best] - $gate_aim)} {
+      set best $level
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $nets $best]
+  if {$best > 0} {
     incr moved
   }
+  set measured {}
+  foreach offset $list {
+    lappend measured [format %+.1f $offset]
+  }
+  puts [format "post_cts: %s on %s, %d levels above its leaf (measured %s ps from the mean)" \
+    $macro_pin [[lindex $nets $best] getName] $best [join $measured " "]]
 }
-puts "post_cts: moved $moved clock gates up the tree"
 estimate_parasitics -placement
+puts [format "post_cts: moved %d clock gates up the tree, mean %.1f ps" $moved [mean_clock_arrival clk slow]]
 
 # Delay the ring_clk tree to clk's mean insertion. In shift both clocks
 # come from one source, and a ring tree 200 ps shorter costs hold buffers
