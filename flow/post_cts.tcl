@@ -24,57 +24,119 @@ proc macro_between {x0 y0 x1 y1} {
   return [expr {$first && $second}]
 }
 
-# Move each branch buffer of the tree whose loads all lie across a macro
-# from it to the middle of its loads. The tree builder puts a branch point
-# that falls on a macro beside the macro. In release-1.1, clkbuf_7_53__f_clk
-# stood west of a time bank and its ten leaf buffers east of it: the routed
-# net took 28.9 fF (7_52's took 8.5), 164 to 183 ps of slew at the leaves,
-# and its 110 registers were the tree's latest at 50 ps after the mean. Its
-# input net, with one load, crosses the macro instead.
-set moved_branches 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
-    continue
+# Branch buffers across a macro from their loads. The tree builder puts a
+# branch point that falls on a macro beside the macro, and its loads may
+# then stand on the far side. In release-1.1 the time bank u_store.u_time1
+# stood under such points: clkbuf_7_53__f_clk stood west of it with all ten
+# of its leaf buffers east of it (routed net 28.9 fF, where 7_52's took
+# 8.5 fF; 164 to 183 ps of slew at the leaves, and its 110 registers the
+# tree's latest, 50 ps after the mean); clkbuf_7_57__f_clk had one leaf
+# 31 um away across the state bank beside it (14 registers 33 ps late); and
+# clkbuf_7_54__f_clk had six of its eight leaves, and clkbuf_4_6_0_clk one
+# of its loads, across the time bank (the latest registers at FF).
+#
+# First, a buffer with more than half of its loads across a macro moves to
+# the middle of those loads. Then each load still across a macro from its
+# driver is hung on the nearest buffer of the same level of the same tree
+# that it has no macro between, if that one is nearer and drives fewer than
+# 14 loads.
+proc branch_level {name} {
+  if {[regexp {^clkbuf_(\d+)_\d+_(?:_f|\d+)_(.+)$} $name -> level tree]} {
+    return "$tree $level"
   }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [$output getAvgXY] ok x0 y0
-  set loads 0
-  set across 0
-  set sum_x 0
-  set sum_y 0
-  foreach sink [$net getITerms] {
+  return ""
+}
+proc branch_loads {output} {
+  set loads {}
+  foreach sink [[$output getNet] getITerms] {
     if {[$sink getIoType] ne "INPUT" || [string match clkload* [[$sink getInst] getName]]} {
       continue
     }
-    lassign [$sink getAvgXY] ok x1 y1
-    incr loads
-    incr sum_x $x1
-    incr sum_y $y1
-    if {[macro_between $x0 $y0 $x1 $y1]} {
-      incr across
-    }
+    lappend loads $sink
   }
-  if {$loads == 0 || $across < $loads} {
+  return $loads
+}
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_leaf_* $name] || [branch_level $name] eq ""} {
     continue
   }
-  set x [expr {$sum_x / $loads}]
-  set y [expr {$sum_y / $loads}]
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  lappend branches $inst
+}
+set moved_branches 0
+foreach inst $branches {
+  set output [$inst findITerm Y]
+  lassign [$output getAvgXY] ok x0 y0
+  set loads [branch_loads $output]
+  set across 0
+  set sum_x 0
+  set sum_y 0
+  foreach sink $loads {
+    lassign [$sink getAvgXY] ok x1 y1
+    if {[macro_between $x0 $y0 $x1 $y1]} {
+      incr across
+      incr sum_x $x1
+      incr sum_y $y1
+    }
+  }
+  if {$across == 0 || 2 * $across <= [llength $loads]} {
+    continue
+  }
+  set x [expr {$sum_x / $across}]
+  set y [expr {$sum_y / $across}]
   if {[segment_blocked $x $y $x $y]} {
-    puts "post_cts: $name has its loads across a macro, but their middle is on a macro"
+    puts "post_cts: [$inst getName] has most loads across a macro, but their middle is on a macro"
     continue
   }
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  puts [format "post_cts: %s moved %.1f um to the middle of its %d loads across a macro" $name \
-    [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] $loads]
+  puts [format "post_cts: %s moved %.1f um to the middle of its %d of %d loads across a macro" \
+    [$inst getName] [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] $across [llength $loads]]
   incr moved_branches
 }
-puts "post_cts: moved $moved_branches branch buffers to their loads' side of a macro"
+set moved_loads 0
+foreach inst $branches {
+  set output [$inst findITerm Y]
+  set level [branch_level [$inst getName]]
+  foreach sink [branch_loads $output] {
+    lassign [$output getAvgXY] ok x0 y0
+    lassign [$sink getAvgXY] ok x1 y1
+    if {![macro_between $x0 $y0 $x1 $y1]} {
+      continue
+    }
+    set best ""
+    set best_distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    foreach other $branches {
+      if {$other eq $inst || [branch_level [$other getName]] ne $level} {
+        continue
+      }
+      set other_output [$other findITerm Y]
+      lassign [$other_output getAvgXY] ok x2 y2
+      set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$distance < $best_distance && [llength [branch_loads $other_output]] < 14
+          && ![macro_between $x2 $y2 $x1 $y1]} {
+        set best $other_output
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "post_cts: no buffer of level $level on the side of [[$sink getInst] getName]"
+      continue
+    }
+    puts [format "post_cts: %s from %s to %s, %.1f um away" [[$sink getInst] getName] \
+      [$inst getName] [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
+    set target [$best getNet]
+    $sink disconnect
+    $sink connect $target
+    incr moved_loads
+  }
+}
+puts "post_cts: moved $moved_branches branch buffers to their loads' side of a macro and $moved_loads loads to a branch on their side"
 
 # Hang each detached clock gate on the nearest leaf buffer of its clock's
 # register tree
