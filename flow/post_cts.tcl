@@ -237,7 +237,7 @@ estimate_parasitics -placement
 # nearest the registers' mean arrival at the slow corner, or a little after
 # it. A gate on a leaf puts the SRAM clock a gate delay after the registers,
 # which costs hold buffers on every SRAM input and setup on every SRAM
-# output. Each gate is measured on its leaf net and on the four nets above
+# output. Each gate is measured on its leaf net and on the three nets above
 # it, all gates at one level at a time, and takes the level whose measured
 # arrival is nearest 5 ps after the mean: a late gate can still be made
 # faster by its flavour in the skew trims, an early one cannot be slowed.
@@ -246,7 +246,11 @@ estimate_parasitics -placement
 # out the wire to the higher driver: its SRAM pins ended from 30 ps before
 # the mean to 24 ps after it. Moving each late gate up one level a round,
 # tried first, loaded the upper nets with the gates' long wires and took
-# the mean from 380 to 515 ps in ten rounds.
+# the mean from 380 to 515 ps in ten rounds. A fourth level, tried next,
+# misleads: with all 38 gates on the trunk's nets the mean rose to 398 ps,
+# and the four gates that stayed there ended 27 to 55 ps earlier than
+# measured once the others had left (SRAM pins from 322.5 ps at the end of
+# the stage on release-1.1's placement; with three levels, 363.5 ps).
 proc clock_arrival_ps {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL"} {
@@ -257,7 +261,7 @@ proc clock_arrival_ps {pin_name} {
   return [sta::time_sta_ui [dict get $times clk slow]]
 }
 set gate_aim 5.0
-set gate_levels 5
+set gate_levels 4
 # Each gate with its SRAM clock pin and the nets from its leaf up
 set gates {}
 foreach gate $::detached_gates {
