@@ -548,9 +548,7 @@ proc trim_clock_skew {clock_name threshold {target ""}} {
       break
     }
 
-    # Swap the buffers of this level, and the SRAM access gates, whose
-    # level in the tree leaves their SRAM pins up to a buffer's delay from
-    # the registers' mean
+    # Swap the buffers of this level
     set changed 0
     dict for {name times} $sums {
       if {[dict get $depth $name] != $level + 1} {
@@ -558,7 +556,7 @@ proc trim_clock_skew {clock_name threshold {target ""}} {
       }
       set inst [$block findInst $name]
       set master_name [[$inst getMaster] getName]
-      if {![string match BUF* $master_name] && ![string match ICG* $master_name]} {
+      if {![string match BUF* $master_name]} {
         continue
       }
       set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]

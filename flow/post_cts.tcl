@@ -1,145 +1,8 @@
 # Repair after the clock tree
 
-set block [ord::get_db_block]
-set ::macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend ::macro_boxes [$inst getBBox]
-  }
-}
-# Whether a straight segment overlaps a macro
-proc segment_blocked {x0 y0 x1 y1} {
-  foreach box $::macro_boxes {
-    if {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]
-        && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]} {
-      return 1
-    }
-  }
-  return 0
-}
-# Whether both L-shaped routes between two points cross a macro
-proc macro_between {x0 y0 x1 y1} {
-  set first [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
-  set second [expr {[segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1]}]
-  return [expr {$first && $second}]
-}
-
-# Branch buffers across a macro from their loads. The tree builder puts a
-# branch point that falls on a macro beside the macro, and its loads may
-# then stand on the far side. In release-1.1 the time bank u_store.u_time1
-# stood under such points: clkbuf_7_53__f_clk stood west of it with all ten
-# of its leaf buffers east of it (routed net 28.9 fF, where 7_52's took
-# 8.5 fF; 164 to 183 ps of slew at the leaves, and its 110 registers the
-# tree's latest, 50 ps after the mean); clkbuf_7_57__f_clk had one leaf
-# 31 um away across the state bank beside it (14 registers 33 ps late); and
-# clkbuf_7_54__f_clk had six of its eight leaves, and clkbuf_4_6_0_clk one
-# of its loads, across the time bank (the latest registers at FF).
-#
-# First, a buffer with more than half of its loads across a macro moves to
-# the middle of those loads. Then each load still across a macro from its
-# driver is hung on the nearest buffer of the same level of the same tree
-# that it has no macro between, if that one is nearer and drives fewer than
-# 14 loads.
-proc branch_level {name} {
-  if {[regexp {^clkbuf_(\d+)_\d+_(?:_f|\d+)_(.+)$} $name -> level tree]} {
-    return "$tree $level"
-  }
-  return ""
-}
-proc branch_loads {output} {
-  set loads {}
-  foreach sink [[$output getNet] getITerms] {
-    if {[$sink getIoType] ne "INPUT" || [string match clkload* [[$sink getInst] getName]]} {
-      continue
-    }
-    lappend loads $sink
-  }
-  return $loads
-}
-set branches {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clkbuf_leaf_* $name] || [branch_level $name] eq ""} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL"} {
-    continue
-  }
-  lappend branches $inst
-}
-set moved_branches 0
-foreach inst $branches {
-  set output [$inst findITerm Y]
-  lassign [$output getAvgXY] ok x0 y0
-  set loads [branch_loads $output]
-  set across 0
-  set sum_x 0
-  set sum_y 0
-  foreach sink $loads {
-    lassign [$sink getAvgXY] ok x1 y1
-    if {[macro_between $x0 $y0 $x1 $y1]} {
-      incr across
-      incr sum_x $x1
-      incr sum_y $y1
-    }
-  }
-  if {$across == 0 || 2 * $across <= [llength $loads]} {
-    continue
-  }
-  set x [expr {$sum_x / $across}]
-  set y [expr {$sum_y / $across}]
-  if {[segment_blocked $x $y $x $y]} {
-    puts "post_cts: [$inst getName] has most loads across a macro, but their middle is on a macro"
-    continue
-  }
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  puts [format "post_cts: %s moved %.1f um to the middle of its %d of %d loads across a macro" \
-    [$inst getName] [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] $across [llength $loads]]
-  incr moved_branches
-}
-set moved_loads 0
-foreach inst $branches {
-  set output [$inst findITerm Y]
-  set level [branch_level [$inst getName]]
-  foreach sink [branch_loads $output] {
-    lassign [$output getAvgXY] ok x0 y0
-    lassign [$sink getAvgXY] ok x1 y1
-    if {![macro_between $x0 $y0 $x1 $y1]} {
-      continue
-    }
-    set best ""
-    set best_distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    foreach other $branches {
-      if {$other eq $inst || [branch_level [$other getName]] ne $level} {
-        continue
-      }
-      set other_output [$other findITerm Y]
-      lassign [$other_output getAvgXY] ok x2 y2
-      set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-      if {$distance < $best_distance && [llength [branch_loads $other_output]] < 14
-          && ![macro_between $x2 $y2 $x1 $y1]} {
-        set best $other_output
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      puts "post_cts: no buffer of level $level on the side of [[$sink getInst] getName]"
-      continue
-    }
-    puts [format "post_cts: %s from %s to %s, %.1f um away" [[$sink getInst] getName] \
-      [$inst getName] [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
-    set target [$best getNet]
-    $sink disconnect
-    $sink connect $target
-    incr moved_loads
-  }
-}
-puts "post_cts: moved $moved_branches branch buffers to their loads' side of a macro and $moved_loads loads to a branch on their side"
-
 # Hang each detached clock gate on the nearest leaf buffer of its clock's
 # register tree
+set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -177,6 +40,28 @@ puts "post_cts: hung [llength $::detached_gates] clock gates on register tree le
 # such a leaf net is routed over or round the macro (close-3: a flop 21 um
 # east of its buffer across a state bank took 110 um of wire, 71 ps of slew
 # at TT against 60 ps, and was the tree's latest sink).
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+# Whether a straight segment overlaps a macro
+proc segment_blocked {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    if {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]
+        && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Whether both L-shaped routes between two points cross a macro
+proc macro_between {x0 y0 x1 y1} {
+  set first [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
+  set second [expr {[segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
 # Leaf buffers by tree: the leaf net's name without its number
 set leaf_outputs [dict create]
 foreach leaf $leaves {
@@ -233,24 +118,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Hang each SRAM access gate on the tree net that brings its SRAM clock pin
-# nearest the registers' mean arrival at the slow corner, or a little after
-# it. A gate on a leaf puts the SRAM clock a gate delay after the registers,
-# which costs hold buffers on every SRAM input and setup on every SRAM
-# output. Each gate is measured on its leaf net and on the three nets above
-# it, all gates at one level at a time, and takes the level whose measured
-# arrival is nearest 5 ps after the mean: a late gate can still be made
-# faster by its flavour in the skew trims, an early one cannot be slowed.
-# Release-1.1 moved each gate up until a prediction (the driver's arrival
-# plus the gate's own delay) was at most 10 ps after the mean, which left
-# out the wire to the higher driver: its SRAM pins ended from 30 ps before
-# the mean to 24 ps after it. Moving each late gate up one level a round,
-# tried first, loaded the upper nets with the gates' long wires and took
-# the mean from 380 to 515 ps in ten rounds. A fourth level, tried next,
-# misleads: with all 38 gates on the trunk's nets the mean rose to 398 ps,
-# and the four gates that stayed there ended 27 to 55 ps earlier than
-# measured once the others had left (SRAM pins from 322.5 ps at the end of
-# the stage on release-1.1's placement; with three levels, 363.5 ps).
+# Move each SRAM access gate up the tree until its SRAM clock pin is no
+# later than the registers' mean arrival at the slow corner. A gate on a leaf
+# puts the SRAM clock a gate delay after the registers, which costs hold
+# buffers on every SRAM input and setup on every SRAM output.
 proc clock_arrival_ps {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL"} {
@@ -260,10 +131,8 @@ proc clock_arrival_ps {pin_name} {
   set times [::clock_arrival::at_vertex $vertex rise]
   return [sta::time_sta_ui [dict get $times clk slow]]
 }
-set gate_aim 5.0
-set gate_levels 4
-# Each gate with its SRAM clock pin and the nets from its leaf up
-set gates {}
+set mean [mean_clock_arrival clk slow]
+set moved 0
 foreach gate $::detached_gates {
   set inst [$block findInst [lindex $gate 0]]
   set clock_pin [$inst findITerm CLK]
@@ -277,65 +146,31 @@ foreach gate $::detached_gates {
   if {$macro_pin eq ""} {
     continue
   }
-  set nets {}
+  set gate_delay [expr {[clock_arrival_ps $macro_pin] - [clock_arrival_ps "[$inst getName]/CLK"]}]
   set net [$clock_pin getNet]
-  while {$net ne "NULL" && [llength $nets] < $gate_levels} {
-    lappend nets $net
+  while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    if {[clock_arrival_ps $driver_name] + $gate_delay <= $mean + 10.0} {
+      break
+    }
     set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       break
     }
     set net [$input getNet]
   }
-  lappend gates [list $clock_pin $macro_pin $nets]
-}
-# Measure every gate at each level
-set offsets [lrepeat [llength $gates] {}]
-for {set level 0} {$level < $gate_levels} {incr level} {
-  foreach gate $gates {
-    lassign $gate clock_pin macro_pin nets
+  if {$net ne [$clock_pin getNet]} {
     $clock_pin disconnect
-    $clock_pin connect [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
-  }
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
-  for {set k 0} {$k < [llength $gates]} {incr k} {
-    lassign [lindex $gates $k] clock_pin macro_pin nets
-    if {$level < [llength $nets]} {
-      lset offsets $k [concat [lindex $offsets $k] [expr {[clock_arrival_ps $macro_pin] - $mean}]]
-    }
-  }
-  puts [format "post_cts: SRAM access gates %d levels above their leaves, mean %.1f ps" $level $mean]
-}
-# Each gate at its best level
-set moved 0
-for {set k 0} {$k < [llength $gates]} {incr k} {
-  lassign [lindex $gates $k] clock_pin macro_pin nets
-  set best 0
-  set list [lindex $offsets $k]
-  for {set level 1} {$level < [llength $list]} {incr level} {
-    if {abs([lindex $list $level] - $gate_aim) < abs([lindex $list $best] - $gate_aim)} {
-      set best $level
-    }
-  }
-  $clock_pin disconnect
-  $clock_pin connect [lindex $nets $best]
-  if {$best > 0} {
+    $clock_pin connect $net
     incr moved
   }
-  set measured {}
-  foreach offset $list {
-    lappend measured [format %+.1f $offset]
-  }
-  puts [format "post_cts: %s on %s, %d levels above its leaf (measured %s ps from the mean)" \
-    $macro_pin [[lindex $nets $best] getName] $best [join $measured " "]]
 }
+puts "post_cts: moved $moved clock gates up the tree"
 estimate_parasitics -placement
-puts [format "post_cts: moved %d clock gates up the tree, mean %.1f ps" $moved [mean_clock_arrival clk slow]]
 
 # Delay the ring_clk tree to clk's mean insertion. In shift both clocks
 # come from one source, and a ring tree 200 ps shorter costs hold buffers
