@@ -236,7 +236,10 @@ their cause:
   hook that moves sinks and gates, or the repair after it) was not traced
   in this session; the flow's trims change buffer flavours and do not
   move a buffer. The skew aim was missed in release 1.0 as well, and the
-  item stays on the pending list.
+  item stays on the pending list. Found after: the tree builder put the
+  branch point beside the time bank `u_store.u_time1`, with its leaves on
+  the far side, and the SRAM access gates' levels were a second cause
+  (runs/release-1.1.1.rst).
 - SLVT share, 0.2 points more, IR drop, 0.007 points more on VDD, power,
   1.0 mW more, and router memory, 0.55 GB more: the design has 2,382 more
   cells at synthesis (the release 1.1 logic and 209 kept flops) and 2,837

@@ -38,12 +38,18 @@ Open:
 
 - `make clock-tree` reads a clk skew of **82.0 ps at SS and 90.5 ps at
   FF** in release 1.1 against the aim of 40 ps (release 1.0: 25.7 and
-  47.5 ps; release-1.1-rc1 met it with 21.3 and 36.5 ps). The latest sinks
-  sit under ten leaf buffers whose common driver stands 13 to 24 um away,
-  so their inputs see a slew of up to 183 ps; how the driver came to
-  stand there was not traced. The mean insertion (370.8 ps at SS, 225.8 ps at FF) misses the
-  aim of about 300 ps. The sign-off command's `clocks` check passes. It is
-  on the pending list.
+  47.5 ps; release-1.1-rc1 met it with 21.3 and 36.5 ps). Two causes were
+  found in its database: branch buffers that the tree builder put beside
+  the time bank `u_store.u_time1` with their loads on the far side (110
+  registers 50 ps late behind one of them), and SRAM access gates hung on
+  the tree by a prediction that left out the wire to the higher driver. A
+  respin with a mended clock-tree hook, run release-1.1.1 (commit
+  183b5bf), read 64.5 ps at SS and 78.1 ps at FF, its latest registers now
+  behind a single-load net across the same bank, and it missed setup
+  (by 2.1 ps at one endpoint), so it was not released and the hook on main is release 1.1's
+  again (runs/release-1.1.1.rst). The mean insertion (370.8 ps at SS,
+  225.8 ps at FF) misses the aim of about 300 ps. The sign-off command's
+  `clocks` check passes. It is on the pending list.
 - The detailed router peaked at 35,575,772 KB at 12 threads in release
   1.1 (35,024,024 KB in release 1.0), against an aim of 32 GB; the machine
   has 48 GiB, so the run fits. The rail grid's dense V1 cuts were the
@@ -111,6 +117,7 @@ COMMIT`, and run `make signoff` with no build folder.
 | 1.0 | c63886e | release-1.0 | runs/release-1.0.rst |
 | 1.1, candidate 1 | 5509f16 | release-1.1-rc1 (SIGNOFF FAIL, rtl) | runs/release-1.1-rc1.rst |
 | 1.1 | 2e4794b | release-1.1 | runs/release-1.1.rst |
+| 1.1.1, candidate (clock tree) | 183b5bf | release-1.1.1 (SIGNOFF FAIL, slack; not released) | runs/release-1.1.1.rst |
 
 ### Changes in release 1.1
 
