@@ -9,11 +9,20 @@ recorded sign-off run ended at 09:37 UTC (3 h 55 min after the start) in:
 
    SIGNOFF FAIL dmd_engine (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's checks that `make signoff` runs after it (scan, four-state,
-threshold share, utilization, chains, clock tree) had not ended when this
-record was written; the clock-tree figures below come from the same
-script on the same database and extraction, run by hand. Release 1.1.1
-is not released.
+`make signoff` then ran the project's checks and exited with status 2 at
+09:54 UTC (4 h 08 min 51 s wall time by `/usr/bin/time`), ending in
+`signoff: FAIL in signoff-run clock-tree`:
+
+.. code-block:: text
+
+   scan: PASS, 16 chains shift as traced
+   fourstate: PASS, no control output unknown after reset (6_final)
+   vt_share: PASS, SLVT share 10.4% (at most 35%)
+   utilization: PASS, starting 54.9% (target 54%), final 59.9%
+   chains: PASS, 16 chains within 10% of each other   (16,195 scan flops, 1,012 to 1,013 a chain)
+   clock_tree: FAIL 2 clock tree checks failed   (64.5 ps at SS, 78.1 ps at FF)
+
+Release 1.1.1 is not released.
 
 What changed against release 1.1
 --------------------------------
@@ -83,8 +92,8 @@ What the change did
 
 `make clock-tree`'s script on the ECO database with the sign-off
 extraction (`build/views/dmd_engine_slow.spef`), run by hand on this
-run's results while its views were written, and again inside `make
-signoff`:
+run's results while its sign-off run went on, and again inside `make
+signoff` with the same figures:
 
 .. code-block:: text
 
@@ -208,6 +217,9 @@ come from samples every 20 s:
    * - `make signoff` to the sign-off verdict
      - 3 h 55 min
      - 35,731,736 KB (the detailed route)
+   * - whole `make signoff` with the project's checks
+     - 4 h 08 min 51 s
+     - 35,731,736 KB
 
 The clock-tree stage took 2 minutes longer than release 1.1's for the
 hook's four measurement rounds, and the global route 10.5 minutes longer,
