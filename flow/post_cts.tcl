@@ -1,5 +1,7 @@
 # Repair after the clock tree
 
+source [file join [file dirname [info script]] leaf_tree.tcl]
+
 # Hang each detached clock gate on the nearest leaf buffer of its clock's
 # register tree
 set block [ord::get_db_block]
@@ -18,7 +20,7 @@ foreach gate $::detached_gates {
   foreach leaf $leaves {
     set output [$leaf findITerm Y]
     set net [$output getNet]
-    if {![string match "*_${clock_net}_regs" [$net getName]] && ![string match "*_${clock_net}" [$net getName]]} {
+    if {$net eq "NULL" || ![leaf_of_clock [$net getName] $clock_net]} {
       continue
     }
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -67,7 +69,11 @@ set leaf_outputs [dict create]
 foreach leaf $leaves {
   set output [$leaf findITerm Y]
   set net [$output getNet]
-  if {$net eq "NULL" || ![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree]} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  set tree [leaf_tree [$net getName]]
+  if {$tree eq ""} {
     continue
   }
   dict lappend leaf_outputs $tree $output

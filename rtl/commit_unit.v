@@ -14,6 +14,7 @@ module commit_unit (
     input  wire         clear_counters,
     input  wire [23:0]  horizon,
     input  wire         horizon_taken,
+    output wire         horizon_room,
     output reg  [23:0]  now,
     output reg  [4:0]   error_flags,
     output reg  [23:0]  conflict_time,
@@ -68,6 +69,7 @@ module commit_unit (
     input  wire [8:0]   alloc_id,
     output wire         free_req,
     output wire [8:0]   free_id,
+    input  wire         target_taken,
     output reg          fwd_valid,
     output wire [8:0]   fwd_id_a,
     output wire [127:0] fwd_state_a,
@@ -169,7 +171,9 @@ module commit_unit (
     reg         stale_partner;
     reg         reread_mismatch;
     reg         partner_mismatch;
-    reg         head_time_armed;
+    reg  [3:0]  head_time_owed;
+    reg         horizon_seen;
+    wire        head_time_armed;
     reg  [23:0] report_time;
     reg  [8:0]  target_id;
     reg         refused;
@@ -438,7 +442,7 @@ module commit_unit (
     wire evict_due;
     wire peek_take;
 
-    assign peek_take = (state == S_IDLE) && !request_go && run && !any_error && peek_go && !evict_due;
+    assign peek_take = (state == S_IDLE) && !request_go && run && !any_error && horizon_seen && peek_go && !evict_due;
 
     // Conditions of the open peek
     wire head_same;
@@ -573,12 +577,13 @@ module commit_unit (
         .alias_error (request_alias)
     );
 
-    // An update whose payload is not valid removes the copy
+    // Judge the target by its ID's occupancy, which the reset clears, since
+    // the state word of an ID not taken since the reset holds old or random bits
     wire request_target_live;
     wire request_removal;
 
-    assign request_target_live = owner_state[2] && ((req_op != OP_HALO_UPDATE) || owner_state[3]);
-    assign request_removal     = (req_op == OP_REMOVE) || ((req_op == OP_HALO_UPDATE) && !req_state[2]);
+    assign request_target_live = target_taken && owner_state[2] && ((req_op != OP_HALO_UPDATE) || owner_state[3]);
+    assign request_removal     = (req_op == OP_REMOVE);
 
     // Cell list job: unlist from the old cell, list in the new one
     reg  [8:0]  cell_id;
@@ -1140,14 +1145,31 @@ module commit_unit (
         endcase
     end
 
-    // HEAD_TIME once per stop, armed again by every HORIZON
+    // Count the HEAD_TIMEs owed, one for each HORIZON
+    wire head_time_sent;
+
+    assign head_time_sent  = (state == S_HEAD_TIME) && msg_ready;
+    assign head_time_armed = (head_time_owed != 4'd0);
+
     always @(posedge clk) begin
         if (clear)
-            head_time_armed <= 1'b0;
+            head_time_owed <= 4'd0;
+        else if (horizon_taken && !head_time_sent)
+            head_time_owed <= head_time_owed + 4'd1;
+        else if (!horizon_taken && head_time_sent)
+            head_time_owed <= head_time_owed - 4'd1;
+    end
+
+    // Hold further HORIZONs at the port near a full count. One taken in the
+    // cycle before still arrives, so the limit leaves one step of room.
+    assign horizon_room = (head_time_owed < 4'd14);
+
+    // Take no head before the first HORIZON after a reset
+    always @(posedge clk) begin
+        if (clear)
+            horizon_seen <= 1'b0;
         else if (horizon_taken)
-            head_time_armed <= 1'b1;
-        else if ((state == S_HEAD_TIME) && msg_ready)
-            head_time_armed <= 1'b0;
+            horizon_seen <= 1'b1;
     end
 
     assign stopped = ((state == S_HOLD) || (state == S_HEAD_TIME)) && horizon_stop;

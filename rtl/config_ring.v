@@ -126,8 +126,34 @@ module config_ring #(
 
     assign start_read  = ring_write & (ring_address == CORE_READ);
     assign start_write = ring_write & (ring_address == CORE_WDATA);
-    assign refused     = busy | core_in_reset;
-    assign start       = (start_read | start_write) & ~refused;
+
+    // Hold a request until the core's reset state has crossed. The reset
+    // view reads 0 for two cycles after a ring reset, whatever the core's state.
+    reg  [1:0] view_age;
+    reg        deferred;
+    wire       view_known;
+    wire       defer;
+    wire       release_deferred;
+
+    assign view_known       = view_age[1];
+    assign refused          = busy | deferred | (view_known & core_in_reset);
+    assign defer            = (start_read | start_write) & ~refused & ~view_known;
+    assign release_deferred = deferred & view_known;
+    assign start            = ((start_read | start_write) & ~refused & view_known) | (release_deferred & ~core_in_reset);
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            view_age <= 2'b00;
+            deferred <= 1'b0;
+        end else begin
+            view_age <= {view_age[0], 1'b1};
+            if (defer)
+                deferred <= 1'b1;
+            else if (release_deferred)
+                deferred <= 1'b0;
+        end
+    end
+
     assign finish      = busy & (acknowledge_synced == request_toggle) & ~core_in_reset;
 
     always @(posedge ring_clk) begin
@@ -156,7 +182,7 @@ module config_ring #(
 
     // Request fields are held while the toggle is unanswered
     always @(posedge ring_clk) begin
-        if (start) begin
+        if ((start & ~deferred) | defer) begin
             request_write   <= start_write;
             request_address <= start_write ? core_waddr : ring_data[7:0];
             request_data    <= ring_data;
@@ -183,7 +209,7 @@ module config_ring #(
             if (read_finished && core_in_reset)
                 rdata_valid <= 1'b0;
 
-            if ((start_read | start_write) & refused)
+            if (((start_read | start_write) & refused) | (release_deferred & core_in_reset))
                 overrun <= 1'b1;
             else if (ring_read && ring_address == RING_STATUS)
                 overrun <= 1'b0;
@@ -196,7 +222,7 @@ module config_ring #(
 
     always @(*) begin
         case (ring_address)
-            RING_STATUS: register_word = {12'd0, core_in_reset, overrun, rdata_valid, busy};
+            RING_STATUS: register_word = {12'd0, core_in_reset, overrun, rdata_valid, busy | deferred};
             CORE_RDATA:  register_word = core_rdata;
             CORE_WADDR:  register_word = {8'd0, core_waddr};
             default:     register_word = 16'd0;

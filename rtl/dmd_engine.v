@@ -196,6 +196,7 @@ module dmd_engine #(
     wire [8:0]  alloc_id;
     wire        free_req;
     wire [8:0]  free_id;
+    wire        target_taken;
     wire        store_init_done;
 
     // Forwarding of the open peek
@@ -218,6 +219,7 @@ module dmd_engine #(
     wire [127:0] req_state;
     wire [23:0]  horizon;
     wire         horizon_taken;
+    wire         horizon_room;
     wire         msg_valid;
     wire         msg_ready;
     wire [3:0]   msg_op;
@@ -324,6 +326,7 @@ module dmd_engine #(
         .req_state      (req_state),
         .horizon        (horizon),
         .horizon_taken  (horizon_taken),
+        .horizon_room   (horizon_room),
         .msg_valid      (msg_valid),
         .msg_ready      (msg_ready),
         .msg_op         (msg_op),
@@ -350,6 +353,7 @@ module dmd_engine #(
         .clear_counters     (clear_counters),
         .horizon            (horizon),
         .horizon_taken      (horizon_taken),
+        .horizon_room       (horizon_room),
         .now                (now),
         .error_flags        (error_flags),
         .conflict_time      (conflict_time),
@@ -404,6 +408,7 @@ module dmd_engine #(
         .alloc_id           (alloc_id),
         .free_req           (free_req),
         .free_id            (free_id),
+        .target_taken       (target_taken),
         .fwd_valid          (fwd_valid),
         .fwd_id_a           (fwd_id_a),
         .fwd_state_a        (fwd_state_a),
@@ -492,6 +497,7 @@ module dmd_engine #(
         .alloc_id       (alloc_id),
         .free_req       (free_req),
         .free_id        (free_id),
+        .target_taken   (target_taken),
         .particle_count (particle_count),
         .fwd_valid      (fwd_valid),
         .fwd_id_a       (fwd_id_a),

@@ -23,6 +23,7 @@ module mesh_port (
     output reg  [127:0] req_state,
     output reg  [23:0]  horizon,
     output reg          horizon_taken,
+    input  wire         horizon_room,
 
     input  wire         msg_valid,
     output wire         msg_ready,
@@ -124,7 +125,7 @@ module mesh_port (
     assign take_payload = ~in_empty & pending_valid & slot_free;
     assign take_header  = ~in_empty & ~pending_valid & head_two_flits;
     assign take_request = ~in_empty & ~pending_valid & head_one_flit_request & slot_free;
-    assign take_horizon = ~in_empty & ~pending_valid & (head_op == OP_HORIZON);
+    assign take_horizon = ~in_empty & ~pending_valid & (head_op == OP_HORIZON) & horizon_room;
     assign drop_flit    = ~in_empty & ~pending_valid & ~head_two_flits & ~head_one_flit_request & (head_op != OP_HORIZON);
 
     assign in_pop = take_payload | take_header | take_request | take_horizon | drop_flit;

@@ -29,6 +29,7 @@ module particle_store (
     output wire [8:0]   alloc_id,
     input  wire         free_req,
     input  wire [8:0]   free_id,
+    output wire         target_taken,
     output wire [9:0]   particle_count,
 
     input  wire         fwd_valid,
@@ -491,6 +492,7 @@ module particle_store (
         .alloc_id       (alloc_id),
         .free_req       (free_req),
         .free_id        (free_id),
+        .free_id_taken  (target_taken),
         .particle_count (particle_count)
     );
 

@@ -9,6 +9,7 @@ module store_alloc (
     output reg  [8:0] alloc_id,
     input  wire       free_req,
     input  wire [8:0] free_id,
+    output reg        free_id_taken,
     output reg  [9:0] particle_count
 );
 
@@ -84,6 +85,10 @@ module store_alloc (
             end
         end
     end
+
+    // Look up the occupancy of the ID on the free port
+    always @(posedge clk)
+        free_id_taken <= taken[free_id];
 
     // Count a freed ID one cycle late, which keeps the ID decode off the counter
     reg freed;

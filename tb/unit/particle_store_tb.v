@@ -104,6 +104,7 @@ module particle_store_tb;
         .alloc_id       (alloc_id),
         .free_req       (free_req),
         .free_id        (free_id),
+        .target_taken   (),
         .particle_count (particle_count),
         .fwd_valid      (fwd_valid),
         .fwd_id_a       (fwd_id_a),

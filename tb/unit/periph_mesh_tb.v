@@ -47,7 +47,7 @@ module periph_mesh_tb;
         .mesh_out_valid (mesh_out_valid), .mesh_out_ready (mesh_out_ready), .mesh_out_data (mesh_out_data),
         .req_valid (req_valid), .req_ready (req_ready), .req_op (req_op), .req_id (req_id),
         .req_time (req_time), .req_type (req_type), .req_tag (req_tag), .req_state (req_state),
-        .horizon (horizon), .horizon_taken (horizon_taken),
+        .horizon (horizon), .horizon_taken (horizon_taken), .horizon_room (1'b1),
         .msg_valid (msg_valid), .msg_ready (msg_ready), .msg_op (msg_op), .msg_id (msg_id),
         .msg_time (msg_time), .msg_type (msg_type), .msg_tag (msg_tag), .msg_refused (msg_refused),
         .msg_counters (msg_counters), .msg_state (msg_state)
