@@ -222,7 +222,8 @@ a reset is held.
        core keeps running with its registers and particles. The words in
        the two stages are lost, a write whose ring side went into reset
        before the core executed it is skipped, and no request is executed
-       twice.
+       twice. Just after the reset ends, the ring side sees the core as in
+       reset until the core's state has crossed, and refuses core requests.
 
 While a domain is in reset, `mesh_in_ready` and `mesh_out_valid` (core)
 and `ring_out_valid` (ring) are held low, so no port takes or gives a
@@ -234,7 +235,9 @@ start-up: wait for STATUS.init_done, write the configuration, load the
 particles, set `run` and send a HORIZON. The engine takes no head until
 that first HORIZON arrives. After a ring reset alone, the ring controller
 must send again any request that was on this engine's hop, and read
-RING_STATUS to learn whether a request was refused.
+RING_STATUS to learn whether a request was refused. It must also wait
+before its first core request, as the interface specification's "Ring"
+section states.
 
 Start-up is both resets held for their minimum lengths, then the sequence
 above. The testbench covers each reset alone, in mid-traffic, at its
@@ -249,16 +252,23 @@ particle's IDs in neighbouring engines. A LOAD or HALO_ARRIVE carries a
 16-bit tag that the engine returns with the ID that it chose, and every
 later message names that ID. The router turns a MIGRATE into a LOAD at the
 neighbour that owns the particle's new cell, and sends a HALO_EXPORT to
-each neighbour that holds a copy. A copy that leaves a neighbour's frame is
-removed there by REMOVE.
+each neighbour that holds a copy. The neighbour that owns the new cell
+already holds the particle as a halo copy, so the router removes that copy
+by REMOVE before it sends the LOAD. A copy that leaves a neighbour's frame
+is removed there by REMOVE. The engine sends nothing when a particle leaves
+a border cell for an inner cell. The router takes that time from the
+straight path of the copy's last HALO_EXPORT and then removes the copy
+from every neighbour that holds it.
 
 All engines share one time base. Each engine commits the events at or
 before its horizon and then reports the time of its first live head by
 HEAD_TIME. Give each engine a horizon no later than the earliest time at
 which any neighbour may still change a shared particle, so that two
 engines that hold the same event across their face both commit it. A
-HALO_UPDATE beyond the horizon waits inside the engine until the next
-HORIZON, which must be the next message after it.
+HALO_UPDATE waits inside the engine until its time is earlier than the
+engine's head or the queue is empty. An update beyond the horizon therefore
+waits for the next HORIZON only while the head is not later than the
+update, and that HORIZON must be the next message after it.
 
 The protocol model checks one router rule that meets this. The router
 sends a HORIZON to every engine and waits for a HEAD_TIME from each. The
@@ -268,13 +278,16 @@ HEAD_TIME equal to the horizon that was sent comes from an empty queue and
 is left out. The updates must count, because an engine that applies one
 after its report can commit at the horizon and export again, so its report
 is out of date. With a time step of zero, a horizon often repeats, and each
-repeat must be answered by a HEAD_TIME. When no HEAD_TIME and no update
-gives a time, the run is over.
+repeat must be answered by a HEAD_TIME. The engine answers each HORIZON
+once, with the times of the specification's "Head rules" section, and
+holds a HORIZON at its port while too many answers are owed (the interface
+specification, "Mesh messages"). When no HEAD_TIME and no update gives a
+time, the run is over.
 
-Two rules came with release 1.1. Stop sending HORIZONs as soon as any
-engine shows an ERRORS bit. An engine that sets `tick_conflict` has found
-one particle with two shared events at one tick, which the engines cannot
-order alike, and its CONFLICT registers give the tick and the head's IDs.
+Two more rules apply. Stop sending HORIZONs as soon as any engine shows an
+ERRORS bit. An engine that sets `tick_conflict` has found one particle
+with two shared events at one tick, which the engines cannot order alike,
+and its CONFLICT registers give the tick and the head's IDs.
 Restart every engine from your last saved state with horizons before the
 earliest such tick, resolve that tick in software and write its result to
 every engine that holds the particles, by REMOVE and LOAD (the

@@ -163,28 +163,44 @@ state word as in the specification's data formats.
    * - 3
      - HALO_UPDATE
      - yes
-     - held until every event at or before its time has committed; then write position and velocity of halo copy ID, time word as a write-back, move its cell, walk it; a copy that leaves the frame is removed by REMOVE instead
+     - held until every event at or before its time has committed; then write position and velocity of halo copy ID, time word as a write-back, move its cell, walk it; the copy keeps its own state word bits 7:0 (type, halo, valid), so the payload's bits 7:0 are ignored; a copy that leaves the frame is removed by REMOVE instead
    * - 4
      - REMOVE
      - no
-     - unlist ID, mark it invalid and free; its counter is incremented
+     - unlist ID, clear the valid bit of its state word and free the ID; its counter is incremented, and the rest of both words is kept
    * - 5
      - HORIZON
      - no
-     - set the horizon to the header's time; passes a held update
+     - set the horizon to the header's time and owe one HEAD_TIME; passes a held update
    * - 6
      - READ
      - no
-     - send STATE for ID
+     - send STATE for ID with its words as stored, also for an ID that is not valid
 
-A HALO_UPDATE whose time is beyond the horizon waits in the engine until a
-later HORIZON releases it, and a HORIZON can pass only that one waiting
-update. The router must therefore send the next HORIZON before any other
-message that follows such an update.
+A HALO_UPDATE waits in the engine until its time is earlier than the head
+entry's, live or stale, or the queue is empty (the specification's "Event
+cycle" section). An update beyond the horizon therefore waits for a later
+HORIZON only while the head is not later than the update. A HORIZON can
+pass only that one waiting update, so the router must send the next
+HORIZON before any other message that follows an update beyond the
+horizon.
 
-Fields that an operation does not use are ignored. A HALO_UPDATE or REMOVE
-of an ID that is not valid, or an update of a local particle, is ignored.
-Operation codes 0 and 7 to 15 are dropped as one-flit messages.
+The engine owes one HEAD_TIME for each HORIZON that it has taken and not
+yet answered. While 14 or more are owed, the mesh port takes no HORIZON.
+The HORIZON then waits in the inbound buffer with the messages behind it,
+and `mesh_in_ready` falls once the buffer is full, until a HEAD_TIME is
+sent. A router that leaves at most 14 HORIZONs unanswered is never held in
+this way.
+
+Fields that an operation does not use are ignored. An ID is valid from the
+LOAD or HALO_ARRIVE that takes it until the REMOVE that frees it, and a
+reset or the end of BIST leaves every ID not valid. The valid bit of the
+state word is not used to judge this, because an ID that was not taken
+since a reset can hold any state word. A HALO_UPDATE or REMOVE of an ID
+that is not valid, or an update of a local particle, is ignored. Such an
+update waits like any other before it is ignored, and the messages behind
+it wait with it. Operation codes 0 and 7 to 15 are dropped as one-flit
+messages.
 
 .. list-table:: Outbound operations
    :header-rows: 1
@@ -212,7 +228,7 @@ Operation codes 0 and 7 to 15 are dropped as one-flit messages.
    * - 5
      - HEAD_TIME
      - no
-     - the engine stopped at the horizon; time is the live head's time
+     - the answer to one HORIZON, sent when the engine stops; its time is given in the specification's "Head rules" section
 
 Outbound messages leave in the order in which they were made. Inbound
 messages are executed in order, except that a HORIZON may pass one held
@@ -227,9 +243,11 @@ Requests that meet
   peeked event's time or later waits for the commit and does not squash.
   The update is applied only once every event at or before its time is
   committed.
-* A LOAD, REMOVE or READ waits until no peek is open, so it sees the
-  state of the last committed event. A READ of a particle whose event is
-  being confirmed returns the state after that event.
+* A LOAD, HALO_ARRIVE, REMOVE or READ waits until no peek is open, so it
+  sees the state of the last committed event. A READ of a particle whose
+  event is being confirmed returns the state after that event. A waiting
+  LOAD, HALO_ARRIVE, REMOVE or READ goes ahead of the next peek, so such
+  messages sent without a pause hold commits back until they stop.
 * At the banks, commit and mesh accesses come before prediction reads, and
   a prediction read waits. The order between the walker's cell reads and a
   cell-list update of a load or a halo update is free, because the
@@ -242,8 +260,9 @@ Requests that meet
   again; write them while `run` is 0.
 * Starting BIST stops the engine: `mesh_in_ready` falls, commits stop, and
   the march overwrites every macro. When BIST ends, the core is
-  initialised as after reset (queue empty, no particles, cells cleared),
-  with the BIST result and the configuration kept. Start it with `run` = 0.
+  initialised as after reset (queue empty, no particles, cells cleared, no
+  HEAD_TIME owed), with the BIST result and the configuration kept, and it
+  takes no head until the next HORIZON. Start it with `run` = 0.
 
 Ring
 ----
@@ -293,7 +312,7 @@ hop count less one. Responses and commands 0 pass unchanged.
    * - 0x03
      - CORE_WADDR
      - rw
-     - core register address for CORE_WDATA
+     - core register address for CORE_WDATA, bits 7:0; bits 15:8 read 0
    * - 0x04
      - CORE_WDATA
      - w
@@ -304,6 +323,13 @@ read or write crosses into the core clock and back. It is busy for
 at most 4 `ring_clk` cycles. A CORE_READ or CORE_WDATA that arrives while a
 request is busy is dropped and sets the overrun bit. Leave 4 ring cycles
 between requests to one engine.
+
+RING_STATUS bit 3 shows the core reset as the ring side sees it. While it
+reads 1, a CORE_READ or CORE_WDATA is refused and sets the overrun bit. It
+also reads 1 in the first two ring cycles after the ring's own reset ends,
+whether or not the core is in reset, so you must wait two ring cycles after
+a ring reset before the first core request. The other ring registers are
+served in those cycles.
 
 .. list-table:: Core registers
    :header-rows: 1
@@ -317,7 +343,7 @@ between requests to one engine.
      - CONTROL
      - rw
      - 0
-     - bit 0 run; bit 1 clear errors (reads 0); bit 2 start BIST (reads 0); bit 3 clear counters (reads 0)
+     - bit 0 run; bit 1 clear errors (reads 0); bit 2 start BIST (reads 0); bit 3 clear counters (reads 0), which clears the counters below
    * - 0x01
      - WINDOW_LOG2
      - rw
@@ -367,7 +393,7 @@ between requests to one engine.
      - CYCLES
      - r
      - 0
-     - cycles with run = 1, not stopped at the horizon and no error
+     - cycles with run = 1, not stopped at the horizon (STATUS bit 2) and no error
    * - 0x26, 0x27
      - WALKS
      - r
@@ -434,15 +460,27 @@ between requests to one engine.
      - 0
      - partner ID of that head
 
+STATUS bit 1 reads 1 while run is 1 and no error is set, also while the
+engine is stopped. Bit 2 reads 1 while run is 1, no error is set and the
+engine holds a live head beyond the horizon. An engine whose queue is empty
+is not stopped, so once its HEAD_TIME has been sent, bit 2 reads 0 and
+CYCLES counts. Before the first HORIZON after a reset or the end of BIST,
+bit 2 reads 0. Bit 6 reads 1 when no walk, insert or peek is in flight and
+no inbound request waits or is being executed, except that a HALO_UPDATE
+that waits while the engine is stopped at the horizon leaves bit 6 at 1.
+
 The CONFLICT registers are written when tick_conflict is set, and
 CONTROL.clear_errors clears them with the errors. Because every error
 stops commits, they hold the first conflict since the last clear.
 
-Counters count only while CONTROL.run is 1 and stop at their largest value.
-EVENTS, CYCLES, WALKS, SQUASHES, STALE_DROPS and PAIRS show an event one
-cycle after it. MAX_COMMIT_SPAN and MAX_DECISION_WAIT are 10 bits wide,
-stop at 1023 and take a commit in the cycle after its pop. The
-specification's "Event cycle" section defines both spans.
+Every register from 0x20 to 0x31 except PARTICLES and NOW moves only while
+CONTROL.run is 1, and CONTROL bit 3 (clear counters) sets all of them to 0.
+Counters stop at their largest value, and after a clear QUEUE_PEAK follows
+the entries held again. EVENTS, CYCLES, WALKS, SQUASHES, STALE_DROPS and
+PAIRS show an event one cycle after it. MAX_COMMIT_SPAN and
+MAX_DECISION_WAIT are 10 bits wide, stop at 1023 and take a commit in the
+cycle after its pop. The specification's "Event cycle" section defines
+both spans.
 
 WALKS and PAIRS count the work that the reference model does, which has no
 speculation. A walk without the speculation tag counts when it is
@@ -451,9 +489,13 @@ A tagged walk or pair counts only when its peek is confirmed while run is
 1, and never when the peek is squashed. A start item is no pair, and
 neither is a halo copy met by a halo walk.
 
-Read them with run = 0 for a consistent set. The BIST fail bits are ordered
-state bank 0, state bank 1, time bank 0, time bank 1, cell bank 0, cell
-bank 1, then queue nodes 0 to 15.
+Read them with run = 0 for a consistent set. Clearing run stops the engine
+at its next decision point. An open peek is squashed, but an event that has
+already read its counters again still commits, and the counters do not
+count it.
+
+The BIST fail bits are ordered state bank 0, state bank 1, time bank 0,
+time bank 1, cell bank 0, cell bank 1, then queue nodes 0 to 15.
 
 Start-up
 --------

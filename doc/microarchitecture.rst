@@ -186,8 +186,11 @@ and a read of the same word in one cycle are not issued.
 
 `alloc_req` (a pulse) asks for the lowest free ID. Within 4 cycles
 `alloc_done` pulses with `alloc_ok` and `alloc_id`, and the ID is then
-taken. `free_req` with `free_id` frees an ID at once. `particle_count` is
-the number of taken IDs.
+taken. `free_req` with `free_id` frees an ID at once. `target_taken` shows
+one cycle later whether the ID on `free_id` is taken, and the commit unit
+judges the target of a HALO_UPDATE or REMOVE by it, because the reset
+clears the taken bits but not the state words. `particle_count` is the
+number of taken IDs.
 
 Commit unit and mesh port
 -------------------------
@@ -198,12 +201,15 @@ The mesh port decodes inbound messages into requests on `req_valid`,
 zero). It executes HORIZON itself into `horizon`, also while a request is
 waiting, so a horizon passes a held update. `horizon_taken` is high for
 one cycle, with the new `horizon`, after each HORIZON is taken, also one
-that repeats the last time. Each pulse arms one HEAD_TIME in the commit
-unit, which is sent once the engine stops. The commit unit sends outbound
-messages on `msg_valid`, `msg_ready` with `msg_op` (the outbound operation
-code) and the header fields; `msg_state` is the payload for operations that
-have one. The mesh port keeps a FIFO of at least two outbound messages.
-While `block` is 1 the mesh port takes no inbound flit.
+that repeats the last time. Each pulse adds one to the commit unit's count
+of HEAD_TIMEs owed, and each HEAD_TIME sent takes one off. The commit unit
+holds `horizon_room` low while 14 or more are owed, and the mesh port then
+takes no HORIZON. The commit unit takes no head until the first pulse after
+a reset or `soft_clear`. It sends outbound messages on `msg_valid`,
+`msg_ready` with `msg_op` (the outbound operation code) and the header
+fields; `msg_state` is the payload for operations that have one. The mesh
+port keeps a FIFO of at least two outbound messages. While `block` is 1
+the mesh port takes no inbound flit.
 
 BIST bus
 --------

@@ -251,8 +251,7 @@ Cell crossing (the self pair, walked particle local). For each axis with
 velocity `v`, `speed = |v|`, and `f` the position's low 19 bits: the
 distance is `2^19 - f` when `v > 0` and `f + 1` when `v < 0`. An axis with
 `speed < 16` never crosses. Otherwise let `e` be the index of speed's
-leading one, `m = speed >> (e - 3)`, plus one when any lower bit of speed
-and `m = speed >> (e - 3)`, from 8 to 15. The axis time is
+leading one and `m = speed >> (e - 3)`, from 8 to 15. The axis time is
 `((dist * R[m]) >> (e + 3)) + 1` with `R[m] = ceil(2^16 / m)`. This rounds
 the speed down and the time up, so the committed advance always leaves the
 cell, at most an eighth of the distance plus one tick late. An estimate
@@ -311,7 +310,8 @@ positions exactly as the prediction unit will. While the condition fails,
 at most four times, each particle moves 512 pu per axis along the sign of
 the event's `dr` (toward the partner for a capture or bounce back, away for
 an escape), and `q` is computed again from the stored 22-bit positions. The
-signs are those of the event and are kept for all four steps.
+signs are those of the event and are kept for all four steps. An axis whose
+`dr` is 0 does not move.
 
 Both particles' states and time words are written. A halo participant is
 written too, with no entry of its own, because its neighbour commits the
@@ -345,20 +345,32 @@ neither committed nor dropped. The engine sets `tick_conflict` instead and
 stops.
 
 A stale head is dropped whatever the horizon. When the live head is beyond
-the horizon the engine stops and reports that head's time once. A new
-horizon restarts it. After a reset the engine takes no head until the first
-HORIZON arrives. An engine stopped by an error also reports HEAD_TIME, with
-the head entry's time, or with the horizon when the queue is empty.
-HEAD_TIME is sent once for each HORIZON, also for a HORIZON that repeats
-the last time.
+the horizon the engine stops, and a new horizon restarts it. After a reset,
+and after the end of BIST, the engine takes no head, so it neither commits
+nor drops one, until the first HORIZON arrives.
 
-An engine whose queue is empty reports HEAD_TIME with its horizon. Because
-a live head at the horizon is always committed, a HEAD_TIME equal to the
-horizon means that the engine holds no entry. A halo update that arrives
-after the report can give the engine a live head at or before the horizon.
-The engine commits it without waiting for a new HORIZON and reports again
-only after the next HORIZON, so its last HEAD_TIME can be later than its
-head. The router allows for this by the rule in the integration notes.
+HEAD_TIME is sent once for each HORIZON, also for a HORIZON that repeats
+the last time. The engine owes one answer for each HORIZON that it takes.
+While run is 1, it sends the answers that it owes, one after another, once
+every walk has inserted its entry and the engine can go no further because
+its live head is beyond the horizon, its queue is empty or an error is set.
+Each answer carries the time at which it is sent:
+
+* the live head's time, when the engine is stopped at the horizon
+* the head entry's time, live or stale, when an error is set
+* the horizon, when the queue is empty
+
+A HORIZON that a later HORIZON overtakes before the engine has stopped at
+it is therefore answered when the engine stops at the later one, with the
+same time as the later one's answer. The interface specification gives the
+number of answers that the engine can owe.
+
+Because a live head at the horizon is always committed, a HEAD_TIME equal
+to the horizon means that the engine holds no entry. A halo update that
+arrives after the report can give the engine a live head at or before the
+horizon. The engine commits it without waiting for a new HORIZON and
+reports again only after the next HORIZON, so its last HEAD_TIME can be
+later than its head. The router allows for this by the rule in the integration notes.
 
 A head is dropped or committed only at a decision point, when no walk is in
 flight and every entry that a walk owes has been inserted. A head whose
@@ -565,8 +577,8 @@ because every tie in it has an untied entry ahead of it.
 Error flags
 -----------
 
-Each error is sticky, stops commits and is cleared only by reset or by
-`CONTROL.clear_errors`.
+Each error is sticky, stops commits and the drop of stale heads, and is
+cleared only by reset or by `CONTROL.clear_errors`.
 
 .. list-table::
    :header-rows: 1
@@ -790,9 +802,11 @@ Both bits, and each side's view of the other side's reset, pass through
 `sync_bit`. The held data is not reset. The core skips a write whose ring
 side went into reset before the core executed it, and while the ring side
 sees the core in reset it drops its request and refuses new ones (setting
-the overrun bit). A read that completes as a core reset arrives has its
-data-valid bit withdrawn on the next cycle. A request is busy for 3 ring
-cycles, 4 at most.
+the overrun bit). The ring side's view of the core reset is itself reset to
+"in reset", so after a ring reset it refuses core requests until the core's
+state has crossed (the interface specification, section "Ring"). A read
+that completes as a core reset arrives has its data-valid bit withdrawn on
+the next cycle. A request is busy for 3 ring cycles, 4 at most.
 
 The minimum length of `rst_n` is 32 cycles of `clk` and 3 cycles of
 `ring_clk`, so that the ring side sees it. The minimum length of
