@@ -226,9 +226,9 @@ The tree builder puts every clock gate on a macro tree of its own and
 balances it against the register tree only coarsely. So the 38 SRAM access
 gates are taken off the clock net before the tree is built, upsized from
 ICGx1 to ICGx4 for the 25 fF SRAM clock pin, and hung afterwards on the
-nearest leaf of the register tree. Each gate is then moved up the tree,
-one buffer at a time, until its SRAM's clock arrives no later than the
-registers' mean at the slow corner (within 10 ps). On the place-2 database
+nearest register leaf of its own clock's tree. Each gate is then moved up
+the tree, one buffer at a time, until its SRAM's clock arrives no later
+than the registers' mean at the slow corner (within 10 ps). On the place-2 database
 this put the latest SRAM clock at 239 ps against a register mean of 215 ps,
 where the gates on leaves gave 408 ps.
 
