@@ -222,8 +222,8 @@ a reset is held.
        core keeps running with its registers and particles. The words in
        the two stages are lost, a write whose ring side went into reset
        before the core executed it is skipped, and no request is executed
-       twice. Just after the reset ends, the ring side sees the core as in
-       reset until the core's state has crossed, and refuses core requests.
+       twice. A core request in the first two ring cycles after the reset
+       ends is held until the core's reset state has crossed.
 
 While a domain is in reset, `mesh_in_ready` and `mesh_out_valid` (core)
 and `ring_out_valid` (ring) are held low, so no port takes or gives a
@@ -235,9 +235,7 @@ start-up: wait for STATUS.init_done, write the configuration, load the
 particles, set `run` and send a HORIZON. The engine takes no head until
 that first HORIZON arrives. After a ring reset alone, the ring controller
 must send again any request that was on this engine's hop, and read
-RING_STATUS to learn whether a request was refused. It must also wait
-before its first core request, as the interface specification's "Ring"
-section states.
+RING_STATUS to learn whether a request was refused.
 
 Start-up is both resets held for their minimum lengths, then the sequence
 above. The testbench covers each reset alone, in mid-traffic, at its

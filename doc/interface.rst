@@ -324,12 +324,13 @@ at most 4 `ring_clk` cycles. A CORE_READ or CORE_WDATA that arrives while a
 request is busy is dropped and sets the overrun bit. Leave 4 ring cycles
 between requests to one engine.
 
-RING_STATUS bit 3 shows the core reset as the ring side sees it. While it
-reads 1, a CORE_READ or CORE_WDATA is refused and sets the overrun bit. It
-also reads 1 in the first two ring cycles after the ring's own reset ends,
-whether or not the core is in reset, so you must wait two ring cycles after
-a ring reset before the first core request. The other ring registers are
-served in those cycles.
+RING_STATUS bit 3 shows the core reset as the ring side sees it, two ring
+cycles late. While it reads 1, a CORE_READ or CORE_WDATA is refused and
+sets the overrun bit. In the first two ring cycles after the ring's own
+reset ends, bit 3 reads 0 whatever the core's state. A CORE_READ or
+CORE_WDATA that arrives in those cycles is held, with bit 0 (busy) at 1,
+until the core's state has crossed. It then starts if the core is out of
+reset, or is refused and sets the overrun bit if the core is in reset.
 
 .. list-table:: Core registers
    :header-rows: 1

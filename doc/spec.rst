@@ -802,9 +802,9 @@ Both bits, and each side's view of the other side's reset, pass through
 `sync_bit`. The held data is not reset. The core skips a write whose ring
 side went into reset before the core executed it, and while the ring side
 sees the core in reset it drops its request and refuses new ones (setting
-the overrun bit). The ring side's view of the core reset is itself reset to
-"in reset", so after a ring reset it refuses core requests until the core's
-state has crossed (the interface specification, section "Ring"). A read
+the overrun bit). After a ring reset, the ring side holds a core request
+until its view of the core reset has crossed, two ring cycles, and then
+starts or refuses it (the interface specification, section "Ring"). A read
 that completes as a core reset arrives has its data-valid bit withdrawn on
 the next cycle. A request is busy for 3 ring cycles, 4 at most.
 
