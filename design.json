@@ -93,7 +93,9 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=fakeram7_256x34",
       "+test=bist_fault +sram_fault=fakeram7_256x32 +sram_fault_until_ns=40000",
-      "+test=ring"
+      "+test=ring",
+      "+test=head_rules",
+      "+test=requests"
     ]
   },
   "spec": "doc/spec.rst",

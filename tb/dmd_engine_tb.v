@@ -449,6 +449,7 @@ module dmd_engine_tb;
     integer    horizons = 0;
     reg [63:0] first_horizon_cycle = 64'd0;
     reg [63:0] last_horizon_cycle = 64'd0;
+    reg [63:0] previous_horizon_cycle = 64'd0;
 
     // Count transfers at each edge
     always @(posedge clk)
@@ -550,6 +551,7 @@ module dmd_engine_tb;
             end
             if (in_accepted != start && is_header && flit[127:124] == OP_HORIZON) begin
                 horizons = horizons + 1;
+                previous_horizon_cycle = last_horizon_cycle;
                 last_horizon_cycle = cycle;
                 if (horizons == 1)
                     first_horizon_cycle = cycle;
@@ -2718,6 +2720,335 @@ module dmd_engine_tb;
             fail($sformatf("CYCLES %0d for %0d clk cycles from a counter clear while running to the end of the run", counted, clk_cycles));
     endtask
 
+    // Head rules
+
+    // Read the STATE answer of one ID
+    task automatic read_state(input [8:0] id, output [127:0] header_flit, output [127:0] payload_flit);
+        mesh_send(header(OP_READ, id, 24'd0, 4'd0, 16'd0));
+        wait_answers(20000, "STATE read");
+        header_flit = state_header[(read_answered - 1) % FLITS];
+        payload_flit = state_payload[(read_answered - 1) % FLITS];
+    endtask
+
+    // Send two HORIZONs in consecutive cycles and count their answers
+    task automatic horizon_pair(input [23:0] first_time, input [23:0] second_time);
+        integer answered;
+        answered = head_times;
+
+        // Queue both flits so that the second follows the first at once
+        mesh_send(header(OP_HORIZON, 9'd0, first_time, 4'd0, 16'd0));
+        mesh_send(header(OP_HORIZON, 9'd0, second_time, 4'd0, 16'd0));
+        mesh_drain();
+        $display("[%0t]   HORIZON %06h and HORIZON %06h taken %0d cycle apart", $time, first_time, second_time,
+                 last_horizon_cycle - previous_horizon_cycle);
+
+        // Give the engine time for both answers
+        wait_cycles(3000);
+        $display("[%0t]   %0d HEAD_TIME answers, the last at %06h", $time, head_times - answered, last_head_time);
+        if (head_times - answered != 2)
+            fail($sformatf("head_rules: %0d HEAD_TIME for HORIZONs %06h and %06h sent back to back, expected 2",
+                           head_times - answered, first_time, second_time));
+        else if (last_head_time != 24'h004000)
+            fail($sformatf("head_rules: HEAD_TIME %06h after HORIZONs %06h and %06h, expected the placeholder at 004000",
+                           last_head_time, first_time, second_time));
+    endtask
+
+    // One resting particle holds a single placeholder at the window's end
+    // (0x004000), beyond every horizon sent here
+    task automatic horizon_count();
+        reg [23:0] answer;
+        $display("[%0t] one HEAD_TIME for each HORIZON", $time);
+        reset_engine();
+        set_cores();
+
+        // Load the resting particle
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7200));
+        mesh_send(particle({3'd3, 19'h40000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, 18'd0, 18'd0, 18'd0, 4'd0, 1'b0));
+        wait_answers(20000, "head_rules load");
+        wait_cycles(2000);
+        core_write(CONTROL, 16'h0001);
+
+        // Answer a single HORIZON first
+        horizon_answer(24'd10, "head_rules: single HORIZON", answer);
+        $display("[%0t]   HORIZON 00000a: HEAD_TIME %06h", $time, answer);
+        if (answer != 24'h004000)
+            fail($sformatf("head_rules: HEAD_TIME %06h for HORIZON 00000a, expected the placeholder at 004000", answer));
+
+        // Repeat a HORIZON, then raise it
+        $display("[%0t] equal HORIZONs back to back", $time);
+        horizon_pair(24'd20, 24'd20);
+        $display("[%0t] increasing HORIZONs back to back", $time);
+        horizon_pair(24'd30, 24'd40);
+        core_write(CONTROL, 16'h0000);
+    endtask
+
+    // Two particles inside each other's core have their event at tick 0,
+    // which no head may take before the first HORIZON
+    task automatic heads_before_horizon();
+        reg [127:0] before_header [0:1];
+        reg [127:0] before_payload [0:1];
+        reg [127:0] after_header;
+        reg [127:0] after_payload;
+        reg [31:0] events;
+        reg [31:0] now;
+        reg [23:0] answer;
+        integer id;
+        $display("[%0t] no head before the first HORIZON", $time);
+        reset_engine();
+
+        // Set a core of a fifth of a cell in class 0 (CORE2 671,088)
+        core_write(CORE2, 16'h3d70);
+        core_write(CORE2 + 8'd1, 16'h000a);
+
+        // Load two particles 60,000 pu apart on x, closing at 3,000 each
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7210));
+        mesh_send(particle({3'd3, 19'h38ad0}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, 18'sd3000, 18'd0, 18'd0, 4'd0, 1'b0));
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7211));
+        mesh_send(particle({3'd3, 19'h47530}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, -18'sd3000, 18'd0, 18'd0, 4'd0, 1'b0));
+        wait_answers(20000, "head_rules loads at time 0");
+        wait_cycles(2000);
+
+        // Note both states before the run
+        for (id = 0; id < 2 + rolled; id = id + 1)
+            read_state(9'(id), before_header[id], before_payload[id]);
+
+        // Run with no HORIZON
+        core_write(CONTROL, 16'h0001);
+        wait_cycles(3000);
+        core_read32(EVENTS, events);
+        $display("[%0t]   EVENTS %0d after 3000 cycles of run with no HORIZON", $time, events);
+        if (events != 0)
+            fail($sformatf("head_rules: EVENTS %0d with no HORIZON since the reset, expected 0", events));
+
+        // Check that neither particle was written
+        for (id = 0; id < 2 + rolled; id = id + 1) begin
+            read_state(9'(id), after_header, after_payload);
+            if (after_header[114:91] != before_header[id][114:91] || after_header[69:62] != before_header[id][69:62]
+                || after_payload !== before_payload[id])
+                fail($sformatf("head_rules: ID %0d written with no HORIZON: time %06h time word %02h state %032h, expected %06h %02h %032h",
+                               id, after_header[114:91], after_header[69:62], after_payload, before_header[id][114:91],
+                               before_header[id][69:62], before_payload[id]));
+        end
+
+        // Release the pair with the first HORIZON
+        horizon_answer(24'h000100, "head_rules: first HORIZON", answer);
+        core_write(CONTROL, 16'h0000);
+        core_read32(EVENTS, events);
+        core_read32(NOW, now);
+        $display("[%0t]   HORIZON 000100: EVENTS %0d NOW %06h HEAD_TIME %06h", $time, events, now, answer);
+        if (events != 1 || now[23:0] != 24'd0 || answer != 24'h004000)
+            fail($sformatf("head_rules: HORIZON 000100 gave EVENTS %0d NOW %06h HEAD_TIME %06h, expected 1 000000 004000",
+                           events, now, answer));
+    endtask
+
+    task automatic test_head_rules();
+        watchdog_cycles = 400000;
+        horizon_count();
+        heads_before_horizon();
+    endtask
+
+    // Requests
+
+    // Halo copies and a removal from before a core reset must leave no trace
+    task automatic requests_after_reset();
+        reg [127:0] state_flit;
+        reg [127:0] payload_flit;
+        reg [31:0] walks;
+        reg [31:0] pairs;
+        reg [15:0] particles;
+        integer index;
+        $display("[%0t] HALO_UPDATE and REMOVE of IDs held before a core reset", $time);
+        reset_engine();
+        set_cores();
+
+        // Place three resting copies in halo cell (0, 5, 5), IDs 0 to 2
+        for (index = 0; index < 3 + rolled; index = index + 1) begin
+            mesh_send(header(OP_HALO_ARRIVE, 9'd0, 24'd0, 4'd0, 16'(16'h7300 + index)));
+            mesh_send(particle({3'd0, 19'h40000}, {3'd5, 19'(19'h10000 + 19'h30000 * index)}, {3'd5, 19'h40000},
+                               18'd0, 18'd0, 18'd0, 4'd0, 1'b1));
+        end
+        wait_answers(20000, "requests: halo arrivals");
+        wait_cycles(500);
+        core_expect(PARTICLES, 16'd3, 16'hffff, "requests: PARTICLES after three halo arrivals");
+
+        // Reset the core alone at its minimum length
+        core_reset_min();
+        wait_init(4000);
+        set_cores();
+        core_write(CONTROL, 16'h0001);
+
+        // Remove ID 0 twice and move copies 1 and 2 to halo cell (0, 3, 3)
+        $display("[%0t]   REMOVE ID 0 twice, HALO_UPDATE ID 1 and ID 2", $time);
+        mesh_send(header(OP_REMOVE, 9'd0, 24'd0, 4'd0, 16'd0));
+        mesh_send(header(OP_REMOVE, 9'd0, 24'd0, 4'd0, 16'd0));
+        for (index = 1; index < 3 + rolled; index = index + 1) begin
+            mesh_send(header(OP_HALO_UPDATE, 9'(index), 24'd0, 4'd0, 16'd0));
+            mesh_send(particle({3'd0, 19'h60000}, {3'd3, 19'(19'h40000 * index - 19'h20000)}, {3'd3, 19'h40000},
+                               18'd0, 18'd0, 18'd0, 4'd0, 1'b1));
+        end
+        mesh_drain();
+        wait_cycles(600);
+
+        // Check that no request acted
+        core_read32(WALKS, walks);
+        core_read(PARTICLES, particles);
+        $display("[%0t]   WALKS %0d PARTICLES %0d after the requests", $time, walks, particles);
+        if (walks != 0)
+            fail($sformatf("requests: WALKS %0d after HALO_UPDATE of two IDs not loaded since the core reset, expected 0", walks));
+        if (particles != 16'd0)
+            fail($sformatf("requests: PARTICLES %0d after REMOVE and HALO_UPDATE of IDs not loaded since the core reset, expected 0",
+                           particles));
+
+        // Load a local particle next to halo cell (0, 3, 3); it takes ID 0
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7310));
+        mesh_send(particle({3'd1, 19'h20000}, {3'd3, 19'h40000}, {3'd3, 19'h40000}, -18'sd20000, 18'd0, 18'd0, 4'd0, 1'b0));
+        wait_answers(20000, "requests: load after the reset");
+        wait_cycles(500);
+
+        // Check the first load's counter and its walk
+        read_state(9'd0, state_flit, payload_flit);
+        core_read32(WALKS, walks);
+        core_read32(PAIRS, pairs);
+        core_write(CONTROL, 16'h0000);
+        $display("[%0t]   ID 0 time word %02h, WALKS %0d PAIRS %0d after the load", $time, state_flit[69:62], walks, pairs);
+        if (state_flit[69:62] != 8'h11)
+            fail($sformatf("requests: ID 0 time word %02h after its first load since the core reset, expected 11", state_flit[69:62]));
+        if (walks != 1 || pairs != 1)
+            fail($sformatf("requests: WALKS %0d PAIRS %0d after one load into an empty neighbourhood, expected 1 1", walks, pairs));
+    endtask
+
+    // A HALO_UPDATE payload with valid 0 keeps the copy
+    task automatic update_valid_bit();
+        reg [127:0] copy;
+        reg [127:0] update;
+        reg [127:0] base_header;
+        reg [127:0] state_flit;
+        reg [127:0] payload_flit;
+        reg [15:0] particles;
+        $display("[%0t] HALO_UPDATE whose payload has valid 0", $time);
+        reset_engine();
+        set_cores();
+
+        // Place one resting copy of type 6, ID 0
+        copy = particle({3'd0, 19'h40000}, {3'd5, 19'h40000}, {3'd5, 19'h40000}, 18'd0, 18'd0, 18'd0, 4'd6, 1'b1);
+        mesh_send(header(OP_HALO_ARRIVE, 9'd0, 24'd0, 4'd6, 16'h7320));
+        mesh_send(copy);
+        wait_answers(20000, "requests: halo arrival of type 6");
+        wait_cycles(500);
+        read_state(9'd0, base_header, payload_flit);
+
+        // Update it with its own state but valid 0
+        update = copy;
+        update[2] = 1'b0;
+        mesh_send(header(OP_HALO_UPDATE, 9'd0, 24'd0, 4'd6, 16'd0));
+        mesh_send(update);
+        mesh_drain();
+        wait_cycles(500);
+
+        // Check that the copy stays
+        read_state(9'd0, state_flit, payload_flit);
+        core_read(PARTICLES, particles);
+        $display("[%0t]   after the update: state %032h, time word %02h, PARTICLES %0d", $time, payload_flit,
+                 state_flit[69:62], particles);
+        if (payload_flit !== copy)
+            fail($sformatf("requests: ID 0 state %032h after a HALO_UPDATE with payload valid 0, expected the copy kept as %032h",
+                           payload_flit, copy));
+        if (state_flit[65:62] != 4'(base_header[65:62] + 4'd1))
+            fail($sformatf("requests: ID 0 counter %0d after a HALO_UPDATE, expected %0d", state_flit[65:62],
+                           4'(base_header[65:62] + 4'd1)));
+        if (particles != 16'd1)
+            fail($sformatf("requests: PARTICLES %0d after a HALO_UPDATE with payload valid 0, expected 1", particles));
+
+        // Remove the copy
+        mesh_send(header(OP_REMOVE, 9'd0, 24'd0, 4'd0, 16'd0));
+        mesh_drain();
+        wait_cycles(200);
+        read_state(9'd0, state_flit, payload_flit);
+        core_read(PARTICLES, particles);
+        $display("[%0t]   after REMOVE: valid %b, counter %0d, PARTICLES %0d", $time, payload_flit[2], state_flit[65:62], particles);
+        if (payload_flit[2] !== 1'b0 || state_flit[65:62] != 4'(base_header[65:62] + 4'd2) || particles != 16'd0)
+            fail($sformatf("requests: REMOVE of the updated copy left valid %b counter %0d PARTICLES %0d, expected 0 %0d 0",
+                           payload_flit[2], state_flit[65:62], particles, 4'(base_header[65:62] + 4'd2)));
+    endtask
+
+    // Read RING_STATUS in the first two ring cycles after a ring reset
+    task automatic status_after_ring_reset(output [15:0] first, output [15:0] second);
+        ring_reset_min();
+        ring_wait_ready();
+
+        // Drive two reads at the first two edges that the ring stage takes
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_word(RING_READ, 6'd0, RING_STATUS, 16'd0);
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = random32();
+
+        // Take each response two ring cycles after its word
+        @(negedge ring_clk);
+        first = ring_response_word[15:0];
+        @(negedge ring_clk);
+        second = ring_response_word[15:0];
+    endtask
+
+    // With the core held in reset, a ring reset must not let a core request through
+    task automatic request_in_core_reset();
+        reg [15:0] status;
+        reg [15:0] second;
+        reg [63:0] release_edge;
+        $display("[%0t] core request in the first ring cycle after a ring reset, rst_n held low", $time);
+
+        // Hold the core in reset from here on
+        wait_init(4000);
+        @(negedge clk);
+        keep_off_edges();
+        rst_n = 1'b0;
+        repeat (6) @(negedge ring_clk);
+        ring_read(RING_STATUS, status);
+        if (status[3] !== 1'b1)
+            fail($sformatf("requests: RING_STATUS %04h with rst_n low, expected bit 3 set", status));
+
+        // Reset the ring and write CORE_WDATA at the first edge it takes
+        ring_reset_min();
+        release_edge = ring_edges;
+        ring_write(CORE_WDATA, 16'h0001);
+        $display("[%0t]   CORE_WDATA taken at ring edge %0d after the release", $time, last_request_edge - release_edge);
+        if (last_request_edge != release_edge + 3)
+            fail($sformatf("requests: CORE_WDATA taken at ring edge %0d after the ring reset, expected 3",
+                           last_request_edge - release_edge));
+
+        // Read RING_STATUS six ring cycles later
+        while (ring_edges < last_request_edge + 6)
+            @(negedge ring_clk);
+        ring_read(RING_STATUS, status);
+        $display("[%0t]   RING_STATUS %04h after the request", $time, status);
+        if (status[3:2] !== 2'b11 || status[0] !== 1'b0)
+            fail($sformatf("requests: RING_STATUS %04h after a core request in the first ring cycle after a ring reset with rst_n low, expected bits 3 and 2 set and bit 0 clear",
+                           status));
+
+        // See the core reset in both first ring cycles
+        status_after_ring_reset(status, second);
+        $display("[%0t]   RING_STATUS %04h and %04h in the first two ring cycles after a ring reset", $time, status, second);
+        if (status[3] !== 1'b1 || second[3] !== 1'b1)
+            fail($sformatf("requests: RING_STATUS %04h and %04h in the first two ring cycles after a ring reset with rst_n low, expected bit 3 set in both",
+                           status, second));
+
+        // Release the core and see a request taken again
+        keep_off_edges();
+        rst_n = 1'b1;
+        clear_tracking();
+        wait_init(4000);
+        core_write(WINDOW_LOG2, 16'd12);
+        core_expect(WINDOW_LOG2, 16'd12, 16'hffff, "requests: WINDOW_LOG2 written after the core reset");
+    endtask
+
+    task automatic test_requests();
+        watchdog_cycles = 400000;
+        requests_after_reset();
+        update_valid_bit();
+        request_in_core_reset();
+    endtask
+
     // Main
 
     // Each run has a process of its own
@@ -2814,9 +3145,26 @@ module dmd_engine_tb;
 
     initial begin
         wait (test_go);
+        if (test_name == "head_rules") begin
+            test_head_rules();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "requests") begin
+            test_requests();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_go);
         if (test_name != "workload" && test_name != "physics" && test_name != "halo" && test_name != "errors"
             && test_name != "reset_core" && test_name != "reset_ring" && test_name != "reset_min"
-            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring") begin
+            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring"
+            && test_name != "head_rules" && test_name != "requests") begin
             fail($sformatf("unknown test %s", test_name));
             test_done = 1'b1;
         end
