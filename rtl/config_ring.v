@@ -128,7 +128,8 @@ module config_ring #(
     assign start_write = ring_write & (ring_address == CORE_WDATA);
 
     // Hold a request until the core's reset state has crossed. The reset
-    // view reads 0 for two cycles after a ring reset, whatever the core's state.
+    // view reads 0 for two cycles after a ring reset, whatever the core's
+    // state, so RING_STATUS shows the core as in reset until then.
     reg  [1:0] view_age;
     reg        deferred;
     wire       view_known;
@@ -222,7 +223,7 @@ module config_ring #(
 
     always @(*) begin
         case (ring_address)
-            RING_STATUS: register_word = {12'd0, core_in_reset, overrun, rdata_valid, busy | deferred};
+            RING_STATUS: register_word = {12'd0, core_in_reset | ~view_known, overrun, rdata_valid, busy | deferred};
             CORE_RDATA:  register_word = core_rdata;
             CORE_WADDR:  register_word = {8'd0, core_waddr};
             default:     register_word = 16'd0;

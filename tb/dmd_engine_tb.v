@@ -278,6 +278,7 @@ module dmd_engine_tb;
     // Ring access
 
     reg [63:0] last_request_edge = 64'd0;
+    reg [63:0] last_word_edge = 64'd0;
     integer    late_reads = 0;
 
     function automatic [31:0] ring_word(input [1:0] command, input [5:0] hop, input [7:0] address, input [15:0] data);
@@ -318,6 +319,7 @@ module dmd_engine_tb;
         ring_in_data = word;
         if (request)
             last_request_edge = ring_edges + 1;
+        last_word_edge = ring_edges + 1;
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
         ring_in_data = random32();
@@ -2121,6 +2123,8 @@ module dmd_engine_tb;
         integer wanted;
         reg [63:0] start;
         reg [127:0] want;
+        reg [63:0] release_edge;
+        reg [3:0] status_expected;
         $display("[%0t] ring reset alone at minimum length from a random start", $time);
         random_inputs();
         core_reset_min();
@@ -2133,13 +2137,19 @@ module dmd_engine_tb;
             @(posedge clk);
         $display("[%0t]   %0d of 64 loads answered", $time, assign_answered);
         ring_reset_min();
+        release_edge = ring_edges;
         if (assign_answered == 64)
             fail("loads finished before the ring reset");
 
-        // Ring registers first, before any other word reaches them
+        // Ring registers first, before any other word reaches them. Bit 3
+        // reads 1 in the first two ring cycles after the reset ends, which
+        // are edges 3 and 4 after the release.
         ring_read(RING_STATUS, value);
-        if (value[3:0] !== 4'd0)
-            fail($sformatf("RING_STATUS %04h after a ring reset alone, expected bits 3:0 clear", value));
+        status_expected = (last_word_edge - release_edge <= 64'd4) ? 4'b1000 : 4'b0000;
+        $display("[%0t]   RING_STATUS %04h read at ring edge %0d after the release", $time, value, last_word_edge - release_edge);
+        if (value[3:0] !== status_expected)
+            fail($sformatf("RING_STATUS %04h after a ring reset alone, read at ring edge %0d after the release, expected bits 3:0 %04b",
+                           value, last_word_edge - release_edge, status_expected));
         ring_read(CORE_WADDR, value);
         if (value !== 16'd0)
             fail($sformatf("CORE_WADDR %04h after a ring reset alone, expected 0000", value));
