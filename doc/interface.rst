@@ -327,10 +327,11 @@ between requests to one engine.
 RING_STATUS bit 3 shows the core reset as the ring side sees it, two ring
 cycles late. While it reads 1, a CORE_READ or CORE_WDATA is refused and
 sets the overrun bit. In the first two ring cycles after the ring's own
-reset ends, bit 3 reads 0 whatever the core's state. A CORE_READ or
-CORE_WDATA that arrives in those cycles is held, with bit 0 (busy) at 1,
-until the core's state has crossed. It then starts if the core is out of
-reset, or is refused and sets the overrun bit if the core is in reset.
+reset ends, the ring side does not yet know the core's state, so bit 3
+reads 1 whatever that state is. A CORE_READ or CORE_WDATA that arrives in
+those cycles is held, with bit 0 (busy) at 1, until the core's state has
+crossed. It then starts if the core is out of reset, or is refused and
+sets the overrun bit if the core is in reset.
 
 .. list-table:: Core registers
    :header-rows: 1
