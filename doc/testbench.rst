@@ -129,8 +129,10 @@ Runs
        `ring_clk` cycles) at their minimum lengths, each followed by a register
        write and read-back. Then each reset alone at its minimum length from
        random inputs, with the other domain reset first: the ring reset
-       during 64 LOADs, after which the ring registers must read 0 and the
-       core must keep its reset values and every loaded particle, and the
+       during 64 LOADs, after which the ring registers must read 0 (but
+       RING_STATUS bit 3, which reads 1 when the read falls in the first two
+       ring cycles after the reset) and the core must keep its reset values
+       and every loaded particle, and the
        core reset after random inputs into a committing engine, after which
        every core register from 0x00 to 0x31 must read its reset value, all
        512 time words must read 0, CORE_WADDR must keep its value, and one
@@ -198,21 +200,6 @@ Runs
        bit 0 clear. After a second ring reset, RING_STATUS read at the first
        two edges must show bit 3 in both. The core is then released, and a
        core register write must take effect.
-
-Against the release 1.1 RTL both of these runs fail. These lines show each
-check:
-
-.. code-block:: text
-
-   ERROR: head_rules: 1 HEAD_TIME for HORIZONs 000014 and 000014 sent back to back, expected 2
-   ERROR: head_rules: 1 HEAD_TIME for HORIZONs 00001e and 000028 sent back to back, expected 2
-   ERROR: head_rules: EVENTS 1 with no HORIZON since the reset, expected 0
-   ERROR: requests: WALKS 2 after HALO_UPDATE of two IDs not loaded since the core reset, expected 0
-   ERROR: requests: ID 0 time word 12 after its first load since the core reset, expected 11
-   ERROR: requests: WALKS 3 PAIRS 3 after one load into an empty neighbourhood, expected 1 1
-   ERROR: requests: PARTICLES 0 after a HALO_UPDATE with payload valid 0, expected 1
-   ERROR: requests: RING_STATUS 0008 after a core request in the first ring cycle after a ring reset with rst_n low, expected bits 3 and 2 set and bit 0 clear
-   ERROR: requests: RING_STATUS 0000 and 0008 in the first two ring cycles after a ring reset with rst_n low, expected bit 3 set in both
 
 Cases at one tick
 -----------------
