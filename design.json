@@ -93,9 +93,7 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=fakeram7_256x34",
       "+test=bist_fault +sram_fault=fakeram7_256x32 +sram_fault_until_ns=40000",
-      "+test=ring",
-      "+test=head_rules",
-      "+test=requests"
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

@@ -115,6 +115,31 @@ Runs
        after `rst_n` rises: the write must either take effect with the
        overrun bit clear or be refused with WINDOW_LOG2 at 14 and the overrun
        bit set. The case `core_pair` must pass afterwards.
+       The run goes on with the head rules, on one resting particle whose
+       placeholder at 0x004000 lies beyond every horizon sent. HORIZON 0x00000a
+       must be answered by one HEAD_TIME of 0x004000. Then HORIZON 0x000014
+       twice, and HORIZONs 0x00001e and 0x000028, each pair sent in consecutive
+       cycles, and each pair must get two HEAD_TIMEs of 0x004000 within 3000
+       cycles. Then two class-0 particles inside each other's core (CORE2[0]
+       671,088, 60,000 pu apart on x, closing at 3,000 each), whose event is at
+       tick 0. With `run` set and no HORIZON since the reset, EVENTS must stay
+       0 for 3000 cycles and neither STATE may change. HORIZON 0x000100 must
+       then commit the pair (EVENTS 1, NOW 0, HEAD_TIME 0x004000). Then the
+       requests after a core reset. Three resting halo copies arrive in cell
+       (0, 5, 5) as IDs 0 to 2, and a core reset at its minimum length follows.
+       With `run` set, REMOVE of ID 0 twice and HALO_UPDATE of IDs 1 and 2 into
+       cell (0, 3, 3) must be ignored (WALKS 0, PARTICLES 0). A LOAD into cell
+       (1, 3, 3) must then get ID 0 with time word bits 0x11, and its walk must
+       give WALKS 1 and PAIRS 1. Next, a copy of type 6 is updated with its own
+       state word but valid 0. It must keep valid 1 and its place (PARTICLES
+       1), with its counter one higher, and a REMOVE must then clear valid,
+       raise the counter again and bring PARTICLES to 0. Last, `rst_n` is held
+       low while the ring is reset for 3 cycles, and a CORE_WDATA write enters
+       the ring stage at the first edge that it takes. Six ring cycles later
+       RING_STATUS must show bits 3 and 2 set (core in reset, overrun) and bit
+       0 clear. After a second ring reset, RING_STATUS read at the first two
+       edges must show bit 3 in both. The core is then released, and a core
+       register write must take effect.
    * - `+test=reset_ring`
      - `ring_rst_n` alone while the core runs and two ring words are in flight.
        The ring must accept a word in the first cycle after its reset
@@ -173,33 +198,6 @@ Runs
        writes that start and stop a run are driven onto the ring a whole
        common period of both clocks apart (139 `ring_clk` cycles, 1,250 `clk`
        cycles at 1.112 ns), and CYCLES must equal that number of `clk` cycles.
-   * - `+test=head_rules`
-     - One resting particle, whose placeholder at 0x004000 lies beyond every
-       horizon sent. HORIZON 0x00000a must be answered by one HEAD_TIME of
-       0x004000. Then HORIZON 0x000014 twice, and HORIZONs 0x00001e and
-       0x000028, each pair sent in consecutive cycles, and each pair must get
-       two HEAD_TIMEs of 0x004000 within 3000 cycles. Then two class-0
-       particles inside each other's core (CORE2[0] 671,088, 60,000 pu apart
-       on x, closing at 3,000 each), whose event is at tick 0. With `run` set
-       and no HORIZON since the reset, EVENTS must stay 0 for 3000 cycles and
-       neither STATE may change. HORIZON 0x000100 must then commit the pair
-       (EVENTS 1, NOW 0, HEAD_TIME 0x004000).
-   * - `+test=requests`
-     - Three resting halo copies arrive in cell (0, 5, 5) as IDs 0 to 2, and
-       a core reset at its minimum length follows. With `run` set, REMOVE of
-       ID 0 twice and HALO_UPDATE of IDs 1 and 2 into cell (0, 3, 3) must be
-       ignored (WALKS 0, PARTICLES 0). A LOAD into cell (1, 3, 3) must then
-       get ID 0 with time word bits 0x11, and its walk must give WALKS 1 and
-       PAIRS 1. Next, a copy of type 6 is updated with its own state word but
-       valid 0. It must keep valid 1 and its place (PARTICLES 1), with its
-       counter one higher, and a REMOVE must then clear valid, raise the
-       counter again and bring PARTICLES to 0. Last, `rst_n` is held low
-       while the ring is reset for 3 cycles, and a CORE_WDATA write enters
-       the ring stage at the first edge that it takes. Six ring cycles later
-       RING_STATUS must show bits 3 and 2 set (core in reset, overrun) and
-       bit 0 clear. After a second ring reset, RING_STATUS read at the first
-       two edges must show bit 3 in both. The core is then released, and a
-       core register write must take effect.
 
 Cases at one tick
 -----------------

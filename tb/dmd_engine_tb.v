@@ -2852,7 +2852,7 @@ module dmd_engine_tb;
     endtask
 
     task automatic test_head_rules();
-        watchdog_cycles = 400000;
+        watchdog_cycles = cycle + 400000;
         horizon_count();
         heads_before_horizon();
     endtask
@@ -3053,7 +3053,7 @@ module dmd_engine_tb;
     endtask
 
     task automatic test_requests();
-        watchdog_cycles = 400000;
+        watchdog_cycles = cycle + 400000;
         requests_after_reset();
         update_valid_bit();
         request_in_core_reset();
@@ -3101,6 +3101,8 @@ module dmd_engine_tb;
         wait (test_go);
         if (test_name == "reset_core") begin
             test_reset_core();
+            test_head_rules();
+            test_requests();
             test_done = 1'b1;
         end
     end
@@ -3155,26 +3157,9 @@ module dmd_engine_tb;
 
     initial begin
         wait (test_go);
-        if (test_name == "head_rules") begin
-            test_head_rules();
-            test_done = 1'b1;
-        end
-    end
-
-    initial begin
-        wait (test_go);
-        if (test_name == "requests") begin
-            test_requests();
-            test_done = 1'b1;
-        end
-    end
-
-    initial begin
-        wait (test_go);
         if (test_name != "workload" && test_name != "physics" && test_name != "halo" && test_name != "errors"
             && test_name != "reset_core" && test_name != "reset_ring" && test_name != "reset_min"
-            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring"
-            && test_name != "head_rules" && test_name != "requests") begin
+            && test_name != "backpressure" && test_name != "bist" && test_name != "bist_fault" && test_name != "ring") begin
             fail($sformatf("unknown test %s", test_name));
             test_done = 1'b1;
         end
