@@ -547,9 +547,9 @@ specification now states the rule or the open case.
        waits for good.
        The specification now says that a repeated HORIZON is answered. The
        frozen RTL armed HEAD_TIME only on a change of the horizon value and
-       shared the deadlock. It now arms it on every HORIZON taken, and the
-       bench run `halo` sends the same HORIZON twice and checks both
-       answers.
+       shared the deadlock. It now owes one answer for every HORIZON taken,
+       and the bench runs `halo` and `reset_core` send the same HORIZON
+       twice and check both answers.
    * - `SQUASH_ANY_UPDATE` (commit)
      - liveness: engine settles
      - 1,125,556
