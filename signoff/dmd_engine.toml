@@ -62,8 +62,8 @@ reason = "lockup latches hold ring_clk scan data for half a cycle where a chain 
 
 [[allow]]
 what = "unread_input"
-names = ["mesh_in_data[0]", "mesh_in_data[1]", "mesh_in_data[3]", "mesh_in_data[4]", "mesh_in_data[5]", "mesh_in_data[6]", "mesh_in_data[7]"]
-reason = "bits 7:3 and 1:0 of a payload flit (type, halo copy and zero bits of the particle state word) are set from the header and the operation, and are zero in every header flit, so no operation reads them"
+names = ["mesh_in_data[0]", "mesh_in_data[1]", "mesh_in_data[2]", "mesh_in_data[3]", "mesh_in_data[4]", "mesh_in_data[5]", "mesh_in_data[6]", "mesh_in_data[7]"]
+reason = "bits 7:0 of a payload flit (type, halo copy, valid and zero bits of the particle state word) are set from the header and the operation on a LOAD or HALO_ARRIVE and kept from the copy's own word on a HALO_UPDATE, and are zero in every header flit, so no operation reads them"
 
 [[crossing]]
 scheme = "synchroniser"
