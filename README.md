@@ -19,10 +19,26 @@ stand along the west and south edges.
 
 ## Status
 
-The design is **signed off** as release 1.1 (commit 2e4794b, run
-release-1.1, runs/release-1.1.rst, tag `v1.1`). Its recorded sign-off run
-ends in `SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`. The figures below come from
+The RTL on main is the **release 1.2 candidate, which is not signed off**.
+It mends six defects of release 1.1 ("Changes in release 1.2" below),
+each with a bench case that fails on release 1.1's RTL. Its
+implementation, run release-1.2 (`make signoff` from a clean checkout,
+commit e8f7fe8 for the bench and 9d7debc for everything the flow reads,
+runs/release-1.2.rst), ends in `SIGNOFF FAIL dmd_engine (not signed off):
+24 passed; failed: structure, slack, clocks, electrical`. Setup misses by
+**32.6 ps** at 8 endpoints, all launched by one register of the commit
+datapath's first multiply lane whose clock arrives 45 ps after the
+capturing registers' on the other half of the tree; the port registers of
+`clk` spread by 60.2 ps at SS and 83.7 ps at FF against 55.6 ps; one net's
+ten loads see 327 ps of slew at FF against 320 ps. The structure failure
+(the payload's valid bit, now read by no operation) is mended in the
+sign-off configuration after the run. The clock tree is the next work.
+
+The last signed-off release is release 1.1 (commit 2e4794b, run
+release-1.1, runs/release-1.1.rst, tag `v1.1`), which has the six
+defects. Its recorded sign-off run ends in `SIGNOFF PASS dmd_engine: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`. The figures in the table below are release 1.1's and come from
 that run (runs/signoff.csv) unless a row names another. Release 1.0
 (commit c63886e) stays buildable from its commit.
 
@@ -118,6 +134,31 @@ COMMIT`, and run `make signoff` with no build folder.
 | 1.1, candidate 1 | 5509f16 | release-1.1-rc1 (SIGNOFF FAIL, rtl) | runs/release-1.1-rc1.rst |
 | 1.1 | 2e4794b | release-1.1 | runs/release-1.1.rst |
 | 1.1.1, candidate (clock tree) | 183b5bf | release-1.1.1 (SIGNOFF FAIL, slack; not released) | runs/release-1.1.1.rst |
+| 1.2, candidate (six defects mended) | e8f7fe8 | release-1.2 (SIGNOFF FAIL, structure, slack, clocks, electrical; not released) | runs/release-1.2.rst |
+
+### Changes in release 1.2 (candidate, not signed off)
+
+What a chip team must know when it takes the release 1.2 RTL in place of
+1.1:
+
+- The engine answers every HORIZON with a HEAD_TIME of its own, also two
+  HORIZONs sent back to back. It owes at most 15 answers, and the mesh port
+  takes no HORIZON while 14 or more are owed, so a router that leaves at
+  most 14 unanswered is never held (doc/interface.rst, "Mesh messages").
+- After a reset or the end of BIST the engine takes no head, so it neither
+  commits nor drops one, until the first HORIZON arrives.
+- A HALO_UPDATE or REMOVE acts only on an ID taken by LOAD or HALO_ARRIVE
+  since the last reset and not removed since. State words left by power-up
+  or by a core reset are never judged valid.
+- A HALO_UPDATE keeps the copy's own state bits 7:0 (type, halo, valid),
+  so a payload with valid 0 no longer removes the copy.
+- A CORE_READ or CORE_WDATA that reaches the ring side in the first two
+  ring cycles after a ring reset is held until the ring side knows the
+  core's reset state, then started or refused with the overrun bit.
+  RING_STATUS bit 3 reads 1 and bit 0 (busy) reads 1 while it is held.
+- The clock-tree hook hangs an SRAM access gate of `clk` only on a leaf of
+  `clk`'s own tree.
+- Ports, pins, macros, outline and floorplan are unchanged.
 
 ### Changes in release 1.1
 
