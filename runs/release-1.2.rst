@@ -57,7 +57,6 @@ fd484e3) and this bench, `reset_core` fails with 13 errors:
 
 .. code-block:: text
 
-     EVENTS 1 PAIRS 4 CYCLES 102 ERRORS 0000 HEAD_TIME 0026b1 exports 0 migrations 0
    ERROR: head_rules: 1 HEAD_TIME for HORIZONs 000014 and 000014 sent back to back, expected 2
    ERROR: head_rules: 1 HEAD_TIME for HORIZONs 00001e and 000028 sent back to back, expected 2
    ERROR: head_rules: EVENTS 1 with no HORIZON since the reset, expected 0
@@ -207,19 +206,39 @@ Before and after
    * - Router peak memory, 12 threads
      - 35,575,772 KB
      - 35,707,356 KB
-   * - Wall time, global route and detailed route
-     - 70 min and 53 min (release-1.1.1)
-     - 96 min and 57 min
 
 Stage times from the flow's closing lines: synthesis 5 min 20 s,
 floorplan 1 min 11 s, global placement 7 min 25 s, clock tree 9 min 38 s,
 global route 1 h 35 min 58 s (4.8 GB), detailed route 57 min 11 s
 (35,707,356 KB).
 
+The project's checks after the sign-off run:
+
+.. code-block:: text
+
+   scan: PASS, 16 chains shift as traced
+   fourstate: PASS, no control output unknown after reset (6_final)
+   vt_share: PASS, SLVT share 10.7% (at most 35%)
+   utilization: PASS, starting 54.7% (target 54%), final 59.9%
+   chains: PASS, 16 chains within 10% of each other   (16,200 scan flops, 1,012 to 1,013 a chain)
+   clock_tree: clk      slow  16113 sinks (38 macro pins)  insertion mean  372.9 ps  range  349.9 to  439.2 ps  skew  89.3 ps
+   clock_tree: clk      fast  16113 sinks (38 macro pins)  insertion mean  227.6 ps  range  208.8 to  319.5 ps  skew 110.7 ps
+   clock_tree: FAIL 2 clock tree checks failed
+
+`make signoff` ended with `signoff: FAIL in signoff-run clock-tree`
+(exit 2) at 00:59:58, after 4 h 58 min 23 s of wall time by
+`/usr/bin/time`, peak resident set 35,707,356 KB (the detailed route).
+`make views` wrote every view before the sign-off run; its figures are
+not copied into the hand-off document, since the candidate is not
+released, and doc/test/ keeps release 1.1's chain order and BIST map.
+
 What was not checked
 --------------------
 
-The project's checks after the sign-off run (scan, four-state, SLVT
-share, utilization, chains and clock-tree) are listed below as the run
-printed them; `make views` ran before the sign-off run. No ECO with new
-wires was tried on this database, and no second implementation was run.
+No ECO with new wires was tried on this database, and no second
+implementation was run. The bench has no case that owes 14 HEAD_TIMEs
+and sees the port hold the next HORIZON, and no case of random state
+words at power-up (the issue's first case of stale validity); the stale
+words of a core reset stand in for them. The ring mend's start of a held
+request with the core out of reset is exercised by reset_min's core read
+right after a ring reset, not by a case that checks the hold's timing.

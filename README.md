@@ -63,7 +63,9 @@ Open:
   183b5bf), read 64.5 ps at SS and 78.1 ps at FF, its latest registers now
   behind a single-load net across the same bank, and it missed setup
   (by 2.1 ps at one endpoint), so it was not released and the hook on main is release 1.1's
-  again (runs/release-1.1.1.rst). The mean insertion (370.8 ps at SS,
+  again (runs/release-1.1.1.rst). The release 1.2 candidate's tree, built by the same
+  hook, reads 89.3 ps at SS and 110.7 ps at FF, and its skew is now the
+  cause of its setup and port-skew failures (runs/release-1.2.rst). The mean insertion (370.8 ps at SS,
   225.8 ps at FF) misses the aim of about 300 ps. The sign-off command's
   `clocks` check passes. It is on the pending list.
 - The detailed router peaked at 35,575,772 KB at 12 threads in release
