@@ -129,19 +129,29 @@ eco: $(if $(filter $(RESULTS),$(ECO_FROM)),final)
 	done
 	@echo "eco: $(ECO_RESULTS)/6_final.odb"
 
-# Swap-only ECO on a detailed route's database. Its swaps move no pin, so
-# no route step follows.
+# ECO on a detailed route's database: first the layout step
+# (flow/eco_layout.tcl: clock branches across a macro, slew splits and
+# stronger drives on failing paths, the changed nets routed globally again)
+# and the flow's detailed route of the result,
+# then the swap-only steps, whose swaps move no pin, so no route step
+# follows them.
 SWAP_FROM ?= $(RESULTS)
 # Keep the trim step first, because it extracts and the other steps read
 # its extraction. It runs alone by default, since close-2's misses in bist
 # and shift were the endpoints of func's.
 SWAP_STEPS ?= trim
 SWAP_RUN   = ECO_SWAP=1 $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
+LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=flow/eco_layout.tcl
 eco-swap: $(if $(filter $(RESULTS),$(SWAP_FROM)),route)
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/dmd_engine/eco $(WORK)/reports/asap7/dmd_engine/eco $(WORK)/objects/asap7/dmd_engine/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(SWAP_FROM)/1_2_yosys.v $(SWAP_FROM)/1_synth.odb $(ECO_RESULTS)/
-	in=$(abspath $(SWAP_FROM))/5_route.odb; \
+	ECO_IN=$(abspath $(SWAP_FROM))/5_route.odb ECO_OUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb \
+	  $(LAYOUT_RUN) RUN_LOG_NAME_STEM=5_0_eco_layout
+	@grep -q "^eco_layout: wrote" $(WORK)/logs/asap7/dmd_engine/eco/5_0_eco_layout.log || { echo "eco-swap: FAIL layout step"; exit 1; }
+	cp $(SWAP_FROM)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	in=$(abspath $(ECO_RESULTS))/5_route.odb; \
 	for step in $(SWAP_STEPS); do \
 	  ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$(abspath $(ECO_RESULTS))/6_eco_$$step.odb \
 	    $(SWAP_RUN) RUN_LOG_NAME_STEM=6_eco_$$step || exit 1; \
@@ -194,7 +204,7 @@ VIEWS_JOBS ?= 2
 VIEWS_SESSIONS = $(foreach mode,$(VIEWS_MODES),views-model-$(mode)-slow views-model-$(mode)-fast views-sdc-$(mode))
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
-.PHONY: signoff-checks signoff-run scan-final fourstate-final vt-share-final \
+.PHONY: signoff-from-route signoff-tail signoff-checks signoff-run scan-final fourstate-final vt-share-final \
 	utilization chains clock-tree test-files views-gds views-check
 
 views: $(if $(filter $(RESULTS),$(FROM)),final)
@@ -257,11 +267,23 @@ views-check:
 	if [ -n "$$failed" ]; then echo "check_views: FAIL in$$failed"; exit 1; fi; \
 	echo "check_views: PASS, every view in $(VIEWS)"
 
-# Full sign-off from a clean tree on the swap-only ECO's database
+# Full sign-off from a clean tree on the ECO's database
 signoff:
 	$(MAKE) clean
 	rm -rf $(VIEWS)
 	$(MAKE) eco-swap
+	$(MAKE) signoff-tail
+
+# The same from an existing detailed route (ROUTE_FROM: a results folder
+# with 5_route.odb, 5_route.sdc, 1_2_yosys.v and 1_synth.odb), when only
+# the stages after routing have changed
+signoff-from-route:
+	@test -s "$(ROUTE_FROM)/5_route.odb" || { echo "signoff-from-route: FAIL no 5_route.odb in ROUTE_FROM=$(ROUTE_FROM)"; exit 1; }
+	rm -rf $(VIEWS)
+	$(MAKE) eco-swap SWAP_FROM=$(abspath $(ROUTE_FROM))
+	$(MAKE) signoff-tail
+
+signoff-tail:
 	@status=0; \
 	$(MAKE) views FROM=$(ECO_RESULTS) || status=1; \
 	$(MAKE) signoff-checks FROM=$(ECO_RESULTS) SIGNOFF_ARGS="--record -j 12" || status=1; \

@@ -1,0 +1,361 @@
+# Layout ECO on the detailed route's database, ahead of the swap-only trim
+#
+# 1. Clock branches across a macro. A clk branch buffer whose leaf buffers
+#    stand on the far side of a macro drives a net that is routed over or
+#    round it, and every register below it is clocked late. Such a buffer
+#    moves to its far loads, and a far load of a buffer that stays moves to
+#    a sibling buffer (same parent net) on its own side.
+# 2. Slew. A net whose loads see more than the bound at either corner gets
+#    a copy of its buffer beside its farther half of loads, fed from the
+#    buffer's own input, so that no stage is added.
+# 3. Setup. On each path below the margin, the launching flop and each
+#    driver whose output slew is over the bound get the next stronger drive
+#    of the same cell and flavour.
+#
+# The global router routes the changed nets again in its incremental mode,
+# and the flow's detailed route step then routes every net from the guides.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+puts "eco_layout: $eco_in -> $eco_out"
+
+# Wire delay from a clk branch buffer to its latest load above which the
+# branch is treated, in ps at SS
+set branch_wire_ps 30.0
+# Slew bound for the split, in ps, against the library's 320 ps
+set split_slew_ps 300.0
+# Setup margin and the output slew above which a driver on a failing path
+# is made stronger, in ps
+set setup_margin 20.0
+set drive_slew_ps 80.0
+
+sta::set_recovery_removal_checks_enabled 1
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $eco_in
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] eco_moves.tcl]
+
+# Parasitics of the routed nets at both corners, over placement estimates
+# for the nets that change
+estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/eco_layout.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src placement
+report_state "layout before"
+# The global router follows the edits from here (incremental mode)
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set before [snapshot]
+set free {}
+
+# Macro outlines, and whether both L-shaped routes between two points
+# cross one (the same test as the clock-tree hook's)
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+proc segment_blocked {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    if {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]
+        && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc macro_between {x0 y0 x1 y1} {
+  set first [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
+  set second [expr {[segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
+
+proc clk_arrival_ps {pin_name corner} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    error "eco_layout: no pin $pin_name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# 1. Clock branches: clk buffers above the leaves
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || ![string match *_clk [$net getName]] || [string match *_ring_clk [$net getName]]} {
+    continue
+  }
+  set start [clk_arrival_ps "$name/Y" slow]
+  if {$start eq ""} {
+    continue
+  }
+  lassign [$output getAvgXY] ok x0 y0
+  set worst 0.0
+  set far {}
+  set loads [load_iterms $net]
+  foreach load $loads {
+    set time [clk_arrival_ps [iterm_name $load] slow]
+    if {$time ne "" && $time - $start > $worst} {
+      set worst [expr {$time - $start}]
+    }
+    lassign [$load getAvgXY] ok x1 y1
+    if {[macro_between $x0 $y0 $x1 $y1]} {
+      lappend far $load
+    }
+  }
+  if {$worst > $branch_wire_ps && [llength $far]} {
+    lappend branches [list $inst $far [llength $loads] $worst]
+  }
+}
+set moved_buffers 0
+foreach branch $branches {
+  lassign $branch inst far count worst
+  if {2 * [llength $far] < $count} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach load $far {
+    lassign [$load getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  set x [expr {$sx / [llength $far]}]
+  set y [expr {$sy / [llength $far]}]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  lappend free $inst
+  puts [format "eco_layout: clock branch %s (%d of %d loads across a macro, %.1f ps of wire) moved from (%.1f, %.1f) to (%.1f, %.1f)" \
+    [$inst getName] [llength $far] $count $worst [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr moved_buffers
+}
+# Far loads of the branches that stayed go to the nearest sibling on their side
+set moved_loads 0
+foreach branch $branches {
+  lassign $branch inst far count worst
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  set parent [$input getNet]
+  lassign [$output getAvgXY] ok x0 y0
+  foreach load $far {
+    lassign [$load getAvgXY] ok x1 y1
+    if {![macro_between $x0 $y0 $x1 $y1]} {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    foreach sibling [load_iterms $parent] {
+      set other [$sibling getInst]
+      if {$other eq $inst || ![string match clkbuf_* [$other getName]]} {
+        continue
+      }
+      set other_output [$other findITerm Y]
+      lassign [$other getLocation] x2 y2
+      if {[macro_between $x2 $y2 $x1 $y1]} {
+        continue
+      }
+      set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other_output
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "eco_layout: no sibling of [$inst getName] on the side of [iterm_name $load]"
+      continue
+    }
+    puts [format "eco_layout: clock load %s from %s to %s, %.1f um away" [iterm_name $load] \
+      [$inst getName] [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
+    $load disconnect
+    $load connect [$best getNet]
+    incr moved_loads
+  }
+}
+puts "eco_layout: $moved_buffers clock branch buffers moved, $moved_loads clock loads moved to a sibling"
+
+# 2. Slew: split each net over the bound behind a copy of its buffer
+set_max_transition $split_slew_ps [current_design]
+set split_nets 0
+set nets [dict create]
+foreach pin_name [electrical_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    dict set nets [$net getName] $net
+  }
+}
+set_max_transition 320 [current_design]
+dict for {net_name net} $nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "eco_layout: $net_name has no cell driver, left alone"
+    continue
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  if {![string match BUF* [$master getName]] || ![movable_cell $buffer]} {
+    puts "eco_layout: $net_name is driven by [$buffer getName] ([$master getName]), not a buffer, left alone"
+    continue
+  }
+  lassign [$driver getAvgXY] ok x0 y0
+  set loads {}
+  foreach load [load_iterms $net] {
+    lassign [$load getAvgXY] ok x1 y1
+    lappend loads [list $load [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $x1 $y1]
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {[llength $far] < 2} {
+    puts "eco_layout: $net_name has [llength $loads] loads, left alone"
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach row $far {
+    incr sx [lindex $row 2]
+    incr sy [lindex $row 3]
+  }
+  set name "eco_split_$split_nets"
+  set copy [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $new_net
+  foreach row $far {
+    set load [lindex $row 0]
+    $load disconnect
+    $load connect $new_net
+  }
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts [format "eco_layout: %s split, %d of %d loads to %s (%s) at (%.1f, %.1f)" $net_name [llength $far] [llength $loads] \
+    $name [$master getName] [expr {$sx / [llength $far] / 1000.0}] [expr {$sy / [llength $far] / 1000.0}]]
+  incr split_nets
+}
+puts "eco_layout: $split_nets nets split for slew"
+
+# 3. Setup: stronger launching flops and slow drivers on failing paths
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src placement
+set resized [dict create]
+set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
+puts "eco_layout: [llength $paths] endpoints below $setup_margin ps"
+foreach path_end $paths {
+  set first 1
+  foreach pin [[$path_end path] pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq "" || [sta::pin_direction $pin] ne "output"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set is_launch [expr {$first && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
+    set first 0
+    if {!$is_launch && $slew <= $drive_slew_ps} {
+      continue
+    }
+    if {[dict exists $resized [$inst getName]] || ![movable_cell $inst]} {
+      continue
+    }
+    set next [stronger_cell [[$inst getMaster] getName]]
+    if {$next eq ""} {
+      continue
+    }
+    puts [format "eco_layout: %s %s -> %s (output slew %.1f ps, endpoint slack %.1f ps)" [$inst getName] \
+      [[$inst getMaster] getName] $next $slew [sta::time_sta_ui [$path_end slack]]]
+    swap_master $inst $next
+    dict set resized [$inst getName] 1
+  }
+}
+puts "eco_layout: [dict size $resized] cells given a stronger drive"
+
+# Legalize the moved, added and resized cells, every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $free $inst] >= 0} {
+    continue
+  }
+  set was [lindex $before 0]
+  if {[dict exists $was $name] && [lindex [dict get $was $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst $free {
+  lassign [$inst getLocation] x y
+  puts [format "eco_layout: %s placed at (%.1f, %.1f)" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+set changed [changed_nets $before]
+puts "eco_layout: [llength $changed] nets changed"
+
+# Global routes of the changed nets again, then every signal wire taken
+# off, so that the flow's own detailed route step routes the design from
+# the guides. Detailed routing with the other wires in place grew past the
+# machine's memory within its first iteration (44 GB, ended by the kernel).
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_layout_congestion.rpt
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco_layout: wires of $unrouted nets taken off, guides kept"
+write_db $eco_out
+puts "eco_layout: wrote $eco_out"
