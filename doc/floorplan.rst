@@ -240,7 +240,13 @@ clk tree's skew is trimmed by the threshold flavour of its buffers, level
 by level from the root, against the tree's starting mean, and ring_clk is
 brought to clk's mean by the flavour of the buffers that all its sinks
 share (flow/post_grt.tcl); the swap-only ECO does the same again with the
-extracted wires. A flavour swap moves no pin. The aim is 40 ps of skew and
+extracted wires. A flavour swap moves no pin. Before it, the layout ECO
+on the detailed route moves a branch buffer whose leaf buffers stand
+across a macro from it to their side, since such a net is routed over or
+round the macro (run release-1.2: two branches west of the time bank
+`u_store.u_time1` drove 21 leaves east of it through 69 to 77 ps of
+wire, and the registers behind them were clocked up to 61 ps after the
+mean at SS). The aim is 40 ps of skew and
 about 300 ps of insertion; the figures of each run are in its record.
 
 The port delays count from the mean clock arrival at the registers, so the

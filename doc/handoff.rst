@@ -717,13 +717,44 @@ the whole design with the unchanged nets' wires in place ran out of memory
 grid's V1 cuts were spaced out (run close-1). `make eco` therefore
 stands apart from `make signoff`.
 
-Swap-only ECO
-~~~~~~~~~~~~~
+Layout ECO and swap-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-`make eco-swap` changes threshold flavours only, which moves no pin and no
-wire, so no route step follows it. It starts from the detailed route's
-database (`SWAP_FROM`, by default the flow's own `base` results, which it
-builds first) and runs the steps of `SWAP_STEPS` in turn, one session each:
+`make eco-swap` starts from the detailed route's database (`SWAP_FROM`,
+by default the flow's own `base` results, which it builds first). Its
+first step, the layout ECO (flow/eco_layout.tcl, log
+`5_0_eco_layout.log`), extracts the routed wires and times func at both
+corners, then:
+
+* moves each `clk` branch buffer above the leaves whose net carries more
+  than 30 ps of wire delay at SS to its latest load, and has at least half
+  of its loads across a macro (both L-shaped routes between the two
+  points cross one), to the mean position of those loads; a load across a
+  macro from a branch buffer that stays goes to the nearest buffer on its
+  side that hangs on the same parent net;
+* splits each net whose loads see more than 300 ps of slew at either
+  corner and whose driver is a buffer: a copy of the buffer, fed from the
+  buffer's own input, drives the farther half of the loads from their
+  mean position;
+* gives the next stronger drive of the same cell and flavour to the
+  launching flop of each func path below 30 ps of setup slack whose output
+  slew is over 60 ps, and to each other driver on it whose output slew is
+  over 80 ps, reading up to 10 paths to each endpoint;
+* legalizes the moved, added and resized cells with every other cell
+  locked, routes the changed nets again in the global router's
+  incremental mode, and takes every signal wire off, keeping the guides.
+
+The flow's own detailed route step (`do-5_2_route`, then the filler step)
+then routes the whole design from those guides in the `eco` variant, at
+the detailed route's thread count. Detailed routing of the changed nets
+with the other wires in place grew to 44 GB within its first iteration on
+this design and was ended by the kernel, so the step does not keep the
+wires.
+
+The swap-only steps then change threshold flavours only, which moves no
+pin and no wire, so no route step follows them. They run on the layout
+ECO's routed database, the steps of `SWAP_STEPS` in turn, one session
+each:
 
 .. list-table::
    :header-rows: 1
@@ -760,13 +791,17 @@ Sign-off run
 ------------
 
 `make signoff` starts from nothing. It removes `build/flow/` and
-`build/views/`, runs the flow to the detailed route, the swap-only ECO
-on its database (`make eco-swap`), writes the views from the ECO's
+`build/views/`, runs the flow to the detailed route, the layout and
+swap-only ECO on its database (`make eco-swap`), writes the views from the ECO's
 database, and then runs these checks in turn on it (`signoff-run` passes
 `FROM` to the sign-off command as `-D results=`). Each check runs even if an earlier one
 failed, and the target ends with `signoff: PASS` or with a FAIL line that
 names the checks that failed. `make signoff-checks` runs only the checks,
-on the results that are there.
+on the results that are there. `make signoff-from-route
+ROUTE_FROM=FOLDER` runs the same from an existing detailed route's
+results (`5_route.odb` and its SDC, with the synthesis netlist and
+database beside them): the ECO, the views and the checks, with the
+earlier stages not run again.
 
 The global-route stage's timing repair swaps no gate inputs
 (flow/pre_grt.tcl). On run close-4 it had swapped the inputs of 82 gates,

@@ -9,8 +9,8 @@
 #    a copy of its buffer beside its farther half of loads, fed from the
 #    buffer's own input, so that no stage is added.
 # 3. Setup. On each path below the margin, the launching flop and each
-#    driver whose output slew is over the bound get the next stronger drive
-#    of the same cell and flavour.
+#    other driver whose output slew is over its bound get the next stronger
+#    drive of the same cell and flavour.
 #
 # The global router routes the changed nets again in its incremental mode,
 # and the flow's detailed route step then routes every net from the guides.
@@ -26,9 +26,14 @@ puts "eco_layout: $eco_in -> $eco_out"
 set branch_wire_ps 30.0
 # Slew bound for the split, in ps, against the library's 320 ps
 set split_slew_ps 300.0
-# Setup margin and the output slew above which a driver on a failing path
-# is made stronger, in ps
-set setup_margin 20.0
+# Setup margin, and the output slews above which a launching flop and any
+# other driver on a path below it are made stronger, in ps. Up to 10 paths
+# to each endpoint are read, since the worst path alone hides the next
+# launching flop (run release-1.2.1: with product_carry[4] made stronger,
+# the same endpoints missed by 29.6 ps from product_carry[5], an SDFHx1 at
+# 118.7 ps of output slew).
+set setup_margin 30.0
+set launch_slew_ps 60.0
 set drive_slew_ps 80.0
 
 sta::set_recovery_removal_checks_enabled 1
@@ -286,8 +291,8 @@ foreach corner $::env(CORNERS) {
 }
 est::set_parasitics_src placement
 set resized [dict create]
-set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
-puts "eco_layout: [llength $paths] endpoints below $setup_margin ps"
+set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin]
+puts "eco_layout: [llength $paths] paths below $setup_margin ps"
 foreach path_end $paths {
   set first 1
   foreach pin [[$path_end path] pins] {
@@ -298,7 +303,7 @@ foreach path_end $paths {
     set slew [get_property $pin slew_max]
     set is_launch [expr {$first && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
     set first 0
-    if {!$is_launch && $slew <= $drive_slew_ps} {
+    if {$slew <= ($is_launch ? $launch_slew_ps : $drive_slew_ps)} {
       continue
     }
     if {[dict exists $resized [$inst getName]] || ![movable_cell $inst]} {
