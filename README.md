@@ -21,18 +21,28 @@ stand along the west and south edges.
 
 The RTL on main is the **release 1.2 candidate, which is not signed off**.
 It mends six defects of release 1.1 ("Changes in release 1.2" below),
-each with a bench case that fails on release 1.1's RTL. Its
-implementation, run release-1.2 (`make signoff` from a clean checkout,
-commit e8f7fe8 for the bench and 9d7debc for everything the flow reads,
-runs/release-1.2.rst), ends in `SIGNOFF FAIL dmd_engine (not signed off):
-24 passed; failed: structure, slack, clocks, electrical`. Setup misses by
-**32.6 ps** at 8 endpoints, all launched by one register of the commit
-datapath's first multiply lane whose clock arrives 45 ps after the
-capturing registers' on the other half of the tree; the port registers of
-`clk` spread by 60.2 ps at SS and 83.7 ps at FF against 55.6 ps; one net's
-ten loads see 327 ps of slew at FF against 320 ps. The structure failure
-(the payload's valid bit, now read by no operation) is mended in the
-sign-off configuration after the run. The clock tree is the next work.
+each with a bench case that fails on release 1.1's RTL. Its latest
+implementation, run release-1.2.2 (commit f80c700,
+runs/release-1.2.2.rst), is a layout ECO on the detailed route of run
+release-1.2 (`make signoff-from-route`; release-1.2 was `make signoff`
+from a clean checkout at 9d7debc, whose flow up to the detailed route is
+main's): two `clk` branch buffers that stood across the time bank from
+their leaves were moved to them, a slow net was split, 28 drivers were
+made stronger, and the design was routed again from the guides and
+trimmed. Its sign-off run ends in `SIGNOFF FAIL dmd_engine (not signed
+off): 25 passed; failed: clocks, electrical; open: slack`, where `clocks`
+and `electrical` failed only because their pending rows had nothing
+left under them; the rows are removed, and with them the same checks on
+that database read **open: slack** alone. Setup misses by **25.5 ps** at
+SS in func and bist at 7 endpoints of the commit datapath (release-1.2:
+32.6 ps at 8), which all share a 26-cell chain in which one gate drives
+two loads across the state bank `u_store.u_state1`. The port registers of
+`clk` now stay within 15.6 ps of their mean (release-1.2: 83.7 ps against
+55.6 ps), the worst signal slew is 286.4 ps (release-1.2: 327.2 ps against
+320 ps), and hold is met by 1.1 ps. Runs release-1.2 and release-1.2.1
+(runs/release-1.2.rst, runs/release-1.2.1.rst) are the earlier tries.
+
+![Routed dmd_engine, run release-1.2.2](doc/images/release-1.2.2-routing.png)
 
 The last signed-off release is release 1.1 (commit 2e4794b, run
 release-1.1, runs/release-1.1.rst, tag `v1.1`), which has the six
@@ -64,10 +74,14 @@ Open:
   behind a single-load net across the same bank, and it missed setup
   (by 2.1 ps at one endpoint), so it was not released and the hook on main is release 1.1's
   again (runs/release-1.1.1.rst). The release 1.2 candidate's tree, built by the same
-  hook, reads 89.3 ps at SS and 110.7 ps at FF, and its skew is now the
-  cause of its setup and port-skew failures (runs/release-1.2.rst). The mean insertion (370.8 ps at SS,
-  225.8 ps at FF) misses the aim of about 300 ps. The sign-off command's
-  `clocks` check passes. It is on the pending list.
+  hook, read 89.3 ps at SS and 110.7 ps at FF in run release-1.2, which
+  failed port skew (runs/release-1.2.rst); the layout ECO of run
+  release-1.2.2 moved the two branch buffers that stood across the time
+  bank from their leaves, and its tree reads **42.6 ps at SS and 47.4 ps
+  at FF** (runs/release-1.2.2.rst). The mean insertion (370.4 ps at SS,
+  225.8 ps at FF in release-1.2.2) misses the aim of about 300 ps. The
+  sign-off command's `clocks` check passes in release 1.1 and in
+  release-1.2.2. It is on the pending list.
 - The detailed router peaked at 35,575,772 KB at 12 threads in release
   1.1 (35,024,024 KB in release 1.0), against an aim of 32 GB; the machine
   has 48 GiB, so the run fits. The rail grid's dense V1 cuts were the
@@ -128,7 +142,10 @@ signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
 ## Releases
 
 Each release rebuilds from its commit: clone the repository, `git checkout
-COMMIT`, and run `make signoff` with no build folder.
+COMMIT`, and run `make signoff` with no build folder. Runs release-1.2.1
+and release-1.2.2 ran `make signoff-from-route` on run release-1.2's
+detailed route instead; `make signoff` at their commits runs the same
+stages after the same flow up to the route.
 
 | Release | Commit | Run | Record |
 |---|---|---|---|
@@ -137,6 +154,8 @@ COMMIT`, and run `make signoff` with no build folder.
 | 1.1 | 2e4794b | release-1.1 | runs/release-1.1.rst |
 | 1.1.1, candidate (clock tree) | 183b5bf | release-1.1.1 (SIGNOFF FAIL, slack; not released) | runs/release-1.1.1.rst |
 | 1.2, candidate (six defects mended) | e8f7fe8 | release-1.2 (SIGNOFF FAIL, structure, slack, clocks, electrical; not released) | runs/release-1.2.rst |
+| 1.2, candidate, layout ECO on release-1.2's route | dba73f5 | release-1.2.1 (stopped before sign-off; setup -29.6 ps in the ECO's session) | runs/release-1.2.1.rst |
+| 1.2, candidate, layout ECO on release-1.2's route | f80c700 | release-1.2.2 (SIGNOFF FAIL on two pending rows since removed; open: slack, -25.5 ps; not released) | runs/release-1.2.2.rst |
 
 ### Changes in release 1.2 (candidate, not signed off)
 
