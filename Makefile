@@ -140,17 +140,31 @@ SWAP_FROM ?= $(RESULTS)
 # its extraction. It runs alone by default, since close-2's misses in bist
 # and shift were the endpoints of func's.
 SWAP_STEPS ?= trim
+# Rounds of the layout step, each followed by a detailed route: the second
+# round reads the first round's extracted wires, so that its useful-skew
+# and long-stage rules judge the paths that the first route left (run
+# release-1.2.2: -25.5 ps after one round, through a net that the router
+# took 88 um round the state bank for 24 um between its pins)
+ECO_LAYOUT_ROUNDS ?= 2
 SWAP_RUN   = ECO_SWAP=1 $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl
 LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=flow/eco_layout.tcl
 eco-swap: $(if $(filter $(RESULTS),$(SWAP_FROM)),route)
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/dmd_engine/eco $(WORK)/reports/asap7/dmd_engine/eco $(WORK)/objects/asap7/dmd_engine/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(SWAP_FROM)/1_2_yosys.v $(SWAP_FROM)/1_synth.odb $(ECO_RESULTS)/
-	ECO_IN=$(abspath $(SWAP_FROM))/5_route.odb ECO_OUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb \
-	  $(LAYOUT_RUN) RUN_LOG_NAME_STEM=5_0_eco_layout
-	@grep -q "^eco_layout: wrote" $(WORK)/logs/asap7/dmd_engine/eco/5_0_eco_layout.log || { echo "eco-swap: FAIL layout step"; exit 1; }
-	cp $(SWAP_FROM)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	in=$(abspath $(SWAP_FROM))/5_route.odb; \
+	for round in $(shell seq 1 $(ECO_LAYOUT_ROUNDS)); do \
+	  ECO_IN=$$in ECO_OUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb \
+	    $(LAYOUT_RUN) RUN_LOG_NAME_STEM=5_0_eco_layout_$$round || exit 1; \
+	  grep -q "^eco_layout: wrote" $(WORK)/logs/asap7/dmd_engine/eco/5_0_eco_layout_$$round.log || { echo "eco-swap: FAIL layout step, round $$round"; exit 1; }; \
+	  cp $(SWAP_FROM)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc; \
+	  $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	  for log in 5_2_route 5_3_fillcell; do \
+	    cp $(WORK)/logs/asap7/dmd_engine/eco/$$log.log $(WORK)/logs/asap7/dmd_engine/eco/$${log}_round$$round.log; \
+	  done; \
+	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_round$$round.odb; \
+	  in=$(abspath $(ECO_RESULTS))/5_route_round$$round.odb; \
+	done
 	in=$(abspath $(ECO_RESULTS))/5_route.odb; \
 	for step in $(SWAP_STEPS); do \
 	  ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$(abspath $(ECO_RESULTS))/6_eco_$$step.odb \

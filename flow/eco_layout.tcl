@@ -321,6 +321,217 @@ foreach path_end $paths {
 }
 puts "eco_layout: [dict size $resized] cells given a stronger drive"
 
+# 4. Useful skew at leaf buffers. For each leaf buffer of clk that clocks
+#    the launching or capturing register of a path below the skew margin,
+#    the drives and flavours below are tried; the one that gives the best
+#    worst setup slack into and out of its registers is kept, as long as
+#    hold into and out of them stays above the floor at both corners (the
+#    trim repairs hold to its own margin by flavour) and the leaf's output
+#    slew stays under the bound. Leaves whose registers reach a port are
+#    left alone, since the port-skew limit holds those registers together.
+#    A changed leaf is marked (property eco_useful_skew), and the trim leaves
+#    its registers out of the tree balance.
+set skew_margin 15.0
+set skew_hold_floor 6.0
+set skew_slew_ps 45.0
+set skew_gain_ps 2.0
+set leaf_masters {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+
+proc leaf_sinks {leaf} {
+  set cells {}
+  foreach iterm [load_iterms [[$leaf findITerm Y] getNet]] {
+    lappend cells [get_cells -quiet [[$iterm getInst] getName]]
+  }
+  return $cells
+}
+proc leaf_reaches_port {leaf} {
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  foreach cell [leaf_sinks $leaf] {
+    set pins [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength [find_timing_paths -from $inputs -to $pins -slack_max 1e6]]
+        || [llength [find_timing_paths -from $cell -to $outputs -slack_max 1e6]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Worst setup slack into and out of a leaf's registers at the slow corner,
+# worst hold slack into and out of them at both corners, and its slew
+proc leaf_figures {leaf} {
+  set setup 1e9
+  set hold 1e9
+  foreach cell [leaf_sinks $leaf] {
+    set pins [get_pins -of_objects $cell -filter "direction==input"]
+    foreach path_end [concat \
+        [find_timing_paths -corner slow -path_delay max -to $pins -slack_max 1e6] \
+        [find_timing_paths -corner slow -path_delay max -from $cell -slack_max 1e6]] {
+      set setup [expr {min($setup, [get_property $path_end slack])}]
+    }
+    foreach corner {slow fast} {
+      foreach path_end [concat \
+          [find_timing_paths -corner $corner -path_delay min -to $pins -slack_max 1e6] \
+          [find_timing_paths -corner $corner -path_delay min -from $cell -slack_max 1e6]] {
+        set hold [expr {min($hold, [get_property $path_end slack])}]
+      }
+    }
+  }
+  set slew [get_property [get_pins [$leaf getName]/Y] slew_max]
+  return [list $setup $hold $slew]
+}
+
+set leaves [dict create]
+puts "eco_layout: useful skew: reading paths below $skew_margin ps"
+flush stdout
+foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $skew_margin] {
+  foreach point [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+    if {[$point is_top_level_port]} {
+      continue
+    }
+    set cell [$point instance]
+    if {$cell eq "NULL" || $cell eq ""} {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_*_clk [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set slack [get_property $path_end slack]
+    if {![dict exists $leaves [$leaf getName]] || $slack < [dict get $leaves [$leaf getName]]} {
+      dict set leaves [$leaf getName] $slack
+    }
+  }
+}
+set skewed 0
+set order {}
+dict for {leaf_name slack} $leaves {
+  lappend order [list $leaf_name $slack]
+}
+foreach item [lsort -real -index 1 $order] {
+  lassign $item leaf_name slack
+  puts [format "eco_layout: useful skew: trying %s (path slack %.1f ps)" $leaf_name $slack]
+  flush stdout
+  set leaf [$block findInst $leaf_name]
+  if {[leaf_reaches_port $leaf]} {
+    puts "eco_layout: useful skew: $leaf_name clocks a port register, left alone"
+    continue
+  }
+  set original [[$leaf getMaster] getName]
+  lassign [leaf_figures $leaf] setup hold slew
+  set best $original
+  set best_setup $setup
+  set best_hold $hold
+  set hold_floor [expr {min($skew_hold_floor, $hold)}]
+  foreach name $leaf_masters {
+    if {$name eq $original || [[ord::get_db] findMaster $name] eq "NULL"} {
+      continue
+    }
+    swap_master $leaf $name
+    lassign [leaf_figures $leaf] try_setup try_hold try_slew
+    if {$try_hold >= $hold_floor && $try_slew <= $skew_slew_ps && $try_setup > $best_setup} {
+      set best $name
+      set best_setup $try_setup
+      set best_hold $try_hold
+    }
+  }
+  if {$best ne $original && $best_setup >= $setup + $skew_gain_ps} {
+    swap_master $leaf $best
+    odb::dbBoolProperty_create $leaf eco_useful_skew 1
+    puts [format "eco_layout: useful skew: %s %s -> %s (worst setup at its registers %.1f -> %.1f ps, hold %.1f -> %.1f ps)" \
+      $leaf_name $original $best $setup $best_setup $hold $best_hold]
+    incr skewed
+  } else {
+    swap_master $leaf $original
+  }
+}
+puts "eco_layout: [dict size $leaves] leaf buffers tried for useful skew, $skewed changed"
+
+# 5. Long stages. On each path below the setup margin, a stage whose wire
+#    from a logic cell to the path's next pin takes more than the bound at
+#    the slow corner while the cell's output slew is over its bound (the
+#    cell could not be made stronger, or is still too weak) gets a buffer
+#    beside the cell for the loads at the far end of the wire.
+set stage_wire_bound 15.0
+set stage_slew_ps 60.0
+set far_wire_ps 5.0
+# Latest arrival at a load pin less that at its driver, rise or fall
+proc stage_wire_ps {driver_pin load_pin} {
+  set wire 0.0
+  foreach edge {rise fall} {
+    set wire [expr {max($wire, [get_property $load_pin arrival_max_$edge] - [get_property $driver_pin arrival_max_$edge])}]
+  }
+  return $wire
+}
+set buffered 0
+set done_nets [dict create]
+foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
+  set pins [[$path_end path] pins]
+  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    set next [lindex $pins [expr {$i + 1}]]
+    if {[$pin is_top_level_port] || [$next is_top_level_port]
+        || [sta::pin_direction $pin] ne "output" || [sta::pin_direction $next] ne "input"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq "" || ![movable_cell $inst] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$driver getNet]
+    if {$net eq "NULL" || [dict exists $done_nets [$net getName]]} {
+      continue
+    }
+    set wire [stage_wire_ps $pin $next]
+    set slew [get_property $pin slew_max]
+    if {$wire <= $stage_wire_bound || $slew <= $stage_slew_ps} {
+      continue
+    }
+    set far {}
+    foreach load [load_iterms $net] {
+      set load_pin [get_pins -quiet [iterm_name $load]]
+      if {$load_pin eq ""} {
+        continue
+      }
+      if {[stage_wire_ps $pin $load_pin] > $far_wire_ps} {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set flavour [lindex [cell_parts [[$inst getMaster] getName]] 3]
+    if {$flavour eq ""} {
+      set flavour SL
+    }
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+    set name "eco_stage_$buffered"
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach load $far {
+      $load disconnect
+      $load connect $new_net
+    }
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set done_nets [$net getName] 1
+    puts [format "eco_layout: %s (%s, output slew %.1f ps, %.1f ps of wire to %s) drives %d of %d loads through %s (%s)" \
+      [$net getName] [[$inst getMaster] getName] $slew $wire [get_full_name $next] [llength $far] \
+      [llength [load_iterms $net]] $name [$master getName]]
+    incr buffered
+  }
+}
+puts "eco_layout: $buffered long stages buffered"
+
 # Legalize the moved, added and resized cells, every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -351,6 +562,20 @@ puts "eco_layout: [llength $changed] nets changed"
 # the guides. Detailed routing with the other wires in place grew past the
 # machine's memory within its first iteration (44 GB, ended by the kernel).
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_layout_congestion.rpt
+# Timing with the changed nets' parasitics from their global routes and
+# every other net's from the extraction, for the log only
+if {[catch {
+  est::set_parasitics_src global_routing
+  foreach name $changed {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  report_state "layout after, changed nets from their global routes"
+} message]} {
+  puts "eco_layout: no timing after the edits: $message"
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -495,6 +495,30 @@ proc spread {arrivals} {
   return [list [expr {$total / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Registers below a leaf buffer that the layout ECO changed for useful skew
+# (property eco_useful_skew) are left out of the tree balance, so that the
+# trim keeps their offset.
+proc balanced_arrivals {clock_name} {
+  set arrivals [sink_arrivals $clock_name]
+  set kept [dict create]
+  set skipped 0
+  dict for {pin time} $arrivals {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [odb::dbBoolProperty_find [$driver getInst] eco_useful_skew] ne "NULL"} {
+      incr skipped
+      continue
+    }
+    dict set kept $pin $time
+  }
+  if {$skipped && ![info exists ::skew_skipped_reported]} {
+    puts "clock trim: $skipped registers below useful-skew leaves left out of the balance"
+    set ::skew_skipped_reported 1
+  }
+  return $kept
+}
+
 # Trim a clock tree's skew by buffer flavour, level by level from the root.
 # The target is the tree's starting mean, because against a moving mean the
 # trim took clk 95 ps earlier in close-1.
@@ -502,7 +526,7 @@ proc trim_clock_skew {clock_name threshold {target ""}} {
   set block [ord::get_db_block]
   set swapped 0
   for {set level 0} {$level < 16} {incr level} {
-    set arrivals [sink_arrivals $clock_name]
+    set arrivals [balanced_arrivals $clock_name]
     lassign [spread $arrivals] mean earliest latest
     if {$level == 0} {
       puts [format "clock trim: %s mean %.1f ps, range %.1f to %.1f ps" $clock_name $mean $earliest $latest]
@@ -576,7 +600,7 @@ proc trim_clock_skew {clock_name threshold {target ""}} {
       parasitics_after_swaps clock
     }
   }
-  set arrivals [sink_arrivals $clock_name]
+  set arrivals [balanced_arrivals $clock_name]
   lassign [spread $arrivals] mean earliest latest
   puts [format "clock trim: %s %d buffers swapped, mean %.1f ps, range %.1f to %.1f ps" $clock_name $swapped $mean $earliest $latest]
   return $swapped
