@@ -723,8 +723,8 @@ Layout ECO and swap-only ECO
 `make eco-swap` starts from the detailed route's database (`SWAP_FROM`,
 by default the flow's own `base` results, which it builds first). Its
 first step, the layout ECO (flow/eco_layout.tcl, log
-`5_0_eco_layout.log`), extracts the routed wires and times func at both
-corners, then:
+`5_0_eco_layout_N.log` for round N), extracts the routed wires and times
+func at both corners, then:
 
 * moves each `clk` branch buffer above the leaves whose net carries more
   than 30 ps of wire delay at SS to its latest load, and has at least half
@@ -740,9 +740,27 @@ corners, then:
   launching flop of each func path below 30 ps of setup slack whose output
   slew is over 60 ps, and to each other driver on it whose output slew is
   over 80 ps, reading up to 10 paths to each endpoint;
+* useful skew: for each `clk` leaf buffer that clocks the launching or
+  capturing register of a func path below 15 ps of setup slack at SS, and
+  none of whose registers has a path from or to a port, tries the drives
+  and flavours BUFx16f/BUFx12f/BUFx12 SLVT, BUFx12 LVT and RVT, BUFx6f
+  RVT, BUFx4 LVT and RVT and BUFx3 RVT, and keeps the one with the best
+  worst setup slack into and out of the leaf's registers (at least 2 ps
+  better than the leaf's own), while hold into and out of them stays at
+  6 ps or more at both corners (or no worse than before, where it was
+  below) and the leaf's output slew at 45 ps or less; a changed leaf is
+  marked with the database property `eco_useful_skew`, and the trim's tree
+  balance leaves its registers out, so that it keeps their offset;
+* long stages: on each path below 30 ps (up to 10 paths to each
+  endpoint), a logic cell whose wire to the path's next pin takes more
+  than 15 ps at SS while its output slew is over 60 ps gets a BUFx6f of
+  its own flavour beside it, which drives the loads whose wires take more
+  than 5 ps;
 * legalizes the moved, added and resized cells with every other cell
   locked, routes the changed nets again in the global router's
-  incremental mode, and takes every signal wire off, keeping the guides.
+  incremental mode, logs the timing with the changed nets' parasitics
+  from their global routes, and takes every signal wire off, keeping the
+  guides.
 
 The flow's own detailed route step (`do-5_2_route`, then the filler step)
 then routes the whole design from those guides in the `eco` variant, at
@@ -750,6 +768,15 @@ the detailed route's thread count. Detailed routing of the changed nets
 with the other wires in place grew to 44 GB within its first iteration on
 this design and was ended by the kernel, so the step does not keep the
 wires.
+
+The layout step and the detailed route run `ECO_LAYOUT_ROUNDS` times (2 by
+default); each round after the first starts from the previous round's
+route (`5_route_roundN.odb`), so that its rules read the wires that the
+first round's route gave. The useful-skew and long-stage rules came from
+run release-1.2.2, whose one round left -25.5 ps through a net that the
+router took 88 um round the state bank for 24 um between its pins, with
+the launching registers' clock 51 ps after the capturing registers' at SS
+(derates included).
 
 The swap-only steps then change threshold flavours only, which moves no
 pin and no wire, so no route step follows them. They run on the layout

@@ -359,22 +359,25 @@ proc leaf_reaches_port {leaf} {
 }
 # Worst setup slack into and out of a leaf's registers at the slow corner,
 # worst hold slack into and out of them at both corners, and its slew
+# (Each search frees the path ends of the one before, so each result is
+# read before the next search.)
+proc worst_path_slack {args} {
+  set worst 1e9
+  foreach path_end [find_timing_paths {*}$args -slack_max 1e6] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
 proc leaf_figures {leaf} {
   set setup 1e9
   set hold 1e9
   foreach cell [leaf_sinks $leaf] {
     set pins [get_pins -of_objects $cell -filter "direction==input"]
-    foreach path_end [concat \
-        [find_timing_paths -corner slow -path_delay max -to $pins -slack_max 1e6] \
-        [find_timing_paths -corner slow -path_delay max -from $cell -slack_max 1e6]] {
-      set setup [expr {min($setup, [get_property $path_end slack])}]
-    }
+    set setup [expr {min($setup, [worst_path_slack -corner slow -path_delay max -to $pins])}]
+    set setup [expr {min($setup, [worst_path_slack -corner slow -path_delay max -from $cell])}]
     foreach corner {slow fast} {
-      foreach path_end [concat \
-          [find_timing_paths -corner $corner -path_delay min -to $pins -slack_max 1e6] \
-          [find_timing_paths -corner $corner -path_delay min -from $cell -slack_max 1e6]] {
-        set hold [expr {min($hold, [get_property $path_end slack])}]
-      }
+      set hold [expr {min($hold, [worst_path_slack -corner $corner -path_delay min -to $pins])}]
+      set hold [expr {min($hold, [worst_path_slack -corner $corner -path_delay min -from $cell])}]
     }
   }
   set slew [get_property [get_pins [$leaf getName]/Y] slew_max]
@@ -470,6 +473,9 @@ proc stage_wire_ps {driver_pin load_pin} {
 }
 set buffered 0
 set done_nets [dict create]
+# The stages are read first and changed after, since a change to the
+# netlist frees the path ends of the search
+set stages {}
 foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
   set pins [[$path_end path] pins]
   for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
@@ -500,35 +506,46 @@ foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_cou
         continue
       }
       if {[stage_wire_ps $pin $load_pin] > $far_wire_ps} {
-        lappend far $load
+        lappend far [list [[$load getInst] getName] [[$load getMTerm] getName]]
       }
     }
     if {![llength $far]} {
       continue
     }
-    set flavour [lindex [cell_parts [[$inst getMaster] getName]] 3]
-    if {$flavour eq ""} {
-      set flavour SL
-    }
-    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
-    set name "eco_stage_$buffered"
-    set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block "${name}_net"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    foreach load $far {
-      $load disconnect
-      $load connect $new_net
-    }
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     dict set done_nets [$net getName] 1
-    puts [format "eco_layout: %s (%s, output slew %.1f ps, %.1f ps of wire to %s) drives %d of %d loads through %s (%s)" \
-      [$net getName] [[$inst getMaster] getName] $slew $wire [get_full_name $next] [llength $far] \
-      [llength [load_iterms $net]] $name [$master getName]]
-    incr buffered
+    lappend stages [list [$net getName] [$inst getName] $far $slew $wire [get_full_name $next]]
   }
+}
+foreach stage $stages {
+  lassign $stage net_name inst_name far slew wire next_name
+  set net [$block findNet $net_name]
+  set inst [$block findInst $inst_name]
+  set flavour [lindex [cell_parts [[$inst getMaster] getName]] 3]
+  if {$flavour eq ""} {
+    set flavour SL
+  }
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+  set name "eco_stage_$buffered"
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach item $far {
+    lassign $item load_inst load_mterm
+    set load [[$block findInst $load_inst] findITerm $load_mterm]
+    if {$load eq "NULL"} {
+      error "eco_layout: no pin $load_inst/$load_mterm"
+    }
+    $load disconnect
+    $load connect $new_net
+  }
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco_layout: %s (%s, output slew %.1f ps, %.1f ps of wire to %s) drives %d of %d loads through %s (%s)" \
+    $net_name [[$inst getMaster] getName] $slew $wire $next_name [llength $far] \
+    [expr {[llength [load_iterms $net]] + [llength $far] - 1}] $name [$master getName]]
+  incr buffered
 }
 puts "eco_layout: $buffered long stages buffered"
 
