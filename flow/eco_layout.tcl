@@ -11,6 +11,16 @@
 # 3. Setup. On each path below the margin, the launching flop and each
 #    other driver whose output slew is over its bound get the next stronger
 #    drive of the same cell and flavour.
+# 4. Long stages. A weak logic cell with a long wire on a failing path gets
+#    a buffer beside it for its far loads.
+# 5. Useful skew. Leaf buffers of the failing paths' registers take the
+#    drive and flavour that give their registers the best setup slack
+#    within a hold floor.
+#
+# Rule 5 runs last: after its trial swaps the session's timing graph does
+# not bear a netlist change or another long path search (run
+# release-1.2.3's first try stopped in the timer after the swaps, with
+# rule 4 after them).
 #
 # The global router routes the changed nets again in its incremental mode,
 # and the flow's detailed route step then routes every net from the guides.
@@ -321,7 +331,109 @@ foreach path_end $paths {
 }
 puts "eco_layout: [dict size $resized] cells given a stronger drive"
 
-# 4. Useful skew at leaf buffers. For each leaf buffer of clk that clocks
+# 4. Long stages. On each path below the setup margin, a stage whose wire
+#    from a logic cell to the path's next pin takes more than the bound at
+#    the slow corner while the cell's output slew is over its bound (the
+#    cell could not be made stronger, or is still too weak) gets a buffer
+#    beside the cell for the loads at the far end of the wire.
+set stage_wire_bound 15.0
+set stage_slew_ps 60.0
+set far_wire_ps 5.0
+# Latest arrival at a load pin less that at its driver, rise or fall
+proc stage_wire_ps {driver_pin load_pin} {
+  set wire 0.0
+  foreach edge {rise fall} {
+    set wire [expr {max($wire, [get_property $load_pin arrival_max_$edge] - [get_property $driver_pin arrival_max_$edge])}]
+  }
+  return $wire
+}
+set buffered 0
+set done_nets [dict create]
+# The stages are read first and changed after, since a change to the
+# netlist frees the path ends of the search
+set stages {}
+foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
+  set pins [[$path_end path] pins]
+  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    set next [lindex $pins [expr {$i + 1}]]
+    if {[$pin is_top_level_port] || [$next is_top_level_port]
+        || [sta::pin_direction $pin] ne "output" || [sta::pin_direction $next] ne "input"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq "" || ![movable_cell $inst] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$driver getNet]
+    if {$net eq "NULL" || [dict exists $done_nets [$net getName]]} {
+      continue
+    }
+    set wire [stage_wire_ps $pin $next]
+    set slew [get_property $pin slew_max]
+    if {$wire <= $stage_wire_bound || $slew <= $stage_slew_ps} {
+      continue
+    }
+    set far {}
+    foreach load [load_iterms $net] {
+      set load_pin [get_pins -quiet [iterm_name $load]]
+      if {$load_pin eq ""} {
+        continue
+      }
+      if {[stage_wire_ps $pin $load_pin] > $far_wire_ps} {
+        lappend far [list [[$load getInst] getName] [[$load getMTerm] getName]]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    dict set done_nets [$net getName] 1
+    lappend stages [list [$net getName] [$inst getName] $far $slew $wire [get_full_name $next]]
+  }
+}
+foreach stage $stages {
+  lassign $stage net_name inst_name far slew wire next_name
+  set net [$block findNet $net_name]
+  set inst [$block findInst $inst_name]
+  set flavour [lindex [cell_parts [[$inst getMaster] getName]] 3]
+  if {$flavour eq ""} {
+    set flavour SL
+  }
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+  set name "eco_stage_$buffered"
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach item $far {
+    lassign $item load_inst load_mterm
+    set load [[$block findInst $load_inst] findITerm $load_mterm]
+    if {$load eq "NULL"} {
+      error "eco_layout: no pin $load_inst/$load_mterm"
+    }
+    $load disconnect
+    $load connect $new_net
+  }
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco_layout: %s (%s, output slew %.1f ps, %.1f ps of wire to %s) drives %d of %d loads through %s (%s)" \
+    $net_name [[$inst getMaster] getName] $slew $wire $next_name [llength $far] \
+    [expr {[llength [load_iterms $net]] + [llength $far] - 1}] $name [$master getName]]
+  incr buffered
+}
+puts "eco_layout: $buffered long stages buffered"
+
+# The new buffers' nets get placement estimates, every other net its
+# extraction again, before the useful-skew trials time the design
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src placement
+
+# 5. Useful skew at leaf buffers. For each leaf buffer of clk that clocks
 #    the launching or capturing register of a path below the skew margin,
 #    the drives and flavours below are tried; the one that gives the best
 #    worst setup slack into and out of its registers is kept, as long as
@@ -455,99 +567,6 @@ foreach item [lsort -real -index 1 $order] {
 }
 puts "eco_layout: [dict size $leaves] leaf buffers tried for useful skew, $skewed changed"
 
-# 5. Long stages. On each path below the setup margin, a stage whose wire
-#    from a logic cell to the path's next pin takes more than the bound at
-#    the slow corner while the cell's output slew is over its bound (the
-#    cell could not be made stronger, or is still too weak) gets a buffer
-#    beside the cell for the loads at the far end of the wire.
-set stage_wire_bound 15.0
-set stage_slew_ps 60.0
-set far_wire_ps 5.0
-# Latest arrival at a load pin less that at its driver, rise or fall
-proc stage_wire_ps {driver_pin load_pin} {
-  set wire 0.0
-  foreach edge {rise fall} {
-    set wire [expr {max($wire, [get_property $load_pin arrival_max_$edge] - [get_property $driver_pin arrival_max_$edge])}]
-  }
-  return $wire
-}
-set buffered 0
-set done_nets [dict create]
-# The stages are read first and changed after, since a change to the
-# netlist frees the path ends of the search
-set stages {}
-foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
-  set pins [[$path_end path] pins]
-  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
-    set pin [lindex $pins $i]
-    set next [lindex $pins [expr {$i + 1}]]
-    if {[$pin is_top_level_port] || [$next is_top_level_port]
-        || [sta::pin_direction $pin] ne "output" || [sta::pin_direction $next] ne "input"} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || $inst eq "" || ![movable_cell $inst] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set driver [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$driver getNet]
-    if {$net eq "NULL" || [dict exists $done_nets [$net getName]]} {
-      continue
-    }
-    set wire [stage_wire_ps $pin $next]
-    set slew [get_property $pin slew_max]
-    if {$wire <= $stage_wire_bound || $slew <= $stage_slew_ps} {
-      continue
-    }
-    set far {}
-    foreach load [load_iterms $net] {
-      set load_pin [get_pins -quiet [iterm_name $load]]
-      if {$load_pin eq ""} {
-        continue
-      }
-      if {[stage_wire_ps $pin $load_pin] > $far_wire_ps} {
-        lappend far [list [[$load getInst] getName] [[$load getMTerm] getName]]
-      }
-    }
-    if {![llength $far]} {
-      continue
-    }
-    dict set done_nets [$net getName] 1
-    lappend stages [list [$net getName] [$inst getName] $far $slew $wire [get_full_name $next]]
-  }
-}
-foreach stage $stages {
-  lassign $stage net_name inst_name far slew wire next_name
-  set net [$block findNet $net_name]
-  set inst [$block findInst $inst_name]
-  set flavour [lindex [cell_parts [[$inst getMaster] getName]] 3]
-  if {$flavour eq ""} {
-    set flavour SL
-  }
-  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
-  set name "eco_stage_$buffered"
-  set buffer [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block "${name}_net"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $new_net
-  foreach item $far {
-    lassign $item load_inst load_mterm
-    set load [[$block findInst $load_inst] findITerm $load_mterm]
-    if {$load eq "NULL"} {
-      error "eco_layout: no pin $load_inst/$load_mterm"
-    }
-    $load disconnect
-    $load connect $new_net
-  }
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "eco_layout: %s (%s, output slew %.1f ps, %.1f ps of wire to %s) drives %d of %d loads through %s (%s)" \
-    $net_name [[$inst getMaster] getName] $slew $wire $next_name [llength $far] \
-    [expr {[llength [load_iterms $net]] + [llength $far] - 1}] $name [$master getName]]
-  incr buffered
-}
-puts "eco_layout: $buffered long stages buffered"
 
 # Legalize the moved, added and resized cells, every other cell locked
 set locked {}
@@ -579,20 +598,6 @@ puts "eco_layout: [llength $changed] nets changed"
 # the guides. Detailed routing with the other wires in place grew past the
 # machine's memory within its first iteration (44 GB, ended by the kernel).
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_layout_congestion.rpt
-# Timing with the changed nets' parasitics from their global routes and
-# every other net's from the extraction, for the log only
-if {[catch {
-  est::set_parasitics_src global_routing
-  foreach name $changed {
-    set net [get_nets -quiet $name]
-    if {$net ne ""} {
-      est::estimate_parasitic_net $net
-    }
-  }
-  report_state "layout after, changed nets from their global routes"
-} message]} {
-  puts "eco_layout: no timing after the edits: $message"
-}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
