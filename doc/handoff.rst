@@ -740,6 +740,12 @@ func at both corners, then:
   launching flop of each func path below 30 ps of setup slack whose output
   slew is over 60 ps, and to each other driver on it whose output slew is
   over 80 ps, reading up to 10 paths to each endpoint;
+* long stages: on each path below 30 ps (up to 10 paths to each
+  endpoint), a logic cell whose wire to the path's next pin takes more
+  than 15 ps at SS while its output slew is over 60 ps gets a BUFx6f of
+  its own flavour beside it, which drives the loads whose wires take more
+  than 5 ps; the extraction is then read again, with placement estimates
+  for the new buffers' nets;
 * useful skew: for each `clk` leaf buffer that clocks the launching or
   capturing register of a func path below 15 ps of setup slack at SS, and
   none of whose registers has a path from or to a port, tries the drives
@@ -750,17 +756,12 @@ func at both corners, then:
   6 ps or more at both corners (or no worse than before, where it was
   below) and the leaf's output slew at 45 ps or less; a changed leaf is
   marked with the database property `eco_useful_skew`, and the trim's tree
-  balance leaves its registers out, so that it keeps their offset;
-* long stages: on each path below 30 ps (up to 10 paths to each
-  endpoint), a logic cell whose wire to the path's next pin takes more
-  than 15 ps at SS while its output slew is over 60 ps gets a BUFx6f of
-  its own flavour beside it, which drives the loads whose wires take more
-  than 5 ps;
+  balance leaves its registers out, so that it keeps their offset. These
+  trials come last, since after them the session's timer stopped on the
+  next long path search;
 * legalizes the moved, added and resized cells with every other cell
   locked, routes the changed nets again in the global router's
-  incremental mode, logs the timing with the changed nets' parasitics
-  from their global routes, and takes every signal wire off, keeping the
-  guides.
+  incremental mode, and takes every signal wire off, keeping the guides.
 
 The flow's own detailed route step (`do-5_2_route`, then the filler step)
 then routes the whole design from those guides in the `eco` variant, at
@@ -793,7 +794,8 @@ each:
      - func
      - extracts the wires (the other steps read this extraction again);
        trims the clk tree's skew by its buffers' flavour, level by level
-       from the root, against the starting mean; brings ring_clk's mean to
+       from the root, against the starting mean, leaving out the
+       registers under useful-skew leaves; brings ring_clk's mean to
        clk's by the buffers that all its sinks share; setup by faster
        flavours; hold by slower flavours where the cell's setup slack
        stays above 30 ps

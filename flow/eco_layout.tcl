@@ -17,10 +17,10 @@
 #    drive and flavour that give their registers the best setup slack
 #    within a hold floor.
 #
-# Rule 5 runs last: after its trial swaps the session's timing graph does
-# not bear a netlist change or another long path search (run
-# release-1.2.3's first try stopped in the timer after the swaps, with
-# rule 4 after them).
+# After swaps or netlist changes the extraction is read again before the
+# next path search, and rule 5 runs last: a long path search after swaps
+# through OpenDB stopped in the timer's edge table (run release-1.2.3's
+# first and third tries).
 #
 # The global router routes the changed nets again in its incremental mode,
 # and the flow's detailed route step then routes every net from the guides.
@@ -330,6 +330,15 @@ foreach path_end $paths {
   }
 }
 puts "eco_layout: [dict size $resized] cells given a stronger drive"
+
+# The extraction is read again after the swaps: a long path search right
+# after swaps through OpenDB stopped in the timer's edge table (run
+# release-1.2.3's third try), as the swap steps' stale parasitics did
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src placement
 
 # 4. Long stages. On each path below the setup margin, a stage whose wire
 #    from a logic cell to the path's next pin takes more than the bound at
