@@ -17,10 +17,10 @@
 #    drive and flavour that give their registers the best setup slack
 #    within a hold floor.
 #
-# After swaps or netlist changes the extraction is read again before the
-# next path search, and rule 5 runs last: a long path search after swaps
-# through OpenDB stopped in the timer's edge table (run release-1.2.3's
-# first and third tries).
+# Swaps and netlist changes follow the path searches that chose them, the
+# extraction is read again before the next search, and rule 5 runs last:
+# a search after swaps made while the path ends were read stopped in the
+# timer's edge table (run release-1.2.3's first three tries).
 #
 # The global router routes the changed nets again in its incremental mode,
 # and the flow's detailed route step then routes every net from the guides.
@@ -325,9 +325,14 @@ foreach path_end $paths {
     }
     puts [format "eco_layout: %s %s -> %s (output slew %.1f ps, endpoint slack %.1f ps)" [$inst getName] \
       [[$inst getMaster] getName] $next $slew [sta::time_sta_ui [$path_end slack]]]
-    swap_master $inst $next
-    dict set resized [$inst getName] 1
+    dict set resized [$inst getName] $next
   }
+}
+# The swaps follow the search, since a swap while its path ends are read
+# left the timer's edge table broken for later searches (run
+# release-1.2.3's first three tries stopped there)
+dict for {name next} $resized {
+  swap_master [$block findInst $name] $next
 }
 puts "eco_layout: [dict size $resized] cells given a stronger drive"
 
