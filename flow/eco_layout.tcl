@@ -18,9 +18,10 @@
 #    within a hold floor.
 #
 # Swaps and netlist changes follow the path searches that chose them, the
-# extraction is read again before the next search, and rule 5 runs last:
-# a search after swaps made while the path ends were read stopped in the
-# timer's edge table (run release-1.2.3's first three tries).
+# extraction is read again after a netlist change, and rule 3's swaps go in
+# last, after rule 5's trials: after swaps between drive strengths of a
+# flop, the next estimate or path search stopped in the timer's edge table
+# (run release-1.2.3's first four tries).
 #
 # The global router routes the changed nets again in its incremental mode,
 # and the flow's detailed route step then routes every net from the guides.
@@ -328,22 +329,7 @@ foreach path_end $paths {
     dict set resized [$inst getName] $next
   }
 }
-# The swaps follow the search, since a swap while its path ends are read
-# left the timer's edge table broken for later searches (run
-# release-1.2.3's first three tries stopped there)
-dict for {name next} $resized {
-  swap_master [$block findInst $name] $next
-}
-puts "eco_layout: [dict size $resized] cells given a stronger drive"
-
-# The extraction is read again after the swaps: a long path search right
-# after swaps through OpenDB stopped in the timer's edge table (run
-# release-1.2.3's third try), as the swap steps' stale parasitics did
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-est::set_parasitics_src placement
+puts "eco_layout: [dict size $resized] cells to be given a stronger drive, after the useful-skew trials"
 
 # 4. Long stages. On each path below the setup margin, a stage whose wire
 #    from a logic cell to the path's next pin takes more than the bound at
@@ -580,6 +566,15 @@ foreach item [lsort -real -index 1 $order] {
   }
 }
 puts "eco_layout: [dict size $leaves] leaf buffers tried for useful skew, $skewed changed"
+
+# The stronger drives of rule 3 go in last. After swaps between drive
+# strengths of a flop, the session's timer stopped in its edge table at the
+# next estimate or path search (run release-1.2.3's first four tries), so
+# no timing is read after them.
+dict for {name next} $resized {
+  swap_master [$block findInst $name] $next
+}
+puts "eco_layout: [dict size $resized] cells given a stronger drive"
 
 
 # Legalize the moved, added and resized cells, every other cell locked
