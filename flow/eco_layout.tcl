@@ -350,9 +350,12 @@ proc stage_wire_ps {driver_pin load_pin} {
 set buffered 0
 set done_nets [dict create]
 # The stages are read first and changed after, since a change to the
-# netlist frees the path ends of the search
-set stages {}
-foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
+# netlist frees the path ends of the search; and the pins of the paths are
+# read before any arrival is, since reading arrivals while the path ends
+# were read stopped the timer (run release-1.2.3's first five tries)
+set candidates {}
+set seen [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
   set pins [[$path_end path] pins]
   for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
     set pin [lindex $pins $i]
@@ -361,36 +364,47 @@ foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_cou
         || [sta::pin_direction $pin] ne "output" || [sta::pin_direction $next] ne "input"} {
       continue
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || $inst eq "" || ![movable_cell $inst] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
+    set key "[get_full_name $pin] [get_full_name $next]"
+    if {![dict exists $seen $key]} {
+      dict set seen $key 1
+      lappend candidates [list [get_full_name $pin] [get_full_name $next]]
     }
-    set driver [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$driver getNet]
-    if {$net eq "NULL" || [dict exists $done_nets [$net getName]]} {
-      continue
-    }
-    set wire [stage_wire_ps $pin $next]
-    set slew [get_property $pin slew_max]
-    if {$wire <= $stage_wire_bound || $slew <= $stage_slew_ps} {
-      continue
-    }
-    set far {}
-    foreach load [load_iterms $net] {
-      set load_pin [get_pins -quiet [iterm_name $load]]
-      if {$load_pin eq ""} {
-        continue
-      }
-      if {[stage_wire_ps $pin $load_pin] > $far_wire_ps} {
-        lappend far [list [[$load getInst] getName] [[$load getMTerm] getName]]
-      }
-    }
-    if {![llength $far]} {
-      continue
-    }
-    dict set done_nets [$net getName] 1
-    lappend stages [list [$net getName] [$inst getName] $far $slew $wire [get_full_name $next]]
   }
+}
+set stages {}
+foreach candidate $candidates {
+  lassign $candidate pin_name next_name
+  set pin [get_pins $pin_name]
+  set next [get_pins $next_name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || $inst eq "" || ![movable_cell $inst] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [$inst findITerm [get_property $pin lib_pin_name]]
+  set net [$driver getNet]
+  if {$net eq "NULL" || [dict exists $done_nets [$net getName]]} {
+    continue
+  }
+  set wire [stage_wire_ps $pin $next]
+  set slew [get_property $pin slew_max]
+  if {$wire <= $stage_wire_bound || $slew <= $stage_slew_ps} {
+    continue
+  }
+  set far {}
+  foreach load [load_iterms $net] {
+    set load_pin [get_pins -quiet [iterm_name $load]]
+    if {$load_pin eq ""} {
+      continue
+    }
+    if {[stage_wire_ps $pin $load_pin] > $far_wire_ps} {
+      lappend far [list [[$load getInst] getName] [[$load getMTerm] getName]]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  dict set done_nets [$net getName] 1
+  lappend stages [list [$net getName] [$inst getName] $far $slew $wire $next_name]
 }
 foreach stage $stages {
   lassign $stage net_name inst_name far slew wire next_name
