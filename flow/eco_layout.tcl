@@ -305,15 +305,15 @@ set resized [dict create]
 set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin]
 puts "eco_layout: [llength $paths] paths below $setup_margin ps"
 foreach path_end $paths {
-  set first 1
   foreach pin [[$path_end path] pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || $inst eq "" || [sta::pin_direction $pin] ne "output"} {
       continue
     }
     set slew [get_property $pin slew_max]
-    set is_launch [expr {$first && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
-    set first 0
+    # A path's pins run from its endpoint back, and a flop's output on it
+    # is its launch
+    set is_launch [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
     if {$slew <= ($is_launch ? $launch_slew_ps : $drive_slew_ps)} {
       continue
     }
@@ -356,10 +356,11 @@ set done_nets [dict create]
 set candidates {}
 set seen [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
+  # A path's pins run from its endpoint back to its startpoint
   set pins [[$path_end path] pins]
   for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
-    set pin [lindex $pins $i]
-    set next [lindex $pins [expr {$i + 1}]]
+    set next [lindex $pins $i]
+    set pin [lindex $pins [expr {$i + 1}]]
     if {[$pin is_top_level_port] || [$next is_top_level_port]
         || [sta::pin_direction $pin] ne "output" || [sta::pin_direction $next] ne "input"} {
       continue
