@@ -246,7 +246,11 @@ across a macro from it to their side, since such a net is routed over or
 round the macro (run release-1.2: two branches west of the time bank
 `u_store.u_time1` drove 21 leaves east of it through 69 to 77 ps of
 wire, and the registers behind them were clocked up to 61 ps after the
-mean at SS). The aim is 40 ps of skew and
+mean at SS). The same step gives leaf buffers of failing paths' registers
+another drive or flavour for useful skew, and the trim then leaves those
+registers out of its balance (doc/handoff.rst, "Layout ECO and swap-only
+ECO"), so the tree's skew over all registers includes those offsets
+by intent. The aim is 40 ps of skew and
 about 300 ps of insertion; the figures of each run are in its record.
 
 The port delays count from the mean clock arrival at the registers, so the

@@ -756,9 +756,9 @@ func at both corners, then:
   6 ps or more at both corners (or no worse than before, where it was
   below) and the leaf's output slew at 45 ps or less; a changed leaf is
   marked with the database property `eco_useful_skew`, and the trim's tree
-  balance leaves its registers out, so that it keeps their offset. These
-  trials come last, since after them the session's timer stopped on the
-  next long path search;
+  balance leaves its registers out, so that it keeps their offset. The
+  stronger drives of the third rule are chosen before these trials and
+  put in after them;
 * legalizes the moved, added and resized cells with every other cell
   locked, routes the changed nets again in the global router's
   incremental mode, and takes every signal wire off, keeping the guides.

@@ -17,11 +17,12 @@
 #    drive and flavour that give their registers the best setup slack
 #    within a hold floor.
 #
-# Swaps and netlist changes follow the path searches that chose them, the
-# extraction is read again after a netlist change, and rule 3's swaps go in
-# last, after rule 5's trials: after swaps between drive strengths of a
-# flop, the next estimate or path search stopped in the timer's edge table
-# (run release-1.2.3's first four tries).
+# Each path search is read to its end before the next search, arrivals or
+# a change to the netlist, since those free or move its path ends (run
+# release-1.2.3: reading pin arrivals inside the long-stage search stopped
+# the timer in its edge table). The extraction is read again after the
+# long stages, for the new buffers' nets, and rule 3's swaps go in last, so
+# that no timing is read after them.
 #
 # The global router routes the changed nets again in its incremental mode,
 # and the flow's detailed route step then routes every net from the guides.
@@ -352,7 +353,7 @@ set done_nets [dict create]
 # The stages are read first and changed after, since a change to the
 # netlist frees the path ends of the search; and the pins of the paths are
 # read before any arrival is, since reading arrivals while the path ends
-# were read stopped the timer (run release-1.2.3's first five tries)
+# were read stopped the timer (run release-1.2.3, tries 2 to 6)
 set candidates {}
 set seen [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin] {
@@ -582,10 +583,8 @@ foreach item [lsort -real -index 1 $order] {
 }
 puts "eco_layout: [dict size $leaves] leaf buffers tried for useful skew, $skewed changed"
 
-# The stronger drives of rule 3 go in last. After swaps between drive
-# strengths of a flop, the session's timer stopped in its edge table at the
-# next estimate or path search (run release-1.2.3's first four tries), so
-# no timing is read after them.
+# The stronger drives of rule 3 go in last, so that the useful-skew trials
+# time the design as the route left it, and no timing is read after them.
 dict for {name next} $resized {
   swap_master [$block findInst $name] $next
 }

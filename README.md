@@ -238,7 +238,7 @@ takes about 45 minutes at 8 threads.
 | `make timing-place` | slow-corner timing of the placed design by unit |
 | `make eco` | the timing and electrical ECO on the routed database, to a final database and GDS in `build/flow/results/asap7/dmd_engine/eco/` (doc/handoff.rst) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make eco-swap` | the ECO on the routed database: the layout step (clock branches across a macro, slew splits, stronger drives on failing paths) with the flow's detailed route of its result, then the swap-only steps (clock trims, setup and hold by threshold flavour, no new wires), to a final database and GDS in the same `eco/` folder (doc/handoff.rst) |
+| `make eco-swap` | the ECO on the routed database: the layout step (clock branches across a macro, slew splits, stronger drives and buffered long stages on failing paths, useful skew at leaf buffers) with the flow's detailed route of its result, `ECO_LAYOUT_ROUNDS` times (2 by default), then the swap-only steps (clock trims, setup and hold by threshold flavour, no new wires), to a final database and GDS in the same `eco/` folder (doc/handoff.rst) |
 | `make signoff` | rebuilds from a clean tree to the detailed route, runs the ECO, writes the views from its database and runs the sign-off command and the project's checks on it (hours) |
 | `make signoff-from-route ROUTE_FROM=FOLDER` | the same from an existing detailed route's results, without the earlier stages |
 | `make views` | the hand-off views from the final database: GDS, netlist, abstract, timing models of each mode and corner, SPEF and SDC, and their check (doc/handoff.rst) |
