@@ -340,6 +340,11 @@ Each step writes its table to `logs/compare_MODE_CORNER.txt`.
 Views of release 1.1
 --------------------
 
+Release 1.2's views were written by run release-1.2.3 from its signed-off
+database, and their check passed (`check_views: PASS`, run record
+release-1.2.3); the figures of this section are release 1.1's and have
+not been rewritten from them.
+
 `make signoff` of run release-1.1 (runs/release-1.1.rst, commit 2e4794b,
 tag `v1.1`) ran `make views` on its swap-only ECO database, the one that
 the sign-off run passed, which wrote every view from extracted wires, and

@@ -7,8 +7,8 @@ the block's L-shaped outline, and the engine is joined to the rest of the
 chip only through that router, the configuration ring, its clocks and
 resets, the test pins and the supply grid. The views that you place it
 from are described in the hand-off document, "Hand-off views". The block
-is signed off as release 1.1 (tag `v1.1`, commit 2e4794b, run record
-release-1.1), and `signoff/pending` lists what stays open: the clock
+is signed off as release 1.2 (tag `v1.2`, run record release-1.2.3),
+and `signoff/pending` lists what stays open: the clock
 tree's skew and insertion aims, the router's memory aim, the commit span
 read from the head read, and the planned size.
 
@@ -16,7 +16,9 @@ Layout figures below come from run route-2, the frozen RTL taken to GDS
 (see its run record), unless another run is named. The outline, the notch
 and the pins are the same in release 1.1, whose abstract check reads the
 same box, notch and 364 signal pins; the drop, the power and the chains
-below are release 1.1's.
+below are release 1.1's, and have not been rewritten from release 1.2
+(whose figures are in run record release-1.2.3: drop 2.12% VDD and
+1.83% VSS, 98.54 mW, 16 chains of 1,012 and 1,013 flops).
 
 Outline
 -------

@@ -20,11 +20,11 @@ flop on one of 16 scan chains, shifted from the south-edge test pins at
 
 Both are written by `scripts/write_test_files.tcl` from a database of the
 flow (see "Writing the test files" below). The committed files and the
-chain figures in this document come from release 1.1, the final database
-of its swap-only ECO (`eco/6_final.odb`, `make signoff` at commit
-2e4794b, tag `v1.1`), which is the signed-off layout (run record
-release-1.1). Release 1.0's files are in its commit (c63886e). Any later layout must write them again before patterns are
-made from it.
+chain figures in this document come from release 1.2, the final database
+of run release-1.2.3's ECO (`eco/6_final.odb`, tag `v1.2`), which is the
+signed-off layout (run record release-1.2.3). Release 1.1's files are in
+its commit (2e4794b) and release 1.0's in its own (c63886e). Any later
+layout must write them again before patterns are made from it.
 
 Memory BIST
 -----------
@@ -383,11 +383,11 @@ with an odd number of inversions, counting its cells and any inverters,
 shows at `scan_out` the inverse of the bit that entered at `scan_in`. The
 chain file gives each cell's inversion on load and on unload.
 
-In release 1.1 the 16,195 scan flops form these chains. Chain 0 carries
-all 124 `ring_clk` flops at its head, and the rest of it and all other
+In release 1.2 the 16,200 scan flops form these chains. Chain 0 carries
+all 127 `ring_clk` flops at its head, and the rest of it and all other
 chains are `clk` flops.
 
-.. list-table:: Chains of release 1.1
+.. list-table:: Chains of release 1.2
    :header-rows: 1
 
    * - Chain
@@ -396,13 +396,13 @@ chains are `clk` flops.
      - End to end
    * - 0
      - 1,012
-     - 0 to 123 `ring_clk`, lockup latch, 124 to 1,011 `clk`
+     - 0 to 126 `ring_clk`, lockup latch, 127 to 1,011 `clk`
      - not inverting
-   * - 1, 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - 1,012 each
      - `clk`
      - not inverting
-   * - 5, 10, 15
+   * - 1, 3, 5, 7, 9, 11, 13, 15
      - 1,013 each
      - `clk`
      - inverting
@@ -420,8 +420,8 @@ cycle, and it tolerates up to half a shift period of skew between the two
 clock trees in either direction. The latch is named `scan_lockup_<chain>`
 and is placed at its ring flop.
 
-In release 1.1 there is one, `scan_lockup_0`, between positions 123 and
-124 of chain 0. Repair sized it from DLLx1 to DLLx2 (in run base too), so
+In release 1.2 there is one, `scan_lockup_0` (DLLx1), between positions
+126 and 127 of chain 0. Repair may size it (release 1.1 had DLLx2), so
 read the cell from the chain file.
 
 Capture
@@ -507,9 +507,9 @@ This reads `$(FROM)/6_final.odb` and writes the two files into `doc/test/`
 (`TEST_FILES` names another folder, `TEST_DB` another database of the run,
 and `TEST_RUN` the run name written into the files). With `FROM` left at
 the flow's own results, make runs the flow to its final stage first. The
-committed files were written from release 1.1's ECO results
-(`FROM=build/flow/results/asap7/dmd_engine/eco` of that run, with
-`TEST_RUN=release-1.1`).
+committed files were written from run release-1.2.3's ECO results
+(`FROM=<that run's build/flow/results/asap7/dmd_engine/eco>`, with
+`TEST_RUN=release-1.2.3`).
 The log is `build/checks/test_files.log`.
 
 The script walks each chain back from `scan_out[k]` through buffers,
@@ -545,9 +545,11 @@ clk without a lockup latch before u_queue.node[0].u_node.carry[2]$_DFFE_PP_`.
 The old files are deleted before the database is read, so a failed run
 leaves no chain file behind.
 
-On release 1.1's ECO database, `make chains` gives 16 chains of 1,012 and
-1,013 flops and the scan shift check (`tests/scan/run_scan_shift.sh` on
-its `6_final.v`) passed (as on release 1.0's, with 985 and 986); the comparison of every chain's last cell with
+On release 1.2's ECO database (run release-1.2.3), `make chains` gives 16
+chains of 1,012 and 1,013 flops and the scan shift check
+(`tests/scan/run_scan_shift.sh` on its `6_final.v`) passed, as on
+release 1.1's and on release 1.0's (985 and 986); the comparison of every
+chain's last cell with
 `tests/scan/trace_chains.py` below was made on run base only.
 
 On run base the chain file agrees with the project's own traces:

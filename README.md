@@ -10,47 +10,44 @@ register ring. The block, `dmd_engine`, is built flat in ASAP7 at 900 MHz
 with scan and memory BIST, and its outline is an L around the router's
 notch.
 
-![Routed dmd_engine, release 1.1](doc/images/release-1.1-routing.png)
+![Routed dmd_engine, release 1.2](doc/images/release-1.2.3-routing.png)
 
-The picture is the signed-off layout of release 1.1 (run release-1.1, the
-routed design after its swap-only ECO), drawn by the flow's final report.
+The picture is the signed-off layout of release 1.2 (run release-1.2.3,
+the routed design after its layout and swap-only ECO), drawn by the
+flow's final report.
 The router's notch is the empty northeast corner, and the SRAM macros
 stand along the west and south edges.
 
 ## Status
 
-The RTL on main is the **release 1.2 candidate, which is not signed off**.
-It mends six defects of release 1.1 ("Changes in release 1.2" below),
-each with a bench case that fails on release 1.1's RTL. Its latest
-implementation, run release-1.2.2 (commit f80c700,
-runs/release-1.2.2.rst), is a layout ECO on the detailed route of run
-release-1.2 (`make signoff-from-route`; release-1.2 was `make signoff`
-from a clean checkout at 9d7debc, whose flow up to the detailed route is
-main's): two `clk` branch buffers that stood across the time bank from
-their leaves were moved to them, a slow net was split, 28 drivers were
-made stronger, and the design was routed again from the guides and
-trimmed. Its sign-off run ends in `SIGNOFF FAIL dmd_engine (not signed
-off): 25 passed; failed: clocks, electrical; open: slack`, where `clocks`
-and `electrical` failed only because their pending rows had nothing
-left under them; the rows are removed, and with them the same checks on
-that database read **open: slack** alone. Setup misses by **25.5 ps** at
-SS in func and bist at 7 endpoints of the commit datapath (release-1.2:
-32.6 ps at 8), which all share a 26-cell chain in which one gate drives
-two loads across the state bank `u_store.u_state1`. The port registers of
-`clk` now stay within 15.6 ps of their mean (release-1.2: 83.7 ps against
-55.6 ps), the worst signal slew is 286.4 ps (release-1.2: 327.2 ps against
-320 ps), and hold is met by 1.1 ps. Runs release-1.2 and release-1.2.1
-(runs/release-1.2.rst, runs/release-1.2.1.rst) are the earlier tries.
+The RTL on main is **release 1.2, signed off** in run release-1.2.3
+(runs/release-1.2.3.rst, tag `v1.2` on commit 41a54b8). It mends six
+defects of release 1.1 ("Changes in release 1.2" below), each with a
+bench case that fails on release 1.1's RTL. Its recorded sign-off run
+ends in:
 
-![Routed dmd_engine, run release-1.2.2](doc/images/release-1.2.2-routing.png)
+    SIGNOFF PASS dmd_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The last signed-off release is release 1.1 (commit 2e4794b, run
-release-1.1, runs/release-1.1.rst, tag `v1.1`), which has the six
-defects. Its recorded sign-off run ends in `SIGNOFF PASS dmd_engine: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`. The figures in the table below are release 1.1's and come from
-that run (runs/signoff.csv) unless a row names another. Release 1.0
-(commit c63886e) stays buildable from its commit.
+The signed-off database comes from three runs, each from committed
+files: run release-1.2 (`make signoff` from a clean checkout at 9d7debc,
+runs/release-1.2.rst) gave the detailed route; run release-1.2.2 (`make
+signoff-from-route` at f80c700, runs/release-1.2.2.rst) made one layout
+ECO round on it; run release-1.2.3 (`make signoff-from-route
+ECO_LAYOUT_ROUNDS=1` at f080cae on release-1.2.2's routed ECO) made the
+second round (buffered long stages, useful skew at 12 clk leaf buffers,
+stronger drives), routed it again, trimmed it and wrote the views, and
+the sign-off command and the project's checks then ran on its database
+at 41a54b8, whose only change to what they read is the pending row of
+setup removed. `make signoff` at 41a54b8 runs both rounds with the
+current rules from a clean checkout; that full rebuild has not been run,
+so its database is not shown to equal this one. Setup is met by
+**14.2 ps** at SS in func and bist, hold by 2.0 ps at FF; the port registers of `clk` stay within
+15.8 ps of their mean against 55.6 ps.
+
+Release 1.1 (commit 2e4794b, run release-1.1, runs/release-1.1.rst, tag
+`v1.1`) stays buildable from its commit, as does release 1.0 (commit
+c63886e). The figures in the table below are release 1.2's and come from
+run release-1.2.3 (runs/signoff.csv) unless a row names another.
 
 Release 1.1 fixes the three functional misses of release 1.0 (events at
 one tick, the halo-walk window, the 29-cycle peek), each with an exact
@@ -62,28 +59,25 @@ own, and the check passes (runs/release-1.1.rst).
 
 Open:
 
-- `make clock-tree` reads a clk skew of **82.0 ps at SS and 90.5 ps at
-  FF** in release 1.1 against the aim of 40 ps (release 1.0: 25.7 and
-  47.5 ps; release-1.1-rc1 met it with 21.3 and 36.5 ps). Two causes were
-  found in its database: branch buffers that the tree builder put beside
-  the time bank `u_store.u_time1` with their loads on the far side (110
-  registers 50 ps late behind one of them), and SRAM access gates hung on
-  the tree by a prediction that left out the wire to the higher driver. A
-  respin with a mended clock-tree hook, run release-1.1.1 (commit
-  183b5bf), read 64.5 ps at SS and 78.1 ps at FF, its latest registers now
-  behind a single-load net across the same bank, and it missed setup
-  (by 2.1 ps at one endpoint), so it was not released and the hook on main is release 1.1's
-  again (runs/release-1.1.1.rst). The release 1.2 candidate's tree, built by the same
-  hook, read 89.3 ps at SS and 110.7 ps at FF in run release-1.2, which
-  failed port skew (runs/release-1.2.rst); the layout ECO of run
-  release-1.2.2 moved the two branch buffers that stood across the time
-  bank from their leaves, and its tree reads **42.6 ps at SS and 47.4 ps
-  at FF** (runs/release-1.2.2.rst). The mean insertion (370.4 ps at SS,
-  225.8 ps at FF in release-1.2.2) misses the aim of about 300 ps. The
-  sign-off command's `clocks` check passes in release 1.1 and in
-  release-1.2.2. It is on the pending list.
-- The detailed router peaked at 35,575,772 KB at 12 threads in release
-  1.1 (35,024,024 KB in release 1.0), against an aim of 32 GB; the machine
+- `make clock-tree` reads a clk skew of **55.3 ps at SS and 50.0 ps
+  at FF** in release 1.2 (run release-1.2.3) against the aim of 40 ps,
+  over every register and SRAM clock pin. Part of it is by intent: the
+  layout ECO gave 12 leaf buffers another drive or flavour for useful
+  skew (134 registers), and the trim balances the tree without them;
+  without those registers the trim held the tree within 341.7 to
+  358.6 ps at SS in its own session. The mean insertion (370.7 ps at SS, 226.0 ps at FF)
+  misses the aim of about 300 ps. Release 1.1 read 82.0 and 90.5 ps,
+  release 1.0 25.7 and 47.5 ps; the causes found on the way (branch
+  buffers across the time bank, SRAM gates on the tree) are in runs
+  release-1.1.1 and release-1.2.2. The sign-off command's `clocks` check
+  (port-register skew, clock slew) passes. It is on the pending list.
+- The hand-off document's view figures and port timing table and the
+  integration guide's drop, power and chain figures are release 1.1's;
+  release 1.2's views and figures were written by run release-1.2.3 (its
+  record has the figures), and those sections have not been rewritten
+  from them.
+- The detailed router peaked at 35,812,252 KB at 12 threads in release
+  1.2's last route (35,575,772 KB in release 1.1), against an aim of 32 GB; the machine
   has 48 GiB, so the run fits. The rail grid's dense V1 cuts were the
   first cause (route-2 peaked at 43.8 GB, runs/close-1.rst); the rest is
   not found. It is on the pending list.
@@ -120,32 +114,38 @@ signoff/dmd_engine.toml -D results=build/flow/results/asap7/dmd_engine/eco
 | Commit latency, pop to velocity write-back (`commit_latency`) | at most 28 cycles | 1 cycle, from the pop to the last state write at the bank pins in every commit; MAX_COMMIT_LATENCY agrees. Read from the head read, **37 cycles** in every commit (`commit_span`, MAX_COMMIT_SPAN agrees), besides a decision wait of at most 0, 165 and 83 cycles in the three runs (`decision_wait`, MAX_DECISION_WAIT agrees) | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit e887711; release sign-off records `commit_span` 37 and `decision_wait` 165 |
 | Peek computation, head read to new states (`peek_latency`) | at most 28 cycles | 28 cycles in every peek | bench runs `bist`, `workload` and `physics` with `+peek_limit` under the macro clocking bench, commit 03af64b |
 | Core clock at placement, SS 0.63 V 100 C | WNS above -56 ps | -29.0 ps (TNS -359 ps, 44 endpoints) | run close-3, `make timing-place` (release 1.0's placement; not run on release 1.1's) |
-| Core clock after routing | 1.111 ns | setup +16.95 ps at SS in func and bist (101,920 timed endpoints) | release sign-off |
-| Hold | met with 8 ps uncertainty | +4.8 ps (`scan_in[0]` to chain 0's first flop, shift at SS), +9.4 ps in func at FF; removal +5.3 ps (`ring_rst_n` in shift at FF) | release sign-off |
+| Core clock after routing | 1.111 ns | setup +14.2 ps at SS in func and bist (101,950 timed endpoints), through the useful skew of 12 leaf buffers | release sign-off |
+| Hold | met with 8 ps uncertainty | +2.0 ps at FF in func, bist and shift (`scan_in[1]` to a chain's first flop); +12.2 ps at SS | release sign-off |
 | Ring clock | 10 ns | met in every mode | release sign-off |
-| Clock skew within `clk` | about 40 ps, insertion about 300 ps | **82.0 ps** at SS (mean 370.8 ps) and **90.5 ps** at FF (mean 225.8 ps); port registers of clk within 27.8 ps of their mean at every corner in func and bist | run release-1.1, `make clock-tree` on the ECO database; release sign-off (`clocks`) |
-| Clock slew | 60 ps at TT | 30.5 ps, worst of 16,200 pins | release sign-off |
-| Signal slew | 320 ps | 289.3 ps at SS, 283.7 ps at FF; capacitance 15.4 fF of 23.0 fF | release sign-off |
-| SLVT share | at most 35% of cells | 10.3% | run release-1.1, `make vt-share-final` on the ECO database |
-| Scan | 16 chains within 10% | 16 chains of 1,012 to 1,013 flops; every chain shifts as traced in a simulation of the final netlist | run release-1.1, `make chains` and `make scan-final` |
-| Starting utilization | 54% of the L's core | 54.9% at synthesis, 59.9% final | run release-1.1, `make utilization` |
+| Clock skew within `clk` | about 40 ps, insertion about 300 ps | **55.3 ps** at SS (mean 370.7 ps) and **50.0 ps** at FF (mean 226.0 ps), over all registers and SRAM clock pins, the useful skew of 12 leaf buffers included; port registers of clk within 15.8 ps of their mean at every corner in func and bist | run release-1.2.3, `make clock-tree` on the ECO database; release sign-off (`clocks`) |
+| Clock slew | 60 ps at TT | 29.7 ps, worst of 16,205 pins | release sign-off |
+| Signal slew | 320 ps | 296.5 ps at SS, 287.3 ps at FF | release sign-off |
+| SLVT share | at most 35% of cells | 10.7% | run release-1.2.3, `make vt-share-final` on the ECO database |
+| Scan | 16 chains within 10% | 16 chains of 1,012 to 1,013 flops (16,200); every chain shifts as traced in a simulation of the final netlist | run release-1.2.3, `make chains` and `make scan-final` |
+| Starting utilization | 54% of the L's core | 54.7% at synthesis, 59.9% final | run release-1.2.3, `make utilization` |
 | Outline | at most 50,100 um2 | 50,099.9 um2, the 223.83 um L | release sign-off (`goals`) |
-| Size | about 50,000 cells | 134,168 cells at synthesis, **2.7 times the plan** (within the locked ceiling) | release sign-off |
-| Static IR drop | 3% per rail | 2.12% VDD, 1.82% VSS | release sign-off (`ir`) |
+| Size | about 50,000 cells | 133,239 cells at synthesis, **2.7 times the plan** (within the locked ceiling) | release sign-off |
+| Static IR drop | 3% per rail | 2.12% VDD, 1.83% VSS | release sign-off (`ir`) |
 | Layout rules, LVS and routing | clean | `drc`, `lvs` and `routing` pass | release sign-off |
 | Power | figure recorded | 98.5 mW in func at TT with the workload's activity | release sign-off |
 | Memory BIST | March C- on all 22 macros | passes in RTL simulation with a planted fault caught, and on the synthesized and final netlists (`gatesim`, 24 of 24 items) | release sign-off |
-| Coverage | 90% of lines and branches | 98.3% lines, 96.7% branches (97.0% in release 1.0; new branches of the conflict wait and the counters) | release sign-off |
-| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | release sign-off |
-| RTL against layout | proved | `rtl` 7 of 7 and `equiv` 6 of 6; 4 of 51,166 points on 64 random runs of 20,000 cycles | release sign-off |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.6% branches | release sign-off |
+| Mutants | 85% of all, 70% in control | 100% of all, 95.0% in control | release sign-off |
+| RTL against layout | proved | `rtl` 7 of 7 (16,450 of 16,456 register next states proved, the rest on 64 random runs of 20,000 cycles with no difference) and `equiv` 6 of 6 | release sign-off |
 
 ## Releases
 
-Each release rebuilds from its commit: clone the repository, `git checkout
-COMMIT`, and run `make signoff` with no build folder. Runs release-1.2.1
-and release-1.2.2 ran `make signoff-from-route` on run release-1.2's
-detailed route instead; `make signoff` at their commits runs the same
-stages after the same flow up to the route.
+Releases 1.0 and 1.1 rebuild from their commits: clone the repository,
+`git checkout COMMIT`, and run `make signoff` with no build folder.
+Release 1.2's database rebuilds by its three runs in turn, each from its
+own commit: `make signoff` at 9d7debc (run release-1.2), `make
+signoff-from-route ROUTE_FROM=<that run's base results>` at f80c700 (run
+release-1.2.2), `make signoff-from-route ROUTE_FROM=<that run's eco
+results> ECO_LAYOUT_ROUNDS=1` at f080cae (run release-1.2.3, stopped
+once its views are written), then `make signoff-checks
+FROM=build/flow/results/asap7/dmd_engine/eco` at 41a54b8 in the same
+folder. Runs release-1.2.1 and release-1.2.2 ran on run release-1.2's
+detailed route.
 
 | Release | Commit | Run | Record |
 |---|---|---|---|
@@ -156,8 +156,9 @@ stages after the same flow up to the route.
 | 1.2, candidate (six defects mended) | e8f7fe8 | release-1.2 (SIGNOFF FAIL, structure, slack, clocks, electrical; not released) | runs/release-1.2.rst |
 | 1.2, candidate, layout ECO on release-1.2's route | dba73f5 | release-1.2.1 (stopped before sign-off; setup -29.6 ps in the ECO's session) | runs/release-1.2.1.rst |
 | 1.2, candidate, layout ECO on release-1.2's route | f80c700 | release-1.2.2 (SIGNOFF FAIL on two pending rows since removed; open: slack, -25.5 ps; not released) | runs/release-1.2.2.rst |
+| 1.2 | f080cae, sign-off at 41a54b8 (tag `v1.2`) | release-1.2.3 (second layout ECO round on release-1.2.2's route; SIGNOFF PASS) | runs/release-1.2.3.rst |
 
-### Changes in release 1.2 (candidate, not signed off)
+### Changes in release 1.2
 
 What a chip team must know when it takes the release 1.2 RTL in place of
 1.1:
