@@ -97,9 +97,12 @@ Open:
   in a few cases where both engines would have agreed (doc/spec.rst,
   "Events at one tick", "False alarms"), and the protocol model has no
   case that needs its first check (a tied live head) alone.
-- The rtl check rests 4 of 51,166 compare points on random cycles instead
-  of a proof (bits of the commit lanes' sum and of the mesh port's
+- The rtl check rests 6 of 16,456 registers' next states on 64 random
+  runs of 20,000 cycles instead of a proof (release 1.1: 4 of 51,166
+  compare points, bits of the commit lanes' sum and of the mesh port's
   opcode).
+- Hold is met by 2.0 ps at FF (a scan path from `scan_in[1]`), a thin
+  margin; the trim's hold swaps aim at 12 ps in their own session.
 
 `signoff/pending` lists every open item with its figure.
 
