@@ -337,28 +337,94 @@ independently of that flat timing. The named ports are:
 
 Each step writes its table to `logs/compare_MODE_CORNER.txt`.
 
-Views of release 1.1
+Views of release 1.2
 --------------------
 
-Release 1.2's views were written by run release-1.2.3 from its signed-off
-database, and their check passed (`check_views: PASS`, run record
-release-1.2.3); the figures of this section are release 1.1's and have
-not been rewritten from them.
+Run release-1.2.3 (runs/release-1.2.3.rst), whose database release 1.2's
+sign-off run passed (tag `v1.2`), ran `make views` on its swap-only ECO
+database, `build/flow/results/asap7/dmd_engine/eco/6_final.odb`, which
+wrote every view from extracted wires, and `check_views: PASS` ended it.
 
-`make signoff` of run release-1.1 (runs/release-1.1.rst, commit 2e4794b,
-tag `v1.1`) ran `make views` on its swap-only ECO database, the one that
-the sign-off run passed, which wrote every view from extracted wires, and
-`check_views: PASS` ended it. The abstract reads back as a 223.830 um box
-with a 74.628 by 89.640 um notch free on all 20 obstructed layers, 364
-signal pins and the two supply pins on M9 (`VDD` on 18 straps, `VSS` on
-19). The GDS holds each of the netlist's 140,791 instances as often as the
-netlist does, plus 169,701 physical-only cells (taps and fill). The
-writing session read func at SS with setup +17.0 ps and hold +13.2 ps, and
-at FF with setup +209.0 ps and hold +9.4 ps. Release 1.0's views are
-those of its commit (c63886e).
+The abstract reads back as a 223.830 um box with a 74.628 by 89.640 um
+notch free on all 20 obstructed layers (the implant, well, gate and
+active layers, M1 to M9 and Pad), 364 signal pins, as many as the
+netlist's port bits, and the two supply pins on M9 (`VDD` on 18 straps,
+`VSS` on 19). Every bus lies on one layer and edge in bit order, and
+the M4 and M5 pins lie on their 0.048 um tracks, a mirrored copy on
+track with a shift of 0.030 um. The technology LEF has no antenna rules
+and the abstract no antenna figures.
 
-Slack in ps of some named ports at zero external delay, flat netlist with
-SPEF against the model, from the same run:
+The GDS holds each of the final netlist's 141,049 instances (141,027
+standard cells and the 22 macros, of 214 masters) as often as the
+netlist does, plus 168,602 physical-only cells (taps and fill) and
+1,638,480 references to 28 via cells; the four macro masters are empty
+cells. Each SPEF file holds the 141,045 signal nets of the database.
+Each `func` and `bist` model has 173 setup, 171 hold and 179
+clock-to-output arcs at both corners, and each `shift` model 175, 175
+and 179.
+
+The writing sessions read the design with the clocks propagated through
+the built tree and the inputs without driving cells, as the models are
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup, hold (ps)
+     - FF setup, hold (ps)
+   * - `func`
+     - +14.2, -0.0
+     - +222.3, +0.6
+   * - `bist`
+     - +14.2, -0.0
+     - +222.3, +0.6
+   * - `shift`
+     - +1,418.4, -0.0
+     - +1,638.8, +0.6
+
+In the `func` sessions the worst hold is an input at zero external delay
+from its reference register, driven by an ideal edge; the `bist` and
+`shift` sessions read the same hold figures. A timing session of its own on the
+same database, SPEF and `func` constraints, with the drivers left out as
+in those sessions (run record release-1.2.3, "Readings after the run"),
+read -0.04 ps at SS from `mesh_in_data[126]` to
+`u_mesh_port.u_in_fifo.entry0[126]` and +0.59 ps at FF from `scan_in[1]`
+to `u_store.u_alloc.taken[413]`. With the constraints' BUFx4 drivers on
+every input, `clk` included, as the sign-off run times them, hold is
++12.2 ps at SS (+15.4 ps on the `mesh_in_data[126]` path) and +2.0 ps at
+FF (the `scan_in[1]` path).
+
+The scripts' changes to the models as `write_timing_model` wrote them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Setup and hold values changed by up to
+     - Late clock-to-output changed by up to
+     - Early clock-to-output changed by up to
+   * - `func` and `bist` at SS
+     - 37.4 ps
+     - 30.7 ps
+     - 304.5 ps
+   * - `func` and `bist` at FF
+     - 23.5 ps
+     - 19.6 ps
+     - 184.3 ps
+   * - `shift` at SS
+     - 62.4 ps
+     - 18.2 ps
+     - 76.4 ps
+   * - `shift` at FF
+     - 37.3 ps
+     - 13.4 ps
+     - 41.5 ps
+
+Every named port of the check agreed with flat timing to 0.1 ps in every
+mode and corner (44 rows in `logs/compare_MODE_CORNER.txt`). Slack in ps
+of some of them at zero external delay, flat netlist with SPEF against
+the model:
 
 .. list-table::
    :header-rows: 1
@@ -371,44 +437,45 @@ SPEF against the model, from the same run:
      - FF hold, flat / model
    * - func
      - `mesh_in_valid`
-     - 905.9 / 905.9
-     - -162.4 / -162.4
-     - 964.9 / 964.9
-     - -153.0 / -153.0
+     - 887.0 / 887.0
+     - -162.9 / -162.9
+     - 990.0 / 990.0
+     - -123.2 / -123.2
    * - func
      - `ring_in_valid`
-     - 10112.5 / 10112.5
-     - -254.8 / -254.8
-     - 10047.6 / 10047.6
-     - -137.8 / -137.8
+     - 10126.4 / 10126.4
+     - -262.3 / -262.3
+     - 10065.9 / 10065.9
+     - -156.6 / -156.6
    * - func
      - `mesh_out_data[0]`
-     - 593.4 / 593.4
-     - 408.9 / 408.9
-     - 802.4 / 802.4
-     - 230.4 / 230.4
+     - 590.6 / 590.6
+     - 411.4 / 411.4
+     - 800.5 / 800.5
+     - 232.1 / 232.1
    * - func
      - `ring_out_data[0]`
-     - 9375.7 / 9375.7
-     - 510.2 / 510.2
-     - 9642.4 / 9642.4
-     - 273.9 / 273.9
+     - 9338.0 / 9338.0
+     - 545.6 / 545.6
+     - 9613.7 / 9613.7
+     - 299.3 / 299.3
    * - shift
      - `scan_in[0]`
-     - 10196.0 / 10196.0
-     - -318.4 / -318.4
-     - 10091.3 / 10091.3
-     - -178.9 / -178.9
+     - 10161.4 / 10161.4
+     - -284.9 / -284.9
+     - 10085.3 / 10085.3
+     - -175.6 / -175.6
    * - shift
      - `scan_out[0]`
-     - 9324.7 / 9324.7
-     - 545.0 / 545.0
-     - 9580.4 / 9580.4
-     - 324.2 / 324.2
+     - 9343.8 / 9343.8
+     - 534.0 / 534.0
+     - 9592.4 / 9592.4
+     - 317.1 / 317.1
 
 As in the trial below, the models' values are set from flat timing in the
 writing session, so the agreement is no test against an independent timer.
-These are the views of the signed-off database of release 1.1.
+Release 1.1's views are made from its commit (2e4794b, tag `v1.1`) and
+release 1.0's from its own (c63886e, tag `v1.0`).
 
 Trial on the database after the clock tree
 ------------------------------------------
@@ -662,13 +729,12 @@ Limits
   holds their 22 cells empty, and the chip team must merge the memories'
   own layouts. Their Liberty views are typical only and derated by 10% in
   the SDC, so every model arc through a macro is an estimate.
-* The views are only as good as the run that `FROM` names. Release 1.0's
-  views come from the database that its sign-off run passed; what stays
-  open is listed in `signoff/pending` (the clock tree's skew aim and the
-  planned size).
-* Release 1.0's views were made from the routed ECO database with extracted
-  parasitics, and its GDS and final netlist went through the check
-  ("Views of release 1.1" above).
+* The views are only as good as the run that `FROM` names. Release 1.2's
+  views come from the database that its sign-off run passed, with
+  extracted parasitics, and its GDS and final netlist went through the
+  check ("Views of release 1.2" above); what stays open is listed in
+  `signoff/pending` (the clock tree's skew and insertion aims, the
+  router's memory aim, the commit span and the planned size).
 * The check reads the views back, but no top-level placement, routing or
   timing run has used them, and the abstract has not been read by a
   router.

@@ -12,13 +12,8 @@ and `signoff/pending` lists what stays open: the clock
 tree's skew and insertion aims, the router's memory aim, the commit span
 read from the head read, and the planned size.
 
-Layout figures below come from run route-2, the frozen RTL taken to GDS
-(see its run record), unless another run is named. The outline, the notch
-and the pins are the same in release 1.1, whose abstract check reads the
-same box, notch and 364 signal pins; the drop, the power and the chains
-below are release 1.1's, and have not been rewritten from release 1.2
-(whose figures are in run record release-1.2.3: drop 2.12% VDD and
-1.83% VSS, 98.54 mW, 16 chains of 1,012 and 1,013 flops).
+Layout figures below are release 1.2's, from its sign-off run
+release-1.2.3 (see its run record), unless another run is named.
 
 Outline
 -------
@@ -117,15 +112,12 @@ and are timed together. Setup uncertainty is 35 ps and hold uncertainty
 
 Input and output delays count from the port's clock as it arrives at the
 engine's registers (a reference register at the tree's mean arrival), not
-from the clock pin. Route-2's tree puts that
-mean 369.0 ps after the `clk` pin at the slow corner and 225.9 ps at the
-fast corner, and 148.2 ps and 91.7 ps after the `ring_clk` pin. In
-release 1.1's final database the means are 370.8 ps and 225.8 ps for
-`clk`, and 372.2 ps and 198.8 ps for `ring_clk`, which the flow balances
-to `clk` for shift (`make clock-tree` in run release-1.1; release 1.0 read
-368.2 ps and 225.0 ps for `clk`). Balance the
-router's clock to the engine's register clock, or the skew comes out of
-the budgets below.
+from the clock pin. In release 1.2's final database that mean is 370.7 ps
+after the `clk` pin at the slow corner and 226.0 ps at the fast corner,
+and 367.8 ps and 207.9 ps after the `ring_clk` pin, which the flow
+balances to `clk` for shift (`make clock-tree` in run release-1.2.3).
+Balance the router's clock to the engine's register clock, or the skew
+comes out of the budgets below.
 
 .. list-table:: Port budgets in ps (maximum, minimum external delay)
    :header-rows: 1
@@ -182,7 +174,7 @@ The ring clock
 
 `ring_clk` runs at 10 ns and has no phase or frequency relation to `clk`
 in operation. It clocks the two ring register stages and the ring side of
-the register handshake, 127 registers on route-2, and enters on the west
+the register handshake, 130 clock sinks in release 1.2, and enters on the west
 edge beside the ring input stage. Every crossing to the core goes through a
 toggle handshake whose request and acknowledge bits, and each side's view
 of the other side's reset, pass through two-flop synchronizers. The
@@ -341,8 +333,9 @@ The specification's limit is 3% of the 0.7 V supply per rail, 21 mV, from
 the bump to the cell. The block's analysis starts at the feed points above,
 so its drop and the chip's drop from each bump down to the block's M9 add,
 and the chip gets what the block leaves. The figures are from the ir check
-of release 1.1's sign-off run (static, typical corner, `func` mode with the
-workload's activity).
+of run release-1.2.3, release 1.2's sign-off run (static, typical corner,
+`func` mode with the workload's activity). What is left for the chip is
+rounded down.
 
 .. list-table::
    :header-rows: 1
@@ -352,21 +345,45 @@ workload's activity).
      - Where
      - Left for the chip
    * - VDD
-     - 14.81 mV (2.12%)
+     - 14.83 mV (2.118%)
      - queue node 13's register file, (218.63, 51.50) um
-     - 6.19 mV (0.88%)
+     - 6.17 mV (0.88%)
    * - VSS
-     - 12.71 mV (1.82%)
+     - 12.80 mV (1.829%)
      - queue node 4's register file, (63.52, 9.94) um
-     - 8.29 mV (1.18%)
+     - 8.19 mV (1.17%)
 
 The worst drops lie under the queue's register files, on the east edge
-for VDD and the south edge for VSS. On route-2's drop map
-(`scripts/ir_map.py`, not drawn for release 1.0 or 1.1) the state banks at the west
-edge saw under 0.7%. At 98.5 mW the block draws about 141 mA on each rail, about 5 mA a site on
-average, with the south edge drawing more than its share. The chip's
-drop from every bump down to the block's M9 straps, pad and vias included,
-must stay within the figures in the last column.
+for VDD and the south edge for VSS. The drop map of the same run's
+voltage files (`scripts/ir_map.py`) gives the worst drop at each kind of
+macro and at the standard cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - VDD
+     - VSS
+   * - queue register files (south and east edges)
+     - 14.83 mV (2.12%)
+     - 12.80 mV (1.83%)
+   * - standard cells
+     - 12.30 mV (1.76%)
+     - 11.84 mV (1.69%)
+   * - time banks (worst at `u_time0`, west edge)
+     - 4.93 mV (0.70%)
+     - 6.01 mV (0.86%)
+   * - cell-list macros (north edge)
+     - 4.07 mV (0.58%)
+     - 4.92 mV (0.70%)
+   * - state banks (worst at `u_state0`, west edge)
+     - 4.28 mV (0.61%)
+     - 3.82 mV (0.55%)
+
+At 98.54 mW the block draws about 141 mA on each rail, about 5 mA a site
+on average. The chip's drop from every bump down to the block's M9
+straps, pad and vias included, must stay within the figures in the last
+column of the first table.
 
 Power
 -----
@@ -378,9 +395,9 @@ Power
      - Power
      - Source
    * - `func`
-     - 98.5 mW, with the workload's activity at the typical corner,
+     - 98.54 mW, with the workload's activity at the typical corner,
        including the specification's 44 mW for the 22 macros
-     - release 1.1's sign-off run (runs/release-1.1.rst)
+     - run release-1.2.3, release 1.2's sign-off run (runs/release-1.2.3.rst)
    * - `bist`
      - not analysed
      -
@@ -388,12 +405,12 @@ Power
      - not analysed
      -
 
-The power check ran on release 1.1's final netlist with the activity of the
+The power check ran on release 1.2's final netlist with the activity of the
 bench run `workload` at 900 MHz, so the figure is the engine committing at
 its sustained rate. The macros count at the specification's fixed figure
 per macro (5 mW for a 256x128, 2.5 mW for a 256x32 or 256x34 and 1.5 mW for
-a 32x46). The same check read 97.5 mW on release 1.0, 97.0 mW on route-2
-and 95.9 mW on run close-2's base database.
+a 32x46), added to the 9.80 mW that their Liberty views give, 53.80 mW in
+all. The clock network takes 17.05 mW and leakage 3.09 mW.
 
 No figure exists for BIST, in which every macro is accessed each cycle, or
 for scan shift at 100 MHz, so you must size the chip's grid for those
@@ -405,9 +422,10 @@ Test
 `test_mode` and `scan_enable` are static in operation and must be held
 at 0. In scan shift both clocks run at 10 ns from one tester source, and
 `test_mode` bypasses the reset synchronizers so that the pins drive the
-resets. In release 1.1, whose ECO database the committed chain order file
-was written from, the 16 chains hold 1,012 or 1,013 flops each (release
-1.0 had 985 or 986). Memory BIST is started by CONTROL bit 2 with `run` at 0 and
+resets. The committed chain order file and BIST map were written from
+release 1.2's final database (run release-1.2.3), whose 16 chains hold
+1,012 or 1,013 flops each, 16,200 in all, with one lockup latch on chain
+0. Memory BIST is started by CONTROL bit 2 with `run` at 0 and
 sets done 2,564 core cycles after the start (2.85 us at 900 MHz). It
 reports one fail bit for each of the 22 macros and leaves the core
 initialised as after a reset with its configuration kept. The test

@@ -267,3 +267,57 @@ whose driver is already a buffer; whether each of those helped was not
 traced. The useful-skew trials judge with the session's stale parasitics
 after each swap and with the new buffers' nets estimated as straight
 wires.
+
+Readings after the run
+----------------------
+
+These were read in a later session on this run's database and reports,
+in the run's clone at 41a54b8, for the hand-off document and the
+integration guide; nothing was written into the database or the reports.
+
+Drop map: `python3 scripts/ir_map.py NET <run>/ir/NET.voltage.csv 0.7
+PNG` on the sign-off run's voltage files:
+
+.. code-block:: text
+
+   ir_map: VDD 309651 points, worst 14.83 mV (2.12% of 0.7 V) at u_queue.node\[13\].u_node.u_sram.u_macro (218.63, 51.50)
+   ir_map:   queue SRAMs (u_queue.node[*])            worst  14.83 mV (2.12%) at u_queue.node\[13\].u_node.u_sram.u_macro (218.6, 51.5)
+   ir_map:   state banks (u_store.u_state*)           worst   4.28 mV (0.61%) at u_store.u_state0.u_macro (10.5, 179.6)
+   ir_map:   time banks (u_store.u_time*)             worst   4.93 mV (0.70%) at u_store.u_time0.u_macro (6.3, 116.3)
+   ir_map:   cell lists (u_walker / u_store cells)    worst   4.07 mV (0.58%) at u_store.u_cells1.u_macro (70.4, 200.8)
+   ir_map:   standard cells                           worst  12.30 mV (1.76%) at clkbuf_leaf_903_clk (212.4, 52.6)
+   ir_map: VSS 309651 points, worst 12.80 mV (1.83% of 0.7 V) at u_queue.node\[4\].u_node.u_sram.u_macro (63.52, 9.94)
+   ir_map:   queue SRAMs (u_queue.node[*])            worst  12.80 mV (1.83%) at u_queue.node\[4\].u_node.u_sram.u_macro (63.5, 9.9)
+   ir_map:   state banks (u_store.u_state*)           worst   3.82 mV (0.55%) at u_store.u_state0.u_macro (10.5, 179.6)
+   ir_map:   time banks (u_store.u_time*)             worst   6.01 mV (0.86%) at u_store.u_time0.u_macro (6.3, 115.9)
+   ir_map:   cell lists (u_walker / u_store cells)    worst   4.92 mV (0.70%) at u_store.u_cells0.u_macro (37.3, 200.4)
+   ir_map:   standard cells                           worst  11.84 mV (1.69%) at clkbuf_leaf_901_clk (209.2, 49.7)
+
+The voltage files' extreme pins give 14.827 mV on VDD (0.685173 V) and
+12.803 mV on VSS, which leave 6.173 mV and 8.197 mV of the 21 mV limit.
+The power report's macro figure, 53.80 mW, is the 44 mW that the
+configuration adds for the 22 macros and 9.80 mW that the instances'
+table gives them from their Liberty views.
+
+Hold without the input drivers: the views' writing sessions leave the
+SDC's `set_driving_cell` out, and read func hold -0.0 ps at SS and
++0.6 ps at FF. An OpenROAD session at 4 threads did the same on
+`eco/6_final.odb` with the views' SPEF of the corner (the corner's
+Liberty files, `read_spef`, `set ::clock_tree_built 1`, a
+`set_driving_cell` that does nothing, `read_sdc constraints/func.sdc`,
+`read_spef` again, `set_propagated_clock [all_clocks]`):
+
+.. code-block:: text
+
+   probe: slow db setup 14.15 hold -0.04     mesh_in_data[126] -> u_mesh_port.u_in_fifo.entry0[126]$_DFFE_PP_/D
+   probe: fast db setup 222.25 hold 0.59     scan_in[1] -> u_store.u_alloc.taken[413]$_SDFF_PP0_/SI
+
+At SS that path launches at 294.0 ps (the reference register's early
+clock) and is captured at 335.3 ps with 8 ps of uncertainty and 4.2 ps of
+hold time. With the drivers read (the same session without the
+`set_driving_cell` stub), the `clk` pin's own driver delays the whole tree
+by about 31 to 35 ps and the same path reads +15.4 ps at SS (launch
+324.8 ps, capture 370.3 ps); the sign-off run reads +12.2 ps at SS and
++2.0 ps at FF with the drivers. The reference register for `clk` was
+`u_commit.u_datapath.try_partner[56]`, whose late clock at SS is
+370.7 ps, the tree's mean.

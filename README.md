@@ -71,11 +71,6 @@ Open:
   buffers across the time bank, SRAM gates on the tree) are in runs
   release-1.1.1 and release-1.2.2. The sign-off command's `clocks` check
   (port-register skew, clock slew) passes. It is on the pending list.
-- The hand-off document's view figures and port timing table and the
-  integration guide's drop, power and chain figures are release 1.1's;
-  release 1.2's views and figures were written by run release-1.2.3 (its
-  record has the figures), and those sections have not been rewritten
-  from them.
 - The detailed router peaked at 35,812,252 KB at 12 threads in release
   1.2's last route (35,575,772 KB in release 1.1), against an aim of 32 GB; the machine
   has 48 GiB, so the run fits. The rail grid's dense V1 cuts were the
