@@ -161,8 +161,13 @@ comes out of the budgets below.
 
 On the mesh port the router therefore has 500 ps of each 1,111 ps cycle:
 its clock-to-output and wire into the engine, or its wire and setup out of
-it. The engine's hold is met with no delay outside, so the router needs no
-hold padding when the clocks are balanced. The reset budgets bound the path
+it. The engine's hold is met with no delay outside when each input is
+driven as the constraints assume (a BUFx4, `clk` included), so the router
+needs no hold padding when the clocks are balanced. With ideal edges on
+the inputs and on `clk` and no delay outside, the worst input,
+`mesh_in_data[126]`, misses hold by 0.04 ps at the slow corner (the
+hand-off document, "Views of release 1.2"); any clock-to-output delay of
+the router's register covers it. The reset budgets bound the path
 from the pin through the reset synchronizers to the gates that hold
 `mesh_in_ready`, `mesh_out_valid` and `ring_out_valid` low, so the router
 and the next engine on the ring see the port drop within one cycle of

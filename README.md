@@ -97,7 +97,10 @@ Open:
   compare points, bits of the commit lanes' sum and of the mesh port's
   opcode).
 - Hold is met by 2.0 ps at FF (a scan path from `scan_in[1]`), a thin
-  margin; the trim's hold swaps aim at 12 ps in their own session.
+  margin; the trim's hold swaps aim at 12 ps in their own session. With
+  the inputs' drivers left out, as the timing models are written, the
+  mesh input `mesh_in_data[126]` at zero external delay misses hold by
+  0.04 ps at SS (runs/release-1.2.3.rst, "Readings after the run").
 
 `signoff/pending` lists every open item with its figure.
 
