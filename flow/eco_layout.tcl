@@ -114,6 +114,27 @@ proc clk_arrival_ps {pin_name corner} {
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
+# A new buffer and its output net, under the first name of the form
+# <prefix>_<n> that the database does not hold yet: the step runs once a
+# round, and a later round reads the cells that the earlier rounds added
+proc new_buffer {master prefix} {
+  for {set index 0} {1} {incr index} {
+    set name "${prefix}_$index"
+    if {[$::block findInst $name] eq "NULL" && [$::block findNet "${name}_net"] eq "NULL"} {
+      break
+    }
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  if {$inst eq "NULL"} {
+    error "eco_layout: could not create $name ([$master getName])"
+  }
+  set net [odb::dbNet_create $::block "${name}_net"]
+  if {$net eq "NULL"} {
+    error "eco_layout: could not create net ${name}_net"
+  }
+  return [list $inst $net $name]
+}
+
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -278,9 +299,7 @@ dict for {net_name net} $nets {
     incr sx [lindex $row 2]
     incr sy [lindex $row 3]
   }
-  set name "eco_split_$split_nets"
-  set copy [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block "${name}_net"]
+  lassign [new_buffer $master eco_split] copy new_net name
   [$copy findITerm A] connect [[$buffer findITerm A] getNet]
   [$copy findITerm Y] connect $new_net
   foreach row $far {
@@ -417,9 +436,7 @@ foreach stage $stages {
     set flavour SL
   }
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
-  set name "eco_stage_$buffered"
-  set buffer [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block "${name}_net"]
+  lassign [new_buffer $master eco_stage] buffer new_net name
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
   foreach item $far {
