@@ -844,7 +844,10 @@ wires.
 The layout step and the detailed route run `ECO_LAYOUT_ROUNDS` times (2 by
 default); each round after the first starts from the previous round's
 route (`5_route_roundN.odb`), so that its rules read the wires that the
-first round's route gave. The useful-skew and long-stage rules came from
+first round's route gave. A buffer that a round adds takes the first name
+`eco_split_N` or `eco_stage_N` (and `..._net` for its net) that the
+database does not hold yet, so a later round does not reuse an earlier
+round's names. The useful-skew and long-stage rules came from
 run release-1.2.2, whose one round left -25.5 ps through a net that the
 router took 88 um round the state bank for 24 um between its pins, with
 the launching registers' clock 51 ps after the capturing registers' at SS

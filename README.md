@@ -38,9 +38,9 @@ second round (buffered long stages, useful skew at 12 clk leaf buffers,
 stronger drives), routed it again, trimmed it and wrote the views, and
 the sign-off command and the project's checks then ran on its database
 at 41a54b8, whose only change to what they read is the pending row of
-setup removed. `make signoff` at 41a54b8 runs both rounds with the
-current rules from a clean checkout; that full rebuild has not been run,
-so its database is not shown to equal this one. Setup is met by
+setup removed. `make signoff` from a clean checkout runs both rounds
+with the current rules; it has not been run to its end, so its database
+is not shown to equal this one (see "Open" below). Setup is met by
 **14.2 ps** at SS in func and bist, hold by 2.0 ps at FF; the port registers of `clk` stay within
 15.8 ps of their mean against 55.6 ps.
 
@@ -101,6 +101,20 @@ Open:
   the inputs' drivers left out, as the timing models are written, the
   mesh input `mesh_in_data[126]` at zero external delay misses hold by
   0.04 ps at SS (runs/release-1.2.3.rst, "Readings after the run").
+
+- `make signoff` from a clean checkout has not been run to its end on
+  this machine. At f76a296 it stopped in the layout step's second round
+  (`invalid command name "NULL"`); the layout step now names its new
+  buffers by the first free name (c19cb56). Run rebuild-1 (`make signoff`
+  in a clean clone at c19cb56, runs/rebuild-1.rst) reached the second
+  round's detailed route and was ended there by the end of its session;
+  the second layout round, the swap-only ECO, the views and the sign-off
+  run were not reached, so the fix is not yet seen in a second round of
+  the flow, and no SIGNOFF PASS comes from a single `make signoff`. The
+  run took 2 h 47 min in global route and 2 h 7 min in the first detailed
+  route; a whole `make signoff` takes longer than seven hours here. When
+  it ends, `make signoff` also exits 2 through the clock-tree aim above
+  (55.3/50.0 ps in release 1.2) even when the sign-off command passes.
 
 `signoff/pending` lists every open item with its figure.
 
