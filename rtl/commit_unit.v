@@ -667,8 +667,13 @@ module commit_unit (
                 end
                 S_PEEK_CHECK: begin
                     stale_partner <= !owner_stale && partner_stale;
+                    // A waiting request goes ahead of a head that the
+                    // horizon allows, since it may have come before the
+                    // HORIZON that allows it; the head is peeked again
                     if (owner_stale || partner_stale)
                         state <= S_DROP;
+                    else if (may_commit && !beyond_horizon && request_go)
+                        state <= S_IDLE;
                     else if (may_commit && !beyond_horizon)
                         state <= S_COMPUTE;
                     else
