@@ -1429,6 +1429,124 @@ module dmd_engine_tb;
             fail($sformatf("HORIZON %06h: EVENTS %0d NOW %06h, expected the head committed at %06h", first, events, now, first));
     endtask
 
+    // Offer one flit at this negedge, with the send queue empty, and hold it
+    // until it is taken; a HORIZON is counted as the sending process counts it
+    task automatic offer_flit(input [127:0] flit);
+        reg [63:0] start;
+        reg [63:0] offered;
+        reg is_header;
+        is_header = !in_payload_next;
+        note_inbound(flit);
+        mesh_in_valid = 1'b1;
+        mesh_in_data = flit;
+        start = in_accepted;
+        offered = cycle;
+        @(negedge clk);
+        while (in_accepted == start) begin
+            if (cycle - offered > 20000)
+                fatal($sformatf("mesh_in: flit %032h not taken after 20000 cycles", flit));
+            @(negedge clk);
+        end
+        if (is_header && flit[127:124] == OP_HORIZON) begin
+            horizons = horizons + 1;
+            previous_horizon_cycle = last_horizon_cycle;
+            last_horizon_cycle = cycle;
+        end
+        mesh_in_valid = 1'b0;
+        mesh_in_data = {random32(), random32(), random32(), random32()};
+    endtask
+
+    // A LOAD, HALO_ARRIVE, REMOVE or READ sent before a HORIZON is executed
+    // before every event that only that HORIZON allows (interface, "Requests
+    // that meet"). Particle A, alone in cell 3 and moving along x, is held by
+    // HORIZON 1000 ahead of its crossing at 6630. A READ of A, then a
+    // request with `gap` idle cycles before its last flit, then HORIZON 9000
+    // follow back to back, so that the request arrives while the engine
+    // may take its head again after the READ.
+    //   kind 0: LOAD of B at rest, in A's way, at time 1000. The reference
+    //           model gives the pair at 2304 and B's crossing at 5809:
+    //           EVENTS 2, HEAD_TIME 10496, A at 2304 at rest at cell 3 +
+    //           247,456 pu, B at 5809 at cell 4 + 32 pu with vx 65,536.
+    //   kind 1: REMOVE of A: no event, HEAD_TIME 9000, no particle.
+    task automatic request_before_horizon(input integer kind, input integer gap);
+        reg got_head_time;
+        reg [23:0] answer;
+        reg [31:0] events;
+        reg [15:0] particles;
+        reg [127:0] a_header;
+        reg [127:0] a_state;
+        reg [127:0] b_header;
+        reg [127:0] b_state;
+        integer answered;
+        string what;
+        if (kind == 0)
+            what = "READ, LOAD";
+        else
+            what = "READ, REMOVE";
+        what = $sformatf("%s with %0d idle cycles, then HORIZON 9000", what, gap);
+        reset_engine();
+        core_write(WINDOW_LOG2, 16'd13);
+        core_write(CORE2, 16'h8f5c);
+        core_write(CORE2 + 8'd1, 16'h0002);
+        core_write(CORE2 + 8'd2, 16'h0000);
+        core_write(CORE2 + 8'd3, 16'h0000);
+        core_write(CORE2 + 8'd4, 16'h0000);
+        core_write(CORE2 + 8'd5, 16'h0000);
+        mesh_send(header(OP_LOAD, 9'd0, 24'd0, 4'd0, 16'h7200));
+        mesh_send(particle({3'd3, 19'd100000}, {3'd3, 19'd262144}, {3'd3, 19'd262144}, 18'sd65536, 18'd0, 18'd0, 4'd0, 1'b0));
+        wait_answers(20000, "request before HORIZON: LOAD of A");
+        core_write(CONTROL, 16'h0001);
+        horizon_answer(24'd1000, "request before HORIZON: HORIZON 1000", answer);
+        if (answer != 24'd6630)
+            fail($sformatf("%s: HORIZON 1000 gave HEAD_TIME %0d, expected A's crossing at 6630", what, answer));
+
+        // READ, the request, HORIZON: back to back but for the gap
+        mesh_drain();
+        answered = head_times;
+        @(negedge clk);
+        offer_flit(header(OP_READ, 9'd0, 24'd0, 4'd0, 16'd0));
+        if (kind == 0) begin
+            offer_flit(header(OP_LOAD, 9'd0, 24'd1000, 4'd0, 16'h7201));
+            repeat (gap) @(negedge clk);
+            offer_flit(particle({3'd3, 19'd300000}, {3'd3, 19'd262144}, {3'd3, 19'd262144}, 18'd0, 18'd0, 18'd0, 4'd0, 1'b0));
+        end else begin
+            repeat (gap) @(negedge clk);
+            offer_flit(header(OP_REMOVE, 9'd0, 24'd1000, 4'd0, 16'd0));
+        end
+        offer_flit(header(OP_HORIZON, 9'd0, 24'd9000, 4'd0, 16'd0));
+        wait_stop(40000, 1'b0, got_head_time);
+        answer = last_head_time;
+        core_write(CONTROL, 16'h0000);
+        core_read32(EVENTS, events);
+        core_read(PARTICLES, particles);
+        if (!got_head_time || head_times != answered + 1)
+            fail($sformatf("%s: %0d HEAD_TIME messages, expected 1", what, head_times - answered));
+
+        if (kind == 0) begin
+            mesh_send(header(OP_READ, 9'd0, 24'd0, 4'd0, 16'd0));
+            mesh_send(header(OP_READ, 9'd1, 24'd0, 4'd0, 16'd0));
+            wait_answers(20000, "request before HORIZON: READ of A and B");
+            a_header = state_header[(read_answered - 2) % FLITS];
+            a_state  = state_payload[(read_answered - 2) % FLITS];
+            b_header = state_header[(read_answered - 1) % FLITS];
+            b_state  = state_payload[(read_answered - 1) % FLITS];
+            $display("[%0t]   %s: EVENTS %0d HEAD_TIME %0d, A at %0d x %06h vx %0d, B at %0d x %06h vx %0d", $time, what,
+                     events, answer, a_header[114:91], a_state[127:106], $signed(a_state[61:44]),
+                     b_header[114:91], b_state[127:106], $signed(b_state[61:44]));
+            if (events != 32'd2 || answer != 24'd10496
+                || a_header[114:91] != 24'd2304 || a_state[127:106] != {3'd3, 19'd247456} || a_state[61:44] != 18'd0
+                || b_header[114:91] != 24'd5809 || b_state[127:106] != {3'd4, 19'd32} || b_state[61:44] != 18'd65536)
+                fail($sformatf("%s: EVENTS %0d HEAD_TIME %0d, A at %0d x %06h vx %0d, B at %0d x %06h vx %0d; expected EVENTS 2 HEAD_TIME 10496, A at 2304 x %06h vx 0, B at 5809 x %06h vx 65536",
+                               what, events, answer, a_header[114:91], a_state[127:106], $signed(a_state[61:44]),
+                               b_header[114:91], b_state[127:106], $signed(b_state[61:44]), {3'd3, 19'd247456}, {3'd4, 19'd32}));
+        end else begin
+            $display("[%0t]   %s: EVENTS %0d HEAD_TIME %0d PARTICLES %0d", $time, what, events, answer, particles);
+            if (events != 32'd0 || answer != 24'd9000 || particles != 16'd0)
+                fail($sformatf("%s: EVENTS %0d HEAD_TIME %0d PARTICLES %0d, expected 0, 9000 and 0",
+                               what, events, answer, particles));
+        end
+    endtask
+
     // Find the first HALO_EXPORT of an ID in the last case
     task automatic first_export(input [8:0] id, output [127:0] header_flit, output [127:0] payload_flit, output found);
         integer index;
@@ -1467,6 +1585,7 @@ module dmd_engine_tb;
     // with two shared events at one tick, which must stop on a conflict, and
     // a mirror entry that must be dropped without one.
     task automatic test_halo();
+        integer gap;
         reg [127:0] export_header;
         reg [127:0] export_payload;
         reg found;
@@ -1489,6 +1608,13 @@ module dmd_engine_tb;
         run_case("tick_born", 1'b1);
         run_case("tick_mirror", 1'b1);
         repeated_horizon();
+
+        // The request's last flit from 0 to 10 cycles after the one before it
+        $display("[%0t] requests sent before a HORIZON", $time);
+        for (gap = 0; gap <= 10 + rolled; gap = gap + 1) begin
+            request_before_horizon(0, gap);
+            request_before_horizon(1, gap);
+        end
     endtask
 
     // Fill the queue past its 512 entries with run = 0, where no entry can leave it
