@@ -247,7 +247,11 @@ Requests that meet
   sees the state of the last committed event. A READ of a particle whose
   event is being confirmed returns the state after that event. A waiting
   LOAD, HALO_ARRIVE, REMOVE or READ goes ahead of the next peek, so such
-  messages sent without a pause hold commits back until they stop.
+  messages sent without a pause hold commits back until they stop. It also
+  goes ahead of a peeked head that the horizon allows but whose
+  computation has not started, so a LOAD, HALO_ARRIVE, REMOVE or READ sent
+  before a HORIZON is executed before every event that only that HORIZON
+  allows, whatever the idle cycles inside the message.
 * At the banks, commit and mesh accesses come before prediction reads, and
   a prediction read waits. The order between the walker's cell reads and a
   cell-list update of a load or a halo update is free, because the

@@ -273,7 +273,7 @@ Unit figures and rules
    * - Event queue
      - An insert takes 34 cycles from acceptance to `ins_done`, 36 with a pop in the same cycle, and the pop is done first. `head_valid` returns 3 cycles after a pop. Once the new entry has taken a slot, every later ripple step writes, so a displaced entry never moves behind an older entry with the same key. If every node is full and no entry is later than the new one, the new entry itself is evicted.
    * - Commit unit
-     - The owner is read in the cycle that takes the head entry, and the partner in the next cycle, in which the datapath starts. The datapath loads the new states at the end of the 28th cycle, counting the head read as the first. Its three multiplier lanes leave each product in carry-save form for the next step's adder, and the square root and the three dividers find three bits a cycle. A quotient of 2^18 or more is not computed, because it saturates the velocity whatever the old value. Confirming reads both time words again, then writes the owner, then writes the partner with `pop` and `spec_confirm` in one cycle, so the pop to the velocity write-back is one cycle. The partner's counter, read again, is compared in the cycle after it arrives, so a mismatch there squashes the peek in the owner's write cycle, and that cycle then writes nothing. Each cell-list update is a three-cycle read-modify-write. A pair event's move of a particle between two cells waits until the walker is idle, so that the tagged walks of the pair, which started before it, read both cells on the same side of the move. A partner-stale head starts its owner's tagged walk at once and is popped with `spec_confirm` in the cycle after every untagged walk has inserted and the head was found unchanged. The registered squash causes of a peek squash it too. A queue eviction is checked against the owner's counter in the next cycle that the particle channel is free, and in the idle state a due check goes ahead of a peek. The same-tick checks of a head are found from registered compares in `S_PEEK_CHECK` and held in one flag. A head with a conflict starts no computation or walk and waits in `S_CONFLICT_WAIT` until no walk is in flight, the queue is idle and the head is unchanged. One cycle later, unless a registered squash cause has appeared, `tick_conflict` is set with nothing written or popped. A head that has changed, or a squash cause, returns the sequencer to `S_IDLE`. The last four shared pairs committed at `now` are kept in a list, which a commit at a later tick restarts.
+     - The owner is read in the cycle that takes the head entry, and the partner in the next cycle, in which the datapath starts. The datapath loads the new states at the end of the 28th cycle, counting the head read as the first. Its three multiplier lanes leave each product in carry-save form for the next step's adder, and the square root and the three dividers find three bits a cycle. A quotient of 2^18 or more is not computed, because it saturates the velocity whatever the old value. Confirming reads both time words again, then writes the owner, then writes the partner with `pop` and `spec_confirm` in one cycle, so the pop to the velocity write-back is one cycle. The partner's counter, read again, is compared in the cycle after it arrives, so a mismatch there squashes the peek in the owner's write cycle, and that cycle then writes nothing. Each cell-list update is a three-cycle read-modify-write. A pair event's move of a particle between two cells waits until the walker is idle, so that the tagged walks of the pair, which started before it, read both cells on the same side of the move. A partner-stale head starts its owner's tagged walk at once and is popped with `spec_confirm` in the cycle after every untagged walk has inserted and the head was found unchanged. The registered squash causes of a peek squash it too. A queue eviction is checked against the owner's counter in the next cycle that the particle channel is free, and in the idle state a due check goes ahead of a peek. The same-tick checks of a head are found from registered compares in `S_PEEK_CHECK` and held in one flag. A head that the horizon allows returns from `S_PEEK_CHECK` to `S_IDLE` without computing while a mesh request may go, so that the request, which the mesh port took ahead of any HORIZON behind it, is executed first and the head is peeked again; a head beyond the horizon goes to `S_HOLD`, which serves the request there. A head with a conflict starts no computation or walk and waits in `S_CONFLICT_WAIT` until no walk is in flight, the queue is idle and the head is unchanged. One cycle later, unless a registered squash cause has appeared, `tick_conflict` is set with nothing written or popped. A head that has changed, or a squash cause, returns the sequencer to `S_IDLE`. The last four shared pairs committed at `now` are kept in a list, which a commit at a later tick restarts.
    * - Mesh port
      - Inbound ops 0 and 7 to 15 are dropped as one-flit messages. A two-flit header is taken even while a request waits, and only its payload waits. `block` stops acceptance only. `soft_clear` empties the outbound FIFO.
    * - BIST controller

@@ -462,7 +462,9 @@ decision at that point. This keeps a neighbour's update of a shared partner from
 the shared event before this engine commits it. Horizon messages pass a
 held update.
 
-Loads and removals are executed between events, when no peek is open.
+Loads and removals are executed between events, when no peek is open. A
+load, removal or read sent before a horizon message is executed before
+every event that only that message allows.
 
 Because no counter is written while a peek is open, the two counters read
 again at the pop always match in the protocol model. The read is kept as a

@@ -84,7 +84,16 @@ Runs
        of 0. Then two loaded particles close head-on and HORIZON 1 is sent
        twice. Each must be answered by exactly one HEAD_TIME, both with the
        same time above 1 and with no event committed, and a HORIZON at that
-       time must then commit the head (NOW equal to it).
+       time must then commit the head (NOW equal to it). Last, requests
+       sent before a HORIZON: particle A, moving along x alone in cell 3
+       (`WINDOW_LOG2` 13, class 0 with CORE2 167,772, no well), is held by
+       HORIZON 1000 ahead of its crossing at 6630. The bench then drives a
+       READ of A, a request and HORIZON 9000 back to back, with 0 to 10
+       idle cycles before the request's last flit. With a LOAD of B at rest
+       in A's way at time 1000, the run must give EVENTS 2, HEAD_TIME
+       10496, A at 2304 at rest at cell 3 + 247,456 pu and B at 5809 at
+       cell 4 + 32 pu with vx 65,536 (the reference model's figures); with
+       a REMOVE of A, EVENTS 0, HEAD_TIME 9000 and PARTICLES 0.
    * - `+test=errors`
      - Cases `store_full`, `cell_overflow` and `alias` (ERRORS against meta
        line 7, and EVENTS must not grow once an error is set), and `queue_fill`:
@@ -269,6 +278,35 @@ and exports there. `tick_mirror` passes on release 1.0, because it has no
 detection. Its purpose is to catch a false alarm in an engine that has
 one, and the model shows that without the mirror list it stops with
 `tick_conflict` at 6285.
+
+Requests sent before a HORIZON
+------------------------------
+
+The halo run's last 22 cases check that a LOAD, HALO_ARRIVE, REMOVE or
+READ sent before a HORIZON is executed before every event that only that
+HORIZON allows (interface, "Requests that meet"). The window is the idle
+cycle after a request ends while the engine is stopped at the horizon:
+the sequencer may take its head again before the next request's last
+flit arrives, and the mesh port takes the HORIZON behind that request as
+soon as the request is in its register. The bench drives these flits
+itself, so that the idle gap before the request's last flit is exact.
+On the commit unit before the mend (the sequencer went from `S_PEEK_CHECK`
+to `S_COMPUTE` without looking at a waiting request) the halo run fails
+with 4 errors:
+
+.. code-block:: text
+
+   ERROR: READ, LOAD with 5 idle cycles, then HORIZON 9000: EVENTS 1 HEAD_TIME 9192, A at 6630 x 200020 vx 65536, B at 1000 x 1c93e0 vx 0; expected EVENTS 2 HEAD_TIME 10496, A at 2304 x 1bc6a0 vx 0, B at 5809 x 200020 vx 65536
+   ERROR: READ, LOAD with 6 idle cycles, then HORIZON 9000: EVENTS 1 HEAD_TIME 9192, A at 6630 x 200020 vx 65536, B at 1000 x 1c93e0 vx 0; expected EVENTS 2 HEAD_TIME 10496, A at 2304 x 1bc6a0 vx 0, B at 5809 x 200020 vx 65536
+   ERROR: READ, REMOVE with 6 idle cycles, then HORIZON 9000: EVENTS 1 HEAD_TIME 9000 PARTICLES 0, expected 0, 9000 and 0
+   ERROR: READ, REMOVE with 7 idle cycles, then HORIZON 9000: EVENTS 1 HEAD_TIME 9000 PARTICLES 0, expected 0, 9000 and 0
+
+In the first two, A's crossing at 6630 was committed ahead of the LOAD of
+B, so A passed through B; in the last two, A's crossing was committed
+ahead of its REMOVE. The other gaps pass on that commit unit too, since
+the new horizon reaches the decision only in this window. No case here
+sends a HALO_ARRIVE; it takes the LOAD's path through the mesh port and
+the sequencer.
 
 Queue key order
 ---------------
