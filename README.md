@@ -20,7 +20,32 @@ stand along the west and south edges.
 
 ## Status
 
-The RTL on main is **release 1.2, signed off** in run release-1.2.3
+The RTL on main is **release 1.2 with one mend, not yet laid out**.
+Commit b0ecf8c makes a LOAD, HALO_ARRIVE, REMOVE or READ sent before a
+HORIZON go ahead of every event that only that HORIZON allows ("Changes
+since release 1.2" below); before it, a commit could overtake such a
+request when its last flit came a few cycles after the one before it,
+and a collision was lost. The halo bench run has 22 new cases that fail
+4 times on the commit unit before the mend (doc/testbench.rst,
+"Requests sent before a HORIZON") and pass with it. On the mended RTL
+(commit 1bc1b82), `signoff run signoff/dmd_engine.toml --only
+lock,design,bench,coverage,mutants` passes its five checks: throughput
+126.05 cycles per event and 83.45 pairs per event as in release 1.2,
+coverage 98.3% of lines and 96.7% of branches, mutants 93.3% of all and
+95.0% in control by the design's own bench.
+
+The mended RTL has no layout and no sign-off yet. Run release-1.3 is
+`make signoff` from a clean checkout at b0ecf8c (runs/release-1.3.rst);
+in its first session it ran synthesis, floorplan, placement and the
+clock tree, global route (no overflow; setup +14.9 ps and hold +10.0 ps
+after the hook's repairs), the detailed route (0 violations, 1 h 53 min,
+35.3 GB) and the layout ECO's first round (its opening report on the
+detailed route: setup +5.0 ps, hold +4.6 ps, no pin over the slew
+limit), and was in round 1's detailed route when the session ended. It
+goes on in its clone with the same commands. The layout figures below
+are therefore release 1.2's, of the RTL before the mend.
+
+Release 1.2 is **signed off** in run release-1.2.3
 (runs/release-1.2.3.rst, tag `v1.2` on commit 41a54b8). It mends six
 defects of release 1.1 ("Changes in release 1.2" below), each with a
 bench case that fails on release 1.1's RTL. Its recorded sign-off run
@@ -38,11 +63,11 @@ second round (buffered long stages, useful skew at 12 clk leaf buffers,
 stronger drives), routed it again, trimmed it and wrote the views, and
 the sign-off command and the project's checks then ran on its database
 at 41a54b8, whose only change to what they read is the pending row of
-setup removed. `make signoff` from a clean checkout runs both rounds
-with the current rules; it has not been run to its end, so its database
-is not shown to equal this one (see "Open" below). Setup is met by
-**14.2 ps** at SS in func and bist, hold by 2.0 ps at FF; the port registers of `clk` stay within
-15.8 ps of their mean against 55.6 ps.
+setup removed. Setup is met by **14.2 ps** at SS in func and bist, hold
+by 2.0 ps at FF; the port registers of `clk` stay within 15.8 ps of
+their mean against 55.6 ps. The flow commands that made that database
+stay in the tree and run at those commits; `make signoff` now runs both
+layout rounds in one command.
 
 Release 1.1 (commit 2e4794b, run release-1.1, runs/release-1.1.rst, tag
 `v1.1`) stays buildable from its commit, as does release 1.0 (commit
@@ -103,17 +128,25 @@ Open:
   0.04 ps at SS (runs/release-1.2.3.rst, "Readings after the run").
 
 - `make signoff` from a clean checkout has not been run to its end on
-  this machine. At f76a296 it stopped in the layout step's second round
-  (`invalid command name "NULL"`); the layout step now names its new
-  buffers by the first free name (c19cb56). Run rebuild-1 (`make signoff`
-  in a clean clone at c19cb56, runs/rebuild-1.rst) reached the second
-  round's detailed route and was ended there by the end of its session;
-  the second layout round, the swap-only ECO, the views and the sign-off
-  run were not reached, so the fix is not yet seen in a second round of
-  the flow, and no SIGNOFF PASS comes from a single `make signoff`. The
-  run took 2 h 47 min in global route and 2 h 7 min in the first detailed
-  route; a whole `make signoff` takes longer than seven hours here. When
-  it ends, `make signoff` also exits 2 through the clock-tree aim above
+  this machine, so no SIGNOFF PASS comes from that one command yet. At
+  f76a296 it stopped in the layout step's second round (`invalid command
+  name "NULL"`: the second round asked for buffer names that the first
+  had used); the layout step now takes the first free name (c19cb56).
+  Run rebuild-1 (`make signoff` in a clean clone at c19cb56,
+  runs/rebuild-1.rst), continued in the same clone, ran round 1's
+  detailed route (0 violations) and the second layout round, which wrote
+  its database with new buffers `eco_split_2` and `eco_stage_17` to
+  `eco_stage_23`; it was stopped before round 2's detailed route, since
+  the RTL had changed. Its second round opened with the same four pins
+  over the 320 ps slew limit (worst 328.0 ps at
+  `u_mesh_port.pending_op[2]$_DFFE_PP_/SI`) that the failing run printed;
+  those come before the step's slew split and the trim's slew repair,
+  and whether any stays over 320 ps at sign-off is not yet shown on a
+  database from `make signoff`. A whole `make signoff` takes longer than
+  a working session here (global route 1.5 to 2.8 h, three detailed
+  routes of about 2 h each at 12 threads), so run release-1.3 goes on in
+  its clone across sessions, with the same commands. When it ends,
+  `make signoff` also exits 2 through the clock-tree aim above
   (55.3/50.0 ps in release 1.2) even when the sign-off command passes.
 
 `signoff/pending` lists every open item with its figure.
@@ -172,6 +205,23 @@ detailed route.
 | 1.2, candidate, layout ECO on release-1.2's route | dba73f5 | release-1.2.1 (stopped before sign-off; setup -29.6 ps in the ECO's session) | runs/release-1.2.1.rst |
 | 1.2, candidate, layout ECO on release-1.2's route | f80c700 | release-1.2.2 (SIGNOFF FAIL on two pending rows since removed; open: slack, -25.5 ps; not released) | runs/release-1.2.2.rst |
 | 1.2 | f080cae, sign-off at 41a54b8 (tag `v1.2`) | release-1.2.3 (second layout ECO round on release-1.2.2's route; SIGNOFF PASS) | runs/release-1.2.3.rst |
+| 1.3, candidate (request before a HORIZON goes first) | b0ecf8c | release-1.3 (`make signoff` from a clean checkout; in round 1's detailed route of the layout ECO, no verdict yet) | runs/release-1.3.rst |
+
+### Changes since release 1.2
+
+On main, not yet released (commit b0ecf8c):
+
+- A LOAD, HALO_ARRIVE, REMOVE or READ sent before a HORIZON is executed
+  before every event that only that HORIZON allows, whatever the idle
+  cycles inside the message (doc/interface.rst, "Requests that meet"). In
+  release 1.2 a commit could overtake such a request when its last flit
+  came a few cycles after the one before it while the engine was stopped
+  at the horizon, so a router that forwarded a migration or copy with a
+  bubble inside it, then the next HORIZON, could lose a collision or let
+  a removed particle take part in an event.
+- A held HALO_UPDATE is still passed by a HORIZON. STATUS, the counters
+  and the other rules keep the meaning that they have in release 1.2.
+- Ports, pins, macros, outline and floorplan are unchanged.
 
 ### Changes in release 1.2
 
