@@ -86,3 +86,7 @@ step (`run RUN_SCRIPT=flow/eco_layout.tcl`) with `ECO_IN` that database
 and `RUN_LOG_NAME_STEM=5_0_eco_layout_2`; the same route again; the trim
 (`ECO_STEP=trim`, `ECO_SWAP=1`, `RUN_SCRIPT=flow/eco.tcl`) with the
 copies of 5_route.sdc; `do-6_report do-gds`; then `make signoff-tail`.
+
+Its clone and build folder were not kept into the next session, so the
+run was not continued; run release-1.3.1 (runs/release-1.3.1.rst) is the
+same `make signoff` from a clean checkout, run to its end.

@@ -27,3 +27,4 @@ release-1.2.2,make signoff-from-route at f80c700 on release-1.2's detailed route
 release-1.2.3,make signoff-from-route ECO_LAYOUT_ROUNDS=1 at f080cae on release-1.2.2's routed ECO (second layout ECO round: 11 long stages buffered; useful skew at 12 clk leaf buffers; 19 stronger drives) with sign-off checks at 41a54b8 (pending setup row removed): SIGNOFF PASS (28 checks); release 1.2 (tag v1.2); project checks pass but clock-tree (55.3 ps SS and 50.0 ps FF against the 40 ps aim),final (ECO),14.2,0,2.0,0,0,18968
 rebuild-1,"make signoff at c19cb56 from a clean clone, ended with its session during round 1's detailed route; continued in the same clone: round 1's detailed route (0 violations, 35.8 GB) and the second layout round, which wrote its database (new buffers eco_split_2 and eco_stage_17 to eco_stage_23); stopped before round 2's detailed route, no sign-off; figures are round 2's opening report on round 1's route",ECO layout round 2,-26.8,-724.6,-11.8,,0,
 release-1.3,"make signoff at b0ecf8c from a clean clone (commit unit: a request sent before a HORIZON goes first): global route without overflow, detailed route 0 violations (1 h 53 min, 35.3 GB), layout ECO round 1 written; in round 1's detailed route at the end of its first session, no sign-off yet; figures are the layout step's opening report on the detailed route",route,5.0,0.0,4.6,0,0,
+release-1.3.1,"make signoff at e9146fa from a clean clone (RTL and flow of b0ecf8c), run to its end: both layout ECO rounds, detailed routes 0 violations, trim, views check_views PASS; SIGNOFF FAIL on slack: removal in shift mode -11.5 ps at SS (ring_rst_n to u_ring_reset.stage1/stage2 SETN); setup and hold are the sign-off run's worst in func/bist",final (ECO),14.0,0,11.9,0,0,

@@ -20,7 +20,7 @@ stand along the west and south edges.
 
 ## Status
 
-The RTL on main is **release 1.2 with one mend, not yet laid out**.
+The RTL on main is **release 1.2 with one mend, laid out but not yet signed off**.
 Commit b0ecf8c makes a LOAD, HALO_ARRIVE, REMOVE or READ sent before a
 HORIZON go ahead of every event that only that HORIZON allows ("Changes
 since release 1.2" below); before it, a commit could overtake such a
@@ -34,16 +34,41 @@ lock,design,bench,coverage,mutants` passes its five checks: throughput
 coverage 98.3% of lines and 96.7% of branches, mutants 93.3% of all and
 95.0% in control by the design's own bench.
 
-The mended RTL has no layout and no sign-off yet. Run release-1.3 is
-`make signoff` from a clean checkout at b0ecf8c (runs/release-1.3.rst);
-in its first session it ran synthesis, floorplan, placement and the
-clock tree, global route (no overflow; setup +14.9 ps and hold +10.0 ps
-after the hook's repairs), the detailed route (0 violations, 1 h 53 min,
-35.3 GB) and the layout ECO's first round (its opening report on the
-detailed route: setup +5.0 ps, hold +4.6 ps, no pin over the slew
-limit), and was in round 1's detailed route when the session ended. It
-goes on in its clone with the same commands. The layout figures below
-are therefore release 1.2's, of the RTL before the mend.
+The mended RTL is laid out but **not signed off**. Run release-1.3.1
+(runs/release-1.3.1.rst) is `make signoff` from a clean checkout at
+e9146fa, whose RTL and flow are b0ecf8c's. It ran to its end in one
+command, and reached the sign-off command 4 h 48 min after it started, with
+both layout ECO rounds, their detailed routes (0 violations each), the
+trim, the views (`check_views: PASS`) and the sign-off command, which
+ends in:
+
+    SIGNOFF FAIL dmd_engine (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check reads N/A only because the clone has no locked limits
+beside it. Every other check passes. The one miss: in shift mode the reset pin `ring_rst_n` reaches the reset flops
+`u_ring_reset.stage1` and `stage2` (set pins) 11.5 ps too early for their
+removal check at SS (12.0 ps at TT, 9.7 ps at FF). The pin's delay counts
+from its reference register `u_config_ring.core_rdata[14]`; the capture
+clock at the reset flops reads 43.4 ps after the launch clock at that
+register, 35.7 ps of it early and late derates on the path that both
+share, which the timer does not credit back for a port timed from a
+reference pin, and the data path is one input buffer. The flow repairs removal in shift mode only at the clock tree
+step (flow/cts_shift.tcl); the later steps time the flow's constraints
+or func, so nothing after it checks this path. No mend is made yet; it is
+on the pending list. On that layout setup is met by 14.0 ps at SS (func
+and bist) and hold by 11.9 ps at FF, and no pin is over the 320 ps slew
+limit (the `electrical` check passes), which answers the four slew pins
+that the layout step's second round printed at f76a296. Of the project's
+checks, scan, four-state, SLVT share (10.4%), utilization (55.2% at
+synthesis, 59.7% final) and chains pass, and `make clock-tree` fails
+its 40 ps aim at 61.7 ps (SS) and 61.8 ps (FF), so `make signoff`
+exited 2 after 5 h 38 min. Its routed
+picture is doc/images/release-1.3.1-routing.png.
+
+The signed-off layout is therefore still release 1.2's (run release-1.2.3,
+tag `v1.2` on 41a54b8): the picture, the table below, the hand-off views
+and the integration guide's layout figures are of the RTL before the
+mend, unless a row names run release-1.3.1.
 
 Release 1.2 is **signed off** in run release-1.2.3
 (runs/release-1.2.3.rst, tag `v1.2` on commit 41a54b8). It mends six
@@ -72,7 +97,9 @@ layout rounds in one command.
 Release 1.1 (commit 2e4794b, run release-1.1, runs/release-1.1.rst, tag
 `v1.1`) stays buildable from its commit, as does release 1.0 (commit
 c63886e). The figures in the table below are release 1.2's and come from
-run release-1.2.3 (runs/signoff.csv) unless a row names another.
+run release-1.2.3 (runs/release-1.2.3.rst) unless a row names another;
+runs/signoff.csv now holds the figures that run release-1.3.1's sign-off
+run recorded (its hold figure, -12.0 ps, is the removal miss at TT).
 
 Release 1.1 fixes the three functional misses of release 1.0 (events at
 one tick, the halo-walk window, the 29-cycle peek), each with an exact
@@ -127,27 +154,19 @@ Open:
   mesh input `mesh_in_data[126]` at zero external delay misses hold by
   0.04 ps at SS (runs/release-1.2.3.rst, "Readings after the run").
 
-- `make signoff` from a clean checkout has not been run to its end on
-  this machine, so no SIGNOFF PASS comes from that one command yet. At
-  f76a296 it stopped in the layout step's second round (`invalid command
-  name "NULL"`: the second round asked for buffer names that the first
-  had used); the layout step now takes the first free name (c19cb56).
-  Run rebuild-1 (`make signoff` in a clean clone at c19cb56,
-  runs/rebuild-1.rst), continued in the same clone, ran round 1's
-  detailed route (0 violations) and the second layout round, which wrote
-  its database with new buffers `eco_split_2` and `eco_stage_17` to
-  `eco_stage_23`; it was stopped before round 2's detailed route, since
-  the RTL had changed. Its second round opened with the same four pins
-  over the 320 ps slew limit (worst 328.0 ps at
-  `u_mesh_port.pending_op[2]$_DFFE_PP_/SI`) that the failing run printed;
-  those come before the step's slew split and the trim's slew repair,
-  and whether any stays over 320 ps at sign-off is not yet shown on a
-  database from `make signoff`. A whole `make signoff` takes longer than
-  a working session here (global route 1.5 to 2.8 h, three detailed
-  routes of about 2 h each at 12 threads), so run release-1.3 goes on in
-  its clone across sessions, with the same commands. When it ends,
-  `make signoff` also exits 2 through the clock-tree aim above
-  (55.3/50.0 ps in release 1.2) even when the sign-off command passes.
+- Removal in shift mode fails on the mended RTL's layout (run
+  release-1.3.1): `ring_rst_n` to the set pins of `u_ring_reset.stage1`
+  and `stage2`, -11.5 ps at SS, -12.0 ps at TT, -9.7 ps at FF; the
+  capture clock reads 43.4 ps after the launch at the pin's reference
+  register, mostly derates on their shared path, and nothing after the
+  clock tree step times the path in shift mode ("Status" above, runs/release-1.3.1.rst). So `make
+  signoff` from a clean checkout ran to its end but gives no SIGNOFF
+  PASS yet; even with one, it exits 2 through the clock-tree aim above.
+  The earlier stops of `make signoff` (at f76a296, `invalid command name
+  "NULL"` in the layout step's second round) are mended (c19cb56); in
+  run release-1.3.1 the second round took the names `eco_split_1`,
+  `eco_split_2` and `eco_stage_7` to `eco_stage_18`, and no pin is over
+  the 320 ps slew limit at sign-off.
 
 `signoff/pending` lists every open item with its figure.
 
@@ -205,7 +224,7 @@ detailed route.
 | 1.2, candidate, layout ECO on release-1.2's route | dba73f5 | release-1.2.1 (stopped before sign-off; setup -29.6 ps in the ECO's session) | runs/release-1.2.1.rst |
 | 1.2, candidate, layout ECO on release-1.2's route | f80c700 | release-1.2.2 (SIGNOFF FAIL on two pending rows since removed; open: slack, -25.5 ps; not released) | runs/release-1.2.2.rst |
 | 1.2 | f080cae, sign-off at 41a54b8 (tag `v1.2`) | release-1.2.3 (second layout ECO round on release-1.2.2's route; SIGNOFF PASS) | runs/release-1.2.3.rst |
-| 1.3, candidate (request before a HORIZON goes first) | b0ecf8c | release-1.3 (`make signoff` from a clean checkout; in round 1's detailed route of the layout ECO, no verdict yet) | runs/release-1.3.rst |
+| 1.3, candidate (request before a HORIZON goes first) | b0ecf8c | release-1.3 (`make signoff` from a clean checkout at b0ecf8c; ended with its session in round 1's detailed route); release-1.3.1 (`make signoff` from a clean checkout at e9146fa, same RTL and flow; ran to its end, SIGNOFF FAIL on removal in shift mode, -11.5 ps) | runs/release-1.3.rst, runs/release-1.3.1.rst |
 
 ### Changes since release 1.2
 
